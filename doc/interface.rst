@@ -250,6 +250,19 @@ Pass-through requests (no L4 ports) follow the last rule alone.
 A header is from the initiator when its ``req_swapped`` equals the entry's
 initiator side, else from the responder.
 
+Candidate rows
+~~~~~~~~~~~~~~
+
+A key's candidate row in way ``w`` is a 9-bit XOR hash of the key: bit
+``j`` is the parity of ``key & M[w][j]``. The 104-bit masks come from the
+64-bit xorshift step ``x ^= x << 13; x ^= x >> 7; x ^= x << 17``. For way
+``w``, ``x`` starts at ``0x9E3779B97F4A7C15 + w``. For ``j`` from 0 to 8,
+one step gives mask bits 63:0 and a second step gives bits 103:64 (its low
+40 bits). The 36 masks are linearly independent, so keys that differ by a
+vector of their null space share all four rows, which a testbench can use to
+fill rows on purpose. For example ``M[0][0]`` is
+``0xb9026e6076dc1b77ae0bf34dad``.
+
 ============== ======================================= ===============
 State          Header that moves it                    Next state
 ============== ======================================= ===============
@@ -421,10 +434,12 @@ assertion is 4 cycles of ``clk``.
   header inputs are ignored and no verdict is sent.
 - After ``rst_n`` rises the table and buckets are initialised for 512
   cycles. Each slice then pulses ``hdrG_credit`` twice.
-- Reset clears every register, the commit flags, the flow and bucket
-  times, the admission counters, the stash and every table entry (through
-  the initialisation). Rule memories keep their contents, which are unused
-  until the next commit.
+- Reset clears the control registers, the top registers, the commit flags,
+  the default actions (to 0, a drop), the flow and bucket times, the
+  admission counters, the stash and every table entry and bucket (through
+  the initialisation). Boundaries and rule memories keep their contents,
+  which are unused until the next commit, and every request field is known
+  while the commit flag is clear.
 - Headers in flight at reset get no verdict. The MAC and the buffer manager
   share ``rst_n`` with the block: on reset the MAC clears its credit count
   and the buffer manager drops every header of the group that has no

@@ -61,4 +61,31 @@ package fw_pkg;
   localparam logic [1:0] SLICE_ACTION   = 2'd2;
   localparam logic [1:0] SLICE_REGISTER = 2'd3;
 
+  // CONFIG REQUEST, carried in req_key
+  localparam int CFG_ADDR_LSB = 64;      // 79:64
+  localparam int CFG_DATA_LSB = 0;       // 63:0
+
+  // TOP REGISTERS
+  localparam logic [3:0] TOP_TICK    = 4'd0;
+  localparam logic [3:0] TOP_TIMEOUT = 4'd1;
+  localparam logic [3:0] TOP_ADMIT0  = 4'd2;
+
+  // TOP SIZING
+  localparam int WAYS = 4;
+  localparam int ROW_BITS = 9;
+  localparam int STASH_SLOTS = 8;
+  localparam int RELOCATION_SWAPS = 8;
+
+  // KEY PROTOCOL FIELD
+  localparam logic [7:0] PROTOCOL_TCP = 8'd6;
+  localparam logic [7:0] PROTOCOL_UDP = 8'd17;
+
+  // TABLE ENTRY, state macro word (the key macro holds key[103:40])
+  localparam int ENTRY_LAST_SEEN_LSB = 0;  // 9:0
+  localparam int ENTRY_INITIATOR     = 10;
+  localparam int ENTRY_STATE_LSB     = 11; // 13:11
+  localparam int ENTRY_BUCKET_LSB    = 14; // 22:14
+  localparam int ENTRY_VALID         = 23;
+  localparam int ENTRY_KEY_LSB       = 24; // 63:24 hold key[39:0]
+
 endpackage

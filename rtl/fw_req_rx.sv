@@ -1,0 +1,87 @@
+// Two-entry receive queue for one slice's requests, with request credit return.
+module fw_req_rx (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Slice request port
+  input  logic         req_valid,
+  input  logic [1:0]   req_kind,
+  input  logic [103:0] req_key,
+  input  logic         req_swapped,
+  input  logic [3:0]   req_tcp_flags,
+  input  logic [15:0]  req_action,
+  input  logic [6:0]   req_rule,
+  input  logic         req_rule_hit,
+  input  logic [10:0]  req_len,
+  output logic         req_credit,
+
+  // Queue head, taken by the arbiter
+  input  logic         pop,
+  output logic         head_valid,
+  output logic [1:0]   head_kind,
+  output logic [103:0] head_key,
+  output logic         head_swapped,
+  output logic [3:0]   head_tcp_flags,
+  output logic [15:0]  head_action,
+  output logic [6:0]   head_rule,
+  output logic         head_rule_hit,
+  output logic [10:0]  head_len
+);
+
+  localparam int WIDTH = 2 + 104 + 1 + 4 + 16 + 7 + 1 + 11;
+
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] entry [2];
+  logic [1:0]       full;                    // entry 0 is the head
+  logic             to_head;
+  logic             to_tail;
+
+  assign incoming = {req_kind, req_key, req_swapped, req_tcp_flags, req_action, req_rule, req_rule_hit, req_len};
+
+  // ENTRY SELECT
+  // Entry 0 always holds the oldest request, so the arbiter reads fixed flops.
+  assign to_head = req_valid && (!full[0] || (pop && !full[1]));
+  assign to_tail = req_valid && !to_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= 2'b00;
+    end else begin
+      full[0] <= req_valid || full[1] || (full[0] && !pop);
+      full[1] <= (full[1] && !pop) || (req_valid && full[0] && !pop) || (req_valid && full[1]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry[0] <= '0;
+      entry[1] <= '0;
+    end else begin
+      if (to_head) begin
+        entry[0] <= incoming;
+      end else if (pop) begin
+        entry[0] <= entry[1];
+      end
+      if (to_tail) begin
+        entry[1] <= incoming;
+      end
+    end
+  end
+
+  // CREDIT RETURN
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_credit <= 1'b0;
+    end else begin
+      req_credit <= pop;
+    end
+  end
+
+  assign head_valid = full[0];
+  assign {head_kind, head_key, head_swapped, head_tcp_flags, head_action, head_rule, head_rule_hit, head_len} = entry[0];
+
+  // ASSERTIONS
+  no_overflow: assert property (@(posedge clk) !(req_valid && full[1] && !pop));
+  no_underflow: assert property (@(posedge clk) !(pop && !full[0]));
+
+endmodule

@@ -1,0 +1,152 @@
+// Top registers, slot phase, flow and bucket time, admission counters and slice config writes.
+module fw_top_cfg (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Config write of the operation in stage C, one pulse
+  input  logic        write,
+  input  logic [15:0] write_addr,
+  input  logic [63:0] write_data,
+
+  // Slot phase
+  output logic        odd,                   // this cycle ends at an odd edge
+
+  // Times and timeouts
+  output logic [9:0]  flow_time,
+  output logic [13:0] bucket_time,
+  output logic [8:0]  timeout_long,
+  output logic [8:0]  timeout_short,
+
+  // Admission
+  output logic [3:0]  admit_ok,
+  input  logic [3:0]  admit_spend,
+
+  // Slice config writes
+  output logic [3:0]  slice_wr_valid,
+  output logic [11:0] slice_wr_addr,
+  output logic [63:0] slice_wr_data
+);
+
+  import fw_pkg::*;
+
+  // WRITE DECODE
+  logic top_write;
+  logic slice_write;
+
+  assign top_write = write && write_addr[15:14] == CFG_TOP;
+  assign slice_write = write && write_addr[15:14] == CFG_SLICE;
+
+  // TOP REGISTERS
+  logic [23:0] tick;
+  logic [15:0] interval [4];
+  logic [7:0]  burst [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick <= 24'd65535;
+      timeout_long <= 9'd300;
+      timeout_short <= 9'd20;
+      for (int g = 0; g < 4; g++) begin
+        interval[g] <= 16'd0;
+        burst[g] <= 8'd0;
+      end
+    end else if (top_write) begin
+      if (write_addr[3:0] == TOP_TICK) begin
+        tick <= write_data[23:0];
+      end
+      if (write_addr[3:0] == TOP_TIMEOUT) begin
+        timeout_long <= write_data[8:0];
+        timeout_short <= write_data[24:16];
+      end
+      for (int g = 0; g < 4; g++) begin
+        if (write_addr[3:0] == TOP_ADMIT0 + 4'(g)) begin
+          interval[g] <= write_data[15:0];
+          burst[g] <= write_data[23:16];
+        end
+      end
+    end
+  end
+
+  // SLOT PHASE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd <= 1'b0;
+    end else begin
+      odd <= !odd;
+    end
+  end
+
+  // FLOW TIME
+  logic [23:0] tick_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= 24'd0;
+      flow_time <= 10'd0;
+    end else if (tick_count >= tick) begin
+      tick_count <= 24'd0;
+      flow_time <= flow_time + 10'd1;
+    end else begin
+      tick_count <= tick_count + 24'd1;
+    end
+  end
+
+  // BUCKET TIME
+  logic [6:0] bucket_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bucket_count <= 7'd0;
+      bucket_time <= 14'd0;
+    end else begin
+      bucket_count <= bucket_count + 7'd1;
+      if (bucket_count == 7'd127) begin
+        bucket_time <= bucket_time + 14'd1;
+      end
+    end
+  end
+
+  // ADMISSION COUNTERS
+  // The count is clamped to the burst every cycle, so lowering the burst
+  // takes effect at once.
+  logic [15:0] admit_cycle [4];
+  logic [7:0]  admit_tokens [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_admit
+    logic       gain;
+    logic [8:0] sum;
+
+    assign gain = interval[g] != 16'd0 && admit_cycle[g] + 16'd1 >= interval[g];
+    assign sum = {1'b0, admit_tokens[g]} + {8'd0, gain} - {8'd0, admit_spend[g] && interval[g] != 16'd0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        admit_cycle[g] <= 16'd0;
+        admit_tokens[g] <= 8'd0;
+      end else begin
+        admit_cycle[g] <= gain || interval[g] == 16'd0 ? 16'd0 : admit_cycle[g] + 16'd1;
+        admit_tokens[g] <= sum > {1'b0, burst[g]} ? burst[g] : sum[7:0];
+      end
+    end
+
+    assign admit_ok[g] = interval[g] == 16'd0 || admit_tokens[g] != 8'd0;
+  end
+
+  // SLICE WRITES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_wr_valid <= 4'd0;
+      slice_wr_addr <= 12'd0;
+      slice_wr_data <= 64'd0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        slice_wr_valid[s] <= slice_write && write_addr[13:12] == 2'(s);
+      end
+      if (slice_write) begin
+        slice_wr_addr <= write_addr[11:0];
+        slice_wr_data <= write_data;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,494 @@
+Abovyan-FW plan
+===============
+
+Abovyan-FW is the stateful packet firewall of the vehicle central gateway,
+built as one block, ``fw_top``, on IHP SG13G2 at 130 MHz (7.69 ns). Four
+identical hardened slices (``fw_slice``, instances ``u_slice0`` to
+``u_slice3``) each screen the headers of one 10 Gb/s port group. A slice
+parses a header, classifies it against its rule set and sends a request east
+to the top. The top looks the flow up in a four-way cuckoo table of 2,048
+entries with an eight-entry stash, follows its TCP state, polices it with one
+of 512 token buckets and sends the verdict to the buffer manager. The block
+holds 21 SRAM macros, three in each slice and nine at the top.
+
+Ports, protocols, register maps and the outcome of every collision are fixed
+in the interface note, and this note does not repeat them.
+
+Slice
+-----
+
+A slice takes one header every 8 cycles at most. Its units, from west to
+east:
+
+================== ==========================================================
+Unit               Work
+================== ==========================================================
+``fw_hdr_rx``      Registers at the west pins, beat counter, header credits
+``fw_parser``      Ethernet, up to two VLAN tags and IPv4 into the normalised
+                   key, ``req_swapped`` and the TCP flags, and recognition of
+                   config frames
+``fw_range``       Four fields against ``K`` boundaries each, held in
+                   clock-gated flops, giving four interval indexes
+``fw_rule``        Four reads of ``u_vec_lo`` and ``u_vec_hi``, AND of the
+                   four 128-bit rows, priority encoder, action read from
+                   ``u_act``
+``fw_slice_cfg``   Sends every honoured config frame east as a config write
+                   request, and applies the writes arriving on ``cfg_wr_*``
+``fw_req_tx``      Request register at the east pins, request credits
+================== ==========================================================
+
+Config writes
+~~~~~~~~~~~~~
+
+Only slice 0 has ``cfg_allow`` tied high, so group 0's management port is
+the only source of configuration. Every write that slice 0 honours goes to
+the top, its own slice writes included. The top applies writes to its
+registers and buckets and passes slice writes to the addressed slice on that
+slice's east-edge input (``cfg_wr_valid``, ``cfg_wr_addr[11:0]``,
+``cfg_wr_data[63:0]``), registered on both sides of the boundary. So group
+0's management port configures all four slices (the interface note, section
+Config frames).
+
+This input is a change from the plan as first written, in which slice 0
+wrote its own memories and slices 1 to 3 could never receive a rule set
+(the design review, row 14).
+
+- The top drives one address and data bus down the spine from the config
+  operation's stage H register, with a valid for each slice. It is
+  registered again beside each slice, so every slice sees the same short
+  path.
+- Boundaries and slice registers are written at once. A vector or action
+  row waits in a two-entry queue for the next cycle that the slice's header
+  reads leave free. A header reads the vector macros in 4 of its 8 cycles,
+  so a write waits at most four cycles. Two writes can arrive in
+  back-to-back slots, hence the two entries.
+- The write lands by edge R+6 of its operation, before the config frame's
+  verdict is sampled at R+8.
+
+Top
+---
+
+======================== ====================================================
+Unit                     Work
+======================== ====================================================
+``fw_req_rx``            A two-request FIFO for each slice, placed against
+                         that slice in the spine, with credit return
+``fw_arbiter``           Round robin over the slices, then relocation and
+                         aging in free slots
+``fw_hash``              Four 9-bit candidate rows from the 104-bit key
+``fw_way`` (x4)          A way's key and state macros, capture registers at
+                         their pins, key compare and write data
+``fw_stash``             Eight entries in flops, searched on every lookup
+``fw_flow_update``       Hit, insert and delete decisions, forwarding of way
+                         rows, TCP state, last-seen time
+``fw_police``            ``u_bucket``, refill multiply, cap, conform test and
+                         debit
+``fw_relocate``          Stash relocation chains
+``fw_age``               Deletion of expired entries, aging sweep
+``fw_init``              Clears all 2,048 valid bits and writes all 512
+                         buckets as free, in 512 cycles after reset
+``fw_top_cfg``           Top registers, bucket writes, the slice write bus
+``fw_verdict``           Output registers of the four verdict groups
+======================== ====================================================
+
+Pipeline
+~~~~~~~~
+
+The top starts one operation every two cycles: a lookup, a pass-through, a
+config write, a relocation step or an aging sweep step. Every macro is read
+on even edges and written on odd edges, so a single-port macro serves one
+read and one write in each slot. R is the even edge at which the ways
+sample their address, and each stage ends at the edge given.
+
+===== ====== ===============================================================
+Stage Ends   Work
+===== ====== ===============================================================
+G     R-1    Grant register
+H     R      Hash, addresses to the eight way macros
+M     R+1    Way read (about 6.5 ns at the slow corner), 512 bits captured
+             in flops at the macro pins with no logic in between
+C     R+2    Key compare in each way, stash search, way rows substituted
+             from the two previous operations, hit, insert or delete,
+             bucket index to ``u_bucket`` (the entry's on a hit, the
+             action's on a miss)
+D     R+3    TCP state and last-seen update with the previous operation's
+             state forwarded, bucket row captured
+P1    R+4    Bucket row substituted from the two previous operations,
+             elapsed time, first half of the refill multiply
+P2    R+5    Second half of the multiply, way words written from registers
+             at R+5
+P3    R+6    Token add, cap at the burst, conform test and debit with the
+             previous operation's tokens forwarded, verdict
+W     R+7    Bucket row written from registers (tokens and time by bit
+             mask, the whole row for a config write)
+===== ====== ===============================================================
+
+An operation reads the ways at R and the bucket at R+2, before the two
+operations ahead of it have written them at their R+5 and R+7. Forwarding is
+therefore two deep for way rows and for whole bucket rows. Bucket rows are
+matched on the index with the newest winning, and a config write's row
+counts as its result.
+
+Membership (insert, delete, relocation, aging) is decided only in stage C,
+and contents (state, tokens) only in D and P3. The rate, burst and refill
+time that P1 takes from an earlier operation are known when that operation
+issues, and the tokens are needed only in P3. Every forwarded value is
+thus in a register before the stage that uses it, and no combinational path
+runs from one operation's result into the next one's. Back-to-back headers
+of one flow use this forwarding, and the second header of a new flow finds
+the entry that the first inserted.
+
+An aging sweep step reads one row of all four ways and, in the same
+operation, refreshes the bucket with that row number (refill and time, no
+debit). Every miss whose verdict permits the frame is policed by its
+action's bucket, whether or not a flow was inserted.
+
+Latency
+~~~~~~~
+
+Latency runs from the edge that samples a header's last beat at the west
+pins to the edge at which the buffer manager can sample its verdict. The
+specification allows 24 cycles without contention.
+
+========== =======================================================
+Edge       Event
+========== =======================================================
+0          Last beat registered in ``fw_hdr_rx``
+1          5-tuple registered
+2          Boundary comparisons registered
+3          Interval indexes registered, first vector read
+4 to 7     Vector rows captured and ANDed
+8          Priority encoder drives the action read
+9          Action captured
+10         Slice request register
+11         ``fw_req_rx``
+12         Grant (G)
+13 or 14   Way read edge R, by slot parity
+R+6        Verdict registered in P3
+R+7        Verdict output register, at most 21
+R+8        Sampled by the buffer manager, at most 22
+========== =======================================================
+
+The 2 cycles of margin can absorb, for example, a split boundary compare.
+
+Memories
+--------
+
+============ ======================= ============== ================ ==================
+Level        Instances               Macro          Size (um)        Use
+============ ======================= ============== ================ ==================
+``fw_slice`` ``u_vec_lo``,           256x64         784.48 x 118.78  Rule vectors, bits
+             ``u_vec_hi``                                            63:0 and 127:64
+``fw_slice`` ``u_act``               256x16         236.80 x 118.78  Actions
+``fw_top``   ``u_way0_key`` to       512x64         784.48 x 191.34  Connection table
+             ``u_way3_key``,
+             ``u_way0_state`` to
+             ``u_way3_state``
+``fw_top``   ``u_bucket``            512x64         784.48 x 191.34  Token buckets
+============ ======================= ============== ================ ==================
+
+The macros are the kit's RM_IHPSG13_1P_256x64_c2_bm_bist,
+RM_IHPSG13_1P_256x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, behind
+the wrappers ``fw_sram_256x64``, ``fw_sram_256x16`` and ``fw_sram_512x64``,
+which tie the BIST inputs off and ``A_DLY`` to 1. Clock gates stand behind
+``fw_clock_gate`` (sg13g2_slgcp_1) and the reset synchroniser behind
+``fw_reset_sync``.
+
+Floorplan
+---------
+
+The die is a rectangle 1.2 times as tall as it is wide, at most 7 mm2. The
+outline is fixed at RTL freeze from measured areas, as derived below.
+
+- The slices are all in R0, so they share one pin order, with headers west
+  and the top interface east. They stack down the west edge, 10 um inside
+  it, with slice 0 north, 30 um plain channels between them and 20 um
+  margins north and south.
+- Inside a slice, the header logic lies along the west edge and the range
+  unit, which holds most of the cells, fills the area west of and between
+  the macros. ``u_vec_hi`` is flush with the east and north edges in R0,
+  pins facing south, with ``u_act`` west of it. ``u_vec_lo`` is flush with
+  the east and south edges in MX, pins facing north. The rule logic lies
+  between them, and the request registers and the east pins on the edge
+  between the two macros.
+- The east strip, about 1,000 um wide, holds a 180 um vertical spine against
+  the slices and the macro column east of it. The spine holds each slice's
+  ``fw_req_rx`` and slice write registers and carries the buses north and
+  south, because Metal1 to Metal4 are blocked over the macros.
+- The macro column is unrotated. Each way's key macro (R0, pins down) faces
+  its state macro (MX, pins up) across a 90 um channel, which holds the
+  way's capture registers and compare. Ways 0 and 1 are north and ways 2 and
+  3 south.
+- The centre band holds ``u_bucket``, the central pipeline, the stash, the
+  verdict registers and the east verdict pins. The farthest way channel is
+  about 1,180 um from the die centre.
+- Buses to the ways are kept narrow. The key and rows are sent once, an
+  insert takes its key from that copy, each way returns only hit, valid and
+  state, and a victim's key for relocation returns on one shared bus.
+- The top's cells go into regions sized for 62% from the first synthesis
+  (the receive FIFOs in the spine, the way channels and the centre band).
+  The rest of the strip is under placement blockage and stays routing
+  channel. Without the regions the placer would spread the top's cells over
+  about twice the area that they need at 62%, and lengthen the stage C and
+  P paths.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+- Width W and height 1.2 W with 1.2 W\ :sup:`2` at most 7 mm2 give at most
+  2,415 x 2,898 um.
+- Slice stack. 2,898 um less two 20 um margins and three 30 um channels
+  leaves 2,768 um, so each slice is 692 um tall.
+- East strip. A 512x64 macro with 10 um halos is 805 um wide. With the
+  180 um spine and a 15 um margin to the east pins the strip is 1,000 um.
+- Slice width. 2,415 um less the 10 um west margin and the strip leaves
+  1,405 um, so a slice is at most about 1,400 um wide. ``u_vec_hi`` and
+  ``u_act`` need 1,062 um with halos along the north edge.
+- Slice capacity. 1,400 x 692 um is 968,800 um2. The three macros with halos
+  take about 259,000 um2, and at 62% the remaining 710,000 um2 hold about
+  440,000 um2 of cells.
+- Macro column. A way pair is 2 x 191.34 + 90 um plus halos, 493 um. Four
+  pairs and the margins leave a centre band about 887 um tall, of which
+  ``u_bucket`` takes 211 um.
+- Top's area. The spine, way channels and centre band leave about 1.36 mm2
+  open to cells. The top's estimated 24,000 cells fill about a third of it,
+  so regions of about 0.7 mm2 at 62% are enough (estimate, to be redone from
+  the first synthesis).
+
+Utilisation is 62% in the slices and in the top's regions, measured over the
+area open to cells at each level by the floorplan check.
+
+Pins
+~~~~
+
+A slice's east edge has 238 pins: 147 request outputs, ``req_credit``, the
+77 config write inputs, and clock, reset, test and strap pins. Between the
+two vector macros 434 um of the edge is free, which gives a pitch of about
+1.8 um. Before the config write input was added it was 2.7 um. We place
+these pins on Metal3 and Metal5 alternately, so each layer carries a pin
+every 3.6 um, about eight tracks. The west edge carries 81 pins per slice,
+and the top's east edge 156 verdict pins in the centre band, both above
+4 um pitch.
+
+Port budgets
+~~~~~~~~~~~~
+
+The header inputs have 3.46 ns of input delay and the verdict and credit
+outputs 3.08 ns of output delay, from the mean clock arrival. With 230 ps of
+uncertainty that leaves 7.69 - 3.46 - 0.23 = 4.0 ns from the west pins to
+the first register, and 7.69 - 3.08 - 0.23 = 4.4 ns from the last register
+to the east pins. Every port is registered next to its pin, so these paths
+are a flop, a buffer and a short wire, well under 1 ns at the slow corner
+(estimate), and most of the margin is left to cover the 0.7 ns of skew.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The slice's west ports face the block's pins directly, so they take the
+block's 3.46 ns and 3.08 ns. The slice's east ports are registered on both
+sides of the boundary, and the top's registers (``fw_req_rx`` and the slice
+write registers) sit against each slice in the spine. The path across the
+boundary is then the same in all four positions, and one set of slice
+budgets holds everywhere. We split the period evenly: 3.85 ns of output
+delay on the request outputs and 3.85 ns of input delay on ``req_credit``
+and ``cfg_wr_*``, which leaves each side 3.6 ns for a flop and a short wire
+after uncertainty.
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+The slow Liberty gives the 512x64 macro's data 6.42 to 6.66 ns after its
+clock. With 5% derate and 230 ps of uncertainty, 7.69 - 1.05 x 6.66 - 0.23
+leaves 0.47 ns, and after the capture flop's setup about 0.35 ns remains for
+the wire (estimate). The data must go straight into a flop beside the pin,
+and the macro's clock must not arrive after that flop's. The 256x64 macro
+(5.2 ns) and the 256x16 (5.0 ns) leave room for the AND of vector rows and
+a little decode.
+
+IR drop
+~~~~~~~
+
+The static IR drop limit is 3% of the supply (36 mV) per rail. A slice's drop
+adds to the top's, so each level gets 1.5%, 18 mV.
+
+Choice of K
+-----------
+
+``K`` sets most of a slice's area, and may lie between 8 and 36. It is fixed
+after the first synthesis by this rule:
+
+- Take the ``K`` that comes nearest 27,000 cells per slice.
+- Lower it, within 8 to 36, while the outline at 62% and aspect 1.2 would
+  not fit in 7 mm2.
+
+The boundaries take 96 flops for each step of ``K`` (two 32-bit and two
+16-bit fields). They need no reset and use only Q, so after the scan swap
+each is an sg13g2_sdfrbpq_1 at 63.50 um2 (from sg13g2_dfrbpq_1 at
+48.99 um2), 6,096 um2 per step and 195,000 um2 at ``K`` = 32. Mapped to
+sg13g2_dfrbp_1 (52.62 um2) they would become sg13g2_sdfrbp_1 (68.95 um2),
+6,619 um2 per step, so the scan swap keeps the Q-only footprint. The
+comparators and the index count come on top of the flops.
+
+By estimate a slice at ``K`` = 32 holds about 580,000 um2 of cells with
+every flop at its scan size, against the 440,000 um2 that the outline
+allows. Going from 32 to 8 takes about a third off, about 8,000 um2 per step,
+so the estimate puts ``K`` near 14. The measured figures below replace these
+estimates, and the area counts every flop at its scan size.
+
+============================================== =============== =========================
+Quantity                                       Estimate        Measured
+============================================== =============== =========================
+Cells per slice at ``K`` = 32                  27,000          first synthesis pending
+Cell area per slice at ``K`` = 32, scan flops  580,000 um2     first synthesis pending
+Cell area per step of ``K``                    8,000 um2       first synthesis pending
+Cells at the top                               24,000          first synthesis pending
+Chosen ``K``                                   14              first synthesis pending
+Outline (W x H)                                2,415 x 2,898   first synthesis pending
+============================================== =============== =========================
+
+Clocks and modes
+----------------
+
+========= ======= ================= ===========================================
+Mode      Clock   Period            Use
+========= ======= ================= ===========================================
+``func``  ``clk`` 7.69 ns (130 MHz) Functional, ``scan_en`` and ``test_mode`` low
+``shift`` ``clk`` 20 ns (50 MHz)    Scan shift, ``scan_en`` high
+========= ======= ================= ===========================================
+
+Uncertainty is 230 ps for setup and 50 ps for hold in both modes. Setup and
+hold are checked at the slow corner (1.08 V, 125 C), and hold also at the
+fast corner (1.32 V, -40 C), with 5% OCV. There are no asynchronous
+clocks, and ``rst_n`` is the only asynchronous input.
+
+Clock tree
+~~~~~~~~~~
+
+- ``clk`` enters at the east centre. A trunk runs west through the centre
+  band to the spine, then north and south along it, with taps at each
+  slice's clock pin (the middle of its east edge) at matched latency.
+- Insertion is at most 5.1 ns and skew at most 0.7 ns at every flop and
+  macro clock pin, measured flat across both levels by our own script. The
+  estimate is about 3.5 ns of insertion.
+- Macro clock pins hang on the register tree early rather than late, so
+  that a macro's clock never arrives after its capture flop's. The address
+  paths in stage H have the room to give up that offset.
+
+Reset
+-----
+
+- ``rst_n`` is synchronised in ``fw_reset_sync``, which asserts at once and
+  releases two edges after ``rst_n`` rises. In test mode the pin drives the
+  reset directly.
+- The top's registers take the synchronised reset. ``fw_init`` then runs
+  for 512 cycles, clearing one row of every way and writing one bucket as
+  free in each cycle.
+- The slices are held in reset until the initialisation has finished, and
+  take their reset as synchronous. Each slice then returns two credits to
+  its group.
+- The minimum assertion, what reset clears and the rule of integration for
+  the MAC and buffer manager are in the interface note, section Resets.
+
+Scan
+----
+
+- Full scan with clock gating, shifted at 50 MHz. Flops are swapped for
+  scan flops after the floorplan, and the chains are stitched by location
+  after the first global placement.
+- Each slice has four chains and the top has four, 20 at the block's ports.
+  Chains 0 to 3 are the top's, and slice ``s`` has chains ``4s+4`` to
+  ``4s+7``.
+- Config-written registers (boundaries, slice and top registers) sit behind
+  ``fw_clock_gate`` with its test enable driven by ``scan_en``, so they
+  shift like every other flop.
+- ``scan_en`` reaches every flop, so it gets a buffer tree of its own.
+
+Power grid
+----------
+
+- Slice. Metal1 rails and a grid on Metal5 and TopMetal1, with Metal5
+  straps across the SRAMs' Metal4 supply pins. Signals route on Metal1 to
+  Metal5.
+- Top. Horizontal TopMetal2 straps run over the whole die, are fed where
+  they meet the outline and land on the slices' TopMetal1 straps. The Metal1 rails also
+  run horizontally, so vertical TopMetal1 straps over the top's own rows
+  (spine, way channels, centre band) join the rails to TopMetal2. Signals
+  route up to TopMetal1.
+- The top's macros get Metal5 straps across their Metal4 supply pins,
+  joined to TopMetal1 in the macros' halos, so most TopMetal1 tracks over
+  the column stay free for the vertical buses.
+
+Verification
+------------
+
+The specification (this plan and the interface note) and a reference model
+come before the RTL. The top-level testbench is written from the
+specification, independently of the RTL, and checks every verdict against
+the model. The slices are tested where they stand, by the top's testbench.
+
+=================== =========================================================
+Run                 Drives and checks
+=================== =========================================================
+``+test=workload``  All four slices at one header every 8 cycles, with flow
+                    churn of ten times the table size. Prints
+                    ``FIGURE cycles_per_lookup`` (steady state, at most 2.0)
+                    and gives the activity for power
+``+test=latency``   Single headers without contention. Prints
+                    ``FIGURE verdict_latency_cycles``, the largest seen, at
+                    most 24
+``+test=reset``     Resets in mid-traffic at the minimum length, with credits
+                    unspent and headers in flight, and a header in the first
+                    cycle allowed after
+``+test=init``      One header on every slice in the first slot after the
+                    credits, with no configuration. Every ``vrd*`` bit is
+                    known and exceed is 0
+``+test=config``    Multi-frame rule changes under traffic, rule sets written
+                    to slices 1 to 3 through group 0, config frames refused
+                    on groups 1 to 3
+``+test=tcp``       Handshake, data, FIN from each side and RST across two
+                    slices, entry deletion and reuse, a bare ACK that misses
+``+test=bucket``    A config write then lookups on that bucket in the next two
+                    slots, one bucket from slices 0 and 2 in alternate slots,
+                    all four slices on one bucket
+``+test=flood``     SYN flood with random source ports. A legitimate flow is
+                    tracked, the flood ages out, and refused headers still
+                    drain the bucket
+``+test=reply``     Replies on another slice while a third floods the
+                    catch-all rule. They debit the flow's bucket and never
+                    exceed
+``+test=aging``     Table and stash filled, idle past the timeout, then new
+                    flows at 10% load, each tracked within one sweep, and an
+                    idle bucket across its time wrap
+``+test=stash``     Rows filled on purpose with keys from the hash's null
+                    space, stash overflow, relocation chains, a failed chain
+                    held until a delete
+=================== =========================================================
+
+The table protocol is model-checked in Murphi before the top's RTL is
+written, at two ways of two rows, a stash of one, three keys and two
+buckets. One model works at the level of operations (lookup, insert,
+relocate, age, bucket config write), and an operation that a state does not
+expect is an error. The other follows the pipeline from stage C to W cycle
+by cycle, with only the forwarding stated above. They check that a key is
+never in two places, that a tracked flow is never lost, that flow state and
+bucket rows follow their operations in order, that relocation ends and that
+aging makes progress. ``make model`` runs them outside CI, and each
+counterexample becomes a case in one of the runs above.
+
+Our own scripts cover what the sign-off command does not:
+
+- a scan shift simulation through all 20 chains
+- a short four-state simulation in which no control output is unknown
+  after reset
+- flat timing of both levels with extracted parasitics, including clock
+  insertion and skew at every flop and macro clock pin
+- the floorplan check in CI (utilisation, keep-outs, pin sides, macro
+  orientation, chains, routing layers)
+
+CI runs the sign-off command's lock, design and bench checks, the flow at
+full size through detailed routing at every level with an equivalence check
+of its last netlist, ``signoff run --early`` on every level, and the
+floorplan check.

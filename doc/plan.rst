@@ -53,17 +53,19 @@ This input is a change from the plan as first written, in which slice 0
 wrote its own memories and slices 1 to 3 could never receive a rule set
 (the design review, row 14).
 
-- The top drives one address and data bus down the spine from the config
-  operation's stage H register, with a valid for each slice. It is
-  registered again beside each slice, so every slice sees the same short
-  path.
+- The top drives one address and data bus down the spine from its stage C
+  register (R+2), with a valid for each slice. It is registered again
+  beside each slice (R+3) and at the slice's pins (R+4), so every slice
+  sees the same short path.
 - Boundaries and slice registers are written at once. A vector or action
   row waits in a two-entry queue for the next cycle that the slice's header
   reads leave free. A header reads the vector macros in 4 of its 8 cycles,
-  so a write waits at most four cycles. Two writes can arrive in
-  back-to-back slots, hence the two entries.
-- The write lands by edge R+6 of its operation, before the config frame's
-  verdict is sampled at R+8.
+  so a row is written by R+10 at the latest. Two writes can arrive in
+  back-to-back slots, hence the two entries. A commit waits until the queue
+  is empty.
+- The config frame's verdict is sampled at R+8. A header whose first beat
+  enters after that reads the vector macros ten or more edges later, so it
+  always sees the write.
 
 Top
 ---

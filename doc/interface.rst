@@ -228,7 +228,7 @@ stash. The outcome, for a header whose action is ``A``:
 
 - **Hit** on a valid, unexpired entry: the TCP rules below apply. The
   entry's last-seen time is set to the flow time. The header is policed by
-  the entry's bucket. Reason ``flow`` (or ``state``), ``vrdG_flow_hit`` 1.
+  the entry's bucket. Reason ``flow``, ``vrdG_flow_hit`` 1.
 - **Miss**, ``A.permit`` and ``A.track`` set, and the header may open a flow
   (any UDP header, or a TCP header with SYN set and ACK, FIN and RST clear):
   the flow is inserted if the group's admission counter has a token and a
@@ -245,7 +245,9 @@ stash. The outcome, for a header whose action is ``A``:
 Whenever the verdict's permit would be 1 after a miss (``rule``,
 ``default`` or ``untracked``), the header is policed by ``A.bucket``.
 So a flood that admission control refuses still drains its rule's bucket.
-Pass-through requests (no L4 ports) follow the last rule alone.
+Pass-through requests (no L4 ports) never touch the table. They get reason
+``rule`` or ``default`` as the slice found, and are policed by ``A.bucket``
+when permitted, like a miss.
 
 A header is from the initiator when its ``req_swapped`` equals the entry's
 initiator side, else from the responder.
@@ -293,8 +295,9 @@ reads, by the aging sweep, and in the stash by every operation. The sweep
 visits rows 0 to 511 in order, one row of all four ways a step, and in the
 same step refreshes the token bucket of that number (refill and time, no
 debit), so no bucket's time can wrap. Free operation slots, and the table
-reads of pass-through and config operations, alternate between sweep steps
-and relocation steps. At the port groups' line rate (minimum frames with
+reads of pass-through and config operations, go to sweep steps and
+relocation steps, alternating while both have work and otherwise all to the
+sweep. At the port groups' line rate (minimum frames with
 their 20 bytes of preamble and gap) about 8% of slots are free, so a sweep
 takes about 13,000 cycles, far inside the 1,024-tick flow time and the
 16,384-tick bucket time.
@@ -411,9 +414,9 @@ Ordering
   seeing the previous ones, whatever the groups.
 - **Config write against lookups.** A write to a top register or bucket
   applies to every operation after the config frame's own. A slice write
-  applies before the config frame's verdict leaves the block. Headers whose
-  first beat enters a slice after that verdict see it. Earlier headers may
-  see the old or the new value. While a rule change is in progress the
+  applies before any header whose first beat enters that slice after the
+  config frame's verdict reads the rule memories or boundaries, so such
+  headers see it. Earlier headers may see the old or the new value. While a rule change is in progress the
   commit flag is clear, so such headers get the default action.
 - **Relocation or aging against a lookup.** Both are operations in the same
   pipeline, so a lookup sees a moved or deleted entry as it is after every

@@ -65,14 +65,15 @@ module fw_rule (
   assign vec_wdata = write_data;
 
   // VECTOR CAPTURE AND AND
+  // Read data passes only one AND gate before its flop. The register runs
+  // every cycle, and only its value at edge 7 is used.
   logic [127:0] vector;
+  logic [127:0] so_far;
+
+  assign so_far = stage[3] ? '1 : vector;
 
   always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      vector <= {vec_hi_rdata, vec_lo_rdata};
-    end else if (|stage[6:4]) begin
-      vector <= vector & {vec_hi_rdata, vec_lo_rdata};
-    end
+    vector <= so_far & {vec_hi_rdata, vec_lo_rdata};
   end
 
   // PRIORITY ENCODER

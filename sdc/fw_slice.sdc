@@ -1,0 +1,56 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# MODE is func (default) or shift, set by the flow and by each sign-off mode
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+set shifting [expr {$mode eq "shift"}]
+
+# CLOCK
+set period [expr {$shifting ? 20.0 : 7.69}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.23 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# TEST
+# Scan enable and test mode are static in each mode: low in func, high while shifting
+set_case_analysis $shifting [get_ports scan_en]
+set_case_analysis $shifting [get_ports test_mode]
+
+# DRIVERS AND LOADS
+# Timing views are written without a driver on the ports, which the view would fold into every arc
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# HEADER, WEST
+set header_in [get_ports {hdr_valid hdr_first hdr_data[*] hdr_len[*] hdr_port[*]}]
+set_input_delay {*}$outside -max 3.46 $header_in
+set_input_delay {*}$outside -min 0.0 $header_in
+set_output_delay {*}$outside -max 3.08 [get_ports hdr_credit]
+set_output_delay {*}$outside -min 0.0 [get_ports hdr_credit]
+
+# REQUEST AND CONFIG, EAST
+set east_in [get_ports {req_credit cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_allow rst_n}]
+set east_out [get_ports {req_valid req_kind[*] req_key[*] req_swapped req_tcp_flags[*] req_action[*] req_rule[*] req_rule_hit req_len[*]}]
+set_input_delay {*}$outside -max 3.85 $east_in
+set_input_delay {*}$outside -min 0.0 $east_in
+set_output_delay {*}$outside -max 3.85 $east_out
+set_output_delay {*}$outside -min 0.0 $east_out
+
+# SCAN CHAINS
+set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,98 @@
+SHELL := bash
+LEVEL ?= fw_slice
+BUILD ?= build/$(LEVEL)
+THREADS = 8
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+include tools/tools.mk
+-include model/model.mk
+include flow/$(LEVEL).mk
+
+# LIBRARIES
+# A macro's views come from the platform where it has them, else from the kit
+macro_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
+macro_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)/lib/$(1)_$(2).lib))
+
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS = $(foreach m,$(MACROS),$(call macro_lef,$(m))) $(BLOCK_LEFS)
+LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(MACROS),$(call macro_lib,$(m),slow_1p08V_125C)) $(BLOCK_LIBS_SLOW)
+LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(call macro_lib,$(m),typ_1p20V_25C)) $(BLOCK_LIBS_TYP)
+LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(MACROS),$(call macro_lib,$(m),fast_1p32V_m55C)) $(BLOCK_LIBS_FAST)
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Layout stages time at the slow corner
+export LEVEL THREADS PLATFORM_DIR TECH_LEF SC_LEF DONT_USE MACRO_LEFS
+export LIBS = $(LIBS_slow)
+export SDC = sdc/$(LEVEL).sdc
+export BUILD_DIR = $(BUILD)
+
+.PHONY: synth floorplan scan pdn place views images check-floorplan check-floorplan-selftest early
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+# SYNTHESIS
+$(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) | $(BUILD)/logs
+	TOP=$(LEVEL) OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" \
+	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# LAYOUT STAGES
+# Each stage reads the previous checkpoint and writes its own, so a change restarts at the stage that it touches
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl $(SDC)
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl
+
+$(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
+	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/5_place.def: $(BUILD)/5_place.odb
+
+# ABSTRACT AND TIMING VIEWS
+# One session per corner, from the constraints without port drivers, since a session with several
+# corners gives every view the slow clock-to-output
+VIEWS = $(BUILD)/views
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typ.lib $(VIEWS)/$(LEVEL)_fast.lib
+
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
+$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/5_place.odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# PICTURES
+images: $(BUILD)/5_place.def flow/image.tcl
+	mkdir -p doc/images $(BUILD)/reports
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) ROUTING_LAYERS=$(ROUTING_LAYERS) IMAGE=doc/images/$(LEVEL)_placed.png \
+	CONGESTION_IMAGE=doc/images/$(LEVEL)_congestion.png CONGESTION_REPORT=$(BUILD)/reports/5_place_congestion.rpt \
+	$(IMAGE_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/logs/images.log; test $${PIPESTATUS[0]} -eq 0
+
+# CHECKS
+check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl
+	ODB=$< $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+early: $(BUILD)/5_place.def
+	signoff run signoff/$(LEVEL).toml --early $< --out build/signoff_early_$(LEVEL)
+
+check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/cases/break_floorplan.tcl
+	ODB=$< BROKEN_ODB=$(BUILD)/broken_place.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(BUILD)/logs/break_floorplan.log 2>&1
+	if ODB=$(BUILD)/broken_place.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_broken.log 2>&1; then \
+	  echo "the floorplan check passed a broken floorplan"; exit 1; fi
+	grep -E "^FAIL" $(BUILD)/logs/check_floorplan_broken.log
+	grep -q "orientation\|in R0, expected MX\|in MX, expected R0" $(BUILD)/logs/check_floorplan_broken.log
+	grep -q "^FAIL  no cell within" $(BUILD)/logs/check_floorplan_broken.log

@@ -1,0 +1,224 @@
+# Holds a placed database to the floorplan and scan targets of its level. Exits 1 on any miss.
+set level $::env(LEVEL)
+source flow/$level.tcl
+read_db $::env(ODB)
+
+set block [ord::get_db_block]
+set failures 0
+
+proc um {value} {
+  ord::dbu_to_microns $value
+}
+
+proc report {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+proc overlap {box x0 y0 x1 y1} {
+  set w [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set h [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}
+}
+
+# CELLS AND MACROS
+set macros {}
+set cell_area 0.0
+set flops 0
+set scan_flops 0
+set gates 0
+set free_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$master getName]
+  if {[string match sg13g2_sdf* $name]} {
+    incr scan_flops
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+      incr flops
+    }
+  } elseif {[string match sg13g2_df* $name]} {
+    incr flops
+  } elseif {$name eq "sg13g2_slgcp_1"} {
+    incr gates
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} {
+      incr free_gates
+    }
+  }
+}
+
+# UTILISATION
+# Open area is the rows' area less hard blockages, and less the closed share of partial ones
+set row_area 0.0
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows $box
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set closed 0.0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set density [$blockage getMaxDensity]
+  set share [expr {$density > 0 ? 1.0 - $density / 100.0 : 1.0}]
+  set b [$blockage getBBox]
+  foreach box $rows {
+    set closed [expr {$closed + $share * [overlap $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]}]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set open_area [expr {($row_area - $closed) / $dbu / $dbu}]
+set placed [expr {$cell_area / $open_area}]
+puts [format "NOTE  placed utilisation %.1f%% (%.0f um2 of cells over %.0f um2 open to cells)" [expr {100 * $placed}] $cell_area $open_area]
+
+# The target is the starting utilisation: the cells as synthesized, with scan flops, before placement adds buffers
+set report [open $::env(BUILD_DIR)/reports/3_scan_area.txt]
+if {![regexp {^cell_area ([0-9.]+)} [read $report] -> start_area]} {
+  error "no cell area in the scan stage's report"
+}
+close $report
+set utilisation [expr {$start_area / $open_area}]
+report [expr {abs($utilisation - $target_utilisation) <= $utilisation_tolerance}] [format \
+  "starting utilisation %.1f%% (%.0f um2 of cells), target %.0f%% +- %.0f points" \
+  [expr {100 * $utilisation}] $start_area [expr {100 * $target_utilisation}] [expr {100 * $utilisation_tolerance}]]
+
+# MACROS AND KEEP-OUTS
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  report $inside "$name inside the core"
+  report [string match FIRM [$inst getPlacementStatus]] "$name fixed"
+  set expected ""
+  foreach {pattern orientation} $macro_orientations {
+    if {[string match $pattern $name]} {
+      set expected $orientation
+      break
+    }
+  }
+  report [expr {$expected eq [$inst getOrient]}] "$name in [$inst getOrient], expected [expr {$expected eq {} ? {no rule} : $expected}]"
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set m [$macro getBBox]
+    if {[overlap $cell [expr {[$m xMin] - $halo}] [expr {[$m yMin] - $halo}] [expr {[$m xMax] + $halo}] [expr {[$m yMax] + $halo}]] > 0} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+report [expr {[llength $intruders] == 0}] "no cell within the $macro_halo um halo of a macro ([llength $intruders] found[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}])"
+
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+report [expr {$unplaced == 0}] "every instance placed ($unplaced not)"
+
+# PIN SIDES
+set die [$block getDieArea]
+set wrong {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[[$term getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+    set along [um $y]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+    set along [um $y]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+    set along [um $x]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+    set along [um $x]
+  } else {
+    set side none
+    set along 0
+  }
+  foreach rule $pin_sides {
+    lassign $rule pattern expected low high
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  if {$side ne $expected || ($low ne "" && ($along < $low || $along > $high))} {
+    lappend wrong "$name ($side at [format %.1f $along])"
+  }
+}
+report [expr {[llength $wrong] == 0}] "pins on their sides ([llength $wrong] misplaced[expr {[llength $wrong] ? ", such as [lrange $wrong 0 3]" : ""}])"
+
+# SCAN
+report [expr {$flops == 0}] "every flop is a scan flop with its enable connected ($scan_flops scan flops, $flops others)"
+report [expr {$gates >= $least_clock_gates && $free_gates == 0}] "$gates clock gates, each with its test enable connected"
+puts "NOTE  scan chains are not stitched yet, so the target of $scan_chains chains is not checked; scan flops were counted"
+
+# ROUTING LAYERS
+set limits [read [open signoff/$level.limits.toml]]
+regexp {top_layer = "([^"]+)"} $limits -> top_layer
+regexp {top_supply_layer = "([^"]+)"} $limits -> top_supply_layer
+set tech [$block getTech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+report [expr {[lindex [split $routing_layers -] end] eq $top_layer}] "signal routing up to $top_layer ($routing_layers)"
+
+set high_pins {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level && [[$term getNet] getSigType] ni {POWER GROUND}} {
+        lappend high_pins [$term getName]
+      }
+    }
+  }
+}
+report [expr {[llength $high_pins] == 0}] "no signal pin above $top_layer ([llength $high_pins] found)"
+
+set high_supply {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+        lappend high_supply [$layer getName]
+      }
+    }
+  }
+}
+report [expr {[llength $high_supply] == 0}] "no supply wire above $top_supply_layer ([lsort -unique $high_supply])"
+
+puts "$failures failed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,35 @@
+# FLOORPLAN
+# Outline from the first synthesis, at 62% of the area open to cells (see the flow notes)
+set die_width 1405.44
+set die_height 691.74
+set core_margin_x 2.88
+set core_margin_y 3.78
+set macro_halo 10.0
+set pin_access_depth 15.0
+set pin_access_density 50
+
+# PINS
+set pin_layers {Metal3 Metal5}
+set pin_spacing_tracks 2
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 10.0
+
+# PLACEMENT
+set routing_layers Metal2-Metal5
+set place_density 0.70
+
+# CHECKS
+# The outline snaps to rows and sites, and synthesis moves by a percent between runs; one step of K
+# moves a slice by about 1.2 points, so 2 points either way still tell a wrong outline from noise.
+set target_utilisation 0.62
+set utilisation_tolerance 0.02
+set macro_orientations {*u_vec_hi* R0 *u_vec_lo* MX *u_act* R0}
+set pin_sides {{hdr_* west} {* east}}
+set least_clock_gates 1
+set scan_chains 4

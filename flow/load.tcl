@@ -1,0 +1,26 @@
+# SETTINGS
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+# LIBRARIES AND DESIGN
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+if {[info exists previous]} {
+  read_db $build/$previous.odb
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $build/1_synth.v
+  link_design $level
+}
+
+# CONSTRAINTS AND PARASITICS
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)

@@ -1,0 +1,1398 @@
+`timescale 1ns/1ps
+
+module fw_tb;
+
+  import fw_pkg::*;
+  import fw_model_pkg::*;
+  import fw_stimulus_pkg::*;
+
+  // CLOCK AND RESET
+
+  real period_ns;
+  logic clk;
+  logic rst_n;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.69;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DESIGN
+
+  logic        hdr_valid[4];
+  logic        hdr_first[4];
+  logic [63:0] hdr_data[4];
+  logic [10:0] hdr_len[4];
+  logic [2:0]  hdr_port[4];
+  wire         hdr_credit[4];
+  wire         vrd_valid[4];
+  wire         vrd_permit[4];
+  wire [2:0]   vrd_reason[4];
+  wire [2:0]   vrd_class[4];
+  wire [6:0]   vrd_rule[4];
+  wire         vrd_rule_hit[4];
+  wire         vrd_flow_hit[4];
+  wire         vrd_new_flow[4];
+  wire [11:0]  vrd_flow_index[4];
+  wire         vrd_exceed[4];
+  wire [7:0]   vrd_seq[4];
+  wire [19:0]  scan_out;
+
+  fw_top dut (
+    .hdr0_valid (hdr_valid[0]), .hdr0_first (hdr_first[0]), .hdr0_data (hdr_data[0]), .hdr0_len (hdr_len[0]),
+    .hdr0_port (hdr_port[0]), .hdr0_credit (hdr_credit[0]),
+    .vrd0_valid (vrd_valid[0]), .vrd0_permit (vrd_permit[0]), .vrd0_reason (vrd_reason[0]), .vrd0_class (vrd_class[0]),
+    .vrd0_rule (vrd_rule[0]), .vrd0_rule_hit (vrd_rule_hit[0]), .vrd0_flow_hit (vrd_flow_hit[0]),
+    .vrd0_new_flow (vrd_new_flow[0]), .vrd0_flow_index (vrd_flow_index[0]), .vrd0_exceed (vrd_exceed[0]), .vrd0_seq (vrd_seq[0]),
+    .hdr1_valid (hdr_valid[1]), .hdr1_first (hdr_first[1]), .hdr1_data (hdr_data[1]), .hdr1_len (hdr_len[1]),
+    .hdr1_port (hdr_port[1]), .hdr1_credit (hdr_credit[1]),
+    .vrd1_valid (vrd_valid[1]), .vrd1_permit (vrd_permit[1]), .vrd1_reason (vrd_reason[1]), .vrd1_class (vrd_class[1]),
+    .vrd1_rule (vrd_rule[1]), .vrd1_rule_hit (vrd_rule_hit[1]), .vrd1_flow_hit (vrd_flow_hit[1]),
+    .vrd1_new_flow (vrd_new_flow[1]), .vrd1_flow_index (vrd_flow_index[1]), .vrd1_exceed (vrd_exceed[1]), .vrd1_seq (vrd_seq[1]),
+    .hdr2_valid (hdr_valid[2]), .hdr2_first (hdr_first[2]), .hdr2_data (hdr_data[2]), .hdr2_len (hdr_len[2]),
+    .hdr2_port (hdr_port[2]), .hdr2_credit (hdr_credit[2]),
+    .vrd2_valid (vrd_valid[2]), .vrd2_permit (vrd_permit[2]), .vrd2_reason (vrd_reason[2]), .vrd2_class (vrd_class[2]),
+    .vrd2_rule (vrd_rule[2]), .vrd2_rule_hit (vrd_rule_hit[2]), .vrd2_flow_hit (vrd_flow_hit[2]),
+    .vrd2_new_flow (vrd_new_flow[2]), .vrd2_flow_index (vrd_flow_index[2]), .vrd2_exceed (vrd_exceed[2]), .vrd2_seq (vrd_seq[2]),
+    .hdr3_valid (hdr_valid[3]), .hdr3_first (hdr_first[3]), .hdr3_data (hdr_data[3]), .hdr3_len (hdr_len[3]),
+    .hdr3_port (hdr_port[3]), .hdr3_credit (hdr_credit[3]),
+    .vrd3_valid (vrd_valid[3]), .vrd3_permit (vrd_permit[3]), .vrd3_reason (vrd_reason[3]), .vrd3_class (vrd_class[3]),
+    .vrd3_rule (vrd_rule[3]), .vrd3_rule_hit (vrd_rule_hit[3]), .vrd3_flow_hit (vrd_flow_hit[3]),
+    .vrd3_new_flow (vrd_new_flow[3]), .vrd3_flow_index (vrd_flow_index[3]), .vrd3_exceed (vrd_exceed[3]), .vrd3_seq (vrd_seq[3]),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .scan_in (20'd0), .scan_out (scan_out)
+  );
+
+  // BENCH STATE
+
+  TopModel model;
+  Random random;
+  KeyMaker keys;
+  string test_name;
+  int errors;
+  longint watchdog;
+  int header_count;
+
+  // MAC side
+  Header send_queue[4][$];
+  Header current[4];
+  int beat_index[4];
+  int wait_left[4];
+  int credits[4];
+  int issued[4];
+  int started[4];
+  bit before_credit[4];
+  bit junk[4];
+  longint credit_cycle[4][$];
+  longint second_credit[4];
+  longint stall_cycles[4];
+  bit count_stalls;
+
+  // Buffer manager side
+  Header pending[4][$];
+  int seq_expected[4];
+  int verdicts;
+  longint first_verdict;
+  longint last_verdict;
+  bit measure;
+  int measured;
+  int latency_max;
+  bit latency_on;
+  bit credit_check;
+  longint last_beat_cycle[4][$];
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopping after %0d failures", errors);
+      $finish;
+    end
+  endfunction
+
+  // MAC AND BUFFER MANAGER
+
+  function automatic void drive_idle(int g, bit noise);
+    hdr_valid[g] = noise ? 1'(random.range(0, 1)) : 1'b0;
+    hdr_first[g] = 1'(random.range(0, 1));
+    hdr_data[g] = random.next();
+    hdr_len[g] = 11'(random.range(0, 2047));
+    hdr_port[g] = 3'(random.range(0, 7));
+  endfunction
+
+  function automatic void drive(int g);
+    Header h;
+    if (!rst_n) begin
+      credits[g] = 0;
+      issued[g] = 0;
+      started[g] = 0;
+      before_credit[g] = 1;
+      current[g] = null;
+      pending[g].delete();
+      credit_cycle[g].delete();
+      last_beat_cycle[g].delete();
+      seq_expected[g] = 0;
+      drive_idle(g, junk[g]);
+      return;
+    end
+    if (before_credit[g]) begin
+      drive_idle(g, junk[g]);
+      return;
+    end
+    if (current[g] == null && send_queue[g].size() > 0 && cycle >= send_queue[g][0].not_before) begin
+      if (credits[g] > 0) begin
+        current[g] = send_queue[g].pop_front();
+        credits[g]--;
+        started[g]++;
+        beat_index[g] = 0;
+        wait_left[g] = 0;
+      end else if (count_stalls) begin
+        stall_cycles[g]++;
+      end
+    end
+    if (current[g] == null) begin
+      drive_idle(g, 0);
+      return;
+    end
+    h = current[g];
+    if (wait_left[g] > 0) begin
+      wait_left[g]--;
+      drive_idle(g, 0);
+      return;
+    end
+    hdr_valid[g] = 1'b1;
+    hdr_first[g] = beat_index[g] == 0;
+    hdr_data[g] = h.beat(beat_index[g]);
+    hdr_len[g] = beat_index[g] == 0 ? 11'(h.len) : 11'(random.range(0, 2047));
+    hdr_port[g] = beat_index[g] == 0 ? 3'(h.port) : 3'(random.range(0, 7));
+    if (beat_index[g] == 0)
+      h.first_cycle = cycle;
+    if (beat_index[g] == 7) begin
+      h.last_cycle = cycle;
+      h.sent = 1;
+      pending[g].push_back(h);
+      last_beat_cycle[g].push_back(cycle);
+      current[g] = null;
+    end else begin
+      beat_index[g]++;
+      wait_left[g] = h.gap[beat_index[g]];
+    end
+  endfunction
+
+  function automatic Verdict capture(int g);
+    Verdict v;
+    v = new;
+    v.permit = vrd_permit[g];
+    v.reason = vrd_reason[g];
+    v.traffic_class = vrd_class[g];
+    v.rule = vrd_rule[g];
+    v.rule_hit = vrd_rule_hit[g];
+    v.flow_hit = vrd_flow_hit[g];
+    v.new_flow = vrd_new_flow[g];
+    v.flow_index = vrd_flow_index[g];
+    v.exceed = vrd_exceed[g];
+    v.seq = vrd_seq[g];
+    v.cycle = cycle;
+    return v;
+  endfunction
+
+  function automatic void verdict(int g);
+    Header h;
+    Verdict v;
+    string text;
+    if (!rst_n) begin
+      fail($sformatf("group %0d gives a verdict while rst_n is low", g));
+      return;
+    end
+    if ($isunknown({vrd_permit[g], vrd_reason[g], vrd_class[g], vrd_rule[g], vrd_rule_hit[g], vrd_flow_hit[g],
+                    vrd_new_flow[g], vrd_flow_index[g], vrd_exceed[g], vrd_seq[g]}))
+      fail($sformatf("group %0d verdict has unknown bits", g));
+    v = capture(g);
+    if (pending[g].size() == 0) begin
+      fail($sformatf("group %0d gives a verdict with no header waiting: %s", g, v.show()));
+      return;
+    end
+    h = pending[g].pop_front();
+    h.verdict = v;
+    h.done = 1;
+    if (v.seq != 8'(seq_expected[g]))
+      fail($sformatf("%s: seq expected %0d, actual %0d", h.show(), 8'(seq_expected[g]), v.seq));
+    seq_expected[g]++;
+    verdicts++;
+    if (measure) begin
+      if (measured == 0)
+        first_verdict = cycle;
+      last_verdict = cycle;
+      measured++;
+    end
+    if (latency_on && cycle - h.last_cycle > latency_max)
+      latency_max = int'(cycle - h.last_cycle);
+    text = model.check(h, v, cycle);
+    if (text != "")
+      fail($sformatf("%s\n    actual %s\n    %s", h.show(), v.show(), text));
+  endfunction
+
+  function automatic void credit(int g);
+    longint beat;
+    if (!rst_n) begin
+      fail($sformatf("group %0d returns a credit while rst_n is low", g));
+      return;
+    end
+    issued[g]++;
+    credits[g]++;
+    if (issued[g] == 2)
+      second_credit[g] = cycle;
+    if (before_credit[g])
+      before_credit[g] = 0;
+    if (issued[g] - started[g] > 2)
+      fail($sformatf("group %0d has issued %0d credits for %0d headers started since reset", g, issued[g], started[g]));
+    if (issued[g] > 2 && credit_check) begin
+      if (last_beat_cycle[g].size() == 0)
+        fail($sformatf("group %0d returns a credit with no header received", g));
+      else begin
+        beat = last_beat_cycle[g].pop_front();
+        if (cycle - beat > 6)
+          fail($sformatf("group %0d returns a credit %0d cycles after the last beat", g, cycle - beat));
+      end
+    end else if (issued[g] > 2 && last_beat_cycle[g].size() > 0) begin
+      void'(last_beat_cycle[g].pop_front());
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      drive(g);
+      if (vrd_valid[g] === 1'b1)
+        verdict(g);
+      else if (vrd_valid[g] !== 1'b0 && rst_n && !before_credit[g])
+        fail($sformatf("vrd%0d_valid is unknown", g));
+      if (hdr_credit[g] === 1'b1)
+        credit(g);
+    end
+    if (cycle > watchdog) begin
+      $display("BENCH FAIL cycle %0d: watchdog, the test did not finish", cycle);
+      $finish;
+    end
+  end
+
+  // TEST STEPS
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic reset_dut(int length);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+    model.reset(cycle);
+  endtask
+
+  task automatic wait_ready();
+    longint limit;
+    limit = cycle + 2000;
+    while ((issued[0] < 2 || issued[1] < 2 || issued[2] < 2 || issued[3] < 2) && cycle < limit)
+      @(negedge clk);
+    for (int g = 0; g < 4; g++)
+      if (issued[g] < 2)
+        fail($sformatf("group %0d has %0d credits 2000 cycles after reset", g, issued[g]));
+  endtask
+
+  function automatic void send(Header h);
+    h.parse(h.group == 0);
+    h.number = header_count++;
+    send_queue[h.group].push_back(h);
+  endfunction
+
+  function automatic bit idle();
+    for (int g = 0; g < 4; g++)
+      if (send_queue[g].size() > 0 || current[g] != null || pending[g].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    longint stop;
+    stop = cycle + limit;
+    while (!idle() && cycle < stop)
+      @(negedge clk);
+    if (!idle())
+      for (int g = 0; g < 4; g++)
+        if (send_queue[g].size() > 0 || current[g] != null || pending[g].size() > 0)
+          fail($sformatf("group %0d: %0d headers unsent and %0d without a verdict after %0d cycles", g,
+                         send_queue[g].size() + (current[g] != null), pending[g].size(), limit));
+  endtask
+
+  // Lets the queue run down to depth headers, so that the MAC keeps sending
+  task automatic throttle(int g, int depth);
+    while (send_queue[g].size() > depth)
+      @(negedge clk);
+  endtask
+
+  function automatic void configure(bit [15:0] address, bit [63:0] data);
+    send(config_frame(0, address, data));
+  endfunction
+
+  function automatic void set_register(int number, bit [63:0] data);
+    configure({2'b01, 10'd0, 4'(number)}, data);
+  endfunction
+
+  function automatic void set_bucket(int b, bit [63:0] row);
+    configure({2'b10, 5'd0, 9'(b)}, row);
+  endfunction
+
+  function automatic void set_default(int s, bit [15:0] value);
+    configure({2'b00, 2'(s), 12'hC01}, {48'd0, value});
+  endfunction
+
+  function automatic void program_slice(int s, Policy p, Policy previous = null);
+    bit [11:0] addresses[$];
+    bit [63:0] data[$];
+    p.writes(addresses, data, previous);
+    foreach (addresses[i])
+      configure({2'b00, 2'(s), addresses[i]}, data[i]);
+  endfunction
+
+  // Bucket time one tick back from now, so that a written row never lies ahead
+  function automatic int bucket_now();
+    return int'(((cycle - model.reset_cycle) / 128 - 1) & 16383);
+  endfunction
+
+  task automatic start();
+    reset_dut(8);
+    wait_ready();
+  endtask
+
+  // POLICIES
+
+  localparam int B_WEB = 10;
+  localparam int B_SERVICE = 11;
+  localparam int B_PLAIN = 12;
+  localparam int B_CATCH = 13;
+
+  localparam bit [3:0] ANY = 4'b1111;
+
+  function automatic Policy standard_policy();
+    Policy p;
+    p = new;
+    p.bounds[0] = '{32'h0A000000, 32'h0B000000, 32'hC0A80000};
+    p.bounds[1] = '{32'h0A000000, 32'h0B000000, 32'hC0A80000};
+    p.bounds[2] = '{32'd1024, 32'd2000, 32'd60000};
+    p.bounds[3] = '{32'd80, 32'd81, 32'd1024};
+    p.rule(0, 4'b0010, 4'b1000, ANY, 4'b0010, action(1, 1, B_WEB, 3), action(1, 0, 0, 1));
+    p.rule(3, 4'b0010, 4'b1000, ANY, 4'b0100, action(1, 1, B_SERVICE, 2), action(1, 0, 0, 1));
+    p.rule(9, 4'b0100, ANY, ANY, ANY, action(1, 0, B_PLAIN, 4), action(1, 0, B_PLAIN, 4));
+    p.rule(40, 4'b1000, 4'b0010, 4'b0001, ANY, action(0, 0, 0, 5), action(0, 0, 0, 5));
+    p.rule(70, 4'b0001, ANY, ANY, 4'b1000, action(0, 1, 0, 6), action(0, 0, 0, 6));
+    p.rule(127, ANY, ANY, ANY, ANY, action(1, 0, B_CATCH, 7), action(0, 0, 0, 7));
+    p.default_action = action(1, 0, 0, 6);
+    return p;
+  endfunction
+
+  // Another dport split, a changed web action, rule 9 gone, rule 5 new
+  function automatic Policy changed_policy();
+    Policy p;
+    p = standard_policy();
+    p.bounds[3] = '{32'd443, 32'd444, 32'd1024};
+    p.rule(0, 4'b0010, 4'b1000, ANY, 4'b0010, action(1, 0, B_WEB, 1), action(1, 0, 0, 2));
+    p.used[9] = 0;
+    p.rule(5, 4'b0100, ANY, 4'b0110, ANY, action(0, 0, 0, 2), action(0, 0, 0, 3));
+    return p;
+  endfunction
+
+  // TRAFFIC
+
+  function automatic bit [31:0] some_address();
+    case (random.range(0, 5))
+      0: return 32'h09000000 | 32'(random.range(0, 65535));
+      1, 2: return 32'h0A000000 | 32'(random.range(0, 65535));
+      3: return 32'h0B000000 | 32'(random.range(0, 65535));
+      4: return 32'hC0A80000 | 32'(random.range(0, 65535));
+      default: return 32'hC8000000 | 32'(random.range(0, 65535));
+    endcase
+  endfunction
+
+  function automatic bit [15:0] some_port();
+    case (random.range(0, 7))
+      0: return 16'd80;
+      1: return 16'd443;
+      2: return 16'(random.range(0, 79));
+      3: return 16'(random.range(81, 1023));
+      4: return 16'(random.range(1024, 1999));
+      5: return 16'(random.range(2000, 59999));
+      6: return 16'(random.range(60000, 65535));
+      default: return 16'(random.range(0, 65535));
+    endcase
+  endfunction
+
+  // Any frame the parser may meet, with lengths near each limit
+  function automatic Header random_frame(int g, bit harmless_config = 1);
+    Header h;
+    int tags;
+    int ihl;
+    int offset;
+    int l4_at;
+    int len;
+    bit [15:0] fragment;
+    bit [7:0] protocol;
+    bit [7:0] flags;
+    bit [15:0] address;
+    int port;
+    tags = random.range(0, 9) < 7 ? 0 : random.range(1, 2);
+    offset = 14 + 4 * tags;
+    port = random.range(0, 6);
+    case (random.range(0, 19))
+      0: begin
+        if (g == 0 && random.chance(50)) begin
+          case (random.range(0, 2))
+            0: address = 16'hC000 | 16'(random.range(0, 16383));
+            1: address = 16'h4006 | 16'(random.range(0, 9));
+            default: address = {2'b00, 2'(random.range(0, 3)), 12'hC02} | 16'(random.range(0, 1));
+          endcase
+          len = random.chance(30) ? offset + 9 + random.range(0, 1) : random.range(offset + 10, 1518);
+          h = config_frame(g, address, random.next(), 7, len, tags);
+        end else begin
+          h = config_frame(g, 16'h4001, random.next(), port, random.range(offset + 10, 1518), tags);
+        end
+      end
+      1: h = plain(g, random.chance(50) ? 16'h0806 : 16'h86DD, random.range(offset + 2, 1518), port, tags);
+      2: h = plain(g, random.chance(50) ? 16'h8100 : 16'h88A8, random.range(26, 1518), port, 2);
+      default: begin
+        ihl = random.chance(80) ? 5 : random.range(4, 9);
+        fragment = random.chance(85) ? 16'h4000 : (random.chance(50) ? 16'h2000 : 16'(random.range(1, 8191)));
+        protocol = random.chance(45) ? 8'd6 : (random.chance(80) ? 8'd17 : 8'd1);
+        flags = random.chance(60) ? 8'(random.range(0, 255)) : (random.chance(50) ? TCP_SYN : TCP_ACK);
+        l4_at = offset + 4 * ihl;
+        case (random.range(0, 5))
+          0: len = random.range(offset + 17, offset + 21);
+          1: len = random.range(l4_at + 2, l4_at + 5);
+          2: len = random.range(l4_at + 12, l4_at + 15);
+          default: len = random.range(60, 1518);
+        endcase
+        h = ipv4(g, port, some_address(), some_address(), protocol, some_port(), some_port(), flags, len, tags, ihl, fragment);
+        if (random.chance(3))
+          h.bytes[offset] = 8'h65;
+      end
+    endcase
+    return h;
+  endfunction
+
+  // TESTS
+
+  task automatic test_init();
+    Header first[4];
+    Endpoint a;
+    Endpoint b;
+    reset_dut(4);
+    a = endpoint(32'h0A000001, 16'd5000);
+    b = endpoint(32'hC0A80001, 16'd80);
+    first[0] = tcp(0, a, b, TCP_SYN);
+    first[1] = udp(1, a, b);
+    first[2] = plain(2, 16'h0806);
+    first[3] = tcp(3, b, a, TCP_ACK);
+    for (int g = 0; g < 4; g++) begin
+      first[g].note = "first after reset";
+      send(first[g]);
+    end
+    wait_ready();
+    drain();
+    for (int g = 0; g < 4; g++) begin
+      if (!first[g].done)
+        continue;
+      if (first[g].verdict.exceed)
+        fail($sformatf("group %0d: the first header after reset has exceed 1", g));
+      if (first[g].first_cycle != second_credit[g] + 1)
+        fail($sformatf("group %0d: the first header started at cycle %0d, the second credit came at %0d",
+                       g, first[g].first_cycle, second_credit[g]));
+    end
+    for (int i = 0; i < 120; i++)
+      send(random_frame(random.range(0, 3), 1));
+    drain();
+  endtask
+
+  task automatic test_latency();
+    Header h;
+    int g;
+    start();
+    program_slice(0, standard_policy());
+    for (int s = 1; s < 4; s++)
+      set_default(s, action(1, 1, s == 2 ? B_PLAIN : 0, s));
+    set_bucket(B_PLAIN, bucket_row(4000, 8, 300, bucket_now()));
+    set_bucket(B_CATCH, bucket_row(2000, 4, 100, bucket_now()));
+    drain();
+    latency_on = 1;
+    credit_check = 1;
+    for (int g2 = 0; g2 < 4; g2++)
+      last_beat_cycle[g2].delete();
+    for (int i = 0; i < 360; i++) begin
+      g = i % 4;
+      h = random_frame(g, 1);
+      send(h);
+      drain(200);
+      wait_cycles(random.range(0, 3));
+    end
+    latency_on = 0;
+    credit_check = 0;
+    $display("FIGURE verdict_latency_cycles %0d", latency_max);
+    if (latency_max > 24)
+      fail($sformatf("verdict latency %0d cycles, over the 24 allowed", latency_max));
+  endtask
+
+  // Traffic of every kind on every group, from a few hundred flows
+  function automatic void random_traffic(int count, key_t flows[$]);
+    key_t key;
+    Header h;
+    int g;
+    bit [7:0] flags;
+    for (int i = 0; i < count; i++) begin
+      g = random.range(0, 3);
+      if (random.chance(15)) begin
+        h = random_frame(g, 1);
+      end else begin
+        key = flows[random.range(0, flows.size() - 1)];
+        flags = random.chance(40) ? TCP_SYN : 8'(random.range(0, 31));
+        if (key[7:0] == 8'd6)
+          h = random.chance(50) ? tcp(g, client_of(key), server_of(key), flags) : tcp(g, server_of(key), client_of(key), flags);
+        else
+          h = random.chance(50) ? udp(g, client_of(key), server_of(key)) : udp(g, server_of(key), client_of(key));
+      end
+      send(h);
+    end
+  endfunction
+
+  task automatic reset_setup(Policy p, bit full);
+    if (full)
+      program_slice(0, p);
+    else
+      configure(16'h0C00, 0);
+    for (int s = 1; s < 4; s++)
+      set_default(s, action(1, 1, s == 3 ? B_PLAIN : 0, s));
+    set_bucket(B_PLAIN, bucket_row(6000, 8, 200, bucket_now()));
+    set_register(1, {39'd0, 9'd30, 7'd0, 9'd60});
+  endtask
+
+  task automatic test_reset();
+    key_t flows[$];
+    key_t key;
+    Policy p;
+    longint stop;
+    Header h;
+    Header late[4];
+    p = standard_policy();
+    for (int i = 0; i < 200; i++) begin
+      key = keys.base_key(random, random.chance(50) ? 8'd6 : 8'd17);
+      key[23:8] = random.chance(50) ? 16'd80 : 16'(random.range(81, 1023));
+      flows.push_back(key);
+    end
+    start();
+    reset_setup(p, 1);
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(random.range(60, 200), flows);
+      stop = cycle + random.range(40, 600);
+      while (cycle < stop && !idle())
+        @(negedge clk);
+      for (int g = 0; g < 4; g++)
+        junk[g] = random.chance(50);
+      $display("reset %0d at cycle %0d: %0d %0d %0d %0d headers waiting", round, cycle,
+               pending[0].size(), pending[1].size(), pending[2].size(), pending[3].size());
+      for (int g = 0; g < 4; g++)
+        send_queue[g].delete();
+      reset_dut(4);
+      for (int g = 0; g < 4; g++) begin
+        late[g] = random.chance(50) ? udp(g, client_of(flows[0]), server_of(flows[0])) : plain(g, 16'h0806);
+        late[g].note = "first after reset";
+        send(late[g]);
+      end
+      wait_cycles(random.range(0, 400));
+      for (int g = 0; g < 4; g++)
+        junk[g] = 0;
+      wait_ready();
+      drain();
+      for (int g = 0; g < 4; g++)
+        if (late[g].first_cycle != second_credit[g] + 1)
+          fail($sformatf("group %0d: the first header started at cycle %0d, the second credit came at %0d",
+                         g, late[g].first_cycle, second_credit[g]));
+      // Flows from before the reset must be gone, and the old rules come back on a bare commit
+      for (int i = 0; i < 8; i++) begin
+        key = flows[random.range(0, flows.size() - 1)];
+        h = key[7:0] == 8'd6 ? tcp(i % 4, client_of(key), server_of(key), TCP_ACK) : udp(i % 4, server_of(key), client_of(key));
+        send(h);
+      end
+      drain();
+      reset_setup(p, 0);
+      drain();
+    end
+  endtask
+
+  task automatic test_config();
+    Policy old_policy;
+    Policy new_policy;
+    Policy other[4];
+    bit [11:0] addresses[$];
+    bit [63:0] data[$];
+    Header traffic[$];
+    Header h;
+    RuleResult was;
+    RuleResult will;
+    int hits[4];
+    int seen_old;
+    int seen_default;
+    int seen_new;
+    int kind;
+    Endpoint a;
+    Endpoint b;
+    old_policy = standard_policy();
+    new_policy = changed_policy();
+    start();
+    program_slice(0, old_policy);
+    set_bucket(B_WEB, bucket_row(100000, 4000, 1000, bucket_now()));
+    drain();
+
+    // Rule sets for slices 1 to 3, written through group 0
+    for (int s = 1; s < 4; s++) begin
+      other[s] = standard_policy();
+      other[s].rule(1, 4'b0001, ANY, ANY, 4'(1 << s), action(1, 0, 0, s), action(1, 0, 0, s));
+      other[s].default_action = action(0, 0, 0, 0);
+      program_slice(s, other[s]);
+    end
+    drain();
+    for (int i = 0; i < 160; i++)
+      send(random_frame(1 + i % 3, 0));
+    drain();
+    for (int s = 1; s < 4; s++) begin
+      a = endpoint(32'h09000005, 16'd3000);
+      b = endpoint(32'hC0A80009, s == 1 ? 16'd80 : (s == 2 ? 16'd100 : 16'd2000));
+      h = udp(s, a, b);
+      send(h);
+      drain();
+      if (!h.verdict.rule_hit || h.verdict.rule != 1)
+        fail($sformatf("slice %0d: the rule written through group 0 did not match (rule_hit %0d, rule %0d)",
+                       s, h.verdict.rule_hit, h.verdict.rule));
+    end
+
+    // Rule change on port 7 of group 0 while ports 0 to 6 send traffic
+    new_policy.writes(addresses, data, old_policy);
+    $display("rule change of %0d frames", addresses.size());
+    foreach (addresses[i]) begin
+      for (int t = 0; t < 3; t++) begin
+        kind = random.range(0, 2);
+        a = endpoint(some_address(), some_port());
+        b = endpoint(32'hC0A80000 | 32'(random.range(0, 255)), random.chance(60) ? 16'(random.choose(79, 80, 443)) : some_port());
+        a.addr = random.chance(70) ? 32'h0A000000 | 32'(random.range(0, 255)) : a.addr;
+        h = kind == 0 ? tcp(0, a, b, TCP_SYN, 64, random.range(0, 6)) :
+            kind == 1 ? udp(0, a, b, 64, random.range(0, 6)) :
+                        ipv4(0, random.range(0, 6), a.addr, b.addr, 8'd1, 0, 0, 0);
+        h.note = "during rule change";
+        send(h);
+        traffic.push_back(h);
+      end
+      configure({4'b0000, addresses[i]}, data[i]);
+      throttle(0, 4);
+    end
+    for (int t = 0; t < 40; t++) begin
+      a = endpoint(32'h0A000000 | 32'(random.range(0, 255)), some_port());
+      b = endpoint(32'hC0A80000 | 32'(random.range(0, 255)), 16'(random.choose(79, 80, 443)));
+      h = udp(0, a, b, 64, random.range(0, 6));
+      send(h);
+      traffic.push_back(h);
+    end
+    drain();
+    seen_old = 0;
+    seen_default = 0;
+    seen_new = 0;
+    foreach (traffic[i]) begin
+      h = traffic[i];
+      if (!h.done)
+        continue;
+      was = old_policy.decide(h);
+      will = new_policy.decide(h);
+      if (same_policy(h.verdict, was, h))
+        seen_old++;
+      else if (same_policy(h.verdict, will, h))
+        seen_new++;
+      else if (!h.verdict.rule_hit && h.verdict.traffic_class == old_policy.default_action[13:11])
+        seen_default++;
+      else
+        fail($sformatf("%s: the verdict (%s) is neither the old policy's, the default action's nor the new policy's",
+                       h.show(), h.verdict.show()));
+    end
+    $display("during the rule change: %0d verdicts of the old policy, %0d of the default action, %0d of the new policy",
+             seen_old, seen_default, seen_new);
+    if (seen_default == 0 || seen_new == 0)
+      fail("the rule change was not seen in all three phases");
+
+    // Refused frames change nothing
+    for (int g = 1; g < 4; g++) begin
+      send(config_frame(g, 16'h4001, 64'h0001_0001));
+      send(config_frame(g, {2'b10, 5'd0, 9'(B_WEB)}, bucket_row(0, 0, 0, 0)));
+      send(config_frame(g, {2'b00, 2'(g), 12'hC01}, 64'd0));
+      send(config_frame(g, {2'b00, 2'd0, 12'hC01}, 64'd0));
+    end
+    for (int p = 0; p < 7; p++) begin
+      send(config_frame(0, 16'h4001, 64'h0001_0001, p));
+      send(config_frame(0, {2'b10, 5'd0, 9'(B_WEB)}, bucket_row(0, 0, 0, 0), p));
+      send(config_frame(0, {2'b00, 2'd1, 12'h400}, 64'd0, p));
+    end
+    send(config_frame(0, {2'b10, 5'd0, 9'(B_WEB)}, bucket_row(0, 0, 0, 0), 7, 23));
+    send(config_frame(0, {2'b00, 2'd2, 12'h400}, 64'd0, 7, 31, 2));
+    drain();
+    for (int i = 0; i < 200; i++)
+      send(random_frame(random.range(0, 3), 1));
+    for (int i = 0; i < 40; i++) begin
+      a = endpoint(32'h0A000000 | 32'(random.range(0, 255)), 16'(random.range(1024, 65535)));
+      b = endpoint(32'hC0A80000 | 32'(random.range(0, 255)), 16'd80);
+      send(tcp(0, a, b, TCP_SYN, 1500));
+    end
+    drain();
+  endtask
+
+  function automatic bit same_policy(Verdict v, RuleResult r, Header h);
+    if (v.rule_hit != r.hit || v.rule != (r.hit ? r.rule : 7'd0))
+      return 0;
+    return v.traffic_class == r.action[13:11];
+  endfunction
+
+  // TCP STATE
+
+  task automatic exchange(Header h, bit [2:0] reason, bit permit, string what);
+    send(h);
+    drain();
+    if (!h.done)
+      return;
+    if (h.verdict.reason != reason || h.verdict.permit != permit)
+      fail($sformatf("%s: %s expected reason %0d permit %0d, actual %s", h.show(), what, reason, permit, h.verdict.show()));
+  endtask
+
+  task automatic test_tcp();
+    Endpoint client;
+    Endpoint server;
+    Header h;
+    Header syn;
+    Header again;
+    bit [11:0] first_index;
+    start();
+    program_slice(0, standard_policy());
+    set_default(1, action(0, 0, 0, 0));
+    set_register(0, 64'd63);
+    set_register(1, {39'd0, 9'd10, 7'd0, 9'd40});
+    drain();
+
+    // Handshake, data, FIN from the initiator first, then reuse of the entry
+    client = endpoint(32'h0A000010, 16'd40000);
+    server = endpoint(32'hC0A80010, 16'd80);
+    syn = tcp(0, client, server, TCP_SYN);
+    exchange(syn, REASON_FLOW, 1, "SYN");
+    first_index = syn.verdict.flow_index;
+    if (!syn.verdict.new_flow)
+      fail("the SYN did not open a flow");
+    exchange(tcp(1, server, client, TCP_SYN | TCP_ACK), REASON_FLOW, 1, "SYN-ACK on the other group");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_FLOW, 1, "ACK");
+    exchange(tcp(1, server, client, TCP_ACK, 1500), REASON_FLOW, 1, "reply data");
+    exchange(tcp(0, client, server, TCP_ACK, 900), REASON_FLOW, 1, "data");
+    exchange(tcp(0, client, server, TCP_FIN | TCP_ACK), REASON_FLOW, 1, "FIN from the initiator");
+    exchange(tcp(1, server, client, TCP_ACK), REASON_FLOW, 1, "ACK after FIN");
+    exchange(tcp(1, server, client, TCP_FIN | TCP_ACK), REASON_FLOW, 1, "FIN from the responder");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_STATE, 0, "ACK after close");
+    exchange(tcp(1, server, client, TCP_ACK), REASON_DEFAULT, 0, "reply after close");
+    again = tcp(0, client, server, TCP_SYN);
+    exchange(again, REASON_FLOW, 1, "SYN after close");
+    if (!again.verdict.new_flow || again.verdict.flow_index != first_index)
+      fail($sformatf("the closed entry at 0x%03h was not reused: %s", first_index, again.verdict.show()));
+
+    // FIN from the responder first
+    client = endpoint(32'h0A000011, 16'd40001);
+    exchange(tcp(0, client, server, TCP_SYN), REASON_FLOW, 1, "SYN");
+    exchange(tcp(1, server, client, TCP_SYN | TCP_ACK), REASON_FLOW, 1, "SYN-ACK");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_FLOW, 1, "ACK");
+    exchange(tcp(1, server, client, TCP_FIN | TCP_ACK), REASON_FLOW, 1, "FIN from the responder");
+    exchange(tcp(1, server, client, TCP_FIN | TCP_ACK), REASON_FLOW, 1, "second FIN from the responder");
+    exchange(tcp(0, client, server, TCP_FIN | TCP_ACK), REASON_FLOW, 1, "FIN from the initiator");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_STATE, 0, "ACK after close");
+
+    // RST from either side, in several states
+    client = endpoint(32'h0A000012, 16'd40002);
+    exchange(tcp(0, client, server, TCP_SYN), REASON_FLOW, 1, "SYN");
+    exchange(tcp(1, server, client, TCP_RST | TCP_ACK), REASON_FLOW, 1, "RST from the responder");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_STATE, 0, "ACK after RST");
+    client = endpoint(32'h0A000013, 16'd40003);
+    exchange(tcp(0, client, server, TCP_SYN), REASON_FLOW, 1, "SYN");
+    exchange(tcp(1, server, client, TCP_SYN | TCP_ACK), REASON_FLOW, 1, "SYN-ACK");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_FLOW, 1, "ACK");
+    exchange(tcp(0, client, server, TCP_RST), REASON_FLOW, 1, "RST from the initiator");
+    exchange(tcp(1, server, client, TCP_ACK), REASON_DEFAULT, 0, "reply after RST");
+
+    // Headers that may not open a flow
+    client = endpoint(32'h0A000014, 16'd40004);
+    exchange(tcp(0, client, server, TCP_ACK), REASON_STATE, 0, "bare ACK with no flow");
+    exchange(tcp(0, client, server, TCP_SYN | TCP_ACK), REASON_STATE, 0, "SYN-ACK with no flow");
+    exchange(tcp(0, client, server, TCP_RST), REASON_STATE, 0, "RST with no flow");
+    exchange(tcp(0, client, server, TCP_FIN), REASON_STATE, 0, "FIN with no flow");
+    exchange(tcp(0, client, server, TCP_SYN | TCP_FIN), REASON_STATE, 0, "SYN-FIN with no flow");
+    exchange(tcp(0, client, server, TCP_SYN), REASON_FLOW, 1, "SYN after the refused ones");
+
+    // Short and long timeouts: 64-cycle ticks, 10 and 40 ticks
+    client = endpoint(32'h0A000015, 16'd40005);
+    exchange(tcp(0, client, server, TCP_SYN), REASON_FLOW, 1, "SYN");
+    exchange(tcp(1, server, client, TCP_SYN | TCP_ACK), REASON_FLOW, 1, "SYN-ACK");
+    exchange(tcp(0, client, server, TCP_ACK), REASON_FLOW, 1, "ACK");
+    h = tcp(0, endpoint(32'h0A000016, 16'd40006), server, TCP_SYN);
+    exchange(h, REASON_FLOW, 1, "SYN left half open");
+    send(udp(0, endpoint(32'h0A000017, 16'd40007), endpoint(32'hC0A80010, 16'd53)));
+    send(udp(0, endpoint(32'h0A000018, 16'd40008), endpoint(32'hC0A80010, 16'd53)));
+    drain();
+    send(udp(1, endpoint(32'hC0A80010, 16'd53), endpoint(32'h0A000018, 16'd40008)));
+    drain();
+    wait_cycles(64 * 14);
+    exchange(tcp(0, client, server, TCP_ACK), REASON_FLOW, 1, "established flow after the short timeout");
+    exchange(tcp(0, endpoint(32'h0A000016, 16'd40006), server, TCP_ACK), REASON_STATE, 0, "half-open flow after the short timeout");
+    send(udp(1, endpoint(32'hC0A80010, 16'd53), endpoint(32'h0A000017, 16'd40007)));
+    send(udp(1, endpoint(32'hC0A80010, 16'd53), endpoint(32'h0A000018, 16'd40008)));
+    drain();
+    wait_cycles(64 * 44);
+    exchange(tcp(0, client, server, TCP_ACK), REASON_STATE, 0, "established flow after the long timeout");
+
+    // Back to back on two groups, in either order, and many flows at once
+    for (int i = 0; i < 24; i++) begin
+      client = endpoint(32'h0A000100 + i, 16'(41000 + i));
+      send(tcp(0, client, server, TCP_SYN));
+      send(tcp(1, server, client, TCP_SYN | TCP_ACK));
+      send(tcp(0, client, server, TCP_ACK));
+      send(tcp(1, server, client, TCP_ACK));
+      send(tcp(random.range(0, 1) == 0 ? 0 : 1, i % 2 ? client : server, i % 2 ? server : client, i % 3 ? TCP_FIN : TCP_RST));
+    end
+    drain();
+    for (int i = 0; i < 300; i++) begin
+      client = endpoint(32'h0A000100 + random.range(0, 40), 16'(41000 + random.range(0, 40)));
+      if (random.chance(50))
+        send(tcp(0, client, server, 8'(random.range(0, 31))));
+      else
+        send(tcp(1, server, client, 8'(random.range(0, 31))));
+    end
+    drain();
+  endtask
+
+  // BUCKETS
+
+  task automatic test_bucket();
+    Header cfg;
+    Header after[3];
+    int gap_seen[8];
+    int len;
+    int bucket;
+    Endpoint a;
+    Endpoint b;
+    int exceed_count[4];
+    int seen;
+    start();
+    for (int s = 1; s < 4; s++)
+      set_default(s, action(1, 0, 20, s));
+    drain();
+
+    // A bucket write, then lookups on it in the next slots
+    a = endpoint(32'h0A000001, 16'd1111);
+    b = endpoint(32'hC0A80001, 16'd2222);
+    len = 100;
+    foreach (gap_seen[i])
+      gap_seen[i] = 0;
+    for (int round = 0; round < 48; round++) begin
+      cfg = config_frame(0, {2'b10, 5'd0, 9'd20}, bucket_row(round % 3 == 0 ? 16 * len : (round % 3 == 1 ? 0 : 16 * len * 2),
+                                                                  400, 0, bucket_now()));
+      send(cfg);
+      for (int g = 1; g < 4; g++) begin
+        after[g - 1] = udp(g, a, b, len);
+        after[g - 1].not_before = cycle + 1 + (round % 4) - g / 2;
+        send(after[g - 1]);
+      end
+      drain();
+      for (int i = 0; i < 3; i++)
+        if (after[i].done && after[i].verdict.cycle > cfg.verdict.cycle && after[i].verdict.cycle - cfg.verdict.cycle < 8)
+          gap_seen[after[i].verdict.cycle - cfg.verdict.cycle]++;
+    end
+    $display("lookups after a bucket write, by verdict distance 1 to 7: %0d %0d %0d %0d %0d %0d %0d",
+             gap_seen[1], gap_seen[2], gap_seen[3], gap_seen[4], gap_seen[5], gap_seen[6], gap_seen[7]);
+    if (gap_seen[2] == 0 || gap_seen[4] == 0)
+      fail("no lookup came in the first and second slots after a bucket write");
+
+    // One bucket from groups 0 and 2 in alternate slots, all groups busy
+    set_default(0, action(1, 0, 21, 0));
+    set_default(1, action(1, 0, 22, 1));
+    set_default(2, action(1, 0, 21, 2));
+    set_default(3, action(1, 0, 22, 3));
+    set_bucket(21, bucket_row(16 * 64 * 20, 40, 200, bucket_now()));
+    set_bucket(22, bucket_row(16 * 64 * 10, 20, 900, bucket_now()));
+    drain();
+    for (int i = 0; i < 240; i++)
+      for (int g = 0; g < 4; g++)
+        send(udp(g, a, b, random.range(60, 200)));
+    drain();
+
+    // All four groups on one bucket
+    for (int g = 0; g < 4; g++)
+      set_default(g, action(1, 0, 23, g));
+    set_bucket(23, bucket_row(16 * 1500, 60, 3000, bucket_now()));
+    drain();
+    for (int g = 0; g < 4; g++)
+      exceed_count[g] = 0;
+    for (int i = 0; i < 300; i++)
+      for (int g = 0; g < 4; g++)
+        send(udp(g, a, b, random.range(60, 400)));
+    drain();
+    $display("exceed in the model so far: %0d, tick offsets left %0d", model.count_exceed, model.beta_count());
+    if (model.count_exceed == 0)
+      fail("no header exceeded its bucket");
+  endtask
+
+  // FLOOD
+
+  task automatic test_flood();
+    Endpoint server;
+    Endpoint client;
+    Header legit;
+    Header h;
+    Header flood[$];
+    key_t base;
+    key_t key;
+    int inserted;
+    int refused_exceed;
+    start();
+    set_register(0, 64'd31);
+    set_register(1, {39'd0, 9'd16, 7'd0, 9'd64});
+    set_register(4, {40'd0, 8'd4, 16'd64});
+    set_default(0, action(1, 1, 0, 3));
+    set_default(2, action(1, 1, 30, 1));
+    set_default(3, action(1, 1, 31, 2));
+    set_bucket(30, bucket_row(16 * 64 * 6, 6, 4, bucket_now()));
+    set_bucket(31, bucket_row(16 * 400 * 10, 300, 0, bucket_now()));
+    drain();
+
+    // SYN flood on group 2, random source ports, with a legitimate flow in the middle
+    server = endpoint(32'hC0A80033, 16'd80);
+    count_stalls = 0;
+    for (int i = 0; i < 600; i++) begin
+      client = endpoint(32'h0A000000 | 32'(random.range(0, 65535)), 16'(random.range(1024, 65535)));
+      h = tcp(2, client, server, TCP_SYN);
+      send(h);
+      flood.push_back(h);
+      if (i == 300) begin
+        legit = tcp(0, endpoint(32'h0A0A0A0A, 16'd33333), server, TCP_SYN);
+        legit.note = "legitimate";
+        send(legit);
+      end
+      throttle(2, 4);
+    end
+    drain();
+    if (!legit.done || !legit.verdict.new_flow)
+      fail("the legitimate flow started during the flood was not tracked");
+    inserted = 0;
+    refused_exceed = 0;
+    foreach (flood[i])
+      if (flood[i].done) begin
+        if (flood[i].verdict.new_flow)
+          inserted++;
+        if (flood[i].verdict.reason == REASON_UNTRACKED && flood[i].verdict.exceed)
+          refused_exceed++;
+      end
+    $display("flood: %0d of %0d SYNs inserted, %0d refused and over the bucket", inserted, flood.size(), refused_exceed);
+    if (refused_exceed == 0)
+      fail("no SYN refused by admission was policed over its bucket");
+    if (inserted > 4 + (flood[flood.size() - 1].verdict.cycle - flood[0].verdict.cycle) / 64 + 2)
+      fail($sformatf("admission let %0d flood flows in", inserted));
+
+    // The flood's entries are gone after the short timeout
+    wait_cycles(32 * 20);
+    foreach (flood[i])
+      if (flood[i].done && flood[i].verdict.new_flow) begin
+        h = tcp(2, endpoint(flood[i].src_addr, flood[i].src_port), server, TCP_ACK);
+        send(h);
+        drain();
+        if (h.verdict.reason != REASON_STATE)
+          fail($sformatf("flood flow %026h is still tracked after the short timeout", flood[i].key));
+      end
+
+    // A full stash refuses, and the refused headers still drain the bucket
+    base = keys.base_key(random, 8'd17);
+    for (int i = 0; i < 24; i++) begin
+      key = i == 0 ? base : keys.alike(base, random);
+      h = udp(3, client_of(key), server_of(key), 400);
+      send(h);
+      flood.push_back(h);
+    end
+    drain();
+    refused_exceed = 0;
+    for (int i = flood.size() - 24; i < flood.size(); i++)
+      if (flood[i].done && flood[i].verdict.reason == REASON_UNTRACKED && flood[i].verdict.exceed)
+        refused_exceed++;
+    if (refused_exceed == 0)
+      fail("no header refused by a full stash was policed over its bucket");
+  endtask
+
+  // REPLIES
+
+  task automatic test_reply();
+    Endpoint clients[$];
+    Endpoint server;
+    Header replies[$];
+    Header h;
+    int flood_exceed;
+    start();
+    set_default(0, action(1, 1, 40, 2));
+    set_default(1, action(1, 0, 41, 7));
+    set_default(2, action(1, 0, 41, 7));
+    set_bucket(40, bucket_row(4000 * 256, 4000, 60000, bucket_now()));
+    set_bucket(41, bucket_row(16 * 64 * 4, 4, 2, bucket_now()));
+    drain();
+    server = endpoint(32'hC0A80044, 16'd80);
+    for (int i = 0; i < 16; i++) begin
+      clients.push_back(endpoint(32'h0A000040 + i, 16'(50000 + i)));
+      send(tcp(0, clients[i], server, TCP_SYN));
+    end
+    drain();
+    count_stalls = 0;
+    for (int round = 0; round < 30; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        h = tcp(1, server, clients[i], round == 0 ? TCP_SYN | TCP_ACK : TCP_ACK, 200);
+        h.note = "reply";
+        send(h);
+        replies.push_back(h);
+        if (round > 0 && i % 4 == 0)
+          send(tcp(0, clients[i], server, TCP_ACK, 64));
+        send(udp(2, endpoint(32'h0B000000 | 32'(random.range(0, 65535)), 16'(random.range(1024, 65535))), server, 200));
+      end
+      throttle(1, 6);
+    end
+    drain();
+    foreach (replies[i]) begin
+      h = replies[i];
+      if (h.done && (h.verdict.reason != REASON_FLOW || !h.verdict.permit || h.verdict.exceed))
+        fail($sformatf("%s: a reply was not passed on its flow's bucket: %s", h.show(), h.verdict.show()));
+    end
+    flood_exceed = model.count_exceed;
+    $display("replies %0d, headers over a bucket %0d", replies.size(), flood_exceed);
+    if (flood_exceed == 0)
+      fail("the catch-all flood never exceeded its bucket");
+  endtask
+
+  // AGING
+
+  task automatic test_aging();
+    key_t key;
+    key_t used[key_t];
+    Header h;
+    Header late[$];
+    longint fill_end;
+    int missing;
+    int g;
+    start();
+    set_register(0, 64'd63);
+    set_register(1, {39'd0, 9'd90, 7'd0, 9'd200});
+    for (int s = 0; s < 4; s++)
+      set_default(s, action(1, 1, 0, s));
+    drain();
+
+    // Every row of every way, then the stash, then refusals
+    count_stalls = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        do
+          key = keys.in_row(keys.base_key(random, 8'd17), w, r);
+        while (used.exists(key));
+        used[key] = 1;
+        h = udp((r + w) % 4, client_of(key), server_of(key));
+        h.note = $sformatf("fill way %0d row %0d", w, r);
+        send(h);
+        late.push_back(h);
+        if (r % 64 == 63)
+          throttle((r + w) % 4, 8);
+      end
+      // Every row of this way must be taken before keys for the next way go out
+      drain();
+    end
+    for (int i = 0; i < 12; i++) begin
+      key = keys.base_key(random, 8'd17);
+      h = udp(i % 4, client_of(key), server_of(key));
+      h.note = "past a full table";
+      send(h);
+      drain();
+    end
+    fill_end = cycle;
+    missing = 0;
+    foreach (late[i])
+      if (late[i].done && late[i].verdict.flow_index != {1'b0, 2'(i / ROWS), 9'(i % ROWS)})
+        missing++;
+    if (missing > 0)
+      fail($sformatf("%0d fill flows did not land in their chosen row", missing));
+    $display("table filled at cycle %0d, stash inserts %0d, untracked %0d", fill_end, model.count_stash_inserts, model.count_untracked);
+    if (model.count_stash_inserts != 8 || model.count_untracked != 4)
+      fail("the full table did not fill the stash and then refuse");
+
+    // Past the short timeout, new flows at 10% load are tracked at once
+    wait_cycles(64 * 93);
+    late.delete();
+    for (int i = 0; i < 150; i++) begin
+      key = keys.base_key(random, random.chance(50) ? 8'd6 : 8'd17);
+      g = i % 4;
+      h = key[7:0] == 8'd6 ? tcp(g, client_of(key), server_of(key), TCP_SYN) : udp(g, client_of(key), server_of(key));
+      send(h);
+      late.push_back(h);
+      wait_cycles(20);
+    end
+    drain();
+    foreach (late[i])
+      if (late[i].done && !late[i].verdict.new_flow)
+        fail($sformatf("%s: a new flow at 10%% load was not tracked: %s", late[i].show(), late[i].verdict.show()));
+    aging_bucket_wrap();
+  endtask
+
+  // An idle bucket keeps its refill over the 16,384-tick bucket time
+  task automatic aging_bucket_wrap();
+    Header h;
+    longint ticks;
+    int wrap_cycles;
+    if (!$value$plusargs("wrap=%d", wrap_cycles))
+      wrap_cycles = 0;
+    if (wrap_cycles == 0) begin
+      $display("bucket time wrap: not run (+wrap=CYCLES runs it; it needs 2,097,152 idle cycles)");
+      return;
+    end
+    set_default(1, action(1, 0, 50, 1));
+    set_bucket(50, bucket_row(0, 8, 1, bucket_now()));
+    drain();
+    wait_cycles(wrap_cycles);
+    h = udp(1, endpoint(32'h0A000001, 16'd1), endpoint(32'hC0A80001, 16'd2), 64);
+    send(h);
+    drain();
+    if (h.verdict.exceed)
+      fail("an idle bucket lost its refill over the bucket time wrap");
+  endtask
+
+  // STASH
+
+  task automatic test_stash();
+    key_t base;
+    key_t family[$];
+    key_t live[$];
+    Header h;
+    int table_count;
+    int stash_count;
+    bit [11:0] seen[$];
+    bit [11:0] where[$];
+    int closed;
+    start();
+    set_register(0, 64'd63);
+    set_register(1, {39'd0, 9'd200, 7'd0, 9'd400});
+    set_default(0, action(1, 1, 0, 1));
+    set_default(1, action(1, 1, 0, 2));
+    drain();
+    base = keys.base_key(random, 8'd6);
+    for (int i = 0; i < 14; i++) begin
+      family.push_back(i == 0 ? base : keys.alike(base, random));
+      for (int w = 0; w < WAYS; w++)
+        if (model.hash.row(family[i], w) != model.hash.row(base, w))
+          fail("a key from the null space does not share the rows");
+    end
+
+    // Four ways, eight stash slots, then untracked
+    for (int i = 0; i < 14; i++) begin
+      h = tcp(i % 2, client_of(family[i]), server_of(family[i]), TCP_SYN);
+      send(h);
+      drain();
+      if (i < 4 && h.verdict.flow_index != {1'b0, 2'(i), 9'(model.hash.row(base, i))})
+        fail($sformatf("flow %0d went to 0x%03h, not way %0d", i, h.verdict.flow_index, i));
+      if (i >= 4 && i < 12 && h.verdict.flow_index != {1'b1, 8'd0, 3'(i - 4)})
+        fail($sformatf("flow %0d went to 0x%03h, not stash slot %0d", i, h.verdict.flow_index, i - 4));
+      if (i >= 12 && h.verdict.reason != REASON_UNTRACKED)
+        fail($sformatf("flow %0d with a full stash: %s", i, h.verdict.show()));
+      if (i < 12)
+        live.push_back(family[i]);
+    end
+
+    // Each round: after the chain has settled every flow is found in a place
+    // of its own, the four rows are full, then two flows in rows are closed
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(400);
+      seen.delete();
+      where.delete();
+      table_count = 0;
+      stash_count = 0;
+      foreach (live[i]) begin
+        h = tcp(0, client_of(live[i]), server_of(live[i]), TCP_ACK);
+        send(h);
+        drain();
+        where.push_back(h.verdict.flow_index);
+        if (!h.verdict.flow_hit) begin
+          fail($sformatf("flow %026h was lost: %s", live[i], h.verdict.show()));
+          continue;
+        end
+        if (seen.find_first_index(x) with (x == h.verdict.flow_index).size() > 0)
+          fail($sformatf("flow %026h is at 0x%03h, where another flow is", live[i], h.verdict.flow_index));
+        seen.push_back(h.verdict.flow_index);
+        if (h.verdict.flow_index[11])
+          stash_count++;
+        else
+          table_count++;
+      end
+      $display("round %0d: %0d flows in the table, %0d in the stash", round, table_count, stash_count);
+      if (table_count != (live.size() < 4 ? live.size() : 4))
+        fail($sformatf("%0d flows in the table while %0d flows share its four rows", table_count, live.size()));
+      if (round == 3)
+        break;
+
+      closed = 0;
+      for (int i = live.size() - 1; i >= 0 && closed < 2; i--)
+        if (!where[i][11]) begin
+          send(tcp(1, server_of(live[i]), client_of(live[i]), TCP_RST));
+          live.delete(i);
+          closed++;
+        end
+      drain();
+      // A lookup among the rows deletes the closed entries, which lets relocation start again
+      send(tcp(0, client_of(family[13]), server_of(family[13]), TCP_ACK));
+      drain();
+    end
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    int per_group;
+    key_t recent[4][$];
+    key_t key;
+    Header h;
+    int choice;
+    int tracked_new;
+    int tried_new;
+    start();
+    program_slice(0, standard_policy());
+    for (int s = 1; s < 4; s++)
+      set_default(s, action(1, 1, s == 2 ? B_PLAIN : 0, s));
+    set_register(0, 64'd63);
+    set_register(1, {39'd0, 9'd6, 7'd0, 9'd16});
+    set_bucket(B_WEB, bucket_row(16 * 1500 * 40, 2000, 30000, bucket_now()));
+    set_bucket(B_SERVICE, bucket_row(16 * 600 * 10, 60, 3000, bucket_now()));
+    set_bucket(B_PLAIN, bucket_row(16 * 900 * 10, 60, 5000, bucket_now()));
+    set_bucket(B_CATCH, bucket_row(16 * 300 * 10, 40, 2000, bucket_now()));
+    drain();
+    if (!$value$plusargs("headers=%d", per_group))
+      per_group = 6000;
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 16; i++) begin
+        key = keys.base_key(random, 8'd17);
+        recent[g].push_back(key);
+      end
+    measured = 0;
+    count_stalls = 0;
+    for (int i = 0; i < per_group; i++) begin
+      if (i == 40) begin
+        measure = 1;
+        count_stalls = 1;
+        for (int g = 0; g < 4; g++)
+          stall_cycles[g] = 0;
+      end
+      for (int g = 0; g < 4; g++) begin
+        choice = random.range(0, 99);
+        if (choice < 55) begin
+          key = keys.base_key(random, random.chance(50) ? 8'd6 : 8'd17);
+          key[23:8] = g == 0 ? (random.chance(50) ? 16'd80 : 16'(random.range(81, 1023))) : key[23:8];
+          recent[g].push_back(key);
+          if (recent[g].size() > 64)
+            void'(recent[g].pop_front());
+          h = key[7:0] == 8'd6 ? tcp(g, client_of(key), server_of(key), TCP_SYN, random.range(60, 1518))
+                               : udp(g, client_of(key), server_of(key), random.range(60, 1518));
+        end else if (choice < 85) begin
+          key = recent[g][random.range(0, recent[g].size() - 1)];
+          if (key[7:0] == 8'd6)
+            h = random.chance(50) ? tcp(g, server_of(key), client_of(key), random.chance(70) ? TCP_SYN | TCP_ACK : TCP_ACK, random.range(60, 1518))
+                                  : tcp(g, client_of(key), server_of(key), random.chance(90) ? TCP_ACK : TCP_FIN | TCP_ACK, random.range(60, 1518));
+          else
+            h = random.chance(50) ? udp(g, server_of(key), client_of(key), random.range(60, 1518))
+                                  : udp(g, client_of(key), server_of(key), random.range(60, 1518));
+        end else begin
+          h = random_frame(g, 1);
+          if (h.bytes[12] == 8'h88 && h.bytes[13] == 8'hB5)
+            h = plain(g, 16'h0806, random.range(60, 1518));
+        end
+        send(h);
+      end
+      for (int g = 0; g < 4; g++)
+        throttle(g, 3);
+    end
+    count_stalls = 0;
+    measure = 0;
+    drain();
+    if (measured > 1)
+      $display("FIGURE cycles_per_lookup %.3f", real'(last_verdict - first_verdict) / real'(measured - 1));
+    $display("workload: %0d verdicts, %0d flows inserted (%.1f times the table), %0d untracked, %0d exceed, %0d stash inserts",
+             measured, model.count_inserts, real'(model.count_inserts) / 2056.0, model.count_untracked,
+             model.count_exceed, model.count_stash_inserts);
+    $display("FIGURE tracked_fraction %.4f", real'(model.count_inserts) / real'(model.count_inserts + model.count_untracked));
+    for (int g = 0; g < 4; g++)
+      if (stall_cycles[g] > 0)
+        fail($sformatf("group %0d waited %0d cycles for a credit at one header every 8 cycles", g, stall_cycles[g]));
+  endtask
+
+  // MAIN
+
+  initial begin
+    longint seed;
+    errors = 0;
+    cycle = 0;
+    header_count = 0;
+    verdicts = 0;
+    latency_max = 0;
+    latency_on = 0;
+    credit_check = 0;
+    measure = 0;
+    count_stalls = 0;
+    rst_n = 0;
+    for (int g = 0; g < 4; g++) begin
+      hdr_valid[g] = 0;
+      hdr_first[g] = 0;
+      hdr_data[g] = 0;
+      hdr_len[g] = 0;
+      hdr_port[g] = 0;
+      junk[g] = 0;
+      before_credit[g] = 1;
+      stall_cycles[g] = 0;
+      current[g] = null;
+    end
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random = new(seed);
+    model = new;
+    keys = new;
+    watchdog = 400000;
+    $display("test %s, seed %0d, K %0d", test_name, seed, K);
+    case (test_name)
+      "init": test_init();
+      "latency": test_latency();
+      "reset": test_reset();
+      "config": test_config();
+      "tcp": test_tcp();
+      "bucket": test_bucket();
+      "flood": test_flood();
+      "reply": test_reply();
+      "aging": test_aging();
+      "stash": test_stash();
+      "workload": test_workload();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    drain();
+    $display("%0d verdicts checked in %0d cycles: %0d hits, %0d inserts, %0d untracked, %0d state drops, %0d exceed",
+             verdicts, cycle, model.count_hits, model.count_inserts, model.count_untracked, model.count_state, model.count_exceed);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", errors);
+    $finish;
+  end
+
+endmodule

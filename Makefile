@@ -34,7 +34,7 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place views images check-floorplan check-floorplan-selftest early
+.PHONY: synth floorplan scan pdn place views congestion images check-floorplan check-floorplan-selftest early
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -75,11 +75,15 @@ $(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/5_place.odb flow/views.tcl
 	mkdir -p $(VIEWS)
 	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-# PICTURES
+# CONGESTION AND PICTURES
+# The picture's heat map needs a global route in the picture's own session
+congestion: $(BUILD)/5_place.odb flow/congestion.tcl
+	$(PNR_RUN) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log; test $${PIPESTATUS[0]} -eq 0
+
 images: $(BUILD)/5_place.def flow/image.tcl
 	mkdir -p doc/images $(BUILD)/reports
 	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) ROUTING_LAYERS=$(ROUTING_LAYERS) IMAGE=doc/images/$(LEVEL)_placed.png \
-	CONGESTION_IMAGE=doc/images/$(LEVEL)_congestion.png CONGESTION_REPORT=$(BUILD)/reports/5_place_congestion.rpt \
+	CONGESTION_IMAGE=doc/images/$(LEVEL)_congestion.png CONGESTION_REPORT=$(BUILD)/reports/image_congestion.rpt \
 	$(IMAGE_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/logs/images.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS

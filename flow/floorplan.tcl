@@ -25,6 +25,46 @@ proc port_names {patterns} {
 }
 
 # Puts a macro's lower left corner exactly at x y, in microns, with no snapping
+# Covers the rectangle area, less the open boxes, with hard placement blockages, one per grid cell
+proc block_outside {area open} {
+  lassign $area ax0 ay0 ax1 ay1
+  set xs [list $ax0 $ax1]
+  set ys [list $ay0 $ay1]
+  foreach box $open {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set y0 [lindex $ys $j]
+    set y1 [lindex $ys $j+1]
+    set start ""
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+      set x [lindex $xs $i]
+      set closed 0
+      if {$i < [llength $xs] - 1} {
+        set closed 1
+        set xm [expr {($x + [lindex $xs $i+1]) / 2}]
+        set ym [expr {($y0 + $y1) / 2}]
+        foreach box $open {
+          lassign $box bx0 by0 bx1 by1
+          if {$xm > $bx0 && $xm < $bx1 && $ym > $by0 && $ym < $by1} {
+            set closed 0
+          }
+        }
+      }
+      if {$closed && $start eq ""} {
+        set start $x
+      } elseif {!$closed && $start ne ""} {
+        create_blockage -region [list $start $y0 $x $y1]
+        set start ""
+      }
+    }
+  }
+}
+
 proc place_macro_at {inst x y orientation} {
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -94,6 +134,81 @@ if {$level eq "fw_slice"} {
   foreach bus {req_key req_action req_len req_rule cfg_wr_data cfg_wr_addr} {
     set_io_pin_constraint -group -order -pin_names [port_names "$bus\[*\]"]
   }
+}
+
+if {$level eq "fw_top"} {
+  # SLICES
+  # All four in R0, so they share one pin order, stacked down the west edge with slice 0 north
+  set slice_master [[lindex [macros_named *u_slice*] 0] getMaster]
+  set slice_width [um [$slice_master getWidth]]
+  set slice_height [um [$slice_master getHeight]]
+  foreach inst [macros_named *u_slice*] {
+    regexp {u_slice([0-9])} [$inst getName] -> s
+    set slice_y($s) [expr {$die_height - $slice_margin - ($s + 1) * $slice_height - $s * $slice_channel}]
+    place_macro_at $inst $slice_x $slice_y($s) R0
+  }
+
+  # MACRO COLUMN
+  # Each way's key macro (pins down) faces its state macro (pins up) across the way's channel.
+  # Ways 0 and 1 stack down from the north edge, ways 3 and 2 up from the south edge, and the
+  # bucket macro heads the centre band with its pins facing the central pipeline.
+  set spine_x0 [expr {$slice_x + $slice_width}]
+  set spine_x1 [expr {$spine_x0 + $spine_width}]
+  set column_x [expr {$spine_x1 + $macro_halo}]
+  set sram_master [[lindex [macros_named *u_bucket*] 0] getMaster]
+  set sram_width [um [$sram_master getWidth]]
+  set sram_height [um [$sram_master getHeight]]
+  set pair_height [expr {2 * $sram_height + $way_channel + 2 * $macro_halo}]
+
+  foreach w {0 1 2 3} {
+    if {$w < 2} {
+      set pair_top [expr {$core_y1 - $w * $pair_height}]
+    } else {
+      set pair_top [expr {$core_y0 + (4 - $w) * $pair_height}]
+    }
+    set key_y($w) [expr {$pair_top - $macro_halo - $sram_height}]
+    set state_y($w) [expr {$key_y($w) - $way_channel - $sram_height}]
+    place_macro_at [macros_named *u_way${w}_key*] $column_x $key_y($w) R0
+    place_macro_at [macros_named *u_way${w}_state*] $column_x $state_y($w) MX
+  }
+  set band_y0 [expr {$key_y(2) + $sram_height + $macro_halo}]
+  set band_y1 [expr {$state_y(1) - $macro_halo}]
+  set bucket_y [expr {$band_y1 - $macro_halo - $sram_height}]
+  place_macro_at [macros_named *u_bucket*] $column_x $bucket_y R0
+
+  # CELL REGIONS
+  # The strip east of the slices is open to cells only in the way channels, beside each slice's east
+  # pins in the spine (receive queue and write registers), and in the centre band under the bucket
+  # macro. The rest stays routing channel under placement blockage.
+  set open {}
+  foreach w {0 1 2 3} {
+    lappend open [list $column_x [expr {$state_y($w) + $sram_height + $macro_halo}] \
+      [expr {$column_x + $sram_width}] [expr {$key_y($w) - $macro_halo}]]
+  }
+  foreach s [array names slice_y] {
+    set middle [expr {$slice_y($s) + $slice_height / 2}]
+    lappend open [list $spine_x0 [expr {$middle - $queue_height / 2}] \
+      [expr {$spine_x0 + $queue_width}] [expr {$middle + $queue_height / 2}]]
+  }
+  set centre [expr {($band_y0 + $bucket_y - $macro_halo) / 2}]
+  lappend open [list $spine_x0 [expr {$centre - $band_open_height / 2}] $core_x1 [expr {$centre + $band_open_height / 2}]]
+  block_outside [list $spine_x0 $core_y0 $core_x1 $core_y1] $open
+
+  # TOP PINS
+  # Each header group enters beside its slice's west pins, group 0 north. The verdict groups leave
+  # in the centre band on the east edge, in group order from north, with the clock at the middle.
+  place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+  foreach s [array names slice_y] {
+    set_io_pin_constraint -region left:$slice_y($s)-[expr {$slice_y($s) + $slice_height}] -pin_names [port_names "hdr${s}_*"]
+    set_io_pin_constraint -group -order -pin_names [port_names "hdr${s}_data\[*\]"]
+  }
+  set verdicts {}
+  foreach g {0 1 2 3} {
+    lappend verdicts {*}[port_names "vrd${g}_*"]
+  }
+  set_io_pin_constraint -region right:$band_y0-$bucket_y -pin_names $verdicts
+  set_io_pin_constraint -group -order -pin_names $verdicts
+  set_io_pin_constraint -region bottom:$spine_x0-$spine_x1 -pin_names [port_names {rst_n scan_* test_mode}]
 }
 
 # ROWS

@@ -1,0 +1,44 @@
+# FLOORPLAN
+# Outline from the slice's and the macro column's sizes (see the flow notes)
+set die_width 2414.92
+set die_height 2896.96
+set core_margin_x 2.88
+set core_margin_y 3.78
+set macro_halo 10.0
+set slice_x 10.0
+set slice_margin 20.0
+set slice_channel 30.0
+set spine_width 180.0
+set way_channel 90.0
+
+# Cell regions, sized for 62% of the first synthesis's cells (see the flow notes)
+set queue_width 60.0
+set queue_height 420.0
+set band_open_height 200.0
+
+# PINS
+set pin_layers {Metal3 Metal5}
+set pin_spacing_tracks 2
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 30.0
+set macro_strap_width 2.0
+set macro_strap_pitch 10.0
+
+# PLACEMENT
+set routing_layers Metal2-TopMetal1
+set place_density 0.70
+
+# CHECKS
+set target_utilisation 0.62
+set utilisation_tolerance 0.02
+set macro_orientations {*u_slice* R0 *_key* R0 *_state* MX *u_bucket* R0}
+set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east} {clk east} {* south}}
+set least_clock_gates 0
+set scan_chains 4

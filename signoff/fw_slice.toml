@@ -7,3 +7,48 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# LAYOUT
+[files]
+synth = "build/fw_slice/1_synth.v"
+def = "build/fw_slice/5_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/fw_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/fw_slice.sdc"]
+vars = { MODE = "shift" }
+
+# PARTITION BUDGETS
+# The west ports take the block's header budgets. The east ports are registered on both sides of the
+# boundary, so the period is split evenly there. Scan ports get 40% of the mode's period.
+[[timing.port]]
+name = "hdr*"
+input_ns = [0.0, 3.46]
+output_ns = [0.0, 3.08]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.85]
+output_ns = [0.0, 3.85]
+driver = "sg13g2_buf_4"
+load_ff = 20

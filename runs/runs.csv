@@ -1,0 +1,3 @@
+run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
+slice-synth-k,fw_slice,synth,,,,,,451831,K 30; scan area measured after the swap; 19289 cells
+slice-place-1,fw_slice,place,1.31,0.00,-0.63,0,,471537,K 30; ideal clocks; starting utilisation 64.3%

@@ -57,7 +57,7 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) $(BLOCK_LI
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl $(SDC)
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl
 
 $(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
@@ -100,3 +100,4 @@ check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/ca
 	grep -E "^FAIL" $(BUILD)/logs/check_floorplan_broken.log
 	grep -q "orientation\|in R0, expected MX\|in MX, expected R0" $(BUILD)/logs/check_floorplan_broken.log
 	grep -q "^FAIL  no cell within" $(BUILD)/logs/check_floorplan_broken.log
+	grep -q "^FAIL  .* scan chains" $(BUILD)/logs/check_floorplan_broken.log

@@ -37,9 +37,14 @@ target takes ``LEVEL=fw_slice`` or ``LEVEL=fw_top``, and the outputs go to
 slow Liberty view, with ``fw_slice`` a black box.
 
 The flop swap runs before the power grid, because the kit's scan
-replacement fails once the grid is built. The chains are not stitched yet, so
-each scan input reads its own flop's output until stitching by location is
-added after global placement.
+replacement fails once the grid is built. Until the chains are stitched, each
+scan input reads its own flop's output. After global placement the scan flops
+are dealt into four chains by place: the core is cut into four vertical
+bands with an equal share of the flops, and each band is walked in rows of
+15.12 um, turning at each row end. Each chain runs from ``scan_in[c]`` to
+``scan_out[c]``, whose tie cell the RTL put there is removed. At the top
+these are chains 0 to 3. Chains 4 to 19 are the slices' own, which the RTL
+joins straight to the top's ports.
 
 Slice outline
 -------------
@@ -123,10 +128,12 @@ exits 1 on any miss:
   a macro's 10 um halo; every instance placed.
 - Every pin on its side, and at the top each header group beside its slice.
 - Every flop a scan flop with its enable connected, and the clock gates'
-  test enables connected. Chains are not checked until they are stitched: the
-  check says so and counts the scan flops.
+  test enables connected. Each chain is traced from its scan input port,
+  through scan data pins and any buffers that repair put on the way, to its
+  scan output port, and the chains together must hold every scan flop.
 - Signal routing up to the level's top layer, no signal pin above it, and no
   supply wire above the top supply layer, as the limits give them.
 
-``make check-floorplan-selftest`` turns a macro and moves a cell into a halo
-in a copy of the placed database, and passes only if the check fails on it.
+``make check-floorplan-selftest`` turns a macro, moves a cell into a halo
+and cuts a chain in a copy of the placed database, and passes only if the
+check fails on each of them.

@@ -180,7 +180,69 @@ report [expr {[llength $wrong] == 0}] "pins on their sides ([llength $wrong] mis
 # SCAN
 report [expr {$flops == 0}] "every flop is a scan flop with its enable connected ($scan_flops scan flops, $flops others)"
 report [expr {$gates >= $least_clock_gates && $free_gates == 0}] "$gates clock gates, each with its test enable connected"
-puts "NOTE  scan chains are not stitched yet, so the target of $scan_chains chains is not checked; scan flops were counted"
+
+# Each chain is traced from its scan input port through scan data pins, and buffers that repair put
+# on the way, to its scan output port
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} {
+        lappend found [$term getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chained 0
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set term [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      set end [expr {[llength $next] ? "fans out to [llength $next]" : "ends in nothing"}]
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} {
+      set end $next
+      break
+    }
+    incr length
+    set net [[$next findITerm Q] getNet]
+  }
+  lappend lengths $length
+  incr chained $length
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend broken "chain $chain after $length flops: $end"
+  }
+}
+report [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
+  "$scan_chains scan chains from scan_in to scan_out, of [join $lengths {, }] flops, $chained of $scan_flops scan flops[expr {[llength $broken] ? ": [join $broken {; }]" : ""}]"
 
 # ROUTING LAYERS
 set limits [read [open signoff/$level.limits.toml]]

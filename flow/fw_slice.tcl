@@ -20,6 +20,11 @@ set strap_offset 13.6
 set macro_strap_width 2.0
 set macro_strap_pitch 10.0
 
+# SCAN
+# Four rows of cells per turn of a chain
+set scan_chains 4
+set scan_row_height 15.12
+
 # PLACEMENT
 set routing_layers Metal2-Metal5
 set place_density 0.70
@@ -32,4 +37,3 @@ set utilisation_tolerance 0.02
 set macro_orientations {*u_vec_hi* R0 *u_vec_lo* MX *u_act* R0}
 set pin_sides {{hdr_* west} {* east}}
 set least_clock_gates 1
-set scan_chains 4

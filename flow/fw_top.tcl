@@ -31,6 +31,11 @@ set top_strap_offset 30.0
 set macro_strap_width 2.0
 set macro_strap_pitch 10.0
 
+# SCAN
+# Four rows of cells per turn of a chain
+set scan_chains 4
+set scan_row_height 15.12
+
 # PLACEMENT
 set routing_layers Metal2-TopMetal1
 set place_density 0.70
@@ -41,4 +46,3 @@ set utilisation_tolerance 0.02
 set macro_orientations {*u_slice* R0 *_key* R0 *_state* MX *u_bucket* R0}
 set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east} {clk east} {* south}}
 set least_clock_gates 0
-set scan_chains 4

@@ -6,6 +6,7 @@ set_routing_layers -signal $routing_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+source flow/stitch.tcl
 
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in func, so its tree is only built when asked for

@@ -1,5 +1,5 @@
-# A placed database with two faults that the floorplan check must find: a macro turned from its
-# orientation, and a cell moved into a macro's halo.
+# A placed database with three faults that the floorplan check must find: a macro turned from its
+# orientation, a cell moved into a macro's halo, and a scan chain cut.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -17,6 +17,13 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+    break
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    [$inst findITerm SCD] disconnect
     break
   }
 }

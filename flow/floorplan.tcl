@@ -25,6 +25,43 @@ proc port_names {patterns} {
 }
 
 # Puts a macro's lower left corner exactly at x y, in microns, with no snapping
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  expr {($x1 - $x0) * ($y1 - $y0)}
+}
+
+# Cell area of the instances that match, with every flop at its scan twin's size
+proc cell_area {pattern} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(dfrbpq?_[0-9])$} [$master getName] -> flop]} {
+      set master [$db findMaster sg13g2_s$flop]
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Holds the instances that match inside the box, which no other cell may use
+proc hold_in_region {name box pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+}
+
 # Covers the rectangle area, less the open boxes, with hard placement blockages, one per grid cell
 proc block_outside {area open} {
   lassign $area ax0 ay0 ax1 ay1
@@ -177,21 +214,34 @@ if {$level eq "fw_top"} {
   place_macro_at [macros_named *u_bucket*] $column_x $bucket_y R0
 
   # CELL REGIONS
-  # The strip east of the slices is open to cells only in the way channels, beside each slice's east
-  # pins in the spine (receive queue and write registers), and in the centre band under the bucket
-  # macro. The rest stays routing channel under placement blockage.
+  # The strip east of the slices is open to cells only in the way channels, in a box of the spine
+  # beside each slice's east pins (its receive queue), and in the centre band under the bucket
+  # macro. The rest stays routing channel under placement blockage. Each queue box holds its queue's
+  # cells alone, at the target utilisation. The band is sized so that the channels and the band
+  # together hold all other cells at the target, counting flops at their scan size.
+  set channel_area 0.0
   set open {}
   foreach w {0 1 2 3} {
-    lappend open [list $column_x [expr {$state_y($w) + $sram_height + $macro_halo}] \
+    set box [list $column_x [expr {$state_y($w) + $sram_height + $macro_halo}] \
       [expr {$column_x + $sram_width}] [expr {$key_y($w) - $macro_halo}]]
+    lappend open $box
+    set channel_area [expr {$channel_area + [box_area $box]}]
   }
+  set queue_cells 0.0
   foreach s [array names slice_y] {
+    set area [cell_area *u_req_rx$s.*]
+    set queue_cells [expr {$queue_cells + $area}]
+    set width [expr {ceil($area / $target_utilisation / $queue_height / 0.48) * 0.48}]
     set middle [expr {$slice_y($s) + $slice_height / 2}]
-    lappend open [list $spine_x0 [expr {$middle - $queue_height / 2}] \
-      [expr {$spine_x0 + $queue_width}] [expr {$middle + $queue_height / 2}]]
+    set box [list $spine_x0 [expr {$middle - $queue_height / 2}] [expr {$spine_x0 + $width}] [expr {$middle + $queue_height / 2}]]
+    lappend open $box
+    hold_in_region queue$s $box *u_req_rx$s.*
   }
+  set band_area [expr {([cell_area *] - $queue_cells) / $target_utilisation - $channel_area}]
+  set band_open_height [expr {max($least_band_height, ceil($band_area / ($core_x1 - $spine_x0) / 3.78) * 3.78)}]
   set centre [expr {($band_y0 + $bucket_y - $macro_halo) / 2}]
   lappend open [list $spine_x0 [expr {$centre - $band_open_height / 2}] $core_x1 [expr {$centre + $band_open_height / 2}]]
+  puts [format "cell regions: way channels %.0f um2, queue cells %.0f um2, centre band %.0f um tall" $channel_area $queue_cells $band_open_height]
   block_outside [list $spine_x0 $core_y0 $core_x1 $core_y1] $open
 
   # TOP PINS

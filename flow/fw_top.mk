@@ -8,3 +8,6 @@ BLOCK_LEFS = $(SLICE_VIEWS)/fw_slice.lef
 BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/fw_slice_slow.lib
 ROUTING_LAYERS = Metal2-TopMetal1
 IMAGE_RESOLUTION = 2.0
+
+$(SLICE_VIEWS)/%:
+	$(MAKE) views LEVEL=fw_slice

@@ -11,10 +11,10 @@ set slice_channel 30.0
 set spine_width 180.0
 set way_channel 90.0
 
-# Cell regions, sized for 62% of the first synthesis's cells (see the flow notes)
-set queue_width 60.0
+# Cell regions: the queue boxes span the slices' east pins, and all open area is sized for 62%
+set target_utilisation 0.62
 set queue_height 420.0
-set band_open_height 200.0
+set least_band_height 100.0
 
 # PINS
 set pin_layers {Metal3 Metal5}
@@ -41,7 +41,6 @@ set routing_layers Metal2-TopMetal1
 set place_density 0.70
 
 # CHECKS
-set target_utilisation 0.62
 set utilisation_tolerance 0.02
 set macro_orientations {*u_slice* R0 *_key* R0 *_state* MX *u_bucket* R0}
 set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east} {clk east} {* south}}

@@ -21,8 +21,12 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster sg13g2_s${kind}_$size] $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   dict for {pin net} $nets {
     [$flop findITerm $pin] connect $net
   }

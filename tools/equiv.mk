@@ -1,0 +1,106 @@
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its working folder, so it runs in
+# the real build folder, with its inputs in the folders below.
+EQUIV_EXE ?= eqcheck
+EQUIV_THREADS = 4
+EQUIV_DIR := $(shell realpath -m $(BUILD))/equiv
+EQUIV_LIBS = $(filter-out $(BLOCK_LIBS_SLOW),$(LIBS_slow))
+EQUIV_RUN = EQUIV_EXE=$(EQUIV_EXE) tools/equiv_run.sh $(EQUIV_DIR)
+
+# Wall-clock budgets in seconds
+EQUIV_WALL_fw_slice = 300
+EQUIV_WALL_fw_top = 1800
+
+.PHONY: equiv equiv-selftest
+
+# PLACED NETLIST
+$(EQUIV_DIR)/netlist/5_place.v $(EQUIV_DIR)/netlist/5_place_equiv.v &: $(BUILD)/5_place.odb tools/equiv_netlist.tcl
+	mkdir -p $(EQUIV_DIR)/netlist $(EQUIV_DIR)/logs
+	ODB=$< NETLIST=$(EQUIV_DIR)/netlist/5_place.v CANDIDATE=$(EQUIV_DIR)/netlist/5_place_equiv.v \
+	$(PNR_RUN) tools/equiv_netlist.tcl 2>&1 | tee $(EQUIV_DIR)/logs/netlist.log; test $${PIPESTATUS[0]} -eq 0
+
+# SYNTHESIS STAGES
+# The stages only guide the search, so a netlist that differs from the flow's is noted, not refused
+$(EQUIV_DIR)/synth/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl tools/equiv_stages.tcl $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW)
+	rm -rf $(EQUIV_DIR)/synth
+	mkdir -p $(EQUIV_DIR)/synth $(EQUIV_DIR)/logs
+	TOP=$(LEVEL) OUT_DIR=$(EQUIV_DIR)/synth STAGES_DIR=$(EQUIV_DIR)/synth/stages THREADS=$(EQUIV_THREADS) \
+	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	$(SYNTH_EXE) tools/equiv_stages.tcl 2>&1 | tee $(EQUIV_DIR)/logs/synth.log; test $${PIPESTATUS[0]} -eq 0
+	cmp -s $@ $(BUILD)/1_synth.v || echo "Note: the stages come from a netlist that differs from $(BUILD)/1_synth.v"
+
+# REFERENCE
+# Findings other than names in use are printed, since they decide whether x may be taken as don't-care
+$(EQUIV_DIR)/ref/$(LEVEL).v: $(RTL_FILES) $(EQUIV_LIBS)
+	mkdir -p $(@D) $(EQUIV_DIR)/logs
+	$(SYNTH_EXE) ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+	  --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/logs/ref.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	grep -v -E '^(wire|memory|module|file|box) ' $(@D)/findings.txt || true
+
+# JOBS
+# replace: the documented form, each power-up of the netlist acts as one of the RTL, with the control rule
+# paired: register by register. The scan chains give every flop's scan data pin a reader that the RTL
+# lacks, which the control rule takes for a hazard, so this job runs without it.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equiv_list = [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))]
+
+EQUIV_MODE_replace = mode: replace
+EQUIV_MODE_paired = registers: paired$(newline)mode: strict$(newline)control_rule: off
+
+define newline
+
+
+endef
+
+# job name, candidate netlist, mode
+define equiv_job
+input_paths:
+  - ['ref/$(LEVEL).v', 'ref/$(LEVEL).v.boxes']
+  - ['$(2)', 'ref/$(LEVEL).v.boxes']
+verilog_design1_top: $(LEVEL)
+verilog_design2_top: $(LEVEL)
+liberty_files: $(call equiv_list,$(EQUIV_LIBS))
+clock: [clk]
+constants: {scan_en: 0, test_mode: 0}
+golden_x: free
+coarse_cells: true
+$(EQUIV_MODE_$(3))
+hints: ['synth/stages']
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_$(LEVEL))
+report_json: logs/$(1).json
+log_file: logs/$(1).log
+endef
+
+# The shell writes the job files, so that they can be written into a folder made in the same recipe
+export EQUIV_JOB_replace = $(call equiv_job,replace,netlist/5_place_equiv.v,replace)
+export EQUIV_JOB_paired = $(call equiv_job,paired,netlist/5_place_equiv.v,paired)
+export EQUIV_JOB_mutant_replace = $(call equiv_job,mutant_replace,mutant/5_place_equiv.v,replace)
+export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/5_place_equiv.v,paired)
+
+EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_DIR)/netlist/5_place_equiv.v
+
+# CHECK
+equiv: $(EQUIV_INPUTS)
+	printf '%s\n' "$$EQUIV_JOB_replace" > $(EQUIV_DIR)/replace.yaml
+	printf '%s\n' "$$EQUIV_JOB_paired" > $(EQUIV_DIR)/paired.yaml
+	status=0; \
+	$(EQUIV_RUN) replace 0 || status=1; \
+	$(EQUIV_RUN) paired 0 || status=1; \
+	exit $$status
+
+# SELF-TEST
+# One NAND2 of the placed netlist becomes a NOR2, and both jobs must find the difference
+equiv-selftest: $(EQUIV_INPUTS)
+	mkdir -p $(EQUIV_DIR)/mutant
+	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIV_DIR)/netlist/5_place_equiv.v > $(EQUIV_DIR)/mutant/5_place_equiv.v
+	! cmp -s $(EQUIV_DIR)/netlist/5_place_equiv.v $(EQUIV_DIR)/mutant/5_place_equiv.v
+	printf '%s\n' "$$EQUIV_JOB_mutant_replace" > $(EQUIV_DIR)/mutant_replace.yaml
+	printf '%s\n' "$$EQUIV_JOB_mutant_paired" > $(EQUIV_DIR)/mutant_paired.yaml
+	status=0; \
+	$(EQUIV_RUN) mutant_replace 1 || status=1; \
+	$(EQUIV_RUN) mutant_paired 1 || status=1; \
+	exit $$status

@@ -3,20 +3,25 @@
 # the real build folder, with its inputs in the folders below.
 EQUIV_EXE ?= eqcheck
 EQUIV_THREADS = 4
+
+# Last checkpoint of the flow
+EQUIV_STAGE ?= 5_place
+
+# Working folder and libraries
 EQUIV_DIR := $(shell realpath -m $(BUILD))/equiv
 EQUIV_LIBS = $(filter-out $(BLOCK_LIBS_SLOW),$(LIBS_slow))
-EQUIV_RUN = EQUIV_EXE=$(EQUIV_EXE) tools/equiv_run.sh $(EQUIV_DIR)
 
-# Wall-clock budgets in seconds
+# Runs and their wall-clock budgets in seconds
+EQUIV_RUN = EQUIV_EXE=$(EQUIV_EXE) tools/equiv_run.sh $(EQUIV_DIR)
 EQUIV_WALL_fw_slice = 300
 EQUIV_WALL_fw_top = 1800
 
 .PHONY: equiv equiv-selftest
 
-# PLACED NETLIST
-$(EQUIV_DIR)/netlist/5_place.v $(EQUIV_DIR)/netlist/5_place_equiv.v &: $(BUILD)/5_place.odb tools/equiv_netlist.tcl
+# NETLIST
+$(EQUIV_DIR)/netlist/$(EQUIV_STAGE).v $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v &: $(BUILD)/$(EQUIV_STAGE).odb tools/equiv_netlist.tcl
 	mkdir -p $(EQUIV_DIR)/netlist $(EQUIV_DIR)/logs
-	ODB=$< NETLIST=$(EQUIV_DIR)/netlist/5_place.v CANDIDATE=$(EQUIV_DIR)/netlist/5_place_equiv.v \
+	ODB=$< NETLIST=$(EQUIV_DIR)/netlist/$(EQUIV_STAGE).v CANDIDATE=$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v \
 	$(PNR_RUN) tools/equiv_netlist.tcl 2>&1 | tee $(EQUIV_DIR)/logs/netlist.log; test $${PIPESTATUS[0]} -eq 0
 
 # SYNTHESIS STAGES
@@ -76,12 +81,12 @@ log_file: logs/$(1).log
 endef
 
 # The shell writes the job files, so that they can be written into a folder made in the same recipe
-export EQUIV_JOB_replace = $(call equiv_job,replace,netlist/5_place_equiv.v,replace)
-export EQUIV_JOB_paired = $(call equiv_job,paired,netlist/5_place_equiv.v,paired)
-export EQUIV_JOB_mutant_replace = $(call equiv_job,mutant_replace,mutant/5_place_equiv.v,replace)
-export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/5_place_equiv.v,paired)
+export EQUIV_JOB_replace = $(call equiv_job,replace,netlist/$(EQUIV_STAGE)_equiv.v,replace)
+export EQUIV_JOB_paired = $(call equiv_job,paired,netlist/$(EQUIV_STAGE)_equiv.v,paired)
+export EQUIV_JOB_mutant_replace = $(call equiv_job,mutant_replace,mutant/$(EQUIV_STAGE)_equiv.v,replace)
+export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/$(EQUIV_STAGE)_equiv.v,paired)
 
-EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_DIR)/netlist/5_place_equiv.v
+EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v
 
 # CHECK
 equiv: $(EQUIV_INPUTS)
@@ -93,11 +98,11 @@ equiv: $(EQUIV_INPUTS)
 	exit $$status
 
 # SELF-TEST
-# One NAND2 of the placed netlist becomes a NOR2, and both jobs must find the difference
+# One NAND2 of the checked netlist becomes a NOR2, and both jobs must find the difference
 equiv-selftest: $(EQUIV_INPUTS)
 	mkdir -p $(EQUIV_DIR)/mutant
-	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIV_DIR)/netlist/5_place_equiv.v > $(EQUIV_DIR)/mutant/5_place_equiv.v
-	! cmp -s $(EQUIV_DIR)/netlist/5_place_equiv.v $(EQUIV_DIR)/mutant/5_place_equiv.v
+	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v > $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
+	! cmp -s $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
 	printf '%s\n' "$$EQUIV_JOB_mutant_replace" > $(EQUIV_DIR)/mutant_replace.yaml
 	printf '%s\n' "$$EQUIV_JOB_mutant_paired" > $(EQUIV_DIR)/mutant_paired.yaml
 	status=0; \

@@ -98,11 +98,10 @@ equiv: $(EQUIV_INPUTS)
 	exit $$status
 
 # SELF-TEST
-# One NAND2 of the checked netlist becomes a NOR2, and both jobs must find the difference
+# One two-input gate of the checked netlist becomes its dual, and both jobs must find the difference
 equiv-selftest: $(EQUIV_INPUTS)
 	mkdir -p $(EQUIV_DIR)/mutant
-	sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v > $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
-	! cmp -s $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
+	tools/equiv_mutate.sh $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
 	printf '%s\n' "$$EQUIV_JOB_mutant_replace" > $(EQUIV_DIR)/mutant_replace.yaml
 	printf '%s\n' "$$EQUIV_JOB_mutant_paired" > $(EQUIV_DIR)/mutant_paired.yaml
 	status=0; \

@@ -1,4 +1,6 @@
-RTL_FILES ?= $(wildcard rtl/*.sv)
+RTL_FILES ?= $(addprefix rtl/,fw_pkg.sv fw_clock_gate.sv fw_reset_sync.sv fw_sram_512x64.sv fw_slice.sv \
+  fw_req_rx.sv fw_arbiter.sv fw_hash.sv fw_way.sv fw_stash.sv fw_flow_update.sv fw_police.sv fw_relocate.sv \
+  fw_age.sv fw_init.sv fw_top_cfg.sv fw_verdict.sv fw_top.sv)
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 BLACKBOXES = fw_slice
 

@@ -43,5 +43,5 @@ set place_density 0.70
 # CHECKS
 set utilisation_tolerance 0.02
 set macro_orientations {*u_slice* R0 *_key* R0 *_state* MX *u_bucket* R0}
-set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east} {clk east} {* south}}
+set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east 989 1707} {clk east} {* south}}
 set least_clock_gates 0

@@ -38,5 +38,11 @@ Decision: the slice outline is fixed at the largest that the die allows,
 RTL still has 30, so the floorplan check fails on starting utilisation
 (64.3%) until ``K`` is lowered.
 
-Not done: the area at 28 and 29 through the flow itself, and a synthesis at
-several seeds to bound the run-to-run spread.
+To confirm it, the slice at ``K`` = 28 (parameter override, scratch build)
+was taken through the whole flow into the same outline. Its starting
+utilisation is 61.6% (432,976 um2 of cells over 702,853 um2), within the
+check's 2 points, and 64.6% after placement, with +0.71 ns of setup slack
+under ideal clocks. The floorplan check passes it on utilisation.
+
+Not done: ``K`` = 29 through the flow, and synthesis at several seeds to bound
+the run-to-run spread.

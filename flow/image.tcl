@@ -1,3 +1,5 @@
+set_thread_count $::env(THREADS)
+
 # LAYOUT
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -2,7 +2,7 @@
 package fw_pkg;
 
   // SIZING
-  localparam int K = 30;                 // boundaries per field
+  localparam int K = 28;                 // boundaries per field
   localparam int INDEX_BITS = 6;         // interval index, 0 to K
   localparam int RULES = 128;
   localparam int KEY_BITS = 104;

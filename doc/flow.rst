@@ -52,9 +52,9 @@ Slice outline
 The slice outline follows from the first synthesis. The cell area is taken
 after the scan swap, since every flop is placed at its scan size.
 
-- Cells open to placement. At ``K`` = 30 the slice has 19,289 cells
-  (3 macros and 5,029 flops). Their area is 378,700 um2, and 451,800 um2
-  with scan flops (run ``slice-place-1``).
+- Cells open to placement. In the first synthesis, at ``K`` = 30, the slice
+  had 19,289 cells (3 macros and 5,029 flops). Their area is 378,700 um2,
+  and 451,800 um2 with scan flops (run ``slice-place-1``).
 - Closed area. ``u_vec_hi`` with ``u_act`` west of it take 1,051 x 129 um
   with their inner halos, and ``u_vec_lo`` 794 x 129 um. The two pin access
   strips (15 um deep, at most half full) close another 13,700 um2, so
@@ -83,8 +83,10 @@ The outline at 62% and aspect 1.2 gives these dies:
 28     432,900 um2    2,407 x 2,889 um, 6.95 mm2    yes
 ====== ============== ============================= ===============
 
-So the rule of the plan gives ``K`` = 28. The outline above is the largest
-that the die allows, and stays as it is when ``K`` changes.
+So the rule of the plan gives ``K`` = 28, which the RTL now has. Its slice
+starts at 61.6% (432,976 um2 of cells, run ``slice-place-2``). The outline
+above is the largest that the die allows, and stays as it is when ``K``
+changes.
 
 Partition budgets
 -----------------

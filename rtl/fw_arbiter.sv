@@ -19,6 +19,7 @@ module fw_arbiter (
 
   // Background steps
   input  logic         relocate_ready,
+  input  logic [2:0]   relocate_slot,
   input  logic [103:0] relocate_key,
   input  logic [8:0]   sweep_row,
   output logic         sweep_issue,
@@ -31,6 +32,8 @@ module fw_arbiter (
   output logic         g_table,              // the ways are read
   output logic         g_relocate,
   output logic         g_sweep,
+  output logic         g_refresh,            // the sweep step also refreshes its bucket
+  output logic [2:0]   g_slot,               // stash slot of a relocation step
   output logic [8:0]   g_sweep_row,
   output logic [103:0] g_key,
   output logic         g_swapped,
@@ -68,15 +71,17 @@ module fw_arbiter (
   end
 
   // OPERATION SHAPE
-  // Pass-through reads carry a relocation step, since the sweep would need
-  // the bucket that the header uses. Config and refused frames carry a sweep
-  // step, since their key field holds the config address and data. A bucket
-  // write carries neither.
+  // Every slot but a lookup carries one background step, relocation and
+  // sweep taking turns. A relocation step needs the key field, so config
+  // frames, whose key holds the config address and data, carry the sweep.
+  // A sweep step refreshes its row's bucket only where the slot's own work
+  // leaves the bucket unused.
   logic [1:0] kind;
   logic       bucket_write;
-  logic       prefer_relocate;
+  logic       relocate_turn;
   logic       relocate;
   logic       sweep;
+  logic       refresh;
 
   assign kind = head_kind[chosen];
   assign bucket_write = kind == KIND_CONFIG && head_key[chosen][CFG_ADDR_LSB + 14 +: 2] == CFG_BUCKET;
@@ -84,16 +89,14 @@ module fw_arbiter (
   always_comb begin
     relocate = 1'b0;
     sweep = 1'b0;
-    if (found) begin
-      if (kind == KIND_PASS) begin
-        relocate = relocate_ready;
-      end else if (kind == KIND_REFUSED || (kind == KIND_CONFIG && !bucket_write)) begin
+    refresh = 1'b0;
+    if (!found || kind != KIND_LOOKUP) begin
+      if (relocate_turn && relocate_ready && !(found && kind == KIND_CONFIG)) begin
+        relocate = 1'b1;
+      end else begin
         sweep = 1'b1;
+        refresh = !found || kind == KIND_REFUSED || (kind == KIND_CONFIG && !bucket_write);
       end
-    end else if (relocate_ready && prefer_relocate) begin
-      relocate = 1'b1;
-    end else begin
-      sweep = 1'b1;
     end
   end
 
@@ -103,7 +106,7 @@ module fw_arbiter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last <= 2'd3;
-      prefer_relocate <= 1'b0;
+      relocate_turn <= 1'b0;
       g_valid <= 1'b0;
       g_verdict <= 1'b0;
       g_kind <= 2'd0;
@@ -111,6 +114,8 @@ module fw_arbiter (
       g_table <= 1'b0;
       g_relocate <= 1'b0;
       g_sweep <= 1'b0;
+      g_refresh <= 1'b0;
+      g_slot <= 3'd0;
       g_sweep_row <= 9'd0;
       g_key <= 104'd0;
       g_swapped <= 1'b0;
@@ -125,11 +130,13 @@ module fw_arbiter (
       g_table <= enable && (relocate || sweep || (found && kind == KIND_LOOKUP));
       g_relocate <= enable && relocate;
       g_sweep <= enable && sweep;
+      g_refresh <= refresh;
+      g_slot <= relocate_slot;
       if (issue && found) begin
         last <= chosen;
       end
-      if (issue && !found) begin
-        prefer_relocate <= !relocate;
+      if (issue && (relocate || sweep)) begin
+        relocate_turn <= !relocate;
       end
       g_kind <= kind;
       g_group <= chosen;

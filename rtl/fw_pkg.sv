@@ -71,9 +71,6 @@ package fw_pkg;
   localparam logic [3:0] TOP_ADMIT0  = 4'd2;
 
   // TOP SIZING
-  localparam int WAYS = 4;
-  localparam int ROW_BITS = 9;
-  localparam int STASH_SLOTS = 8;
   localparam int RELOCATION_SWAPS = 8;
 
   // KEY PROTOCOL FIELD

@@ -160,18 +160,20 @@ module fw_police (
     end
   end
 
-  // Refill multiply, first half
+  // Refill multiply, first half. A config row takes no refill; the product
+  // is dropped in P2 to keep the mode decode off the multiplier's inputs.
   logic        refill;
   logic [13:0] elapsed;
   logic [21:0] product_low;
   logic [21:0] product_high;
 
-  assign refill = (p1_mode == MODE_POLICE || p1_mode == MODE_REFRESH) && !row_free;
-  assign elapsed = refill ? p1_now - row_time : 14'd0;
+  assign refill = p1_mode == MODE_POLICE || p1_mode == MODE_REFRESH;
+  assign elapsed = p1_now - row_time;
   assign product_low = elapsed * row_rate[7:0];
   assign product_high = elapsed * row_rate[15:8];
 
   // STAGE P2, edge R+4
+  logic        p2_refill;
   logic [13:0] p2_time;
   logic [15:0] p2_rate;
   logic [11:0] p2_burst;
@@ -186,6 +188,7 @@ module fw_police (
     if (!rst_n) begin
       p2_mode <= MODE_NONE;
       p2_index <= 9'd0;
+      p2_refill <= 1'b0;
       p2_time <= 14'd0;
       p2_rate <= 16'd0;
       p2_burst <= 12'd0;
@@ -198,6 +201,7 @@ module fw_police (
     end else if (!odd) begin
       p2_mode <= p1_mode;
       p2_index <= p1_index;
+      p2_refill <= refill;
       p2_time <= refill ? p1_now : row_time;
       p2_rate <= row_rate;
       p2_burst <= row_burst;
@@ -213,7 +217,7 @@ module fw_police (
   // STAGE P3, edge R+5
   logic [29:0] product;
 
-  assign product = {8'd0, p2_product_low} + {p2_product_high, 8'd0};
+  assign product = p2_refill ? {8'd0, p2_product_low} + {p2_product_high, 8'd0} : 30'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -260,7 +264,7 @@ module fw_police (
   assign debit = p3_mode == MODE_POLICE && !p3_free && conform;
 
   always_comb begin
-    if (p3_mode == MODE_CONFIG || p3_free) begin
+    if (p3_mode == MODE_CONFIG) begin
       tokens_out = tokens_in;
     end else if (debit) begin
       tokens_out = refilled - need;
@@ -285,7 +289,7 @@ module fw_police (
       w_free <= 1'b0;
       exceed <= 1'b0;
     end else if (!odd) begin
-      w_write <= p3_mode == MODE_CONFIG || (p3_mode != MODE_NONE && !p3_free);
+      w_write <= p3_mode != MODE_NONE;
       w_whole <= p3_mode == MODE_CONFIG;
       w_index <= p3_index;
       w_time <= p3_time;
@@ -298,10 +302,11 @@ module fw_police (
   end
 
   // MACRO PINS
-  // Reads on even edges, writes on odd edges. The initialisation writes
-  // every cycle while no operation runs.
+  // Reads on even edges, writes on odd edges. Every operation reads, since
+  // whether it polices is known too late for the macro's enable. The
+  // initialisation writes every cycle while no operation runs.
   always_comb begin
-    mem_read = !init_busy && !odd && c_valid && c_mode != MODE_NONE;
+    mem_read = !init_busy && !odd && c_valid;
     mem_write = init_busy || (odd && w_write);
     mem_addr = odd ? w_index : c_index;
     mem_wdata = {w_free, 1'b0, w_rate, w_burst, w_tokens, w_time};

@@ -81,7 +81,7 @@ module fw_req_rx (
   assign {head_kind, head_key, head_swapped, head_tcp_flags, head_action, head_rule, head_rule_hit, head_len} = entry[0];
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) !(req_valid && full[1] && !pop));
-  no_underflow: assert property (@(posedge clk) !(pop && !full[0]));
+  no_overflow: assert property (@(posedge clk) req_valid && full[1] |-> pop);
+  no_underflow: assert property (@(posedge clk) pop |-> full[0]);
 
 endmodule

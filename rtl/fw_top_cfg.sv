@@ -108,16 +108,26 @@ module fw_top_cfg (
 
   // ADMISSION COUNTERS
   // The count is clamped to the burst every cycle, so lowering the burst
-  // takes effect at once.
+  // takes effect at once. A spend is taken a cycle after the insert
+  // decision, still before the next operation tests the count.
   logic [15:0] admit_cycle [4];
   logic [7:0]  admit_tokens [4];
+  logic [3:0]  spend;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spend <= 4'd0;
+    end else begin
+      spend <= admit_spend;
+    end
+  end
 
   for (genvar g = 0; g < 4; g++) begin : g_admit
     logic       gain;
     logic [8:0] sum;
 
     assign gain = interval[g] != 16'd0 && admit_cycle[g] + 16'd1 >= interval[g];
-    assign sum = {1'b0, admit_tokens[g]} + {8'd0, gain} - {8'd0, admit_spend[g] && interval[g] != 16'd0};
+    assign sum = {1'b0, admit_tokens[g]} + {8'd0, gain} - {8'd0, spend[g] && interval[g] != 16'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

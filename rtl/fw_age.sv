@@ -1,0 +1,33 @@
+// Sweep pointer and deletion of expired entries among the places an operation reads.
+module fw_age (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // Stage G
+  input  logic       sweep_issue,
+  output logic [8:0] sweep_row,
+
+  // Stage C
+  input  logic       c_valid,
+  input  logic [3:0] way_stale,              // only ways that the operation read
+  input  logic [3:0] own_write,              // way that takes the operation's own entry
+  input  logic [7:0] stash_stale,
+  output logic [3:0] way_clear,
+  output logic [7:0] stash_expire,
+  output logic       deleted                 // an expired entry leaves the table or stash
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_row <= 9'd0;
+    end else if (sweep_issue) begin
+      sweep_row <= sweep_row + 9'd1;
+    end
+  end
+
+  // An entry that the operation writes itself needs no separate clear
+  assign way_clear = way_stale & ~own_write;
+  assign stash_expire = c_valid ? stash_stale : 8'd0;
+  assign deleted = way_stale != 4'd0 || stash_expire != 8'd0;
+
+endmodule

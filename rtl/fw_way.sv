@@ -1,0 +1,202 @@
+// One way of the connection table: macro capture, forwarding, key compare and write data.
+module fw_way (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         odd,
+
+  // Initialisation
+  input  logic         init_busy,
+  input  logic [8:0]   init_row,
+
+  // Stage H
+  input  logic         read,
+  input  logic [8:0]   read_row,
+  input  logic [103:0] key,
+
+  // Stage C
+  input  logic [9:0]   flow_time,
+  input  logic [8:0]   timeout_long,
+  input  logic [8:0]   timeout_short,
+  output logic         match,                // live entry with the key
+  output logic         live,                 // valid and not expired
+  output logic         stale,                // valid and expired
+  output logic [8:0]   bucket,
+  output logic [2:0]   state,
+  output logic         initiator,
+  input  logic         victim_select,
+  output logic [103:0] victim_key,           // zero unless selected
+  output logic [9:0]   victim_last_seen,
+
+  // Stage D
+  input  logic         write,
+  input  logic         write_valid,          // 0 deletes the entry
+  input  logic         write_key,            // the key changes, so the key macro is written
+  input  logic [8:0]   write_bucket,
+  input  logic [2:0]   write_state,
+  input  logic         write_initiator,
+  input  logic [9:0]   write_last_seen,
+
+  // Key and state macros
+  output logic         mem_read,
+  output logic         mem_key_write,
+  output logic         mem_state_write,
+  output logic [8:0]   mem_addr,
+  output logic [63:0]  mem_key_wdata,
+  output logic [63:0]  mem_state_wdata,
+  input  logic [63:0]  mem_key_rdata,
+  input  logic [63:0]  mem_state_rdata
+);
+
+  import fw_pkg::*;
+
+  // Entry word: the key macro holds key[103:40], the state macro
+  // {key[39:0], valid, bucket[8:0], state[2:0], initiator, last_seen[9:0]}.
+  localparam int ENTRY_BITS = 128;
+
+  // CAPTURE
+  // The macros' data goes straight into flops beside their pins, since the
+  // read leaves little more than setup at the slow corner.
+  logic [63:0] key_word_q;
+  logic [63:0] state_word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_word_q <= 64'd0;
+      state_word_q <= 64'd0;
+    end else begin
+      key_word_q <= mem_key_rdata;
+      state_word_q <= mem_state_rdata;
+    end
+  end
+
+  // WRITE REGISTERS
+  // The newer one is written at the next odd edge, the older one was written
+  // at the last. Both land after the read of the operation in stage C, so
+  // both are substituted for the captured row.
+  logic                  newer_write;
+  logic                  newer_key_write;
+  logic [8:0]            newer_row;
+  logic [ENTRY_BITS-1:0] newer_entry;
+  logic                  older_write;
+  logic [8:0]            older_row;
+  logic [ENTRY_BITS-1:0] older_entry;
+
+  // STAGE C INPUTS, edge R+1, held to R+3 for the write data
+  // The row compares for the substitution are made here, a cycle early,
+  // against the two writes that will then be in the write registers.
+  logic         c_read;
+  logic [8:0]   c_row;
+  logic [103:0] c_key;
+  logic         c_from_newer;
+  logic         c_from_older;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_read <= 1'b0;
+      c_row <= 9'd0;
+      c_key <= 104'd0;
+      c_from_newer <= 1'b0;
+      c_from_older <= 1'b0;
+    end else if (odd) begin
+      c_read <= read && !init_busy;
+      c_row <= read_row;
+      c_key <= key;
+      c_from_newer <= write && c_row == read_row;
+      c_from_older <= newer_write && newer_row == read_row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newer_write <= 1'b0;
+      newer_key_write <= 1'b0;
+      newer_row <= 9'd0;
+      newer_entry <= '0;
+    end else if (odd) begin
+      newer_write <= write;
+      newer_key_write <= write && write_key;
+      newer_row <= c_row;
+      newer_entry <= {c_key, write_valid, write_bucket, write_state, write_initiator, write_last_seen};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_write <= 1'b0;
+      older_row <= 9'd0;
+      older_entry <= '0;
+    end else begin
+      older_write <= newer_write;
+      older_row <= newer_row;
+      older_entry <= newer_entry;
+    end
+  end
+
+  // STAGE C
+  logic [ENTRY_BITS-1:0] entry;
+  logic [103:0]          entry_key;
+  logic                  entry_valid;
+  logic [9:0]            entry_last_seen;
+  logic [9:0]            age;
+  logic [8:0]            timeout;
+  logic                  expired;
+
+  always_comb begin
+    if (c_from_newer) begin
+      entry = newer_entry;
+    end else if (c_from_older) begin
+      entry = older_entry;
+    end else begin
+      entry = {key_word_q, state_word_q};
+    end
+  end
+
+  assign entry_key = entry[127:ENTRY_KEY_LSB];
+  assign entry_valid = entry[ENTRY_VALID];
+  assign bucket = entry[ENTRY_BUCKET_LSB +: 9];
+  assign state = entry[ENTRY_STATE_LSB +: 3];
+  assign initiator = entry[ENTRY_INITIATOR];
+  assign entry_last_seen = entry[ENTRY_LAST_SEEN_LSB +: 10];
+
+  // An entry that has not seen its responder keeps the short timeout
+  assign age = flow_time - entry_last_seen;
+  assign timeout = (state == STATE_SYN_SENT || state == STATE_UDP_NEW) ? timeout_short : timeout_long;
+  assign expired = state == STATE_CLOSED || age >= {1'b0, timeout};
+
+  assign live = c_read && entry_valid && !expired;
+  assign stale = c_read && entry_valid && expired;
+  assign match = live && entry_key == c_key;
+
+  assign victim_key = victim_select ? entry_key : 104'd0;
+  assign victim_last_seen = victim_select ? entry_last_seen : 10'd0;
+
+  // MACRO PINS
+  // Reads on even edges, writes on odd edges. The initialisation clears
+  // one row of both macros every cycle while no operation runs.
+  always_comb begin
+    mem_read = !init_busy && !odd && read;
+    mem_key_write = init_busy || (odd && newer_key_write);
+    mem_state_write = init_busy || (odd && newer_write);
+    mem_addr = odd ? newer_row : read_row;
+    mem_key_wdata = newer_entry[127:64];
+    mem_state_wdata = newer_entry[63:0];
+    if (init_busy) begin
+      mem_addr = init_row;
+      mem_key_wdata = 64'd0;
+      mem_state_wdata = 64'd0;
+    end
+  end
+
+  // ASSERTIONS
+  // A write on one edge must be seen by a read on the next, since the
+  // forwarding covers only the two writes that land after the read.
+  read_after_write: assert property (@(posedge clk) disable iff (init_busy)
+    $past(mem_state_write, 3) && $past(mem_read, 2) && $past(mem_addr, 3) == $past(mem_addr, 2)
+    |-> state_word_q == $past(mem_state_wdata, 3));
+
+  early_match: assert property (@(posedge clk) !odd && c_read |->
+    c_from_newer == (newer_write && newer_row == c_row) && c_from_older == (older_write && older_row == c_row));
+
+  read_or_write: assert property (@(posedge clk) mem_read |-> !mem_key_write && !mem_state_write);
+
+endmodule

@@ -85,8 +85,8 @@ module fw_flow_update (
   output logic [9:0]   entry_last_seen,
 
   // Config write, stage C
-  output logic         config_write,
-  output logic [15:0]  config_addr,
+  output logic         top_write,
+  output logic [3:0]   top_register,
   output logic [63:0]  config_data,
 
   // Bucket, stage C
@@ -321,9 +321,9 @@ module fw_flow_update (
   assign stash_fill_initiator = c_relocate ? way_initiator[relocate_way] : c_swapped;
   assign stash_fill_last_seen = c_relocate ? victim_last_seen : flow_time;
 
-  // Config write
-  assign config_write = !odd && config_op;
-  assign config_addr = c_key[CFG_ADDR_LSB +: 16];
+  // Config write; a bucket row goes through the bucket pipeline instead
+  assign top_write = !odd && config_op && c_key[CFG_ADDR_LSB + 14 +: 2] == CFG_TOP;
+  assign top_register = c_key[CFG_ADDR_LSB +: 4];
   assign config_data = c_key[CFG_DATA_LSB +: 64];
 
   // Bucket, read at R+2. The header is policed by its flow's bucket on a

@@ -140,13 +140,7 @@ module fw_police (
     row_burst = read_q[BUCKET_BURST_LSB +: 12];
     row_rate = read_q[BUCKET_RATE_LSB +: 16];
     row_free = read_q[BUCKET_FREE];
-    if (p1_mode == MODE_CONFIG) begin
-      row_time = p1_config[BUCKET_TIME_LSB +: 14];
-      row_tokens = p1_config[BUCKET_TOKENS_LSB +: 20];
-      row_burst = p1_config[BUCKET_BURST_LSB +: 12];
-      row_rate = p1_config[BUCKET_RATE_LSB +: 16];
-      row_free = p1_config[BUCKET_FREE];
-    end else if (p1_near) begin
+    if (p1_near) begin
       row_time = p3_time;
       row_burst = p3_burst;
       row_rate = p3_rate;
@@ -160,13 +154,15 @@ module fw_police (
     end
   end
 
-  // Refill multiply, first half. A config row takes no refill; the product
-  // is dropped in P2 to keep the mode decode off the multiplier's inputs.
+  // Refill multiply, first half. A config row takes no refill, so its
+  // fields join after the multiplier and its product is dropped in P2.
+  logic        config_op;
   logic        refill;
   logic [13:0] elapsed;
   logic [21:0] product_low;
   logic [21:0] product_high;
 
+  assign config_op = p1_mode == MODE_CONFIG;
   assign refill = p1_mode == MODE_POLICE || p1_mode == MODE_REFRESH;
   assign elapsed = p1_now - row_time;
   assign product_low = elapsed * row_rate[7:0];
@@ -202,23 +198,33 @@ module fw_police (
       p2_mode <= p1_mode;
       p2_index <= p1_index;
       p2_refill <= refill;
-      p2_time <= refill ? p1_now : row_time;
-      p2_rate <= row_rate;
-      p2_burst <= row_burst;
-      p2_free <= row_free;
-      p2_tokens <= row_tokens;
-      p2_use_prev <= p1_near && p1_mode != MODE_CONFIG;
       p2_len <= p1_len;
       p2_product_low <= product_low;
       p2_product_high <= product_high;
+      if (config_op) begin
+        p2_time <= p1_config[BUCKET_TIME_LSB +: 14];
+        p2_rate <= p1_config[BUCKET_RATE_LSB +: 16];
+        p2_burst <= p1_config[BUCKET_BURST_LSB +: 12];
+        p2_free <= p1_config[BUCKET_FREE];
+        p2_tokens <= p1_config[BUCKET_TOKENS_LSB +: 20];
+        p2_use_prev <= 1'b0;
+      end else begin
+        p2_time <= refill ? p1_now : row_time;
+        p2_rate <= row_rate;
+        p2_burst <= row_burst;
+        p2_free <= row_free;
+        p2_tokens <= row_tokens;
+        p2_use_prev <= p1_near;
+      end
     end
   end
 
-  // STAGE P3, edge R+5
+  // Second half
   logic [29:0] product;
 
   assign product = p2_refill ? {8'd0, p2_product_low} + {p2_product_high, 8'd0} : 30'd0;
 
+  // STAGE P3, edge R+5
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p3_mode <= MODE_NONE;

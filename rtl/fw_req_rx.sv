@@ -32,23 +32,34 @@ module fw_req_rx (
 
   logic [WIDTH-1:0] incoming;
   logic [WIDTH-1:0] entry [2];
-  logic [1:0]       full;                    // entry 0 is the head
-  logic             to_head;
-  logic             to_tail;
+  logic [1:0]       full;
+  logic             write_side;
+  logic             read_side;
 
   assign incoming = {req_kind, req_key, req_swapped, req_tcp_flags, req_action, req_rule, req_rule_hit, req_len};
 
-  // ENTRY SELECT
-  // Entry 0 always holds the oldest request, so the arbiter reads fixed flops.
-  assign to_head = req_valid && (!full[0] || (pop && !full[1]));
-  assign to_tail = req_valid && !to_head;
-
+  // ENTRIES
+  // Entries stay where they were written and a pointer picks the head, so
+  // the pop from the arbiter reaches only two pointer flops and the flags.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= 2'b00;
+      write_side <= 1'b0;
+      read_side <= 1'b0;
     end else begin
-      full[0] <= req_valid || full[1] || (full[0] && !pop);
-      full[1] <= (full[1] && !pop) || (req_valid && full[0] && !pop) || (req_valid && full[1]);
+      if (req_valid) begin
+        write_side <= !write_side;
+      end
+      if (pop) begin
+        read_side <= !read_side;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (req_valid && write_side == 1'(e)) begin
+          full[e] <= 1'b1;
+        end else if (pop && read_side == 1'(e)) begin
+          full[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -56,15 +67,8 @@ module fw_req_rx (
     if (!rst_n) begin
       entry[0] <= '0;
       entry[1] <= '0;
-    end else begin
-      if (to_head) begin
-        entry[0] <= incoming;
-      end else if (pop) begin
-        entry[0] <= entry[1];
-      end
-      if (to_tail) begin
-        entry[1] <= incoming;
-      end
+    end else if (req_valid) begin
+      entry[write_side] <= incoming;
     end
   end
 
@@ -77,11 +81,11 @@ module fw_req_rx (
     end
   end
 
-  assign head_valid = full[0];
-  assign {head_kind, head_key, head_swapped, head_tcp_flags, head_action, head_rule, head_rule_hit, head_len} = entry[0];
+  assign head_valid = full[read_side];
+  assign {head_kind, head_key, head_swapped, head_tcp_flags, head_action, head_rule, head_rule_hit, head_len} = entry[read_side];
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) req_valid && full[1] |-> pop);
-  no_underflow: assert property (@(posedge clk) pop |-> full[0]);
+  no_overflow: assert property (@(posedge clk) req_valid |-> !full[write_side]);
+  no_underflow: assert property (@(posedge clk) pop |-> full[read_side]);
 
 endmodule

@@ -357,10 +357,10 @@ module fw_top (
     .head_len       (head_len[3])
   );
 
-  // TOP REGISTERS AND TIMES
+  // TOP REGISTERS, TIMES AND SLICE WRITES
   logic        odd;
-  logic        config_write;
-  logic [15:0] config_addr;
+  logic        top_write;
+  logic [3:0]  top_register;
   logic [63:0] config_data;
   logic [9:0]  flow_time;
   logic [13:0] bucket_time;
@@ -368,24 +368,7 @@ module fw_top (
   logic [8:0]  timeout_short;
   logic [3:0]  admit_ok;
   logic [3:0]  admit_spend;
-
-  fw_top_cfg u_top_cfg (
-    .clk            (clk),
-    .rst_n          (rst_sync_n),
-    .write          (config_write),
-    .write_addr     (config_addr),
-    .write_data     (config_data),
-    .odd            (odd),
-    .flow_time      (flow_time),
-    .bucket_time    (bucket_time),
-    .timeout_long   (timeout_long),
-    .timeout_short  (timeout_short),
-    .admit_ok       (admit_ok),
-    .admit_spend    (admit_spend),
-    .slice_wr_valid (slice_wr_valid),
-    .slice_wr_addr  (slice_wr_addr),
-    .slice_wr_data  (slice_wr_data)
-  );
+  logic        early_config_write;
 
   // STAGE G
   logic         relocate_ready;
@@ -462,6 +445,28 @@ module fw_top (
   );
 
   assign table_read = g_valid && g_table;
+  assign early_config_write = !odd && g_verdict && g_kind == fw_pkg::KIND_CONFIG;
+
+  fw_top_cfg u_top_cfg (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .write          (top_write),
+    .write_register (top_register),
+    .write_data     (config_data[24:0]),
+    .early_write    (early_config_write),
+    .early_addr     (g_key[fw_pkg::CFG_ADDR_LSB +: 16]),
+    .early_data     (g_key[fw_pkg::CFG_DATA_LSB +: 64]),
+    .odd            (odd),
+    .flow_time      (flow_time),
+    .bucket_time    (bucket_time),
+    .timeout_long   (timeout_long),
+    .timeout_short  (timeout_short),
+    .admit_ok       (admit_ok),
+    .admit_spend    (admit_spend),
+    .slice_wr_valid (slice_wr_valid),
+    .slice_wr_addr  (slice_wr_addr),
+    .slice_wr_data  (slice_wr_data)
+  );
 
   // WAYS
   logic [3:0]   way_match;
@@ -885,8 +890,8 @@ module fw_top (
     .entry_state          (entry_state),
     .entry_initiator      (entry_initiator),
     .entry_last_seen      (entry_last_seen),
-    .config_write         (config_write),
-    .config_addr          (config_addr),
+    .top_write            (top_write),
+    .top_register         (top_register),
     .config_data          (config_data),
     .police_mode          (police_mode),
     .police_index         (police_index),

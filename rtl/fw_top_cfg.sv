@@ -3,10 +3,15 @@ module fw_top_cfg (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Config write of the operation in stage C, one pulse
+  // Top register write of the operation in stage C, one pulse
   input  logic        write,
-  input  logic [15:0] write_addr,
-  input  logic [63:0] write_data,
+  input  logic [3:0]  write_register,
+  input  logic [24:0] write_data,
+
+  // Config write of the operation in stage G, one pulse
+  input  logic        early_write,
+  input  logic [15:0] early_addr,
+  input  logic [63:0] early_data,
 
   // Slot phase
   output logic        odd,                   // this cycle ends at an odd edge
@@ -30,38 +35,39 @@ module fw_top_cfg (
   import fw_pkg::*;
 
   // WRITE DECODE
-  logic top_write;
   logic slice_write;
 
-  assign top_write = write && write_addr[15:14] == CFG_TOP;
-  assign slice_write = write && write_addr[15:14] == CFG_SLICE;
+  assign slice_write = early_write && early_addr[15:14] == CFG_SLICE;
 
   // TOP REGISTERS
   logic [23:0] tick;
   logic [15:0] interval [4];
   logic [7:0]  burst [4];
+  logic [3:0]  limited;                     // interval is not 0
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick <= 24'd65535;
       timeout_long <= 9'd300;
       timeout_short <= 9'd20;
+      limited <= 4'd0;
       for (int g = 0; g < 4; g++) begin
         interval[g] <= 16'd0;
         burst[g] <= 8'd0;
       end
-    end else if (top_write) begin
-      if (write_addr[3:0] == TOP_TICK) begin
+    end else if (write) begin
+      if (write_register == TOP_TICK) begin
         tick <= write_data[23:0];
       end
-      if (write_addr[3:0] == TOP_TIMEOUT) begin
+      if (write_register == TOP_TIMEOUT) begin
         timeout_long <= write_data[8:0];
         timeout_short <= write_data[24:16];
       end
       for (int g = 0; g < 4; g++) begin
-        if (write_addr[3:0] == TOP_ADMIT0 + 4'(g)) begin
+        if (write_register == TOP_ADMIT0 + 4'(g)) begin
           interval[g] <= write_data[15:0];
           burst[g] <= write_data[23:16];
+          limited[g] <= write_data[15:0] != 16'd0;
         end
       end
     end
@@ -107,6 +113,7 @@ module fw_top_cfg (
   end
 
   // ADMISSION COUNTERS
+  // The cycle counter runs down, so a token falls due on a compare with zero.
   // The count is clamped to the burst every cycle, so lowering the burst
   // takes effect at once. A spend is taken a cycle after the insert
   // decision, still before the next operation tests the count.
@@ -126,23 +133,31 @@ module fw_top_cfg (
     logic       gain;
     logic [8:0] sum;
 
-    assign gain = interval[g] != 16'd0 && admit_cycle[g] + 16'd1 >= interval[g];
-    assign sum = {1'b0, admit_tokens[g]} + {8'd0, gain} - {8'd0, spend[g] && interval[g] != 16'd0};
+    assign gain = limited[g] && admit_cycle[g] == 16'd0;
+    assign sum = {1'b0, admit_tokens[g]} + {8'd0, gain} - {8'd0, spend[g] && limited[g]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         admit_cycle[g] <= 16'd0;
         admit_tokens[g] <= 8'd0;
       end else begin
-        admit_cycle[g] <= gain || interval[g] == 16'd0 ? 16'd0 : admit_cycle[g] + 16'd1;
+        if (!limited[g]) begin
+          admit_cycle[g] <= 16'd0;
+        end else if (gain) begin
+          admit_cycle[g] <= interval[g] - 16'd1;
+        end else begin
+          admit_cycle[g] <= admit_cycle[g] - 16'd1;
+        end
         admit_tokens[g] <= sum > {1'b0, burst[g]} ? burst[g] : sum[7:0];
       end
     end
 
-    assign admit_ok[g] = interval[g] == 16'd0 || admit_tokens[g] != 8'd0;
+    assign admit_ok[g] = !limited[g] || admit_tokens[g] != 8'd0;
   end
 
   // SLICE WRITES
+  // Sent from stage G, so that a slice whose vector macros are busy with
+  // headers still applies the write before the frame's verdict leaves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_wr_valid <= 4'd0;
@@ -150,11 +165,11 @@ module fw_top_cfg (
       slice_wr_data <= 64'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        slice_wr_valid[s] <= slice_write && write_addr[13:12] == 2'(s);
+        slice_wr_valid[s] <= slice_write && early_addr[13:12] == 2'(s);
       end
       if (slice_write) begin
-        slice_wr_addr <= write_addr[11:0];
-        slice_wr_data <= write_data;
+        slice_wr_addr <= early_addr[11:0];
+        slice_wr_data <= early_data;
       end
     end
   end

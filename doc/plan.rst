@@ -334,22 +334,36 @@ sg13g2_dfrbp_1 (52.62 um2) they would become sg13g2_sdfrbp_1 (68.95 um2),
 6,619 um2 per step, so the scan swap keeps the Q-only footprint. The
 comparators and the index count come on top of the flops.
 
-By estimate a slice at ``K`` = 32 holds about 580,000 um2 of cells with
+By estimate a slice at ``K`` = 32 held about 580,000 um2 of cells with
 every flop at its scan size, against the 440,000 um2 that the outline
-allows. Going from 32 to 8 takes about a third off, about 8,000 um2 per step,
-so the estimate puts ``K`` near 14. The measured figures below replace these
-estimates, and the area counts every flop at its scan size.
+allows, which put ``K`` near 14. The first synthesis (run record: slice
+first synthesis and the choice of ``K``) measured a much smaller slice:
 
-============================================== =============== =========================
+============================================== =============== ======================
 Quantity                                       Estimate        Measured
-============================================== =============== =========================
-Cells per slice at ``K`` = 32                  27,000          first synthesis pending
-Cell area per slice at ``K`` = 32, scan flops  580,000 um2     first synthesis pending
-Cell area per step of ``K``                    8,000 um2       first synthesis pending
-Cells at the top                               24,000          first synthesis pending
-Chosen ``K``                                   14              first synthesis pending
-Outline (W x H)                                2,415 x 2,898   first synthesis pending
-============================================== =============== =========================
+============================================== =============== ======================
+Cells per slice at ``K`` = 32                  27,000          19,000 to 19,900
+Cell area per slice at ``K`` = 32, scan flops  580,000 um2     468,300 um2
+Cell area per step of ``K``, scan flops        8,000 um2       8,700 um2
+Cells per slice at the chosen ``K``            27,000          18,414
+Cells at the top, slices excluded              24,000          29,225
+Chosen ``K``                                   14              28
+Die (W x H)                                    2,415 x 2,898   2,414.92 x 2,896.96
+Slice outline (W x H)                          --              1,405.44 x 691.74
+============================================== =============== ======================
+
+No ``K`` within 8 to 36 reaches 27,000 cells, so the first rule gives 36.
+The largest slice that the 7 mm2 die allows leaves 702,853 um2 open to
+cells, which holds 435,800 um2 at 62%. With scan flops the slice measures
+about 450,000 um2 at ``K`` = 30, 441,600 um2 at 29 and 432,900 um2 at 28,
+so ``K`` = 28 is the largest that fits, at 61.6% starting utilisation.
+
+The planned sizes are corrected to the measured ones: about 18,400 cells per
+slice and about 29,000 at the top. The top's count includes the per-way
+copies of the key, row and write word that synthesis keeps (about 3,700
+cells), which the estimate did not count. The cell counts come from the
+flow's synthesis at the slow corner with every RTL register kept, macros
+included, before scan, clock tree and repair.
 
 Clocks and modes
 ----------------

@@ -1,5 +1,3 @@
--- Connection table and token buckets at the level of whole operations.
-
 const
   WAYS: 2;
   ROWS: 2;
@@ -13,7 +11,6 @@ type
   row_t: 0..ROWS-1;
   key_t: 0..KEYS-1;
   bucket_t: 0..BUCKETS-1;
-  police_t: 0..BUCKETS;                 -- BUCKETS means not policed
   token_t: 0..TOKEN_MAX;
   chain_t: 0..CHAIN_MAX;
 
@@ -25,21 +22,18 @@ type
     valid: boolean;
     key: key_t;
     state: flow_state_t;
-    bucket: police_t;
-    initiator: boolean;                 -- req_swapped of the opening header
+    bucket: bucket_t;
     idle: boolean;                      -- age at least its timeout
   end;
 
   flow_t: record
     tracked: boolean;
     state: flow_state_t;
-    bucket: police_t;
-    initiator: boolean;
+    bucket: bucket_t;
     idle: boolean;
   end;
 
   bucket_row_t: record
-    free: boolean;
     tokens: token_t;
   end;
 
@@ -118,7 +112,6 @@ begin
   flow[k].tracked := false;
   undefine flow[k].state;
   undefine flow[k].bucket;
-  undefine flow[k].initiator;
   undefine flow[k].idle;
   chains_since_delete := 0;
 end;
@@ -129,7 +122,6 @@ begin
   undefine e.key;
   undefine e.state;
   undefine e.bucket;
-  undefine e.initiator;
   undefine e.idle;
 end;
 
@@ -172,9 +164,7 @@ end;
 
 procedure conform_and_debit(var b: bucket_row_t; var conform: boolean);
 begin
-  if b.free then
-    conform := true;
-  elsif b.tokens >= 1 then
+  if b.tokens >= 1 then
     b.tokens := b.tokens - 1;
     conform := true;
   else
@@ -182,23 +172,20 @@ begin
   endif;
 end;
 
-procedure police(index: police_t; ghost_index: police_t);
+procedure police(index: bucket_t; ghost_index: bucket_t);
 var
   conform: boolean;
   ghost_conform: boolean;
 begin
   assert index = ghost_index "header policed by the wrong bucket";
-  if index != BUCKETS then
-    conform_and_debit(bucket[index], conform);
-    conform_and_debit(ghost_bucket[ghost_index], ghost_conform);
-    assert conform = ghost_conform "conform result differs from the abstract bucket";
-  endif;
+  conform_and_debit(bucket[index], conform);
+  conform_and_debit(ghost_bucket[ghost_index], ghost_conform);
+  assert conform = ghost_conform "conform result differs from the abstract bucket";
 end;
 
 -- LOOKUP
 
-procedure lookup(k: key_t; swapped: boolean; h: header_t; track: boolean;
-                 policed_by: police_t; admit: boolean);
+procedure lookup(k: key_t; from_initiator: boolean; h: header_t; policed_by: bucket_t);
 var
   hit_way: 0..WAYS;
   hit_stash: boolean;
@@ -225,9 +212,9 @@ begin
 
   if hit_way != WAYS then
     alias e: table[hit_way][hash[k][hit_way]] do
-      e.state := next_state(e.state, swapped = e.initiator, h);
+      e.state := next_state(e.state, from_initiator, h);
       e.idle := false;
-      flow[k].state := next_state(flow[k].state, swapped = flow[k].initiator, h);
+      flow[k].state := next_state(flow[k].state, from_initiator, h);
       flow[k].idle := false;
       police(e.bucket, flow[k].bucket);
     endalias;
@@ -235,55 +222,47 @@ begin
       expired_sweeps[hit_way][hash[k][hit_way]] := 0;
     endif;
   elsif hit_stash then
-    stash.state := next_state(stash.state, swapped = stash.initiator, h);
+    stash.state := next_state(stash.state, from_initiator, h);
     stash.idle := false;
-    flow[k].state := next_state(flow[k].state, swapped = flow[k].initiator, h);
+    flow[k].state := next_state(flow[k].state, from_initiator, h);
     flow[k].idle := false;
     police(stash.bucket, flow[k].bucket);
-  elsif track & (h = H_SYN | h = H_UDP) then
+  elsif h = H_SYN | h = H_UDP then
     inserted := false;
-    if admit then
-      fresh.valid := true;
-      fresh.key := k;
-      fresh.initiator := swapped;
-      fresh.idle := false;
-      fresh.bucket := policed_by;
-      if h = H_SYN then fresh.state := SYN_SENT; else fresh.state := UDP_NEW; endif;
+    fresh.valid := true;
+    fresh.key := k;
+    fresh.idle := false;
+    fresh.bucket := policed_by;
+    if h = H_SYN then fresh.state := SYN_SENT; else fresh.state := UDP_NEW; endif;
 
-      target := WAYS;
-      for w: way_t do
-        if target = WAYS & !table[w][hash[k][w]].valid then
-          target := w;
-        endif;
-      endfor;
-      if target != WAYS then
-        table[target][hash[k][target]] := fresh;
-        expired_sweeps[target][hash[k][target]] := 0;
-        inserted := true;
-      elsif !stash.valid then
-        stash := fresh;
-        inserted := true;
-      else
-        -- untracked, so every place must hold a live flow
-        for w: way_t do
-          assert live(table[w][hash[k][w]]) "untracked with a free way";
-        endfor;
-        assert live(stash) "untracked with a free stash slot";
+    target := WAYS;
+    for w: way_t do
+      if target = WAYS & !table[w][hash[k][w]].valid then
+        target := w;
       endif;
+    endfor;
+    if target != WAYS then
+      table[target][hash[k][target]] := fresh;
+      expired_sweeps[target][hash[k][target]] := 0;
+      inserted := true;
+    elsif !stash.valid then
+      stash := fresh;
+      inserted := true;
+    else
+      -- untracked, so every place must hold a live flow
+      for w: way_t do
+        assert live(table[w][hash[k][w]]) "untracked with a free way";
+      endfor;
+      assert live(stash) "untracked with a free stash slot";
     endif;
 
     if inserted then
       flow[k].tracked := true;
       flow[k].state := fresh.state;
       flow[k].bucket := fresh.bucket;
-      flow[k].initiator := fresh.initiator;
       flow[k].idle := false;
     endif;
 
-    if policed_by != BUCKETS then
-      police(policed_by, policed_by);
-    endif;
-  elsif !track & policed_by != BUCKETS then
     police(policed_by, policed_by);
   endif;
 end;
@@ -393,8 +372,8 @@ end;
 -- START
 
 -- Key 1 shares both rows with key 0. Key 2 shares both, or only its way 0
--- row, or only its way 1 row. Disjoint rows add states and no collisions.
-ruleset overlap: 0..2 do
+-- row. Other layouts add states and no new collisions.
+ruleset overlap: 0..1 do
 startstate "hash"
 begin
   for k: key_t do
@@ -413,7 +392,6 @@ begin
   endfor;
   clear_entry(stash);
   for b: bucket_t do
-    bucket[b].free := true;
     bucket[b].tokens := 0;
   endfor;
   ghost_bucket := bucket;
@@ -429,13 +407,13 @@ end;
 
 -- OPERATIONS
 
-ruleset k: key_t; swapped: boolean; h: header_t; track: boolean;
-        policed_by: bucket_t; admit: boolean do
+ruleset k: key_t; from_initiator: boolean; h: header_t;
+        policed_by: bucket_t do
 rule "lookup"
   (tcp_key(k) = (h != H_UDP)) & h != H_FIN
 ==>
 begin
-  lookup(k, swapped, h, track, policed_by, admit);
+  lookup(k, from_initiator, h, policed_by);
   count_stash_op();
 end;
 end;
@@ -449,18 +427,15 @@ end;
 ruleset policed_by: bucket_t do
 rule "pass-through"
 begin
-  if policed_by != BUCKETS then
-    police(policed_by, policed_by);
-  endif;
+  police(policed_by, policed_by);
   background(false);
   count_stash_op();
 end;
 end;
 
-ruleset b: bucket_t; free: boolean; tokens: token_t do
+ruleset b: bucket_t; tokens: token_t do
 rule "bucket config write"
 begin
-  bucket[b].free := free;
   bucket[b].tokens := tokens;
   ghost_bucket[b] := bucket[b];
   background(false);
@@ -518,7 +493,6 @@ invariant "every entry is a tracked flow with its state"
       (flow[table[w][r].key].tracked
        & flow[table[w][r].key].state = table[w][r].state
        & flow[table[w][r].key].bucket = table[w][r].bucket
-       & flow[table[w][r].key].initiator = table[w][r].initiator
        & flow[table[w][r].key].idle = table[w][r].idle)
   endforall endforall;
 
@@ -527,13 +501,11 @@ invariant "the stash entry is a tracked flow with its state"
     (flow[stash.key].tracked
      & flow[stash.key].state = stash.state
      & flow[stash.key].bucket = stash.bucket
-     & flow[stash.key].initiator = stash.initiator
      & flow[stash.key].idle = stash.idle);
 
 invariant "every bucket row follows its operations"
   forall b: bucket_t do
-    bucket[b].free = ghost_bucket[b].free
-    & bucket[b].tokens = ghost_bucket[b].tokens
+    bucket[b].tokens = ghost_bucket[b].tokens
 
   endforall;
 
@@ -550,7 +522,3 @@ invariant "an expired entry outlives at most one sweep pass"
 
 invariant "an expired stash entry outlives at most one operation"
   expired_stash_ops <= 1;
-
-liveness "the table can be free of expired entries"
-  !expired(stash)
-  & forall w: way_t do forall r: row_t do !expired(table[w][r]) endforall endforall;

@@ -297,7 +297,15 @@ same step refreshes the token bucket of that number (refill and time, no
 debit), so no bucket's time can wrap. Free operation slots, and the table
 reads of pass-through and config operations, go to sweep steps and
 relocation steps, alternating while both have work and otherwise all to the
-sweep. At the port groups' line rate (minimum frames with
+sweep. A sweep step carried by a pass-through or config operation refreshes
+its bucket only when that operation does not itself use the bucket memory.
+
+The sweep needs free slots. With every slot taken, as when all four groups
+send one header every 8 cycles without a pause, it stops, and a flow that
+is idle in a row that no header reads can be found again after 1,024 flow
+ticks, and an idle bucket's time can wrap. The port groups' line rate
+cannot hold that load for long, because every frame also carries its
+preamble and gap. At the port groups' line rate (minimum frames with
 their 20 bytes of preamble and gap) about 8% of slots are free, so a sweep
 takes about 13,000 cycles, far inside the 1,024-tick flow time and the
 16,384-tick bucket time.
@@ -307,8 +315,12 @@ reads its four candidate rows. If one is free, the entry moves there and
 the slot is cleared. Otherwise the entry swaps with the entry of way
 ``n mod 4``, where ``n`` counts the steps of this chain, and the victim takes
 the stash slot. After 8 swaps the chain has failed, and no relocation step
-starts again until an entry somewhere has been deleted. A flow keeps its
-state, bucket and times when it moves. Its ``vrdG_flow_index`` changes.
+starts again until an entry somewhere has been deleted. The swap count
+starts again at 0 when the chain's stash slot empties or the chain fails.
+A step whose slot no longer holds the flow that it was granted for, by the
+time its rows are read, does nothing but delete expired entries. A flow
+keeps its state, bucket and times when it moves. Its ``vrdG_flow_index``
+changes.
 
 Admission control
 ~~~~~~~~~~~~~~~~~
@@ -339,8 +351,9 @@ For a header policed by bucket ``b`` at bucket time ``t``: elapsed is
 ``min(tokens + elapsed * rate, burst * 256)``. The header conforms when that
 is at least ``16 * hdrG_len``, and its tokens are then debited. The time
 becomes ``t``. A header that does not conform has ``vrdG_exceed`` 1 and is
-dropped, and the bucket keeps its refilled tokens. A free bucket is never
-debited and always conforms. Bucket 0 is always free: writes to it are
+dropped, and the bucket keeps its refilled tokens. A free bucket is refilled
+and its time set like any other, but it is never debited and always
+conforms. Bucket 0 is always free: writes to it are
 ignored. The initialisation writes every bucket as free, with tokens,
 burst, rate and time 0.
 

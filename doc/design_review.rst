@@ -183,3 +183,14 @@ split (18 mV in each level), clock insertion (about 3.5 ns estimated against
 before row 14's fix, which adds 77 pins to each slice's east edge and takes
 the pitch there to about 1.8 um. The plan places those pins on two layers,
 and the global route of row 11 covers it.
+
+Model checking of the table protocol added decisions to the interface note
+but no new fault in the plan (the model findings). One weakness was found
+by reasoning and stays open: the sweep runs only in free slots, so with
+every slot taken by headers (one header every 8 cycles on all four groups,
+which the line rate cannot sustain because of preamble and gap) it stops.
+An idle flow in a row that no header reads can then be found again after
+1,024 flow ticks, and an idle bucket's time can wrap, which undoes row 16's
+fix at that load. Reserving a slot for the sweep would cost the 2-cycle
+lookup rate, so the limit is stated in the interface note, section Flow
+tracking, instead.

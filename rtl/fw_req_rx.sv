@@ -30,13 +30,42 @@ module fw_req_rx (
 
   localparam int WIDTH = 2 + 104 + 1 + 4 + 16 + 7 + 1 + 11;
 
-  logic [WIDTH-1:0] incoming;
   logic [WIDTH-1:0] entry [2];
   logic [1:0]       full;
-  logic             write_side;
+  logic             capture_side;
   logic             read_side;
 
-  assign incoming = {req_kind, req_key, req_swapped, req_tcp_flags, req_action, req_rule, req_rule_hit, req_len};
+  // CAPTURE
+  // The slice's outputs arrive late and slow, so they go straight into
+  // flops without an enable, and the queue is written a cycle later. The
+  // entry's write enable is decoded here too, so that it leaves a flop, and
+  // kept in four copies that each drive a quarter of the entry.
+  localparam int COPIES = 4;
+  localparam int PART = (WIDTH + COPIES - 1) / COPIES;
+
+  logic [1:0]       incoming_write;
+  logic [1:0]       write_copy [COPIES];
+  logic [WIDTH-1:0] incoming;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_side <= 1'b0;
+      incoming_write <= 2'b00;
+      for (int c = 0; c < COPIES; c++) begin
+        write_copy[c] <= 2'b00;
+      end
+      incoming <= '0;
+    end else begin
+      capture_side <= capture_side ^ req_valid;
+      incoming_write[0] <= req_valid && !capture_side;
+      incoming_write[1] <= req_valid && capture_side;
+      for (int c = 0; c < COPIES; c++) begin
+        write_copy[c][0] <= req_valid && !capture_side;
+        write_copy[c][1] <= req_valid && capture_side;
+      end
+      incoming <= {req_kind, req_key, req_swapped, req_tcp_flags, req_action, req_rule, req_rule_hit, req_len};
+    end
+  end
 
   // ENTRIES
   // Entries stay where they were written and a pointer picks the head, so
@@ -44,17 +73,13 @@ module fw_req_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= 2'b00;
-      write_side <= 1'b0;
       read_side <= 1'b0;
     end else begin
-      if (req_valid) begin
-        write_side <= !write_side;
-      end
       if (pop) begin
         read_side <= !read_side;
       end
       for (int e = 0; e < 2; e++) begin
-        if (req_valid && write_side == 1'(e)) begin
+        if (incoming_write[e]) begin
           full[e] <= 1'b1;
         end else if (pop && read_side == 1'(e)) begin
           full[e] <= 1'b0;
@@ -63,12 +88,18 @@ module fw_req_rx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry[0] <= '0;
-      entry[1] <= '0;
-    end else if (req_valid) begin
-      entry[write_side] <= incoming;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    for (genvar c = 0; c < COPIES; c++) begin : g_part
+      localparam int LOW = c * PART;
+      localparam int BITS = (LOW + PART > WIDTH) ? WIDTH - LOW : PART;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[e][LOW +: BITS] <= '0;
+        end else if (write_copy[c][e]) begin
+          entry[e][LOW +: BITS] <= incoming[LOW +: BITS];
+        end
+      end
     end
   end
 
@@ -85,7 +116,8 @@ module fw_req_rx (
   assign {head_kind, head_key, head_swapped, head_tcp_flags, head_action, head_rule, head_rule_hit, head_len} = entry[read_side];
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) req_valid |-> !full[write_side]);
+  no_overflow: assert property (@(posedge clk) (incoming_write & full) == 2'b00);
+  same_copies: assert property (@(posedge clk) write_copy[COPIES-1] == incoming_write);
   no_underflow: assert property (@(posedge clk) pop |-> full[read_side]);
 
 endmodule

@@ -181,8 +181,8 @@ report [expr {[llength $wrong] == 0}] "pins on their sides ([llength $wrong] mis
 report [expr {$flops == 0}] "every flop is a scan flop with its enable connected ($scan_flops scan flops, $flops others)"
 report [expr {$gates >= $least_clock_gates && $free_gates == 0}] "$gates clock gates, each with its test enable connected"
 
-# Each chain is traced from its scan input port through scan data pins, and buffers that repair put
-# on the way, to its scan output port
+# Each chain is traced from its scan input port through scan data pins, and the buffers and inverters
+# that repair put on the way, to its scan output port
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -201,7 +201,7 @@ proc scan_successors {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]

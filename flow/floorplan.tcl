@@ -47,8 +47,8 @@ proc cell_area {pattern} {
   return $area
 }
 
-# Holds the instances that match inside the box, which no other cell may use
-proc hold_in_region {name box pattern} {
+# Holds the instances that match any of the patterns inside the box
+proc hold_in_region {name box patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -56,8 +56,11 @@ proc hold_in_region {name box pattern} {
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
     }
   }
 }
@@ -225,23 +228,51 @@ if {$level eq "fw_top"} {
     set box [list $column_x [expr {$state_y($w) + $sram_height + $macro_halo}] \
       [expr {$column_x + $sram_width}] [expr {$key_y($w) - $macro_halo}]]
     lappend open $box
-    set channel_area [expr {$channel_area + [box_area $box]}]
+
+    # Only whole rows fit between the halos
+    lassign $box x0 y0 x1 y1
+    set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / 3.78) * 3.78}]
+    set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / 3.78) * 3.78}]
+    set channel_area [expr {$channel_area + ($x1 - $x0) * ($y1 - $y0)}]
+
+    # The read data registers sit in strips against the macros' pins, since the read takes most of
+    # the cycle. The strips are fences, so the rest of the channel stays open to other cells.
+    set strip [expr {$read_strip_rows * 3.78}]
+    hold_in_region way${w}_key [list $x0 [expr {$y1 - $strip}] $x1 $y1] u_way$w.key_word_q*
+    hold_in_region way${w}_state [list $x0 $y0 $x1 [expr {$y0 + $strip}]] u_way$w.state_word_q*
   }
+
+  # The slices' halos take the first 10 um of the spine from rows
   set queue_cells 0.0
+  set queue_x0 [expr {$spine_x0 + $macro_halo}]
+  set queues {}
   foreach s [array names slice_y] {
     set area [cell_area *u_req_rx$s.*]
     set queue_cells [expr {$queue_cells + $area}]
     set width [expr {ceil($area / $target_utilisation / $queue_height / 0.48) * 0.48}]
     set middle [expr {$slice_y($s) + $slice_height / 2}]
-    set box [list $spine_x0 [expr {$middle - $queue_height / 2}] [expr {$spine_x0 + $width}] [expr {$middle + $queue_height / 2}]]
+    set box [list $queue_x0 [expr {$middle - $queue_height / 2}] [expr {$queue_x0 + $width}] [expr {$middle + $queue_height / 2}]]
     lappend open $box
+    lappend queues $box
     hold_in_region queue$s $box *u_req_rx$s.*
   }
+
+  # The band hangs from the bucket macro's halo, so its read registers sit at its pins. Queue boxes
+  # that reach into it are fenced, so the band grows by what they take.
+  set band_top [expr {$bucket_y - $macro_halo}]
   set band_area [expr {([cell_area *] - $queue_cells) / $target_utilisation - $channel_area}]
-  set band_open_height [expr {max($least_band_height, ceil($band_area / ($core_x1 - $spine_x0) / 3.78) * 3.78)}]
-  set centre [expr {($band_y0 + $bucket_y - $macro_halo) / 2}]
-  lappend open [list $spine_x0 [expr {$centre - $band_open_height / 2}] $core_x1 [expr {$centre + $band_open_height / 2}]]
-  puts [format "cell regions: way channels %.0f um2, queue cells %.0f um2, centre band %.0f um tall" $channel_area $queue_cells $band_open_height]
+  set band_width [expr {$core_x1 - $queue_x0}]
+  set band_open_height $least_band_height
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set taken 0.0
+    foreach box $queues {
+      lassign $box x0 y0 x1 y1
+      set taken [expr {$taken + ($x1 - $x0) * max(0.0, min($y1, $band_top) - max($y0, $band_top - $band_open_height))}]
+    }
+    set band_open_height [expr {max($least_band_height, ($band_area + $taken) / $band_width)}]
+  }
+  lappend open [list $spine_x0 [expr {$band_top - $band_open_height}] $core_x1 $band_top]
+  puts [format "cell regions: way channels %.0f um2, queue cells %.0f um2, centre band %.1f um tall" $channel_area $queue_cells $band_open_height]
   block_outside [list $spine_x0 $core_y0 $core_x1 $core_y1] $open
 
   # TOP PINS

@@ -28,6 +28,8 @@ set scan_row_height 15.12
 # PLACEMENT
 set routing_layers Metal2-Metal5
 set place_density 0.70
+set setup_margin 0.0
+set port_buffers 1
 
 # CHECKS
 # The outline snaps to rows and sites, and synthesis moves by a percent between runs; one step of K

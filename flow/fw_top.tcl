@@ -15,6 +15,7 @@ set way_channel 90.0
 set target_utilisation 0.62
 set queue_height 420.0
 set least_band_height 100.0
+set read_strip_rows 3
 
 # PINS
 set pin_layers {Metal3 Metal5}
@@ -39,6 +40,11 @@ set scan_row_height 15.12
 # PLACEMENT
 set routing_layers Metal2-TopMetal1
 set place_density 0.70
+set setup_margin 0.0
+
+# The header ports lead straight to the slices' pins, whose own buffers stand 10 um inside, and the
+# strip beside them has no rows
+set port_buffers 0
 
 # CHECKS
 set utilisation_tolerance 0.02

@@ -78,10 +78,9 @@ module fw_police (
   logic [15:0] p3_rate;
   logic [11:0] p3_burst;
   logic        p3_free;
-  logic [19:0] p3_tokens;
-  logic        p3_use_prev;
-  logic [10:0] p3_need_len;
-  logic [29:0] p3_product;
+  logic [30:0] p3_sum;
+  logic [20:0] p3_cap_less_need;
+  logic [10:0] p3_len;
   logic [8:0]  w_index;
   logic [13:0] w_time;
   logic [19:0] w_tokens;
@@ -219,10 +218,14 @@ module fw_police (
     end
   end
 
-  // Second half
+  // Second half of the multiply, and the refill added to the tokens. The
+  // operation just ahead wrote its tokens at the edge that loaded P2, so they
+  // are taken here rather than in P3.
   logic [29:0] product;
+  logic [19:0] tokens_in;
 
   assign product = p2_refill ? {8'd0, p2_product_low} + {p2_product_high, 8'd0} : 30'd0;
+  assign tokens_in = p2_use_prev ? w_tokens : p2_tokens;
 
   // STAGE P3, edge R+5
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,10 +236,9 @@ module fw_police (
       p3_rate <= 16'd0;
       p3_burst <= 12'd0;
       p3_free <= 1'b0;
-      p3_tokens <= 20'd0;
-      p3_use_prev <= 1'b0;
-      p3_need_len <= 11'd0;
-      p3_product <= 30'd0;
+      p3_sum <= 31'd0;
+      p3_cap_less_need <= 21'd0;
+      p3_len <= 11'd0;
     end else if (odd) begin
       p3_mode <= p2_mode;
       p3_index <= p2_index;
@@ -244,36 +246,37 @@ module fw_police (
       p3_rate <= p2_rate;
       p3_burst <= p2_burst;
       p3_free <= p2_free;
-      p3_tokens <= p2_tokens;
-      p3_use_prev <= p2_use_prev;
-      p3_need_len <= p2_len;
-      p3_product <= product;
+      p3_sum <= {11'd0, tokens_in} + {1'b0, product};
+      p3_cap_less_need <= {1'b0, p2_burst, 8'd0} - {6'd0, p2_len, 4'd0};
+      p3_len <= p2_len;
     end
   end
 
-  // Cap, conform and debit, with the tokens of the operation just ahead
-  logic [19:0] tokens_in;
-  logic [30:0] sum;
+  // Cap, conform and debit. The capped tokens conform when the cap or the
+  // sum, whichever is smaller, covers the need, so both differences are
+  // formed side by side and the compare with the cap only selects.
   logic [19:0] cap;
-  logic [19:0] refilled;
   logic [19:0] need;
+  logic        over;
+  logic [20:0] sum_less_need;
+  logic [19:0] refilled;
   logic        conform;
   logic        debit;
   logic [19:0] tokens_out;
 
-  assign tokens_in = p3_use_prev ? w_tokens : p3_tokens;
-  assign sum = {11'd0, tokens_in} + {1'b0, p3_product};
   assign cap = {p3_burst, 8'd0};
-  assign refilled = sum > {11'd0, cap} ? cap : sum[19:0];
-  assign need = {5'd0, p3_need_len, 4'd0};
-  assign conform = refilled >= need;
+  assign need = {5'd0, p3_len, 4'd0};
+  assign over = p3_sum > {11'd0, cap};
+  assign sum_less_need = {1'b0, p3_sum[19:0]} - {1'b0, need};
+  assign refilled = over ? cap : p3_sum[19:0];
+  assign conform = over ? !p3_cap_less_need[20] : !sum_less_need[20];
   assign debit = p3_mode == MODE_POLICE && !p3_free && conform;
 
   always_comb begin
     if (p3_mode == MODE_CONFIG) begin
-      tokens_out = tokens_in;
+      tokens_out = p3_sum[19:0];
     end else if (debit) begin
-      tokens_out = refilled - need;
+      tokens_out = over ? p3_cap_less_need[19:0] : sum_less_need[19:0];
     end else begin
       tokens_out = refilled;
     end

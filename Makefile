@@ -1,6 +1,7 @@
 SHELL := bash
 LEVEL ?= fw_slice
-BUILD ?= build/$(LEVEL)
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)/$(LEVEL)
 THREADS = 8
 
 PDK_ROOT ?= /opt/pdk
@@ -11,6 +12,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 include tools/tools.mk
 -include model/model.mk
 include flow/$(LEVEL).mk
+-include tools/equiv.mk
 
 # LIBRARIES
 # A macro's views come from the platform where it has them, else from the kit
@@ -34,7 +36,8 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place views congestion images check-floorplan check-floorplan-selftest early
+.PHONY: synth floorplan scan pdn place views congestion images check-floorplan check-floorplan-selftest \
+  check-grid-selftest check-slack check-slack-selftest early ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -56,7 +59,7 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) $(BLOCK_LI
 # Each stage reads the previous checkpoint and writes its own, so a change restarts at the stage that it touches
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl $(SDC)
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl
 
 $(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
@@ -91,7 +94,21 @@ check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl
 	ODB=$< $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 early: $(BUILD)/5_place.def
-	signoff run signoff/$(LEVEL).toml --early $< --out build/signoff_early_$(LEVEL)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_VARS) --early $< --out $(BUILD)/signoff_early
+
+# Negative late slack at placement fails unless signoff/pending lists it
+check-slack: $(BUILD)/5_place.odb flow/check_slack.py
+	python3 flow/check_slack.py $(BUILD)/reports/5_place_setup.rpt $(LEVEL) signoff/pending
+
+check-slack-selftest: flow/check_slack.py tests/cases/negative_slack.rpt tests/cases/pending_slack.txt
+	if python3 flow/check_slack.py tests/cases/negative_slack.rpt fw_top /dev/null; then \
+	  echo "the slack check passed a negative slack that nothing lists"; exit 1; fi
+	python3 flow/check_slack.py tests/cases/negative_slack.rpt fw_top tests/cases/pending_slack.txt
+
+check-grid-selftest: $(BUILD)/4_pdn.odb flow/check_grid.tcl tests/cases/break_grid.tcl
+	if ODB=$< $(PNR_RUN) tests/cases/break_grid.tcl > $(BUILD)/logs/break_grid.log 2>&1; then \
+	  echo "the grid check passed a grid with free supply pins"; exit 1; fi
+	grep "PSM-0069" $(BUILD)/logs/break_grid.log
 
 check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/cases/break_floorplan.tcl
 	ODB=$< BROKEN_ODB=$(BUILD)/broken_place.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(BUILD)/logs/break_floorplan.log 2>&1
@@ -101,3 +118,7 @@ check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/ca
 	grep -q "orientation\|in R0, expected MX\|in MX, expected R0" $(BUILD)/logs/check_floorplan_broken.log
 	grep -q "^FAIL  no cell within" $(BUILD)/logs/check_floorplan_broken.log
 	grep -q "^FAIL  .* scan chains" $(BUILD)/logs/check_floorplan_broken.log
+
+# CONTINUOUS INTEGRATION
+ci:
+	flow/ci.sh

@@ -58,7 +58,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # CHECKS
-check_power_grid -net VDD
-check_power_grid -net VSS
+source flow/check_grid.tcl
 
 write_db $build/4_pdn.odb

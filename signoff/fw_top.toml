@@ -11,6 +11,33 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# SLICES
+# The hardened slice enters by the views of its own placement, which -D slice=FOLDER points elsewhere
+[vars]
+slice = "build/fw_slice"
+
+[[macro]]
+name = "fw_slice"
+lef = "$slice/views/fw_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/views/fw_slice_slow.lib", typical = "$slice/views/fw_slice_typ.lib", fast = "$slice/views/fw_slice_fast.lib" }
+
+# LAYOUT
+[files]
+synth = "build/fw_top/1_synth.v"
+def = "build/fw_top/5_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/fw_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/fw_top.sdc"]
+vars = { MODE = "shift" }
+
 # PORTS
 # While shifting, the header and verdict ports keep their functional budgets
 [[timing.port]]

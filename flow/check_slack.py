@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+import fnmatch
+import re
+import sys
+
+CORNER = "slow_1p08V_125C"
+
+report, level, pending = sys.argv[1:4]
+text = open(report).read()
+
+# WORST SLACK BY CHECK
+paths = text.split("Startpoint: ")[1:]
+if not paths:
+    sys.exit(f"FAIL  no paths in {report}")
+worst = {}
+for path in paths:
+    start = path.split()[0]
+    end = re.search(r"^Endpoint: (\S+)", path, re.M)
+    slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", path, re.M)
+    if not end or not slack:
+        sys.exit(f"FAIL  unparsed path from {start} in {report}")
+    check = "recovery" if "(recovery check" in path else "setup"
+    value = float(slack.group(1))
+    if check not in worst or value < worst[check][0]:
+        worst[check] = (value, start, end.group(1))
+
+# PENDING ROWS
+# A row's key is NAME:CHECK or NAME:CHECK:ITEM, with * allowed in NAME and ITEM, as sign-off reads it
+keys = []
+try:
+    for line in open(pending):
+        line = line.split("#")[0].strip()
+        if line:
+            keys.append(line.split()[0])
+except FileNotFoundError:
+    pass
+
+def listed(item):
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) < 2 or parts[1] != "slack" or not fnmatch.fnmatchcase(level, parts[0]):
+            continue
+        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
+            return key
+    return None
+
+failed = 0
+for check, (value, start, end) in sorted(worst.items()):
+    item = f"{check}/func/{CORNER}"
+    summary = f"{level} {item}: worst slack {value:.2f} ns, {start} -> {end}"
+    if value >= 0:
+        print(f"PASS  {summary}")
+    elif listed(item):
+        print(f"OPEN  {summary}, pending as {listed(item)}")
+    else:
+        print(f"FAIL  {summary}, not in {pending}")
+        failed += 1
+sys.exit(1 if failed else 0)

@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# Every step runs even when an earlier one failed, so that one CI run shows all that is wrong
+set -u
+cd "$(dirname "$0")/.."
+
+root=build/ci
+logs=$root/logs
+mkdir -p "$logs"
+passed=0
+failed=0
+
+count() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    printf '%-36s pass  %5d s\n' "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-36s FAIL  %5d s  (%s)\n' "$name" "$seconds" "$logs/$name.log"
+  fi
+}
+
+step() {
+  local name=$1 start=$SECONDS
+  shift
+  "$@" > "$logs/$name.log" 2>&1
+  count "$name" $? $((SECONDS - start))
+}
+
+# MUTANTS
+# They need only the sources, so they run beside the flow and are collected at the end
+mutants=(signoff-mutants-fw_slice signoff-mutants-fw_top)
+rm -f "$logs"/signoff-mutants-*.status
+(
+  for level in fw_slice fw_top; do
+    start=$SECONDS
+    signoff run signoff/$level.toml --only mutants -j 8 --out $root/signoff/$level.mutants \
+      > "$logs/signoff-mutants-$level.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$logs/signoff-mutants-$level.status"
+  done
+) &
+background=$!
+
+# FLOW
+make_level() {
+  local level=$1
+  shift
+  make LEVEL=$level BUILD_ROOT=$root "$@"
+}
+step flow-fw_slice make_level fw_slice place views
+step flow-fw_top make_level fw_top place
+
+# CHECKS ON THE PLACED LEVELS
+for level in fw_slice fw_top; do
+  step check-slack-$level make_level $level check-slack
+  step check-floorplan-$level make_level $level check-floorplan
+  step check-floorplan-selftest-$level make_level $level check-floorplan-selftest
+  step check-grid-selftest-$level make_level $level check-grid-selftest
+  step early-$level make_level $level early
+done
+step check-slack-selftest make check-slack-selftest
+
+# EQUIVALENCE
+for level in fw_slice fw_top; do
+  step equiv-$level make_level $level equiv
+  step equiv-selftest-$level make_level $level equiv-selftest
+done
+
+# SIGN-OFF FROM THE SOURCES
+for level in fw_slice fw_top; do
+  step signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench --out $root/signoff/$level.bench
+done
+
+wait $background
+for name in "${mutants[@]}"; do
+  if [ -f "$logs/$name.status" ]; then
+    read -r status seconds < "$logs/$name.status"
+  else
+    status=1
+    seconds=0
+  fi
+  count "$name" "$status" "$seconds"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

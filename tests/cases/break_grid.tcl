@@ -1,0 +1,27 @@
+# A power grid with every supply shape over one SRAM taken off, so that its supply pins hang free.
+# The grid check of the pdn stage must stop on it.
+read_db $::env(ODB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match RM_* [[$inst getMaster] getName]]} {
+    set sram [$inst getBBox]
+    break
+  }
+}
+
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] > [$sram xMin] && [$box xMin] < [$sram xMax] && [$box yMax] > [$sram yMin] && [$box yMin] < [$sram yMax]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "removed $removed supply shapes over [$inst getName]"
+source flow/check_grid.tcl

@@ -115,6 +115,33 @@ positions.
 The same entries stand under ``[[timing.port]]`` in the slice's sign-off
 configuration.
 
+Top floorplan
+-------------
+
+The top's die is 2,414.92 x 2,896.96 um. The four slices stand at x = 10 um
+in R0, slice 0 north, 20 um from the north and south edges and 30 um apart.
+East of them lie the 180 um spine and the macro column. Way 0 and way 1 stack
+down from the north edge and way 3 and way 2 up from the south edge, each as
+its key macro (R0) over its state macro (MX) with a 90 um channel between
+them, pins facing the channel. The bucket macro (R0) heads the centre band.
+
+Cells may stand only in three kinds of region, and the rest of the strip is
+under hard placement blockage:
+
+- the four way channels, 784.48 x 70 um between the halos,
+- a fenced box in the spine beside each slice's east pins, 420 um tall and
+  as wide as that slice's receive queue needs at 62%,
+- a box across the centre band, sized so that it and the channels hold all
+  other cells at 62%, flops counted at their scan size.
+
+The floorplan stage computes the boxes from the netlist, so they follow the
+RTL. The top's grid has Metal1 rails, upright TopMetal1 straps (2.2 um at a
+75.6 um pitch) over its own rows, and flat TopMetal2 straps (5 um at
+75.6 um) over the whole die, which are its supply pins. The slices' TopMetal1
+straps are joined to TopMetal2 by a macro grid with connections only, and
+each SRAM by Metal5 straps across its Metal4 supply pins. ``check_power_grid``
+passes on VDD and VSS at both levels.
+
 Floorplan check
 ---------------
 

@@ -14,7 +14,8 @@ save_image -resolution $::env(RESOLUTION) -display_option {Layers/Metal1 false} 
 # CONGESTION
 if {[info exists ::env(CONGESTION_IMAGE)]} {
   set_routing_layers -signal $::env(ROUTING_LAYERS)
-  global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT)
+  # The map needs only the router's first passes; a crowded top takes over ten minutes in full
+  global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $::env(CONGESTION_REPORT)
   gui::set_heatmap Routing rebuild
   save_image -resolution $::env(RESOLUTION) \
     -display_option {{Heat Maps/Routing Congestion} true} \

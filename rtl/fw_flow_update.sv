@@ -287,24 +287,21 @@ module fw_flow_update (
     assign victim_select[w] = c_relocate && relocate_way == 2'(w);
   end
 
-  // Own entry: the way that the operation writes with its own result
-  logic       own_any;
-  logic [1:0] own_way;
+  // Own entry: the way that the operation writes with its own result. A
+  // hit, a swap and a move or insert exclude each other, so the three
+  // one-hot terms merge by OR.
+  logic [3:0] first_free;
+  logic       place_free;
 
-  always_comb begin
-    own_any = 1'b1;
-    own_way = first_free_way;
-    if (way_hit != 4'd0) begin
-      own_way = hit_way;
-    end else if (relocate_swap) begin
-      own_way = relocate_way;
-    end else if (!insert_way && !relocate_move) begin
-      own_any = 1'b0;
-    end
-  end
+  assign place_free = insert_way || relocate_move;
 
   for (genvar w = 0; w < 4; w++) begin : g_own
-    assign own_write[w] = own_any && own_way == 2'(w);
+    if (w == 0) begin : g_lowest
+      assign first_free[w] = free_way[w];
+    end else begin : g_higher
+      assign first_free[w] = free_way[w] && free_way[w-1:0] == '0;
+    end
+    assign own_write[w] = way_hit[w] || (relocate_swap && relocate_way == 2'(w)) || (place_free && first_free[w]);
   end
 
   // Stash changes at the end of stage C
@@ -327,27 +324,43 @@ module fw_flow_update (
   assign config_data = c_key[CFG_DATA_LSB +: 64];
 
   // Bucket, read at R+2. The header is policed by its flow's bucket on a
-  // hit, else by its action's bucket whenever it may pass.
+  // hit, else by its action's bucket whenever it may pass. Whether the index
+  // is 0 is judged beside the index itself, not after it.
   logic policed;
+  logic refresh_step;
+  logic hit_bucket_set;
+  logic index_set;
 
-  assign policed = (lookup && hit) || ((pass || (lookup && !refuse)) && a_permit);
+  assign refresh_step = c_sweep && c_refresh;
+  assign policed = (lookup && (hit || (a_permit && !(a_track && !may_open)))) || (pass && a_permit);
 
   always_comb begin
-    if (c_sweep && c_refresh) begin
+    hit_bucket_set = hit_in_stash && stash_bucket != 9'd0;
+    for (int w = 0; w < 4; w++) begin
+      hit_bucket_set = hit_bucket_set || (way_hit[w] && way_bucket[w] != 9'd0);
+    end
+  end
+
+  always_comb begin
+    if (refresh_step) begin
       police_index = c_row[8:0];
+      index_set = c_row[8:0] != 9'd0;
     end else if (bucket_write) begin
       police_index = c_key[CFG_ADDR_LSB +: 9];
+      index_set = c_key[CFG_ADDR_LSB +: 9] != 9'd0;
     end else if (hit) begin
       police_index = hit_bucket;
+      index_set = hit_bucket_set;
     end else begin
       police_index = a_bucket;
+      index_set = a_bucket != 9'd0;
     end
   end
 
   always_comb begin
     police_mode = MODE_NONE;
-    if (police_index != 9'd0) begin
-      if (c_sweep && c_refresh) begin
+    if (index_set) begin
+      if (refresh_step) begin
         police_mode = MODE_REFRESH;
       end else if (bucket_write) begin
         police_mode = MODE_CONFIG;
@@ -359,50 +372,20 @@ module fw_flow_update (
 
   assign police_len = c_len;
 
-  // Verdict fields
-  logic        permit;
-  logic [2:0]  reason;
-  logic [11:0] flow_index;
-  logic        new_flow;
-
-  assign new_flow = insert;
+  // Place of the hit or insert, formed in stage D from these
+  logic [2:0] stash_slot;
+  logic [1:0] table_way;
 
   always_comb begin
-    if (c_kind == KIND_CONFIG || c_kind == KIND_REFUSED) begin
-      permit = 1'b0;
-      reason = REASON_CONFIG;
-    end else if (hit || insert) begin
-      permit = 1'b1;
-      reason = REASON_FLOW;
-    end else if (refuse) begin
-      permit = 1'b0;
-      reason = REASON_STATE;
-    end else if (wants) begin
-      permit = a_permit;
-      reason = REASON_UNTRACKED;
-    end else begin
-      permit = a_permit;
-      reason = c_rule_hit ? REASON_RULE : REASON_DEFAULT;
-    end
-  end
-
-  always_comb begin
-    flow_index = 12'd0;
-    if (hit_in_stash) begin
-      flow_index = {1'b1, 8'd0, 3'd0};
-      for (int s = 0; s < 8; s++) begin
-        if (stash_hit[s]) begin
-          flow_index[2:0] = 3'(s);
-        end
+    stash_slot = stash_free_slot;
+    for (int s = 0; s < 8; s++) begin
+      if (stash_hit[s]) begin
+        stash_slot = 3'(s);
       end
-    end else if (hit) begin
-      flow_index = {1'b0, hit_way, c_row[9*hit_way +: 9]};
-    end else if (insert_way) begin
-      flow_index = {1'b0, first_free_way, c_row[9*first_free_way +: 9]};
-    end else if (insert_stash) begin
-      flow_index = {1'b1, 8'd0, stash_free_slot};
     end
   end
+
+  assign table_way = way_hit != 4'd0 ? hit_way : first_free_way;
 
   // STAGE D INPUTS, edge R+2
   logic [3:0] d_write;
@@ -417,6 +400,14 @@ module fw_flow_update (
   logic [3:0] d_flags;
   logic       d_touch;
   logic [2:0] d_touch_slot;
+  logic       d_config;
+  logic       d_refuse;
+  logic       d_wants;
+  logic       d_action_permit;
+  logic       d_in_table;
+  logic       d_in_stash;
+  logic [1:0] d_way;
+  logic [2:0] d_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,14 +425,19 @@ module fw_flow_update (
       d_touch_slot <= 3'd0;
       d_valid <= 1'b0;
       d_group <= 2'd0;
-      d_permit <= 1'b0;
-      d_reason <= 3'd0;
+      d_config <= 1'b0;
+      d_refuse <= 1'b0;
+      d_wants <= 1'b0;
+      d_action_permit <= 1'b0;
       d_class <= 3'd0;
       d_rule <= 7'd0;
       d_rule_hit <= 1'b0;
       d_flow_hit <= 1'b0;
       d_new_flow <= 1'b0;
-      d_flow_index <= 12'd0;
+      d_in_table <= 1'b0;
+      d_in_stash <= 1'b0;
+      d_way <= 2'd0;
+      d_slot <= 3'd0;
     end else if (!odd) begin
       d_write <= c_valid ? own_write | way_clear : 4'd0;
       d_write_valid <= own_write;
@@ -466,17 +462,53 @@ module fw_flow_update (
       d_swapped <= c_swapped;
       d_flags <= c_flags;
       d_touch <= c_valid && hit_in_stash;
-      d_touch_slot <= flow_index[2:0];
+      d_touch_slot <= stash_slot;
       d_valid <= c_verdict;
       d_group <= c_group;
-      d_permit <= permit;
-      d_reason <= reason;
+      d_config <= c_kind == KIND_CONFIG || c_kind == KIND_REFUSED;
+      d_refuse <= refuse;
+      d_wants <= wants;
+      d_action_permit <= a_permit;
       d_class <= (c_kind == KIND_CONFIG || c_kind == KIND_REFUSED) ? 3'd0 : a_class;
       d_rule <= c_rule_hit ? c_rule : 7'd0;
       d_rule_hit <= c_rule_hit;
       d_flow_hit <= hit;
-      d_new_flow <= new_flow;
-      d_flow_index <= flow_index;
+      d_new_flow <= insert;
+      d_in_table <= way_hit != 4'd0 || insert_way;
+      d_in_stash <= hit_in_stash || insert_stash;
+      d_way <= table_way;
+      d_slot <= stash_slot;
+    end
+  end
+
+  // VERDICT FIELDS
+  // Formed in stage D, before the verdict pipeline takes them at R+3. The
+  // candidate rows are still in the stage C register until that edge.
+  always_comb begin
+    if (d_config) begin
+      d_permit = 1'b0;
+      d_reason = REASON_CONFIG;
+    end else if (d_flow_hit || d_new_flow) begin
+      d_permit = 1'b1;
+      d_reason = REASON_FLOW;
+    end else if (d_refuse) begin
+      d_permit = 1'b0;
+      d_reason = REASON_STATE;
+    end else if (d_wants) begin
+      d_permit = d_action_permit;
+      d_reason = REASON_UNTRACKED;
+    end else begin
+      d_permit = d_action_permit;
+      d_reason = d_rule_hit ? REASON_RULE : REASON_DEFAULT;
+    end
+  end
+
+  always_comb begin
+    d_flow_index = 12'd0;
+    if (d_in_stash) begin
+      d_flow_index = {1'b1, 8'd0, d_slot};
+    end else if (d_in_table) begin
+      d_flow_index = {1'b0, d_way, c_row[9*d_way +: 9]};
     end
   end
 

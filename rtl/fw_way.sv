@@ -83,12 +83,17 @@ module fw_way (
 
   // STAGE C INPUTS, edge R+1, held to R+3 for the write data
   // The row compares for the substitution are made here, a cycle early,
-  // against the two writes that will then be in the write registers.
+  // against the two writes that will then be in the write registers, and
+  // so are the key compares against the keys that those writes carry.
   logic         c_read;
   logic [8:0]   c_row;
   logic [103:0] c_key;
   logic         c_from_newer;
   logic         c_from_older;
+  logic         c_newer_key;                 // the newer write carries this key
+  logic         c_older_key;
+  logic         c_victim_newer;              // copies for the victim key only
+  logic         c_victim_older;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,12 +102,20 @@ module fw_way (
       c_key <= 104'd0;
       c_from_newer <= 1'b0;
       c_from_older <= 1'b0;
+      c_newer_key <= 1'b0;
+      c_older_key <= 1'b0;
+      c_victim_newer <= 1'b0;
+      c_victim_older <= 1'b0;
     end else if (odd) begin
       c_read <= read && !init_busy;
       c_row <= read_row;
       c_key <= key;
       c_from_newer <= write && c_row == read_row;
       c_from_older <= newer_write && newer_row == read_row;
+      c_newer_key <= c_key == key;
+      c_older_key <= newer_entry[127:ENTRY_KEY_LSB] == key;
+      c_victim_newer <= write && c_row == read_row;
+      c_victim_older <= newer_write && newer_row == read_row;
     end
   end
 
@@ -133,42 +146,71 @@ module fw_way (
   end
 
   // STAGE C
+  // Each source is judged on its own and the forwarding selects only the
+  // results, so the select flops drive a few bits instead of whole entries.
+  logic [ENTRY_BITS-1:0] source [3];         // memory, newer write, older write
+  logic [2:0]            source_valid;
+  logic [2:0]            source_expired;
+  logic [2:0]            source_key;
+  logic [1:0]            pick;
   logic [ENTRY_BITS-1:0] entry;
-  logic [103:0]          entry_key;
   logic                  entry_valid;
-  logic [9:0]            entry_last_seen;
-  logic [9:0]            age;
-  logic [8:0]            timeout;
   logic                  expired;
+  logic                  same_key;
 
-  always_comb begin
-    if (c_from_newer) begin
-      entry = newer_entry;
-    end else if (c_from_older) begin
-      entry = older_entry;
-    end else begin
-      entry = {key_word_q, state_word_q};
-    end
+  assign source[0] = {key_word_q, state_word_q};
+  assign source[1] = newer_entry;
+  assign source[2] = older_entry;
+  assign source_key[0] = source[0][127:ENTRY_KEY_LSB] == c_key;
+  assign source_key[1] = c_newer_key;
+  assign source_key[2] = c_older_key;
+
+  // An entry that has not seen its responder keeps the short timeout
+  for (genvar i = 0; i < 3; i++) begin : g_source
+    logic [2:0] source_state;
+    logic [9:0] age;
+    logic [8:0] timeout;
+
+    assign source_state = source[i][ENTRY_STATE_LSB +: 3];
+    assign age = flow_time - source[i][ENTRY_LAST_SEEN_LSB +: 10];
+    assign timeout = (source_state == STATE_SYN_SENT || source_state == STATE_UDP_NEW) ? timeout_short : timeout_long;
+    assign source_expired[i] = source_state == STATE_CLOSED || age >= {1'b0, timeout};
+    assign source_valid[i] = source[i][ENTRY_VALID];
   end
 
-  assign entry_key = entry[127:ENTRY_KEY_LSB];
-  assign entry_valid = entry[ENTRY_VALID];
+  assign pick = c_from_newer ? 2'd1 : (c_from_older ? 2'd2 : 2'd0);
+  assign entry = source[pick];
+  assign entry_valid = source_valid[pick];
+  assign expired = source_expired[pick];
+  assign same_key = source_key[pick];
+
   assign bucket = entry[ENTRY_BUCKET_LSB +: 9];
   assign state = entry[ENTRY_STATE_LSB +: 3];
   assign initiator = entry[ENTRY_INITIATOR];
-  assign entry_last_seen = entry[ENTRY_LAST_SEEN_LSB +: 10];
-
-  // An entry that has not seen its responder keeps the short timeout
-  assign age = flow_time - entry_last_seen;
-  assign timeout = (state == STATE_SYN_SENT || state == STATE_UDP_NEW) ? timeout_short : timeout_long;
-  assign expired = state == STATE_CLOSED || age >= {1'b0, timeout};
 
   assign live = c_read && entry_valid && !expired;
   assign stale = c_read && entry_valid && expired;
-  assign match = live && entry_key == c_key;
+  assign match = live && same_key;
 
-  assign victim_key = victim_select ? entry_key : 104'd0;
-  assign victim_last_seen = victim_select ? entry_last_seen : 10'd0;
+  // Victim entry for a relocation swap
+  logic [103:0] swap_key;
+  logic [9:0]   swap_last_seen;
+
+  always_comb begin
+    if (c_victim_newer) begin
+      swap_key = newer_entry[127:ENTRY_KEY_LSB];
+      swap_last_seen = newer_entry[ENTRY_LAST_SEEN_LSB +: 10];
+    end else if (c_victim_older) begin
+      swap_key = older_entry[127:ENTRY_KEY_LSB];
+      swap_last_seen = older_entry[ENTRY_LAST_SEEN_LSB +: 10];
+    end else begin
+      swap_key = source[0][127:ENTRY_KEY_LSB];
+      swap_last_seen = source[0][ENTRY_LAST_SEEN_LSB +: 10];
+    end
+  end
+
+  assign victim_key = victim_select ? swap_key : 104'd0;
+  assign victim_last_seen = victim_select ? swap_last_seen : 10'd0;
 
   // MACRO PINS
   // Reads on even edges, writes on odd edges. The initialisation clears
@@ -196,6 +238,9 @@ module fw_way (
 
   early_match: assert property (@(posedge clk) !odd && c_read |->
     c_from_newer == (newer_write && newer_row == c_row) && c_from_older == (older_write && older_row == c_row));
+
+  early_key: assert property (@(posedge clk) !odd && c_read |->
+    c_newer_key == (newer_entry[127:ENTRY_KEY_LSB] == c_key) && c_older_key == (older_entry[127:ENTRY_KEY_LSB] == c_key));
 
   read_or_write: assert property (@(posedge clk) mem_read |-> !mem_key_write && !mem_state_write);
 

@@ -115,6 +115,26 @@ module fw_top (
   // Chains 0 to 3 belong to the top and are stitched after placement
   assign scan_out[3:0] = 4'd0;
 
+  // HEADER CREDITS
+  // A slice takes its reset synchronously and could still pulse a credit
+  // at the first edge after rst_n falls. The output register is cleared at
+  // once instead, since the MAC has already cleared its count.
+  logic [3:0] slice_credit;
+  logic [3:0] credit_q;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      credit_q <= 4'd0;
+    end else begin
+      credit_q <= slice_credit;
+    end
+  end
+
+  assign hdr0_credit = credit_q[0];
+  assign hdr1_credit = credit_q[1];
+  assign hdr2_credit = credit_q[2];
+  assign hdr3_credit = credit_q[3];
+
   // SLICES AND RECEIVE QUEUES
   logic [3:0]   req_valid;
   logic [1:0]   req_kind [4];
@@ -147,7 +167,7 @@ module fw_top (
     .hdr_data      (hdr0_data),
     .hdr_len       (hdr0_len),
     .hdr_port      (hdr0_port),
-    .hdr_credit    (hdr0_credit),
+    .hdr_credit    (slice_credit[0]),
     .req_valid     (req_valid[0]),
     .req_kind      (req_kind[0]),
     .req_key       (req_key[0]),
@@ -201,7 +221,7 @@ module fw_top (
     .hdr_data      (hdr1_data),
     .hdr_len       (hdr1_len),
     .hdr_port      (hdr1_port),
-    .hdr_credit    (hdr1_credit),
+    .hdr_credit    (slice_credit[1]),
     .req_valid     (req_valid[1]),
     .req_kind      (req_kind[1]),
     .req_key       (req_key[1]),
@@ -255,7 +275,7 @@ module fw_top (
     .hdr_data      (hdr2_data),
     .hdr_len       (hdr2_len),
     .hdr_port      (hdr2_port),
-    .hdr_credit    (hdr2_credit),
+    .hdr_credit    (slice_credit[2]),
     .req_valid     (req_valid[2]),
     .req_kind      (req_kind[2]),
     .req_key       (req_key[2]),
@@ -309,7 +329,7 @@ module fw_top (
     .hdr_data      (hdr3_data),
     .hdr_len       (hdr3_len),
     .hdr_port      (hdr3_port),
-    .hdr_credit    (hdr3_credit),
+    .hdr_credit    (slice_credit[3]),
     .req_valid     (req_valid[3]),
     .req_kind      (req_kind[3]),
     .req_key       (req_key[3]),

@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The Makefile exports the flow's settings, and the bench's own make would link LIBS
+unset LEVEL THREADS PLATFORM_DIR TECH_LEF SC_LEF DONT_USE MACRO_LEFS LIBS SDC BUILD_DIR MAKEFLAGS MFLAGS MAKELEVEL
+
 root=build/ci
 logs=$root/logs
 mkdir -p "$logs"

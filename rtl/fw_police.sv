@@ -163,7 +163,16 @@ module fw_police (
 
   assign config_op = p1_mode == MODE_CONFIG;
   assign refill = p1_mode == MODE_POLICE || p1_mode == MODE_REFRESH;
-  assign elapsed = p1_now - row_time;
+  // Elapsed time is taken from each source before the select, to keep the
+  // forwarding mux off the subtractor's carry chain
+  logic [13:0] elapsed_read;
+  logic [13:0] elapsed_near;
+  logic [13:0] elapsed_far;
+
+  assign elapsed_read = p1_now - read_q[BUCKET_TIME_LSB +: 14];
+  assign elapsed_near = p1_now - p3_time;
+  assign elapsed_far = p1_now - w_time;
+  assign elapsed = p1_near ? elapsed_near : (p1_far ? elapsed_far : elapsed_read);
   assign product_low = elapsed * row_rate[7:0];
   assign product_high = elapsed * row_rate[15:8];
 

@@ -179,7 +179,8 @@ The following were checked and found sound: the 512x64 read path (about
 SRAM input setup and hold, the port budgets (about 4.0 ns left on inputs and
 4.4 ns on outputs), pin pitch of at least 2.7 um on every edge, the IR drop
 split (18 mV in each level), clock insertion (about 3.5 ns estimated against
-5.1 ns) and the latency (22 cycles against 24). The pin pitch was checked
+5.1 ns) and the latency (22 cycles against 24, 23 once a capture register
+was added at each slice's request pins for timing). The pin pitch was checked
 before row 14's fix, which adds 77 pins to each slice's east edge and takes
 the pitch there to about 1.8 um. The plan places those pins on two layers,
 and the global route of row 11 covers it.

@@ -140,7 +140,7 @@ Every header gets exactly one verdict, in the order of the group's headers.
 ``vrdG_seq`` counts the group's verdicts from 0 after reset. Without
 contention the verdict is sampled by the buffer manager at most 24 cycles
 after the edge that samples the header's last beat (the plan's latency
-table gives 22).
+table gives 23).
 
 ======== ============== ======================================================
 Code     Reason         Meaning

@@ -163,15 +163,19 @@ Edge       Event
 8          Priority encoder drives the action read
 9          Action captured
 10         Slice request register
-11         ``fw_req_rx``
-12         Grant (G)
-13 or 14   Way read edge R, by slot parity
+11         Request captured in ``fw_req_rx`` beside the slice
+12         Written into the receive FIFO
+13         Grant (G)
+14 or 15   Way read edge R, by slot parity
 R+6        Verdict registered in P3
-R+7        Verdict output register, at most 21
-R+8        Sampled by the buffer manager, at most 22
+R+7        Verdict output register, at most 22
+R+8        Sampled by the buffer manager, at most 23
 ========== =======================================================
 
-The 2 cycles of margin can absorb, for example, a split boundary compare.
+The request is captured in a plain register at the slice's east pins and
+written into the FIFO a cycle later, so that the FIFO's write enables do not
+follow the slice's output across the boundary. That costs one of the two
+cycles of margin, and the bench's latency run measures 23.
 
 Memories
 --------

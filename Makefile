@@ -79,15 +79,19 @@ $(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/5_place.odb flow/views.tcl
 	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # CONGESTION AND PICTURES
-# The picture's heat map needs a global route in the picture's own session
-congestion: $(BUILD)/5_place.odb flow/congestion.tcl
+# The router's global route gives the congestion figures and the map. The picture session routes
+# nothing, since a global route of the top took 45 minutes there.
+CONGESTION_REPORT = $(BUILD)/reports/5_place_congestion.rpt
+congestion: $(CONGESTION_REPORT)
+
+$(CONGESTION_REPORT): $(BUILD)/5_place.odb flow/congestion.tcl
 	$(PNR_RUN) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log; test $${PIPESTATUS[0]} -eq 0
 
-images: $(BUILD)/5_place.def flow/image.tcl
-	mkdir -p doc/images $(BUILD)/reports
-	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) ROUTING_LAYERS=$(ROUTING_LAYERS) IMAGE=doc/images/$(LEVEL)_placed.png \
-	CONGESTION_IMAGE=doc/images/$(LEVEL)_congestion.png CONGESTION_REPORT=$(BUILD)/reports/image_congestion.rpt \
+images: $(BUILD)/5_place.def $(CONGESTION_REPORT) flow/image.tcl flow/congestion_map.py
+	mkdir -p doc/images
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_placed.png \
 	$(IMAGE_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/logs/images.log; test $${PIPESTATUS[0]} -eq 0
+	python3 flow/congestion_map.py $(CONGESTION_REPORT) $< doc/images/$(LEVEL)_congestion.png $(MACRO_LEFS)
 
 # CHECKS
 check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl

@@ -4,4 +4,13 @@ source flow/load.tcl
 # GLOBAL ROUTE
 # Read-only: the placed checkpoint stays as it is, and only the congestion report is kept
 set_routing_layers -signal $routing_layers
-global_route -allow_congestion -verbose -congestion_report_file $build/reports/5_place_congestion.rpt
+set report $build/reports/5_place_congestion.rpt
+file delete $report
+global_route -allow_congestion -verbose -congestion_report_file $report
+
+# The router writes no report when no gcell is over capacity
+if {![file exists $report]} {
+  set out [open $report w]
+  puts $out "no gcell over capacity"
+  close $out
+}

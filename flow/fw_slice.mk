@@ -3,4 +3,4 @@ RTL_FILES ?= $(addprefix rtl/,fw_pkg.sv fw_clock_gate.sv fw_sram_256x64.sv fw_sr
 MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 BLACKBOXES =
 ROUTING_LAYERS = Metal2-Metal5
-IMAGE_RESOLUTION = 1.0
+IMAGE_RESOLUTION = 2.0

@@ -199,6 +199,9 @@ package fw_model_pkg;
     endfunction
 
     function string show();
+      if (kind == KIND_CONFIG || kind == KIND_REFUSED)
+        return $sformatf("group %0d header %0d (%s) kind=%0d address=0x%04h data=0x%016h len=%0d port=%0d",
+                         group, number, note, kind, cfg_addr, cfg_data, len, port);
       return $sformatf("group %0d header %0d (%s) kind=%0d key=%026h swapped=%0d flags=%04b len=%0d port=%0d",
                        group, number, note, kind, key, swapped, flags, len, port);
     endfunction
@@ -416,6 +419,7 @@ package fw_model_pkg;
     bit initiator_side;
     longint last_seen;                // verdict cycle of the last hit or insert
     bit [11:0] places;                // ways 0-3 at their rows, then stash slots 0-7
+    int id;
     bit dead;
     int stamp;
     int expiry;                       // this operation: 0 live, 1 expired, 2 depends on the tick phase
@@ -432,7 +436,9 @@ package fw_model_pkg;
     SliceModel slices[4];
 
     Flow by_key[key_t];
-    Flow holders[PLACES][$];
+    Flow holders[WAYS * ROWS][$];     // flows that may be at each table entry
+    Flow roaming[int];                // flows that may be in the stash, by id
+    int flow_count;
 
     // Top registers
     int tick;
@@ -466,7 +472,6 @@ package fw_model_pkg;
     longint admit_seen[4][$];
 
     int operation;
-    int mobile;
     string fault;
 
     // Coverage counts
@@ -494,8 +499,9 @@ package fw_model_pkg;
       foreach (all[i])
         all[i].dead = 1;
       by_key.delete();
-      for (int p = 0; p < PLACES; p++)
+      for (int p = 0; p < WAYS * ROWS; p++)
         holders[p].delete();
+      roaming.delete();
       tick = 65535;
       long_timeout = 300;
       short_timeout = 20;
@@ -517,7 +523,6 @@ package fw_model_pkg;
         bucket_free[b] = 1;
       for (int i = 0; i < BETA_SPAN; i++)
         beta_alive[i] = 1;
-      mobile = 0;
     endfunction
 
     // FLOW TIME AND EXPIRY
@@ -540,6 +545,18 @@ package fw_model_pkg;
       return flow_time(now - phase) - flow_time(f.last_seen - phase) >= timeout_of(f);
     endfunction
 
+    // The phases are not kept in order
+    function void phase_range(output int first, output int last);
+      first = phases[0];
+      last = phases[0];
+      foreach (phases[i]) begin
+        if (phases[i] < first)
+          first = phases[i];
+        if (phases[i] > last)
+          last = phases[i];
+      end
+    endfunction
+
     // 0 live for every phase, 1 expired for every phase, 2 depends on it
     function int expiry_class(Flow f, longint now);
       longint low;
@@ -550,8 +567,7 @@ package fw_model_pkg;
       bit any_expired;
       if (f.dead || f.state == STATE_CLOSED)
         return 1;
-      first = phases[0];
-      last = phases[phases.size() - 1];
+      phase_range(first, last);
       low = flow_time(now - last) - flow_time(f.last_seen - first);
       high = flow_time(now - first) - flow_time(f.last_seen - last);
       if (low >= timeout_of(f))
@@ -614,16 +630,85 @@ package fw_model_pkg;
       return "";
     endfunction
 
+    // The simulator loses entries when a queue inside the array of places
+    // is changed in place, so every change goes through a copy. Stash slots
+    // keep no lists, because a chain can leave hundreds of flows possibly in
+    // every slot; the flows with any slot bit are kept in roaming instead.
+    function void hold(int place, Flow f);
+      Flow list[$];
+      if (place >= WAYS * ROWS)
+        return;
+      list = holders[place];
+      list.push_back(f);
+      holders[place] = list;
+    endfunction
+
     function void drop_place(Flow f, int place);
-      for (int i = holders[place].size() - 1; i >= 0; i--)
+      Flow list[$];
+      if (place >= WAYS * ROWS)
+        return;
+      list = holders[place];
+      for (int i = list.size() - 1; i >= 0; i--)
+        if (list[i] == f)
+          list.delete(i);
+      holders[place] = list;
+    endfunction
+
+    function void settle(Flow f);
+      if (slots_of(f) != 0 && !f.dead)
+        roaming[f.id] = f;
+      else if (roaming.exists(f.id))
+        roaming.delete(f.id);
+    endfunction
+
+    function void list_at(int place, ref Flow list[$]);
+      list.delete();
+      if (place < WAYS * ROWS) begin
+        list = holders[place];
+        return;
+      end
+      foreach (roaming[id])
+        if (has(roaming[id], WAYS + place - WAYS * ROWS))
+          list.push_back(roaming[id]);
+    endfunction
+
+    // Bits of a flow's places are read and written through a copy, which
+    // the simulator compiles correctly for class members.
+    function bit has(Flow f, int b);
+      bit [11:0] copy;
+      copy = f.places;
+      return copy[b];
+    endfunction
+
+    function void mark(Flow f, int b, bit value);
+      bit [11:0] copy;
+      copy = f.places;
+      copy[b] = value;
+      f.places = copy;
+      settle(f);
+    endfunction
+
+    function bit [7:0] slots_of(Flow f);
+      bit [11:0] copy;
+      copy = f.places;
+      return copy[11:4];
+    endfunction
+
+    function bit holds_at(int place, Flow f);
+      if (place >= WAYS * ROWS)
+        return has(f, WAYS + place - WAYS * ROWS);
+      foreach (holders[place][i])
         if (holders[place][i] == f)
-          holders[place].delete(i);
+          return 1;
+      return 0;
     endfunction
 
     function void add_place(Flow f, int b);
-      if (!f.places[b]) begin
-        f.places[b] = 1;
-        holders[place_of_bit(f, b)].push_back(f);
+      int place;
+      if (!has(f, b)) begin
+        mark(f, b, 1);
+        place = place_of_bit(f, b);
+        hold(place, f);
       end
     endfunction
 
@@ -631,10 +716,11 @@ package fw_model_pkg;
       if (f.dead)
         return;
       for (int b = 0; b < 12; b++)
-        if (f.places[b])
+        if (has(f, b))
           drop_place(f, place_of_bit(f, b));
       f.places = 0;
       f.dead = 1;
+      settle(f);
       if (by_key.exists(f.key) && by_key[f.key] == f)
         by_key.delete(f.key);
     endfunction
@@ -651,7 +737,7 @@ package fw_model_pkg;
       Flow other;
       bit [11:0] left;
       int b;
-      others = holders[place];
+      list_at(place, others);
       foreach (others[i]) begin
         other = others[i];
         if (other == f)
@@ -661,6 +747,7 @@ package fw_model_pkg;
         left = other.places;
         left[b] = 0;
         other.places = left;
+        settle(other);
         if (left == 0 && !other.dead) begin
           if (expiry_class(other, now) == 1)
             kill(other);
@@ -670,14 +757,15 @@ package fw_model_pkg;
         end
       end
       for (int c = 0; c < 12; c++)
-        if (f.places[c] && place_of_bit(f, c) != place)
+        if (has(f, c) && place_of_bit(f, c) != place)
           drop_place(f, place_of_bit(f, c));
       b = bit_of_place(f, place);
       left = 0;
       left[b] = 1;
       f.places = left;
-      if (holders[place].find_first_index(x) with (x == f).size() == 0)
-        holders[place].push_back(f);
+      settle(f);
+      if (!holds_at(place, f))
+        hold(place, f);
     endfunction
 
     function bit [11:0] index_of_place(int place);
@@ -691,61 +779,58 @@ package fw_model_pkg;
     // place that the chain could leave it in, and a verdict that shows the
     // flow pins it again.
     function void spread(longint now);
-      Flow moving[$];
+      Flow work[$];
       Flow here[$];
       Flow victim;
-      bit changed;
+      Flow mover;
+      bit queued[int];
       int place;
       bit [7:0] slots;
       bit [7:0] extra;
-      mobile = 0;
-      for (int s = 0; s < SLOTS; s++) begin
-        here = holders[WAYS * ROWS + s];
-        foreach (here[i])
-          if (expiry_class(here[i], now) == 1)
-            kill(here[i]);
-          else if (moving.find_first_index(x) with (x == here[i]).size() == 0)
-            moving.push_back(here[i]);
+      foreach (roaming[id])
+        here.push_back(roaming[id]);
+      foreach (here[i]) begin
+        mover = here[i];
+        if (expiry_class(mover, now) == 1) begin
+          kill(mover);
+        end else begin
+          work.push_back(mover);
+          queued[mover.id] = 1;
+        end
       end
-      if (moving.size() == 0)
-        return;
-      mobile = moving.size();
-      changed = 1;
-      while (changed) begin
-        changed = 0;
-        for (int m = 0; m < moving.size(); m++) begin
-          slots = moving[m].places[11:4];
-          if (slots == 0 || moving[m].dead)
-            continue;
-          for (int w = 0; w < WAYS; w++) begin
-            if (!moving[m].places[w]) begin
-              add_place(moving[m], w);
-              changed = 1;
+
+      // Every flow whose slots grow is visited again, until nothing grows
+      while (work.size() > 0) begin
+        mover = work.pop_front();
+        queued.delete(mover.id);
+        slots = slots_of(mover);
+        if (slots == 0 || mover.dead)
+          continue;
+        for (int w = 0; w < WAYS; w++) begin
+          add_place(mover, w);
+          place = w * ROWS + mover.rows[w];
+          here = holders[place];
+          foreach (here[i]) begin
+            victim = here[i];
+            if (victim == mover || victim.dead)
+              continue;
+            if (expiry_class(victim, now) == 1) begin
+              kill(victim);
+              continue;
             end
-            place = w * ROWS + moving[m].rows[w];
-            here = holders[place];
-            foreach (here[i]) begin
-              victim = here[i];
-              if (victim == moving[m] || victim.dead)
-                continue;
-              if (expiry_class(victim, now) == 1) begin
-                kill(victim);
-                continue;
-              end
-              extra = slots & ~victim.places[11:4];
-              if (extra != 0) begin
-                for (int s = 0; s < SLOTS; s++)
-                  if (extra[s])
-                    add_place(victim, WAYS + s);
-                if (moving.find_first_index(x) with (x == victim).size() == 0)
-                  moving.push_back(victim);
-                changed = 1;
+            extra = slots & ~slots_of(victim);
+            if (extra != 0) begin
+              for (int s = 0; s < SLOTS; s++)
+                if (extra[s])
+                  add_place(victim, WAYS + s);
+              if (!queued.exists(victim.id)) begin
+                work.push_back(victim);
+                queued[victim.id] = 1;
               end
             end
           end
         end
       end
-      mobile = moving.size();
     endfunction
 
     // BUCKETS
@@ -955,9 +1040,8 @@ package fw_model_pkg;
       for (int w = 0; w < WAYS; w++)
         foreach (holders[w * ROWS + own_rows[w]][i])
           relate(holders[w * ROWS + own_rows[w]][i]);
-      for (int s = 0; s < SLOTS; s++)
-        foreach (holders[WAYS * ROWS + s][i])
-          relate(holders[WAYS * ROWS + s][i]);
+      foreach (roaming[id])
+        relate(roaming[id]);
       foreach (related[i]) begin
         related[i].expiry = expiry_class(related[i], now);
         if (related[i].expiry == 2) begin
@@ -998,14 +1082,16 @@ package fw_model_pkg;
     // occupied[i]: some live flow may be there, taken[i]: one surely is
     function void occupancy(Scenario s, output bit [11:0] occupied, output bit [11:0] taken);
       int place;
+      Flow here[$];
       occupied = 0;
       taken = 0;
       for (int i = 0; i < 12; i++) begin
         place = i < WAYS ? i * ROWS + own_rows[i] : WAYS * ROWS + (i - WAYS);
-        foreach (holders[place][j])
-          if (!dead_in(holders[place][j], s)) begin
+        list_at(place, here);
+        foreach (here[j])
+          if (!dead_in(here[j], s)) begin
             occupied[i] = 1;
-            if (definitely_at(holders[place][j], place))
+            if (definitely_at(here[j], place))
               taken[i] = 1;
           end
       end
@@ -1061,7 +1147,7 @@ package fw_model_pkg;
         if (v.flow_hit) begin
           if (index_fault(h.key, v.flow_index) != "")
             msg = {msg, index_fault(h.key, v.flow_index), "; "};
-          else if (!own.places[place_choice(v.flow_index)])
+          else if (!has(own, place_choice(v.flow_index)))
             msg = {msg, $sformatf("flow_index: the flow is at %s, actual 0x%03h; ", places_text(own), v.flow_index)};
         end
         msg = {msg, police_fault(own.bucket, h, v, now, 1)};
@@ -1118,7 +1204,7 @@ package fw_model_pkg;
       string text;
       text = "";
       for (int b = 0; b < 12; b++)
-        if (f.places[b])
+        if (has(f, b))
           text = {text, text == "" ? "" : " or ", $sformatf("0x%03h", index_of_place(place_of_bit(f, b)))};
       return text == "" ? "nowhere" : text;
     endfunction
@@ -1156,9 +1242,10 @@ package fw_model_pkg;
         f.places = 0;
         f.dead = 0;
         f.stamp = 0;
+        f.id = flow_count++;
         by_key[h.key] = f;
-        f.places[place_choice(v.flow_index)] = 1;
-        holders[place_of_index(v.flow_index)].push_back(f);
+        mark(f, place_choice(v.flow_index), 1);
+        hold(place_of_index(v.flow_index), f);
         pin(f, place_of_index(v.flow_index), now);
         admit(h.group, now, 1, 0);
         police(bucket, h.len, now, v.exceed);
@@ -1211,26 +1298,35 @@ package fw_model_pkg;
       int kept[$];
 
       fault = "";
+      slices[h.group].alternatives(h, results);
+      foreach (results[i])
+        if (results[i].fault != "")
+          return {"the bench left the rule state unknown: ", results[i].fault};
+
+      // A config frame is classified like any frame that is not IPv4, so
+      // its rule fields are the slice's lookup of all-zero fields, and only
+      // its class is forced to 0.
       if (h.kind == KIND_CONFIG || h.kind == KIND_REFUSED) begin
         msg = "";
-        msg = {msg, field("reason", REASON_CONFIG, v.reason)};
-        msg = {msg, field("permit", 0, v.permit)};
-        msg = {msg, field("class", 0, v.traffic_class)};
-        msg = {msg, field("rule", 0, v.rule)};
-        msg = {msg, field("rule_hit", 0, v.rule_hit)};
-        msg = {msg, field("flow_hit", 0, v.flow_hit)};
-        msg = {msg, field("new_flow", 0, v.new_flow)};
-        msg = {msg, field("flow_index", 0, v.flow_index)};
-        msg = {msg, field("exceed", 0, v.exceed)};
+        foreach (results[i]) begin
+          msg = "";
+          msg = {msg, field("reason", REASON_CONFIG, v.reason)};
+          msg = {msg, field("permit", 0, v.permit)};
+          msg = {msg, field("class", 0, v.traffic_class)};
+          msg = {msg, field("rule_hit", results[i].hit, v.rule_hit)};
+          msg = {msg, field("rule", results[i].hit ? results[i].rule : 0, v.rule)};
+          msg = {msg, field("flow_hit", 0, v.flow_hit)};
+          msg = {msg, field("new_flow", 0, v.new_flow)};
+          msg = {msg, field("flow_index", 0, v.flow_index)};
+          msg = {msg, field("exceed", 0, v.exceed)};
+          if (msg == "")
+            break;
+        end
         if (h.kind == KIND_CONFIG)
           configure(h, now);
         return {msg, fault};
       end
 
-      slices[h.group].alternatives(h, results);
-      foreach (results[i])
-        if (results[i].fault != "")
-          return {"the bench left the rule state unknown: ", results[i].fault};
       prepare(h, now);
       first = "";
       chosen = null;
@@ -1248,15 +1344,28 @@ package fw_model_pkg;
         end
       end
       if (chosen == null)
-        return {first, fault};
+        return {first, fault, explain(now)};
 
       foreach (matched[i])
         foreach (matched[i].phases[p])
           kept.push_back(matched[i].phases[p]);
-      kept.sort();
       phases = kept;
       apply(h, v, chosen, matched[0], now);
       return fault;
+    endfunction
+
+    // What the model knew of the header's flow and time, for a failure report
+    function string explain(longint now);
+      string text;
+      int first;
+      int last;
+      phase_range(first, last);
+      text = $sformatf("\n    model: flow time phases %0d to %0d (%0d left), TICK written at cycle %0d", first, last,
+                       phases.size(), tick_written ? tick_cycle : -1);
+      if (own != null)
+        text = {text, $sformatf("; flow state %0d, last seen at cycle %0d, dead %0d, at %s", own.state, own.last_seen,
+                                own.dead, places_text(own))};
+      return text;
     endfunction
 
     // TEST HELPERS

@@ -104,6 +104,7 @@ module fw_tb;
   int latency_max;
   bit latency_on;
   bit credit_check;
+  bit verbose;
   longint last_beat_cycle[4][$];
 
   function automatic void fail(string text);
@@ -145,7 +146,7 @@ module fw_tb;
       return;
     end
     if (current[g] == null && send_queue[g].size() > 0 && cycle >= send_queue[g][0].not_before) begin
-      if (credits[g] > 0) begin
+      if (credits[g] > 0 && issued[g] >= 2) begin
         current[g] = send_queue[g].pop_front();
         credits[g]--;
         started[g]++;
@@ -233,6 +234,8 @@ module fw_tb;
     if (latency_on && cycle - h.last_cycle > latency_max)
       latency_max = int'(cycle - h.last_cycle);
     text = model.check(h, v, cycle);
+    if (verbose)
+      $display("cycle %0d: %s -> %s", cycle, h.show(), v.show());
     if (text != "")
       fail($sformatf("%s\n    actual %s\n    %s", h.show(), v.show(), text));
   endfunction
@@ -264,9 +267,10 @@ module fw_tb;
     end
   endfunction
 
-  always @(negedge clk) begin
+  // Outputs are judged at the rising edge, as the MAC and the buffer manager
+  // sample them, so that a pulse cleared as rst_n falls is never counted.
+  always @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      drive(g);
       if (vrd_valid[g] === 1'b1)
         verdict(g);
       else if (vrd_valid[g] !== 1'b0 && rst_n && !before_credit[g])
@@ -274,6 +278,11 @@ module fw_tb;
       if (hdr_credit[g] === 1'b1)
         credit(g);
     end
+  end
+
+  always @(negedge clk) begin
+    for (int g = 0; g < 4; g++)
+      drive(g);
     if (cycle > watchdog) begin
       $display("BENCH FAIL cycle %0d: watchdog, the test did not finish", cycle);
       $finish;
@@ -1230,7 +1239,7 @@ module fw_tb;
           fail($sformatf("flow %026h was lost: %s", live[i], h.verdict.show()));
           continue;
         end
-        if (seen.find_first_index(x) with (x == h.verdict.flow_index).size() > 0)
+        if (h.verdict.flow_index inside {seen})
           fail($sformatf("flow %026h is at 0x%03h, where another flow is", live[i], h.verdict.flow_index));
         seen.push_back(h.verdict.flow_index);
         if (h.verdict.flow_index[11])
@@ -1362,6 +1371,7 @@ module fw_tb;
       stall_cycles[g] = 0;
       current[g] = null;
     end
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))

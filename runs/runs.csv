@@ -4,3 +4,9 @@ slice-place-1,fw_slice,place,1.31,0.00,-0.63,0,,471537,K 30; ideal clocks; start
 slice-place-k28,fw_slice,place,0.71,0.00,-0.61,,,454099,K 28 by parameter override in a scratch build; starting utilisation 61.6%
 slice-place-2,fw_slice,place,0.71,0.00,-0.61,0,,454099,K 28 from the RTL; ideal clocks; starting utilisation 61.6%; 4 chains stitched
 top-place-1,fw_top,place,-1.84,-211.81,-0.48,39891,,659333,RTL of 9c0d995; ideal clocks; starting utilisation 65.7%; congestion from a read-only global route
+slice-place-3,fw_slice,place,1.21,0.00,-0.66,0,,454745,K 28; port buffers and two rounds of setup repair; ideal clocks; starting utilisation 61.6%
+top-place-2,fw_top,place,-1.20,-43.61,-0.48,,,644800,RTL of 9c0d995; setup repair added; read registers far from the SRAM pins
+top-place-3,fw_top,place,-3.00,-767.51,-0.41,,,,failed; port buffers at the top legalised away from the slices' pins; working copy of the RTL
+top-place-4,fw_top,place,-2.87,-656.47,-0.24,,,,failed; read registers fenced in whole way channels; band at 91.5%
+top-place-5,fw_top,place,-0.51,-3.58,-0.46,,,,RTL of 9c0d995; read strips of three rows; one repair round; starting utilisation 64.8%
+top-place-6,fw_top,place,0.07,0.00,-0.42,,,642033,RTL of 9c0d995; two repair rounds; band sized with the fenced queue boxes; starting utilisation 62.1%

@@ -8,6 +8,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The slice is tested inside the top's bench, whose table and bucket macros need their models
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # LAYOUT
 [files]
 synth = "build/fw_slice/1_synth.v"

@@ -21,6 +21,8 @@ for path in paths:
         sys.exit(f"FAIL  unparsed path from {start} in {report}")
     check = "recovery" if "(recovery check" in path else "setup"
     value = float(slack.group(1))
+    if slack.group(2) == "VIOLATED":
+        value = min(value, -0.001)
     if check not in worst or value < worst[check][0]:
         worst[check] = (value, start, end.group(1))
 
@@ -47,7 +49,7 @@ def listed(item):
 failed = 0
 for check, (value, start, end) in sorted(worst.items()):
     item = f"{check}/func/{CORNER}"
-    summary = f"{level} {item}: worst slack {value:.2f} ns, {start} -> {end}"
+    summary = f"{level} {item}: worst slack {value:.3f} ns, {start} -> {end}"
     if value >= 0:
         print(f"PASS  {summary}")
     elif listed(item):

@@ -30,6 +30,8 @@ set routing_layers Metal2-Metal5
 set place_density 0.70
 set setup_margin 0.0
 set port_buffers 1
+set direct_nets {}
+set read_macros {}
 
 # CHECKS
 # The outline snaps to rows and sites, and synthesis moves by a percent between runs; one step of K

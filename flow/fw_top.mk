@@ -9,7 +9,7 @@ SLICE_VIEWS = $(BUILD_ROOT)/fw_slice/views
 BLOCK_LEFS = $(SLICE_VIEWS)/fw_slice.lef
 BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/fw_slice_slow.lib
 ROUTING_LAYERS = Metal2-TopMetal1
-IMAGE_RESOLUTION = 3.0
+IMAGE_RESOLUTION = 3.2
 
 # Sign-off reads the same views
 SIGNOFF_VARS = -D slice=$(BUILD_ROOT)/fw_slice

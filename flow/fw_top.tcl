@@ -40,11 +40,13 @@ set scan_row_height 15.12
 # PLACEMENT
 set routing_layers Metal2-TopMetal1
 set place_density 0.70
-set setup_margin 0.0
+set setup_margin 0.1
 
 # The header ports lead straight to the slices' pins, whose own buffers stand 10 um inside, and the
 # strip beside them has no rows
 set port_buffers 0
+set direct_nets {hdr*}
+set read_macros {*u_way*_* *u_bucket*}
 
 # CHECKS
 set utilisation_tolerance 0.02

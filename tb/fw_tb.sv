@@ -593,6 +593,8 @@ module fw_tb;
     longint stop;
     Header h;
     Header late[4];
+    Header admitted[$];
+    int inserted;
     p = standard_policy();
     for (int i = 0; i < 200; i++) begin
       key = keys.base_key(random, random.chance(50) ? 8'd6 : 8'd17);
@@ -638,6 +640,30 @@ module fw_tb;
       reset_setup(p, 0);
       drain();
     end
+
+    // Admission tokens gathered before a reset are gone after it
+    set_register(2, {40'd0, 8'd6, 16'd8});
+    drain();
+    wait_cycles(200);
+    reset_dut(4);
+    wait_ready();
+    set_default(0, action(1, 1, 0, 3));
+    set_register(2, {40'd0, 8'd6, 16'd4000});
+    drain();
+    for (int i = 0; i < 6; i++) begin
+      key = keys.base_key(random, 8'd17);
+      h = udp(0, client_of(key), server_of(key));
+      h.note = "admission after reset";
+      send(h);
+      admitted.push_back(h);
+    end
+    drain();
+    inserted = 0;
+    foreach (admitted[i])
+      if (admitted[i].done && admitted[i].verdict.new_flow)
+        inserted++;
+    if (inserted > 1)
+      fail($sformatf("%0d flows were admitted after a reset, with at most one token gained since", inserted));
   endtask
 
   task automatic test_config();
@@ -760,6 +786,88 @@ module fw_tb;
       send(tcp(0, a, b, TCP_SYN, 1500));
     end
     drain();
+    config_ladder();
+  endtask
+
+  // LADDER
+  // Every boundary of every slice gets a value of its own, and the vector
+  // rows make the matching rule 32f + i, where i is the interval index of
+  // field f and the fields below f sit above their last boundary.
+
+  function automatic bit [31:0] ladder_bound(int s, int f, int b);
+    case (f)
+      0: return 32'h1000_0000 + 32'(b + 1) * 32'h0010_0000 + 32'(s) * 32'h100;
+      1: return 32'h4000_0000 + 32'(b + 1) * 32'h0010_0000 + 32'(s) * 32'h100;
+      2: return 32'(1000 + (b + 1) * 700 + s * 7);
+      default: return 32'(21000 + (b + 1) * 1500 + s * 11);
+    endcase
+  endfunction
+
+  function automatic bit [127:0] ladder_row(int f, int index);
+    bit [127:0] row;
+    row = '1;
+    row[32 * f +: 32] = index < K ? 32'd1 << index : 32'd0;
+    return row;
+  endfunction
+
+  function automatic Header ladder_header(int s, int f, bit [31:0] value);
+    bit [31:0] field_value[4];
+    for (int g = 0; g < 4; g++)
+      if (g < f)
+        field_value[g] = g < 2 ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+      else
+        field_value[g] = g < 2 ? 32'h2000_0000 : 32'd500;
+    field_value[f] = value;
+    return udp(s, endpoint(field_value[0], 16'(field_value[2])), endpoint(field_value[1], 16'(field_value[3])));
+  endfunction
+
+  task automatic config_ladder();
+    bit [127:0] row;
+    bit [127:0] seen[4];
+    Header sent[$];
+    if (K > 31) begin
+      fail($sformatf("the ladder gives each field 32 rules, too few for K %0d", K));
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int f = 0; f < 4; f++)
+        for (int b = 0; b < K; b++)
+          configure({2'b00, 2'(s), 4'd0, 2'(f), 6'(b)}, {32'd0, ladder_bound(s, f, b)});
+      for (int f = 0; f < 4; f++)
+        for (int i = 0; i <= K; i++) begin
+          row = ladder_row(f, i);
+          configure({2'b00, 2'(s), 4'b0100, 2'(f), 6'(i)}, row[63:0]);
+          configure({2'b00, 2'(s), 4'b0101, 2'(f), 6'(i)}, row[127:64]);
+        end
+      for (int f = 0; f < 4; f++)
+        for (int i = 0; i < K; i++)
+          configure({2'b00, 2'(s), 4'b1000, 1'b1, 7'(32 * f + i)}, {48'd0, action(1, 0, 0, (f + i) % 8)});
+      configure({2'b00, 2'(s), 12'hC00}, 64'd0);
+    end
+    drain();
+
+    // Just below and at every boundary, on every slice at once
+    for (int f = 0; f < 4; f++)
+      for (int b = 0; b < K; b++)
+        for (int s = 0; s < 4; s++) begin
+          sent.push_back(ladder_header(s, f, ladder_bound(s, f, b) - 1));
+          sent.push_back(ladder_header(s, f, ladder_bound(s, f, b)));
+        end
+    foreach (sent[i])
+      send(sent[i]);
+    drain();
+    foreach (seen[s])
+      seen[s] = 0;
+    foreach (sent[i])
+      if (sent[i].done && sent[i].verdict.rule_hit)
+        seen[sent[i].group][sent[i].verdict.rule] = 1;
+    for (int s = 0; s < 4; s++)
+      for (int f = 0; f < 4; f++)
+        for (int i = 0; i < K; i++)
+          if (!seen[s][32 * f + i]) begin
+            fail($sformatf("ladder: slice %0d never matched rule %0d (field %0d, interval %0d)", s, 32 * f + i, f, i));
+            return;
+          end
   endtask
 
   function automatic bit same_policy(Verdict v, RuleResult r, Header h);
@@ -928,6 +1036,7 @@ module fw_tb;
              gap_seen[1], gap_seen[2], gap_seen[3], gap_seen[4], gap_seen[5], gap_seen[6], gap_seen[7]);
     if (gap_seen[2] == 0 || gap_seen[4] == 0)
       fail("no lookup came in the first and second slots after a bucket write");
+    replay_config_row_forward();
 
     // One bucket from groups 0 and 2 in alternate slots, all groups busy
     set_default(0, action(1, 0, 21, 0));
@@ -956,6 +1065,119 @@ module fw_tb;
     $display("exceed in the model so far: %0d, tick offsets left %0d", model.count_exceed, model.beta_count());
     if (model.count_exceed == 0)
       fail("no header exceeded its bucket");
+  endtask
+
+  // Model case model_config_row_forward: a flow on bucket 1, a config write
+  // makes the bucket policed with one header's tokens, and the flow's next
+  // two headers, in the next two slots, conform and then exceed.
+  task automatic replay_config_row_forward();
+    Header cfg;
+    Header first;
+    Header second;
+    Header after[2];
+    Endpoint client;
+    Endpoint server;
+    int adjacent;
+    client = endpoint(32'h0A000F00, 16'd4000);
+    server = endpoint(32'hC0A80F00, 16'd80);
+    set_default(0, action(1, 1, 1, 0));
+    send(tcp(0, client, server, TCP_SYN));
+    drain();
+    adjacent = 0;
+    for (int round = 0; round < 24; round++) begin
+      cfg = config_frame(0, {2'b10, 5'd0, 9'd1}, bucket_row(1024, 16, 0, 0));
+      cfg.note = "model_config_row_forward";
+      send(cfg);
+      for (int g = 1; g < 3; g++) begin
+        after[g - 1] = tcp(g, client, server, TCP_ACK, 64);
+        after[g - 1].note = "model_config_row_forward";
+        after[g - 1].not_before = cycle + 1 + (round % 6) - g;
+        send(after[g - 1]);
+      end
+      drain();
+      if (!after[0].done || !after[1].done)
+        continue;
+      first = after[0].verdict.cycle < after[1].verdict.cycle ? after[0] : after[1];
+      second = first == after[0] ? after[1] : after[0];
+      if (first.verdict.cycle > cfg.verdict.cycle) begin
+        if (!first.verdict.flow_hit || first.verdict.exceed || !first.verdict.permit)
+          fail($sformatf("model_config_row_forward: the first header after the bucket write did not conform: %s", first.verdict.show()));
+        if (!second.verdict.exceed || second.verdict.permit)
+          fail($sformatf("model_config_row_forward: the second header after the bucket write conformed: %s", second.verdict.show()));
+        if (first.verdict.cycle - cfg.verdict.cycle == 2 && second.verdict.cycle - first.verdict.cycle == 2)
+          adjacent++;
+      end
+    end
+    $display("model_config_row_forward: %0d rounds with both lookups in the two slots after the write", adjacent);
+    if (adjacent == 0)
+      fail("model_config_row_forward: the two lookups never came in the two slots after the write");
+    set_default(0, 0);
+    drain();
+  endtask
+
+  // Model case model_two_deep_way_forward: K0 is inserted, K1 with the same
+  // rows follows in the next slot, and K0 in the slot after must hit the
+  // entry that the first header inserted. Earlier flows on the same rows
+  // make K0 land in each way in turn, and the round ends with every flow reset.
+  task automatic replay_two_deep_way_forward(key_t avoid);
+    bit apart;
+    key_t k0;
+    key_t earlier[$];
+    Header h[3];
+    int way;
+    int adjacent[WAYS];
+    for (int g = 0; g < 3; g++)
+      set_default(g, action(1, 1, 0, g + 1));
+    drain();
+    foreach (adjacent[w])
+      adjacent[w] = 0;
+    for (int round = 0; round < 16; round++) begin
+      way = round / 4;
+      // Rows apart from the stash family's, which must find its four rows free
+      do begin
+        k0 = keys.base_key(random, 8'd6);
+        apart = 1;
+        for (int w = 0; w < WAYS; w++)
+          if (model.hash.row(k0, w) == model.hash.row(avoid, w))
+            apart = 0;
+      end while (!apart);
+      earlier.delete();
+      for (int w = 0; w < way; w++) begin
+        earlier.push_back(keys.alike(k0, random));
+        send(tcp(0, client_of(earlier[w]), server_of(earlier[w]), TCP_SYN));
+        drain();
+      end
+      earlier.push_back(keys.alike(k0, random));
+      h[0] = tcp(0, client_of(k0), server_of(k0), TCP_SYN);
+      h[1] = tcp(1, client_of(earlier[way]), server_of(earlier[way]), TCP_SYN);
+      h[2] = tcp(2, client_of(k0), server_of(k0), TCP_SYN);
+      for (int i = 0; i < 3; i++) begin
+        h[i].note = "model_two_deep_way_forward";
+        h[i].not_before = cycle + 2 + (i == 0 ? 0 : (round % 4) - (i == 1 ? 1 : 0));
+        send(h[i]);
+      end
+      drain();
+      foreach (earlier[i])
+        send(tcp(0, client_of(earlier[i]), server_of(earlier[i]), TCP_RST));
+      send(tcp(0, client_of(k0), server_of(k0), TCP_RST));
+      drain();
+      if (!h[0].done || !h[1].done || !h[2].done)
+        continue;
+      // K1 may win the first slot, and K0 then goes one way further
+      if (h[0].verdict.cycle < h[1].verdict.cycle && h[0].verdict.flow_index != {1'b0, 2'(way), 9'(model.hash.row(k0, way))})
+        fail($sformatf("model_two_deep_way_forward: K0 went to 0x%03h, not way %0d", h[0].verdict.flow_index, way));
+      if (h[2].verdict.cycle > h[0].verdict.cycle &&
+          (!h[2].verdict.flow_hit || h[2].verdict.new_flow || h[2].verdict.flow_index != h[0].verdict.flow_index))
+        fail($sformatf("model_two_deep_way_forward: K0 again did not hit the entry at 0x%03h: %s",
+                       h[0].verdict.flow_index, h[2].verdict.show()));
+      if (h[1].verdict.cycle - h[0].verdict.cycle == 2 && h[2].verdict.cycle - h[1].verdict.cycle == 2)
+        adjacent[way]++;
+    end
+    $display("model_two_deep_way_forward: rounds with K0, K1, K0 in three slots in a row, by K0's way: %0d %0d %0d %0d",
+             adjacent[0], adjacent[1], adjacent[2], adjacent[3]);
+    foreach (adjacent[w])
+      if (adjacent[w] == 0)
+        fail($sformatf("model_two_deep_way_forward: K0, K1 and K0 never came in three slots in a row with K0 in way %0d", w));
   endtask
 
   // FLOOD
@@ -1157,12 +1379,54 @@ module fw_tb;
       if (late[i].done && !late[i].verdict.new_flow)
         fail($sformatf("%s: a new flow at 10%% load was not tracked: %s", late[i].show(), late[i].verdict.show()));
     aging_bucket_wrap();
+    aging_sweep_wrap();
+  endtask
+
+  // With free slots the sweep deletes an idle flow in any row before its age
+  // wraps at 1,024 ticks, so the same key opens a new flow after the wrap.
+  // Each key is sent again 1,029 ticks after it was inserted.
+  task automatic aging_sweep_wrap();
+    int rows[$];
+    key_t key;
+    Header first[$];
+    Header again[$];
+    Header h;
+    start();
+    set_register(0, 64'd3);
+    set_register(1, {39'd0, 9'd10, 7'd0, 9'd20});
+    set_default(0, action(1, 1, 0, 1));
+    drain();
+    rows.push_back(0);
+    rows.push_back(511);
+    for (int b = 0; b < 9; b++) begin
+      rows.push_back(1 << b);
+      rows.push_back(511 ^ (1 << b));
+    end
+    foreach (rows[i]) begin
+      key = keys.in_row(keys.base_key(random, 8'd17), 0, rows[i]);
+      h = udp(0, client_of(key), server_of(key));
+      h.note = $sformatf("idle in way 0 row %0d", rows[i]);
+      send(h);
+      first.push_back(h);
+    end
+    drain();
+    foreach (first[i]) begin
+      h = udp(0, client_of(first[i].key), server_of(first[i].key));
+      h.note = $sformatf("after the wrap, way 0 row %0d", rows[i]);
+      h.not_before = first[i].first_cycle + 4 * 1029;
+      send(h);
+      again.push_back(h);
+    end
+    drain();
+    foreach (again[i])
+      if (again[i].done && !again[i].verdict.new_flow)
+        fail($sformatf("%s: the flow idle since cycle %0d was not deleted by the sweep: %s", again[i].show(),
+                       first[i].verdict.cycle, again[i].verdict.show()));
   endtask
 
   // An idle bucket keeps its refill over the 16,384-tick bucket time
   task automatic aging_bucket_wrap();
     Header h;
-    longint ticks;
     int wrap_cycles;
     if (!$value$plusargs("wrap=%d", wrap_cycles))
       wrap_cycles = 0;
@@ -1170,6 +1434,7 @@ module fw_tb;
       $display("bucket time wrap: not run (+wrap=CYCLES runs it; it needs 2,097,152 idle cycles)");
       return;
     end
+    watchdog = cycle + wrap_cycles + 20000;
     set_default(1, action(1, 0, 50, 1));
     set_bucket(50, bucket_row(0, 8, 1, bucket_now()));
     drain();
@@ -1200,6 +1465,9 @@ module fw_tb;
     set_default(1, action(1, 1, 0, 2));
     drain();
     base = keys.base_key(random, 8'd6);
+    replay_two_deep_way_forward(base);
+    set_default(2, 0);
+    drain();
     for (int i = 0; i < 14; i++) begin
       family.push_back(i == 0 ? base : keys.alike(base, random));
       for (int w = 0; w < WAYS; w++)
@@ -1281,8 +1549,8 @@ module fw_tb;
     program_slice(0, standard_policy());
     for (int s = 1; s < 4; s++)
       set_default(s, action(1, 1, s == 2 ? B_PLAIN : 0, s));
-    set_register(0, 64'd63);
-    set_register(1, {39'd0, 9'd6, 7'd0, 9'd16});
+    set_register(0, 64'd127);
+    set_register(1, {39'd0, 9'd3, 7'd0, 9'd8});
     set_bucket(B_WEB, bucket_row(16 * 1500 * 40, 2000, 30000, bucket_now()));
     set_bucket(B_SERVICE, bucket_row(16 * 600 * 10, 60, 3000, bucket_now()));
     set_bucket(B_PLAIN, bucket_row(16 * 900 * 10, 60, 5000, bucket_now()));

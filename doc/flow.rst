@@ -23,18 +23,24 @@ floorplan   ``2_floorplan.odb``     Outline, tracks, macros with halos, pins,
 scan        ``3_scan.odb``          Every flop swapped for its scan twin, scan
                                     enable on ``scan_en``
 pdn         ``4_pdn.odb``           Power grid, ``check_power_grid`` on VDD and
-                                    VSS
-place       ``5_place.odb``, DEF    Timing-driven global placement, electrical
+                                    VSS, which stops the stage on a supply pin
+                                    or shape cut off from its net
+place       ``5_place.odb``, DEF    Timing-driven global placement, chains
+                                    stitched, port buffers (slice only),
+                                    electrical repair, two rounds of setup
                                     repair, detailed placement, timing reports
 =========== ======================= ============================================
 
 Other targets work on the placed database: ``views`` (the slice's abstract
 and one Liberty view per corner), ``congestion`` (a global route that changes
 nothing), ``images`` (pictures under ``doc/images``), ``check-floorplan``,
-``check-floorplan-selftest`` and ``early`` (the early sign-off run). Every
-target takes ``LEVEL=fw_slice`` or ``LEVEL=fw_top``, and the outputs go to
-``build/LEVEL``. The top's synthesis reads the slice's placed abstract and
-slow Liberty view, with ``fw_slice`` a black box.
+``check-slack``, ``early`` (the early sign-off run), ``equiv`` and the
+self-tests of the checks. Every target takes ``LEVEL=fw_slice`` or
+``LEVEL=fw_top``, and the outputs go to ``build/LEVEL``, or to
+``BUILD_ROOT/LEVEL`` where ``BUILD_ROOT`` is given. The top's synthesis reads
+the slice's placed abstract and slow Liberty view from the same root, with
+``fw_slice`` a black box, and the top's sign-off configuration reads the same
+views (``-D slice=``).
 
 The flop swap runs before the power grid, because the kit's scan
 replacement fails once the grid is built. Until the chains are stitched, each
@@ -128,11 +134,25 @@ them, pins facing the channel. The bucket macro (R0) heads the centre band.
 Cells may stand only in three kinds of region, and the rest of the strip is
 under hard placement blockage:
 
-- the four way channels, 784.48 x 70 um between the halos,
-- a fenced box in the spine beside each slice's east pins, 420 um tall and
-  as wide as that slice's receive queue needs at 62%,
-- a box across the centre band, sized so that it and the channels hold all
-  other cells at 62%, flops counted at their scan size.
+- the four way channels, 784.48 x 70 um between the halos, of which 18 whole
+  rows (68.04 um) hold cells,
+- a fenced box in the spine beside each slice's east pins, 420 um tall, from
+  the slice's 10 um halo on and as wide as that slice's receive queue needs
+  at 62%,
+- a box across the centre band, hanging from the bucket macro's halo, sized
+  so that it and the channels hold all other cells at 62%, flops counted at
+  their scan size. Where a queue box reaches into the band, the band grows
+  by the area that the fence takes.
+
+Inside each way channel, the read registers of each macro
+(``u_wayN.key_word_q`` and ``u_wayN.state_word_q``) are fenced in a strip of
+three rows against its pins. At the slow corner an SRAM's clock-to-output is
+6.75 ns with derate, which leaves about 0.35 ns of the period for the wire
+and the register's setup, so these registers must stand at the pins. The
+rest of the channel stays open to other cells, because a fence is exclusive:
+fencing whole channels left the band at 91.5% (run ``top-place-4``). The
+bucket macro's read registers (``u_police.read_q``) sit at its pins in the
+band's top rows.
 
 The floorplan stage computes the boxes from the netlist, so they follow the
 RTL. The top's grid has Metal1 rails, upright TopMetal1 straps (2.2 um at a
@@ -158,11 +178,109 @@ exits 1 on any miss:
 - Every pin on its side, and at the top each header group beside its slice.
 - Every flop a scan flop with its enable connected, and the clock gates'
   test enables connected. Each chain is traced from its scan input port,
-  through scan data pins and any buffers that repair put on the way, to its
-  scan output port, and the chains together must hold every scan flop.
+  through scan data pins and any buffers and inverters that repair put on
+  the way, to its scan output port, and the chains together must hold every
+  scan flop.
 - Signal routing up to the level's top layer, no signal pin above it, and no
   supply wire above the top supply layer, as the limits give them.
 
 ``make check-floorplan-selftest`` turns a macro, moves a cell into a halo
 and cuts a chain in a copy of the placed database, and passes only if the
 check fails on each of them.
+
+Placement timing
+----------------
+
+The placement stage repairs slew, capacitance and fanout with
+``repair_design``, and then setup with ``repair_timing -setup``, at a margin
+of 0 ns at the slice and 0.1 ns at the top. Cells that repair puts in
+blocked area can move hundreds of microns when legalised (986 um in run
+``top-place-5``), so the stage legalises, estimates the parasitics again and
+repairs a second time before the final legalisation.
+
+Three steps serve the top's floorplan:
+
+- After global placement, each register that an SRAM's data output drives,
+  and any buffer before it, moves under that pin. The fenced strip alone let
+  the placer leave read registers up to 540 um along it, and the reads met
+  at 0.00 ns (run ``top-place-7``).
+- The nets from the top's header ports straight to the slices' pins are
+  ``dont_touch``, because the strip between has no rows, and a repair buffer
+  on ``hdr0_credit`` was legalised east of slice 0 with its wire across the
+  slice.
+- The top buffers no ports, for the same reason (run ``top-place-3``). The
+  slice buffers all of its own.
+
+Timing at placement is at the slow corner under ideal clocks, with 5%
+derates, 230 ps of setup uncertainty and placement parasitics, with scan
+flops and clock gates in place. Hold is not repaired here. With ideal
+clocks it shows only the SRAMs' hold time on their data inputs (0.90 ns at
+the slow corner), and it is judged and repaired after the clock tree, in a
+later stage. Repair still adds a few hold buffers on its own.
+
+``flow/check_slack.py`` reads the placement's setup report and fails on
+negative setup or recovery slack that ``signoff/pending`` does not list
+under ``LEVEL:slack``. ``make check-slack-selftest`` feeds it a report with
+-1.09 ns of slack and no pending row, which must fail, and the same report
+with a matching row, which must pass.
+
+==================== ============ ============ ============ ==================
+Level                Setup WNS    Starting     Placed       Run
+                                  utilisation  utilisation
+==================== ============ ============ ============ ==================
+fw_slice             +1.21 ns     61.6%        64.7%        ``slice-place-3``
+fw_top               +0.24 ns     62.1%        68.3%        ``top-place-7``
+==================== ============ ============ ============ ==================
+
+Power grid check
+----------------
+
+The pdn stage sources ``flow/check_grid.tcl``, whose ``check_power_grid``
+on VDD and VSS ends the stage with PSM-0069 when a supply pin or shape is cut
+off. ``make check-grid-selftest`` takes every supply shape over one SRAM off
+a copy of the grid and passes only if the check stops on it.
+
+Congestion and pictures
+-----------------------
+
+``make congestion`` runs a global route on the placed database in the
+router, which changes nothing and writes the congested gcells to
+``reports/5_place_congestion.rpt`` (about 35 s at the top). ``make images``
+draws the placed layout from the DEF in OpenROAD, with the supply nets
+hidden, and ``flow/congestion_map.py`` draws the congestion map from the
+router's report: the die, the macros, and each gcell over capacity, yellow
+at capacity and red at twice its capacity and above. The picture session
+routes nothing, since its own global route of the top had run for 45
+minutes. The pictures in ``doc/images`` are from runs ``slice-place-3`` and
+``top-place-7``.
+
+The slice routes globally with no overflow (19.3% of the tracks). The top
+does not: 42.1% of its tracks are used, with 49,426 of overflow, worst over
+the macros next to the centre band and at the west ends of the way
+channels, where only Metal5 and TopMetal1 cross the macros (run
+``top-place-7``). The top's floorplan has to give those wires room before
+it is routed.
+
+Continuous integration
+----------------------
+
+``make ci`` runs ``flow/ci.sh`` from a clean checkout, builds both levels
+under ``build/ci`` and runs every step even when an earlier one failed. Each
+step's log is in ``build/ci/logs``, and the last line reads ``N passed, M
+failed``; the target fails on any failed step.
+
+- The flow at full size: the slice from synthesis to placement and its
+  views, then the top from synthesis to placement. A stage stops on an
+  illegal placement (``check_placement``) or a supply cut off from its net
+  (``check_power_grid``).
+- At each level: ``check-slack``, ``check-floorplan``, the floorplan and grid
+  self-tests, and ``early``, whose sign-off run fails on an unconstrained
+  endpoint or a constraint that matches nothing.
+- ``check-slack-selftest``, and ``equiv`` and ``equiv-selftest`` at each
+  level.
+- At each level, sign-off with ``--only lock,design,bench``, and the
+  mutants (``--only mutants -j 8``), which need only the sources and run
+  beside the flow from the start. Their outputs go to ``build/ci/signoff``.
+
+From an empty build folder the whole run took 10 min 53 s on the shared
+machine, most of it the top's mutants (run ``ci-trial-1``).

@@ -10,3 +10,4 @@ top-place-3,fw_top,place,-3.00,-767.51,-0.41,,,,failed; port buffers at the top 
 top-place-4,fw_top,place,-2.87,-656.47,-0.24,,,,failed; read registers fenced in whole way channels; band at 91.5%
 top-place-5,fw_top,place,-0.51,-3.58,-0.46,,,,RTL of 9c0d995; read strips of three rows; one repair round; starting utilisation 64.8%
 top-place-6,fw_top,place,0.07,0.00,-0.42,,,642033,RTL of 9c0d995; two repair rounds; band sized with the fenced queue boxes; starting utilisation 62.1%
+top-place-7,fw_top,place,0.24,0.00,-0.42,49426,,703748,RTL of 6cdd2e0; read registers under their pins; header nets dont_touch; 0.1 ns setup margin; starting utilisation 62.1%

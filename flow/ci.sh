@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Every step runs even when an earlier one failed, so that one CI run shows all that is wrong
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,6 +22,7 @@ count() {
   fi
 }
 
+# Every step runs even when an earlier one failed, so that one CI run shows all that is wrong
 step() {
   local name=$1 start=$SECONDS
   shift

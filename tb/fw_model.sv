@@ -539,6 +539,9 @@ package fw_model_pkg;
       return long_timeout;
     endfunction
 
+    // Ages are not taken modulo 1,024. The runs leave the sweep free slots,
+    // or read the flow's rows often enough, that an entry is deleted before
+    // its age wraps and the interface would let it be found again.
     function bit expired_at(Flow f, longint now, int phase);
       if (f.state == STATE_CLOSED)
         return 1;

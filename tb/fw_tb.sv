@@ -146,6 +146,7 @@ module fw_tb;
       return;
     end
     if (current[g] == null && send_queue[g].size() > 0 && cycle >= send_queue[g][0].not_before) begin
+      // The first header after reset waits for the second credit pulse
       if (credits[g] > 0 && issued[g] >= 2) begin
         current[g] = send_queue[g].pop_front();
         credits[g]--;
@@ -1557,7 +1558,7 @@ module fw_tb;
     set_bucket(B_CATCH, bucket_row(16 * 300 * 10, 40, 2000, bucket_now()));
     drain();
     if (!$value$plusargs("headers=%d", per_group))
-      per_group = 6000;
+      per_group = 8100;
     for (int g = 0; g < 4; g++)
       for (int i = 0; i < 16; i++) begin
         key = keys.base_key(random, 8'd17);

@@ -498,6 +498,7 @@ module fw_top (
   logic [3:0]   victim_select;
   logic [103:0] victim_key [4];
   logic [9:0]   victim_last_seen [4];
+  logic [3:0]   victim_older;
   logic [3:0]   way_write;
   logic [3:0]   way_write_valid;
   logic [3:0]   way_write_key;
@@ -533,8 +534,11 @@ module fw_top (
     .state             (way_state[0]),
     .initiator         (way_initiator[0]),
     .victim_select     (victim_select[0]),
+    .victim_key_in     (104'd0),
+    .victim_last_seen_in (10'd0),
     .victim_key        (victim_key[0]),
     .victim_last_seen  (victim_last_seen[0]),
+    .victim_older      (victim_older[0]),
     .write             (way_write[0]),
     .write_valid       (way_write_valid[0]),
     .write_key         (way_write_key[0]),
@@ -591,8 +595,11 @@ module fw_top (
     .state             (way_state[1]),
     .initiator         (way_initiator[1]),
     .victim_select     (victim_select[1]),
+    .victim_key_in     (victim_key[0]),
+    .victim_last_seen_in (victim_last_seen[0]),
     .victim_key        (victim_key[1]),
     .victim_last_seen  (victim_last_seen[1]),
+    .victim_older      (victim_older[1]),
     .write             (way_write[1]),
     .write_valid       (way_write_valid[1]),
     .write_key         (way_write_key[1]),
@@ -649,8 +656,11 @@ module fw_top (
     .state             (way_state[2]),
     .initiator         (way_initiator[2]),
     .victim_select     (victim_select[2]),
+    .victim_key_in     (victim_key[3]),
+    .victim_last_seen_in (victim_last_seen[3]),
     .victim_key        (victim_key[2]),
     .victim_last_seen  (victim_last_seen[2]),
+    .victim_older      (victim_older[2]),
     .write             (way_write[2]),
     .write_valid       (way_write_valid[2]),
     .write_key         (way_write_key[2]),
@@ -707,8 +717,11 @@ module fw_top (
     .state             (way_state[3]),
     .initiator         (way_initiator[3]),
     .victim_select     (victim_select[3]),
+    .victim_key_in     (104'd0),
+    .victim_last_seen_in (10'd0),
     .victim_key        (victim_key[3]),
     .victim_last_seen  (victim_last_seen[3]),
+    .victim_older      (victim_older[3]),
     .write             (way_write[3]),
     .write_valid       (way_write_valid[3]),
     .write_key         (way_write_key[3]),
@@ -746,17 +759,38 @@ module fw_top (
     .rdata (way_mem_state_rdata[3])
   );
 
+  // KEY OF THE WRITES
+  // Every way writes the key of stage C one slot later, and its older
+  // write register would hold the same key one cycle after that, so that
+  // copy is kept here once, for the victim bus.
+  logic [103:0] c_key;
+  logic [103:0] newer_key;
+  logic [103:0] older_key;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      newer_key <= 104'd0;
+      older_key <= 104'd0;
+    end else begin
+      if (odd) begin
+        newer_key <= c_key;
+      end
+      older_key <= newer_key;
+    end
+  end
+
   // VICTIM BUS
-  // Only the selected way drives its entry, so the four merge by OR.
+  // Only the selected way drives its entry. Way 0 passes its entry through
+  // way 1 and way 3 through way 2, so one bus crosses the macro rows on
+  // each side of the band.
   logic [103:0] victim_key_bus;
   logic [9:0]   victim_last_seen_bus;
 
-  assign victim_key_bus = victim_key[0] | victim_key[1] | victim_key[2] | victim_key[3];
-  assign victim_last_seen_bus = victim_last_seen[0] | victim_last_seen[1] | victim_last_seen[2] | victim_last_seen[3];
+  assign victim_key_bus = (|victim_older) ? older_key : (victim_key[1] | victim_key[2]);
+  assign victim_last_seen_bus = victim_last_seen[1] | victim_last_seen[2];
 
   // STASH
   logic         c_valid;
-  logic [103:0] c_key;
   logic [7:0]   stash_match;
   logic [7:0]   stash_holds;
   logic [7:0]   stash_stale;

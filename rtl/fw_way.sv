@@ -24,8 +24,11 @@ module fw_way (
   output logic [2:0]   state,
   output logic         initiator,
   input  logic         victim_select,
-  output logic [103:0] victim_key,           // zero unless selected
+  input  logic [103:0] victim_key_in,        // the farther way's victim
+  input  logic [9:0]   victim_last_seen_in,
+  output logic [103:0] victim_key,           // zero unless this or the farther way is selected
   output logic [9:0]   victim_last_seen,
+  output logic         victim_older,         // the victim's key is the older write's
 
   // Stage D
   input  logic         write,
@@ -77,9 +80,9 @@ module fw_way (
   logic                  newer_key_write;
   logic [8:0]            newer_row;
   logic [ENTRY_BITS-1:0] newer_entry;
-  logic                  older_write;
-  logic [8:0]            older_row;
-  logic [ENTRY_BITS-1:0] older_entry;
+  logic                     older_write;
+  logic [8:0]               older_row;
+  logic [ENTRY_KEY_LSB-1:0] older_entry;     // its key is kept once, outside the ways
 
   // STAGE C INPUTS, edge R+1, held to R+3 for the write data
   // The row compares for the substitution are made here, a cycle early,
@@ -141,27 +144,29 @@ module fw_way (
     end else begin
       older_write <= newer_write;
       older_row <= newer_row;
-      older_entry <= newer_entry;
+      older_entry <= newer_entry[ENTRY_KEY_LSB-1:0];
     end
   end
 
   // STAGE C
   // Each source is judged on its own and the forwarding selects only the
   // results, so the select flops drive a few bits instead of whole entries.
-  logic [ENTRY_BITS-1:0] source [3];         // memory, newer write, older write
-  logic [2:0]            source_valid;
-  logic [2:0]            source_expired;
-  logic [2:0]            source_key;
-  logic [1:0]            pick;
-  logic [ENTRY_BITS-1:0] entry;
-  logic                  entry_valid;
-  logic                  expired;
-  logic                  same_key;
+  logic [103:0]             read_key;
+  logic [ENTRY_KEY_LSB-1:0] source [3];      // fields of the memory, newer write, older write
+  logic [2:0]               source_valid;
+  logic [2:0]               source_expired;
+  logic [2:0]               source_key;
+  logic [1:0]               pick;
+  logic [ENTRY_KEY_LSB-1:0] entry;
+  logic                     entry_valid;
+  logic                     expired;
+  logic                     same_key;
 
-  assign source[0] = {key_word_q, state_word_q};
-  assign source[1] = newer_entry;
+  assign read_key = {key_word_q, state_word_q[63:ENTRY_KEY_LSB]};
+  assign source[0] = state_word_q[ENTRY_KEY_LSB-1:0];
+  assign source[1] = newer_entry[ENTRY_KEY_LSB-1:0];
   assign source[2] = older_entry;
-  assign source_key[0] = source[0][127:ENTRY_KEY_LSB] == c_key;
+  assign source_key[0] = read_key == c_key;
   assign source_key[1] = c_newer_key;
   assign source_key[2] = c_older_key;
 
@@ -193,24 +198,27 @@ module fw_way (
   assign match = live && same_key;
 
   // Victim entry for a relocation swap
+  // The ways form one victim bus towards the band, each adding its own
+  // entry to the farther way's. The older write's key is substituted in
+  // the band, from its single copy.
   logic [103:0] swap_key;
   logic [9:0]   swap_last_seen;
 
   always_comb begin
+    swap_key = read_key;
     if (c_victim_newer) begin
       swap_key = newer_entry[127:ENTRY_KEY_LSB];
       swap_last_seen = newer_entry[ENTRY_LAST_SEEN_LSB +: 10];
     end else if (c_victim_older) begin
-      swap_key = older_entry[127:ENTRY_KEY_LSB];
       swap_last_seen = older_entry[ENTRY_LAST_SEEN_LSB +: 10];
     end else begin
-      swap_key = source[0][127:ENTRY_KEY_LSB];
       swap_last_seen = source[0][ENTRY_LAST_SEEN_LSB +: 10];
     end
   end
 
-  assign victim_key = victim_select ? swap_key : 104'd0;
-  assign victim_last_seen = victim_select ? swap_last_seen : 10'd0;
+  assign victim_key = victim_key_in | (victim_select ? swap_key : 104'd0);
+  assign victim_last_seen = victim_last_seen_in | (victim_select ? swap_last_seen : 10'd0);
+  assign victim_older = victim_select && !c_victim_newer && c_victim_older;
 
   // MACRO PINS
   // Reads on even edges, writes on odd edges. The initialisation clears
@@ -240,7 +248,7 @@ module fw_way (
     c_from_newer == (newer_write && newer_row == c_row) && c_from_older == (older_write && older_row == c_row));
 
   early_key: assert property (@(posedge clk) !odd && c_read |->
-    c_newer_key == (newer_entry[127:ENTRY_KEY_LSB] == c_key) && c_older_key == (older_entry[127:ENTRY_KEY_LSB] == c_key));
+    c_newer_key == (newer_entry[127:ENTRY_KEY_LSB] == c_key));
 
   read_or_write: assert property (@(posedge clk) mem_read |-> !mem_key_write && !mem_state_write);
 

@@ -273,6 +273,9 @@ if {$level eq "fw_top"} {
   }
   lappend open [list $spine_x0 [expr {$band_top - $band_open_height}] $core_x1 $band_top]
   puts [format "cell regions: way channels %.0f um2, queue cells %.0f um2, centre band %.1f um tall" $channel_area $queue_cells $band_open_height]
+  if {$band_top - $band_open_height < $band_y0} {
+    error [format "the centre band needs %.1f um more than lies between the ways" [expr {$band_y0 - $band_top + $band_open_height}]]
+  }
   block_outside [list $spine_x0 $core_y0 $core_x1 $core_y1] $open
 
   # TOP PINS

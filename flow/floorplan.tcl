@@ -47,6 +47,42 @@ proc cell_area {pattern} {
   return $area
 }
 
+# Unnamed cells whose inputs all come from the instances that match, or from cells already found,
+# such as a queue's read select
+proc fed_only_by {pattern} {
+  set found [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[string match u_* $name] || [[$inst getMaster] isBlock] || [dict exists $found $name]} {
+        continue
+      }
+      set inputs 0
+      set own 1
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        incr inputs
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          set own 0
+          break
+        }
+        set source [[$driver getInst] getName]
+        if {![string match $pattern $source] && ![dict exists $found $source]} {
+          set own 0
+          break
+        }
+      }
+      if {$own && $inputs} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # Holds the instances that match any of the patterns inside the box
 proc hold_in_region {name box patterns} {
   set block [ord::get_db_block]
@@ -247,14 +283,19 @@ if {$level eq "fw_top"} {
   set queue_x0 [expr {$spine_x0 + $macro_halo}]
   set queues {}
   foreach s [array names slice_y] {
-    set area [cell_area *u_req_rx$s.*]
+    # The read select goes into the box too, or both entries would cross the spine
+    set queue_patterns [list *u_req_rx$s.* {*}[fed_only_by *u_req_rx$s.*]]
+    set area 0.0
+    foreach pattern $queue_patterns {
+      set area [expr {$area + [cell_area $pattern]}]
+    }
     set queue_cells [expr {$queue_cells + $area}]
     set width [expr {ceil($area / $target_utilisation / $queue_height / 0.48) * 0.48}]
     set middle [expr {$slice_y($s) + $slice_height / 2}]
     set box [list $queue_x0 [expr {$middle - $queue_height / 2}] [expr {$queue_x0 + $width}] [expr {$middle + $queue_height / 2}]]
     lappend open $box
     lappend queues $box
-    hold_in_region queue$s $box *u_req_rx$s.*
+    hold_in_region queue$s $box $queue_patterns
   }
 
   # The band hangs from the bucket macro's halo, so its read registers sit at its pins. Queue boxes

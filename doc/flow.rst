@@ -229,8 +229,12 @@ Level                Setup WNS    Starting     Placed       Run
                                   utilisation  utilisation
 ==================== ============ ============ ============ ==================
 fw_slice             +1.21 ns     61.6%        64.7%        ``slice-place-3``
-fw_top               +0.24 ns     62.1%        68.3%        ``top-place-7``
+fw_top               -0.19 ns     62.1%        67.8%        ``top-route-2``
 ==================== ============ ============ ============ ==================
+
+At the top, six reads of the bucket macro into ``u_police.read_q`` miss by
+up to 0.19 ns behind max-capacitance buffers, because these registers are
+not fenced at the macro's pins as the ways' are (run ``top-route-2``).
 
 Power grid check
 ----------------
@@ -252,14 +256,25 @@ router's report: the die, the macros, and each gcell over capacity, yellow
 at capacity and red at twice its capacity and above. The picture session
 routes nothing, since its own global route of the top had run for 45
 minutes. The pictures in ``doc/images`` are from runs ``slice-place-3`` and
-``top-place-7``.
+``top-route-2``.
 
 The slice routes globally with no overflow (19.3% of the tracks). The top
-does not: 42.1% of its tracks are used, with 49,426 of overflow, worst over
-the macros next to the centre band and at the west ends of the way
-channels, where only Metal5 and TopMetal1 cross the macros (run
-``top-place-7``). The top's floorplan has to give those wires room before
-it is routed.
+does not yet. Its overflow fell from 49,426 (run ``top-place-7``) to 25,739
+(37.3% of the tracks, 19.8% of the die above 100%, run ``top-route-2``)
+after two changes:
+
+- The older write's key is kept once beside the band instead of in each
+  way, and the victim entries return on one bus per side of the band.
+- Each receive queue's read select is fenced with its queue. The
+  floorplan adds to the queue's group every unnamed cell fed only by that
+  queue, so only the head (146 bits) leaves the box.
+
+What remains is mostly vertical, over the macros next to the centre band,
+where only TopMetal1 crosses them. The ways' stage C registers and compare
+stand in the band, since a way's cells do not fit its channel, so the read
+words run south and the write words north over the macros. Widening the
+channels to 140 um did not help, because the placer filled them with other
+cells (run ``top-route-1``).
 
 Continuous integration
 ----------------------

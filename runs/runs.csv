@@ -11,3 +11,6 @@ top-place-4,fw_top,place,-2.87,-656.47,-0.24,,,,failed; read registers fenced in
 top-place-5,fw_top,place,-0.51,-3.58,-0.46,,,,RTL of 9c0d995; read strips of three rows; one repair round; starting utilisation 64.8%
 top-place-6,fw_top,place,0.07,0.00,-0.42,,,642033,RTL of 9c0d995; two repair rounds; band sized with the fenced queue boxes; starting utilisation 62.1%
 top-place-7,fw_top,place,0.24,0.00,-0.42,49426,,703748,RTL of 6cdd2e0; read registers under their pins; header nets dont_touch; 0.1 ns setup margin; starting utilisation 62.1%
+top-route-1,fw_top,place,0.23,0.00,-0.45,41199,,686854,RTL of d50453c; older write key kept once; one victim bus per side; read-only global route
+top-route-1-wide,fw_top,place,-0.22,-1.38,0.00,57103,,687937,failed; way channels 140 um; bucket and stash cells spread into the channels
+top-route-2,fw_top,place,-0.19,-1.09,-0.41,25739,,682214,queue read select fenced with its queue; bucket reads fail by 0.19 ns

@@ -857,6 +857,20 @@ module fw_tb;
     foreach (sent[i])
       send(sent[i]);
     drain();
+
+    // Field 3 was written last, so a boundary of it that also took the other
+    // fields' writes still holds its own value. Field 2 is written again, with
+    // the same values, and field 3 is checked once more.
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < K; b++)
+        configure({2'b00, 2'(s), 4'd0, 2'd2, 6'(b)}, {32'd0, ladder_bound(s, 2, b)});
+    drain();
+    for (int b = 0; b < K; b++)
+      for (int s = 0; s < 4; s++) begin
+        send(ladder_header(s, 3, ladder_bound(s, 3, b) - 1));
+        send(ladder_header(s, 3, ladder_bound(s, 3, b)));
+      end
+    drain();
     foreach (seen[s])
       seen[s] = 0;
     foreach (sent[i])

@@ -31,6 +31,8 @@ set place_density 0.70
 set setup_margin 0.0
 set port_buffers 1
 set direct_nets {}
+# Root of the asynchronous reset tree, kept as electrical repair builds it
+set reset_root {}
 set read_macros {}
 
 # CHECKS

@@ -46,6 +46,8 @@ set setup_margin 0.1
 # strip beside them has no rows
 set port_buffers 0
 set direct_nets {hdr*}
+# Root of the asynchronous reset tree, kept as electrical repair builds it
+set reset_root {u_reset_sync.stage2}
 set read_macros {*u_way*_* *u_bucket*}
 
 # CHECKS

@@ -822,9 +822,26 @@ module fw_tb;
     return udp(s, endpoint(field_value[0], 16'(field_value[2])), endpoint(field_value[1], 16'(field_value[3])));
   endfunction
 
+  // Every rule of the fields from first on was matched on every slice
+  function automatic bit ladder_covered(Header sent[$], int first);
+    bit [127:0] seen[4];
+    foreach (seen[s])
+      seen[s] = 0;
+    foreach (sent[i])
+      if (sent[i].done && sent[i].verdict.rule_hit)
+        seen[sent[i].group][sent[i].verdict.rule] = 1;
+    for (int s = 0; s < 4; s++)
+      for (int f = first; f < 4; f++)
+        for (int i = 0; i < K; i++)
+          if (!seen[s][32 * f + i]) begin
+            fail($sformatf("ladder: slice %0d never matched rule %0d (field %0d, interval %0d)", s, 32 * f + i, f, i));
+            return 0;
+          end
+    return 1;
+  endfunction
+
   task automatic config_ladder();
     bit [127:0] row;
-    bit [127:0] seen[4];
     Header sent[$];
     if (K > 31) begin
       fail($sformatf("the ladder gives each field 32 rules, too few for K %0d", K));
@@ -857,32 +874,28 @@ module fw_tb;
     foreach (sent[i])
       send(sent[i]);
     drain();
+    if (!ladder_covered(sent, 0))
+      return;
 
     // Field 3 was written last, so a boundary of it that also took the other
     // fields' writes still holds its own value. Field 2 is written again, with
     // the same values, and field 3 is checked once more.
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < K; b++)
         configure({2'b00, 2'(s), 4'd0, 2'd2, 6'(b)}, {32'd0, ladder_bound(s, 2, b)});
+      configure({2'b00, 2'(s), 12'hC00}, 64'd0);
+    end
     drain();
+    sent.delete();
     for (int b = 0; b < K; b++)
       for (int s = 0; s < 4; s++) begin
-        send(ladder_header(s, 3, ladder_bound(s, 3, b) - 1));
-        send(ladder_header(s, 3, ladder_bound(s, 3, b)));
+        sent.push_back(ladder_header(s, 3, ladder_bound(s, 3, b) - 1));
+        sent.push_back(ladder_header(s, 3, ladder_bound(s, 3, b)));
       end
-    drain();
-    foreach (seen[s])
-      seen[s] = 0;
     foreach (sent[i])
-      if (sent[i].done && sent[i].verdict.rule_hit)
-        seen[sent[i].group][sent[i].verdict.rule] = 1;
-    for (int s = 0; s < 4; s++)
-      for (int f = 0; f < 4; f++)
-        for (int i = 0; i < K; i++)
-          if (!seen[s][32 * f + i]) begin
-            fail($sformatf("ladder: slice %0d never matched rule %0d (field %0d, interval %0d)", s, 32 * f + i, f, i));
-            return;
-          end
+      send(sent[i]);
+    drain();
+    void'(ladder_covered(sent, 3));
   endtask
 
   function automatic bit same_policy(Verdict v, RuleResult r, Header h);

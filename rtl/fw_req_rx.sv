@@ -1,4 +1,5 @@
 // Two-entry receive queue for one slice's requests, with request credit return.
+(* keep_hierarchy *)  // placed as a unit, so only the head leaves its box
 module fw_req_rx (
   input  logic         clk,
   input  logic         rst_n,

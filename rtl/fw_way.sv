@@ -1,4 +1,5 @@
 // One way of the connection table: macro capture, forwarding, key compare and write data.
+(* keep_hierarchy *)  // placed as a unit in its own region
 module fw_way (
   input  logic         clk,
   input  logic         rst_n,

@@ -30,13 +30,17 @@ proc box_area {box} {
   expr {($x1 - $x0) * ($y1 - $y0)}
 }
 
-# Cell area of the instances that match, with every flop at its scan twin's size
-proc cell_area {pattern} {
+# Cell area of the instances that match, or of those named in the dict, with every flop at its scan
+# twin's size
+proc cell_area {pattern {names {}}} {
   set db [ord::get_db]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![string match $pattern [$inst getName]]} {
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[dict size $names] ? ![dict exists $names [$inst getName]] : ![string match $pattern [$inst getName]]} {
       continue
     }
     if {[regexp {^sg13g2_(dfrbpq?_[0-9])$} [$master getName] -> flop]} {
@@ -83,8 +87,68 @@ proc fed_only_by {pattern} {
   return [dict keys $found]
 }
 
-# Holds the instances that match any of the patterns inside the box
-proc hold_in_region {name box patterns} {
+# A unit's own logic: its named cells and macros, then every unnamed cell whose inputs all come from
+# the unit, or whose loads all lie in it, until nothing more is found. Returns a dict of names.
+proc own_logic {patterns} {
+  set block [ord::get_db_block]
+  set own [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set own [$inst getName] 1
+      }
+    }
+  }
+  for {set pass 0} {$pass < 16} {incr pass} {
+    set before [dict size $own]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match u_* $name] || [[$inst getMaster] isBlock] || [dict exists $own $name]} {
+        continue
+      }
+      set fed 1
+      set inputs 0
+      set loads 0
+      set drives 1
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[$pin isInputSignal]} {
+          incr inputs
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![dict exists $own [[$driver getInst] getName]]} {
+            set fed 0
+          }
+        } elseif {[$pin isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+              incr loads
+              if {![dict exists $own [[$load getInst] getName]]} {
+                set drives 0
+              }
+            }
+          }
+          if {[llength [$net getBTerms]]} {
+            set drives 0
+          }
+        }
+      }
+      if {($fed && $inputs) || ($drives && $loads)} {
+        dict set own $name 1
+      }
+    }
+    if {[dict size $own] == $before} {
+      break
+    }
+  }
+  return $own
+}
+
+# Holds the instances that match any of the patterns, or are named in the dict, inside the box.
+# An instance already held elsewhere stays there.
+proc hold_in_region {name box patterns {names {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -92,6 +156,13 @@ proc hold_in_region {name box patterns} {
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $names [$inst getName]]} {
+      $group addInst $inst
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -234,6 +305,24 @@ if {$level eq "fw_top"} {
   set sram_master [[lindex [macros_named *u_bucket*] 0] getMaster]
   set sram_width [um [$sram_master getWidth]]
   set sram_height [um [$sram_master getHeight]]
+
+  # WAY CHANNELS
+  # Each way's registers and the logic that only they feed, or that only feeds them, stand in its
+  # channel, so that only the way's narrow results and the broadcast key cross the macros. The
+  # channel holds the read strips and enough rows for the rest at the target, with one row spare
+  # for the row grid.
+  set way_cells 0.0
+  set way_rows 0
+  foreach w {0 1 2 3} {
+    set way_logic($w) [own_logic [list u_way$w/* u_way${w}_*]]
+    set area [cell_area {} $way_logic($w)]
+    set reads [expr {[cell_area u_way$w/key_word_q*] + [cell_area u_way$w/state_word_q*]}]
+    set way_cells [expr {$way_cells + $area}]
+    set rows [expr {int(ceil(($area - $reads) / $target_utilisation / $sram_width / 3.78))}]
+    set way_rows [expr {max($way_rows, $rows + 2 * $read_strip_rows)}]
+    puts [format "way %d: %d cells, %.0f um2" $w [dict size $way_logic($w)] $area]
+  }
+  set way_channel [expr {max($least_way_channel, ($way_rows + 1) * 3.78 + 2 * $macro_halo)}]
   set pair_height [expr {2 * $sram_height + $way_channel + 2 * $macro_halo}]
 
   foreach w {0 1 2 3} {
@@ -255,9 +344,9 @@ if {$level eq "fw_top"} {
   # CELL REGIONS
   # The strip east of the slices is open to cells only in the way channels, in a box of the spine
   # beside each slice's east pins (its receive queue), and in the centre band under the bucket
-  # macro. The rest stays routing channel under placement blockage. Each queue box holds its queue's
-  # cells alone, at the target utilisation. The band is sized so that the channels and the band
-  # together hold all other cells at the target, counting flops at their scan size.
+  # macro. The rest stays routing channel under placement blockage. Each channel and queue box holds
+  # its own unit's cells alone, at the target utilisation. The band holds all other cells at the
+  # target, counting flops at their scan size.
   set channel_area 0.0
   set open {}
   foreach w {0 1 2 3} {
@@ -272,10 +361,11 @@ if {$level eq "fw_top"} {
     set channel_area [expr {$channel_area + ($x1 - $x0) * ($y1 - $y0)}]
 
     # The read data registers sit in strips against the macros' pins, since the read takes most of
-    # the cycle. The strips are fences, so the rest of the channel stays open to other cells.
+    # the cycle. The rows between the strips hold the rest of the way.
     set strip [expr {$read_strip_rows * 3.78}]
-    hold_in_region way${w}_key [list $x0 [expr {$y1 - $strip}] $x1 $y1] u_way$w.key_word_q*
-    hold_in_region way${w}_state [list $x0 $y0 $x1 [expr {$y0 + $strip}]] u_way$w.state_word_q*
+    hold_in_region way${w}_key [list $x0 [expr {$y1 - $strip}] $x1 $y1] u_way$w/key_word_q*
+    hold_in_region way${w}_state [list $x0 $y0 $x1 [expr {$y0 + $strip}]] u_way$w/state_word_q*
+    hold_in_region way$w [list $x0 [expr {$y0 + $strip}] $x1 [expr {$y1 - $strip}]] {} $way_logic($w)
   }
 
   # The slices' halos take the first 10 um of the spine from rows
@@ -283,8 +373,8 @@ if {$level eq "fw_top"} {
   set queue_x0 [expr {$spine_x0 + $macro_halo}]
   set queues {}
   foreach s [array names slice_y] {
-    # The read select goes into the box too, or both entries would cross the spine
-    set queue_patterns [list *u_req_rx$s.* {*}[fed_only_by *u_req_rx$s.*]]
+    # Logic fed by the queue alone goes into the box too
+    set queue_patterns [list u_req_rx$s/* {*}[fed_only_by u_req_rx$s/*]]
     set area 0.0
     foreach pattern $queue_patterns {
       set area [expr {$area + [cell_area $pattern]}]
@@ -301,7 +391,7 @@ if {$level eq "fw_top"} {
   # The band hangs from the bucket macro's halo, so its read registers sit at its pins. Queue boxes
   # that reach into it are fenced, so the band grows by what they take.
   set band_top [expr {$bucket_y - $macro_halo}]
-  set band_area [expr {([cell_area *] - $queue_cells) / $target_utilisation - $channel_area}]
+  set band_area [expr {([cell_area *] - $queue_cells - $way_cells) / $target_utilisation}]
   set band_width [expr {$core_x1 - $queue_x0}]
   set band_open_height $least_band_height
   for {set pass 0} {$pass < 4} {incr pass} {

@@ -9,7 +9,7 @@ set slice_x 10.0
 set slice_margin 20.0
 set slice_channel 30.0
 set spine_width 180.0
-set way_channel 90.0
+set least_way_channel 90.0
 
 # Cell regions: the queue boxes span the slices' east pins, and all open area is sized for 62%
 set target_utilisation 0.62
@@ -49,6 +49,12 @@ set direct_nets {hdr*}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {u_reset_sync.stage2}
 set read_macros {*u_way*_* *u_bucket*}
+# Each fenced region's share of the scan enable and the reset gets this buffer
+set group_feed_buffer sg13g2_buf_4
+
+# A cell that placement or repair adds joins a fenced region this near, which takes in the tie cells
+# at the macro pins across the halo and the first row
+set group_reach 15.0
 
 # CHECKS
 set utilisation_tolerance 0.02

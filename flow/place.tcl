@@ -2,15 +2,132 @@ set previous 4_pdn
 source flow/load.tcl
 file mkdir $build/reports
 
+# Cells that placement and repair add have no group, so one that stands in or beside a fenced region,
+# such as a buffer in a way channel or a tie cell at a macro pin, would be legalised outside it, in
+# the nearest open row, which for a way channel is the band. Each new cell joins the group of the
+# nearest region within group_reach.
+proc join_groups {known} {
+  set regions [[ord::get_db_block] getRegions]
+  if {![llength $regions]} {
+    return
+  }
+  set reach [ord::microns_to_dbu $::group_reach]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    # Repair splits tie cells where the first one stood, so each goes to its pin first
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] == 2} {
+          foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              $inst setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
+            }
+          }
+        }
+      }
+    }
+    lassign [$inst getLocation] x y
+    set nearest NULL
+    set least $reach
+    foreach region $regions {
+      foreach box [$region getBoundaries] {
+        set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$distance <= $least} {
+          set nearest $region
+          set least $distance
+        }
+      }
+    }
+    if {$nearest ne "NULL"} {
+      [lindex [$nearest getGroups] 0] addInst $inst
+    }
+  }
+}
+
+# Gives the loads of a net in each fenced group their own buffer in that group's region, so that a
+# net to every flop crosses into the region once instead of once for each branch of its tree. Repair
+# would remove these buffers, so they are kept as they are.
+proc feed_each_group {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set master [[ord::get_db] findMaster $::group_feed_buffer]
+  foreach group [$block getGroups] {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] getGroup] eq $group} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set feed [odb::dbNet_create $block "[$group getName]_[string map {. _} $name]"]
+    set buffer [odb::dbInst_create $block $master "[$group getName]_[string map {. _} $name]_feed"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    foreach load $loads {
+      $load disconnect
+      $load connect $feed
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+}
+
+# Nets of the reset from its root through the scan bypass mux and any buffers and inverters
+proc reset_tree {root} {
+  set found {}
+  set frontier {}
+  if {$root ne ""} {
+    set frontier [get_nets $root]
+  }
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend found [get_full_name $net]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[regexp {sg13g2_(buf|inv)_} $master] || ([llength $found] == 1 && [regexp {sg13g2_mux2_} $master])} {
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend frontier [get_nets -of_objects $out]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set_routing_layers -signal $routing_layers
 
+# GROUP FEEDS
+# The scan enable and the reset, from the scan bypass mux on, reach every flop. Placement and repair
+# would otherwise buffer them in clusters across the fences, and legalise the fenced regions' leaves
+# in the band.
+if {[llength [[ord::get_db_block] getGroups]]} {
+  foreach name [list scan_en {*}[lrange [reset_tree $reset_root] 1 end]] {
+    feed_each_group $name
+  }
+}
+
 # GLOBAL PLACEMENT
+# Timing-driven placement keeps the buffers that it adds, so the cells of the netlist are listed first
+set placed_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed_cells [$inst getName] 1
+}
 global_placement -timing_driven -density $place_density
+join_groups $placed_cells
 
 # READ REGISTERS
-# Each register that a macro's data output drives, and any buffer before it, moves under that pin,
-# since the read leaves about 0.35 ns for the wire and the setup, and global placement leaves these
-# registers hundreds of microns along their strip
+# Each register that a macro's data output drives, and any buffer or inverter before it, moves under
+# that pin, since the read leaves about 0.35 ns for the wire and the setup, and global placement
+# leaves these registers hundreds of microns along their strip
 set moved 0
 set read_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,11 +147,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     set box [$pin getBBox]
     set nets [list [$pin getNet]]
 
-    # Just outside the macro's edge on the pin's side; legalisation takes the nearest free row
+    # In the first row past the halo on the pin's side, which lies within one row height of it
     if {[$box yMin] - [[$inst getBBox] yMin] < [[$inst getBBox] yMax] - [$box yMax]} {
       set row_y [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 15.0]}]
     } else {
-      set row_y [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu 11.0]}]
+      set row_y [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu 13.78]}]
     }
     lappend read_nets [[$pin getNet] getName]
     while {[llength $nets]} {
@@ -46,12 +163,16 @@ foreach inst [[ord::get_db_block] getInsts] {
       foreach load [$net getITerms] {
         set cell [$load getInst]
         set master [[$cell getMaster] getName]
-        if {![$load isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_sdf* $master])} {
+        if {![$load isInputSignal] || !([regexp {^sg13g2_(buf|inv)_} $master] || [string match sg13g2_sdf* $master])} {
           continue
         }
         $cell setLocation [expr {([$box xMin] + [$box xMax] - [[$cell getMaster] getWidth]) / 2}] $row_y
-        if {[string match sg13g2_buf_* $master]} {
-          lappend nets [[$cell findITerm X] getNet]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          foreach out [$cell getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend nets [$out getNet]
+            }
+          }
         } else {
           incr moved
         }
@@ -81,42 +202,27 @@ if {$port_buffers} {
 }
 estimate_parasitics -placement
 repair_design -case_ports
+join_groups $placed_cells
 
 # RESET TREE
 # The synchronised reset reaches every flop of the level through the scan bypass mux and the tree that
-# electrical repair has just built. Setup repair would otherwise rebuffer it path by path into chains of small buffers, so
-# the tree is kept as built and its recovery paths are judged on it.
-set reset_nets {}
-set frontier {}
-if {$reset_root ne ""} {
-  set frontier [get_nets $reset_root]
-}
-while {[llength $frontier]} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  lappend reset_nets $net
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $load]
-    set master [get_property [get_lib_cells -of_objects $cell] name]
-    if {[regexp {sg13g2_(buf|inv)_} $master] || ([llength $reset_nets] == 1 && [regexp {sg13g2_mux2_} $master])} {
-      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        lappend frontier [get_nets -of_objects $out]
-      }
-    }
-  }
-}
+# electrical repair has just built. Setup repair would otherwise rebuffer it path by path into chains
+# of small buffers, so the tree is kept as built and its recovery paths are judged on it.
+set reset_nets [reset_tree $reset_root]
 puts "reset tree nets kept: [llength $reset_nets]"
 foreach net $reset_nets {
-  set_dont_touch $net
+  set_dont_touch [get_nets $net]
 }
 
 # SETUP REPAIR
 # Hold waits for the clock tree, since with ideal clocks it only sees the SRAMs' hold times. Cells
 # that repair puts in closed area move far when legalised, so a second round mends their paths.
 repair_timing -setup -setup_margin $setup_margin
+join_groups $placed_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+join_groups $placed_cells
 
 # DETAILED PLACEMENT
 detailed_placement

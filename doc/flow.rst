@@ -128,31 +128,36 @@ The top's die is 2,414.92 x 2,896.96 um. The four slices stand at x = 10 um
 in R0, slice 0 north, 20 um from the north and south edges and 30 um apart.
 East of them lie the 180 um spine and the macro column. Way 0 and way 1 stack
 down from the north edge and way 3 and way 2 up from the south edge, each as
-its key macro (R0) over its state macro (MX) with a 90 um channel between
-them, pins facing the channel. The bucket macro (R0) heads the centre band.
+its key macro (R0) over its state macro (MX) with its channel between them,
+pins facing the channel. The bucket macro (R0) heads the centre band.
 
 Cells may stand only in three kinds of region, and the rest of the strip is
 under hard placement blockage:
 
-- the four way channels, 784.48 x 70 um between the halos, of which 18 whole
-  rows (68.04 um) hold cells,
+- the four way channels, each holding its own way alone,
 - a fenced box in the spine beside each slice's east pins, 420 um tall, from
   the slice's 10 um halo on and as wide as that slice's receive queue needs
   at 62%,
 - a box across the centre band, hanging from the bucket macro's halo, sized
-  so that it and the channels hold all other cells at 62%, flops counted at
-  their scan size. Where a queue box reaches into the band, the band grows
-  by the area that the fence takes.
+  so that it holds all other cells at 62%, flops counted at their scan
+  size. Where a queue box reaches into the band, the band grows by the area
+  that the fence takes.
 
-Inside each way channel, the read registers of each macro
-(``u_wayN.key_word_q`` and ``u_wayN.state_word_q``) are fenced in a strip of
-three rows against its pins. At the slow corner an SRAM's clock-to-output is
-6.75 ns with derate, which leaves about 0.35 ns of the period for the wire
-and the register's setup, so these registers must stand at the pins. The
-rest of the channel stays open to other cells, because a fence is exclusive:
-fencing whole channels left the band at 91.5% (run ``top-place-4``). The
-bucket macro's read registers (``u_police.read_q``) sit at its pins in the
-band's top rows.
+Synthesis keeps ``fw_way`` and ``fw_req_rx`` whole, so only their ports
+leave them. A way's group is its cells and the top-level logic that only it
+feeds, or that only feeds it (about 45,300 um2 with scan flops). Its channel
+holds two read strips of three rows each and enough rows for the rest of the
+group at 62%, plus one row for the row grid, but never less than 90 um. In
+run ``top-route-3`` that is 27 rows and a channel of 125.8 um, which leaves
+the band 542.5 um tall.
+
+The read registers of each macro (``u_wayN/key_word_q`` and
+``u_wayN/state_word_q``) are fenced in the strip against its pins. At the
+slow corner an SRAM's clock-to-output is 6.75 ns with derate, which leaves
+about 0.35 ns of the period for the wire and the register's setup, so these
+registers must stand at the pins. The rest of the way is fenced in the rows
+between the strips. The bucket macro's read registers (``u_police.read_q``)
+sit at its pins in the band's top rows.
 
 The floorplan stage computes the boxes from the netlist, so they follow the
 RTL. The top's grid has Metal1 rails, upright TopMetal1 straps (2.2 um at a
@@ -198,12 +203,19 @@ blocked area can move hundreds of microns when legalised (986 um in run
 ``top-place-5``), so the stage legalises, estimates the parasitics again and
 repairs a second time before the final legalisation.
 
-Three steps serve the top's floorplan:
+These steps serve the top's floorplan:
 
+- Before global placement, the scan enable and each net of the reset tree
+  get one buffer in each fenced region for the loads in it, kept through
+  repair, so that each tree enters a region once.
+- After global placement and each repair, every cell that they added joins
+  the fenced region that it stands in or lies within 15 um of. A tie cell
+  that repair split off first moves to its pin. Without this, a buffer or
+  tie cell in a way channel is legalised in the band (run ``top-route-3``).
 - After global placement, each register that an SRAM's data output drives,
-  and any buffer before it, moves under that pin. The fenced strip alone let
-  the placer leave read registers up to 540 um along it, and the reads met
-  at 0.00 ns (run ``top-place-7``).
+  and any buffer or inverter before it, moves under that pin. The fenced
+  strip alone let the placer leave read registers up to 540 um along it,
+  and the reads met at 0.00 ns (run ``top-place-7``).
 - The nets from the top's header ports straight to the slices' pins are
   ``dont_touch``, because the strip between has no rows, and a repair buffer
   on ``hdr0_credit`` was legalised east of slice 0 with its wire across the
@@ -229,12 +241,12 @@ Level                Setup WNS    Starting     Placed       Run
                                   utilisation  utilisation
 ==================== ============ ============ ============ ==================
 fw_slice             +1.21 ns     61.6%        64.7%        ``slice-place-3``
-fw_top               -0.19 ns     62.1%        67.8%        ``top-route-2``
+fw_top               +0.17 ns     60.4%        65.4%        ``top-route-3``
 ==================== ============ ============ ============ ==================
 
-At the top, six reads of the bucket macro into ``u_police.read_q`` miss by
-up to 0.19 ns behind max-capacitance buffers, because these registers are
-not fenced at the macro's pins as the ways' are (run ``top-route-2``).
+At the top, the worst setup paths are the way reads. The starting
+utilisation is below 62% because the way channels are rounded up to whole
+rows and the read strips are about half full.
 
 Power grid check
 ----------------
@@ -256,25 +268,31 @@ router's report: the die, the macros, and each gcell over capacity, yellow
 at capacity and red at twice its capacity and above. The picture session
 routes nothing, since its own global route of the top had run for 45
 minutes. The pictures in ``doc/images`` are from runs ``slice-place-3`` and
-``top-route-2``.
+``top-route-3``.
 
 The slice routes globally with no overflow (19.3% of the tracks). The top
-does not yet. Its overflow fell from 49,426 (run ``top-place-7``) to 25,739
-(37.3% of the tracks, 19.8% of the die above 100%, run ``top-route-2``)
-after two changes:
+now does too, at 23.0% of the tracks (run ``top-route-3``), down from an
+overflow of 26,888 (run ``top-place-8``). The router's estimate still puts
+2.8% of the die above what detailed routing can fill, at most 120%, in the
+band's top rows under the bucket macro.
 
-- The older write's key is kept once beside the band instead of in each
-  way, and the victim entries return on one bus per side of the band.
-- Each receive queue's read select is fenced with its queue. The
-  floorplan adds to the queue's group every unnamed cell fed only by that
-  queue, so only the head (146 bits) leaves the box.
+Over the macros beside the centre band only TopMetal1 runs vertically, so
+every net between the band and the north or south units crosses there or in
+the spine. Three changes brought the nets across the bucket macro's row from
+1,420 to 846:
 
-What remains is mostly vertical, over the macros next to the centre band,
-where only TopMetal1 crosses them. The ways' stage C registers and compare
-stand in the band, since a way's cells do not fit its channel, so the read
-words run south and the write words north over the macros. Widening the
-channels to 140 um did not help, because the placer filled them with other
-cells (run ``top-route-1``).
+- Synthesis keeps each way and each receive queue whole, and each way's
+  registers and own logic are fenced in its channel. Only a queue's head,
+  the key, the victim bus and the ways' results now cross.
+- The scan enable and the reset enter each fenced region through one buffer
+  of their own, where before the leaves of their trees stood in the band.
+- Cells that placement and repair add join the region beside them, tie
+  cells at the macro pins included.
+
+Fencing the ways on a flat netlist made matters worse (133,830), since
+synthesis had merged the ways' selects with the band's logic. Widening the
+channels without fencing them did too, because the placer filled them with
+other cells (run ``top-route-1``).
 
 Continuous integration
 ----------------------

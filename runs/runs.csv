@@ -15,3 +15,5 @@ top-route-1,fw_top,place,0.23,0.00,-0.45,41199,,686854,RTL of d50453c; older wri
 top-route-1-wide,fw_top,place,-0.22,-1.38,0.00,57103,,687937,failed; way channels 140 um; bucket and stash cells spread into the channels
 top-route-2,fw_top,place,-0.19,-1.09,-0.41,25739,,682214,queue read select fenced with its queue; bucket reads fail by 0.19 ns
 top-place-8,fw_top,place,0.25,0.00,-0.42,26888,,687008,RTL of 7dfc749; read registers beside their pins in both axes; SRAM read nets and reset tree kept through setup repair
+top-route-3-flat,fw_top,place,0.24,0.00,-0.45,133830,,,failed; ways fenced in channels sized for them on the flat netlist; 2362 nets across the bucket row
+top-route-3,fw_top,place,0.17,0.00,-0.48,0,,691874,ways and queues kept whole in synthesis; ways fenced in 125.8 um channels; reset and scan enable fed once per region; added cells join their region; starting utilisation 60.4%

@@ -289,10 +289,10 @@ the spine. Three changes brought the nets across the bucket macro's row from
 - Cells that placement and repair add join the region beside them, tie
   cells at the macro pins included.
 
-Fencing the ways on a flat netlist made matters worse (133,830), since
-synthesis had merged the ways' selects with the band's logic. Widening the
-channels without fencing them did too, because the placer filled them with
-other cells (run ``top-route-1``).
+Fencing the ways on a flat netlist made matters worse (an overflow of
+133,830), since synthesis had merged the ways' selects with the band's
+logic. Widening the channels without fencing them did too, because the
+placer filled them with other cells (run ``top-route-1``).
 
 Continuous integration
 ----------------------

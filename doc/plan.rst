@@ -222,9 +222,13 @@ outline is fixed at RTL freeze from measured areas, as derived below.
   ``fw_req_rx`` and slice write registers and carries the buses north and
   south, because Metal1 to Metal4 are blocked over the macros.
 - The macro column is unrotated. Each way's key macro (R0, pins down) faces
-  its state macro (MX, pins up) across a 90 um channel, which holds the
-  way's capture registers and compare. Ways 0 and 1 are north and ways 2 and
-  3 south.
+  its state macro (MX, pins up) across a channel, which holds the way's
+  capture registers and compare. Ways 0 and 1 are north and ways 2 and 3
+  south. The plan's 90 um channel held only about half of a way's cells, so
+  the rest, and the wires to them, went to the centre band and across the
+  macros. Each channel is now sized from its way's own cells at 62%
+  (125.8 um, run record top-route-3), and ``fw_way`` and ``fw_req_rx`` are
+  kept whole in synthesis so that each can be fenced as a unit.
 - The centre band holds ``u_bucket``, the central pipeline, the stash, the
   verdict registers and the east verdict pins. The farthest way channel is
   about 1,180 um from the die centre.
@@ -258,7 +262,8 @@ Outline
   440,000 um2 of cells.
 - Macro column. A way pair is 2 x 191.34 + 90 um plus halos, 493 um. Four
   pairs and the margins leave a centre band about 887 um tall, of which
-  ``u_bucket`` takes 211 um.
+  ``u_bucket`` takes 211 um. With the channels sized from the measured way
+  cells (125.8 um) the band is 542.5 um tall.
 - Top's area. The spine, way channels and centre band leave about 1.36 mm2
   open to cells. The top's estimated 24,000 cells fill about a third of it,
   so regions of about 0.7 mm2 at 62% are enough (estimate, to be redone from

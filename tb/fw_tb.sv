@@ -476,7 +476,7 @@ module fw_tb;
       default: begin
         ihl = random.chance(80) ? 5 : random.range(4, 9);
         fragment = random.chance(85) ? 16'h4000 : (random.chance(50) ? 16'h2000 : 16'(random.range(1, 8191)));
-        protocol = random.chance(45) ? 8'd6 : (random.chance(80) ? 8'd17 : 8'd1);
+        protocol = random.chance(45) ? 8'd6 : (random.chance(75) ? 8'd17 : 8'(random.choose(1, 8'h86, 8'h91)));
         flags = random.chance(60) ? 8'(random.range(0, 255)) : (random.chance(50) ? TCP_SYN : TCP_ACK);
         l4_at = offset + 4 * ihl;
         case (random.range(0, 5))
@@ -585,6 +585,28 @@ module fw_tb;
       set_default(s, action(1, 1, s == 3 ? B_PLAIN : 0, s));
     set_bucket(B_PLAIN, bucket_row(6000, 8, 200, bucket_now()));
     set_register(1, {39'd0, 9'd30, 7'd0, 9'd60});
+    set_register(5, {40'd0, 8'd4, 16'd300});
+  endtask
+
+  // Reset clears the admission counter, so right after the ADMIT3 write
+  // group 3 has no token saved from before the reset
+  task automatic admission_after_reset();
+    key_t key;
+    Header h[4];
+    int inserted;
+    inserted = 0;
+    for (int i = 0; i < 4; i++) begin
+      key = keys.base_key(random, 8'd17);
+      h[i] = udp(3, client_of(key), server_of(key));
+      h[i].note = "admission after reset";
+      send(h[i]);
+    end
+    drain();
+    for (int i = 0; i < 4; i++)
+      if (h[i].done && h[i].verdict.new_flow)
+        inserted++;
+    if (inserted > 1)
+      fail($sformatf("group 3 admitted %0d new flows at once after a reset", inserted));
   endtask
 
   task automatic test_reset();
@@ -606,6 +628,8 @@ module fw_tb;
     reset_setup(p, 1);
     drain();
     for (int round = 0; round < 6; round++) begin
+      // Idle first, so that group 3's admission counter fills to its burst
+      wait_cycles(1300);
       random_traffic(random.range(60, 200), flows);
       stop = cycle + random.range(40, 600);
       while (cycle < stop && !idle())
@@ -640,6 +664,7 @@ module fw_tb;
       drain();
       reset_setup(p, 0);
       drain();
+      admission_after_reset();
     end
 
     // Admission tokens gathered before a reset are gone after it

@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=latency",

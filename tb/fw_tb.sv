@@ -88,7 +88,6 @@ module fw_tb;
   int started[4];
   bit before_credit[4];
   bit junk[4];
-  longint credit_cycle[4][$];
   longint second_credit[4];
   longint stall_cycles[4];
   bit count_stalls;
@@ -135,7 +134,6 @@ module fw_tb;
       before_credit[g] = 1;
       current[g] = null;
       pending[g].delete();
-      credit_cycle[g].delete();
       last_beat_cycle[g].delete();
       seq_expected[g] = 0;
       drive_idle(g, junk[g]);
@@ -702,7 +700,6 @@ module fw_tb;
     Header h;
     RuleResult was;
     RuleResult will;
-    int hits[4];
     int seen_old;
     int seen_default;
     int seen_new;
@@ -1055,11 +1052,8 @@ module fw_tb;
     Header after[3];
     int gap_seen[8];
     int len;
-    int bucket;
     Endpoint a;
     Endpoint b;
-    int exceed_count[4];
-    int seen;
     start();
     for (int s = 1; s < 4; s++)
       set_default(s, action(1, 0, 20, s));
@@ -1109,8 +1103,6 @@ module fw_tb;
       set_default(g, action(1, 0, 23, g));
     set_bucket(23, bucket_row(16 * 1500, 60, 3000, bucket_now()));
     drain();
-    for (int g = 0; g < 4; g++)
-      exceed_count[g] = 0;
     for (int i = 0; i < 300; i++)
       for (int g = 0; g < 4; g++)
         send(udp(g, a, b, random.range(60, 400)));
@@ -1700,7 +1692,7 @@ module fw_tb;
     random = new(seed);
     model = new;
     keys = new;
-    watchdog = 400000;
+    watchdog = 150000;
     $display("test %s, seed %0d, K %0d", test_name, seed, K);
     case (test_name)
       "init": test_init();

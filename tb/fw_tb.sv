@@ -491,6 +491,14 @@ module fw_tb;
     return h;
   endfunction
 
+  // Idle cycles between beats, which the MAC may insert
+  function automatic Header with_gaps(Header h);
+    if (random.chance(30))
+      for (int i = 1; i < 8; i++)
+        h.gap[i] = random.chance(40) ? random.range(1, 3) : 0;
+    return h;
+  endfunction
+
   // TESTS
 
   task automatic test_init();
@@ -520,7 +528,7 @@ module fw_tb;
                        g, first[g].first_cycle, second_credit[g]));
     end
     for (int i = 0; i < 120; i++)
-      send(random_frame(random.range(0, 3), 1));
+      send(with_gaps(random_frame(random.range(0, 3), 1)));
     drain();
   endtask
 
@@ -540,7 +548,7 @@ module fw_tb;
       last_beat_cycle[g2].delete();
     for (int i = 0; i < 360; i++) begin
       g = i % 4;
-      h = random_frame(g, 1);
+      h = with_gaps(random_frame(g, 1));
       send(h);
       drain(200);
       wait_cycles(random.range(0, 3));
@@ -561,7 +569,7 @@ module fw_tb;
     for (int i = 0; i < count; i++) begin
       g = random.range(0, 3);
       if (random.chance(15)) begin
-        h = random_frame(g, 1);
+        h = with_gaps(random_frame(g, 1));
       end else begin
         key = flows[random.range(0, flows.size() - 1)];
         flags = random.chance(40) ? TCP_SYN : 8'(random.range(0, 31));
@@ -722,7 +730,7 @@ module fw_tb;
     end
     drain();
     for (int i = 0; i < 160; i++)
-      send(random_frame(1 + i % 3, 0));
+      send(with_gaps(random_frame(1 + i % 3, 0)));
     drain();
     for (int s = 1; s < 4; s++) begin
       a = endpoint(32'h09000005, 16'd3000);

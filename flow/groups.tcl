@@ -1,0 +1,43 @@
+# Cells that placement and repair add have no group, so one that stands in or beside a fenced region,
+# such as a buffer in a way channel or a tie cell at a macro pin, would be legalised outside it, in
+# the nearest open row, which for a way channel is the band. Each new cell joins the group of the
+# nearest region within group_reach.
+proc join_groups {known} {
+  set regions [[ord::get_db_block] getRegions]
+  if {![llength $regions]} {
+    return
+  }
+  set reach [ord::microns_to_dbu $::group_reach]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    # Repair splits tie cells where the first one stood, so each goes to its pin first
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] == 2} {
+          foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              $inst setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
+            }
+          }
+        }
+      }
+    }
+    lassign [$inst getLocation] x y
+    set nearest NULL
+    set least $reach
+    foreach region $regions {
+      foreach box [$region getBoundaries] {
+        set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$distance <= $least} {
+          set nearest $region
+          set least $distance
+        }
+      }
+    }
+    if {$nearest ne "NULL"} {
+      [lindex [$nearest getGroups] 0] addInst $inst
+    }
+  }
+}

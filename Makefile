@@ -36,7 +36,7 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts cts-views views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest early ci
 .DELETE_ON_ERROR:
 
@@ -45,6 +45,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -60,12 +61,32 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) $(BLOCK_LI
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl $(SDC)
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl
 
 $(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb
+
+# CLOCK TREE
+# The tree stage repairs and reports hold at the fast corner too, and at the top it reads the slice's
+# views written after the slice's own tree, whose arcs carry that tree's insertion
+CTS_LIBS_slow = $(filter-out $(BLOCK_LIBS_SLOW),$(LIBS_slow)) $(BLOCK_CTS_LIBS_SLOW)
+CTS_LIBS_fast = $(LIBS_fast) $(BLOCK_CTS_LIBS_FAST)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+  $(BLOCK_CTS_LIBS_SLOW) $(BLOCK_CTS_LIBS_FAST) | $(BUILD)/logs
+	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
+
+CTS_VIEWS = $(BUILD)/cts_views
+cts-views: $(CTS_VIEWS)/$(LEVEL)_slow.lib $(CTS_VIEWS)/$(LEVEL)_typ.lib $(CTS_VIEWS)/$(LEVEL)_fast.lib
+
+$(CTS_VIEWS)/$(LEVEL)_%.lib: $(BUILD)/6_cts.odb flow/cts_views.tcl
+	mkdir -p $(CTS_VIEWS)
+	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/cts_views.tcl 2>&1 | tee $(BUILD)/logs/cts_views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # ABSTRACT AND TIMING VIEWS
 # One session per corner, from the constraints without port drivers, since a session with several

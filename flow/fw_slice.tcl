@@ -43,3 +43,15 @@ set utilisation_tolerance 0.02
 set macro_orientations {*u_vec_hi* R0 *u_vec_lo* MX *u_act* R0}
 set pin_sides {{hdr_* west} {* east}}
 set least_clock_gates 1
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 6
+set clock_cluster_diameter 60.0
+set clock_max_skew 0.2
+# Clock pins hung on the register tree after it is built, and how much earlier than the flops
+set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
+set clock_hang_reach 250.0
+set block_insertion {}
+set hold_margin 0.1

@@ -14,5 +14,13 @@ IMAGE_RESOLUTION = 3.2
 # Sign-off reads the same views
 SIGNOFF_VARS = -D slice=$(BUILD_ROOT)/fw_slice
 
+# The tree stage reads the slice's views from after its own tree
+SLICE_CTS_VIEWS ?= $(BUILD_ROOT)/fw_slice/cts_views
+BLOCK_CTS_LIBS_SLOW = $(SLICE_CTS_VIEWS)/fw_slice_slow.lib
+BLOCK_CTS_LIBS_FAST = $(SLICE_CTS_VIEWS)/fw_slice_fast.lib
+
+$(SLICE_CTS_VIEWS)/%:
+	$(MAKE) cts-views LEVEL=fw_slice BUILD=$(patsubst %/cts_views,%,$(SLICE_CTS_VIEWS))
+
 $(SLICE_VIEWS)/%:
 	$(MAKE) views LEVEL=fw_slice BUILD=$(BUILD_ROOT)/fw_slice

@@ -61,3 +61,17 @@ set utilisation_tolerance 0.02
 set macro_orientations {*u_slice* R0 *_key* R0 *_state* MX *u_bucket* R0}
 set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east 989 1707} {clk east} {* south}}
 set least_clock_gates 0
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 6
+set clock_cluster_diameter 60.0
+set clock_max_skew 0.2
+# Clock pins hung on the register tree after it is built, and how much earlier than the flops
+set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
+set clock_hang_reach 250.0
+set hold_margin 0.1
+# Mean insertion of the slice's own tree at each corner (run slice-cts-1), added at its clock pins
+# for the flat figures
+set block_insertion {fw_slice {slow 1.289 fast 0.592}}

@@ -1,0 +1,270 @@
+# LIBRARIES AND DESIGN
+# Hold is repaired and judged at the fast corner too, so both corners are loaded. No clock here is
+# generated, so their latencies cannot mix.
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level.tcl
+source flow/groups.tcl
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+foreach lib $::env(LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $build/5_place.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $routing_layers
+file mkdir $build/reports
+
+set placed_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed_cells [$inst getName] 1
+}
+
+# Early and late arrival of the rising clock at a pin, in ns
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  list $early $late
+}
+
+proc clock_latency {pin corner} {
+  set times [clock_arrival $pin $corner]
+  if {![llength $times]} {
+    return {}
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {x0 y0 x1 y1} {
+  expr {abs($x0 - $x1) + abs($y0 - $y1)}
+}
+
+# DETACHED CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, apart from their registers, so their
+# clock pins come off the net and are hung on the register tree once it stands. The slices' clock
+# pins stay on the net, and the builder taps each of them ahead of the top's flops by the insertion
+# that the slice's timing view gives.
+set detached {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach {pattern pin_name lead} $detached_clock_pins {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm $pin_name]
+      lappend detached [list $pin [[$pin getNet] getName] $lead]
+      $pin disconnect
+    }
+  }
+}
+puts "clock pins detached: [llength $detached]"
+
+# FENCES LIFTED FOR THE TREE
+# The tree builder puts its buffers where no fence bars them, which left the leaves of the way
+# channels in the band, a millimetre from their flops. The fenced regions are lifted while the tree is
+# built and then put back, and each clock buffer joins the region that it stands in.
+set fences {}
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  lappend fences [list [$group getName] [$region getName] [$region getRegionType] $boxes \
+    [lmap inst [$group getInsts] { $inst getName }]]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# CLOCK TREE
+# Leaves take at most clock_cluster_size sinks, under Liberty's fanout limit of 8, which leaves room
+# for the pins hung on later. The skew bound keeps the builder from trading skew for slack.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+report_cts -out_file $build/reports/6_cts_tree.rpt
+
+set block [ord::get_db_block]
+foreach fence $fences {
+  lassign $fence group_name region_name type boxes members
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $group_name]
+  foreach name $members {
+    $group addInst [$block findInst $name]
+  }
+}
+join_groups $placed_cells
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# HUNG CLOCK PINS
+# Each detached pin goes on the tree net whose driver, within clock_hang_reach, arrives closest to
+# the mean latency of the flops less the pin's lead, so that an SRAM is clocked early rather than
+# late. A net keeps under the fanout limit of 8.
+set tree_nets {}
+set drivers {}
+set frontier [list clk]
+while {[llength $frontier]} {
+  set name [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set net [[ord::get_db_block] findNet $name]
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set drivers $name $term
+      continue
+    }
+    incr loads
+    set master [[[$term getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach out [[$term getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend frontier [[$out getNet] getName]
+        }
+      }
+    }
+  }
+  dict set tree_nets $name $loads
+}
+set flop_mean [mean_clock_arrival clk slow]
+puts [format "tree nets %d, mean flop latency %.3f ns" [dict size $tree_nets] $flop_mean]
+
+set reach [ord::microns_to_dbu $clock_hang_reach]
+foreach entry $detached {
+  lassign $entry pin old_net lead
+  lassign [centre [$pin getBBox]] x y
+  set target [expr {$flop_mean - $lead}]
+  set best {}
+  dict for {name loads} $tree_nets {
+    if {$loads >= 8 || ![dict exists $drivers $name]} {
+      continue
+    }
+    set driver [dict get $drivers $name]
+    lassign [centre [[$driver getInst] getBBox]] dx dy
+    set span [distance $x $y $dx $dy]
+    if {$span > $reach} {
+      continue
+    }
+    set latency [clock_latency [get_pins -of_objects [get_nets $name] -filter "direction == output"] slow]
+    if {$latency eq ""} {
+      continue
+    }
+    # A wire of 100 um on the clock layers adds about 20 ps at the slow corner
+    set miss [expr {abs($latency + 0.0002 * [ord::dbu_to_microns $span] - $target)}]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $name $latency $span]
+    }
+  }
+  if {![llength $best]} {
+    $pin connect [[ord::get_db_block] findNet $old_net]
+    puts "no tree net within reach of [[$pin getInst] getName], left on $old_net"
+    continue
+  }
+  lassign $best miss name latency span
+  $pin connect [[ord::get_db_block] findNet $name]
+  dict incr tree_nets $name
+  puts [format "%s/%s on %s: driver at %.3f ns, target %.3f ns, %.0f um away" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] $name $latency $target [ord::dbu_to_microns $span]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The SDC is read again, so that the port delays count from the mean clock arrival at the flops
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# The hold margin covers the SRAMs' data inputs, whose hold times are long and which left nothing at
+# sign-off with a smaller margin
+# Cells that repair puts in closed area move far when legalised, so a second round mends their paths
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_groups $placed_cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers on long wires to the SRAMs' data inputs broke their slew limit of 0.6 ns
+repair_design
+join_groups $placed_cells
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# TIMING
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} > $build/reports/6_cts_setup.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  > $build/reports/6_cts_hold.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  > $build/reports/6_cts_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_cts_electrical.rpt
+
+# CLOCK INSERTION AND SKEW
+# Latency is the mean of early and late arrival. For the flat figure a block's clock pin also counts
+# the block's own insertion at that corner.
+set report [open $build/reports/6_cts_clock.rpt w]
+foreach corner {slow fast} {
+  set groups [dict create flops {} macros {}]
+  foreach pin [all_registers -clock_pins] {
+    set latency [clock_latency $pin $corner]
+    if {$latency eq ""} {
+      continue
+    }
+    set master [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getName]
+    if {[dict exists $block_insertion $master]} {
+      set latency [expr {$latency + [dict get $block_insertion $master $corner]}]
+    }
+    if {[[[ord::get_db] findMaster $master] isBlock]} {
+      dict lappend groups macros [list [get_full_name $pin] $latency]
+    } else {
+      dict lappend groups flops [list [get_full_name $pin] $latency]
+    }
+  }
+  foreach group {flops macros} {
+    set pins [lsort -real -index 1 [dict get $groups $group]]
+    set times [lmap item $pins { lindex $item 1 }]
+    puts $report [format "%-5s %-7s count %6d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" $corner $group \
+      [llength $pins] [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] \
+      [expr {[lindex $times end] - [lindex $times 0]}]]
+    if {$group eq "macros"} {
+      foreach item $pins {
+        puts $report [format "      %-40s %.3f ns" {*}$item]
+      }
+    }
+  }
+  set all [lsort -real [lmap item [concat {*}[dict values $groups]] { lindex $item 1 }]]
+  puts $report [format "%-5s all     insertion max %.3f ns  skew %.3f ns" $corner [lindex $all end] \
+    [expr {[lindex $all end] - [lindex $all 0]}]]
+}
+close $report
+puts [exec cat $build/reports/6_cts_clock.rpt]
+report_clock_skew -corner slow
+report_clock_latency -corner slow -include_internal_latency
+
+write_db $build/6_cts.odb
+write_def $build/6_cts.def

@@ -29,7 +29,18 @@ place       ``5_place.odb``, DEF    Timing-driven global placement, chains
                                     stitched, port buffers (slice only),
                                     electrical repair, two rounds of setup
                                     repair, detailed placement, timing reports
+cts         ``6_cts.odb``, DEF      Clock tree with clustered leaves, SRAM clock
+                                    pins hung on the register tree, the SDC read
+                                    again after the tree, setup, hold and
+                                    electrical repair, detailed placement,
+                                    reports at the slow and fast corners
 =========== ======================= ============================================
+
+``make cts-views`` writes the slice's timing views from ``6_cts.odb`` to
+``cts_views``, with the clock propagated, so that their arcs carry the
+slice's own tree. The top's tree stage reads these views, from
+``BUILD_ROOT/fw_slice/cts_views`` or from ``SLICE_CTS_VIEWS``. The tree
+stage is not part of ``make ci``.
 
 Other targets work on the placed database: ``views`` (the slice's abstract
 and one Liberty view per corner), ``congestion`` (a global route that changes
@@ -255,6 +266,50 @@ The pdn stage sources ``flow/check_grid.tcl``, whose ``check_power_grid``
 on VDD and VSS ends the stage with PSM-0069 when a supply pin or shape is cut
 off. ``make check-grid-selftest`` takes every supply shape over one SRAM off
 a copy of the grid and passes only if the check stops on it.
+
+Clock tree
+----------
+
+The clock tree stage loads the slow and fast corners in one session, so
+that hold is repaired and reported at both. No clock is generated, so the
+corners' latencies do not mix. The steps are these:
+
+- The SRAM clock pins are taken off the clock net, since the tree builder
+  would give them a tree of their own. At the top, the fenced regions are
+  lifted as well, because the builder put the way channels' leaves in the
+  band, about 1,070 um from their flops (run ``top-cts-1``).
+- The tree is built with leaves of at most six flops within 60 um, under
+  the fanout limit of 8, and a skew bound of 0.2 ns. The regions are then
+  put back, and each new buffer joins the region that it stands in.
+- Each SRAM clock pin is hung on the tree net, within 250 um, whose driver
+  arrives closest to 0.1 ns before the flops' mean latency, so that the
+  SRAMs are clocked early rather than late.
+- The SDC is read again with ``clock_tree_built`` set, so that port delays
+  count from the flop nearest the mean arrival.
+- Setup repair, hold repair at a margin of 0.1 ns (which the SRAMs' data
+  inputs need), then legalisation, and a second round of both with
+  electrical repair before the final legalisation.
+
+The slices' clock pins stay on the top's tree. Their views give the
+slice's insertion, and the tree builder taps each pin that much ahead of
+the top's flops, so the four pins are matched and the slices' flops fall on
+the top's. ``reports/6_cts_clock.rpt`` gives the latency, the mean of early
+and late arrival, at every flop and macro clock pin at both corners, with
+the slice's mean insertion added at its pin.
+
+==================== ============ ============ ============ ==================
+Level                Insertion    Skew         Hold WNS     Run
+                     (slow)       (slow)       (fast)
+==================== ============ ============ ============ ==================
+fw_slice             1.40 ns      0.24 ns      +0.10 ns     ``slice-cts-1``
+fw_top (flat)        2.24 ns      0.25 ns      +0.09 ns     ``top-cts-1``
+==================== ============ ============ ============ ==================
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew. Setup after the tree
+is +1.26 ns at the slice and +0.10 ns on ``clk`` at the top. At the top the
+reset paths from ``rst_n`` fail by 3.69 ns, because after the tree the
+port's input delay counts from the reference flop (2.29 ns), and four slew
+misses remain at the way SRAMs' data inputs (run ``top-cts-1``).
 
 Congestion and pictures
 -----------------------

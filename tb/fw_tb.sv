@@ -936,6 +936,10 @@ module fw_tb;
 
   // TCP STATE
 
+  function automatic Header tcp_at(int group, Endpoint from, Endpoint to, bit [7:0] flags, int tags, int ihl);
+    return ipv4(group, 1, from.addr, to.addr, 8'd6, from.port, to.port, flags, 64, tags, ihl);
+  endfunction
+
   task automatic exchange(Header h, bit [2:0] reason, bit permit, string what);
     send(h);
     drain();
@@ -1032,6 +1036,22 @@ module fw_tb;
     drain();
     wait_cycles(64 * 44);
     exchange(tcp(0, client, server, TCP_ACK), REASON_STATE, 0, "established flow after the long timeout");
+
+    // The whole life of a flow with the TCP header at every offset that
+    // tags and IPv4 options allow below byte 64
+    for (int tags = 0; tags <= 2; tags++)
+      for (int ihl = 5; 14 + 4 * tags + 4 * ihl + 13 < 64; ihl++) begin
+        client = endpoint(32'h0A000200 + 16 * tags + ihl, 16'(42000 + 16 * tags + ihl));
+        exchange(tcp_at(0, client, server, TCP_SYN, tags, ihl), REASON_FLOW, 1, "SYN at an offset");
+        exchange(tcp_at(1, server, client, TCP_SYN | TCP_ACK, tags, ihl), REASON_FLOW, 1, "SYN-ACK at an offset");
+        exchange(tcp_at(0, client, server, TCP_ACK, tags, ihl), REASON_FLOW, 1, "ACK at an offset");
+        exchange(tcp_at(0, client, server, TCP_FIN | TCP_ACK, tags, ihl), REASON_FLOW, 1, "FIN at an offset");
+        exchange(tcp_at(1, server, client, TCP_FIN | TCP_ACK, tags, ihl), REASON_FLOW, 1, "FIN back at an offset");
+        exchange(tcp_at(0, client, server, TCP_ACK, tags, ihl), REASON_STATE, 0, "ACK after close at an offset");
+        exchange(tcp_at(0, client, server, TCP_SYN, tags, ihl), REASON_FLOW, 1, "SYN again at an offset");
+        exchange(tcp_at(1, server, client, TCP_RST, tags, ihl), REASON_FLOW, 1, "RST at an offset");
+        exchange(tcp_at(1, server, client, TCP_ACK, tags, ihl), REASON_DEFAULT, 0, "reply after RST at an offset");
+      end
 
     // Back to back on two groups, in either order, and many flows at once
     for (int i = 0; i < 24; i++) begin

@@ -908,8 +908,11 @@ package fw_model_pkg;
 
     // ADMISSION
 
+    // The counter starts from no token after reset and gains one every
+    // interval cycles, at a phase that the ports do not show. Every phase,
+    // and every count up to the burst that survives a rewrite, is kept until
+    // an insert or a refusal rules it out.
     function void write_admit(int g, bit [63:0] data, longint now);
-      int counts[$];
       int top;
       admit_interval[g] = data[15:0];
       admit_burst[g] = data[23:16];
@@ -1292,6 +1295,9 @@ package fw_model_pkg;
 
     // Checks one verdict against the model and moves the model on. Returns
     // an empty string when the verdict is one that the interface allows.
+    // Verdicts are taken in the order they leave the block, which is the
+    // order of the top's operations, so the arbiter's order between groups
+    // needs no guess.
     function string check(Header h, Verdict v, longint now);
       RuleResult results[$];
       string first;

@@ -158,6 +158,10 @@ Code     Reason         Meaning
 ``untracked``, 1 for ``flow`` and 0 for ``state`` and ``config``. It is
 forced to 0 when ``vrdG_exceed`` is 1. ``vrdG_class`` is the action's class
 (0 for ``config``). ``vrdG_exceed`` is 0 for headers that no bucket polices.
+A config frame is still classified as a frame whose addresses, ports and
+protocol are all 0, so its ``vrdG_rule`` and ``vrdG_rule_hit`` are that
+lookup's. A header that exceeds its bucket still inserts its flow and still
+moves the flow's TCP state, since policing follows the table's decision.
 
 Header parsing
 --------------

@@ -13,6 +13,12 @@ include tools/tools.mk
 -include model/model.mk
 include flow/$(LEVEL).mk
 -include tools/equiv.mk
+-include tools/sim_checks.mk
+-include flow/checks.mk
+
+# FINAL LAYOUT
+# The routed, filled level: FINAL.odb, .def, .v (netlist with scan), .gds and FINAL_CORNER.spef
+FINAL = $(BUILD)/8_final
 
 # LIBRARIES
 # A macro's views come from the platform where it has them, else from the kit

@@ -15,6 +15,7 @@ include flow/$(LEVEL).mk
 -include tools/equiv.mk
 -include tools/sim_checks.mk
 -include flow/checks.mk
+-include flow/measure.mk
 
 # FINAL LAYOUT
 # The routed, filled level: FINAL.odb, .def, .v (netlist with scan), .gds and FINAL_CORNER.spef

@@ -43,7 +43,7 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts cts-views views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route final gds views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest early ci
 .DELETE_ON_ERROR:
 
@@ -76,33 +76,50 @@ $(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
 # CLOCK TREE
-# The tree stage repairs and reports hold at the fast corner too, and at the top it reads the slice's
-# views written after the slice's own tree, whose arcs carry that tree's insertion
-CTS_LIBS_slow = $(filter-out $(BLOCK_LIBS_SLOW),$(LIBS_slow)) $(BLOCK_CTS_LIBS_SLOW)
-CTS_LIBS_fast = $(LIBS_fast) $(BLOCK_CTS_LIBS_FAST)
+# The tree stage on repairs and reports hold at the fast corner too
+# GDS
+# The cells' own layouts are merged in; a block's comes from its own final layout
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_RUN = $(PYTHON_EXE)
+STDCELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds) $(BLOCK_GDS)
+gds: $(FINAL).gds
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
-  $(BLOCK_CTS_LIBS_SLOW) $(BLOCK_CTS_LIBS_FAST) | $(BUILD)/logs
+$(FINAL).gds: $(FINAL).def flow/gds.py $(BLOCK_GDS)
+	$(GDS_RUN) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(STDCELL_GDS) $(MACRO_GDS) --out $@ 2>&1 | tee $(BUILD)/logs/8_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+CTS_LIBS_slow = $(LIBS_slow)
+CTS_LIBS_fast = $(LIBS_fast)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+  $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
 
-CTS_VIEWS = $(BUILD)/cts_views
-cts-views: $(CTS_VIEWS)/$(LEVEL)_slow.lib $(CTS_VIEWS)/$(LEVEL)_typ.lib $(CTS_VIEWS)/$(LEVEL)_fast.lib
+# ROUTING AND FILL
+route: $(BUILD)/7_route.odb
+final: $(FINAL).odb
 
-$(CTS_VIEWS)/$(LEVEL)_%.lib: $(BUILD)/6_cts.odb flow/cts_views.tcl
-	mkdir -p $(CTS_VIEWS)
-	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/cts_views.tcl 2>&1 | tee $(BUILD)/logs/cts_views_$*.log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
+$(FINAL).odb: $(BUILD)/7_route.odb flow/final.tcl
+$(BUILD)/7_route.odb $(FINAL).odb: flow/corners.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
+	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
+	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb
 
 # ABSTRACT AND TIMING VIEWS
-# One session per corner, from the constraints without port drivers, since a session with several
+# From the final layout and its parasitics, one session per corner, from the constraints without port drivers, since a session with several
 # corners gives every view the slow clock-to-output
 VIEWS = $(BUILD)/views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typ.lib $(VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
-$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/5_place.odb flow/views.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(FINAL)_%.spef flow/views.tcl
 	mkdir -p $(VIEWS)
 	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -1,25 +1,5 @@
-# LIBRARIES AND DESIGN
-# Hold is repaired and judged at the fast corner too, so both corners are loaded. No clock here is
-# generated, so their latencies cannot mix.
-set level $::env(LEVEL)
-set build $::env(BUILD_DIR)
-source flow/$level.tcl
-source flow/groups.tcl
-set_thread_count $::env(THREADS)
-
-define_corners slow fast
-foreach lib $::env(LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $build/5_place.odb
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $routing_layers
-file mkdir $build/reports
+set previous 5_place
+source flow/corners.tcl
 
 set placed_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

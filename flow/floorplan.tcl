@@ -412,7 +412,10 @@ if {$level eq "fw_top"} {
   # TOP PINS
   # Each header group enters beside its slice's west pins, group 0 north. The verdict groups leave
   # in the centre band on the east edge, in group order from north, with the clock at the middle.
+  # The reset enters just below the clock, since the band's rows reach the edge there and its
+  # synchroniser can stand at the pin. The south edge lies under routing channel alone.
   place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2 - $reset_pin_offset}]] -force_to_die_boundary
   foreach s [array names slice_y] {
     set_io_pin_constraint -region left:$slice_y($s)-[expr {$slice_y($s) + $slice_height}] -pin_names [port_names "hdr${s}_*"]
     set_io_pin_constraint -group -order -pin_names [port_names "hdr${s}_data\[*\]"]
@@ -423,7 +426,7 @@ if {$level eq "fw_top"} {
   }
   set_io_pin_constraint -region right:$band_y0-$bucket_y -pin_names $verdicts
   set_io_pin_constraint -group -order -pin_names $verdicts
-  set_io_pin_constraint -region bottom:$spine_x0-$spine_x1 -pin_names [port_names {rst_n scan_* test_mode}]
+  set_io_pin_constraint -region bottom:$spine_x0-$spine_x1 -pin_names [port_names {scan_* test_mode}]
 }
 
 # ROWS

@@ -33,6 +33,9 @@ set port_buffers 1
 set direct_nets {}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {}
+# Synchroniser flops placed at the reset port
+set reset_port rst_n
+set reset_sync_cells {}
 set read_macros {}
 
 # CHECKS
@@ -55,3 +58,13 @@ set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
 set clock_hang_reach 250.0
 set block_insertion {}
 set hold_margin 0.1
+
+# ROUTING
+# Capacity taken off each layer in global routing, as layer and share
+set route_adjustments {}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set routed_hold_margin 0.05
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,23 +4,22 @@ RTL_FILES ?= $(addprefix rtl/,fw_pkg.sv fw_clock_gate.sv fw_reset_sync.sv fw_sra
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 BLACKBOXES = fw_slice
 
-# The slice enters as its placed abstract and timing view
-SLICE_VIEWS = $(BUILD_ROOT)/fw_slice/views
+# The slice enters as the abstract, timing views and layout of its final layout
+SLICE_BUILD = $(BUILD_ROOT)/fw_slice
+SLICE_VIEWS = $(SLICE_BUILD)/views
 BLOCK_LEFS = $(SLICE_VIEWS)/fw_slice.lef
 BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/fw_slice_slow.lib
+BLOCK_LIBS_TYP = $(SLICE_VIEWS)/fw_slice_typ.lib
+BLOCK_LIBS_FAST = $(SLICE_VIEWS)/fw_slice_fast.lib
+BLOCK_GDS = $(SLICE_BUILD)/8_final.gds
 ROUTING_LAYERS = Metal2-TopMetal1
 IMAGE_RESOLUTION = 3.2
 
 # Sign-off reads the same views
-SIGNOFF_VARS = -D slice=$(BUILD_ROOT)/fw_slice
-
-# The tree stage reads the slice's views from after its own tree
-SLICE_CTS_VIEWS ?= $(BUILD_ROOT)/fw_slice/cts_views
-BLOCK_CTS_LIBS_SLOW = $(SLICE_CTS_VIEWS)/fw_slice_slow.lib
-BLOCK_CTS_LIBS_FAST = $(SLICE_CTS_VIEWS)/fw_slice_fast.lib
-
-$(SLICE_CTS_VIEWS)/%:
-	$(MAKE) cts-views LEVEL=fw_slice BUILD=$(patsubst %/cts_views,%,$(SLICE_CTS_VIEWS))
+SIGNOFF_VARS = -D slice=$(SLICE_BUILD)
 
 $(SLICE_VIEWS)/%:
-	$(MAKE) views LEVEL=fw_slice BUILD=$(BUILD_ROOT)/fw_slice
+	$(MAKE) views LEVEL=fw_slice BUILD=$(SLICE_BUILD)
+
+$(BLOCK_GDS):
+	$(MAKE) gds LEVEL=fw_slice BUILD=$(SLICE_BUILD)

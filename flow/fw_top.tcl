@@ -18,6 +18,8 @@ set least_band_height 100.0
 set read_strip_rows 3
 
 # PINS
+# The reset's distance below the clock pin
+set reset_pin_offset 10.0
 set pin_layers {Metal3 Metal5}
 set pin_spacing_tracks 2
 
@@ -48,6 +50,9 @@ set port_buffers 0
 set direct_nets {hdr*}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {u_reset_sync.stage2}
+# Synchroniser flops placed at the reset port
+set reset_port rst_n
+set reset_sync_cells {u_reset_sync.stage*}
 set read_macros {*u_way*_* *u_bucket*}
 # Each fenced region's share of the scan enable and the reset gets this buffer
 set group_feed_buffer sg13g2_buf_4
@@ -59,7 +64,7 @@ set group_reach 15.0
 # CHECKS
 set utilisation_tolerance 0.02
 set macro_orientations {*u_slice* R0 *_key* R0 *_state* MX *u_bucket* R0}
-set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east 989 1707} {clk east} {* south}}
+set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 1434} {hdr3_* west 20 712} {vrd* east 989 1707} {clk east} {rst_n east} {* south}}
 set least_clock_gates 0
 
 # CLOCK TREE
@@ -75,3 +80,13 @@ set hold_margin 0.1
 # Mean insertion of the slice's own tree at each corner (run slice-cts-1), added at its clock pins
 # for the flat figures
 set block_insertion {fw_slice {slow 1.289 fast 0.592}}
+
+# ROUTING
+# Capacity taken off each layer in global routing, as layer and share
+set route_adjustments {}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set routed_hold_margin 0.05
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

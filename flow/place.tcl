@@ -73,6 +73,77 @@ if {[llength [[ord::get_db_block] getGroups]]} {
   }
 }
 
+# RESET SYNCHRONISER
+# Its flops stand in the open row nearest the reset port and stay there, in the fenced region that
+# holds that row if there is one. Left to global placement they sat 1.1 mm inside, and the port's
+# slew repair became a chain of 40 buffers that missed the bound on the reset's arrival by 3.7 ns
+# once the tree was built.
+proc inside {box x y} {
+  expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
+}
+
+if {[llength $reset_sync_cells]} {
+  set block [ord::get_db_block]
+  set pin_box [[lindex [[$block findBTerm $reset_port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set sync_cells {}
+  set width 0
+  foreach inst [$block getInsts] {
+    foreach pattern $reset_sync_cells {
+      if {[string match $pattern [$inst getName]]} {
+        lappend sync_cells $inst
+        incr width [[$inst getMaster] getWidth]
+      }
+    }
+  }
+
+  # Rows by distance from the port, each tried at the port's x
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set y [$box yMin]
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y [$row getOrient]]
+  }
+  set chosen {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y orient
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && ([inside $box $x $y] || [inside $box [expr {$x + $width - 1}] $y])} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      set chosen $candidate
+      break
+    }
+  }
+  lassign $chosen distance x y orient
+  set group NULL
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[inside $box $x $y]} {
+        set group [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  foreach inst $sync_cells {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    incr x [[$inst getMaster] getWidth]
+  }
+  puts [format "reset synchroniser placed %.1f um from its port" [ord::dbu_to_microns $distance]]
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps the buffers that it adds, so the cells of the netlist are listed first
 set placed_cells [dict create]

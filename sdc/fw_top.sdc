@@ -45,7 +45,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports vrd*]
 # RESET
 # rst_n is asynchronous and enters fw_reset_sync, whose first two flops take it on their clear pins. Its
 # arrival is bounded instead of timed against clk, and the removal check is left to the synchroniser.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# The delay counts from the clock's source, not from the tree, so the bound holds the port's wire alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 7.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -15,7 +15,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # LAYOUT
 [files]
 synth = "build/fw_slice/1_synth.v"
-def = "build/fw_slice/5_place.def"
+def = "build/fw_slice/8_final.def"
+gds = "build/fw_slice/8_final.gds"
 
 # MODES
 [[mode]]

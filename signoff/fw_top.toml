@@ -19,13 +19,14 @@ slice = "build/fw_slice"
 [[macro]]
 name = "fw_slice"
 lef = "$slice/views/fw_slice.lef"
-gds = "$slice/6_final.gds"
+gds = "$slice/8_final.gds"
 lib = { slow = "$slice/views/fw_slice_slow.lib", typical = "$slice/views/fw_slice_typ.lib", fast = "$slice/views/fw_slice_fast.lib" }
 
 # LAYOUT
 [files]
 synth = "build/fw_top/1_synth.v"
-def = "build/fw_top/5_place.def"
+def = "build/fw_top/8_final.def"
+gds = "build/fw_top/8_final.gds"
 
 # MODES
 [[mode]]

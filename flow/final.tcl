@@ -1,0 +1,32 @@
+set previous 7_route
+source flow/corners.tcl
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# FILL
+# Fill cells alone: the decap cells break Metal1 spacing beside some cells
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/reports/8_final_drc.rpt
+
+# PARASITICS
+# The kit has one set of extraction rules, so both corners' files hold the same parasitics
+extract_parasitics -for_timing -ext_model_file $rules
+foreach corner {slow fast} {
+  write_spef $build/8_final_$corner.spef
+}
+
+# TIMING
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} > $build/reports/8_final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  > $build/reports/8_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/8_final_electrical.rpt
+
+write_db $build/8_final.odb
+write_def $build/8_final.def
+write_verilog -remove_cells $fill_cells $build/8_final.v

@@ -58,8 +58,8 @@ Port                   Width Meaning
 ``vrdG_flow_index`` is ``{0, way[1:0], row[8:0]}`` for a table entry and
 ``{1, 8'd0, slot[2:0]}`` for a stash entry.
 
-Clock, reset and test (south, ``clk`` east centre)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock, reset and test (south, ``clk`` and ``rst_n`` east centre)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================ ===== ====== ================================================
 Port             Dir   Width  Meaning

@@ -282,7 +282,10 @@ two vector macros 434 um of the edge is free, which gives a pitch of about
 these pins on Metal3 and Metal5 alternately, so each layer carries a pin
 every 3.6 um, about eight tracks. The west edge carries 81 pins per slice,
 and the top's east edge 156 verdict pins in the centre band, both above
-4 um pitch.
+4 um pitch. The top's clock enters at the middle of its east edge and the
+reset 10 um below it, where the band's rows reach the edge, so the reset
+synchroniser stands 38 um from its pin. The scan and test pins are on the
+south edge, under the spine.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -8,53 +8,6 @@ foreach inst [$block getInsts] {
   dict set placed_cells [$inst getName] 1
 }
 
-# BLOCK PIN DIODES
-# A block's abstract carries no antenna areas, so the router cannot see the gates behind its inputs
-# or count the gates that its outputs drive here. Each such net gets a diode beside the block's pin,
-# or beside the gate for a net that the block drives. Nets straight from a port stay as they are.
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
-      continue
-    }
-    if {[$pin isInputSignal]} {
-      lassign [centre [$pin getBBox]] x y
-      add_diode $net $x $y
-    } elseif {[$pin isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-puts "block pin diodes: $diodes"
-if {$diodes} {
-  global_connect
-  join_groups $placed_cells
-  detailed_placement
-}
-
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

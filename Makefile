@@ -113,13 +113,14 @@ $(BUILD)/7_route.odb $(FINAL).odb: flow/corners.tcl flow/groups.tcl flow/$(LEVEL
 $(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb
 
 # ABSTRACT AND TIMING VIEWS
-# From the final layout and its parasitics, one session per corner, from the constraints without port drivers, since a session with several
+# From the final layout and its parasitics, one session per corner. The kit has one set of
+# extraction rules, so every corner reads the same parasitics., from the constraints without port drivers, since a session with several
 # corners gives every view the slow clock-to-output
 VIEWS = $(BUILD)/views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typ.lib $(VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
-$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(FINAL)_%.spef flow/views.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(FINAL)_slow.spef flow/views.tcl
 	mkdir -p $(VIEWS)
 	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -556,7 +556,7 @@ module fw_flow_update (
 
   // ASSERTIONS
   // Sampled at the end of stage C, when the way outputs are meaningful.
-  one_place: assert property (@(posedge clk) !odd && (lookup || relocate_present) |-> $onehot0({way_match, stash_match}));
-  no_table_hit_on_move: assert property (@(posedge clk) !odd && relocate_present |-> way_match == 4'd0);
+  one_place: assert property (@(posedge clk) disable iff (!rst_n) !odd && (lookup || relocate_present) |-> $onehot0({way_match, stash_match}));
+  no_table_hit_on_move: assert property (@(posedge clk) disable iff (!rst_n) !odd && relocate_present |-> way_match == 4'd0);
 
 endmodule

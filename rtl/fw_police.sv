@@ -339,11 +339,11 @@ module fw_police (
   // ASSERTIONS
   // A row written on one edge must be read back on the next: the forwarding
   // covers only the two operations whose writes land after their read.
-  read_after_write: assert property (@(posedge clk) disable iff (init_busy)
+  read_after_write: assert property (@(posedge clk) disable iff (!rst_n || init_busy)
     $past(mem_write, 3) && $past(mem_read, 2) && $past(mem_addr, 3) == $past(mem_addr, 2)
     |-> ((read_q ^ $past(mem_wdata, 3)) & $past(mem_wmask, 3)) == 64'd0);
 
-  no_late_index: assert property (@(posedge clk) disable iff (init_busy)
+  no_late_index: assert property (@(posedge clk) disable iff (!rst_n || init_busy)
     p1_near && p1_mode != MODE_NONE |-> p3_index == p1_index);
 
 endmodule

@@ -117,8 +117,8 @@ module fw_req_rx (
   assign {head_kind, head_key, head_swapped, head_tcp_flags, head_action, head_rule, head_rule_hit, head_len} = entry[read_side];
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge clk) (incoming_write & full) == 2'b00);
-  same_copies: assert property (@(posedge clk) write_copy[COPIES-1] == incoming_write);
-  no_underflow: assert property (@(posedge clk) pop |-> full[read_side]);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) (incoming_write & full) == 2'b00);
+  same_copies: assert property (@(posedge clk) disable iff (!rst_n) write_copy[COPIES-1] == incoming_write);
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> full[read_side]);
 
 endmodule

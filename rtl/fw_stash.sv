@@ -130,11 +130,11 @@ module fw_stash (
   end
 
   // ASSERTIONS
-  load_free: assert property (@(posedge clk) !odd && update && load |-> !live[fill_slot] || holds[fill_slot]);
+  load_free: assert property (@(posedge clk) disable iff (!rst_n) !odd && update && load |-> !live[fill_slot] || holds[fill_slot]);
 
   for (genvar a = 0; a < 8; a++) begin : g_unique
     for (genvar b = a + 1; b < 8; b++) begin : g_pair
-      one_place: assert property (@(posedge clk) valid[a] && valid[b] |-> slot_key[a] != slot_key[b]);
+      one_place: assert property (@(posedge clk) disable iff (!rst_n) valid[a] && valid[b] |-> slot_key[a] != slot_key[b]);
     end
   end
 

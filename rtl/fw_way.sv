@@ -241,16 +241,16 @@ module fw_way (
   // ASSERTIONS
   // A write on one edge must be seen by a read on the next, since the
   // forwarding covers only the two writes that land after the read.
-  read_after_write: assert property (@(posedge clk) disable iff (init_busy)
+  read_after_write: assert property (@(posedge clk) disable iff (!rst_n || init_busy)
     $past(mem_state_write, 3) && $past(mem_read, 2) && $past(mem_addr, 3) == $past(mem_addr, 2)
     |-> state_word_q == $past(mem_state_wdata, 3));
 
-  early_match: assert property (@(posedge clk) !odd && c_read |->
+  early_match: assert property (@(posedge clk) disable iff (!rst_n) !odd && c_read |->
     c_from_newer == (newer_write && newer_row == c_row) && c_from_older == (older_write && older_row == c_row));
 
-  early_key: assert property (@(posedge clk) !odd && c_read |->
+  early_key: assert property (@(posedge clk) disable iff (!rst_n) !odd && c_read |->
     c_newer_key == (newer_entry[127:ENTRY_KEY_LSB] == c_key));
 
-  read_or_write: assert property (@(posedge clk) mem_read |-> !mem_key_write && !mem_state_write);
+  read_or_write: assert property (@(posedge clk) disable iff (!rst_n) mem_read |-> !mem_key_write && !mem_state_write);
 
 endmodule

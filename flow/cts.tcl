@@ -170,6 +170,50 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# HOLD AT THE MACRO PINS
+# The SRAMs' inputs need about 0.4 ns of hold at the fast corner and 0.5 ns at the slow one. Left to
+# repair, the delay cells stood beside the drivers in the band, one net for each way, and each crossed
+# the macro rows on its own, which took the top's global route from no overflow to 4,100 tracks.
+# Each such pin gets one delay cell under it instead, in the first row past the halo, which is kept.
+set macro_hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    set name "[$inst getName]/[[$pin getMTerm] getName]"
+    set sta_pin [get_pins $name]
+    if {[get_property $sta_pin slack_min] >= $hold_margin} {
+      continue
+    }
+    lassign [centre [$pin getBBox]] x y
+    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+      set y [expr {[$macro_box yMin] - [ord::microns_to_dbu 15.0]}]
+    } else {
+      set y [expr {[$macro_box yMax] + [ord::microns_to_dbu 13.78]}]
+    }
+    insert_buffer -buffer_cell $macro_hold_cell -load_pins $sta_pin -buffer_name macro_hold -net_name macro_hold \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr macro_hold_cells
+  }
+}
+puts "delay cells at macro pins: $macro_hold_cells"
+
+# Setup repair would take them out again as buffers that only cost time
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match macro_hold* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+join_groups $placed_cells
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min
+
 # TIMING REPAIR
 # The hold margin covers the SRAMs' data inputs, whose hold times are long and which left nothing at
 # sign-off with a smaller margin

@@ -58,6 +58,8 @@ set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
 set clock_hang_reach 250.0
 set block_insertion {}
 set hold_margin 0.1
+# Delay cell put under each macro input that misses hold after the tree
+set macro_hold_cell sg13g2_dlygate4sd3_1
 
 # ROUTING
 # Capacity taken off each layer in global routing, as layer and share

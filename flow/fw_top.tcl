@@ -74,9 +74,13 @@ set clock_cluster_size 6
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.2
 # Clock pins hung on the register tree after it is built, and how much earlier than the flops
-set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
+# The SRAMs lead by 0.35 ns at the slow corner, which gives their reads that much more time and takes
+# about 0.17 ns off the hold that their inputs need at the fast corner, within the 0.7 ns of skew
+set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.35}
 set clock_hang_reach 250.0
 set hold_margin 0.1
+# Delay cell put under each macro input that misses hold after the tree
+set macro_hold_cell sg13g2_dlygate4sd3_1
 # Mean insertion of the slice's own tree at each corner (run slice-cts-1), added at its clock pins
 # for the flat figures
 set block_insertion {fw_slice {slow 1.289 fast 0.592}}

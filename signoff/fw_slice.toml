@@ -18,6 +18,24 @@ synth = "build/fw_slice/1_synth.v"
 def = "build/fw_slice/8_final.def"
 gds = "build/fw_slice/8_final.gds"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched by location after global placement; the RTL ties scan_out low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchroniser or other test bypass; the port keeps the common test interface, and the clock gates take scan_en"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wr_addr[9]"]
+reason = "no target of the config address map uses bit 9 (interface, config address map)"
+
 # MODES
 [[mode]]
 name = "func"

@@ -28,6 +28,13 @@ synth = "build/fw_top/1_synth.v"
 def = "build/fw_top/8_final.def"
 gds = "build/fw_top/8_final.gds"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched by location after global placement; the RTL ties the top's scan_out bits low"
+
 # MODES
 [[mode]]
 name = "func"

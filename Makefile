@@ -44,7 +44,7 @@ export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
 .PHONY: synth floorplan scan pdn place cts route final gds views congestion images check-floorplan check-floorplan-selftest \
-  check-grid-selftest check-slack check-slack-selftest early ci
+  check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -146,14 +146,23 @@ check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_VARS) --early $< --out $(BUILD)/signoff_early
 
-# Negative late slack at placement fails unless signoff/pending lists it
-check-slack: $(BUILD)/5_place.odb flow/check_slack.py
-	python3 flow/check_slack.py $(BUILD)/reports/5_place_setup.rpt $(LEVEL) signoff/pending
+# Negative slack on the final layout, and router violations or open wires, fail unless
+# signoff/pending lists them
+FINAL_REPORTS = $(addprefix $(BUILD)/reports/8_final_,setup.rpt hold.rpt hold_slow.rpt)
+check-slack: $(FINAL).odb flow/check_slack.py
+	python3 flow/check_slack.py $(LEVEL) signoff/pending $(FINAL_REPORTS)
+
+check-route: $(FINAL).odb flow/check_route.py
+	python3 flow/check_route.py $(LEVEL) signoff/pending $(BUILD)/logs/7_route.log $(BUILD)/logs/8_final.log
 
 check-slack-selftest: flow/check_slack.py tests/cases/negative_slack.rpt tests/cases/pending_slack.txt
-	if python3 flow/check_slack.py tests/cases/negative_slack.rpt fw_top /dev/null; then \
+	if python3 flow/check_slack.py fw_top /dev/null tests/cases/negative_slack.rpt; then \
 	  echo "the slack check passed a negative slack that nothing lists"; exit 1; fi
-	python3 flow/check_slack.py tests/cases/negative_slack.rpt fw_top tests/cases/pending_slack.txt
+	python3 flow/check_slack.py fw_top tests/cases/pending_slack.txt tests/cases/negative_slack.rpt
+
+check-route-selftest: flow/check_route.py tests/cases/route_violations.log
+	if python3 flow/check_route.py fw_top /dev/null tests/cases/route_violations.log tests/cases/route_violations.log; then \
+	  echo "the route check passed violations that nothing lists"; exit 1; fi
 
 check-grid-selftest: $(BUILD)/4_pdn.odb flow/check_grid.tcl tests/cases/break_grid.tcl
 	if ODB=$< $(PNR_RUN) tests/cases/break_grid.tcl > $(BUILD)/logs/break_grid.log 2>&1; then \

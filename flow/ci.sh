@@ -50,18 +50,20 @@ make_level() {
   shift
   make LEVEL=$level BUILD_ROOT=$root "$@"
 }
-step flow-fw_slice make_level fw_slice place views
-step flow-fw_top make_level fw_top place
+step flow-fw_slice make_level fw_slice final views
+step flow-fw_top make_level fw_top final
 
-# CHECKS ON THE PLACED LEVELS
+# CHECKS ON THE ROUTED LEVELS
 for level in fw_slice fw_top; do
   step check-slack-$level make_level $level check-slack
+  step check-route-$level make_level $level check-route
   step check-floorplan-$level make_level $level check-floorplan
   step check-floorplan-selftest-$level make_level $level check-floorplan-selftest
   step check-grid-selftest-$level make_level $level check-grid-selftest
   step early-$level make_level $level early
 done
 step check-slack-selftest make check-slack-selftest
+step check-route-selftest make check-route-selftest
 
 # EQUIVALENCE
 for level in fw_slice fw_top; do

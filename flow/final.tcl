@@ -25,6 +25,8 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -fields {fanout cap slew} > $build/reports/8_final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   > $build/reports/8_final_hold.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  > $build/reports/8_final_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/8_final_electrical.rpt
 
 write_db $build/8_final.odb

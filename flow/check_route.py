@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+import fnmatch
+import re
+import sys
+
+level, pending, route_log, final_log = sys.argv[1:5]
+
+# ROUTER FIGURES
+# The last check of the final stage counts the design rule violations, and the route stage's wiring
+# check counts opens and dangling wires
+def last(pattern, path):
+    found = re.findall(pattern, open(path).read(), re.M)
+    if not found:
+        sys.exit(f"FAIL  no '{pattern}' in {path}")
+    return int(found[-1])
+
+figures = {
+    "drc": last(r"Number of violations = (\d+)", final_log),
+    "wiring": last(r"check_wiring: (\d+) faults", route_log),
+}
+
+# PENDING ROWS
+keys = []
+try:
+    for line in open(pending):
+        line = line.split("#")[0].strip()
+        if line:
+            keys.append(line.split()[0])
+except FileNotFoundError:
+    pass
+
+def listed(item):
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) >= 3 and parts[1] == "routing" and fnmatch.fnmatchcase(level, parts[0]) \
+                and fnmatch.fnmatchcase(item, parts[2]):
+            return key
+    return None
+
+failed = 0
+for item, count in figures.items():
+    summary = f"{level} routing/{item}: {count}"
+    if count == 0:
+        print(f"PASS  {summary}")
+    elif listed(item):
+        print(f"OPEN  {summary}, pending as {listed(item)}")
+    else:
+        print(f"FAIL  {summary}, not in {pending}")
+        failed += 1
+sys.exit(1 if failed else 0)

@@ -4,8 +4,8 @@
 EQUIV_EXE ?= eqcheck
 EQUIV_THREADS = 4
 
-# Last checkpoint of the flow
-EQUIV_STAGE ?= 5_place
+# Last checkpoint of the flow: the filled, extracted layout
+EQUIV_STAGE ?= 8_final
 
 # Working folder and libraries
 EQUIV_DIR := $(shell realpath -m $(BUILD))/equiv

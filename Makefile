@@ -43,7 +43,7 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route final gds views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route final gds final-image views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci
 .DELETE_ON_ERROR:
 
@@ -138,6 +138,11 @@ images: $(BUILD)/5_place.def $(CONGESTION_REPORT) flow/image.tcl flow/congestion
 	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_placed.png \
 	$(IMAGE_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/logs/images.log; test $${PIPESTATUS[0]} -eq 0
 	python3 flow/congestion_map.py $(CONGESTION_REPORT) $< doc/images/$(LEVEL)_congestion.png $(MACRO_LEFS)
+
+final-image: $(FINAL).def flow/image.tcl
+	mkdir -p doc/images
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_final.png \
+	$(IMAGE_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
 check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl

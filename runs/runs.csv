@@ -19,3 +19,5 @@ top-route-3-flat,fw_top,place,0.24,0.00,-0.45,133830,,,failed; ways fenced in ch
 top-route-3,fw_top,place,0.17,0.00,-0.48,0,,691874,ways and queues kept whole in synthesis; ways fenced in 125.8 um channels; reset and scan enable fed once per region; added cells join their region; starting utilisation 60.4%
 slice-cts-1,fw_slice,cts,1.26,0.00,0.10,,,485447,clock tree; SRAM clock pins hung 0.1 ns early; insertion 1.40 ns and skew 0.24 ns slow; hold at the fast corner
 top-cts-1,fw_top,cts,-3.69,-10.94,0.09,,,739308,clock tree with fences lifted; slices balanced by their views' insertion; insertion 2.24 ns and skew 0.25 ns slow; rst_n paths fail by 3.69 ns; setup on clk at +0.10 ns
+slice-route-1,fw_slice,final,1.28,0.00,0.09,0,0,486566,routed filled and extracted; 113 delay cells under SRAM inputs; 26 antenna jumpers
+top-route-4,fw_top,final,0.08,0.00,0.08,0,0,736695,routed filled and extracted; reset pin beside the clock; delay cells under SRAM inputs; SRAM clocks 0.35 ns ahead; no block pin diodes

@@ -11,23 +11,23 @@ the slice's real flops.
 Netlists
 --------
 
-============ ================================================ ==============
-Level        Netlist                                          sha256 (first)
-============ ================================================ ==============
-``fw_slice`` ``build/fw_slice/8_final.v``, routed             ``75c048da``
-``fw_top``   ``read_db`` of ``build/fw_top/6_cts.odb`` (clock ``91377a19``
-             tree, 03:04) and ``write_verilog``, since the
-             top's routed netlist did not exist yet
-============ ================================================ ==============
+============ ========================================== ======== ==============
+Level        Netlist                                    Written  sha256 (first)
+============ ========================================== ======== ==============
+``fw_slice`` ``build/fw_slice/8_final.v``               03:28    ``bc5f36b0``
+``fw_top``   ``build/fw_top/8_final.v``                 03:36    ``19e85cf8``
+============ ========================================== ======== ==============
 
-The top's netlist holds 6,232 scan flops of its own and the four slice
-instances.
+Both are the routed netlists of the flow. The top's holds 6,232 scan flops
+of its own and the four slice instances. Before they existed, the same
+targets were run on netlists written from the clock tree checkpoints
+(``read_db`` and ``write_verilog``) and on an earlier routed slice netlist
+(``75c048da``), with the same figures as below.
 
 Scan shift
 ----------
 
-``make scan-sim LEVEL=fw_slice`` and ``make scan-sim LEVEL=fw_top
-SIM_NETLIST=build/sim_checks/fw_top_6_cts.v``.
+``make scan-sim LEVEL=fw_slice`` and ``make scan-sim LEVEL=fw_top``.
 
 The chains are first traced in the netlist by ``tb/gate/scan_chains.py``,
 from each ``scan_out`` bit back through buffers, inverters and each scan
@@ -62,9 +62,8 @@ The slice run takes 6,041 shifts and the top run 7,791.
 Reset from X
 ------------
 
-``make reset-x LEVEL=fw_slice`` and ``make reset-x LEVEL=fw_top
-SIM_NETLIST=build/sim_checks/fw_top_6_cts.v``, each on the RTL of commit
-8c4483f and on the netlist.
+``make reset-x LEVEL=fw_slice`` and ``make reset-x LEVEL=fw_top``, each on
+the RTL of commit 6e7e0a1 and on the netlist.
 
 ``rst_n`` is low from time 0 for 4 rising edges of a 7.69 ns clock, the
 minimum of the interface note (section Resets), and then high. ``scan_en``
@@ -129,9 +128,9 @@ out of one control flop:
   ``RESET_B`` is tied high. Every credit is X from cycle 3 on (997 of
   1,000 samples) and never pulses.
 
-Run times, wall clock at 4 threads: scan-sim 1.7 s (slice) and 5.1 s (top),
-scan-sim-selftest 8.5 s and 22.0 s, reset-x 0.3 s and 1.1 s, and
-reset-x-selftest 0.9 s and 2.8 s.
+Run times, wall clock at 4 threads: scan-sim 1.5 s (slice) and 4.8 s (top),
+scan-sim-selftest 6.1 s and 22.8 s, reset-x 0.3 s and 1.7 s, and
+reset-x-selftest 0.6 s and 4.3 s.
 
 Findings and open points
 ------------------------
@@ -143,8 +142,6 @@ Findings and open points
   unknown accept keeps both known. No output turns X, and the first beat
   with ``hdr_first`` clears both, but the interface note's rule that header
   inputs are ignored until the first credit is kept only in that sense.
-- The top ran on a netlist from the clock tree checkpoint, not on its
-  routed netlist, which did not exist when this record was written.
 - The simulation has no delays, so it checks the chains' connection and
   order and the reset values, not shift timing. Capture is not simulated.
 - The reset check sees only the control outputs. A flop without reset whose

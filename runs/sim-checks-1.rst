@@ -63,7 +63,7 @@ Reset from X
 ------------
 
 ``make reset-x LEVEL=fw_slice`` and ``make reset-x LEVEL=fw_top``, each on
-the RTL of commit 6e7e0a1 and on the netlist.
+the RTL as last changed in commit 8d7e3b0 and on the netlist.
 
 ``rst_n`` is low from time 0 for 4 rising edges of a 7.69 ns clock, the
 minimum of the interface note (section Resets), and then high. ``scan_en``

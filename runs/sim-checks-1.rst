@@ -22,7 +22,8 @@ Both are the routed netlists of the flow. The top's holds 6,232 scan flops
 of its own and the four slice instances. Before they existed, the same
 targets were run on netlists written from the clock tree checkpoints
 (``read_db`` and ``write_verilog``) and on an earlier routed slice netlist
-(``75c048da``), with the same figures as below.
+(``75c048da``). There too every check passed with the chain lengths below,
+and every broken input failed.
 
 Scan shift
 ----------
@@ -140,8 +141,9 @@ Findings and open points
   samples header valid in the cycle in which it gives its first credit,
   when the MAC may still drive anything. In the RTL the ``if`` on an
   unknown accept keeps both known. No output turns X, and the first beat
-  with ``hdr_first`` clears both, but the interface note's rule that header
-  inputs are ignored until the first credit is kept only in that sense.
+  with ``hdr_first`` clears both, but the interface's rule (section Resets)
+  that header inputs are ignored until the first credit is kept only in
+  that sense.
 - The simulation has no delays, so it checks the chains' connection and
   order and the reset values, not shift timing. Capture is not simulated.
 - The reset check sees only the control outputs. A flop without reset whose

@@ -11,6 +11,7 @@ module fw_tb;
   real period_ns;
   logic clk;
   logic rst_n;
+  logic test_mode;
   longint cycle;
 
   initial begin
@@ -65,7 +66,7 @@ module fw_tb;
     .vrd3_valid (vrd_valid[3]), .vrd3_permit (vrd_permit[3]), .vrd3_reason (vrd_reason[3]), .vrd3_class (vrd_class[3]),
     .vrd3_rule (vrd_rule[3]), .vrd3_rule_hit (vrd_rule_hit[3]), .vrd3_flow_hit (vrd_flow_hit[3]),
     .vrd3_new_flow (vrd_new_flow[3]), .vrd3_flow_index (vrd_flow_index[3]), .vrd3_exceed (vrd_exceed[3]), .vrd3_seq (vrd_seq[3]),
-    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .scan_in (20'd0), .scan_out (scan_out)
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (test_mode), .scan_in (20'd0), .scan_out (scan_out)
   );
 
   // BENCH STATE
@@ -530,6 +531,26 @@ module fw_tb;
     for (int i = 0; i < 120; i++)
       send(with_gaps(random_frame(random.range(0, 3), 1)));
     drain();
+
+    // Test mode with scan_en low takes the reset straight from rst_n, and
+    // the block must still come up with two credits and screen headers
+    test_mode = 1;
+    reset_dut(4);
+    for (int g = 0; g < 4; g++) begin
+      first[g] = g % 2 ? udp(g, b, a) : tcp(g, a, b, TCP_SYN);
+      first[g].note = "first after a reset in test mode";
+      send(first[g]);
+    end
+    wait_ready();
+    drain();
+    for (int g = 0; g < 4; g++)
+      if (first[g].done && first[g].first_cycle != second_credit[g] + 1)
+        fail($sformatf("group %0d in test mode: the first header started at cycle %0d, the second credit came at %0d",
+                       g, first[g].first_cycle, second_credit[g]));
+    for (int i = 0; i < 40; i++)
+      send(with_gaps(random_frame(random.range(0, 3), 1)));
+    drain();
+    test_mode = 0;
   endtask
 
   task automatic test_latency();
@@ -723,9 +744,7 @@ module fw_tb;
 
     // Rule sets for slices 1 to 3, written through group 0
     for (int s = 1; s < 4; s++) begin
-      other[s] = standard_policy();
-      other[s].rule(1, 4'b0001, ANY, ANY, 4'(1 << s), action(1, 0, 0, s), action(1, 0, 0, s));
-      other[s].default_action = action(0, 0, 0, 0);
+      other[s] = slice_policy(s, s);
       program_slice(s, other[s]);
     end
     drain();
@@ -817,7 +836,99 @@ module fw_tb;
       send(tcp(0, a, b, TCP_SYN, 1500));
     end
     drain();
+    config_bursts(other);
     config_ladder();
+  endtask
+
+  // Slices 1 to 3 take the standard policy and a rule 1 of their own, which
+  // needs a low source address and the given interval of the destination port
+  function automatic Policy slice_policy(int s, int interval);
+    Policy p;
+    p = standard_policy();
+    p.rule(1, 4'b0001, ANY, ANY, 4'(1 << interval), action(1, 0, 0, s), action(1, 0, 0, s));
+    p.default_action = action(0, 0, 0, 0);
+    return p;
+  endfunction
+
+  // WRITE BURSTS
+  // Group 0 moves rule 1 of a slice to another port interval, two vector
+  // rows and a commit, after a plain frame that leaves group 0 last in the
+  // round robin. One of the config frames ends in the same cycle as a header
+  // of each other group, which the round robin then serves first, and the
+  // next frame follows unhindered, so the two writes reach the slice a slot
+  // apart. A later header of the slice's own group holds the vector memory
+  // at a varied offset, so that a row write is still waiting when the second
+  // row write or the commit comes.
+  task automatic config_bursts(Policy start_policy[4]);
+    Policy now_policy[4];
+    Policy next_policy;
+    int interval[4];
+    bit [11:0] addresses[$];
+    bit [63:0] data[$];
+    Header frames[$];
+    Header h;
+    Endpoint a;
+    Endpoint b;
+    longint t;
+    for (int s = 1; s < 4; s++) begin
+      now_policy[s] = start_policy[s];
+      interval[s] = s;
+    end
+    for (int offset = 0; offset < 12; offset++)
+      for (int aligned = 0; aligned < 2; aligned++)
+        for (int s = 1; s < 4; s++) begin
+          interval[s] = (interval[s] + 1 + offset % 3) % 4;
+          next_policy = slice_policy(s, interval[s]);
+          addresses.delete();
+          data.delete();
+          next_policy.writes(addresses, data, now_policy[s]);
+          now_policy[s] = next_policy;
+          if (addresses.size() != 3)
+            fail($sformatf("a burst to slice %0d has %0d writes, not two rows and a commit", s, addresses.size()));
+          t = cycle + 4;
+          frames.delete();
+          h = plain(0, 16'h0806);
+          h.not_before = t;
+          frames.push_back(h);
+          foreach (addresses[i]) begin
+            h = config_frame(0, {2'b00, 2'(s), addresses[i]}, data[i]);
+            h.not_before = t + 8 * (i + 1);
+            frames.push_back(h);
+          end
+          for (int g = 1; g < 4; g++) begin
+            h = random_frame(g, 1);
+            h.not_before = t + 8 * (aligned + 1);
+            frames.push_back(h);
+          end
+          h = random_frame(s, 1);
+          h.not_before = t + 8 * (aligned + 2) + 1 + offset;
+          frames.push_back(h);
+          foreach (frames[i])
+            send(frames[i]);
+          drain();
+        end
+
+    // Back to rule 1 on the slice's own interval
+    for (int s = 1; s < 4; s++) begin
+      next_policy = slice_policy(s, s);
+      addresses.delete();
+      data.delete();
+      next_policy.writes(addresses, data, now_policy[s]);
+      foreach (addresses[i])
+        configure({2'b00, 2'(s), addresses[i]}, data[i]);
+    end
+    drain();
+    for (int s = 1; s < 4; s++) begin
+      a = endpoint(32'h09000005, 16'd3000);
+      b = endpoint(32'hC0A80009, s == 1 ? 16'd80 : (s == 2 ? 16'd100 : 16'd2000));
+      h = udp(s, a, b);
+      h.note = "after the write bursts";
+      send(h);
+      drain();
+      if (!h.verdict.rule_hit || h.verdict.rule != 1)
+        fail($sformatf("slice %0d: rule 1 did not match after the write bursts (rule_hit %0d, rule %0d)",
+                       s, h.verdict.rule_hit, h.verdict.rule));
+    end
   endtask
 
   // LADDER
@@ -1606,6 +1717,111 @@ module fw_tb;
       send(tcp(0, client_of(family[13]), server_of(family[13]), TCP_ACK));
       drain();
     end
+
+    foreach (live[i])
+      send(tcp(1, server_of(live[i]), client_of(live[i]), TCP_RST));
+    drain();
+    send(tcp(0, client_of(family[13]), server_of(family[13]), TCP_ACK));
+    drain();
+    stash_chain_close(base);
+    stash_long_timeout(base);
+  endtask
+
+  // A TCP key whose four rows all differ from those of avoid
+  function automatic key_t key_apart(key_t avoid);
+    key_t key;
+    bit apart;
+    do begin
+      key = keys.base_key(random, 8'd6);
+      apart = 1;
+      for (int w = 0; w < WAYS; w++)
+        if (model.hash.row(key, w) == model.hash.row(avoid, w))
+          apart = 0;
+    end while (!apart);
+    return key;
+  endfunction
+
+  // Five flows share four rows, so the fifth starts a chain of swaps through
+  // stash slot 0. The four others are reset at once from the four groups,
+  // after a delay that moves across the chain, so that one reset finds its
+  // flow in the slot and the next lookup deletes it there. Every reset must
+  // find its flow, and the fifth flow must be found afterwards.
+  task automatic stash_chain_close(key_t avoid);
+    key_t base;
+    key_t members[5];
+    Header fifth;
+    Header close[4];
+    Header h;
+    longint t;
+    int in_slot;
+    base = key_apart(avoid);
+    for (int i = 0; i < 5; i++)
+      members[i] = i == 0 ? base : keys.alike(base, random);
+    in_slot = 0;
+    for (int delay = 0; delay < 32; delay += 2) begin
+      for (int i = 0; i < 4; i++)
+        send(tcp(0, client_of(members[i]), server_of(members[i]), TCP_SYN));
+      drain();
+      t = cycle + 2;
+      fifth = tcp(0, client_of(members[4]), server_of(members[4]), TCP_SYN);
+      fifth.not_before = t;
+      send(fifth);
+      for (int g = 0; g < 4; g++) begin
+        close[g] = tcp(g, server_of(members[g]), client_of(members[g]), TCP_RST);
+        close[g].note = "reset during a chain";
+        close[g].not_before = t + 8 + delay;
+        send(close[g]);
+      end
+      drain();
+      for (int g = 0; g < 4; g++)
+        if (close[g].done) begin
+          if (!close[g].verdict.flow_hit)
+            fail($sformatf("flow %026h was lost during a chain: %s", members[g], close[g].verdict.show()));
+          else if (close[g].verdict.flow_index[11])
+            in_slot++;
+        end
+      h = tcp(0, client_of(members[4]), server_of(members[4]), TCP_ACK);
+      h.note = "after resets during a chain";
+      send(h);
+      drain();
+      if (h.done && !h.verdict.flow_hit)
+        fail($sformatf("flow %026h was lost after resets during a chain: %s", members[4], h.verdict.show()));
+      send(tcp(1, server_of(members[4]), client_of(members[4]), TCP_RST));
+      drain();
+    end
+    $display("resets during a chain that found their flow in the stash: %0d", in_slot);
+    if (in_slot == 0)
+      fail("no reset during a chain found its flow in the stash");
+  endtask
+
+  // Flows in the stash that have seen the responder keep the long timeout,
+  // and a half-open one there expires after the short timeout
+  task automatic stash_long_timeout(key_t avoid);
+    key_t base;
+    key_t members[6];
+    Header h;
+    base = key_apart(avoid);
+    for (int i = 0; i < 6; i++) begin
+      members[i] = i == 0 ? base : keys.alike(base, random);
+      send(tcp(0, client_of(members[i]), server_of(members[i]), TCP_SYN));
+      drain();
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 5; i++)
+      send(tcp(1, server_of(members[i]), client_of(members[i]), TCP_SYN | TCP_ACK));
+    drain();
+    for (int i = 0; i < 5; i++)
+      send(tcp(0, client_of(members[i]), server_of(members[i]), TCP_ACK));
+    drain();
+    wait_cycles(64 * (model.short_timeout + 4));
+    for (int i = 0; i < 6; i++) begin
+      h = tcp(0, client_of(members[i]), server_of(members[i]), TCP_ACK);
+      h.note = i < 5 ? "established, after the short timeout" : "half open, after the short timeout";
+      send(h);
+      drain();
+      if (h.done && h.verdict.flow_hit != (i < 5))
+        fail($sformatf("flow %0d of six on four rows after the short timeout: %s", i, h.verdict.show()));
+    end
   endtask
 
   // WORKLOAD
@@ -1701,6 +1917,7 @@ module fw_tb;
     measure = 0;
     count_stalls = 0;
     rst_n = 0;
+    test_mode = 0;
     for (int g = 0; g < 4; g++) begin
       hdr_valid[g] = 0;
       hdr_first[g] = 0;

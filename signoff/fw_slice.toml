@@ -75,3 +75,11 @@ input_ns = [0.0, 3.85]
 output_ns = [0.0, 3.85]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "fw_req_tx"
+text = ["req_action <= from_store ? head_action : result_action;",
+        "req_rule <= from_store ? head_rule : result_rule;",
+        "req_rule_hit <= from_store ? head_hit : result_hit;"]
+reason = "The store path needs a finished request to wait for a request credit. In fw_top the arbiter takes every slice's queue head within four slots and a slice finishes at most one rule result in 8 cycles, even with protocol errors on its header pins, so a credit is always free when a result comes and the queue is empty at every send. tests/cases/cov_request_store.sby proves this for each slice position, and its stall task fails once the arbiter may pause. The slice is tested only inside fw_top, through the top's bench."

@@ -3,6 +3,9 @@ set facts [open $::env(CLOCK_FACTS) w]
 puts $facts "corner $corner"
 puts $facts "mode $mode"
 puts $facts "unannotated $unannotated"
+foreach {name path} $inputs {
+  puts $facts "input $name $path"
+}
 foreach call $sdc_calls {
   puts $facts "sdc $call"
 }

@@ -31,6 +31,8 @@ def read_facts(path):
                 facts[key] = int(words[1])
             elif key == "sdc":
                 facts["sdc"].append(words[1:])
+            elif key == "input" and len(words) == 3:
+                facts.setdefault("inputs", {})[words[1]] = words[2]
             elif key == "tree" and len(words) == 3:
                 facts["tree"][words[1]] = None if words[2] == "none" else time(words[2])
             elif key == "sink" and len(words) == 7:
@@ -45,7 +47,7 @@ def read_facts(path):
                 raise ValueError
         except ValueError:
             raise Unreadable(f"{path}:{line_number}: unparsed line: {line.strip()}")
-    for key in ("corner", "mode", "unannotated"):
+    for key in ("corner", "mode", "unannotated", "inputs"):
         if key not in facts:
             raise Unreadable(f"{path}: no {key}")
     if not facts["sinks"] or not facts["tree"]:
@@ -98,6 +100,13 @@ def main():
 
     say("Clock insertion and skew at every flop and macro clock pin of fw_top and its slices, flat")
     say("")
+    seen = {}
+    for facts in sessions:
+        for name, path in facts["inputs"].items():
+            seen.setdefault((name, path), None)
+    for name, path in seen:
+        say(f"{name:<14} {path}")
+    say("")
     say(f"Limits: insertion at most {args.max_insertion:.3f} ns, skew at most {args.max_skew:.3f} ns. Insertion is")
     say("the mean of the early and late arrival of the rising clock at the pin, from the clock's source.")
     say("")
@@ -133,6 +142,7 @@ def main():
         groups = {}
         for sink in facts["sinks"]:
             groups.setdefault((sink["level"], sink["kind"]), []).append(sink)
+        groups[("all", "flop")] = [sink for sink in facts["sinks"] if sink["kind"] == "flop"]
         for (level, kind), sinks in sorted(groups.items()):
             count, low, mean, high, _ = stats(sinks)
             latest = max(sinks, key=lambda sink: sink["insertion"])["name"]

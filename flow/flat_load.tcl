@@ -2,6 +2,8 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set slices $::env(SLICES)
+set inputs [list sdc $::env(SDC) top_netlist $::env(TOP_NETLIST) slice_netlist $::env(SLICE_NETLIST) \
+  top_spef $::env(TOP_SPEF) slice_spef $::env(SLICE_SPEF)]
 set_thread_count $::env(THREADS)
 
 # SDC RECORD

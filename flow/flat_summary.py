@@ -49,6 +49,8 @@ def read_facts(path):
                 facts[key][words[1]] = float(words[2])
             elif key == "sdc":
                 facts["sdc"].append(words[1:])
+            elif key == "input" and len(words) == 3:
+                facts.setdefault("inputs", {})[words[1]] = words[2]
             elif key == "reference" and len(words) == 7:
                 facts["references"][words[1]] = {
                     "flops": int(words[2]), "early": float(words[3]), "late": float(words[4]),
@@ -64,7 +66,7 @@ def read_facts(path):
                 raise ValueError
         except ValueError:
             raise Unreadable(f"{path}:{line_number}: unparsed line: {line.strip()}")
-    for key in ("corner", "mode", "period", "unannotated", "sdc_reference"):
+    for key in ("corner", "mode", "period", "unannotated", "sdc_reference", "inputs"):
         if key not in facts:
             raise Unreadable(f"{path}: no {key}")
     for side in ("max", "min"):
@@ -220,6 +222,15 @@ def judge_ports(facts, entries):
     return rows
 
 
+# Each input file once, in the order that the sessions read them
+def inputs(sessions):
+    seen = {}
+    for facts in sessions:
+        for name, path in facts["inputs"].items():
+            seen.setdefault((name, path), None)
+    return list(seen)
+
+
 # REPORT
 def main():
     parser = argparse.ArgumentParser()
@@ -259,6 +270,9 @@ def main():
         return 1
 
     say("Flat timing of fw_top with every slice copy from its own netlist and parasitics")
+    say("")
+    for name, path in inputs(sessions):
+        say(f"{name:<14} {path}")
     say("")
     say(f"{'corner':<16} {'mode':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} "
         f"{'failing':>8} {'unannotated':>12}")
@@ -303,7 +317,9 @@ def main():
     say("")
     say("WORST PATHS")
     for facts in sessions:
-        for kind, slack, start, end in facts["paths"][:1] + [p for p in facts["paths"] if p[0] == "min"][:1]:
+        worst = [next(path for path in facts["paths"] if path[0] == kind) for kind in ("max", "min")
+                 if any(path[0] == kind for path in facts["paths"])]
+        for kind, slack, start, end in worst:
             say(f"{facts['corner_name']:<16} {facts['mode']:<6} {kind}  {slack:>7.3f}  {start} -> {end}")
     say("Full paths: the .paths file of each session beside this report.")
 

@@ -4,6 +4,9 @@ puts $facts "corner $corner"
 puts $facts "mode $mode"
 puts $facts "period $period"
 puts $facts "unannotated $unannotated"
+foreach {name path} $inputs {
+  puts $facts "input $name $path"
+}
 foreach call $sdc_calls {
   puts $facts "sdc $call"
 }

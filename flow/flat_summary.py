@@ -186,8 +186,8 @@ def finite(values):
 
 
 # The top's use of each slice port against the slice's budget. As in the slice's own timing, an input
-# counts from the late clock at its reference flop and an output's required time from the early one;
-# the mean over the copy's flops stands in for that flop.
+# counts from the late clock at its reference flop and an output's required time from the early one.
+# The mean over the copy's flops stands in for that flop.
 def judge_ports(facts, entries):
     period = facts["period"]
     setup = facts["uncertainty"]["setup"]

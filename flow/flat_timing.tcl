@@ -2,7 +2,7 @@ source flow/flat_load.tcl
 set facts [open $::env(FLAT_FACTS) w]
 puts $facts "corner $corner"
 puts $facts "mode $mode"
-puts $facts "period $period"
+puts $facts "period [get_property [get_clocks clk] period]"
 puts $facts "unannotated $unannotated"
 foreach {name path} $inputs {
   puts $facts "input $name $path"

@@ -301,8 +301,14 @@ are a flop, a buffer and a short wire, well under 1 ns at the slow corner
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The slice's west ports face the block's pins directly, so they take the
-block's 3.46 ns and 3.08 ns. The slice's east ports are registered on both
+The slice's west ports face the block's pins directly. The credit output
+takes the block's 3.08 ns. The header inputs take the block's 3.46 ns plus
+0.2 ns, since flat timing of the first routed layout (run ``flat-timing-1``)
+found the top's wire from its west pins, and its reference flop 0.09 ns
+later than the slices', 2 to 47 ps over 3.46 ns in every position. The
+scan ports take 55% of the 20 ns shift period, because the top keeps 40% for
+its own scan ports and its wires to the slices' scan pins cross the die
+(up to 9.6 ns flat against 8 ns). The slice's east ports are registered on both
 sides of the boundary, and the top's registers (``fw_req_rx`` and the slice
 write registers) sit against each slice in the spine. The path across the
 boundary is then the same in all four positions, and one set of slice

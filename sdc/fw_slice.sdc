@@ -33,8 +33,9 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # HEADER, WEST
+# The block's 3.46 ns plus 0.2 ns for the top's wire from its west pin and its later reference flop
 set header_in [get_ports {hdr_valid hdr_first hdr_data[*] hdr_len[*] hdr_port[*]}]
-set_input_delay {*}$outside -max 3.46 $header_in
+set_input_delay {*}$outside -max 3.66 $header_in
 set_input_delay {*}$outside -min 0.0 $header_in
 set_output_delay {*}$outside -max 3.08 [get_ports hdr_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports hdr_credit]
@@ -48,9 +49,11 @@ set_output_delay {*}$outside -max 3.85 $east_out
 set_output_delay {*}$outside -min 0.0 $east_out
 
 # SCAN CHAINS
-set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_en test_mode}]
+# The top keeps 40% of the period for its own scan ports, and its wires across the die to the
+# slices' scan pins take up to 1.6 ns more while shifting, so the slice's chains get 55%
+set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.55 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -62,6 +62,20 @@ for level in fw_slice fw_top; do
   step check-grid-selftest-$level make_level $level check-grid-selftest
   step early-$level make_level $level early
 done
+# SIMULATION OF THE FINAL NETLISTS
+for level in fw_slice fw_top; do
+  step scan-sim-$level make_level $level scan-sim
+  step scan-sim-selftest-$level make_level $level scan-sim-selftest
+  step reset-x-$level make_level $level reset-x
+  step reset-x-selftest-$level make_level $level reset-x-selftest
+done
+
+# FLAT TIMING AND CLOCKS ACROSS BOTH LEVELS
+step flat-timing make_level fw_top flat-timing
+step flat-timing-selftest make_level fw_top flat-timing-selftest
+step clock-check make_level fw_top clock-check
+step clock-check-selftest make_level fw_top clock-check-selftest
+
 step check-slack-selftest make check-slack-selftest
 step check-route-selftest make check-route-selftest
 

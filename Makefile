@@ -44,7 +44,7 @@ export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
 .PHONY: synth floorplan scan pdn place cts route final gds final-image views congestion images check-floorplan check-floorplan-selftest \
-  check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci
+  check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/1_synth.v
@@ -186,3 +186,9 @@ check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/ca
 # CONTINUOUS INTEGRATION
 ci:
 	flow/ci.sh
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each and the project's own checks; the results are the
+# next work, so this runs outside CI
+signoff:
+	flow/signoff.sh

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+# The Makefile exports the flow's settings
+unset LEVEL THREADS PLATFORM_DIR TECH_LEF SC_LEF DONT_USE MACRO_LEFS LIBS SDC BUILD_DIR MAKEFLAGS MFLAGS MAKELEVEL
+
+logs=build/signoff/logs
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1 start=$SECONDS
+  shift
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+    printf '%-28s pass  %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf '%-28s FAIL  %5d s  (%s)\n' "$name" $((SECONDS - start)) "$logs/$name.log"
+  fi
+}
+
+# LAYOUT
+# The slice first, since the top reads its views and GDS
+step layout-fw_slice make LEVEL=fw_slice gds views
+step layout-fw_top make LEVEL=fw_top gds
+
+# SIGN-OFF
+# One whole run at a time, each in its default folder, where the top's run finds the slice's verdict
+step signoff-fw_slice signoff run signoff/fw_slice.toml
+step signoff-fw_top signoff run signoff/fw_top.toml
+
+# OWN CHECKS
+for level in fw_slice fw_top; do
+  step scan-sim-$level make LEVEL=$level scan-sim
+  step reset-x-$level make LEVEL=$level reset-x
+  step utilisation-$level make LEVEL=$level utilisation
+  step equiv-$level make LEVEL=$level equiv
+done
+step channels make LEVEL=fw_top channels
+step flat-timing make LEVEL=fw_top flat-timing
+step clock-check make LEVEL=fw_top clock-check
+step ir-split make LEVEL=fw_top ir-split
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

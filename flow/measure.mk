@@ -39,7 +39,8 @@ IR_ODB ?= $(FINAL).odb
 IR_SPEF ?= $(FINAL)_slow.spef
 SLICE_IR = $(BUILD_ROOT)/measure/fw_slice/ir
 
-# At the top each slice draws the power that the slice's own stand-in run found
+# At the top each slice draws the power that the slice's own stand-in run found. An empty IR_SPEF
+# estimates the parasitics from placement, for a database before extraction.
 ir-standin: flow/measure_ir.tcl | $(MEASURE)/ir
 	test -f $(IR_ODB) || { echo "FAIL  $(IR_ODB) is missing"; exit 1; }
 	test -z "$(IR_SPEF)" -o -f "$(IR_SPEF)" || { echo "FAIL  $(IR_SPEF) is missing"; exit 1; }

@@ -70,6 +70,15 @@ for level in fw_slice fw_top; do
   step reset-x-selftest-$level make_level $level reset-x-selftest
 done
 
+# UTILISATION, CHANNELS AND IR SPLIT
+for level in fw_slice fw_top; do
+  step utilisation-$level make_level $level utilisation
+  step utilisation-selftest-$level make_level $level utilisation-selftest
+done
+step channels make_level fw_top channels
+step channels-selftest make_level fw_top channels-selftest
+step ir-split-selftest make_level fw_top ir-split-selftest
+
 # FLAT TIMING AND CLOCKS ACROSS BOTH LEVELS
 step flat-timing make_level fw_top flat-timing
 step flat-timing-selftest make_level fw_top flat-timing-selftest

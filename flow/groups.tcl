@@ -38,6 +38,37 @@ proc join_groups {known} {
     }
     if {$nearest ne "NULL"} {
       [lindex [$nearest getGroups] 0] addInst $inst
+      continue
+    }
+
+    # Farther out, a cell that is wired only to one group's cells and to macros joins that group. Left
+    # out, a hold buffer for an SRAM pin was legalised in the band, 960 um from the pin that it drives.
+    set group [connected_group $inst]
+    if {$group ne "NULL"} {
+      $group addInst $inst
     }
   }
+}
+
+# The one group of all the cells that a cell is wired to, where none of them stands outside a group
+proc connected_group {inst} {
+  set found NULL
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      set group [$cell getGroup]
+      if {$group eq "NULL" || ($found ne "NULL" && $group ne $found)} {
+        return NULL
+      }
+      set found $group
+    }
+  }
+  return $found
 }

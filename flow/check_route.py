@@ -20,6 +20,7 @@ figures = {
 }
 
 # PENDING ROWS
+# The router's own counts go under the project's key NAME:router:ITEM, apart from sign-off's routing
 keys = []
 try:
     for line in open(pending):
@@ -32,14 +33,14 @@ except FileNotFoundError:
 def listed(item):
     for key in keys:
         parts = key.split(":")
-        if len(parts) >= 3 and parts[1] == "routing" and fnmatch.fnmatchcase(level, parts[0]) \
+        if len(parts) >= 3 and parts[1] == "router" and fnmatch.fnmatchcase(level, parts[0]) \
                 and fnmatch.fnmatchcase(item, parts[2]):
             return key
     return None
 
 failed = 0
 for item, count in figures.items():
-    summary = f"{level} routing/{item}: {count}"
+    summary = f"{level} router/{item}: {count}"
     if count == 0:
         print(f"PASS  {summary}")
     elif listed(item):

@@ -20,7 +20,7 @@ figures = {
 }
 
 # PENDING ROWS
-# The router's own counts go under the project's key NAME:router:ITEM, apart from sign-off's routing
+# The router's own counts go under the project's key router:LEVEL:ITEM, apart from sign-off's checks
 keys = []
 try:
     for line in open(pending):
@@ -33,7 +33,7 @@ except FileNotFoundError:
 def listed(item):
     for key in keys:
         parts = key.split(":")
-        if len(parts) >= 3 and parts[1] == "router" and fnmatch.fnmatchcase(level, parts[0]) \
+        if len(parts) >= 3 and parts[0] == "router" and fnmatch.fnmatchcase(level, parts[1]) \
                 and fnmatch.fnmatchcase(item, parts[2]):
             return key
     return None

@@ -850,6 +850,16 @@ module fw_tb;
     return p;
   endfunction
 
+  // A destination port in each interval of the standard policy
+  function automatic bit [15:0] port_in(int interval);
+    case (interval)
+      0: return 16'd53;
+      1: return 16'd80;
+      2: return 16'd100;
+      default: return 16'd2000;
+    endcase
+  endfunction
+
   // WRITE BURSTS
   // Group 0 moves rule 1 of a slice to another port interval, two vector
   // rows and a commit, after a plain frame that leaves group 0 last in the
@@ -905,6 +915,14 @@ module fw_tb;
           frames.push_back(h);
           foreach (frames[i])
             send(frames[i]);
+          drain();
+
+          // Rule 1 must now match in its new interval only
+          for (int i = 0; i < 4; i++) begin
+            h = udp(s, endpoint(32'h09000005, 16'd3000), endpoint(32'hC0A80009, port_in(i)));
+            h.note = "after a write burst";
+            send(h);
+          end
           drain();
         end
 
@@ -1745,7 +1763,8 @@ module fw_tb;
   // stash slot 0. The four others are reset at once from the four groups,
   // after a delay that moves across the chain, so that one reset finds its
   // flow in the slot and the next lookup deletes it there. Every reset must
-  // find its flow, and the fifth flow must be found afterwards.
+  // find its flow, and the fifth flow must be found afterwards. An
+  // undisturbed chain after each round shows a swap count left behind.
   task automatic stash_chain_close(key_t avoid);
     key_t base;
     key_t members[5];
@@ -1788,10 +1807,53 @@ module fw_tb;
         fail($sformatf("flow %026h was lost after resets during a chain: %s", members[4], h.verdict.show()));
       send(tcp(1, server_of(members[4]), client_of(members[4]), TCP_RST));
       drain();
+      undisturbed_chain(members);
     end
     $display("resets during a chain that found their flow in the stash: %0d", in_slot);
     if (in_slot == 0)
       fail("no reset during a chain found its flow in the stash");
+  endtask
+
+  // An undisturbed chain starts from way 0 and fails after eight swaps, which
+  // leaves each of the five flows in a place that the swap order gives
+  task automatic undisturbed_chain(key_t members[5]);
+    Header h;
+    bit [11:0] place[5];
+    bit [11:0] stash_place;
+    int moving;
+    int waiting;
+    for (int i = 0; i < 5; i++) begin
+      h = tcp(0, client_of(members[i]), server_of(members[i]), TCP_SYN);
+      send(h);
+      drain();
+      place[i] = h.verdict.flow_index;
+    end
+    stash_place = place[4];
+    if (!stash_place[11])
+      fail($sformatf("the fifth flow on four full rows went to 0x%03h, not to the stash", stash_place));
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < 5; i++)
+        if (place[i] == {1'b0, 2'(n % 4), 9'(model.hash.row(members[0], n % 4))})
+          moving = i;
+      for (int i = 0; i < 5; i++)
+        if (place[i] == stash_place)
+          waiting = i;
+      place[waiting] = place[moving];
+      place[moving] = stash_place;
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 5; i++) begin
+      h = tcp(0, client_of(members[i]), server_of(members[i]), TCP_ACK);
+      h.note = "after an undisturbed chain";
+      send(h);
+      drain();
+      if (h.done && h.verdict.flow_index != place[i])
+        fail($sformatf("flow %0d of five is at 0x%03h after an undisturbed chain, not at 0x%03h", i, h.verdict.flow_index,
+                       place[i]));
+    end
+    for (int i = 0; i < 5; i++)
+      send(tcp(1, server_of(members[i]), client_of(members[i]), TCP_RST));
+    drain();
   endtask
 
   // Flows in the stash that have seen the responder keep the long timeout,

@@ -30,7 +30,7 @@ set routing_layers Metal2-Metal5
 set place_density 0.70
 set setup_margin 0.0
 set port_buffers 1
-set direct_nets {}
+set block_port_nets {}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {}
 # Synchroniser flops placed at the reset port
@@ -67,6 +67,9 @@ set route_adjustments {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set routed_hold_margin 0.05
+# Setup slack and slew and capacitance margins in percent kept in hand from global routing on
+set routed_setup_margin 0.2
+set routed_electrical_margin 20
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

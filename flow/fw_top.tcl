@@ -44,10 +44,13 @@ set routing_layers Metal2-TopMetal1
 set place_density 0.70
 set setup_margin 0.1
 
-# The header ports lead straight to the slices' pins, whose own buffers stand 10 um inside, and the
-# strip beside them has no rows
+# The header ports lead straight to the slices' pins. Each gets a buffer at the west edge, in short
+# rows that stop this far from the slices.
 set port_buffers 0
-set direct_nets {hdr*}
+set block_port_nets {hdr*}
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_x 4.0
+set port_buffer_gap 2.0
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {u_reset_sync.stage2}
 # Synchroniser flops placed at the reset port
@@ -91,6 +94,9 @@ set route_adjustments {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set routed_hold_margin 0.05
+# Setup slack and slew and capacitance margins in percent kept in hand from global routing on
+set routed_setup_margin 0.4
+set routed_electrical_margin 20
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

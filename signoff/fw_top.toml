@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched by location after global placement; the RTL ties the top's scan_out bits low"
 
+# REGISTERS THAT SYNTHESIS REWROTE
+# Sign-off's register-by-register comparison finds the next state of these eight flops unlike the
+# RTL's from some matching start states, while the equivalence check of the final netlist against the
+# RTL (make equiv, every power-up state of the netlist against some state of the RTL) proves them
+[[retimed]]
+registers = ["u_stash.slot_initiator*"]
+reason = "synthesis rewrote the stash's initiator bits from states that reset never reaches; the final netlist is proved equal to the RTL by make equiv"
+
 # MODES
 [[mode]]
 name = "func"
@@ -82,10 +90,11 @@ driver = "sg13g2_buf_4"
 
 # RESET
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
-reason = "rst_n is the block's asynchronous reset, synchronised in fw_reset_sync"
+reason = "rst_n is the block's asynchronous reset; it clears both flops of fw_reset_sync, which release it two edges after it rises"
 
 
 # COVERAGE EXCLUSIONS

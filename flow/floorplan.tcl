@@ -431,36 +431,7 @@ if {$level eq "fw_top"} {
 
 # ROWS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
 place_pins -hor_layers $pin_layers -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks
-
-# PORT BUFFER ROWS
-# The top's header ports need a buffer each at the die's edge, and the halo leaves no row between the
-# west edge and the slices. A short row in that margin at each such pin takes its buffer.
-if {[info exists port_buffer_gap]} {
-  set block [ord::get_db_block]
-  set site_rows {}
-  foreach row [$block getRows] {
-    dict set site_rows [lindex [$row getOrigin] 1] [list [$row getSite] [$row getOrient]]
-  }
-  set x0 [$core xMin]
-  set x1 [ord::microns_to_dbu [expr {$slice_x - $port_buffer_gap}]]
-  set made {}
-  foreach name [port_names $block_port_nets] {
-    set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    dict for {y entry} $site_rows {
-      lassign $entry site orient
-      if {$pin_y < $y || $pin_y >= $y + [$site getHeight] || [dict exists $made $y]} {
-        continue
-      }
-      set sites [expr {($x1 - $x0) / [$site getWidth]}]
-      odb::dbRow_create $block "port_row_[dict size $made]" $site $x0 $y $orient R0 $sites [$site getWidth]
-      dict set made $y 1
-    }
-  }
-  puts "port buffer rows: [dict size $made]"
-}
 
 report_design_area
 write_db $build/2_floorplan.odb

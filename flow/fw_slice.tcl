@@ -30,7 +30,7 @@ set routing_layers Metal2-Metal5
 set place_density 0.70
 set setup_margin 0.0
 set port_buffers 1
-set block_port_nets {}
+set direct_nets {}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {}
 # Synchroniser flops placed at the reset port

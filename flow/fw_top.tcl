@@ -44,13 +44,10 @@ set routing_layers Metal2-TopMetal1
 set place_density 0.70
 set setup_margin 0.1
 
-# The header ports lead straight to the slices' pins. Each gets a buffer at the west edge, in short
-# rows that stop this far from the slices.
+# The header ports lead straight to the slices' pins, whose own buffers stand 10 um inside, and the
+# strip beside them has no rows
 set port_buffers 0
-set block_port_nets {hdr*}
-set port_buffer_cell sg13g2_buf_2
-set port_buffer_x 4.0
-set port_buffer_gap 2.0
+set direct_nets {hdr*}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {u_reset_sync.stage2}
 # Synchroniser flops placed at the reset port

@@ -4,10 +4,6 @@ file mkdir $build/reports
 
 source flow/groups.tcl
 
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Gives the loads of a net in each fenced group their own buffer in that group's region, so that a
 # net to every flop crosses into the region once instead of once for each branch of its tree. Repair
 # would remove these buffers, so they are kept as they are.
@@ -223,31 +219,10 @@ foreach name $read_nets {
 }
 source flow/stitch.tcl
 
-# PORT BUFFERS AT BLOCK PINS
-# Ports that lead straight to a block's pin get one buffer each at the die's edge, level with the pin,
-# and both wires are kept, since repair would otherwise buffer them again in the spine
-set buffered 0
-foreach pattern $block_port_nets {
-  foreach port [get_ports $pattern] {
-    set term [[ord::get_db_block] findBTerm [get_full_name $port]]
-    lassign [centre [[lindex [$term getBPins] 0] getBBox]] x y
-    set net [$term getNet]
-    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_net -location [list $port_buffer_x [ord::dbu_to_microns $y]]]
-    incr buffered
-  }
+# Nets from a port straight to a block's pin keep their wire, since a buffer on them has no row nearby
+foreach pattern $direct_nets {
+  set_dont_touch [get_nets $pattern]
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match port_buffer* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    foreach pin [$inst getITerms] {
-      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
-        set_dont_touch [get_nets [[$pin getNet] getName]]
-      }
-    }
-  }
-}
-puts "port buffers at block pins: $buffered"
 
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in func, so its tree is only built when asked for

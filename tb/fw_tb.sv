@@ -14,10 +14,17 @@ module fw_tb;
   logic test_mode;
   longint cycle;
 
+  // rst_n starts high and falls a quarter period later, before the first
+  // rising edge. The asynchronous resets act only on an edge, and a start
+  // value of 0 from a random initial state would give them none.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.69;
     clk = 0;
+    rst_n = 1;
+    fork
+      #(period_ns / 4.0) rst_n = 0;
+    join_none
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -106,6 +113,7 @@ module fw_tb;
   bit credit_check;
   bit verbose;
   longint last_beat_cycle[4][$];
+  bit reset_acted;
 
   function automatic void fail(string text);
     errors++;
@@ -269,15 +277,21 @@ module fw_tb;
 
   // Outputs are judged at the rising edge, as the MAC and the buffer manager
   // sample them, so that a pulse cleared as rst_n falls is never counted.
+  // Flops whose reset saw no edge at power-on are cleared by the first rising
+  // edge, so the outputs are judged from the second one on.
   always @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (vrd_valid[g] === 1'b1)
-        verdict(g);
-      else if (vrd_valid[g] !== 1'b0 && rst_n && !before_credit[g])
-        fail($sformatf("vrd%0d_valid is unknown", g));
-      if (hdr_credit[g] === 1'b1)
-        credit(g);
+    if (reset_acted) begin
+      for (int g = 0; g < 4; g++) begin
+        if (vrd_valid[g] === 1'b1)
+          verdict(g);
+        else if (vrd_valid[g] !== 1'b0 && rst_n && !before_credit[g])
+          fail($sformatf("vrd%0d_valid is unknown", g));
+        if (hdr_credit[g] === 1'b1)
+          credit(g);
+      end
     end
+    if (!rst_n)
+      reset_acted <= 1;
   end
 
   always @(negedge clk) begin
@@ -1978,7 +1992,7 @@ module fw_tb;
     credit_check = 0;
     measure = 0;
     count_stalls = 0;
-    rst_n = 0;
+    reset_acted = 0;
     test_mode = 0;
     for (int g = 0; g < 4; g++) begin
       hdr_valid[g] = 0;

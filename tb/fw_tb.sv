@@ -1684,6 +1684,12 @@ module fw_tb;
     replay_two_deep_way_forward(base);
     set_default(2, 0);
     drain();
+
+    // The replay leaves closed entries in other rows. A deletion anywhere
+    // starts a failed chain again, so the sweep gets a full pass over the
+    // 512 rows first, at worst one row every 4 cycles when it alternates
+    // with relocation.
+    wait_cycles(4 * 512);
     for (int i = 0; i < 14; i++) begin
       family.push_back(i == 0 ? base : keys.alike(base, random));
       for (int w = 0; w < WAYS; w++)

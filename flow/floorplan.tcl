@@ -228,7 +228,9 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1's width and spacing are 1.64 um each, so its tracks are 3.28 um apart. On the LEF's 2.28 um
+# pitch the router left up to 320 violations on it after repair on extracted wires.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 set core [[ord::get_db_block] getCoreArea]

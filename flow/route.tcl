@@ -47,42 +47,12 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
   -extract_args "-ext_model_file $rules" \
   -design_args "-slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin"
 
-# ANTENNAS AFTER REPAIR
-# Repair's rounds route long nets again, and at the top they left 276 nets over the antenna rules
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  global_connect
-  detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 0
-}
+# ANTENNAS
+# Repair on extracted wires cures the antennas of what it routes again. A further round of antenna
+# repair and detailed routing on its result left 377 to 458 violations at the top, so the nets that
+# it leaves are reported and not routed again.
 check_antennas -report_file $build/reports/7_route_antenna.rpt
 
-# SAME-NET CORNERS ON TOPMETAL1
-# Its tracks are 2.28 um apart, less than its width and spacing of 1.64 um each, so a jog to the next
-# track leaves two ends of one net 0.64 um apart corner to corner, which the router cannot clear. A
-# patch as wide as both wires joins the two ends.
-detailed_route -check_only -output_drc $build/reports/7_route_drc.rpt
-set report [open $build/reports/7_route_drc.rpt]
-set patched 0
-set nets {}
-foreach line [split [read $report] \n] {
-  if {[regexp {srcs: (.*)} $line -> sources]} {
-    set nets [regexp -all -inline {net:(\S+)} $sources]
-  }
-  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer TopMetal1} $line -> x0 y0 x1 y1]} {
-    continue
-  }
-  if {[llength $nets] != 2 || abs($x1 - $x0 - 0.64) > 0.01 || $y1 - $y0 > 0.5} {
-    continue
-  }
-  set net [[ord::get_db_block] findNet [string map {\\ {}} [lindex $nets 1]]]
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer TopMetal1] \
-    [ord::microns_to_dbu [expr {$x0 - 1.64}]] [ord::microns_to_dbu [expr {$y0 - 1.0}]] \
-    [ord::microns_to_dbu [expr {$x1 + 1.64}]] [ord::microns_to_dbu [expr {$y1 + 1.0}]] NONE
-  incr patched
-}
-close $report
-puts "TopMetal1 corner patches: $patched"
 check_wiring
 detailed_route -check_only -output_drc $build/reports/7_route_drc.rpt
 

@@ -526,3 +526,37 @@ CI runs the sign-off command's lock, design and bench checks, the flow at
 full size through detailed routing at every level with an equivalence check
 of its last netlist, ``signoff run --early`` on every level, and the
 floorplan check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8d7e3b0`` ("RTL assertions: disabled while the
+unit's reset is low"), the last change to ``rtl/``. From here on an RTL
+change needs a reason from a report, a review or a failing test, and CI runs
+coverage as well.
+
+The outline at the freeze follows from the measured cell areas at 62%
+starting utilisation (run ``measure-1``, cells after the scan swap, before
+placement adds buffers):
+
+====================== ===================== ================= ===============
+Level                  Cells at the start    Open to cells     Utilisation
+====================== ===================== ================= ===============
+``fw_slice``           432,957 um2           702,853 um2       61.6%
+``fw_top`` (regions)   641,329 um2           1,061,152 um2     60.4%
+====================== ===================== ================= ===============
+
+- Slice. At 62% the slice's cells need 698,300 um2 open to cells. With its
+  three macros and their 10 um halos this gives 1,405.44 x 691.74 um
+  (972,199 um2), 0.7% more open area than 62% asks, which is the rounding of
+  the height to the stack below.
+- Die height. Four slices of 691.74 um, two 20 um margins and three 30 um
+  channels: 4 x 691.74 + 2 x 20 + 3 x 30 = 2,896.96 um.
+- Die width. The 10 um west margin, the slice (1,405.44 um), the 180 um
+  spine, the 512x64 macro (784.48 um) with its two 10 um halos and a 15 um
+  margin to the east pins: 2,414.92 um.
+- Die area and aspect: 6,995,927 um2 (within 7 mm2) and 1.1996.
+- Top. The way channels are sized from each way's measured cells at 62%
+  with one spare row, the receive queue boxes from each queue's cells, and
+  the centre band from the rest, so the top's regions open 1,061,152 um2 to
+  641,329 um2 of cells.

@@ -95,8 +95,9 @@ for level in fw_slice fw_top; do
 done
 
 # SIGN-OFF FROM THE SOURCES
+# Coverage runs from the RTL freeze on
 for level in fw_slice fw_top; do
-  step signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench --out $root/signoff/$level.bench
+  step signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench,coverage --out $root/signoff/$level.bench
 done
 
 wait $background

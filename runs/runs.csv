@@ -21,3 +21,5 @@ slice-cts-1,fw_slice,cts,1.26,0.00,0.10,,,485447,clock tree; SRAM clock pins hun
 top-cts-1,fw_top,cts,-3.69,-10.94,0.09,,,739308,clock tree with fences lifted; slices balanced by their views' insertion; insertion 2.24 ns and skew 0.25 ns slow; rst_n paths fail by 3.69 ns; setup on clk at +0.10 ns
 slice-route-1,fw_slice,final,1.28,0.00,0.09,0,0,486566,routed filled and extracted; 113 delay cells under SRAM inputs; 26 antenna jumpers
 top-route-4,fw_top,final,0.08,0.00,0.08,0,0,736695,routed filled and extracted; reset pin beside the clock; delay cells under SRAM inputs; SRAM clocks 0.35 ns ahead; no block pin diodes
+top-route-5,fw_top,final,0.15,0.00,0.06,0,0,,TopMetal1 tracks 3.28 um; setup margin 0.4 ns from global routing; flow extraction
+flat-timing-2,fw_top,flat,0.148,0.00,0.047,,,,flat across both levels; every slice port group within budget in all four positions; skew 0.631 ns

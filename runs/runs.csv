@@ -23,3 +23,4 @@ slice-route-1,fw_slice,final,1.28,0.00,0.09,0,0,486566,routed filled and extract
 top-route-4,fw_top,final,0.08,0.00,0.08,0,0,736695,routed filled and extracted; reset pin beside the clock; delay cells under SRAM inputs; SRAM clocks 0.35 ns ahead; no block pin diodes
 top-route-5,fw_top,final,0.15,0.00,0.06,0,0,,TopMetal1 tracks 3.28 um; setup margin 0.4 ns from global routing; flow extraction
 flat-timing-2,fw_top,flat,0.148,0.00,0.047,,,,flat across both levels; every slice port group within budget in all four positions; skew 0.631 ns
+slice-signoff-2,fw_slice,signoff,1.173,0.00,0.079,0,0,486651,SIGNOFF PASS; 28 checks passed; recorded

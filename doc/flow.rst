@@ -30,28 +30,35 @@ place       ``5_place.odb``, DEF    Timing-driven global placement, chains
                                     electrical repair, two rounds of setup
                                     repair, detailed placement, timing reports
 cts         ``6_cts.odb``, DEF      Clock tree with clustered leaves, SRAM clock
-                                    pins hung on the register tree, the SDC read
-                                    again after the tree, setup, hold and
-                                    electrical repair, detailed placement,
-                                    reports at the slow and fast corners
+                                    pins hung on the register tree, a kept
+                                    delay cell under each SRAM input that misses
+                                    hold, the SDC read again after the tree,
+                                    setup, hold and electrical repair, detailed
+                                    placement, reports at both corners
+route       ``7_route.odb``         Global route, repair on global routes with
+                                    margins, antenna repair, detailed route,
+                                    repair on extracted wires, router checks
+final       ``8_final.odb``, DEF,   Fill cells, extraction, SPEF, netlist,
+            ``.v``, ``.spef``       timing reports at both corners
+gds         ``8_final.gds``         The cells', SRAMs' and slice's own layouts
+                                    merged over the routed DEF
 =========== ======================= ============================================
 
-``make cts-views`` writes the slice's timing views from ``6_cts.odb`` to
-``cts_views``, with the clock propagated, so that their arcs carry the
-slice's own tree. The top's tree stage reads these views, from
-``BUILD_ROOT/fw_slice/cts_views`` or from ``SLICE_CTS_VIEWS``. The tree
-stage is not part of ``make ci``.
+``make views`` writes the slice's abstract and one Liberty view per corner
+from ``8_final.odb`` and its parasitics, each corner in a session of its own,
+with the clock propagated, so that the arcs carry the slice's own tree. The
+abstract, written from the routed layout, carries each pin's antenna gate
+and diffusion areas. The top reads these views from synthesis on, and its
+sign-off configuration reads the same views and the slice's GDS
+(``-D slice=``).
 
-Other targets work on the placed database: ``views`` (the slice's abstract
-and one Liberty view per corner), ``congestion`` (a global route that changes
-nothing), ``images`` (pictures under ``doc/images``), ``check-floorplan``,
-``check-slack``, ``early`` (the early sign-off run), ``equiv`` and the
-self-tests of the checks. Every target takes ``LEVEL=fw_slice`` or
-``LEVEL=fw_top``, and the outputs go to ``build/LEVEL``, or to
-``BUILD_ROOT/LEVEL`` where ``BUILD_ROOT`` is given. The top's synthesis reads
-the slice's placed abstract and slow Liberty view from the same root, with
-``fw_slice`` a black box, and the top's sign-off configuration reads the same
-views (``-D slice=``).
+Other targets: ``congestion`` (a global route of the placement that changes
+nothing), ``images`` and ``final-image`` (pictures under ``doc/images``),
+``check-floorplan``, ``check-slack`` and ``check-route`` (on the final
+layout), ``early`` (the early sign-off run), ``equiv``, the simulation and
+measurement checks, and the self-tests of the checks. Every target takes
+``LEVEL=fw_slice`` or ``LEVEL=fw_top``, and the outputs go to
+``build/LEVEL``, or to ``BUILD_ROOT/LEVEL`` where ``BUILD_ROOT`` is given.
 
 The flop swap runs before the power grid, because the kit's scan
 replacement fails once the grid is built. Until the chains are stitched, each
@@ -290,26 +297,44 @@ corners' latencies do not mix. The steps are these:
   inputs need), then legalisation, and a second round of both with
   electrical repair before the final legalisation.
 
+At the top the SRAM clock pins hang 0.35 ns ahead of the flops' mean
+instead. After the tree every SRAM data, mask and address input missed hold
+(0.40 ns of hold time at the fast corner). Left to repair, about 1,200 delay
+cells stood beside the drivers, one net for each way, and the top's global
+route went from no overflow to 4,100 tracks (run ``top-route-4``). The lead
+takes about 0.17 ns off that hold at the fast corner and gives the SRAM
+reads as much more time, and a kept ``sg13g2_dlygate4sd3_1`` 15 um under
+each input that still misses covers the rest.
+
 The slices' clock pins stay on the top's tree. Their views give the
 slice's insertion, and the tree builder taps each pin that much ahead of
 the top's flops, so the four pins are matched and the slices' flops fall on
-the top's. ``reports/6_cts_clock.rpt`` gives the latency, the mean of early
-and late arrival, at every flop and macro clock pin at both corners, with
-the slice's mean insertion added at its pin.
+the top's. Flat insertion and skew at every flop and SRAM clock pin of both
+levels come from ``make clock-check`` (run ``flat-timing-2``): at most
+2.114 ns of insertion and 0.631 ns of skew at the slow corner, against 5.1
+and 0.7 ns.
 
-==================== ============ ============ ============ ==================
-Level                Insertion    Skew         Hold WNS     Run
-                     (slow)       (slow)       (fast)
-==================== ============ ============ ============ ==================
-fw_slice             1.40 ns      0.24 ns      +0.10 ns     ``slice-cts-1``
-fw_top (flat)        2.24 ns      0.25 ns      +0.09 ns     ``top-cts-1``
-==================== ============ ============ ============ ==================
+Routing
+-------
 
-The limits are 5.1 ns of insertion and 0.7 ns of skew. Setup after the tree
-is +1.26 ns at the slice and +0.10 ns on ``clk`` at the top. At the top the
-reset paths from ``rst_n`` fail by 3.69 ns, because after the tree the
-port's input delay counts from the reference flop (2.29 ns), and four slew
-misses remain at the way SRAMs' data inputs (run ``top-cts-1``).
+- Global routing uses the layers up to Metal5 at the slice and TopMetal1 at
+  the top, on tracks made on the cells' grid. TopMetal1's tracks are
+  3.28 um apart, its width and spacing together. On the LEF's 2.28 um pitch
+  the router joined neighbouring tracks with same-net jogs 0.64 um apart
+  and left up to 320 violations on it (run ``top-route-5``).
+- Repair from global routing on keeps 0.4 ns of setup at the top (0.2 ns at
+  the slice) and 20% of slew and capacitance in hand, because sign-off's
+  slow corner reads 12% more wire capacitance than the flow's nominal
+  extraction (run ``top-signoff-1``: -0.39 ns where the flow read +0.01 ns).
+- Cells that repair adds join the fenced region that they stand in, or the
+  one group of all the cells that they are wired to, so that a hold buffer
+  at an SRAM pin is not legalised in the band.
+- The top's reset pin stands on the east edge 10 um below the clock, where
+  the band's rows reach the edge, and the synchroniser's two flops are fixed
+  in the open row nearest it (37.8 um).
+- After the final extraction the router's violations and wiring faults
+  must be zero (``check-route``), and negative slack in the final reports
+  must be listed in ``signoff/pending`` (``check-slack``).
 
 Congestion and pictures
 -----------------------
@@ -357,18 +382,16 @@ under ``build/ci`` and runs every step even when an earlier one failed. Each
 step's log is in ``build/ci/logs``, and the last line reads ``N passed, M
 failed``; the target fails on any failed step.
 
-- The flow at full size: the slice from synthesis to placement and its
-  views, then the top from synthesis to placement. A stage stops on an
-  illegal placement (``check_placement``) or a supply cut off from its net
-  (``check_power_grid``).
-- At each level: ``check-slack``, ``check-floorplan``, the floorplan and grid
-  self-tests, and ``early``, whose sign-off run fails on an unconstrained
-  endpoint or a constraint that matches nothing.
-- ``check-slack-selftest``, and ``equiv`` and ``equiv-selftest`` at each
-  level.
-- At each level, sign-off with ``--only lock,design,bench``, and the
+- The flow at full size: the slice from synthesis to its final layout and
+  views, then the top to its final layout.
+- At each level: ``check-slack`` and ``check-route`` on the final layout,
+  ``check-floorplan``, the floorplan and grid self-tests, and ``early``,
+  whose sign-off run fails on an unconstrained endpoint or a constraint that
+  matches nothing.
+- The scan shift and four-state reset simulations of both final netlists,
+  utilisation at both levels, the slice channels, flat timing and the clock
+  check, each with its self-test, and the IR split's self-test.
+- ``equiv`` and ``equiv-selftest`` on each final netlist.
+- At each level, sign-off with ``--only lock,design,bench,coverage``, and the
   mutants (``--only mutants -j 8``), which need only the sources and run
   beside the flow from the start. Their outputs go to ``build/ci/signoff``.
-
-From an empty build folder the whole run took 10 min 53 s on the shared
-machine, most of it the top's mutants (run ``ci-trial-1``).

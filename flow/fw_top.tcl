@@ -94,6 +94,8 @@ set routed_hold_margin 0.05
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on
 set routed_setup_margin 0.4
 set routed_electrical_margin 20
+# Tie nets kept through repair on extracted wires
+set keep_tie_nets 1
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

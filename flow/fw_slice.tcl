@@ -31,6 +31,7 @@ set place_density 0.70
 set setup_margin 0.0
 set port_buffers 1
 set direct_nets {}
+set buffered_ports {}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {}
 # Synchroniser flops placed at the reset port

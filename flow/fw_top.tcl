@@ -48,6 +48,8 @@ set setup_margin 0.1
 # strip beside them has no rows
 set port_buffers 0
 set direct_nets {hdr*}
+set buffered_ports {vrd* scan_in* scan_out* rst_n}
+set port_buffer_cell sg13g2_buf_4
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {u_reset_sync.stage2}
 # Synchroniser flops placed at the reset port

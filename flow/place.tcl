@@ -229,6 +229,15 @@ foreach pattern $direct_nets {
 if {$port_buffers} {
   buffer_ports
 }
+
+# At the top the header ports stay wired to the slices, and every other port that switches gets a
+# buffer of its own
+foreach pattern $buffered_ports {
+  foreach port [get_ports $pattern] {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
 estimate_parasitics -placement
 repair_design -case_ports
 join_groups $placed_cells

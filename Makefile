@@ -73,7 +73,7 @@ $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/gro
 $(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/5_place.def: $(BUILD)/5_place.odb
+$(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
 
 # CLOCK TREE
 # The tree stage on repairs and reports hold at the fast corner too
@@ -97,7 +97,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/grou
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
+$(BUILD)/6_cts.def: $(BUILD)/6_cts.odb ;
 
 # ROUTING AND FILL
 route: $(BUILD)/7_route.odb
@@ -110,7 +110,8 @@ $(BUILD)/7_route.odb $(FINAL).odb: flow/corners.tcl flow/groups.tcl flow/$(LEVEL
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-$(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb
+# An empty recipe, so that make reads the files' dates again once the stage has written them
+$(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb ;
 
 # ABSTRACT AND TIMING VIEWS
 # From the final layout and its parasitics, one session per corner. The kit has one set of

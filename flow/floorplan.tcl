@@ -25,6 +25,10 @@ proc port_names {patterns} {
 }
 
 # Puts a macro's lower left corner exactly at x y, in microns, with no snapping
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc box_area {box} {
   lassign $box x0 y0 x1 y1
   expr {($x1 - $x0) * ($y1 - $y0)}
@@ -418,9 +422,16 @@ if {$level eq "fw_top"} {
   # synchroniser can stand at the pin. The south edge lies under routing channel alone.
   place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
   place_pin -pin_name rst_n -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2 - $reset_pin_offset}]] -force_to_die_boundary
+  # Each header pin stands level with its slice's pin and on the same layer, so that its wire runs
+  # straight in. Placed by the pin placer, hdr0_credit ran 3.19 ns along the edge.
   foreach s [array names slice_y] {
-    set_io_pin_constraint -region left:$slice_y($s)-[expr {$slice_y($s) + $slice_height}] -pin_names [port_names "hdr${s}_*"]
-    set_io_pin_constraint -group -order -pin_names [port_names "hdr${s}_data\[*\]"]
+    set slice [lindex [macros_named *u_slice$s] 0]
+    foreach name [port_names "hdr${s}_*"] {
+      set pin [$slice findITerm [string map [list hdr${s}_ hdr_] $name]]
+      set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+      lassign [centre [$pin getBBox]] x y
+      place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -location [list 0 [um $y]] -force_to_die_boundary
+    }
   }
   set verdicts {}
   foreach g {0 1 2 3} {

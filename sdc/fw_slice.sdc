@@ -36,17 +36,24 @@ set outside [at_mean_arrival clk]
 # The block's 3.46 ns plus 0.2 ns for the top's wire from its west pin and its later reference flop
 set header_in [get_ports {hdr_valid hdr_first hdr_data[*] hdr_len[*] hdr_port[*]}]
 set_input_delay {*}$outside -max 3.66 $header_in
-set_input_delay {*}$outside -min 0.0 $header_in
+# The top's reference flop can lead the slice's by a few ps, so the headers may arrive that much early
+set_input_delay {*}$outside -min -0.1 $header_in
 set_output_delay {*}$outside -max 3.08 [get_ports hdr_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports hdr_credit]
 
 # REQUEST AND CONFIG, EAST
-set east_in [get_ports {req_credit cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_allow rst_n}]
+set east_in [get_ports {req_credit cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_allow}]
 set east_out [get_ports {req_valid req_kind[*] req_key[*] req_swapped req_tcp_flags[*] req_action[*] req_rule[*] req_rule_hit req_len[*]}]
 set_input_delay {*}$outside -max 3.85 $east_in
 set_input_delay {*}$outside -min 0.0 $east_in
 set_output_delay {*}$outside -max 3.85 $east_out
 set_output_delay {*}$outside -min 0.0 $east_out
+
+# RESET
+# The synchronised reset comes from the top's reset tree, which spans the die and reached the south
+# slice 3.89 ns after the top's reference flop, so it gets 4.6 ns
+set_input_delay {*}$outside -max 4.6 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # SCAN CHAINS
 # The top keeps 40% of the period for its own scan ports, and its wires across the die to the

@@ -48,14 +48,15 @@ sdc = ["sdc/fw_slice.sdc"]
 vars = { MODE = "shift" }
 
 # PARTITION BUDGETS
-# The header inputs take the block's budget plus 0.2 ns for the top's wire from its west pins and its
+# The header inputs may arrive 0.1 ns early, since flat timing found them 2 to 5 ps ahead of the
+# slices' flops at the fast corner, and take the block's budget plus 0.2 ns for the top's wire from its west pins and its
 # reference flop, which flat timing found 2 to 47 ps over the block's 3.46 ns. The east ports are
 # registered on both sides of the boundary, so the period is split evenly there. Scan ports get 55%
 # of the mode's period, since the top keeps 40% for its own ports and its wires to the slices'
 # scan pins cross the die.
 [[timing.port]]
 name = "hdr*"
-input_ns = [0.0, 3.66]
+input_ns = [-0.1, 3.66]
 output_ns = [0.0, 3.08]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -66,6 +67,11 @@ input_pct = [0, 55]
 output_pct = [0, 55]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "test_mode"

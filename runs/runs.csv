@@ -24,3 +24,6 @@ top-route-4,fw_top,final,0.08,0.00,0.08,0,0,736695,routed filled and extracted; 
 top-route-5,fw_top,final,0.15,0.00,0.06,0,0,,TopMetal1 tracks 3.28 um; setup margin 0.4 ns from global routing; flow extraction
 flat-timing-2,fw_top,flat,0.148,0.00,0.047,,,,flat across both levels; every slice port group within budget in all four positions; skew 0.631 ns
 slice-signoff-2,fw_slice,signoff,1.173,0.00,0.079,0,0,486651,SIGNOFF PASS; 28 checks passed; recorded
+top-signoff-2,fw_top,signoff,-0.211,-6.06,0.067,0,0,,SIGNOFF FAIL: slack and electrical; 28 passed
+top-route-6,fw_top,final,-0.06,,0.06,0,0,,port buffers on verdict scan and reset ports; tie nets kept; slice budgets for early headers and reset
+flat-timing-3,fw_top,flat,-0.055,-0.093,0.074,,,,every slice port group within budget in all four positions; skew 0.564 ns

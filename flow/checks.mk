@@ -100,7 +100,7 @@ FLAT_SUMMARY = python3 flow/flat_summary.py --budgets $(FLAT_BUDGETS) --corners 
 flat-timing-selftest: flow/flat_summary.py tests/cases/flat_tight_clock.sdc tests/cases/flat_detour.py \
   tests/cases/flat_pending.txt
 	mkdir -p $(FLAT_SELFTEST)/short/reports
-	if $(MAKE) -s flat-timing FLAT_SDC=tests/cases/flat_tight_clock.sdc FLAT_OUT=$(FLAT_SELFTEST)/tight \
+	if $(MAKE) -s flat-timing FLAT_SDC=tests/cases/flat_tight_clock.sdc FLAT_PENDING=/dev/null FLAT_OUT=$(FLAT_SELFTEST)/tight \
 	  > $(FLAT_SELFTEST)/tight.log 2>&1; then echo "flat timing passed a clock tightened by 3 ns"; exit 1; fi
 	grep "^FAIL  fw_top setup/func/slow_1p08V_125C" $(FLAT_SELFTEST)/tight/reports/flat_timing.rpt
 	$(FLAT_SUMMARY) --pending tests/cases/flat_pending.txt --report $(FLAT_SELFTEST)/pending.rpt \

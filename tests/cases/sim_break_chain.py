@@ -59,8 +59,16 @@ def main():
         text = connect(text, flop, "SCD", pin_net(text, following, "SCD"))
         text = connect(text, following, "SCD", scan_data)
 
-    # Scan enable tied low: the flop captures its functional input while the chain shifts
+    # Scan enable tied low: the flop captures its functional input while the chain shifts. The flop
+    # must not take its chain neighbour's output as its data too, as a pipeline copy can, or the
+    # shift would not change.
     elif mode == "enable":
+        for index in range(middle, len(flops)):
+            flop = flops[index]
+            data = pin_net(text, flop, "D")
+            if data not in (pin_net(text, flop, "SCD"), pin_net(text, flops[index - 1], "Q")):
+                middle = index
+                break
         text = connect(text, flop, "SCE", "1'b0")
 
     else:

@@ -28,3 +28,4 @@ top-signoff-2,fw_top,signoff,-0.211,-6.06,0.067,0,0,,SIGNOFF FAIL: slack and ele
 top-route-6,fw_top,final,-0.06,,0.06,0,0,,port buffers on verdict scan and reset ports; tie nets kept; slice budgets for early headers and reset
 flat-timing-3,fw_top,flat,-0.055,-0.093,0.074,,,,every slice port group within budget in all four positions; skew 0.564 ns
 slice-signoff-3,fw_slice,signoff,1.147,0.00,0.075,0,0,485960,SIGNOFF PASS on the final budgets; recorded
+top-signoff-3,fw_top,signoff,-0.905,-36.26,0.063,0,0,723926,SIGNOFF OPEN: slack and electrical:port_buffers pending; 28 passed; recorded

@@ -2,32 +2,32 @@ name,figure,value
 fw_slice,bench_cycles_per_lookup,2
 fw_slice,bench_tracked_fraction,1
 fw_slice,bench_verdict_latency_cycles,23
-fw_slice,cell_area_um2,486651
+fw_slice,cell_area_um2,485960
 fw_slice,core_area_um2,957633
 fw_slice,die_area_um2,972199
 fw_slice,excepted_endpoints,0
 fw_slice,exceptions,2
-fw_slice,hold_slack_ns,0.078767
+fw_slice,hold_slack_ns,0.075355
 fw_slice,period_ns,7.69
-fw_slice,power_mw,21.4165
-fw_slice,setup_slack_ns,1.17257
-fw_slice,synth_cells,18411
+fw_slice,power_mw,21.3545
+fw_slice,setup_slack_ns,1.14726
+fw_slice,synth_cells,18253
 fw_slice,timed_endpoints,20190
-fw_slice,wire_length_um,1.40469e+06
+fw_slice,wire_length_um,1.42056e+06
 fw_top,bench_cycles_per_lookup,2
 fw_top,bench_tracked_fraction,1
 fw_top,bench_verdict_latency_cycles,23
-fw_top,cell_area_um2,721823
+fw_top,cell_area_um2,723926
 fw_top,core_area_um2,2.84864e+06
 fw_top,die_area_um2,6.99593e+06
 fw_top,die_aspect,1.19961
 fw_top,excepted_endpoints,12470
 fw_top,exceptions,4
-fw_top,hold_slack_ns,0.053008
+fw_top,hold_slack_ns,0.062505
 fw_top,max_delays_ns,7
 fw_top,period_ns,7.69
-fw_top,power_mw,179.093
-fw_top,setup_slack_ns,-0.211378
-fw_top,synth_cells,32670
+fw_top,power_mw,179.794
+fw_top,setup_slack_ns,-0.904973
+fw_top,synth_cells,32539
 fw_top,timed_endpoints,40473
-fw_top,wire_length_um,4.03067e+06
+fw_top,wire_length_um,4.18605e+06

@@ -29,3 +29,4 @@ top-route-6,fw_top,final,-0.06,,0.06,0,0,,port buffers on verdict scan and reset
 flat-timing-3,fw_top,flat,-0.055,-0.093,0.074,,,,every slice port group within budget in all four positions; skew 0.564 ns
 slice-signoff-3,fw_slice,signoff,1.147,0.00,0.075,0,0,485960,SIGNOFF PASS on the final budgets; recorded
 top-signoff-3,fw_top,signoff,-0.905,-36.26,0.063,0,0,723926,SIGNOFF OPEN: slack and electrical:port_buffers pending; 28 passed; recorded
+ci-trial-5,both,ci,,,,,,,make ci from a fresh clone of 8aaf6d9: 43 passed 0 failed in 9 min 54 s

@@ -16,6 +16,7 @@ include flow/$(LEVEL).mk
 -include tools/sim_checks.mk
 -include flow/checks.mk
 -include flow/measure.mk
+include flow/handoff.mk
 
 # FINAL LAYOUT
 # The routed, filled level: FINAL.odb, .def, .v (netlist with scan), .gds and FINAL_CORNER.spef

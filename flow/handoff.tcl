@@ -1,0 +1,87 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set handoff $::env(HANDOFF_DIR)
+set step $::env(HANDOFF_STEP)
+set_thread_count $::env(THREADS)
+
+# PARASITICS
+# This step runs in OpenROAD, because the router has no adjust_rc. The kit has one set of rules, so
+# the slow corner gets 12% more wire capacitance and the fast corner 12% less, as at sign-off.
+if {$step eq "parasitics"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_def $build/8_final.def
+
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $handoff/${level}_typ.spef
+  adjust_rc -gndc_factor 1.12 -cc_factor 1.12
+  write_spef $handoff/${level}_slow.spef
+  # adjust_rc scales the extracted values, not the last adjusted ones
+  adjust_rc -gndc_factor 0.88 -cc_factor 0.88
+  write_spef $handoff/${level}_fast.spef
+}
+
+# TIMING MODEL AND ABSTRACT
+# One corner a session, from the constraints without port drivers: with several corners loaded
+# the fast model takes the slow clock-to-output, and a driving cell counts into every arc.
+if {$step eq "model"} {
+  set corner $::env(CORNER)
+  set previous 8_final
+  set ::clock_tree_built 1
+  source flow/load.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $handoff/${level}_$corner.spef
+
+  # Drivers without loads have no wires to extract
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  foreach name [lrange [split $annotation \n] 1 end] {
+    set name [string trim $name]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      error "no net found for the unannotated driver $name"
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+      error "$name drives [llength $loads] loads but has no parasitics"
+    }
+  }
+
+  write_timing_model -library_name ${level}_$corner -cell_name $level $handoff/${level}_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$level.lef.part
+
+    # The abstract blocks TopMetal2 over the whole block as well, where the gateway must reach the
+    # supply straps, so that layer's blockage is taken out again. Signals end on TopMetal1.
+    set file [open $handoff/$level.lef.part]
+    set abstract [read $file]
+    close $file
+    set blockage {\n    LAYER TopMetal2 ;\n     RECT  0 0 [0-9.]+ [0-9.]+ ;}
+    if {[regsub -all $blockage $abstract {} abstract] != 1} {
+      error "no single TopMetal2 blockage over the block in the abstract"
+    }
+    set file [open $handoff/$level.lef w]
+    puts -nonewline $file $abstract
+    close $file
+    file delete $handoff/$level.lef.part
+  }
+}
+
+# PORT BUDGETS
+# Written before the clock tree is known, so that each delay counts from clk alone and names no pin
+# inside the block
+if {$step eq "constraints"} {
+  set previous 8_final
+  source flow/load.tcl
+  write_sdc -digits 4 $handoff/${level}_$::env(MODE).sdc
+}

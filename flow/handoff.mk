@@ -59,3 +59,104 @@ $(HANDOFF)/$(LEVEL).lef: $(HANDOFF)/$(LEVEL)_slow.lib ;
 $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_FINAL).odb flow/handoff.tcl flow/load.tcl $(HANDOFF_SDC) | $(HANDOFF)/logs
 	HANDOFF_STEP=constraints MODE=$* $(HANDOFF_ENV) \
 	$(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/constraints_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+# MODEL CHECK
+# Each corner's Liberty model of fw_top and of the slice against flat timing of its layout, on the
+# hand-off parasitics of both levels. Every session runs with one corner and the func mode.
+MODEL_CHECK = $(BUILD_ROOT)/model_check
+MODEL_LEVELS = fw_top fw_slice
+MODEL_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
+MODEL_THREADS ?= 4
+MODEL_FACTS = $(foreach l,$(MODEL_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(foreach s,layout model,$(MODEL_CHECK)/$(l)_$(c)_$(s).facts)))
+MODEL_REPORT = $(MODEL_CHECK)/model_check.rpt
+COMPARE_MODEL = python3 flow/compare_model.py
+
+STDCELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_CORNER_slow = slow_1p08V_125C
+MACRO_CORNER_typ = typ_1p20V_25C
+MACRO_CORNER_fast = fast_1p32V_m55C
+MODEL_MACROS_fw_slice = $(shell sed -n 's/^MACROS *= *//p' flow/fw_slice.mk)
+MODEL_MACROS_fw_top = $(sort $(MODEL_MACROS_fw_slice) $(shell sed -n 's/^MACROS *= *//p' flow/fw_top.mk))
+model_libs = $(STDCELL_LIB_$(2)) $(foreach m,$(MODEL_MACROS_$(1)),$(call macro_lib,$(m),$(MACRO_CORNER_$(2))))
+
+# Level, corner: the layout links both levels' netlists at the top, the slice's alone at the slice
+MODEL_NETLISTS_fw_top = $(BUILD_ROOT)/fw_slice/8_final.v $(BUILD_ROOT)/fw_top/8_final.v
+MODEL_NETLISTS_fw_slice = $(BUILD_ROOT)/fw_slice/8_final.v
+MODEL_SLICES_fw_top = $(MODEL_SLICES)
+MODEL_LIB_fw_top = $(BUILD_ROOT)/fw_top/handoff/fw_top_$(1).lib
+MODEL_LIB_fw_slice = $(BUILD_ROOT)/fw_slice/views/fw_slice_$(1).lib
+SLICE_HANDOFF = $(BUILD_ROOT)/fw_slice/handoff
+
+MODEL_ENV = THREADS=$(MODEL_THREADS) MODE=func TIMING_VIEWS=1
+
+define model_sessions
+$(MODEL_CHECK)/$(1)_$(2)_layout.facts: flow/compare_model.tcl sdc/$(1).sdc $(MODEL_NETLISTS_$(1)) \
+  $(BUILD_ROOT)/$(1)/handoff/$(1)_$(2).spef $(SLICE_HANDOFF)/fw_slice_$(2).spef | $(MODEL_CHECK)/logs
+	$(MODEL_ENV) LEVEL=$(1) TOP=$(1) CORNER=$(2) SOURCE=layout LIBS="$$(call model_libs,$(1),$(2))" SDC=sdc/$(1).sdc \
+	NETLISTS="$(MODEL_NETLISTS_$(1))" SLICES="$(MODEL_SLICES_$(1))" SPEF=$(BUILD_ROOT)/$(1)/handoff/$(1)_$(2).spef \
+	SLICE_SPEF=$(SLICE_HANDOFF)/fw_slice_$(2).spef FACTS=$$@ \
+	$(PNR_RUN) flow/compare_model.tcl > $(MODEL_CHECK)/logs/$(1)_$(2)_layout.log 2>&1 || \
+	{ tail -n 20 $(MODEL_CHECK)/logs/$(1)_$(2)_layout.log; exit 1; }
+
+$(MODEL_CHECK)/$(1)_$(2)_model.facts: flow/compare_model.tcl sdc/$(1).sdc $(call MODEL_LIB_$(1),$(2)) \
+  $(MODEL_CHECK)/$(1)_model.v | $(MODEL_CHECK)/logs
+	$(call model_session,$(1),$(2),$(call MODEL_LIB_$(1),$(2)),$(MODEL_CHECK)/$(1)_$(2)_model.facts)
+endef
+
+# Level, corner, Liberty model, facts file
+model_session = $(MODEL_ENV) LEVEL=$(1) TOP=$(1)_model CORNER=$(2) SOURCE=model LIBS="$(3)" SDC=sdc/$(1).sdc \
+  NETLISTS=$(MODEL_CHECK)/$(1)_model.v SLICES= SPEF= SLICE_SPEF= FACTS=$(4) \
+  $(PNR_RUN) flow/compare_model.tcl > $(4:.facts=.log) 2>&1 || { tail -n 20 $(4:.facts=.log); exit 1; }
+
+$(foreach l,$(MODEL_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call model_sessions,$(l),$(c)))))
+
+$(MODEL_CHECK)/%_model.v: $(BUILD_ROOT)/%/8_final.v flow/compare_model.py | $(MODEL_CHECK)/logs
+	$(COMPARE_MODEL) wrapper --netlist $< --module $* --out $@
+
+$(MODEL_CHECK)/logs $(MODEL_CHECK)/selftest:
+	mkdir -p $@
+
+# The views and parasitics of both levels come first, each made by its own level's rules
+.PHONY: model-check model-check-report model-check-selftest
+model-check:
+	$(MAKE) handoff LEVEL=fw_top
+	$(MAKE) views handoff-parasitics LEVEL=fw_slice
+	$(MAKE) model-check-report
+
+model-check-report: $(MODEL_FACTS) flow/compare_model.py
+	$(COMPARE_MODEL) compare --report $(MODEL_REPORT) $(MODEL_FACTS)
+
+# SELF-TEST
+# The check must fail on a model of fw_top with one setup arc moved by 1 ns, and on facts files that
+# are cut short, hold a line it can't read, or are missing
+MODEL_SELFTEST = $(MODEL_CHECK)/selftest
+MODEL_LAYOUT_SLOW = $(MODEL_CHECK)/fw_top_slow_layout.facts
+
+model-check-selftest: tests/cases/model_arc.sed $(MODEL_LAYOUT_SLOW) $(MODEL_CHECK)/fw_top_slow_model.facts \
+  $(MODEL_CHECK)/fw_top_model.v $(call MODEL_LIB_fw_top,slow) | $(MODEL_SELFTEST)
+	rm -f $(MODEL_SELFTEST)/*
+	sed -f tests/cases/model_arc.sed $(call MODEL_LIB_fw_top,slow) > $(MODEL_SELFTEST)/fw_top_slow.lib
+	if cmp -s $(MODEL_SELFTEST)/fw_top_slow.lib $(call MODEL_LIB_fw_top,slow); then \
+	  echo "the sed script changed nothing in the model"; exit 1; fi
+	$(call model_session,fw_top,slow,$(MODEL_SELFTEST)/fw_top_slow.lib,$(MODEL_SELFTEST)/fw_top_slow_model.facts)
+	if $(COMPARE_MODEL) compare --report $(MODEL_SELFTEST)/arc.rpt $(MODEL_LAYOUT_SLOW) \
+	  $(MODEL_SELFTEST)/fw_top_slow_model.facts > /dev/null; then echo "the check passed a model with one arc moved"; exit 1; fi
+	grep "^FAIL  fw_top slow hdr2_valid setup rise: model" $(MODEL_SELFTEST)/arc.rpt
+	$(COMPARE_MODEL) compare --report $(MODEL_SELFTEST)/clean.rpt $(MODEL_LAYOUT_SLOW) \
+	  $(MODEL_CHECK)/fw_top_slow_model.facts > /dev/null || true
+	if grep "hdr2_valid setup rise" $(MODEL_SELFTEST)/clean.rpt; then \
+	  echo "the arc that the self-test moves fails on the model as written"; exit 1; fi
+	head -n 30 $(MODEL_LAYOUT_SLOW) > $(MODEL_SELFTEST)/cut.facts
+	if $(COMPARE_MODEL) compare --report $(MODEL_SELFTEST)/cut.rpt $(MODEL_SELFTEST)/cut.facts \
+	  $(MODEL_SELFTEST)/fw_top_slow_model.facts > /dev/null; then echo "the check passed a facts file cut short"; exit 1; fi
+	grep "^FAIL  .*cut.facts: cut short" $(MODEL_SELFTEST)/cut.rpt
+	sed '5s/.*/output hdr0_credit 2.1 two 1.9 1.8/' $(MODEL_LAYOUT_SLOW) > $(MODEL_SELFTEST)/unparsed.facts
+	if $(COMPARE_MODEL) compare --report $(MODEL_SELFTEST)/unparsed.rpt $(MODEL_SELFTEST)/unparsed.facts \
+	  $(MODEL_SELFTEST)/fw_top_slow_model.facts > /dev/null; then echo "the check passed an unparsed line"; exit 1; fi
+	grep "^FAIL  .*unparsed.facts:5: unparsed line" $(MODEL_SELFTEST)/unparsed.rpt
+	if $(COMPARE_MODEL) compare --report $(MODEL_SELFTEST)/missing.rpt $(MODEL_SELFTEST)/none.facts \
+	  $(MODEL_SELFTEST)/fw_top_slow_model.facts > /dev/null; then echo "the check passed a missing file"; exit 1; fi
+	grep "^FAIL  .*none.facts: No such file" $(MODEL_SELFTEST)/missing.rpt
+	@echo "model check self-test: 4 passed, 0 failed"

@@ -160,3 +160,44 @@ model-check-selftest: tests/cases/model_arc.sed $(MODEL_LAYOUT_SLOW) $(MODEL_CHE
 	  $(MODEL_SELFTEST)/fw_top_slow_model.facts > /dev/null; then echo "the check passed a missing file"; exit 1; fi
 	grep "^FAIL  .*none.facts: No such file" $(MODEL_SELFTEST)/missing.rpt
 	@echo "model check self-test: 4 passed, 0 failed"
+
+# PIN PLAN
+# The committed plan is generated from the top's final layout, and the check holds the layout to it
+PIN_PLAN = doc/pin_plan.rst
+PIN_PLAN_DEF = $(BUILD_ROOT)/fw_top/8_final.def
+PIN_PLAN_RUN = python3 flow/pin_plan.py
+PIN_PLAN_SELFTEST = $(BUILD_ROOT)/pin_plan_selftest
+
+.PHONY: pin-plan pin-plan-check pin-plan-selftest
+pin-plan: flow/pin_plan.py
+	$(PIN_PLAN_RUN) write --def $(PIN_PLAN_DEF) --plan $(PIN_PLAN) --source BUILD_ROOT/fw_top/8_final.def
+
+pin-plan-check: flow/pin_plan.py
+	$(PIN_PLAN_RUN) check --def $(PIN_PLAN_DEF) --plan $(PIN_PLAN)
+
+# SELF-TEST
+# The layout's pins alone pass against the plan. The check must fail on them with one pin moved and
+# one on another layer, on a plan with an unreadable row or a row left out, and without a layout.
+pin_plan_case = if $(PIN_PLAN_RUN) check --def $(1) --plan $(2) > $(PIN_PLAN_SELFTEST)/$(3).txt 2>&1; then \
+  cat $(PIN_PLAN_SELFTEST)/$(3).txt; echo "the pin plan check passed case $(3)"; exit 1; fi
+
+pin-plan-selftest: flow/pin_plan.py tests/cases/pin_plan_move.sed tests/cases/pin_plan_row.sed tests/cases/pin_plan_drop.sed
+	rm -rf $(PIN_PLAN_SELFTEST)
+	mkdir -p $(PIN_PLAN_SELFTEST)
+	test -f $(PIN_PLAN_DEF) || { echo "FAIL  $(PIN_PLAN_DEF) is missing"; exit 1; }
+	sed -n -e '/^UNITS /p' -e '/^DIEAREA /p' -e '/^PINS /,/^END PINS/p' $(PIN_PLAN_DEF) > $(PIN_PLAN_SELFTEST)/pins.def
+	$(PIN_PLAN_RUN) check --def $(PIN_PLAN_SELFTEST)/pins.def --plan $(PIN_PLAN)
+	sed -f tests/cases/pin_plan_move.sed $(PIN_PLAN_SELFTEST)/pins.def > $(PIN_PLAN_SELFTEST)/moved.def
+	$(call pin_plan_case,$(PIN_PLAN_SELFTEST)/moved.def,$(PIN_PLAN),moved)
+	grep "^FAIL  vrd2_valid: output east Metal3 at 1000.000 um in the layout" $(PIN_PLAN_SELFTEST)/moved.txt
+	grep "^FAIL  clk: input east Metal4 at" $(PIN_PLAN_SELFTEST)/moved.txt
+	test $$(grep -c "^FAIL" $(PIN_PLAN_SELFTEST)/moved.txt) -eq 2
+	sed -f tests/cases/pin_plan_row.sed $(PIN_PLAN) > $(PIN_PLAN_SELFTEST)/row.rst
+	$(call pin_plan_case,$(PIN_PLAN_SELFTEST)/pins.def,$(PIN_PLAN_SELFTEST)/row.rst,row)
+	grep "^FAIL  .*row.rst:[0-9]*: unparsed row" $(PIN_PLAN_SELFTEST)/row.txt
+	sed -f tests/cases/pin_plan_drop.sed $(PIN_PLAN) > $(PIN_PLAN_SELFTEST)/drop.rst
+	$(call pin_plan_case,$(PIN_PLAN_SELFTEST)/pins.def,$(PIN_PLAN_SELFTEST)/drop.rst,drop)
+	grep "^FAIL  rst_n: in the layout, not in the plan" $(PIN_PLAN_SELFTEST)/drop.txt
+	$(call pin_plan_case,$(PIN_PLAN_SELFTEST)/none.def,$(PIN_PLAN),missing)
+	grep "^FAIL  .*none.def: No such file" $(PIN_PLAN_SELFTEST)/missing.txt
+	@echo "pin plan self-test: 4 passed, 0 failed"

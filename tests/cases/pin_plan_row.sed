@@ -1,0 +1,1 @@
+/^vrd1_rule\[/s/ to / until /

@@ -55,7 +55,7 @@ def read_facts(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
-    facts = {"ports": {}}
+    facts = {"ports": {}, "clock": {}}
     ended = False
     for index, line in enumerate(lines, 1):
         words = line.split()
@@ -68,6 +68,8 @@ def read_facts(path):
                 facts["period"] = float(words[1])
             elif len(words) == 6 and words[0] in FIGURES:
                 facts["ports"][words[1]] = (words[0], [number(word) for word in words[2:]])
+            elif len(words) == 4 and words[0] == "clock":
+                facts["clock"][words[1]] = (float(words[2]), float(words[3]))
             elif words == ["end"]:
                 ended = True
             else:
@@ -177,6 +179,7 @@ def main():
         sessions[key] = facts
 
     summary = []
+    clocks = []
     for level, corner in sorted({key[:2] for key in sessions}):
         flat = sessions.get((level, corner, "layout"))
         model = sessions.get((level, corner, "model"))
@@ -191,10 +194,16 @@ def main():
                            f"{where} ({flat_figure:.3f} ns in the layout)")
         lines.append(f"{'FAIL' if count else 'PASS'}  {level} {corner}: {count} figures out of tolerance, "
                      f"{untimed} untimed in both")
+        if flat["clock"]:
+            low = min(value[0] for value in flat["clock"].values())
+            high = max(value[1] for value in flat["clock"].values())
+            clocks.append(f"{level:<9} {corner:<5} {len(flat['clock']):>5}  {low:8.3f} {high:8.3f} {high - low:8.3f}")
 
     report = [f"Liberty model against flat timing of the layout, tolerance the larger of "
               f"{arguments.tolerance_ps:g} ps and {arguments.tolerance_pct:g}%", "",
-              "Level     Corner Figure                 Largest difference (model less layout)"] + summary + [""] + lines
+              "Level     Corner Figure                 Largest difference (model less layout)"] + summary + [
+              "", "Clock at the registers behind the ports in the layout, midway between early and late (ns)",
+              "Level     Corner Ports  Earliest   Latest   Spread"] + clocks + [""] + lines
     report.append(f"model check: {'FAIL' if failed else 'PASS'} ({failed} failures)")
     with open(arguments.report, "w") as file:
         file.write("\n".join(report) + "\n")

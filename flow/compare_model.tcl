@@ -87,6 +87,28 @@ foreach port [get_ports *] {
     set properties {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}
   }
   puts $facts "[get_property $port direction] $name [lmap property $properties {get_property $port $property}]"
+
+  # Clock at the register on the port's worst path, midway between early and late. The fanout walk
+  # stops at the slices' pins, so the register is taken from the path.
+  if {$::env(SOURCE) ne "layout"} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set ends [lmap end [find_timing_paths -from $port -path_delay max] {$end pin}]
+  } else {
+    set ends [lmap end [find_timing_paths -to $port -path_delay max] {$end startpoint}]
+  }
+  set registers {}
+  foreach end $ends {
+    lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"]
+  }
+  set arrivals {}
+  foreach pin $registers {
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  if {[llength $arrivals]} {
+    puts $facts "clock $name [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]"
+  }
 }
 puts $facts "end"
 close $facts

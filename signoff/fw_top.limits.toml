@@ -58,7 +58,7 @@ max = 24
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6996000
 
 [[goal]]
 figure = "die_aspect"

@@ -24,7 +24,8 @@ read_sdc $::env(SDC)
 if {$previous ne "5_place"} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
+set_corner_rc [list slow [dict get $wire_scale slow] fast [dict get $wire_scale fast]]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers
 file mkdir $build/reports

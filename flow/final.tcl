@@ -1,4 +1,4 @@
-set previous 7_route
+set previous 7_eco
 source flow/corners.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -10,10 +10,14 @@ check_placement
 detailed_route -check_only -output_drc $build/reports/8_final_drc.rpt
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners' files hold the same parasitics
+# The kit has one set of nominal extraction rules. The corners' files scale its capacitance by the
+# SPEF's capacitance unit, as sign-off does, and the timing below reads them.
 extract_parasitics -for_timing -ext_model_file $rules
+write_spef $build/8_final_typ.spef
 foreach corner {slow fast} {
-  write_spef $build/8_final_$corner.spef
+  exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $wire_scale $corner] PF/" $build/8_final_typ.spef \
+    > $build/8_final_$corner.spef
+  read_spef -corner $corner $build/8_final_$corner.spef
 }
 
 # TIMING

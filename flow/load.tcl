@@ -22,5 +22,6 @@ if {[info exists previous]} {
 
 # CONSTRAINTS AND PARASITICS
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
+set_corner_rc [list {} [dict get $wire_scale slow]]
 set_dont_use $::env(DONT_USE)

@@ -19,7 +19,7 @@ include flow/$(LEVEL).mk
 include flow/handoff.mk
 
 # FINAL LAYOUT
-# The routed, filled level: FINAL.odb, .def, .v (netlist with scan), .gds and FINAL_CORNER.spef
+# The routed, filled level: FINAL.odb, .def, .v (netlist with scan), .gds and FINAL_CORNER.spef (typ, slow, fast)
 FINAL = $(BUILD)/8_final
 
 # LIBRARIES
@@ -44,7 +44,7 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route final gds final-image views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route eco final gds final-image views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
@@ -59,8 +59,11 @@ $(BUILD)/logs:
 	mkdir -p $@
 
 # SYNTHESIS
-$(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW) | $(BUILD)/logs
+# A hardened block enters as a black box without its timing views, so that a new layout of the block
+# gives the level above the same netlist
+$(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) | $(BUILD)/logs
 	TOP=$(LEVEL) OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" \
+	LIBS="$(filter-out $(BLOCK_LIBS_SLOW),$(LIBS_slow))" \
 	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -71,7 +74,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl
 
-$(BUILD)/%.odb: flow/load.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
+$(BUILD)/%.odb: flow/load.tcl flow/rc.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
@@ -93,7 +96,7 @@ $(FINAL).gds: $(FINAL).def flow/gds.py $(BLOCK_GDS)
 CTS_LIBS_slow = $(LIBS_slow)
 CTS_LIBS_fast = $(LIBS_fast)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
   $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -102,27 +105,29 @@ $(BUILD)/6_cts.def: $(BUILD)/6_cts.odb ;
 
 # ROUTING AND FILL
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(FINAL).odb
 
+# The ECO stage restarts from the routed database and repairs what misses on each corner's own wires
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
-$(FINAL).odb: $(BUILD)/7_route.odb flow/final.tcl
-$(BUILD)/7_route.odb $(FINAL).odb: flow/corners.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
+$(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl
+$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corners.tcl flow/rc.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # An empty recipe, so that make reads the files' dates again once the stage has written them
-$(FINAL).def $(FINAL).v $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb ;
+$(FINAL).def $(FINAL).v $(FINAL)_typ.spef $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb ;
 
 # ABSTRACT AND TIMING VIEWS
-# From the final layout and its parasitics, one session per corner. The kit has one set of
-# extraction rules, so every corner reads the same parasitics., from the constraints without port drivers, since a session with several
-# corners gives every view the slow clock-to-output
+# From the final layout and the corner's parasitics, one session per corner, since a session with
+# several corners gives every view the slow clock-to-output
 VIEWS = $(BUILD)/views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typ.lib $(VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
-$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(FINAL)_slow.spef flow/views.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(FINAL)_%.spef flow/views.tcl
 	mkdir -p $(VIEWS)
 	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -175,7 +175,12 @@ report_worst_slack -min
 # repair, the delay cells stood beside the drivers in the band, one net for each way, and each crossed
 # the macro rows on its own, which took the top's global route from no overflow to 4,100 tracks.
 # Each such pin gets one delay cell under it instead, in the first row past the halo, which is kept.
-set macro_hold_cells 0
+# The cell is the smallest of macro_hold_cells that meets the hold margin at the fast corner. A pin
+# with less setup slack than macro_hold_setup_room at the slow corner gets none, and is left to hold
+# repair, which pads its short paths only: a 0.67 ns cell on the bucket SRAM's address once sat on
+# the worst setup path.
+set report [open $build/reports/6_cts_macro_hold.rpt w]
+set macro_hold_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
@@ -187,7 +192,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set name "[$inst getName]/[[$pin getMTerm] getName]"
     set sta_pin [get_pins $name]
-    if {[get_property $sta_pin slack_min] >= $hold_margin} {
+    set hold [get_property $sta_pin slack_min]
+    if {$hold >= $hold_margin} {
+      continue
+    }
+    set setup [get_property $sta_pin slack_max]
+    if {$setup < $macro_hold_setup_room} {
+      puts $report [format "%-44s hold %7.3f setup %7.3f  left to hold repair" $name $hold $setup]
       continue
     }
     lassign [centre [$pin getBBox]] x y
@@ -196,12 +207,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     } else {
       set y [expr {[$macro_box yMax] + [ord::microns_to_dbu 13.78]}]
     }
-    insert_buffer -buffer_cell $macro_hold_cell -load_pins $sta_pin -buffer_name macro_hold -net_name macro_hold \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr macro_hold_cells
+    set cell [insert_buffer -buffer_cell [lindex $macro_hold_cells 0] -load_pins $sta_pin -buffer_name macro_hold \
+      -net_name macro_hold -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    foreach master [lrange $macro_hold_cells 1 end] {
+      if {[get_property $sta_pin slack_min] >= $hold_margin} {
+        break
+      }
+      replace_cell $cell $master
+    }
+    puts $report [format "%-44s hold %7.3f setup %7.3f  %s: hold %7.3f setup %7.3f" $name $hold $setup \
+      [get_property [get_lib_cells -of_objects $cell] name] [get_property $sta_pin slack_min] [get_property $sta_pin slack_max]]
+    incr macro_hold_count
   }
 }
-puts "delay cells at macro pins: $macro_hold_cells"
+close $report
+puts "delay cells at macro pins: $macro_hold_count"
 
 # Setup repair would take them out again as buffers that only cost time
 foreach inst [[ord::get_db_block] getInsts] {

@@ -301,6 +301,14 @@ if {$level eq "fw_top"} {
     place_macro_at $inst $slice_x $slice_y($s) R0
   }
 
+  # WEST PORT ROWS
+  # The rows west of the slices hold the header ports' buffers alone
+  set west [odb::dbRegion_create [ord::get_db_block] port_rows]
+  $west setRegionType EXCLUSIVE
+  odb::dbBox_create $west [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
+    [ord::microns_to_dbu [expr {$slice_x - $port_row_gap}]] [ord::microns_to_dbu $core_y1]
+  odb::dbGroup_create $west port_rows
+
   # MACRO COLUMN
   # Each way's key macro (pins down) faces its state macro (pins up) across the way's channel.
   # Ways 0 and 1 stack down from the north edge, ways 3 and 2 up from the south edge, and the
@@ -444,6 +452,32 @@ if {$level eq "fw_top"} {
 
 # ROWS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The slices' halo leaves only slivers of rows in the west margin, so its rows are laid again up to
+# port_row_gap from the slices, with the orientation of the other rows at each height
+if {$level eq "fw_top"} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x0 [ord::microns_to_dbu $core_x0]
+  set x1 [ord::microns_to_dbu [expr {$slice_x - $port_row_gap}]]
+  set sites [expr {($x1 - $x0) / [$site getWidth]}]
+  set orients [dict create]
+  set taken [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set orients [$box yMin] [$row getOrient]
+    if {[$box xMin] == $x0 && [$box xMax] >= $x1} {
+      dict set taken [$box yMin] 1
+    } elseif {[$box xMin] == $x0} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach y [lsort -integer [dict keys $orients]] {
+    if {![dict exists $taken $y]} {
+      odb::dbRow_create $block port_row_$y $site $x0 $y [dict get $orients $y] HORIZONTAL $sites [$site getWidth]
+    }
+  }
+}
 place_pins -hor_layers $pin_layers -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 report_design_area

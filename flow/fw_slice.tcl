@@ -32,11 +32,12 @@ set setup_margin 0.0
 set port_buffers 1
 set direct_nets {}
 set buffered_ports {}
+set closed_groups {}
+set block_pin_buffers {}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {}
 # Synchroniser flops placed at the reset port
-set reset_port rst_n
-set reset_sync_cells {}
+set port_registers {}
 set read_macros {}
 
 # CHECKS
@@ -59,8 +60,10 @@ set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
 set clock_hang_reach 250.0
 set block_insertion {}
 set hold_margin 0.1
-# Delay cell put under each macro input that misses hold after the tree
-set macro_hold_cell sg13g2_dlygate4sd3_1
+# Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
+# that a pin needs to take one
+set macro_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set macro_hold_setup_room 1.0
 
 # ROUTING
 # Capacity taken off each layer in global routing, as layer and share
@@ -70,6 +73,11 @@ set antenna_margin 10
 set routed_hold_margin 0.05
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on
 set routed_setup_margin 0.2
+# Setup and hold slack that the ECO stage keeps in hand on each corner's own wires
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+# Percent of area that 1% of the period is worth in the ECO, where the core has room
+set eco_area_per_period 10
 set routed_electrical_margin 20
 # Tie nets kept through repair on extracted wires
 set keep_tie_nets 0

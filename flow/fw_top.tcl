@@ -5,10 +5,13 @@ set die_height 2896.96
 set core_margin_x 2.88
 set core_margin_y 3.78
 set macro_halo 10.0
-set slice_x 10.0
+# The west margin holds a column of rows for the header ports' buffers, up to port_row_gap from the
+# slices, and the spine gives up the width that it takes
+set slice_x 14.0
+set port_row_gap 1.0
 set slice_margin 20.0
 set slice_channel 30.0
-set spine_width 180.0
+set spine_width 176.0
 set least_way_channel 90.0
 
 # Cell regions: the queue boxes span the slices' east pins, and all open area is sized for 62%
@@ -27,7 +30,9 @@ set pin_spacing_tracks 2
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6
-set strap_offset 13.6
+# The first pair of TopMetal1 straps lands on the rows of the west margin, so each pair stands close
+set strap_offset 1.62
+set strap_spacing 1.8
 set top_strap_width 5.0
 set top_strap_pitch 75.6
 set top_strap_offset 30.0
@@ -44,17 +49,23 @@ set routing_layers Metal2-TopMetal1
 set place_density 0.70
 set setup_margin 0.1
 
-# The header ports lead straight to the slices' pins, whose own buffers stand 10 um inside, and the
-# strip beside them has no rows
+# Every port that switches gets a buffer of its own beside its pin
 set port_buffers 0
-set direct_nets {hdr*}
-set buffered_ports {vrd* scan_in* scan_out* rst_n}
+set direct_nets {}
+set buffered_ports {hdr* vrd* scan_in* scan_out* rst_n}
 set port_buffer_cell sg13g2_buf_4
+# Block outputs that get a port buffer beside their pin
+set block_pin_buffers {u_slice*/hdr_credit}
 # Root of the asynchronous reset tree, kept as electrical repair builds it
 set reset_root {u_reset_sync.stage2}
-# Synchroniser flops placed at the reset port
-set reset_port rst_n
-set reset_sync_cells {u_reset_sync.stage*}
+# Registers placed at their ports, by patterns of database names, which escape brackets
+set port_registers {
+  rst_n {u_reset_sync.stage*}
+  hdr0_credit {{credit_q?\[0?\]*}}
+  hdr1_credit {{credit_q?\[1?\]*}}
+  hdr2_credit {{credit_q?\[2?\]*}}
+  hdr3_credit {{credit_q?\[3?\]*}}
+}
 set read_macros {*u_way*_* *u_bucket*}
 # Each fenced region's share of the scan enable and the reset gets this buffer
 set group_feed_buffer sg13g2_buf_4
@@ -62,6 +73,8 @@ set group_feed_buffer sg13g2_buf_4
 # A cell that placement or repair adds joins a fenced region this near, which takes in the tie cells
 # at the macro pins across the halo and the first row
 set group_reach 15.0
+# Groups whose rows hold the port buffers alone
+set closed_groups {port_rows}
 
 # CHECKS
 set utilisation_tolerance 0.02
@@ -81,8 +94,10 @@ set clock_max_skew 0.2
 set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.35}
 set clock_hang_reach 250.0
 set hold_margin 0.1
-# Delay cell put under each macro input that misses hold after the tree
-set macro_hold_cell sg13g2_dlygate4sd3_1
+# Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
+# that a pin needs to take one
+set macro_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set macro_hold_setup_room 1.0
 # Mean insertion of the slice's own tree at each corner (run slice-cts-1), added at its clock pins
 # for the flat figures
 set block_insertion {fw_slice {slow 1.289 fast 0.592}}
@@ -95,6 +110,11 @@ set antenna_margin 10
 set routed_hold_margin 0.05
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on
 set routed_setup_margin 0.4
+# Setup and hold slack that the ECO stage keeps in hand on each corner's own wires
+set eco_setup_margin 0.1
+set eco_hold_margin 0.03
+# Percent of area that 1% of the period is worth in the ECO, where the core has room
+set eco_area_per_period 10
 set routed_electrical_margin 20
 # Tie nets kept through repair on extracted wires
 set keep_tie_nets 1

@@ -1,7 +1,7 @@
 # Cells that placement and repair add have no group, so one that stands in or beside a fenced region,
 # such as a buffer in a way channel or a tie cell at a macro pin, would be legalised outside it, in
 # the nearest open row, which for a way channel is the band. Each new cell joins the group of the
-# nearest region within group_reach.
+# nearest region within group_reach, unless that region's group is listed in closed_groups.
 proc join_groups {known} {
   set regions [[ord::get_db_block] getRegions]
   if {![llength $regions]} {
@@ -28,6 +28,9 @@ proc join_groups {known} {
     set nearest NULL
     set least $reach
     foreach region $regions {
+      if {[[lindex [$region getGroups] 0] getName] in $::closed_groups} {
+        continue
+      }
       foreach box [$region getBoundaries] {
         set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
         if {$distance <= $least} {
@@ -71,4 +74,20 @@ proc connected_group {inst} {
     }
   }
   return $found
+}
+
+# Tie cells' nets stay as they are through repair on extracted wires, where keep_tie_nets is set
+proc keep_tie_nets {} {
+  if {!$::keep_tie_nets} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set_dont_touch [get_nets [[$pin getNet] getName]]
+        }
+      }
+    }
+  }
 }

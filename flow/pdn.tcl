@@ -37,7 +37,8 @@ if {$level eq "fw_top"} {
   # Metal1 rails, so upright TopMetal1 straps over the top's own rows join the two.
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+    -spacing $strap_spacing
   add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

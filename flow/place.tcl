@@ -73,39 +73,55 @@ if {[llength [[ord::get_db_block] getGroups]]} {
   }
 }
 
-# RESET SYNCHRONISER
-# Its flops stand in the open row nearest the reset port and stay there, in the fenced region that
-# holds that row if there is one. Left to global placement they sat 1.1 mm inside, and the port's
-# slew repair became a chain of 40 buffers that missed the bound on the reset's arrival by 3.7 ns
-# once the tree was built.
+# REGISTERS AT PORTS
+# The reset synchroniser and the header credit registers stand in the open row nearest their port and
+# stay there, in the fenced region that holds that row if there is one. Left to global placement the
+# synchroniser sat 1.1 mm inside, and the port's slew repair became a chain of 40 buffers that missed
+# the bound on the reset's arrival by 3.7 ns once the tree was built. The credit registers went to the
+# spine, 1.4 mm from the slices' credit pins and the credit ports on the west edge.
 proc inside {box x y} {
   expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
 }
 
-if {[llength $reset_sync_cells]} {
+proc place_at_port {port patterns} {
   set block [ord::get_db_block]
-  set pin_box [[lindex [[$block findBTerm $reset_port] getBPins] 0] getBBox]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set sync_cells {}
+  set cells {}
   set width 0
   foreach inst [$block getInsts] {
-    foreach pattern $reset_sync_cells {
+    foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        lappend sync_cells $inst
+        lappend cells $inst
         incr width [[$inst getMaster] getWidth]
       }
     }
   }
 
-  # Rows by distance from the port, each tried at the port's x
+  # Rows wide enough, by distance from the port, each tried at the port's x
+  set closed {}
+  foreach name $::closed_groups {
+    lappend closed {*}[[[$block findGroup $name] getRegion] getBoundaries]
+  }
   set candidates {}
   foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
     set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
-    set site [[$row getSite] getWidth]
-    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
     set y [$box yMin]
+    foreach closed_box $closed {
+      if {[inside $closed_box $x $y]} {
+        set x [$closed_box xMax]
+      }
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+    if {$x + $width > [$box xMax]} {
+      continue
+    }
     lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y [$row getOrient]]
   }
   set chosen {}
@@ -115,6 +131,11 @@ if {[llength $reset_sync_cells]} {
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
       if {![$blockage isSoft] && ([inside $box $x $y] || [inside $box [expr {$x + $width - 1}] $y])} {
+        set blocked 1
+      }
+    }
+    foreach box $closed {
+      if {[inside $box $x $y] || [inside $box [expr {$x + $width - 1}] $y]} {
         set blocked 1
       }
     }
@@ -132,7 +153,7 @@ if {[llength $reset_sync_cells]} {
       }
     }
   }
-  foreach inst $sync_cells {
+  foreach inst $cells {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -141,7 +162,11 @@ if {[llength $reset_sync_cells]} {
     }
     incr x [[$inst getMaster] getWidth]
   }
-  puts [format "reset synchroniser placed %.1f um from its port" [ord::dbu_to_microns $distance]]
+  puts [format "%s: %d cells placed %.1f um from the port" $port [llength $cells] [ord::dbu_to_microns $distance]]
+}
+
+foreach {port patterns} $port_registers {
+  place_at_port $port $patterns
 }
 
 # GLOBAL PLACEMENT
@@ -230,13 +255,51 @@ if {$port_buffers} {
   buffer_ports
 }
 
-# At the top the header ports stay wired to the slices, and every other port that switches gets a
-# buffer of its own
+# The buffer stays through repair, which otherwise took the reset port's buffer out again, and joins
+# the closed group whose rows hold its place, since these take port buffers alone
+proc keep_in_closed_rows {buffer x y} {
+  set_dont_touch $buffer
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  foreach name $::closed_groups {
+    set group [[ord::get_db_block] findGroup $name]
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# Each buffer starts at its pin, just inside the core
+set core [[ord::get_db_block] getCoreArea]
 foreach pattern $buffered_ports {
   foreach port [get_ports $pattern] {
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
-      -buffer_name port_buffer -net_name port_net
+    set pin [lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0]
+    set box [$pin getBBox]
+    set inside [ord::microns_to_dbu 2.0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
+    # An output's buffer drives the port alone, since the register behind it may have loads inside
+    if {[get_property $port direction] eq "output"} {
+      set wire [list -load_pins $port]
+    } else {
+      set wire [list -net [get_nets -of_objects $port]]
+    }
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell {*}$wire -buffer_name port_buffer -net_name port_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    keep_in_closed_rows $buffer $x $y
   }
+}
+
+# A block's outputs that face the closed rows get a buffer there too, since the slices' credit
+# outputs otherwise drove 0.46 pF of wire to their registers in the spine
+foreach pin [expr {[llength $block_pin_buffers] ? [get_pins $block_pin_buffers] : {}}] {
+  set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+  set x [expr {[$core xMin] + [ord::microns_to_dbu 2.0]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $pin] \
+    -buffer_name block_buffer -net_name block_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  keep_in_closed_rows $buffer $x $y
 }
 estimate_parasitics -placement
 repair_design -case_ports

@@ -44,15 +44,7 @@ finish_route
 # Each round routes its changes again and is undone if it loses. At the top tie nets are kept, since
 # this repair split the ties of two SRAM test pins and legalised the new ones in the band, 1,070 um
 # from their pins, where their slew broke the pins' limit.
-foreach inst [$block getInsts] {
-  if {$keep_tie_nets && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-        set_dont_touch [get_nets [[$pin getNet] getName]]
-      }
-    }
-  }
-}
+keep_tie_nets
 set rules $platform/rcx_patterns.rules
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args "-ext_model_file $rules" \

@@ -30,3 +30,5 @@ flat-timing-3,fw_top,flat,-0.055,-0.093,0.074,,,,every slice port group within b
 slice-signoff-3,fw_slice,signoff,1.147,0.00,0.075,0,0,485960,SIGNOFF PASS on the final budgets; recorded
 top-signoff-3,fw_top,signoff,-0.905,-36.26,0.063,0,0,723926,SIGNOFF OPEN: slack and electrical:port_buffers pending; 28 passed; recorded
 ci-trial-5,both,ci,,,,,,,make ci from a fresh clone of 8aaf6d9: 43 passed 0 failed in 9 min 54 s
+handoff-1,fw_top,handoff,,,,,,,views of the layout of top-route-6: GDS; abstract; netlist; models and sign-off parasitics at three corners; budgets of both modes; model check FAIL (largest error -143 ps clock-to-output at slow) from the slice views; 6 ps with per-corner slice views
+handoff-1,fw_slice,model-check,,,,,,,views of slice-signoff-3 against flat timing on sign-off parasitics: FAIL (largest error -171 ps clock-to-output at slow); under 1 ps with views written from the same parasitics

@@ -273,13 +273,17 @@ Slice, clock to  -170.6 ps    -62.0 ps     -31.1 ps     ``handoff-1``
 output
 ================ ============ ============ ============ ============
 
-The slice's views were written from the flow's own extraction at nominal
-wire capacitance for every corner, where sign-off extracts differently and
-scales it by corner. With slice views written from the hand-off parasitics,
-the top's models came within 6 ps of flat timing at every corner, and the
-slice's within 1 ps (run ``handoff-1``). Until the slice's views are written
-per corner, the gateway should read the models as optimistic by up to 70 ps
-in setup and hold and 170 ps in clock-to-output.
+In that build the slice's views were written from the flow's own extraction
+at nominal wire capacitance for every corner, while sign-off extracts with
+another engine and scales the capacitance by corner. The flow now writes
+them per corner from its own extraction, and the next run of the check
+judges that. With slice views written from the hand-off parasitics, the
+top's models came within 6 ps of flat timing at every corner, and the
+slice's within 1 ps (run ``handoff-1``).
+
+Until the check passes, the models' clock-to-output arcs are up to 170 ps
+short and their input holds up to 70 ps short, which is optimistic for the
+gateway. Their input setups are up to 70 ps long.
 
 What rests on the SRAMs' models:
 

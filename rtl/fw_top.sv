@@ -383,6 +383,8 @@ module fw_top (
   logic [3:0]  top_register;
   logic [63:0] config_data;
   logic [9:0]  flow_time;
+  logic        flow_step;
+  logic        timeout_write;
   logic [13:0] bucket_time;
   logic [8:0]  timeout_long;
   logic [8:0]  timeout_short;
@@ -478,6 +480,8 @@ module fw_top (
     .early_data     (g_key[fw_pkg::CFG_DATA_LSB +: 64]),
     .odd            (odd),
     .flow_time      (flow_time),
+    .flow_step      (flow_step),
+    .timeout_write  (timeout_write),
     .bucket_time    (bucket_time),
     .timeout_long   (timeout_long),
     .timeout_short  (timeout_short),
@@ -524,9 +528,8 @@ module fw_top (
     .read              (table_read),
     .read_row          (row[8:0]),
     .key               (g_key),
-    .flow_time         (flow_time),
-    .timeout_long      (timeout_long),
-    .timeout_short     (timeout_short),
+    .flow_step         (flow_step),
+    .timeout_write     (timeout_write),
     .match             (way_match[0]),
     .live              (way_live[0]),
     .stale             (way_stale[0]),
@@ -585,9 +588,8 @@ module fw_top (
     .read              (table_read),
     .read_row          (row[17:9]),
     .key               (g_key),
-    .flow_time         (flow_time),
-    .timeout_long      (timeout_long),
-    .timeout_short     (timeout_short),
+    .flow_step         (flow_step),
+    .timeout_write     (timeout_write),
     .match             (way_match[1]),
     .live              (way_live[1]),
     .stale             (way_stale[1]),
@@ -646,9 +648,8 @@ module fw_top (
     .read              (table_read),
     .read_row          (row[26:18]),
     .key               (g_key),
-    .flow_time         (flow_time),
-    .timeout_long      (timeout_long),
-    .timeout_short     (timeout_short),
+    .flow_step         (flow_step),
+    .timeout_write     (timeout_write),
     .match             (way_match[2]),
     .live              (way_live[2]),
     .stale             (way_stale[2]),
@@ -707,9 +708,8 @@ module fw_top (
     .read              (table_read),
     .read_row          (row[35:27]),
     .key               (g_key),
-    .flow_time         (flow_time),
-    .timeout_long      (timeout_long),
-    .timeout_short     (timeout_short),
+    .flow_step         (flow_step),
+    .timeout_write     (timeout_write),
     .match             (way_match[3]),
     .live              (way_live[3]),
     .stale             (way_stale[3]),
@@ -1122,5 +1122,22 @@ module fw_top (
   assign vrd3_flow_index = vrd_flow_index[47:36];
   assign vrd3_exceed = vrd_exceed[3];
   assign vrd3_seq = vrd_seq[31:24];
+
+  // ASSERTIONS
+  // Each way's flow time and timeouts must equal the band's, which the
+  // stash and the flow update read
+  way0_flow_time: assert property (@(posedge clk) disable iff (!rst_sync_n) u_way0.flow_time == flow_time);
+  way1_flow_time: assert property (@(posedge clk) disable iff (!rst_sync_n) u_way1.flow_time == flow_time);
+  way2_flow_time: assert property (@(posedge clk) disable iff (!rst_sync_n) u_way2.flow_time == flow_time);
+  way3_flow_time: assert property (@(posedge clk) disable iff (!rst_sync_n) u_way3.flow_time == flow_time);
+
+  way0_timeouts: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    u_way0.timeout_long == timeout_long && u_way0.timeout_short == timeout_short);
+  way1_timeouts: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    u_way1.timeout_long == timeout_long && u_way1.timeout_short == timeout_short);
+  way2_timeouts: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    u_way2.timeout_long == timeout_long && u_way2.timeout_short == timeout_short);
+  way3_timeouts: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    u_way3.timeout_long == timeout_long && u_way3.timeout_short == timeout_short);
 
 endmodule

@@ -18,6 +18,8 @@ module fw_top_cfg (
 
   // Times and timeouts
   output logic [9:0]  flow_time,
+  output logic        flow_step,             // flow_time advances at the end of this cycle
+  output logic        timeout_write,         // TIMEOUT is written at the end of this cycle
   output logic [13:0] bucket_time,
   output logic [8:0]  timeout_long,
   output logic [8:0]  timeout_short,
@@ -38,6 +40,7 @@ module fw_top_cfg (
   logic slice_write;
 
   assign slice_write = early_write && early_addr[15:14] == CFG_SLICE;
+  assign timeout_write = write && write_register == TOP_TIMEOUT;
 
   // TOP REGISTERS
   logic [23:0] tick;
@@ -83,17 +86,27 @@ module fw_top_cfg (
   end
 
   // FLOW TIME
+  // The tick is judged a cycle early, on the count and tick that the edge
+  // will leave, so that flow_step comes straight from a flop. It crosses
+  // the die to the ways, which keep their own copies of the flow time.
   logic [23:0] tick_count;
+  logic [23:0] next_count;
+  logic [23:0] next_tick;
+
+  assign next_count = flow_step ? 24'd0 : tick_count + 24'd1;
+  assign next_tick = (write && write_register == TOP_TICK) ? write_data[23:0] : tick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_count <= 24'd0;
+      flow_step <= 1'b0;
       flow_time <= 10'd0;
-    end else if (tick_count >= tick) begin
-      tick_count <= 24'd0;
-      flow_time <= flow_time + 10'd1;
     end else begin
-      tick_count <= tick_count + 24'd1;
+      tick_count <= next_count;
+      flow_step <= next_count >= next_tick;
+      if (flow_step) begin
+        flow_time <= flow_time + 10'd1;
+      end
     end
   end
 
@@ -173,5 +186,8 @@ module fw_top_cfg (
       end
     end
   end
+
+  // ASSERTIONS
+  step_on_tick: assert property (@(posedge clk) disable iff (!rst_n) flow_step == (tick_count >= tick));
 
 endmodule

@@ -14,10 +14,11 @@ module fw_way (
   input  logic [8:0]   read_row,
   input  logic [103:0] key,
 
+  // Flow time and timeouts
+  input  logic         flow_step,            // the flow time advances at the end of this cycle
+  input  logic         timeout_write,        // the stage C operation writes TIMEOUT
+
   // Stage C
-  input  logic [9:0]   flow_time,
-  input  logic [8:0]   timeout_long,
-  input  logic [8:0]   timeout_short,
   output logic         match,                // live entry with the key
   output logic         live,                 // valid and not expired
   output logic         stale,                // valid and expired
@@ -146,6 +147,32 @@ module fw_way (
       older_write <= newer_write;
       older_row <= newer_row;
       older_entry <= newer_entry[ENTRY_KEY_LSB-1:0];
+    end
+  end
+
+  // FLOW TIME AND TIMEOUTS
+  // Copies of the band's registers, kept here so that the age compare reads
+  // no wire from the band. A timeout write takes its data from this way's
+  // own copy of the stage C key.
+  logic [9:0] flow_time;
+  logic [8:0] timeout_long;
+  logic [8:0] timeout_short;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flow_time <= 10'd0;
+    end else if (flow_step) begin
+      flow_time <= flow_time + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_long <= 9'd300;
+      timeout_short <= 9'd20;
+    end else if (timeout_write) begin
+      timeout_long <= c_key[CFG_DATA_LSB +: 9];
+      timeout_short <= c_key[CFG_DATA_LSB + 16 +: 9];
     end
   end
 

@@ -79,7 +79,8 @@ Unit                     Work
                          aging in free slots
 ``fw_hash``              Four 9-bit candidate rows from the 104-bit key
 ``fw_way`` (x4)          A way's key and state macros, capture registers at
-                         their pins, key compare and write data
+                         their pins, key compare, age compare on its own
+                         copies of the flow time and timeouts, write data
 ``fw_stash``             Eight entries in flops, searched on every lookup
 ``fw_flow_update``       Hit, insert and delete decisions, forwarding of way
                          rows, TCP state, last-seen time
@@ -89,7 +90,8 @@ Unit                     Work
 ``fw_age``               Deletion of expired entries, aging sweep
 ``fw_init``              Clears all 2,048 valid bits and writes all 512
                          buckets as free, in 512 cycles after reset
-``fw_top_cfg``           Top registers, bucket writes, the slice write bus
+``fw_top_cfg``           Top registers, flow and bucket time, bucket
+                         writes, the slice write bus
 ``fw_verdict``           Output registers of the four verdict groups
 ======================== ====================================================
 
@@ -144,6 +146,38 @@ An aging sweep step reads one row of all four ways and, in the same
 operation, refreshes the bucket with that row number (refill and time, no
 debit). Every miss whose verdict permits the frame is policed by its
 action's bucket, whether or not a flow was inserted.
+
+Flow time and timeouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each way judges the age of its entries in stage C against its own copies of
+the flow time and of the long and short timeouts, so the compare reads no
+wire from the centre band. The registers in ``fw_top_cfg`` stay, and the
+stash and the flow update, which sit beside them, read them as before. The
+copies change at the same edges as those registers, so nothing changes at
+the ports.
+
+- ``fw_top_cfg`` decides a cycle ahead whether the flow time advances, from
+  the tick count and the ``TICK`` value that the next edge will leave. The
+  result is the flop ``flow_step``, which advances the band's flow time and
+  reaches every way with no logic behind it. Each way counts its own flow
+  time on it.
+- A ``TIMEOUT`` write raises ``timeout_write`` in stage C, at the edge where
+  the band's registers take it, and each way takes the data from its own
+  stage C key. The signal is a short decode of stage C registers in the
+  band and has the whole cycle to reach the ways.
+- Assertions in ``fw_top`` require every way's copies to equal the band's
+  registers in every cycle after reset. One in ``fw_top_cfg`` requires
+  ``flow_step`` to be high exactly when the tick count has reached
+  ``TICK``, which keeps the band's flow time as it was.
+
+We count in step rather than register a copy of the flow time or move the
+compare. A registered copy lags the band's by a cycle after every tick, and
+the compare would need the step signal anyway to correct for that. Moving
+the compare beside ``fw_top_cfg`` would bring three sources of every way
+into the band, or take a stage of its own. Stages, latency and forwarding
+stay as above. The copies cost 28 flops and a 10-bit incrementer in each
+way, about 400 cells in all at synthesis (run record ``rtl-copies-1``).
 
 Latency
 ~~~~~~~
@@ -234,7 +268,8 @@ outline is fixed at RTL freeze from measured areas, as derived below.
   about 1,180 um from the die centre.
 - Buses to the ways are kept narrow. The key and rows are sent once, an
   insert takes its key from that copy, each way returns only hit, valid and
-  state, and a victim's key for relocation returns on one shared bus.
+  state, and a victim's key for relocation returns on one shared bus. The
+  flow time and timeouts reach the ways as two single wires.
 - The top's cells go into regions sized for 62% from the first synthesis
   (the receive FIFOs in the spine, the way channels and the centre band).
   The rest of the strip is under placement blockage and stays routing
@@ -531,9 +566,19 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``8d7e3b0`` ("RTL assertions: disabled while the
-unit's reset is low"), the last change to ``rtl/``. From here on an RTL
-change needs a reason from a report, a review or a failing test, and CI runs
-coverage as well.
+unit's reset is low"), the last change to ``rtl/`` before the freeze. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and CI runs coverage as well.
+
+Commit ``e4feb6b`` is the one change since, and gives each way its own
+copies of the flow time and timeouts (section Flow time and timeouts). Its
+reason is the report of sign-off run ``top-signoff-3``, which missed setup
+at the slow corner by 0.905 ns. The worst paths started at
+``u_top_cfg.timeout_short``, ``timeout_long`` and ``flow_time`` in the centre
+band, ran out to the age compare in the way channels and came back to
+``u_bucket``'s address and ``u_flow_update``, and the wire to way 0 and back
+took about 2 ns of them. Stages, latency and forwarding are unchanged, and
+so is everything at the ports (run record ``rtl-copies-1``).
 
 The outline at the freeze follows from the measured cell areas at 62%
 starting utilisation (run ``measure-1``, cells after the scan swap, before

@@ -33,12 +33,13 @@ set_load 0.020 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # HEADER, WEST
-# The block's 3.46 ns plus 0.2 ns for the top's wire from its west pin and its later reference flop
+# The block's 3.46 ns plus 0.34 ns for the top's port buffer, its wire and the top's reference flop
 set header_in [get_ports {hdr_valid hdr_first hdr_data[*] hdr_len[*] hdr_port[*]}]
-set_input_delay {*}$outside -max 3.66 $header_in
+set_input_delay {*}$outside -max 3.8 $header_in
 # The top's reference flop can lead the slice's by a few ps, so the headers may arrive that much early
 set_input_delay {*}$outside -min -0.1 $header_in
-set_output_delay {*}$outside -max 3.08 [get_ports hdr_credit]
+# The top's credit register stands in the spine, which the credit reaches round the slice
+set_output_delay {*}$outside -max 4.6 [get_ports hdr_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports hdr_credit]
 
 # REQUEST AND CONFIG, EAST

@@ -49,15 +49,17 @@ vars = { MODE = "shift" }
 
 # PARTITION BUDGETS
 # The header inputs may arrive 0.1 ns early, since flat timing found them 2 to 5 ps ahead of the
-# slices' flops at the fast corner, and take the block's budget plus 0.2 ns for the top's wire from its west pins and its
-# reference flop, which flat timing found 2 to 47 ps over the block's 3.46 ns. The east ports are
+# slices' flops at the fast corner, and take the block's budget plus 0.34 ns for the top's port
+# buffer, its wire and its reference flop, which flat timing found up to 0.24 ns over the block's
+# 3.46 ns. The credit output leaves the top 4.6 ns, since the credit register stands in the spine and
+# the wire to it runs round the slice, which took 3.44 ns in flat timing. The east ports are
 # registered on both sides of the boundary, so the period is split evenly there. Scan ports get 55%
 # of the mode's period, since the top keeps 40% for its own ports and its wires to the slices'
 # scan pins cross the die.
 [[timing.port]]
 name = "hdr*"
-input_ns = [-0.1, 3.66]
-output_ns = [0.0, 3.08]
+input_ns = [-0.1, 3.8]
+output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

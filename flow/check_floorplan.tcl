@@ -80,6 +80,14 @@ foreach blockage [$block getBlockages] {
     set closed [expr {$closed + $share * [overlap $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]}]
   }
 }
+# Rows of closed groups hold port buffers alone, so they are not open to the logic that the target sizes
+foreach name $closed_groups {
+  foreach b [[[$block findGroup $name] getRegion] getBoundaries] {
+    foreach box $rows {
+      set closed [expr {$closed + [overlap $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]}]
+    }
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set open_area [expr {($row_area - $closed) / $dbu / $dbu}]
 set placed [expr {$cell_area / $open_area}]
@@ -118,6 +126,10 @@ foreach inst $macros {
 set intruders {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  # The port buffers stand at the slices' header pins by design, in the rows of their closed group
+  if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] in $closed_groups} {
     continue
   }
   set cell [$inst getBBox]

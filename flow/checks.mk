@@ -35,11 +35,23 @@ FLAT_SESSIONS = $(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(c)_$(m))
 flat_corner = $(word 1,$(subst _, ,$(1)))
 flat_mode = $(word 2,$(subst _, ,$(1)))
 
+# PARASITICS
+# The flow's own corner files, or with FLAT_SIGNOFF set to the sign-off runs' folder, the files that
+# sign-off extracted for each level and corner
+FLAT_SIGNOFF ?=
+FLAT_CORNER_slow = slow_1p08V_125C
+FLAT_CORNER_fast = fast_1p32V_m40C
+ifeq ($(FLAT_SIGNOFF),)
+flat_spef = $(if $(filter fw_top,$(1)),$(FLAT_TOP),$(FLAT_SLICE))_$(2).spef
+else
+flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(FLAT_CORNER_$(2)).spef
+endif
+
 # Environment of one session, for the session named by $*
 FLAT_ENV = CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) THREADS=$(FLAT_THREADS) \
   LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" SDC=$(FLAT_SDC) SLICES="$(FLAT_SLICES)" \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  TOP_SPEF=$(FLAT_TOP)_$(call flat_corner,$*).spef SLICE_SPEF=$(FLAT_SLICE)_$(call flat_corner,$*).spef
+  TOP_SPEF=$(call flat_spef,fw_top,$(call flat_corner,$*)) SLICE_SPEF=$(call flat_spef,fw_slice,$(call flat_corner,$*))
 
 $(FLAT_OUT)/logs $(FLAT_OUT)/reports:
 	mkdir -p $@

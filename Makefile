@@ -44,7 +44,7 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
-.PHONY: synth floorplan scan pdn place cts route eco final gds final-image views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
@@ -150,6 +150,13 @@ final-image: $(FINAL).def flow/image.tcl
 	mkdir -p doc/images
 	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_final.png \
 	$(IMAGE_RUN) flow/image.tcl 2>&1 | tee $(BUILD)/logs/final_image.log; test $${PIPESTATUS[0]} -eq 0
+
+# The longest routed nets and their repeaters, highlighted on the final layout
+repeater-image: $(FINAL).def flow/repeater_image.tcl
+	mkdir -p doc/images
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) NET_COUNT=40 IMAGE=doc/images/$(LEVEL)_repeaters.png \
+	REPORT=$(BUILD)/reports/8_final_repeaters.rpt \
+	$(IMAGE_RUN) flow/repeater_image.tcl 2>&1 | tee $(BUILD)/logs/repeater_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
 check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl

@@ -32,3 +32,10 @@ top-signoff-3,fw_top,signoff,-0.905,-36.26,0.063,0,0,723926,SIGNOFF OPEN: slack 
 ci-trial-5,both,ci,,,,,,,make ci from a fresh clone of 8aaf6d9: 43 passed 0 failed in 9 min 54 s
 handoff-1,fw_top,handoff,,,,,,,views of the layout of top-route-6: GDS; abstract; netlist; models and sign-off parasitics at three corners; budgets of both modes; model check FAIL (largest error -143 ps clock-to-output at slow) from the slice views; 6 ps with per-corner slice views
 handoff-1,fw_slice,model-check,,,,,,,views of slice-signoff-3 against flat timing on sign-off parasitics: FAIL (largest error -171 ps clock-to-output at slow); under 1 ps with views written from the same parasitics
+top-rc-1,fw_top,final,0.06,0.00,0.07,0,0,,flow with the LEF's cut resistance and per-corner capacitance; sign-off --only slack: setup +0.168 hold +0.068 (run top-slack-1)
+top-route-7,fw_top,final,-1.54,-659.46,0.08,0,0,,longest wire 600 um for electrical repair; buffers legalised far from their wires; taken out
+top-eco-1,fw_top,eco,0.137,0.00,0.061,0,0,,ECO on each corner's SPEF with area worth 10% a period percent; from -0.029 ns; 1740 buffers
+top-place-9,fw_top,final,0.114,0.00,0.06,0,0,,port rows west of the slices; credit registers at their ports; RTL e4feb6b
+top-slack-2,fw_top,signoff,0.200,0.00,0.061,0,,,sign-off --only slack;electrical on top-place-9: both pending rows cleared
+top-repeat-1,fw_top,final,,,,,,,two layouts from one netlist give the same DEF; three syntheses beside two slice layouts give the same netlist
+flat-timing-4,both,flat,0.143,0.00,0.067,,,,slice budgets 3.8 ns header in and 4.6 ns credit out; every group within budget in all four positions

@@ -25,21 +25,29 @@ scan        ``3_scan.odb``          Every flop swapped for its scan twin, scan
 pdn         ``4_pdn.odb``           Power grid, ``check_power_grid`` on VDD and
                                     VSS, which stops the stage on a supply pin
                                     or shape cut off from its net
-place       ``5_place.odb``, DEF    Timing-driven global placement, chains
-                                    stitched, port buffers (slice only),
+place       ``5_place.odb``, DEF    Registers placed at their ports, timing-
+                                    driven global placement, chains stitched,
+                                    a kept buffer at every port that switches,
                                     electrical repair, two rounds of setup
                                     repair, detailed placement, timing reports
 cts         ``6_cts.odb``, DEF      Clock tree with clustered leaves, SRAM clock
-                                    pins hung on the register tree, a kept
-                                    delay cell under each SRAM input that misses
-                                    hold, the SDC read again after the tree,
+                                    pins hung on the register tree, the smallest
+                                    kept delay cell that mends an SRAM input's
+                                    hold, where setup leaves room for it, the
+                                    SDC read again after the tree,
                                     setup, hold and electrical repair, detailed
                                     placement, reports at both corners
 route       ``7_route.odb``         Global route, repair on global routes with
                                     margins, antenna repair, detailed route,
                                     repair on extracted wires, router checks
-final       ``8_final.odb``, DEF,   Fill cells, extraction, SPEF, netlist,
-            ``.v``, ``.spef``       timing reports at both corners
+eco         ``7_eco.odb``           From the routed database: setup and hold
+                                    read on each corner's own parasitics, and
+                                    where either misses its margin, repair on
+                                    those parasitics and the changed nets
+                                    routed again
+final       ``8_final.odb``, DEF,   Fill cells, extraction, nominal SPEF and
+            ``.v``, ``.spef``       its slow and fast copies, netlist, timing
+                                    reports on them
 gds         ``8_final.gds``         The cells', SRAMs' and slice's own layouts
                                     merged over the routed DEF
 =========== ======================= ============================================
@@ -83,10 +91,11 @@ after the scan swap, since every flop is placed at its scan size.
   with their inner halos, and ``u_vec_lo`` 794 x 129 um. The two pin access
   strips (15 um deep, at most half full) close another 13,700 um2, so
   251,400 um2 of the core are closed.
-- Die. The slices are 10 um from the west edge, with 20 um margins and three
-  30 um channels, so the die is 130 um taller than four slices. The east
-  strip is the 180 um spine, a 512x64 macro with two 10 um halos and a 15 um
-  margin, 999.48 um. With a height of 1.2 times the width, a die of at most
+- Die. The slices were first placed 10 um from the west edge, with 20 um
+  margins and three 30 um channels, so the die is 130 um taller than four
+  slices. The east strip was the 180 um spine, a 512x64 macro with two
+  10 um halos and a 15 um margin, 999.48 um. The port rows later took 4 um
+  of the spine (see Top floorplan). With a height of 1.2 times the width, a die of at most
   7 mm2 is 2,415 x 2,898 um, and a slice at most 1,405.75 x 692.07 um.
 - Chosen outline. Rounded down to sites (0.48 um) and rows (3.78 um), the
   slice is 1,405.44 x 691.74 um and the die 2,414.92 x 2,896.96 um
@@ -116,25 +125,42 @@ Partition budgets
 -----------------
 
 A slice has one set of port budgets, which must hold in each of its four
-positions.
+positions. Every budget counts from the mean clock arrival at the slice's own
+registers, with an ``sg13g2_buf_4`` driving each input and 20 fF on each
+output.
 
-- West ports. A slice's header pins lie 10 um inside the block's west edge,
-  opposite the block's own header pins, in every position. The top adds only
-  that wire, so the slice takes the block's budgets as they are: 3.46 ns of
-  input delay on ``hdr_*`` inputs and 3.08 ns of output delay on
-  ``hdr_credit``.
-- East ports. Every east port is registered on both sides of the boundary,
-  and the top's registers (``fw_req_rx`` and the slice write registers) lie
-  in a box of the spine against each slice's east pins. The crossing is then
-  the same in all four positions, and the period is split evenly: 3.85 ns of
-  output delay on ``req_*`` and 3.85 ns of input delay on ``req_credit``,
-  ``cfg_wr_*``, ``rst_n`` and ``cfg_allow``. With 230 ps of uncertainty each
-  side keeps 3.61 ns for a flop, a buffer and a wire of under 200 um.
-- Scan ports. ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` get
-  40% of the mode's period, 8 ns while shifting.
-- Clock. Budgets count from the mean clock arrival at the slice's registers,
-  and the top taps each slice's clock pin, at the middle of its east edge, at
-  matched latency. Skew between positions is then held by the top's tree.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``hdr_*`` inputs
+     - -0.1 to 3.8 ns
+     - The block's 3.46 ns, plus the top's port buffer, its 14 um wire and
+       the top's reference flop, which flat timing found up to 0.24 ns later
+   * - ``hdr_credit`` output
+     - 4.6 ns
+     - The top's credit register stands in the spine, and the wire to it
+       runs round the slice (3.44 ns in flat timing)
+   * - ``req_*`` outputs; ``req_credit``, ``cfg_wr_*``, ``cfg_allow`` inputs
+     - 3.85 ns
+     - Registered on both sides, in a box of the spine beside the east pins,
+       so the period is split evenly
+   * - ``rst_n``
+     - 4.6 ns
+     - The top's reset tree spans the die (3.89 ns to the south slice)
+   * - ``scan_*``, ``test_mode``
+     - 55% of the period
+     - The top keeps 40% for its own scan ports, and its wires cross the die
+
+Flat timing of the final layouts (run ``flat-timing-4``) holds every slice
+port group within these budgets in all four positions, in both modes and at
+both corners. The worst header input arrives at 3.667 ns (slice 0, slow).
+
+The top taps each slice's clock pin, at the middle of its east edge, at
+matched latency, so skew between positions is held by the top's tree.
 
 The same entries stand under ``[[timing.port]]`` in the slice's sign-off
 configuration.
@@ -142,9 +168,14 @@ configuration.
 Top floorplan
 -------------
 
-The top's die is 2,414.92 x 2,896.96 um. The four slices stand at x = 10 um
+The top's die is 2,414.92 x 2,896.96 um. The four slices stand at x = 14 um
 in R0, slice 0 north, 20 um from the north and south edges and 30 um apart.
-East of them lie the 180 um spine and the macro column. Way 0 and way 1 stack
+West of them, rows from the core's edge to 1 um from the slices (10.08 um
+wide) hold a kept ``sg13g2_buf_4`` beside every header pin and beside each
+slice's credit output, and no other cell. East of the slices lie the 176 um
+spine and the macro column. The port rows took their width from the spine,
+since the centre band spans the spine and the column and had only 4.7 um of
+height to spare (run ``top-place-9``). Way 0 and way 1 stack
 down from the north edge and way 3 and way 2 up from the south edge, each as
 its key macro (R0) over its state macro (MX) with its channel between them,
 pins facing the channel. The bucket macro (R0) heads the centre band.
@@ -177,9 +208,15 @@ registers must stand at the pins. The rest of the way is fenced in the rows
 between the strips. The bucket macro's read registers (``u_police.read_q``)
 sit at its pins in the band's top rows.
 
+The reset synchroniser and the four header credit registers are placed in
+the open row nearest their port before global placement. The credit
+registers (16.8 um wide) do not fit the port rows, so they stand in the
+spine level with their ports.
+
 The floorplan stage computes the boxes from the netlist, so they follow the
-RTL. The top's grid has Metal1 rails, upright TopMetal1 straps (2.2 um at a
-75.6 um pitch) over its own rows, and flat TopMetal2 straps (5 um at
+RTL. The top's grid has Metal1 rails, upright TopMetal1 straps (2.2 um, in
+VDD and VSS pairs 1.8 um apart at a 75.6 um pitch, the first pair on the
+port rows) over its own rows, and flat TopMetal2 straps (5 um at
 75.6 um) over the whole die, which are its supply pins. The slices' TopMetal1
 straps are joined to TopMetal2 by a macro grid with connections only, and
 each SRAM by Metal5 straps across its Metal4 supply pins. ``check_power_grid``
@@ -322,16 +359,32 @@ Routing
   3.28 um apart, its width and spacing together. On the LEF's 2.28 um pitch
   the router joined neighbouring tracks with same-net jogs 0.64 um apart
   and left up to 320 violations on it (run ``top-route-5``).
+- Estimates and extraction take the technology LEF's cut resistance (20 ohm
+  on Via1 to Via4), which sign-off's extraction uses, rather than the
+  platform's 2 ohm. With 2 ohm a net over the macro column read 40% of its
+  resistance, and the flow read -0.06 ns where sign-off read -0.905 ns
+  (run ``top-rc-1``). Estimates scale wire capacitance by 1.12 at the slow
+  corner and 0.88 at the fast one, and the final stage times copies of its
+  nominal SPEF scaled the same way, as sign-off does. On one layout the
+  flow then read setup 86 ps worse than sign-off and hold within 5 ps (run
+  ``top-slack-2``), because its extractor reads 2.6% more capacitance.
 - Repair from global routing on keeps 0.4 ns of setup at the top (0.2 ns at
-  the slice) and 20% of slew and capacitance in hand, because sign-off's
-  slow corner reads 12% more wire capacitance than the flow's nominal
-  extraction (run ``top-signoff-1``: -0.39 ns where the flow read +0.01 ns).
+  the slice) and 20% of slew and capacitance in hand, since repair on
+  extracted wires reads nominal capacitance at both corners. The ECO stage
+  then repairs what still misses on each corner's own parasitics (run
+  ``top-eco-1``).
 - Cells that repair adds join the fenced region that they stand in, or the
   one group of all the cells that they are wired to, so that a hold buffer
   at an SRAM pin is not legalised in the band.
 - The top's reset pin stands on the east edge 10 um below the clock, where
   the band's rows reach the edge, and the synchroniser's two flops are fixed
   in the open row nearest it (37.8 um).
+- Electrical repair has no longest wire. A limit of 600 um placed repeaters
+  over the macros and slices, where legalisation moved them far, and the
+  final setup fell to -1.54 ns (run ``top-route-7``). Repeaters stand in the
+  way channels, which every bus between the outer ways and the band
+  crosses, and in the band; ``make repeater-image`` draws the 40 longest
+  nets with them (``doc/images/fw_top_repeaters.png``).
 - After the final extraction the router's violations and wiring faults
   must be zero (``check-route``), and negative slack in the final reports
   must be listed in ``signoff/pending`` (``check-slack``).

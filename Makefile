@@ -74,7 +74,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl
 
-$(BUILD)/%.odb: flow/load.tcl flow/rc.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
+$(BUILD)/%.odb: flow/load.tcl flow/rc.tcl tools/pnr_steps.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
@@ -96,7 +96,7 @@ $(FINAL).gds: $(FINAL).def flow/gds.py $(BLOCK_GDS)
 CTS_LIBS_slow = $(LIBS_slow)
 CTS_LIBS_fast = $(LIBS_fast)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
   $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -112,7 +112,7 @@ final: $(FINAL).odb
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
 $(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl
-$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corners.tcl flow/rc.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
+$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -171,16 +171,17 @@ FINAL_REPORTS = $(addprefix $(BUILD)/reports/8_final_,setup.rpt hold.rpt hold_sl
 check-slack: $(FINAL).odb flow/check_slack.py
 	python3 flow/check_slack.py $(LEVEL) signoff/pending $(FINAL_REPORTS)
 
-check-route: $(FINAL).odb flow/check_route.py
-	python3 flow/check_route.py $(LEVEL) signoff/pending $(BUILD)/logs/7_route.log $(BUILD)/logs/8_final.log
+check-route: $(FINAL).odb tools/check_route.py
+	python3 tools/check_route.py $(LEVEL) signoff/pending <(cat $(BUILD)/logs/7_route.log $(BUILD)/logs/7_eco.log) \
+	  $(BUILD)/logs/8_final.log
 
 check-slack-selftest: flow/check_slack.py tests/cases/negative_slack.rpt tests/cases/pending_slack.txt
 	if python3 flow/check_slack.py fw_top /dev/null tests/cases/negative_slack.rpt; then \
 	  echo "the slack check passed a negative slack that nothing lists"; exit 1; fi
 	python3 flow/check_slack.py fw_top tests/cases/pending_slack.txt tests/cases/negative_slack.rpt
 
-check-route-selftest: flow/check_route.py tests/cases/route_violations.log
-	if python3 flow/check_route.py fw_top /dev/null tests/cases/route_violations.log tests/cases/route_violations.log; then \
+check-route-selftest: tools/check_route.py tests/cases/route_violations.log
+	if python3 tools/check_route.py fw_top /dev/null tests/cases/route_violations.log tests/cases/route_violations.log; then \
 	  echo "the route check passed violations that nothing lists"; exit 1; fi
 
 check-grid-selftest: $(BUILD)/4_pdn.odb flow/check_grid.tcl tests/cases/break_grid.tcl

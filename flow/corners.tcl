@@ -25,6 +25,7 @@ if {$previous ne "5_place"} {
   set_propagated_clock [all_clocks]
 }
 source flow/rc.tcl
+source tools/pnr_steps.tcl
 set_corner_rc [list slow [dict get $wire_scale slow] fast [dict get $wire_scale fast]]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers

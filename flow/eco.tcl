@@ -7,7 +7,7 @@ file mkdir $build/eco
 # setup at the slow corner with 1.12 times the capacitance, hold at the fast one with 0.88 times
 proc corner_slacks {name} {
   global build
-  extract_parasitics -for_timing -ext_model_file $::rules
+  extract_for_timing $::rules
   set nominal [worst_slack -max -scene slow]
   write_spef $build/eco/${name}_typ.spef
   foreach corner {slow fast} {
@@ -38,7 +38,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     dict set placed_cells [$inst getName] 1
   }
   global_route -start_incremental
-  set_opt_config -area_per_period $eco_area_per_period
+  set_period_price $eco_area_per_period
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   join_groups $placed_cells
@@ -46,9 +46,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $build/reports/7_eco_drc.rpt
-  finish_route
+  finish_routing
   check_antennas -report_file $build/reports/7_eco_antenna.rpt
-  check_wiring
+  check_routed_wires
   lassign [corner_slacks after] nominal setup hold
   puts $report [format "after   setup %.3f ns nominal, %.3f ns slow wires; hold %.3f ns fast wires" $nominal $setup $hold]
 } else {

@@ -12,7 +12,7 @@ detailed_route -check_only -output_drc $build/reports/8_final_drc.rpt
 # PARASITICS
 # The kit has one set of nominal extraction rules. The corners' files scale its capacitance by the
 # SPEF's capacitance unit, as sign-off does, and the timing below reads them.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 write_spef $build/8_final_typ.spef
 foreach corner {slow fast} {
   exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $wire_scale $corner] PF/" $build/8_final_typ.spef \

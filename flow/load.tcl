@@ -23,5 +23,6 @@ if {[info exists previous]} {
 # CONSTRAINTS AND PARASITICS
 read_sdc $::env(SDC)
 source flow/rc.tcl
+source tools/pnr_steps.tcl
 set_corner_rc [list {} [dict get $wire_scale slow]]
 set_dont_use $::env(DONT_USE)

@@ -302,7 +302,7 @@ foreach pin [expr {[llength $block_pin_buffers] ? [get_pins $block_pin_buffers] 
   keep_in_closed_rows $buffer $x $y
 }
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 join_groups $placed_cells
 
 # RESET TREE

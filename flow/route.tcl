@@ -38,7 +38,7 @@ check_placement
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
-finish_route
+finish_routing
 
 # REPAIR ON EXTRACTED WIRES
 # Each round routes its changes again and is undone if it loses. At the top tie nets are kept, since
@@ -46,9 +46,8 @@ finish_route
 # from their pins, where their slew broke the pins' limit.
 keep_tie_nets
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args "-ext_model_file $rules" \
-  -design_args "-slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin"
+repair_on_extracted_wires $routed_setup_margin $routed_hold_margin $rules \
+  "-slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin"
 
 # ANTENNAS
 # Repair on extracted wires cures the antennas of what it routes again. A further round of antenna
@@ -56,11 +55,11 @@ repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hol
 # it leaves are reported and not routed again.
 check_antennas -report_file $build/reports/7_route_antenna.rpt
 
-check_wiring
+check_routed_wires
 detailed_route -check_only -output_drc $build/reports/7_route_drc.rpt
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

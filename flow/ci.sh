@@ -88,6 +88,11 @@ step clock-check-selftest make_level fw_top clock-check-selftest
 step check-slack-selftest make check-slack-selftest
 step check-route-selftest make check-route-selftest
 
+# PIN PLAN AND TIMING MODELS
+step pin-plan-check make_level fw_top pin-plan-check
+step pin-plan-selftest make_level fw_top pin-plan-selftest
+step model-check-selftest make_level fw_top model-check-selftest
+
 # EQUIVALENCE
 for level in fw_slice fw_top; do
   step equiv-$level make_level $level equiv

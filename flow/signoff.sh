@@ -43,8 +43,14 @@ for level in fw_slice fw_top; do
 done
 step channels make LEVEL=fw_top channels
 step flat-timing make LEVEL=fw_top flat-timing
+step flat-timing-signoff make LEVEL=fw_top flat-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step clock-check make LEVEL=fw_top clock-check
 step ir-split make LEVEL=fw_top ir-split
+
+# HAND-OFF VIEWS
+step handoff make LEVEL=fw_top handoff
+step model-check make LEVEL=fw_top model-check
+step pin-plan-check make LEVEL=fw_top pin-plan-check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

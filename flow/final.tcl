@@ -33,6 +33,21 @@ report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_c
   > $build/reports/8_final_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/8_final_electrical.rpt
 
+# DELAY CELLS AT THE MACRO PINS
+# Each kept hold cell, the pin that it serves, its delay at the slow corner and that pin's setup slack
+set report [open $build/reports/8_final_macro_hold.rpt w]
+set cells [get_cells -quiet macro_hold*]
+puts $report [format "%d delay cells at macro inputs" [llength $cells]]
+foreach cell $cells {
+  set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/X]] \
+    -filter "direction == input"] 0]
+  set delay [expr {[get_property [get_pins [get_full_name $cell]/X] arrival_max_rise] - \
+    [get_property [get_pins [get_full_name $cell]/A] arrival_max_rise]}]
+  puts $report [format "%-44s %-22s delay %.3f ns  setup slack %.3f ns" [get_full_name $load] \
+    [get_property [get_lib_cells -of_objects $cell] name] $delay [get_property $load slack_max]]
+}
+close $report
+
 write_db $build/8_final.odb
 write_def $build/8_final.def
 write_verilog -remove_cells $fill_cells $build/8_final.v

@@ -251,7 +251,9 @@ outline is fixed at RTL freeze from measured areas, as derived below.
   the east and south edges in MX, pins facing north. The rule logic lies
   between them, and the request registers and the east pins on the edge
   between the two macros.
-- The east strip, about 1,000 um wide, holds a 180 um vertical spine against
+- West of the slices a column of rows, 10 um wide, holds a buffer beside
+  every header pin and beside each slice's credit output, and nothing else.
+- The east strip, about 1,000 um wide, holds a 176 um vertical spine against
   the slices and the macro column east of it. The spine holds each slice's
   ``fw_req_rx`` and slice write registers and carries the buses north and
   south, because Metal1 to Metal4 are blocked over the macros.
@@ -336,11 +338,15 @@ are a flop, a buffer and a short wire, well under 1 ns at the slow corner
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The slice's west ports face the block's pins directly. The credit output
-takes the block's 3.08 ns. The header inputs take the block's 3.46 ns plus
-0.2 ns, since flat timing of the first routed layout (run ``flat-timing-1``)
-found the top's wire from its west pins, and its reference flop 0.09 ns
-later than the slices', 2 to 47 ps over 3.46 ns in every position. The
+The slice's west ports face the block's pins, with the top's port buffer
+between. The header inputs take the block's 3.46 ns plus 0.34 ns: flat
+timing found the top's buffer, its wire and its reference flop up to
+0.24 ns over 3.46 ns once every header port had a buffer (run
+``flat-timing-4``; 2 to 47 ps without buffers, run ``flat-timing-1``). The
+credit output leaves the top 4.6 ns, since the top's credit register
+(16.8 um wide) does not fit the 10 um port rows and stands in the spine,
+which the credit reaches round the slice in up to 3.44 ns. The slice's own
+part of that path is about 1.4 ns from its clock at the slow corner. The
 scan ports take 55% of the 20 ns shift period, because the top keeps 40% for
 its own scan ports and its wires to the slices' scan pins cross the die
 (up to 9.6 ns flat against 8 ns). The slice's east ports are registered on both
@@ -599,7 +605,8 @@ Level                  Cells at the start    Open to cells     Utilisation
   channels: 4 x 691.74 + 2 x 20 + 3 x 30 = 2,896.96 um.
 - Die width. The 10 um west margin, the slice (1,405.44 um), the 180 um
   spine, the 512x64 macro (784.48 um) with its two 10 um halos and a 15 um
-  margin to the east pins: 2,414.92 um.
+  margin to the east pins: 2,414.92 um. The port rows later took 4 um of
+  the spine into the west margin (14 um), and the outline stayed.
 - Die area and aspect: 6,995,927 um2 (within 7 mm2) and 1.1996.
 - Top. The way channels are sized from each way's measured cells at 62%
   with one spare row, the receive queue boxes from each queue's cells, and

@@ -55,6 +55,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reset +seed=3",
+      "+test=reset_edges +seed=8",
       "+test=init",
       "+test=config +seed=5",
       "+test=tcp",

@@ -172,7 +172,16 @@ The plan and the interface note were changed as the fix column says.
        512-cycle initialisation, headers in flight get no verdict, and the
        MAC and buffer manager share ``rst_n`` and clear their credits and
        outstanding headers with it (a rule of integration).
-     - ``+test=reset`` with credits unspent and headers in flight
+     - ``+test=reset`` with credits unspent and headers in flight.
+       ``+test=reset_edges`` (run reset-edges-1, passes): 23 resets that
+       span exactly 4 rising edges, 22 of them falling at a random point of
+       the clock period amid traffic, config writes or junk on the header
+       pins. In every group a header offered from the first cycle after
+       ``rst_n`` rises gets no verdict and is judged when sent again after
+       the second credit, headers that end up to 8 cycles before the first
+       credit or are cut off at it are ignored, and the first credit comes
+       516 cycles after ``rst_n`` rises. The run also passed from eight
+       random start states of every flop and memory.
 
 The following were checked and found sound: the 512x64 read path (about
 0.3 ns of slack at the slow corner, with no logic before the capture flop),

@@ -39,3 +39,4 @@ top-place-9,fw_top,final,0.114,0.00,0.06,0,0,,port rows west of the slices; cred
 top-slack-2,fw_top,signoff,0.200,0.00,0.061,0,,,sign-off --only slack;electrical on top-place-9: both pending rows cleared
 top-repeat-1,fw_top,final,,,,,,,two layouts from one netlist give the same DEF; three syntheses beside two slice layouts give the same netlist
 flat-timing-4,both,flat,0.143,0.00,0.067,,,,slice budgets 3.8 ns header in and 4.6 ns credit out; every group within budget in all four positions
+reset-edges-1,both,bench,,,,,,,reset_edges added as the twelfth run; 12 of 12 pass at both levels; first credit 516 cycles after rst_n rises

@@ -115,6 +115,14 @@ module fw_tb;
   longint last_beat_cycle[4][$];
   bit reset_acted;
 
+  // Headers offered before the first credit, beat by beat from early_from on
+  Header early[4];
+  longint early_from[4];
+  int early_beats[4];
+  longint first_credit[4];
+  longint rise_cycle;
+  int release_cycles;
+
   function automatic void fail(string text);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -134,6 +142,23 @@ module fw_tb;
     hdr_port[g] = 3'(random.range(0, 7));
   endfunction
 
+  // The block must ignore these beats, so they are neither queued nor judged.
+  // A test ends each such header before the group's first credit.
+  function automatic bit drive_early(int g);
+    int index;
+    if (early[g] == null || cycle < early_from[g])
+      return 0;
+    index = int'(cycle - early_from[g]);
+    hdr_valid[g] = 1'b1;
+    hdr_first[g] = index == 0;
+    hdr_data[g] = early[g].beat(index);
+    hdr_len[g] = 11'(early[g].len);
+    hdr_port[g] = 3'(early[g].port);
+    if (index == early_beats[g] - 1)
+      early[g] = null;
+    return 1;
+  endfunction
+
   function automatic void drive(int g);
     Header h;
     if (!rst_n) begin
@@ -145,12 +170,19 @@ module fw_tb;
       pending[g].delete();
       last_beat_cycle[g].delete();
       seq_expected[g] = 0;
-      drive_idle(g, junk[g]);
+      if (!drive_early(g))
+        drive_idle(g, junk[g]);
       return;
     end
     if (before_credit[g]) begin
-      drive_idle(g, junk[g]);
+      if (!drive_early(g))
+        drive_idle(g, junk[g]);
       return;
+    end
+    if (early[g] != null) begin
+      fail($sformatf("group %0d: the first credit came at cycle %0d, before the end of a header offered from cycle %0d",
+                     g, first_credit[g], early_from[g]));
+      early[g] = null;
     end
     if (current[g] == null && send_queue[g].size() > 0 && cycle >= send_queue[g][0].not_before) begin
       // The first header after reset waits for the second credit pulse
@@ -256,6 +288,8 @@ module fw_tb;
     end
     issued[g]++;
     credits[g]++;
+    if (issued[g] == 1)
+      first_credit[g] = cycle;
     if (issued[g] == 2)
       second_credit[g] = cycle;
     if (before_credit[g])
@@ -731,6 +765,204 @@ module fw_tb;
         inserted++;
     if (inserted > 1)
       fail($sformatf("%0d flows were admitted after a reset, with at most one token gained since", inserted));
+  endtask
+
+  // RESET EDGES
+
+  // rst_n falls at a random point of the clock period and stays low for
+  // length periods, so it spans exactly length rising edges. Headers given
+  // in offered are driven without a credit from offset edges after the first
+  // edge that sees rst_n high.
+  task automatic reset_at_phase(int length, Header offered[4], int beats[4], int offset[4]);
+    int phase;
+    phase = random.chance(50) ? random.range(5, 45) : random.range(55, 95);
+    @(negedge clk);
+    #(period_ns * phase / 100.0);
+    rst_n = 0;
+    rise_cycle = cycle + length;
+    for (int g = 0; g < 4; g++) begin
+      early[g] = offered[g];
+      early_beats[g] = beats[g];
+      early_from[g] = rise_cycle + offset[g];
+    end
+    #(period_ns * length);
+    rst_n = 1;
+    model.reset(cycle);
+  endtask
+
+  // Credits must come no sooner than 512 cycles after rst_n rose, at the
+  // same distance in every group and after every reset, and the first header
+  // must start in the cycle after the second credit
+  task automatic check_release(Header first[4], string what);
+    int distance;
+    for (int g = 0; g < 4; g++) begin
+      distance = int'(first_credit[g] - rise_cycle);
+      if (distance < 512)
+        fail($sformatf("%s: group %0d gave its first credit %0d cycles after rst_n rose, within the initialisation",
+                       what, g, distance));
+      if (release_cycles == 0)
+        release_cycles = distance;
+      else if (distance != release_cycles)
+        fail($sformatf("%s: group %0d gave its first credit %0d cycles after rst_n rose, not %0d as before",
+                       what, g, distance, release_cycles));
+      if (first[g] != null && first[g].done && first[g].first_cycle != second_credit[g] + 1)
+        fail($sformatf("%s: group %0d started its first header at cycle %0d, the second credit came at %0d",
+                       what, g, first[g].first_cycle, second_credit[g]));
+    end
+  endtask
+
+  function automatic Header flow_header(int g, key_t key);
+    if (key[7:0] == 8'd6)
+      return random.chance(50) ? tcp(g, client_of(key), server_of(key), TCP_SYN) : tcp(g, server_of(key), client_of(key), TCP_ACK);
+    return udp(g, client_of(key), server_of(key));
+  endfunction
+
+  // Defaults, a bucket and registers from a random pick, then traffic, so
+  // that each reset starts from another state
+  task automatic random_setup(key_t flows[$]);
+    for (int s = 0; s < 4; s++)
+      if (random.chance(60))
+        set_default(s, action(1, 1, random.chance(50) ? B_PLAIN : 0, random.range(0, 7)));
+    set_bucket(B_PLAIN, bucket_row(random.range(0, 8000), random.range(1, 20), random.range(0, 400), bucket_now()));
+    if (random.chance(50))
+      set_register(1, {39'd0, 9'(random.range(5, 60)), 7'd0, 9'(random.range(20, 300))});
+    for (int g = 0; g < 4; g++)
+      if (random.chance(30))
+        set_register(2 + g, {40'd0, 8'(random.range(1, 8)), 16'(random.range(0, 500))});
+    random_traffic(random.range(20, 120), flows);
+  endtask
+
+  task automatic test_reset_edges();
+    key_t flows[$];
+    key_t key;
+    Header first[4];
+    Header offered[4];
+    int beats[4];
+    int offset[4];
+    longint stop;
+
+    for (int i = 0; i < 120; i++) begin
+      key = keys.base_key(random, random.chance(50) ? 8'd6 : 8'd17);
+      key[23:8] = random.chance(50) ? 16'd80 : 16'(random.range(81, 1023));
+      flows.push_back(key);
+    end
+    release_cycles = 0;
+
+    // Power-on reset at the minimum length
+    for (int g = 0; g < 4; g++) begin
+      first[g] = flow_header(g, flows[g]);
+      first[g].note = "first after the power-on reset";
+      send(first[g]);
+    end
+    @(negedge clk);
+    rst_n = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    model.reset(cycle);
+    rise_cycle = cycle;
+    wait_ready();
+    drain();
+    check_release(first, "power-on reset");
+
+    // RST_N ALONE IN MID-TRAFFIC
+    // Each group offers a header from one of the first four edges with rst_n
+    // high, the first edge included. It must get no verdict and no credit,
+    // and the same header, sent again after the second credit, must get the
+    // model's verdict.
+    for (int round = 0; round < 4; round++) begin
+      reset_setup(standard_policy(), round == 0);
+      drain();
+      wait_cycles(random.range(0, 800));
+      random_traffic(random.range(60, 200), flows);
+      stop = cycle + random.range(40, 600);
+      while (cycle < stop && !idle())
+        @(negedge clk);
+      $display("reset edges, traffic round %0d: reset at cycle %0d with %0d %0d %0d %0d headers waiting", round, cycle,
+               pending[0].size(), pending[1].size(), pending[2].size(), pending[3].size());
+      for (int g = 0; g < 4; g++) begin
+        send_queue[g].delete();
+        junk[g] = random.chance(50);
+        first[g] = random.chance(70) ? flow_header(g, flows[random.range(0, flows.size() - 1)]) : random_frame(g, 1);
+        first[g].note = "offered right after rst_n rose, then sent after the second credit";
+        offered[g] = first[g];
+        beats[g] = 8;
+        offset[g] = (g + round) % 4;
+      end
+      reset_at_phase(4, offered, beats, offset);
+      for (int g = 0; g < 4; g++)
+        send(first[g]);
+      wait_ready();
+      for (int g = 0; g < 4; g++)
+        junk[g] = 0;
+      drain();
+      check_release(first, $sformatf("traffic round %0d", round));
+    end
+
+    // MINIMUM LENGTH FROM RANDOM STATES
+    // Each reset falls at a random point of config writes, traffic and junk.
+    // Rule memories keep their contents over reset, so a rule set is written
+    // whole before the reset can come. Reset clears the registers, defaults,
+    // commit flags and table, which the model then expects of the first
+    // headers and of a bare commit.
+    for (int round = 0; round < 6; round++) begin
+      if (random.chance(70)) begin
+        program_slice(0, random.chance(50) ? standard_policy() : changed_policy());
+        drain();
+      end
+      random_setup(flows);
+      stop = cycle + random.range(10, 900);
+      while (cycle < stop && !idle())
+        @(negedge clk);
+      for (int g = 0; g < 4; g++) begin
+        send_queue[g].delete();
+        junk[g] = random.chance(60);
+        offered[g] = null;
+        beats[g] = 0;
+        offset[g] = 0;
+      end
+      reset_at_phase(4, offered, beats, offset);
+      for (int g = 0; g < 4; g++) begin
+        first[g] = flow_header(g, flows[random.range(0, flows.size() - 1)]);
+        first[g].note = "first after a reset from a random state";
+        send(first[g]);
+      end
+      wait_ready();
+      for (int g = 0; g < 4; g++)
+        junk[g] = 0;
+      drain();
+      check_release(first, $sformatf("random state round %0d", round));
+      configure(16'h0C00, 0);
+      for (int i = 0; i < 12; i++)
+        send(flow_header(i % 4, flows[random.range(0, flows.size() - 1)]));
+      drain();
+    end
+
+    // SLICE RELEASE
+    // Every group offers a whole header that ends one to eight edges before
+    // its first credit, or the first one to four beats of a header cut off
+    // at the credit, with junk on the pins around it. None of it may start
+    // a header.
+    for (int round = 0; round < 12; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        send_queue[g].delete();
+        junk[g] = 1;
+        offered[g] = random_frame(g, 1);
+        beats[g] = round < 8 ? 8 : round - 7;
+        offset[g] = release_cycles - beats[g] - (round < 8 ? round + 1 : 0);
+      end
+      reset_at_phase(4, offered, beats, offset);
+      for (int g = 0; g < 4; g++) begin
+        first[g] = flow_header(g, flows[random.range(0, flows.size() - 1)]);
+        first[g].note = "first after a header offered before the credits";
+        send(first[g]);
+      end
+      wait_ready();
+      for (int g = 0; g < 4; g++)
+        junk[g] = 0;
+      drain();
+      check_release(first, $sformatf("release round %0d", round));
+    end
+    $display("reset edges: first credit %0d cycles after rst_n rose, in every group and after every reset", release_cycles);
   endtask
 
   task automatic test_config();
@@ -2025,6 +2257,7 @@ module fw_tb;
       "init": test_init();
       "latency": test_latency();
       "reset": test_reset();
+      "reset_edges": test_reset_edges();
       "config": test_config();
       "tcp": test_tcp();
       "bucket": test_bucket();

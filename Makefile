@@ -16,6 +16,7 @@ include flow/$(LEVEL).mk
 -include tools/sim_checks.mk
 -include flow/checks.mk
 -include flow/measure.mk
+include flow/proofs.mk
 include flow/handoff.mk
 
 # FINAL LAYOUT

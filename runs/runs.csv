@@ -40,3 +40,7 @@ top-slack-2,fw_top,signoff,0.200,0.00,0.061,0,,,sign-off --only slack;electrical
 top-repeat-1,fw_top,final,,,,,,,two layouts from one netlist give the same DEF; three syntheses beside two slice layouts give the same netlist
 flat-timing-4,both,flat,0.143,0.00,0.067,,,,slice budgets 3.8 ns header in and 4.6 ns credit out; every group within budget in all four positions
 reset-edges-1,both,bench,,,,,,,reset_edges added as the twelfth run; 12 of 12 pass at both levels; first credit 516 cycles after rst_n rises
+slice-signoff-4,fw_slice,signoff,1.278,0.00,0.065,0,0,489230,SIGNOFF PASS; 30 passed; not recorded (within 2%)
+top-signoff-4,fw_top,signoff,0.224,0.00,0.072,0,0,745300,SIGNOFF PASS; 30 passed; recorded
+flat-timing-5,both,flat,0.226,0.00,0.065,,,,on sign-off's parasitics; every slice group within budget in all four positions
+top-hold-1,fw_top,final,,,,,,,572 delay cells at SRAM inputs; least setup slack behind one 0.556 ns

@@ -17,17 +17,17 @@ fw_slice,wire_length_um,1.42056e+06
 fw_top,bench_cycles_per_lookup,2
 fw_top,bench_tracked_fraction,1
 fw_top,bench_verdict_latency_cycles,23
-fw_top,cell_area_um2,723926
-fw_top,core_area_um2,2.84864e+06
+fw_top,cell_area_um2,745299
+fw_top,core_area_um2,6.95735e+06
 fw_top,die_area_um2,6.99593e+06
 fw_top,die_aspect,1.19961
-fw_top,excepted_endpoints,12470
+fw_top,excepted_endpoints,12696
 fw_top,exceptions,4
-fw_top,hold_slack_ns,0.062505
+fw_top,hold_slack_ns,0.072138
 fw_top,max_delays_ns,7
 fw_top,period_ns,7.69
-fw_top,power_mw,179.794
-fw_top,setup_slack_ns,-0.904973
-fw_top,synth_cells,32539
-fw_top,timed_endpoints,40473
-fw_top,wire_length_um,4.18605e+06
+fw_top,power_mw,180.802
+fw_top,setup_slack_ns,0.224047
+fw_top,synth_cells,33435
+fw_top,timed_endpoints,41151
+fw_top,wire_length_um,3.95398e+06

@@ -122,15 +122,17 @@ $(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corners.tcl flow/rc.t
 $(FINAL).def $(FINAL).v $(FINAL)_typ.spef $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL).odb ;
 
 # ABSTRACT AND TIMING VIEWS
-# From the final layout and the corner's parasitics, one session per corner, since a session with
-# several corners gives every view the slow clock-to-output
+# From the final layout and the corner's parasitics as sign-off extracts them (the hand-off files),
+# one session per corner, since a session with several corners gives every view the slow
+# clock-to-output. On the router's own extraction, 2.6% heavier, the slow view missed flat timing
+# of the layout by up to 32 ps.
 VIEWS = $(BUILD)/views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typ.lib $(VIEWS)/$(LEVEL)_fast.lib
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
-$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(FINAL)_%.spef flow/views.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(HANDOFF)/$(LEVEL)_%.spef flow/views.tcl
 	mkdir -p $(VIEWS)
-	LIBS="$(LIBS_$*)" CORNER=$* TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+	LIBS="$(LIBS_$*)" CORNER=$* SPEF=$(HANDOFF)/$(LEVEL)_$*.spef TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # CONGESTION AND PICTURES
 # The router's global route gives the congestion figures and the map. The picture session routes

@@ -30,15 +30,19 @@ puts $report [format "before  setup %.3f ns nominal, %.3f ns slow wires; hold %.
 # REPAIR
 # Repair on extracted wires reads the rules' nominal capacitance at both corners, which left paths that
 # meet there failing on the slow corner's wires. Here setup and hold are repaired on each corner's own
-# parasitics, a few cells at a time, and only the nets that change are routed again.
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+# parasitics, and only the nets that change are routed again. A round that routes its changes can move
+# neighbouring wires, so rounds go on while either margin is missed and setup still gains 5 ps, up to
+# eco_rounds.
+set_period_price $eco_area_per_period
+set round 0
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco_rounds} {
+  incr round
   keep_tie_nets
   set placed_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set placed_cells [$inst getName] 1
   }
   global_route -start_incremental
-  set_period_price $eco_area_per_period
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   join_groups $placed_cells
@@ -49,9 +53,15 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   finish_routing
   check_antennas -report_file $build/reports/7_eco_antenna.rpt
   check_routed_wires
-  lassign [corner_slacks after] nominal setup hold
-  puts $report [format "after   setup %.3f ns nominal, %.3f ns slow wires; hold %.3f ns fast wires" $nominal $setup $hold]
-} else {
+  set before_round $setup
+  lassign [corner_slacks round$round] nominal setup hold
+  puts $report [format "round %d setup %.3f ns nominal, %.3f ns slow wires; hold %.3f ns fast wires" $round $nominal \
+    $setup $hold]
+  if {$setup - $before_round < 0.005 && $hold >= $eco_hold_margin} {
+    break
+  }
+}
+if {$round == 0} {
   puts $report "no repair: both margins met"
 }
 close $report

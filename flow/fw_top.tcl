@@ -113,8 +113,10 @@ set routed_setup_margin 0.4
 # Setup and hold slack that the ECO stage keeps in hand on each corner's own wires
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
-# Percent of area that 1% of the period is worth in the ECO, where the core has room
-set eco_area_per_period 10
+# Percent of area that 1% of the period is worth in the ECO, where the core has 40% free
+set eco_area_per_period 30
+# Most rounds of the ECO stage
+set eco_rounds 3
 set routed_electrical_margin 20
 # Tie nets kept through repair on extracted wires
 set keep_tie_nets 1

@@ -112,3 +112,43 @@ reset-x-selftest:
 	  $(call sim_fail,$(call reset_sources,$$netlists),$(RESET_SELFTEST)/$$name.log,reset-x $(LEVEL)) || exit 1; \
 	done
 	@echo "reset-x-selftest $(LEVEL): every broken input failed"
+
+# BUCKET TIME WRAP
+# The aging run of the testbench with the bucket time's whole span idle, 16,384 ticks of 128 cycles.
+# At over 2 million cycles it is too long for sign-off's bench runs. The bench prints no verdict of
+# its own, so the log must hold the wrap's result line and BENCH PASS, and no BENCH FAIL.
+.PHONY: aging-wrap aging-wrap-selftest
+
+AGING_WRAP_CYCLES = 2097152
+AGING_WRAP_SECONDS ?= 3600
+AGING_WRAP_BENCH = tb/fw_model.sv tb/fw_stimulus.sv tb/fw_tb.sv --top fw_tb --seed 1 +test=aging +seed=6 \
+  +wrap=$(AGING_WRAP_CYCLES)
+
+# RTL files, log
+define aging_wrap_run
+timeout $(AGING_WRAP_SECONDS) $(SIM_RUN) $(1) $(AGING_WRAP_BENCH) > $(2) 2>&1; code=$$?; \
+grep -E '^(bucket time wrap|BENCH)' $(2); \
+if [ $$code -ne 0 ]; then echo "$(2): simulator exit $$code"; false; \
+elif ! grep -q '^bucket time wrap: $(AGING_WRAP_CYCLES) idle cycles' $(2); then echo "$(2): no wrap result"; false; \
+elif ! grep -q '^BENCH PASS$$' $(2) || grep -q 'BENCH FAIL' $(2); then echo "$(2): the bench did not pass"; false; fi
+endef
+
+aging-wrap:
+	@$(call sim_need,$(SIM_MODELS) $(SIM_RTL))
+	mkdir -p $(SIM_DIR)
+	$(call aging_wrap_run,$(SIM_RTL),$(SIM_DIR)/aging_wrap.log)
+
+# A copy of the RTL whose sweep steps leave the buckets alone must fail on the wrap
+AGING_SELFTEST = $(SIM_DIR)/aging_selftest
+
+aging-wrap-selftest:
+	@$(call sim_need,$(SIM_MODELS) $(SIM_RTL))
+	rm -rf $(AGING_SELFTEST)
+	mkdir -p $(AGING_SELFTEST)
+	cp -r rtl $(AGING_SELFTEST)/rtl
+	sed -i 's/police_mode = MODE_REFRESH;/police_mode = MODE_NONE;/' $(AGING_SELFTEST)/rtl/fw_flow_update.sv
+	! cmp -s rtl/fw_flow_update.sv $(AGING_SELFTEST)/rtl/fw_flow_update.sv
+	if $(call aging_wrap_run,$(patsubst rtl/%,$(AGING_SELFTEST)/rtl/%,$(SIM_RTL)),$(AGING_SELFTEST)/no_refresh.log); then \
+	  echo "the wrap check passed a sweep that refreshes no bucket"; exit 1; fi
+	grep 'an idle bucket lost its refill over the bucket time wrap' $(AGING_SELFTEST)/no_refresh.log
+	@echo "aging-wrap-selftest: the broken sweep failed"

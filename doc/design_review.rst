@@ -161,8 +161,9 @@ The plan and the interface note were changed as the fix column says.
        number. Bucket time is 14 bits of 128-cycle ticks (about 2.1 million
        cycles), and a sweep of 512 steps at the line rate's 8% of free slots
        takes about 13,000 cycles.
-     - ``+test=aging`` if its cycle budget reaches the wrap. Until then the
-       wrap is covered only by the sweep's refresh, and the row stays open.
+     - ``+test=aging +wrap=2097152`` in ``make signoff`` (run
+       aging-wrap-1, passes in an idle block). A sweep that refreshes no
+       bucket fails it, and passes every other run.
    * - 17
      - A reset of the block alone left the MAC with wrong credits, and
        headers in flight were lost.

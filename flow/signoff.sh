@@ -46,6 +46,7 @@ step flat-timing make LEVEL=fw_top flat-timing
 step flat-timing-signoff make LEVEL=fw_top flat-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step clock-check make LEVEL=fw_top clock-check
 step ir-split make LEVEL=fw_top ir-split
+step aging-wrap make LEVEL=fw_top aging-wrap
 
 # HAND-OFF VIEWS
 step handoff make LEVEL=fw_top handoff

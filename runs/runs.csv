@@ -44,3 +44,5 @@ slice-signoff-4,fw_slice,signoff,1.278,0.00,0.065,0,0,489230,SIGNOFF PASS; 30 pa
 top-signoff-4,fw_top,signoff,0.224,0.00,0.072,0,0,745300,SIGNOFF PASS; 30 passed; recorded
 flat-timing-5,both,flat,0.226,0.00,0.065,,,,on sign-off's parasitics; every slice group within budget in all four positions
 top-hold-1,fw_top,final,,,,,,,572 delay cells at SRAM inputs; least setup slack behind one 0.556 ns
+rtl-copies-1,fw_top,synth,,,,,,,each way counts its own flow time and keeps its own timeouts; 32949 cells and 6345 registers against 32552 and 6232; bench 11 of 11; cycles per lookup 2.000; latency 23; coverage 100% lines and branches; mutants 27/30 and 19/20
+aging-wrap-1,fw_top,sim,,,,,,,aging run over the 2097152-cycle bucket time wrap passes in 19.5 s; self-test fails on a sweep without refresh

@@ -1892,6 +1892,8 @@ module fw_tb;
     drain();
     if (h.verdict.exceed)
       fail("an idle bucket lost its refill over the bucket time wrap");
+    else if (h.done)
+      $display("bucket time wrap: %0d idle cycles, the header on the idle bucket conformed", wrap_cycles);
   endtask
 
   // STASH

@@ -1,6 +1,3 @@
-# Steps of the layout flow that take commands and options of the place-and-route tool's own, beside
-# OpenROAD's; the flow's stage scripts call these procs
-
 # Extraction of every net for timing, with the given rules
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules

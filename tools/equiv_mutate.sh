@@ -19,13 +19,15 @@ for match in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", text, re
     else:
         for bit in range(int(low), int(high) + 1):
             outputs.add(f"{name}[{bit}]")
-pattern = re.compile(r"^ sg13g2_buf_\d+ (\S+) \(\.A\(([^)]*)\),\s*\.X\(([^)]*)\)\);", re.M)
+# Buffers that the flow inserted list the output pin first
+pattern = re.compile(r"^ sg13g2_buf_\d+ (\S+) \((?:\.A\(([^)]*)\),\s*\.X\(([^)]*)\)|\.X\(([^)]*)\),\s*\.A\(([^)]*)\))\);", re.M)
 for match in pattern.finditer(text):
-    if match.group(3) in outputs and not match.group(3).startswith("scan_out"):
+    name, data, port = match.group(1), match.group(2) or match.group(5), match.group(3) or match.group(4)
+    if port in outputs and not port.startswith("scan_out"):
         old = match.group(0)
-        new = f" sg13g2_inv_1 {match.group(1)} (.A({match.group(2)}),\n    .Y({match.group(3)}));"
+        new = f" sg13g2_inv_1 {name} (.A({data}),\n    .Y({port}));"
         open(target, "w").write(text.replace(old, new, 1))
-        print(f"changed to sg13g2_inv_1: {match.group(1)} driving {match.group(3)}")
+        print(f"changed to sg13g2_inv_1: {name} driving {port}")
         sys.exit(0)
 sys.exit(f"no buffer drives an output port in {source}")
 PY

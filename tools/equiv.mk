@@ -79,6 +79,9 @@ EQUIV_CONTROL_fw_top = $(newline)control_rule: off
 EQUIV_MODE_replace = mode: replace$(EQUIV_CONTROL_$(LEVEL))
 EQUIV_MODE_paired = registers: paired$(newline)mode: strict$(newline)control_rule: off
 
+# The slice's paired job before scan, on 2_floorplan, keeps the control rule
+EQUIV_MODE_paired_rule = registers: paired$(newline)mode: strict
+
 define newline
 
 
@@ -107,8 +110,10 @@ endef
 # The shell writes the job files, so that they can be written into a folder made in the same recipe
 export EQUIV_JOB_replace = $(call equiv_job,replace,netlist/$(EQUIV_STAGE)_equiv.v,replace)
 export EQUIV_JOB_paired = $(call equiv_job,paired,netlist/$(EQUIV_STAGE)_equiv.v,paired)
+export EQUIV_JOB_paired_rule = $(call equiv_job,paired_rule,netlist/$(EQUIV_STAGE)_equiv.v,paired_rule)
 export EQUIV_JOB_mutant_replace = $(call equiv_job,mutant_replace,mutant/$(EQUIV_STAGE)_equiv.v,replace)
 export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/$(EQUIV_STAGE)_equiv.v,paired)
+export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,mutant_paired_rule,mutant/$(EQUIV_STAGE)_equiv.v,paired_rule)
 
 EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v
 

@@ -46,3 +46,4 @@ flat-timing-5,both,flat,0.226,0.00,0.065,,,,on sign-off's parasitics; every slic
 top-hold-1,fw_top,final,,,,,,,572 delay cells at SRAM inputs; least setup slack behind one 0.556 ns
 rtl-copies-1,fw_top,synth,,,,,,,each way counts its own flow time and keeps its own timeouts; 32949 cells and 6345 registers against 32552 and 6232; bench 11 of 11; cycles per lookup 2.000; latency 23; coverage 100% lines and branches; mutants 27/30 and 19/20
 aging-wrap-1,fw_top,sim,,,,,,,aging run over the 2097152-cycle bucket time wrap passes in 19.5 s; self-test fails on a sweep without refresh
+release-1,both,signoff,0.178,0.00,0.065,0,0,741850,make signoff from a clean checkout of a5e5eac: SIGNOFF PASS at both levels; 21 own steps passed

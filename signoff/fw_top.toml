@@ -36,12 +36,12 @@ stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched by location after global placement; the RTL ties the top's scan_out bits low"
 
 # REGISTERS THAT SYNTHESIS REWROTE
-# Sign-off's register-by-register comparison finds the next state of these eight flops unlike the
-# RTL's from some matching start states, while the equivalence check of the final netlist against the
-# RTL (make equiv, every power-up state of the netlist against some state of the RTL) proves them
+# The netlist before scan already fails sign-off's comparison on these flops and on
+# u_flow_update.d_initiator, which reads them, so the cause lies in synthesis and not in the layout.
+# The synthesis settings that were tried are in tools/README.rst, section Registers.
 [[retimed]]
 registers = ["u_stash.slot_initiator*"]
-reason = "synthesis rewrote the stash's initiator bits from states that reset never reaches; the final netlist is proved equal to the RTL by make equiv"
+reason = "synthesis rebuilt the next-state logic of the stash's initiator bits, keeping the eight flops under their own names and polarity, and sign-off finds it unlike the RTL's from some matching start states. No synthesis setting that was tried keeps it as written at the same size, and the stage inside synthesis that rebuilt it was not found. The final netlist is proved equal to the RTL from reset by make equiv."
 
 # MODES
 [[mode]]

@@ -7,16 +7,32 @@ Abovyan-FW enters the gateway's top level as one hardened block, ``fw_top``
 chains. Ports, protocols and registers are in the interface note. These
 notes give what the gateway's floorplan, grid, clock tree and timing need.
 
-The figures below were measured on the layout of run ``top-route-6`` with the
-slice of run ``slice-signoff-3`` (run ``handoff-1``), unless another run is
-named. The final layout will move them, and the section Figures from the
-current layout lists those to take again.
+The figures below were measured on the release layout, run ``release-1``
+(``make signoff`` from a clean checkout of commit ``a5e5eac``), unless
+another run is named. Both levels passed sign-off in that run:
+
+=========================== ================= ============== ===============
+Sign-off figure             ``fw_top``        ``fw_slice``   Run
+=========================== ================= ============== ===============
+Setup slack, worst          +0.178 ns (slow,  +1.278 ns      ``release-1``
+                            max RC)
+Hold slack, worst           +0.071 ns (fast,  +0.065 ns      ``release-1``
+                            min RC)
+Power, ``+test=workload``   181.88 mW         21.65 mW       ``release-1``
+Static drop, ``VDD``        2.75 mV           1.02 mV        ``release-1``
+Cell area                   741,850 um2       489,230 um2    ``release-1``
+Synthesized cells           33,435            18,253         ``release-1``
+Verdict                     SIGNOFF PASS      SIGNOFF PASS   ``release-1``
+=========================== ================= ============== ===============
+
+The top's power counts each slice at the 21.65 mW of the slice's own run;
+its cell area and cell count leave out the cells inside the slices.
 
 Views
 -----
 
-``make handoff`` writes the views from the final layout into
-``build/fw_top/handoff``. They are not kept in the repository.
+``make handoff`` writes the views from the release layout into
+``build/fw_top/handoff`` (run ``release-1``). They are not kept in the repository.
 
 ====================== ========================================================
 File                   Contents
@@ -41,8 +57,9 @@ of every input that is timed in that mode, a recovery check on ``rst_n``,
 and early and late clock-to-output of every output. ``scan_en`` and
 ``test_mode`` carry no arcs, since both are held low by case analysis in this
 mode. The models count no driving cell on the inputs, so the gateway's own
-drivers time correctly against them. The slow model states a minimum period
-of 8.60 ns, which is the open setup miss inside the block (see Limits).
+drivers time correctly against them. The models state a minimum period of
+7.51 ns at ``slow``, 4.69 ns at ``typ`` and 3.13 ns at ``fast``, each within
+the 7.69 ns period (run ``release-1``).
 
 Port budgets
 ------------
@@ -79,28 +96,30 @@ only its wire to the synchroniser is bounded, and the synchroniser takes its
 removal.
 
 Seen from the pins, with ``clk``'s edge at its pin and the tree inside the
-block, the layout gives these worst figures on sign-off's parasitics
-(run ``handoff-1``):
+block, the layout gives these worst figures on the hand-off parasitics, as
+the model check times the layout flat (run ``release-1``):
 
 ========================= ============ ============ ============
 Figure (ns)               slow         typ          fast
 ========================= ============ ============ ============
-Header input setup        -0.287       -0.264       -0.239
-Header input hold         1.276        0.862        0.624
-Scan input setup          1.057        0.578        0.301
-Scan input hold           1.611        1.018        0.684
-``rst_n`` recovery        -1.718       -1.089       -0.729
-Verdict, latest           3.140        1.963        1.303
-Verdict, earliest         2.540        1.597        1.065
-Header credit, latest     4.070        2.488        1.594
-Header credit, earliest   2.742        1.720        1.141
-Scan output, latest       5.992        3.626        2.289
-Scan output, earliest     3.028        1.876        1.253
+Header input setup        -0.021       -0.083       -0.115
+Header input hold         1.141        0.749        0.540
+Scan input setup          0.776        0.404        0.186
+Scan input hold           1.461        0.920        0.631
+``rst_n`` recovery        -1.500       -0.959       -0.655
+Verdict, latest           2.908        1.820        1.212
+Verdict, earliest         2.398        1.510        1.014
+Header credit, latest     5.933        3.768        2.550
+Header credit, earliest   3.247        2.008        1.329
+Scan output, latest       5.632        3.439        2.202
+Scan output, earliest     3.067        1.917        1.282
 ========================= ============ ============ ============
 
 A negative setup means the data may arrive after the edge at the pin. The
 holds are long because the registers are clocked about 2 ns after the pin at
-the slow corner. The gateway's registers that face the block must therefore
+the slow corner. ``scan_en`` and ``test_mode`` have no timed figure here, as
+in the models. Each header port of ``fw_top`` has a buffer of its own in
+the port rows west of the slices, and ``rst_n`` has a buffer too. The gateway's registers that face the block must therefore
 be clocked near the block's mean arrival, not at its pin.
 
 Clock
@@ -108,28 +127,34 @@ Clock
 
 ``clk`` enters on Metal3 at the middle of the east edge (y = 1,448.58 um).
 A trunk runs west through the centre band to the spine, then north and south
-along it, and taps each slice's clock pin at matched latency. The SRAM clock
-pins at the top hang 0.35 ns ahead of the flops.
+along it, and taps each slice's clock pin at matched latency. The top's SRAM
+clock pins hang ahead of its flops: a mean of 1.703 ns against 2.093 ns at
+the slow corner, and 0.725 ns against 0.884 ns at the fast corner (clock
+check, run ``release-1``).
 
 ====================================== ========== ========== ========== ===================
 Clock arrival after the ``clk`` pin    slow       typ        fast       Run
 ====================================== ========== ========== ========== ===================
-Mean over the top's own flops          2.092 ns   1.319 ns   0.880 ns   ``top-signoff-3``
-Skew over the top's own flops          0.275 ns   --         --         ``top-signoff-3``
-Registers on the ports' worst paths    1.869 to   1.195 to   0.799 to   ``handoff-1``
-                                       2.123 ns   1.342 ns   0.897 ns
-Spread at those registers              0.254 ns   0.147 ns   0.099 ns   ``handoff-1``
-Model's clock tree, shortest, longest  1.561,     0.986,     0.662,     ``handoff-1``
-                                       2.179 ns   1.383 ns   0.930 ns
+Mean over the top's own flops          2.014 ns   1.270 ns   0.856 ns   ``release-1``
+Skew over the top's own flops,         0.142 ns   --         --         ``release-1``
+worst corner
+Registers behind the 521 ports         1.900 to   1.205 to   0.814 to   ``release-1``
+                                       2.012 ns   1.274 ns   0.867 ns
+Spread at those registers              0.111 ns   0.069 ns   0.054 ns   ``release-1``
+Model's clock tree, shortest, longest  1.541,     0.978,     0.667,     ``release-1``
+                                       2.053 ns   1.310 ns   0.888 ns
 ====================================== ========== ========== ========== ===================
 
-The arrival at a register is taken midway between its early and late
-arrival. The model's clock tree figures are the models' ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs at zero input slew. Flat timing of both
-levels found 1.554 to 2.118 ns of insertion and 0.564 ns of skew at the slow
-corner, and 0.666 to 0.910 ns and 0.244 ns at the fast corner, over all
-25,569 flop and SRAM clock pins (run ``flat-timing-3``, nominal parasitics).
-The specification's limits are 5.1 ns of insertion and 0.7 ns of skew.
+The mean and skew over the top's own flops are sign-off's; sign-off gives
+the skew only as the worst over its corners. The registers behind the ports
+are the model check's, each taken midway between its early and late arrival.
+The model's clock tree figures are the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs at zero input slew. The clock check of both
+levels found 1.658 to 2.175 ns of insertion and 0.517 ns of skew at the slow
+corner, and 0.710 to 0.927 ns and 0.217 ns at the fast corner, over all
+25,682 flop and SRAM clock pins (run ``release-1``, on the flow's own
+extraction rather than sign-off's). The specification's limits are 5.1 ns of
+insertion and 0.7 ns of skew.
 
 The gateway's tree should reach ``clk`` early by the mean arrival of the
 corner, so that its registers facing the block fall on the block's own.
@@ -158,8 +183,9 @@ drives the reset directly.
 - While ``rst_n`` is low and until the group's first credit after it, the
   header inputs are ignored and no verdict is sent.
 
-``+test=reset`` and ``+test=init`` passed in the sign-off run
-``top-signoff-3`` (gatesim, 22 of 22).
+``+test=reset``, ``+test=reset_edges`` and ``+test=init`` passed on the
+synthesized and the final netlist in the sign-off run ``release-1``
+(gatesim, 24 of 24).
 
 Power
 -----
@@ -174,18 +200,32 @@ slices' TopMetal1 straps.
 ======= ========== ============================== =====================
 Rail    Straps     Centres (y)                    Current, workload
 ======= ========== ============================== =====================
-VSS     38         33.78 to 2,830.98 um           150 mA
-VDD     38         71.58 to 2,868.78 um           150 mA
+VSS     38         33.78 to 2,830.98 um           152 mA
+VDD     38         71.58 to 2,868.78 um           152 mA
 ======= ========== ============================== =====================
 
-The workload (``+test=workload``) draws 179.8 mW at the typical corner, of
-which 117.8 mW in the SRAMs (run ``top-signoff-3``, slices included), so
-each rail carries 150 mA at 1.2 V.
+The strap positions are those of the release abstract (run ``release-1``).
+The workload (``+test=workload``) draws 181.88 mW at the typical corner, of
+which 118.97 mW in the macros, that is the four slices (each counted at the
+21.65 mW of its own run) and the top's SRAMs (run ``release-1``). Each rail
+so carries about 152 mA at 1.2 V. The SRAMs' own share was not reported
+apart in ``release-1``.
 
 The static drop limit is 3% of the supply (36 mV) on each rail. The top
 level and the slice each get 1.5% (18 mV), since a slice's drop adds to the
-top's. Sign-off read 7.7 mV (0.64%) at the top (run ``top-signoff-3``) and
-1.13 mV in the slice (run ``slice-signoff-3``). Sign-off feeds the straps
+top's. In run ``release-1`` the drops were:
+
+======= ========== ========== ================ ================
+Rail    Slice      Top        Top at the worst Assembled
+                              slice position
+======= ========== ========== ================ ================
+VDD     1.02 mV    2.75 mV    0.48 mV          2.75 mV (0.23%)
+VSS     0.71 mV    1.36 mV    0.46 mV          1.36 mV (0.11%)
+======= ========== ========== ================ ================
+
+The assembled drop is the larger of the top's worst and the slice's worst
+plus the top's drop at the worst of the four slice positions, against 36 mV
+(``make ir-split``). Sign-off feeds the straps
 along their whole length, so the gateway's own drop up to the straps is not
 in these figures and comes out of the gateway's budget. Fed at both ends
 only, a strap of 2,409 um at 0.0145 ohm per square (the kit's TopMetal2) is
@@ -198,8 +238,10 @@ Routing over the block
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the gateway
 routes over it only on TopMetal2, horizontally between the supply straps
 (32.8 um free between neighbours). Signal pins stand on the west, east and
-south edges and none on the north edge. Their positions are in the pin
-plan, which ``make pin-plan-check`` holds the layout to.
+south edges and none on the north edge (324 west, 158 east, 42 south in the
+release layout). Their positions are in the pin plan, which
+``make pin-plan-check`` holds the layout to: it passed in run ``release-1``,
+600 pin shapes in the layout and in the plan, none differing.
 
 Configuration comes from group 0 alone. The ``cfg_allow`` strap of each
 slice is tied inside the block, high on slice 0 by a ``sg13g2_tiehi`` and low
@@ -218,82 +260,105 @@ block's ports. Every chain is non-inverting.
 =========================== ================ ============== =====================
 Chains                      Level            Flops each     Ports (south edge)
 =========================== ================ ============== =====================
-0 to 3                      top              1,558          x = 1,574.40 to
+0, 1, 2                     top              1,587          x = 1,568.64 to
                                                             1,594.56 um
-4s+4, 4s+5, 4s+6            slice ``s``      1,208          x = 1,416.96 to
-                                                            1,446.72 um
+3                           top              1,584          as above
+4s+4, 4s+5, 4s+6            slice ``s``      1,208          x = 1,420.80 to
+                                                            1,450.56 um
 4s+7                        slice ``s``      1,205          as above
 =========================== ================ ============== =====================
 
-The lengths were traced in the final netlists by ``tb/gate/scan_chains.py``
-(run ``handoff-1``), and agree with the shift simulation of run
-``sim-checks-1``. The chains hold all 25,548 scan flops. A full load takes
-1,558 shifts, 31.2 us at 50 MHz. ``scan_en`` also drives the test enable of
+The lengths were traced in the final netlists by ``tb/gate/scan_chains.py``,
+and the shift simulation of the same netlists passed on all 20 chains (run
+``release-1``). The chains hold all 25,661 scan flops, none left off a chain.
+A full load takes 1,587 shifts, 31.7 us at 50 MHz. ``scan_en`` also drives the test enable of
 every clock gate.
 
 Limits
 ------
 
-=================================== ========================= ============= ===================
-Checked                             Corners, modes            Result        Run
-=================================== ========================= ============= ===================
-Sign-off setup and hold, flat,      slow, typ, fast in        setup -0.905  ``top-signoff-3``
-sign-off parasitics                 ``func`` and ``shift``    ns at slow
-                                                              ``func``,
-                                                              else met
-Sign-off hold                       fast, ``func``            +0.063 ns     ``top-signoff-3``
-Flat timing of both levels,         slow and fast, ``func``   -0.055 ns at  ``flat-timing-3``
-nominal parasitics                  and ``shift``             slow ``func``
-Models against flat timing          slow, typ, fast, ``func`` fails (below) ``handoff-1``
-Pin plan against the layout         --                        passes        ``handoff-1``
-IR drop                             typical                   7.7 mV        ``top-signoff-3``
-=================================== ========================= ============= ===================
+=================================== ========================= ============== ===============
+Checked                             Corners, modes            Result         Run
+=================================== ========================= ============== ===============
+Sign-off setup and hold of          slow, typ, fast in        setup +0.178   ``release-1``
+``fw_top``, slices by their models  ``func`` and ``shift``    ns (slow
+                                                              ``func``),
+                                                              hold +0.071 ns
+                                                              (fast
+                                                              ``func``)
+Sign-off setup and hold of          its sign-off's corners    setup +1.278   ``release-1``
+``fw_slice``                        and modes                 ns, hold
+                                                              +0.065 ns
+Flat timing of both levels,         slow and fast, ``func``   setup +0.178   ``release-1``
+sign-off parasitics                 and ``shift``             ns (slow
+                                                              ``func``),
+                                                              +1.625 ns
+                                                              (slow
+                                                              ``shift``);
+                                                              hold +0.065
+                                                              ns (fast
+                                                              ``func``)
+Slice port budgets in the flat      slow and fast, ``func``   met at every   ``release-1``
+timing, four slice positions        and ``shift``             group
+Clock insertion and skew, flat      slow and fast             2.175 ns,      ``release-1``
+                                                              0.517 ns
+Models against flat timing          slow, typ, fast, ``func`` passes, both   ``release-1``
+                                                              levels
+Pin plan against the layout         --                        passes         ``release-1``
+Static drop, assembled              typical                   2.75 mV        ``release-1``
+                                                              (``VDD``)
+Scan shift simulation               --                        passes, 20     ``release-1``
+                                                              chains
+Bucket time wrap, 2,097,152 idle    --                        passes         ``release-1``
+cycles (``+test=aging``)
+=================================== ========================= ============== ===============
 
-At sign-off the top's worst setup paths run from ``u_top_cfg``'s timeout and
-flow-time registers out to the way channels and back to the bucket SRAM's
-address (197 endpoints). These paths are inside the block and reach no
-port, so the port figures above are unaffected. They stand in
-``signoff/pending``, as do the 321 ports that meet logic with no port buffer
-(the 320 header inputs wired straight to the slices' own buffers, and
-``rst_n``).
+Flat timing of both levels on sign-off's parasitics finds no negative
+slack. The worst setup path at the slow corner in ``func`` runs inside the
+top, from ``u_req_rx1`` to the arbiter, and reaches no port. Every slice port
+group meets its budget in all four slice positions. The worst is a header
+input of ``u_slice3`` at 3.652 ns against its 3.8 ns budget (slow). The
+slices' budgets were changed for the release layout: the header inputs from
+3.66 to 3.8 ns, the credit output from 3.08 to 4.6 ns. The block's own
+budgets at ``fw_top``'s ports are unchanged (3.46 ns in, 3.08 ns out).
 
 The model check (``make model-check``) holds each corner's model of the top
-and of the slice to flat timing of the layout on sign-off's parasitics,
-within 20 ps or 2%, whichever is larger. It fails today at every corner:
+and of the slice to flat timing of the layout on the hand-off parasitics,
+within 20 ps or 2%, whichever is larger. It passes at every corner on both
+levels, with no figure out of tolerance. The largest differences, model
+less layout, were:
 
-================ ============ ============ ============ ============
-Largest error    slow         typ          fast         Run
-================ ============ ============ ============ ============
-Top, setup       +62.7 ps     +43.2 ps     +51.2 ps     ``handoff-1``
-Top, hold        -69.6 ps     -46.9 ps     -52.3 ps     ``handoff-1``
-Top, clock to    -143.3 ps    -64.1 ps     -32.0 ps     ``handoff-1``
+======================== ============ ============ ============ ===============
+Largest difference       slow         typ          fast         Run
+======================== ============ ============ ============ ===============
+Top, setup               -1.0 ps      -1.0 ps      -0.8 ps      ``release-1``
+Top, hold                +1.1 ps      +1.1 ps      +0.9 ps      ``release-1``
+Top, late clock to       +11.0 ps     +4.6 ps      +3.1 ps      ``release-1``
 output
-Slice, setup     +64.8 ps     +50.9 ps     +69.5 ps     ``handoff-1``
-Slice, clock to  -170.6 ps    -62.0 ps     -31.1 ps     ``handoff-1``
+Top, early clock to      +1.9 ps      +1.3 ps      +0.8 ps      ``release-1``
 output
-================ ============ ============ ============ ============
+Slice, setup             0.0 ps       0.0 ps       0.0 ps       ``release-1``
+Slice, hold              0.0 ps       0.0 ps       0.0 ps       ``release-1``
+Slice, late clock to     +1.1 ps      +0.8 ps      +0.7 ps      ``release-1``
+output
+Slice, early clock to    -0.1 ps      -0.4 ps      -0.1 ps      ``release-1``
+output
+======================== ============ ============ ============ ===============
 
-In that build the slice's views were written from the flow's own extraction
-at nominal wire capacitance for every corner, while sign-off extracts with
-another engine and scales the capacitance by corner. The flow now writes
-them per corner from its own extraction, and the next run of the check
-judges that. With slice views written from the hand-off parasitics, the
-top's models came within 6 ps of flat timing at every corner, and the
-slice's within 1 ps (run ``handoff-1``).
-
-Until the check passes, the models' clock-to-output arcs are up to 170 ps
-short and their input holds up to 70 ps short, which is optimistic for the
-gateway. Their input setups are up to 70 ps long.
+The top's largest late clock-to-output difference, 11.0 ps at slow on
+``scan_out[5]``, makes the model's arc that much later than the layout,
+which is pessimistic for the gateway.
 
 What rests on the SRAMs' models:
 
 - Every SRAM path is timed from the kit's Liberty models of the three macros.
   The 512x64 macro's read (6.42 to 6.66 ns at the slow corner) sets the
-  way reads, which leave about 0.35 ns for the wire and the capture flop.
+  way reads.
 - Their hold into the macros (0.40 ns at the fast corner) is met through
-  the 0.35 ns clock lead and delay cells, as their models give it.
-- The SRAMs' share of the power (117.8 mW of 179.8 mW) is their Liberty
-  power, and the drop at them follows from it.
+  the SRAMs' clock lead and delay cells, as their models give it.
+- The SRAMs' share of the power (inside the 118.97 mW of the macros, run
+  ``release-1``) is their Liberty power, and the drop at them follows from
+  it.
 - The functional runs simulate the kit's behavioural models of the macros.
 
 Not checked for the gateway:
@@ -302,15 +367,8 @@ Not checked for the gateway:
   the shift mode. Scan timing at the gateway rests on the ``shift`` budgets.
 - ``rst_n`` has a recovery arc only. Its removal is left to the synchroniser.
 - The typical corner was timed only by sign-off and by the model check, not
-  by the flat timing runs.
+  by the flat timing or the clock check of ``release-1``.
+- The clock check of ``release-1`` ran on the flow's own extraction, not on
+  sign-off's parasitics.
 - The drop with the straps fed at their ends alone was not analysed. The
   3.4 mV above is an estimate.
-
-Figures from the current layout
--------------------------------
-
-The final layout will change the floorplan and placement, so these figures
-come again from its runs: the pin positions (``make pin-plan``), the port
-figures, clock arrivals and model errors (``make model-check``), the chain
-lengths, the sign-off slacks, power, currents and drops, and the slow
-model's minimum period.

@@ -612,3 +612,13 @@ Level                  Cells at the start    Open to cells     Utilisation
   with one spare row, the receive queue boxes from each queue's cells, and
   the centre band from the rest, so the top's regions open 1,061,152 um2 to
   641,329 um2 of cells.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design of commit ``a5e5eac``. ``make signoff`` from a
+clean checkout of that commit gave ``SIGNOFF PASS`` for ``fw_slice`` and
+``fw_top`` and passed every check of the project's own, and ``signoff run
+--release`` passed at both levels on the same build (run ``release-1``):
+setup +1.278 ns and +0.178 ns at the slow corner, hold +0.065 ns and
++0.071 ns at the fast corner, for the slice and the top.

@@ -55,3 +55,15 @@ The top's record check passed against the figures recorded by run
 ``top-signoff-4`` (within 2% of the period), and the slice's against run
 ``slice-signoff-3``. ``signoff run --release`` was then run on both levels
 of the same build; its outcome is below.
+
+``signoff run signoff/NAME.toml --release`` on the same build, the slice
+first and then the top:
+
+::
+
+    SIGNOFF PASS fw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fw_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the same figures as the runs of ``make signoff``, and the record check
+passing at the top (19 of 19 items). Release 1.0 is declared on this
+result (README and plan).

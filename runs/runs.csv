@@ -47,3 +47,5 @@ top-hold-1,fw_top,final,,,,,,,572 delay cells at SRAM inputs; least setup slack 
 rtl-copies-1,fw_top,synth,,,,,,,each way counts its own flow time and keeps its own timeouts; 32949 cells and 6345 registers against 32552 and 6232; bench 11 of 11; cycles per lookup 2.000; latency 23; coverage 100% lines and branches; mutants 27/30 and 19/20
 aging-wrap-1,fw_top,sim,,,,,,,aging run over the 2097152-cycle bucket time wrap passes in 19.5 s; self-test fails on a sweep without refresh
 release-1,both,signoff,0.178,0.00,0.065,0,0,741850,make signoff from a clean checkout of a5e5eac: SIGNOFF PASS at both levels; 21 own steps passed
+release-1-release,both,signoff,0.178,0.00,0.065,0,0,741850,signoff run --release at both levels on the release build: SIGNOFF PASS
+ci-trial-7,both,ci,,,,,,,make ci from a fresh clone of b75c037: 48 passed 0 failed in 17.6 min

@@ -339,24 +339,26 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 The slice's west ports face the block's pins, with the top's port buffer
-between. The header inputs take the block's 3.46 ns plus 0.34 ns: flat
-timing found the top's buffer, its wire and its reference flop up to
-0.24 ns over 3.46 ns once every header port had a buffer (run
-``flat-timing-4``; 2 to 47 ps without buffers, run ``flat-timing-1``). The
-credit output leaves the top 4.6 ns, since the top's credit register
-(16.8 um wide) does not fit the 10 um port rows and stands in the spine,
-which the credit reaches round the slice in up to 3.44 ns. The slice's own
-part of that path is about 1.4 ns from its clock at the slow corner. The
-scan ports take 55% of the 20 ns shift period, because the top keeps 40% for
-its own scan ports and its wires to the slices' scan pins cross the die
-(up to 9.6 ns flat against 8 ns). The slice's east ports are registered on both
-sides of the boundary, and the top's registers (``fw_req_rx`` and the slice
-write registers) sit against each slice in the spine. The path across the
-boundary is then the same in all four positions, and one set of slice
-budgets holds everywhere. We split the period evenly: 3.85 ns of output
-delay on the request outputs and 3.85 ns of input delay on ``req_credit``
-and ``cfg_wr_*``, which leaves each side 3.6 ns for a flop and a short wire
-after uncertainty.
+between. The header inputs take the block's 3.46 ns plus 0.34 ns. Once
+every header port had a buffer, flat timing found the top's buffer, its wire
+and its reference flop up to 0.24 ns over 3.46 ns (run ``flat-timing-4``),
+against 2 to 47 ps without buffers (run ``flat-timing-1``). The credit
+output leaves the top 4.6 ns, since the top's credit register (16.8 um wide)
+does not fit the 10 um port rows and stands in the spine, which the credit
+reaches round the slice in up to 3.44 ns. The slice's own part of that path
+is about 1.4 ns from its clock at the slow corner (both in run
+``flat-timing-4``). The scan ports take 55% of the 20 ns shift period,
+because the top keeps 40% for its own scan ports and its wires to the
+slices' scan pins cross the die (up to 9.6 ns flat against 8 ns, run
+``flat-timing-1``).
+
+The slice's east ports are registered on both sides of the boundary, and
+the top's registers (``fw_req_rx`` and the slice write registers) sit
+against each slice in the spine. The path across the boundary is then the
+same in all four positions, and one set of slice budgets holds everywhere.
+We split the period evenly, with 3.85 ns of output delay on the request
+outputs and 3.85 ns of input delay on ``req_credit`` and ``cfg_wr_*``. That
+leaves each side 3.6 ns for a flop and a short wire after uncertainty.
 
 SRAM read paths
 ~~~~~~~~~~~~~~~
@@ -619,6 +621,6 @@ Release 1.0
 Release 1.0 is the design of commit ``a5e5eac``. ``make signoff`` from a
 clean checkout of that commit gave ``SIGNOFF PASS`` for ``fw_slice`` and
 ``fw_top`` and passed every check of the project's own, and ``signoff run
---release`` passed at both levels on the same build (run ``release-1``):
-setup +1.278 ns and +0.178 ns at the slow corner, hold +0.065 ns and
-+0.071 ns at the fast corner, for the slice and the top.
+--release`` passed at both levels on the same build (run ``release-1``).
+Setup slack at the slow corner was +1.278 ns for the slice and +0.178 ns
+for the top, and hold slack at the fast corner +0.065 ns and +0.071 ns.

@@ -51,7 +51,7 @@ Config frames).
 
 This input is a change from the plan as first written, in which slice 0
 wrote its own memories and slices 1 to 3 could never receive a rule set
-(the design review, row 14).
+(the design review, the case of rule sets for slices 1 to 3).
 
 - The top drives one address and data bus down the spine from its stage C
   register (R+2), with a valid for each slice. It is registered again
@@ -209,7 +209,8 @@ R+8        Sampled by the buffer manager, at most 23
 The request is captured in a plain register at the slice's east pins and
 written into the FIFO a cycle later, so that the FIFO's write enables do not
 follow the slice's output across the boundary. That costs one of the two
-cycles of margin, and the bench's latency run measures 23.
+cycles of margin, and the bench's latency run measures 23 (run
+``bench-mutants-1``).
 
 Memories
 --------
@@ -397,8 +398,8 @@ comparators and the index count come on top of the flops.
 
 By estimate a slice at ``K`` = 32 held about 580,000 um2 of cells with
 every flop at its scan size, against the 440,000 um2 that the outline
-allows, which put ``K`` near 14. The first synthesis (run record: slice
-first synthesis and the choice of ``K``) measured a much smaller slice:
+allows, which put ``K`` near 14. The first synthesis measured a much
+smaller slice (run ``slice-synth-k``):
 
 ============================================== =============== ======================
 Quantity                                       Estimate        Measured
@@ -407,7 +408,7 @@ Cells per slice at ``K`` = 32                  27,000          19,000 to 19,900
 Cell area per slice at ``K`` = 32, scan flops  580,000 um2     468,300 um2
 Cell area per step of ``K``, scan flops        8,000 um2       8,700 um2
 Cells per slice at the chosen ``K``            27,000          18,414
-Cells at the top, slices excluded              24,000          29,225
+Cells at the top, slices excluded              24,000          no run record
 Chosen ``K``                                   14              28
 Die (W x H)                                    2,415 x 2,898   2,414.92 x 2,896.96
 Slice outline (W x H)                          --              1,405.44 x 691.74
@@ -416,15 +417,17 @@ Slice outline (W x H)                          --              1,405.44 x 691.74
 No ``K`` within 8 to 36 reaches 27,000 cells, so the first rule gives 36.
 The largest slice that the 7 mm2 die allows leaves 702,853 um2 open to
 cells, which holds 435,800 um2 at 62%. With scan flops the slice measures
-about 450,000 um2 at ``K`` = 30, 441,600 um2 at 29 and 432,900 um2 at 28,
-so ``K`` = 28 is the largest that fits, at 61.6% starting utilisation.
+about 450,000 um2 at ``K`` = 30 and 432,900 um2 at 28. At 29 it would hold
+about 441,600 um2, which was interpolated and not synthesized. So ``K`` = 28
+is the largest that fits, at 61.6% starting utilisation.
 
-The planned sizes are corrected to the measured ones: about 18,400 cells per
-slice and about 29,000 at the top. The top's count includes the per-way
-copies of the key, row and write word that synthesis keeps (about 3,700
-cells), which the estimate did not count. The cell counts come from the
-flow's synthesis at the slow corner with every RTL register kept, macros
-included, before scan, clock tree and repair.
+The planned sizes are corrected to about 18,400 cells per slice and about
+29,000 at the top. The top's first synthesis has no run record, so the
+table gives no measured count for it. The top's count includes the per-way copies of
+the key, row and write word that synthesis keeps (about 3,700 cells, an
+estimate), which the first estimate did not count. The cell counts come
+from the flow's synthesis at the slow corner with every RTL register kept,
+macros included, before scan, clock tree and repair.
 
 Clocks and modes
 ----------------
@@ -490,10 +493,10 @@ Power grid
   straps across the SRAMs' Metal4 supply pins. Signals route on Metal1 to
   Metal5.
 - Top. Horizontal TopMetal2 straps run over the whole die, are fed where
-  they meet the outline and land on the slices' TopMetal1 straps. The Metal1 rails also
-  run horizontally, so vertical TopMetal1 straps over the top's own rows
-  (spine, way channels, centre band) join the rails to TopMetal2. Signals
-  route up to TopMetal1.
+  they meet the outline and land on the slices' TopMetal1 straps. The
+  Metal1 rails also run horizontally, so vertical TopMetal1 straps over the
+  top's own rows (spine, way channels, centre band) join the rails to
+  TopMetal2. Signals route up to TopMetal1.
 - The top's macros get Metal5 straps across their Metal4 supply pins,
   joined to TopMetal1 in the macros' halos, so most TopMetal1 tracks over
   the column stay free for the vertical buses.

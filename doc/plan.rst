@@ -423,11 +423,11 @@ is the largest that fits, at 61.6% starting utilisation.
 
 The planned sizes are corrected to about 18,400 cells per slice and about
 29,000 at the top. The top's first synthesis has no run record, so the
-table gives no measured count for it. The top's count includes the per-way copies of
-the key, row and write word that synthesis keeps (about 3,700 cells, an
-estimate), which the first estimate did not count. The cell counts come
-from the flow's synthesis at the slow corner with every RTL register kept,
-macros included, before scan, clock tree and repair.
+table gives no measured count for it. The top's count includes the per-way
+copies of the key, row and write word that synthesis keeps (about 3,700
+cells, an estimate), which the first estimate did not count. The cell
+counts come from the flow's synthesis at the slow corner with every RTL
+register kept, macros included, before scan, clock tree and repair.
 
 Clocks and modes
 ----------------

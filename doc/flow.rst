@@ -6,7 +6,7 @@ Makefile. Each stage reads the previous stage's database and writes its own,
 so a change restarts at the stage that it touches. Settings are kept by stage
 in ``flow/fw_slice.tcl`` and ``flow/fw_top.tcl``, and the make-level settings
 (sources, macros, views) in ``flow/fw_slice.mk`` and ``flow/fw_top.mk``. The
-tools that run each step are listed in ``tools/README.rst``.
+tools that run each step are listed in the Tools note in ``tools/``.
 
 Stages
 ------
@@ -95,8 +95,9 @@ after the scan swap, since every flop is placed at its scan size.
   margins and three 30 um channels, so the die is 130 um taller than four
   slices. The east strip was the 180 um spine, a 512x64 macro with two
   10 um halos and a 15 um margin, 999.48 um. The port rows later took 4 um
-  of the spine (see Top floorplan). With a height of 1.2 times the width, a die of at most
-  7 mm2 is 2,415 x 2,898 um, and a slice at most 1,405.75 x 692.07 um.
+  of the spine (see Top floorplan). With a height of 1.2 times the width, a
+  die of at most 7 mm2 is 2,415 x 2,898 um, and a slice at most
+  1,405.75 x 692.07 um.
 - Chosen outline. Rounded down to sites (0.48 um) and rows (3.78 um), the
   slice is 1,405.44 x 691.74 um and the die 2,414.92 x 2,896.96 um
   (6.996 mm2, height over width 1.200). The core of the slice is 2.88 um and
@@ -140,23 +141,25 @@ output.
      - -0.1 to 3.8 ns
      - The block's 3.46 ns, plus the top's port buffer, its 14 um wire and
        the top's reference flop, which flat timing found up to 0.24 ns later
+       (run ``flat-timing-4``)
    * - ``hdr_credit`` output
      - 4.6 ns
      - The top's credit register stands in the spine, and the wire to it
-       runs round the slice (3.44 ns in flat timing)
-   * - ``req_*`` outputs; ``req_credit``, ``cfg_wr_*``, ``cfg_allow`` inputs
+       runs round the slice (3.44 ns in flat timing, run ``flat-timing-4``)
+   * - ``req_*`` outputs and ``req_credit``, ``cfg_wr_*``, ``cfg_allow`` inputs
      - 3.85 ns
      - Registered on both sides, in a box of the spine beside the east pins,
        so the period is split evenly
    * - ``rst_n``
      - 4.6 ns
-     - The top's reset tree spans the die (3.89 ns to the south slice)
+     - The top's reset tree spans the die (3.89 ns to the south slice, run
+       ``top-route-6``)
    * - ``scan_*``, ``test_mode``
      - 55% of the period
      - The top keeps 40% for its own scan ports, and its wires cross the die
 
-Flat timing of the final layouts (run ``flat-timing-4``) holds every slice
-port group within these budgets in all four positions, in both modes and at
+Flat timing with these budgets (run ``flat-timing-4``) holds every slice
+port group within them in all four positions, in both modes and at
 both corners. The worst header input arrives at 3.667 ns (slice 0, slow).
 
 The top taps each slice's clock pin, at the middle of its east edge, at
@@ -194,19 +197,19 @@ under hard placement blockage:
 
 Synthesis keeps ``fw_way`` and ``fw_req_rx`` whole, so only their ports
 leave them. A way's group is its cells and the top-level logic that only it
-feeds, or that only feeds it (about 45,300 um2 with scan flops). Its channel
-holds two read strips of three rows each and enough rows for the rest of the
-group at 62%, plus one row for the row grid, but never less than 90 um. In
-run ``top-route-3`` that is 27 rows and a channel of 125.8 um, which leaves
-the band 542.5 um tall.
+feeds, or that only feeds it. Its channel holds two read strips of three
+rows each and enough rows for the rest of the group at 62%, plus one row for
+the row grid, but never less than 90 um. In run ``top-route-3`` a way's
+group held about 45,300 um2 with scan flops, which gave 27 rows and a
+channel of 125.8 um and left the band 542.5 um tall.
 
 The read registers of each macro (``u_wayN/key_word_q`` and
 ``u_wayN/state_word_q``) are fenced in the strip against its pins. At the
-slow corner an SRAM's clock-to-output is 6.75 ns with derate, which leaves
-about 0.35 ns of the period for the wire and the register's setup, so these
-registers must stand at the pins. The rest of the way is fenced in the rows
-between the strips. The bucket macro's read registers (``u_police.read_q``)
-sit at its pins in the band's top rows.
+slow corner an SRAM's clock-to-output is 6.75 ns with derate (run
+``top-place-6``), which leaves about 0.35 ns of the period for the wire and
+the register's setup, so these registers must stand at the pins. The rest of
+the way is fenced in the rows between the strips. The bucket macro's read
+registers (``u_police.read_q``) sit at its pins in the band's top rows.
 
 The reset synchroniser and the four header credit registers are placed in
 the open row nearest their port before global placement. The credit
@@ -233,8 +236,8 @@ exits 1 on any miss:
   sites and synthesis moves by about a percent between runs, while one step
   of ``K`` moves the slice by 1.2 points, so 2 points still tell a wrong
   outline from noise. The placed utilisation is printed beside it.
-- Every macro inside the core, fixed, and in its orientation; no cell within
-  a macro's 10 um halo; every instance placed.
+- Every macro inside the core, fixed and in its orientation, no cell within
+  a macro's 10 um halo, and every instance placed.
 - Every pin on its side, and at the top each header group beside its slice.
 - Every flop a scan flop with its enable connected, and the clock gates'
   test enables connected. Each chain is traced from its scan input port,
@@ -338,16 +341,16 @@ At the top the SRAM clock pins hang 0.35 ns ahead of the flops' mean
 instead. After the tree every SRAM data, mask and address input missed hold
 (0.40 ns of hold time at the fast corner). Left to repair, about 1,200 delay
 cells stood beside the drivers, one net for each way, and the top's global
-route went from no overflow to 4,100 tracks (run ``top-route-4``). The lead
-takes about 0.17 ns off that hold at the fast corner and gives the SRAM
-reads as much more time, and a kept ``sg13g2_dlygate4sd3_1`` 15 um under
-each input that still misses covers the rest.
+route went from no overflow to 4,100 tracks (run ``top-route-4``). The
+0.35 ns lead takes about 0.17 ns off that hold at the fast corner and gives
+the SRAM reads as much more time, and a kept ``sg13g2_dlygate4sd3_1`` 15 um
+under each input that still misses covers the rest.
 
 The slices' clock pins stay on the top's tree. Their views give the
 slice's insertion, and the tree builder taps each pin that much ahead of
 the top's flops, so the four pins are matched and the slices' flops fall on
 the top's. Flat insertion and skew at every flop and SRAM clock pin of both
-levels come from ``make clock-check`` (run ``flat-timing-2``): at most
+levels come from ``make clock-check``. Run ``flat-timing-2`` found at most
 2.114 ns of insertion and 0.631 ns of skew at the slow corner, against 5.1
 and 0.7 ns.
 
@@ -383,7 +386,7 @@ Routing
   over the macros and slices, where legalisation moved them far, and the
   final setup fell to -1.54 ns (run ``top-route-7``). Repeaters stand in the
   way channels, which every bus between the outer ways and the band
-  crosses, and in the band; ``make repeater-image`` draws the 40 longest
+  crosses, and in the band. ``make repeater-image`` draws the 40 longest
   nets with them (``doc/images/fw_top_repeaters.png``).
 - After the final extraction the router's violations and wiring faults
   must be zero (``check-route``), and negative slack in the final reports
@@ -394,25 +397,27 @@ Congestion and pictures
 
 ``make congestion`` runs a global route on the placed database in the
 router, which changes nothing and writes the congested gcells to
-``reports/5_place_congestion.rpt`` (about 35 s at the top). ``make images``
-draws the placed layout from the DEF in OpenROAD, with the supply nets
-hidden, and ``flow/congestion_map.py`` draws the congestion map from the
-router's report: the die, the macros, and each gcell over capacity, yellow
-at capacity and red at twice its capacity and above. The picture session
-routes nothing, since its own global route of the top had run for 45
-minutes. The pictures in ``doc/images`` are from runs ``slice-place-3`` and
-``top-route-3``.
+``reports/5_place_congestion.rpt`` (about 35 s at the top in run
+``top-place-7``). ``make images`` draws the placed layout from the DEF in
+OpenROAD, with the supply nets hidden, and ``flow/congestion_map.py`` draws
+the congestion map from the router's report: the die, the macros, and each
+gcell over capacity, yellow at capacity and red at twice its capacity and
+above. The picture session routes nothing, since a global route of its own
+took far longer than the router's at the top. In ``doc/images`` the
+congestion maps are from runs ``slice-place-3`` and ``top-route-3``, the
+placed layouts from the layouts of run ``top-route-5``, and the final
+layouts and the repeater picture from run ``release-1``.
 
-The slice routes globally with no overflow (19.3% of the tracks). The top
-now does too, at 23.0% of the tracks (run ``top-route-3``), down from an
-overflow of 26,888 (run ``top-place-8``). The router's estimate still puts
-2.8% of the die above what detailed routing can fill, at most 120%, in the
-band's top rows under the bucket macro.
+The slice routes globally with no overflow (19.3% of the tracks, run
+``slice-place-3``). The top now does too, at 23.0% of the tracks (run
+``top-route-3``), down from an overflow of 26,888 (run ``top-place-8``). The
+router's estimate still puts 2.8% of the die above what detailed routing can
+fill, at most 120%, in the band's top rows under the bucket macro.
 
 Over the macros beside the centre band only TopMetal1 runs vertically, so
 every net between the band and the north or south units crosses there or in
 the spine. Three changes brought the nets across the bucket macro's row from
-1,420 to 846:
+1,420 to 846 (run ``top-route-3``):
 
 - Synthesis keeps each way and each receive queue whole, and each way's
   registers and own logic are fenced in its channel. Only a queue's head,
@@ -423,9 +428,10 @@ the spine. Three changes brought the nets across the bucket macro's row from
   cells at the macro pins included.
 
 Fencing the ways on a flat netlist made matters worse (an overflow of
-133,830), since synthesis had merged the ways' selects with the band's
-logic. Widening the channels without fencing them did too, because the
-placer filled them with other cells (run ``top-route-1``).
+133,830 in a try of run ``top-route-3``), since synthesis had merged the
+ways' selects with the band's logic. Widening the channels without fencing
+them did too, because the placer filled them with other cells (run
+``top-route-1``).
 
 Continuous integration
 ----------------------
@@ -433,7 +439,7 @@ Continuous integration
 ``make ci`` runs ``flow/ci.sh`` from a clean checkout, builds both levels
 under ``build/ci`` and runs every step even when an earlier one failed. Each
 step's log is in ``build/ci/logs``, and the last line reads ``N passed, M
-failed``; the target fails on any failed step.
+failed``. The target fails on any failed step.
 
 - The flow at full size: the slice from synthesis to its final layout and
   views, then the top to its final layout.

@@ -25,14 +25,15 @@ Synthesized cells           33,435            18,253         ``release-1``
 Verdict                     SIGNOFF PASS      SIGNOFF PASS   ``release-1``
 =========================== ================= ============== ===============
 
-The top's power counts each slice at the 21.65 mW of the slice's own run;
-its cell area and cell count leave out the cells inside the slices.
+The top's power counts each slice at the 21.65 mW of the slice's own run.
+Its cell area and cell count leave out the cells inside the slices.
 
 Views
 -----
 
 ``make handoff`` writes the views from the release layout into
-``build/fw_top/handoff`` (run ``release-1``). They are not kept in the repository.
+``build/fw_top/handoff`` (run ``release-1``). They are not kept in the
+repository.
 
 ====================== ========================================================
 File                   Contents
@@ -119,8 +120,9 @@ A negative setup means the data may arrive after the edge at the pin. The
 holds are long because the registers are clocked about 2 ns after the pin at
 the slow corner. ``scan_en`` and ``test_mode`` have no timed figure here, as
 in the models. Each header port of ``fw_top`` has a buffer of its own in
-the port rows west of the slices, and ``rst_n`` has a buffer too. The gateway's registers that face the block must therefore
-be clocked near the block's mean arrival, not at its pin.
+the port rows west of the slices, and ``rst_n`` has a buffer too. The
+gateway's registers that face the block must therefore be clocked near the
+block's mean arrival, not at its pin.
 
 Clock
 -----
@@ -128,9 +130,9 @@ Clock
 ``clk`` enters on Metal3 at the middle of the east edge (y = 1,448.58 um).
 A trunk runs west through the centre band to the spine, then north and south
 along it, and taps each slice's clock pin at matched latency. The top's SRAM
-clock pins hang ahead of its flops: a mean of 1.703 ns against 2.093 ns at
-the slow corner, and 0.725 ns against 0.884 ns at the fast corner (clock
-check, run ``release-1``).
+clock pins hang ahead of its flops. In the clock check of run ``release-1``
+their mean arrival was 1.703 ns against the flops' 2.093 ns at the slow
+corner, and 0.725 ns against 0.884 ns at the fast corner.
 
 ====================================== ========== ========== ========== ===================
 Clock arrival after the ``clk`` pin    slow       typ        fast       Run
@@ -145,8 +147,8 @@ Model's clock tree, shortest, longest  1.541,     0.978,     0.667,     ``releas
                                        2.053 ns   1.310 ns   0.888 ns
 ====================================== ========== ========== ========== ===================
 
-The mean and skew over the top's own flops are sign-off's; sign-off gives
-the skew only as the worst over its corners. The registers behind the ports
+The mean and skew over the top's own flops are sign-off's, and sign-off
+gives the skew only as the worst over its corners. The registers behind the ports
 are the model check's, each taken midway between its early and late arrival.
 The model's clock tree figures are the models' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs at zero input slew. The clock check of both
@@ -194,8 +196,8 @@ The block has no supply pins on its edges. ``VDD`` and ``VSS`` are
 horizontal TopMetal2 straps over the whole die, 5 um wide, 38 of each at a
 75.6 um pitch, alternating 37.8 um apart. They run from x = 2.88 to
 2,412.00 um, a few microns inside the west and east edges, and the gateway
-feeds each strap at both ends there. Below them the block joins TopMetal2 to its own grid and to the
-slices' TopMetal1 straps.
+feeds each strap at both ends there. Below them the block joins TopMetal2
+to its own grid and to the slices' TopMetal1 straps.
 
 ======= ========== ============================== =====================
 Rail    Straps     Centres (y)                    Current, workload
@@ -225,9 +227,9 @@ VSS     0.71 mV    1.36 mV    0.46 mV          1.36 mV (0.11%)
 
 The assembled drop is the larger of the top's worst and the slice's worst
 plus the top's drop at the worst of the four slice positions, against 36 mV
-(``make ir-split``). Sign-off feeds the straps
-along their whole length, so the gateway's own drop up to the straps is not
-in these figures and comes out of the gateway's budget. Fed at both ends
+(``make ir-split``). Sign-off feeds the straps along their whole length, so
+the gateway's own drop up to the straps is not in these figures and comes
+out of the gateway's budget. Fed at both ends
 only, a strap of 2,409 um at 0.0145 ohm per square (the kit's TopMetal2) is
 7.0 ohm end to end, and about 4 mA spread along it drops about 3.4 mV more
 at its middle. This is an estimate from those values, not a run.
@@ -240,8 +242,8 @@ routes over it only on TopMetal2, horizontally between the supply straps
 (32.8 um free between neighbours). Signal pins stand on the west, east and
 south edges and none on the north edge (324 west, 158 east, 42 south in the
 release layout). Their positions are in the pin plan, which
-``make pin-plan-check`` holds the layout to: it passed in run ``release-1``,
-600 pin shapes in the layout and in the plan, none differing.
+``make pin-plan-check`` holds the layout to. In run ``release-1`` it passed
+with 600 pin shapes in the layout and in the plan, none differing.
 
 Configuration comes from group 0 alone. The ``cfg_allow`` strap of each
 slice is tied inside the block, high on slice 0 by a ``sg13g2_tiehi`` and low
@@ -270,9 +272,9 @@ Chains                      Level            Flops each     Ports (south edge)
 
 The lengths were traced in the final netlists by ``tb/gate/scan_chains.py``,
 and the shift simulation of the same netlists passed on all 20 chains (run
-``release-1``). The chains hold all 25,661 scan flops, none left off a chain.
-A full load takes 1,587 shifts, 31.7 us at 50 MHz. ``scan_en`` also drives the test enable of
-every clock gate.
+``release-1``). The chains hold all 25,661 scan flops, none left off a
+chain. A full load takes 1,587 shifts, 31.7 us at 50 MHz. ``scan_en`` also
+drives the test enable of every clock gate.
 
 Limits
 ------
@@ -294,7 +296,7 @@ sign-off parasitics                 and ``shift``             ns (slow
                                                               ``func``),
                                                               +1.625 ns
                                                               (slow
-                                                              ``shift``);
+                                                              ``shift``),
                                                               hold +0.065
                                                               ns (fast
                                                               ``func``)
@@ -317,9 +319,9 @@ Flat timing of both levels on sign-off's parasitics finds no negative
 slack. The worst setup path at the slow corner in ``func`` runs inside the
 top, from ``u_req_rx1`` to the arbiter, and reaches no port. Every slice port
 group meets its budget in all four slice positions. The worst is a header
-input of ``u_slice3`` at 3.652 ns against its 3.8 ns budget (slow). The
-slices' budgets were changed for the release layout: the header inputs from
-3.66 to 3.8 ns, the credit output from 3.08 to 4.6 ns. The block's own
+input of ``u_slice3`` at 3.652 ns against its 3.8 ns budget (slow). For
+the release layout the slice's header input budget went from 3.66 to
+3.8 ns and its credit output budget from 3.08 to 4.6 ns. The block's own
 budgets at ``fw_top``'s ports are unchanged (3.46 ns in, 3.08 ns out).
 
 The model check (``make model-check``) holds each corner's model of the top

@@ -17,7 +17,7 @@ The plan and the interface note were changed as the fix column says.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - 1
      - A TCP connection opens with SYN and SYN-ACK on two slices and closes
        with FIN or RST. The request carried only the normalised key, so the
@@ -81,8 +81,9 @@ The plan and the interface note were changed as the fix column says.
        Free slots and the reads of pass-through operations alternate between
        the sweep and relocation. A failed chain blocks new chains until a
        delete.
-     - ``+test=workload`` (churn), ``+test=aging``, liveness in the Murphi
-       operation model
+     - ``+test=workload`` (churn), ``+test=aging``, the bounded-progress
+       invariants of the Murphi operation model (its liveness property did
+       not finish and is unproven)
    * - 8
      - All slices are one layout, so a device on port 7 of group 2 could
        send config frames and set the top's registers and buckets.
@@ -115,8 +116,10 @@ The plan and the interface note were changed as the fix column says.
      - medium
      - A 180 um spine between slices and macro column carries the buses and
        holds the receive FIFOs. Buses to the ways are narrowed.
-     - Global route of the top's floorplan with its congestion map and
-       layout picture (first placement of the top)
+     - Global route of the placed top with its congestion map and layout
+       picture. The first placement (run top-place-1) still overflowed.
+       Run top-route-3 was the first without overflow, as is the release
+       layout (run release-1).
    * - 12
      - Stage D held the bucket read and a multiply of nearly a full period,
        about 0.5 ns over. Splitting D put the bucket write on an even edge,
@@ -124,8 +127,9 @@ The plan and the interface note were changed as the fix column says.
      - medium
      - The bucket is read at R+2, the multiply spans P1 and P2, and the row
        is written at R+7, an odd edge, with forwarding two deep.
-     - ``fw_police`` synthesised and placed at the slow corner (first
-       synthesis stage), Murphi pipeline model
+     - Timing at the slow corner. The police paths failed at the first
+       placement (run top-place-1) and met in run top-place-6 and in the
+       release layout (run release-1). Murphi pipeline model.
    * - 13
      - The sizes did not fit. Slice width and strip exceeded the die width,
        the slice stack had no margin, and ``u_vec_hi`` with ``u_act``
@@ -184,24 +188,31 @@ The plan and the interface note were changed as the fix column says.
        516 cycles after ``rst_n`` rises. The run also passed from eight
        random start states of every flop and memory.
 
-The following were checked and found sound: the 512x64 read path (about
-0.3 ns of slack at the slow corner, with no logic before the capture flop),
-SRAM input setup and hold, the port budgets (about 4.0 ns left on inputs and
-4.4 ns on outputs), pin pitch of at least 2.7 um on every edge, the IR drop
-split (18 mV in each level), clock insertion (about 3.5 ns estimated against
-5.1 ns) and the latency (22 cycles against 24, 23 once a capture register
-was added at each slice's request pins for timing). The pin pitch was checked
-before row 14's fix, which adds 77 pins to each slice's east edge and takes
-the pitch there to about 1.8 um. The plan places those pins on two layers,
-and the global route of row 11 covers it.
+These were worked through and showed no fault:
+
+- the 512x64 read path, with no logic before the capture flop (about
+  0.3 ns of slack at the slow corner, by estimate),
+- SRAM input setup and hold,
+- the port budgets (about 4.0 ns left on inputs and 4.4 ns on outputs),
+- pin pitch of at least 2.7 um on every edge,
+- the IR drop split (18 mV in each level),
+- clock insertion (about 3.5 ns by estimate, against 5.1 ns),
+- the latency (22 cycles against 24).
+
+The latency became 23 cycles once a capture register was added at each
+slice's request pins for timing, and the bench measures 23 (run
+``bench-mutants-1``). The pin pitch was worked through before row 14's fix,
+which adds 77 pins to each slice's east edge and takes the pitch there to
+about 1.8 um. The plan places those pins on two layers, and the slice's
+routed layout with them has no router violation (run ``slice-route-1``).
 
 Model checking of the table protocol added decisions to the interface note
-but no new fault in the plan (the model findings). One weakness was found
-by reasoning and stays open: the sweep runs only in free slots, so with
-every slot taken by headers (one header every 8 cycles on all four groups,
-which the line rate cannot sustain because of preamble and gap) it stops.
-An idle flow in a row that no header reads can then be found again after
-1,024 flow ticks, and an idle bucket's time can wrap, which undoes row 16's
-fix at that load. Reserving a slot for the sweep would cost the 2-cycle
-lookup rate, so the limit is stated in the interface note, section Flow
-tracking, instead.
+but no new fault in the plan (see Connection table model checking). One
+weakness was found by reasoning and stays open. The sweep runs only in free
+slots, so with every slot taken by headers (one header every 8 cycles on all
+four groups, which the line rate cannot sustain because of preamble and
+gap) it stops. An idle flow in a row that no header reads can then be found
+again after 1,024 flow ticks, and an idle bucket's time can wrap, which
+undoes row 16's fix at that load. Reserving a slot for the sweep would cost
+the 2-cycle lookup rate, so the limit is stated in the interface note,
+section Flow tracking, instead.

@@ -3,7 +3,7 @@ Bucket time wrap
 
 A bucket's time is 14 bits of 128-cycle ticks, so it wraps every 2,097,152
 cycles. Only the sweep's refresh keeps an idle bucket's refill across the
-wrap (review row 16). The aging run of the testbench checks that with
+wrap (the design review, the case of an idle bucket's refill). The aging run of the testbench checks that with
 ``+wrap=2097152``, but sign-off's bench runs have to stay under 40 seconds
 together and leave it out, so it had never run. ``make signoff`` now runs
 it as the step ``aging-wrap`` (``make LEVEL=fw_top aging-wrap``).

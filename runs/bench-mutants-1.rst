@@ -2,9 +2,9 @@ Bench and mutants on the placed RTL
 ===================================
 
 ``signoff run signoff/fw_top.toml --only design,bench`` and the same for
-``fw_slice`` on commit bd86531. All eleven runs pass at both levels; the
-runs take 5.4 s together at the top and 4.4 s at the slice (the check's
-114 s is mostly the simulator build).
+``fw_slice`` on commit bd86531. All eleven runs pass at both levels. The
+runs take 5.4 s together at the top and 4.4 s at the slice, and the check's
+114 s is mostly the simulator build.
 
 ============== ======== ========= =========
 Run            Cycles   Verdicts  Time, s
@@ -22,8 +22,8 @@ aging, seed 6  19,000   2,259     0.98
 stash, seed 7  6,058    195       0.20
 ============== ======== ========= =========
 
-Figures: ``cycles_per_lookup`` 2.000 (workload run) and
-``verdict_latency_cycles`` 23 (latency run).
+The workload run gives ``cycles_per_lookup`` 2.000 and the latency run
+``verdict_latency_cycles`` 23.
 
 The first failures of this bench were its own: a sort of the tick-phase list
 that left negative phases in the wrong place (workload), entries lost when
@@ -68,5 +68,5 @@ block's ports was found:
   clock inverted): neither changes what the top samples in a simulation
   without delays.
 
-Not covered by this bench: the stash full or admission refused under the
-workload, and the bucket-time wrap, which runs only with ``+wrap=``.
+This bench does not run the stash full or admission refused under the
+workload, nor the bucket-time wrap, which runs only with ``+wrap=``.

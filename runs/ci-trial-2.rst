@@ -1,5 +1,5 @@
 CI: whole run on the placed design with the clock tree stage added
-=================================================================
+==================================================================
 
 ``make ci`` was run through ``.ci/run`` in a fresh clone of 9339102, with an
 empty build folder and an empty ``HOME``. It ended ``21 passed, 0 failed``

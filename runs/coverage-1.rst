@@ -153,7 +153,7 @@ Level        Before         After          Bar
 
 The runs after the change read an export of the committed bench of
 6d3a459, so that no uncommitted edit entered them. The survivors are those
-of the earlier bench and mutant record.
+of run ``bench-mutants-1``.
 
 Open items
 ----------

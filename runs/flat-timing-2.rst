@@ -32,8 +32,8 @@ scan out   9.711      9.735      8.764      7.900      11.0 ns (shift)
 Clock insertion over 25,569 pins (25,548 flops of both levels and 21 SRAM
 clock pins): slow 1.483 to 2.114 ns, skew 0.631 ns; fast 0.637 to 0.915 ns,
 skew 0.278 ns. The skew comes mostly from the top's SRAM clock pins, which
-hang 0.35 ns ahead of the flops. The SDC sets no clock-path slew limit; the
-worst clock slew read was 0.19 ns at the slow corner.
+hang 0.35 ns ahead of the flops. The SDC sets no clock-path slew limit, and
+the worst clock slew read was 0.19 ns at the slow corner.
 
 Two drivers at the top have no parasitics in the flow's SPEF. The flow's
 slow and fast SPEF files are the same nominal extraction, so this check

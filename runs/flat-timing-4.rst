@@ -35,5 +35,5 @@ Clock insertion, skew (slow)        within        within
 =================================== ============= =============
 
 Every slice port group is within its budget in all four positions, in both
-modes and at both corners. This run read the flow's parasitics; the run on
+modes and at both corners. This run read the flow's parasitics. The run on
 sign-off's parasitics follows the sign-off runs.

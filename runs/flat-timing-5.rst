@@ -20,7 +20,7 @@ fast, shift         +4.593 ns    +4.609 ns   +0.067 ns    +0.066 ns
     PASS  no unlisted negative slack, every slice port within its budget
 
 Every slice port group is within its budget in all four positions, in both
-modes and at both corners; the worst header input arrives at 3.655 ns
+modes and at both corners. The worst header input arrives at 3.655 ns
 against 3.8 ns. One driver without parasitics is counted in each session
 (a driver with no load). ``make signoff`` runs this after the two sign-off
 runs.

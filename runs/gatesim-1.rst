@@ -81,8 +81,8 @@ mutants, ``fw_slice``            26 of 30, 17 of 20     26 of 30, 17 of 20
 coverage, both levels            100% lines, branches   100% lines, branches
 ================================ ====================== ======================
 
-The "before" mutant and coverage figures are those of the bench and
-coverage records. The bench times are the sums of the runs' own wall times.
+The "before" mutant and coverage figures are those of runs
+``bench-mutants-1`` and ``coverage-1``. The bench times are the sums of the runs' own wall times.
 The stash run now takes 33,738 cycles.
 
 Commands, each with ``--out`` in a build folder:

@@ -22,8 +22,8 @@ LEVEL=fw_top``, ``make ir-standin`` at the slice and then the top,
 SIGNOFF_OUT=build/measure/signoff`` on two sign-off runs of the power and ir
 checks alone (``signoff run signoff/LEVEL.toml --only power,ir --out
 build/measure/signoff/LEVEL``), which read the DEFs written with these
-databases (sha256 ``b3974ef3`` for the slice and ``244e1994`` for the top). Each make target took 0.6 to 1.4 s, and
-each sign-off run 4 to 5 minutes.
+databases (sha256 ``b3974ef3`` for the slice and ``244e1994`` for the top).
+Each make target took 0.6 to 1.4 s, and each sign-off run 4 to 5 minutes.
 
 Utilisation
 -----------

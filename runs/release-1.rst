@@ -34,17 +34,19 @@ Cell area                           489,230 um2    741,850 um2
 Cells at synthesis                  18,253         33,435
 =================================== ============== ===============
 
-Own checks on the same build:
+The project's own checks passed on the same build:
 
-- Flat timing on sign-off's parasitics: setup +0.178 ns (slow, func),
-  +1.625 ns (slow, shift), hold +0.065 ns (fast, func); on the flow's
-  parasitics +0.055 ns and +0.067 ns. Every slice port group within its
-  budget in all four positions; the worst header input 3.652 ns against
-  3.8 ns.
-- Clock check: insertion at most 2.175 ns and skew 0.517 ns at the slow
-  corner, 0.927 ns and 0.217 ns at the fast corner, over 25,682 clock pins.
-- IR split: VDD 2.75 mV and VSS 1.36 mV assembled, against 36 mV.
-- Utilisation 61.5% (slice) and 60.6% (top); channels 30.00 um.
+- Flat timing on sign-off's parasitics read setup +0.178 ns (slow, func)
+  and +1.625 ns (slow, shift), and hold +0.065 ns (fast, func). On the
+  flow's parasitics it read +0.055 ns and +0.067 ns. Every slice port group
+  is within its budget in all four positions, and the worst header input
+  arrives at 3.652 ns against 3.8 ns.
+- The clock check found insertion of at most 2.175 ns and skew of 0.517 ns
+  at the slow corner, and 0.927 ns and 0.217 ns at the fast corner, over
+  25,682 clock pins.
+- The IR split assembled VDD at 2.75 mV and VSS at 1.36 mV, against 36 mV.
+- Utilisation is 61.5% (slice) and 60.6% (top), and the channels are
+  30.00 um.
 - Scan shift and four-state reset simulation of both final netlists,
   equivalence of both final netlists, the aging run over the bucket time
   wrap (2,097,152 idle cycles, the header on the idle bucket conformed), the
@@ -53,11 +55,10 @@ Own checks on the same build:
 
 The top's record check passed against the figures recorded by run
 ``top-signoff-4`` (within 2% of the period), and the slice's against run
-``slice-signoff-3``. ``signoff run --release`` was then run on both levels
-of the same build; its outcome is below.
+``slice-signoff-3``.
 
-``signoff run signoff/NAME.toml --release`` on the same build, the slice
-first and then the top:
+``signoff run signoff/NAME.toml --release`` then ran on the same build, the
+slice first and then the top:
 
 ::
 
@@ -66,4 +67,4 @@ first and then the top:
 
 with the same figures as the runs of ``make signoff``, and the record check
 passing at the top (19 of 19 items). Release 1.0 is declared on this
-result (README and plan).
+result (the project's overview and the plan, section Release 1.0).

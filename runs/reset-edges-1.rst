@@ -42,10 +42,11 @@ Results
 
 .. code-block:: sh
 
-   signoff run signoff/fw_top.toml --only lock,design,bench --out /var/cache/abovyan-fw/h_weak/bench
-   signoff run signoff/fw_slice.toml --only lock,design,bench --out /var/cache/abovyan-fw/h_weak/bench_slice
+   signoff run signoff/fw_top.toml --only lock,design,bench --out OUT
+   signoff run signoff/fw_slice.toml --only lock,design,bench --out OUT
 
-Both passed with 12 of 12 runs, on the RTL of e4feb6b (the ways' own copies
+Each ran with ``--out`` in a scratch folder outside the repository. Both
+passed with 12 of 12 runs, on the RTL of e4feb6b (the ways' own copies
 of the flow time and timeouts).
 
 ============================ ============ ===========================
@@ -62,7 +63,7 @@ seeds 1 to 7 and 9 to 11. From random start states it passed five times
 with every variable of the bench build at a random value
 (``+verilator+rand+reset+2``, seeds 1 to 5) and three times in the team's
 simulator with every flop of ``fw_top`` at a random two-state value (see
-``tools/README.rst``).
+the Tools note).
 
 Faults
 ------

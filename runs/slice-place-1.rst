@@ -3,7 +3,7 @@ Slice: first placement
 
 The slice (``K`` = 30) was taken through synthesis, floorplan, scan swap,
 power grid and placement in the 1,405.44 x 691.74 um outline. Clocks are
-ideal; timing is at the slow corner with 5% derates and 230 ps of setup
+ideal, and timing is at the slow corner with 5% derates and 230 ps of setup
 uncertainty, with parasitics estimated from placement.
 
 =================================== =====================================
@@ -40,4 +40,4 @@ Failed or unchecked:
 - 128 vector data outputs break the macro's Liberty capacitance limit, which
   reads 6.4e-14 pF, a unit slip in the kit's view. Repair can't meet it, and
   the pins need a sign-off entry.
-- Chains are not stitched; scan inputs read their own flop.
+- Chains are not stitched, so each scan input reads its own flop.

@@ -37,6 +37,6 @@ new placement and is no longer the worst.
 The early sign-off run on the placed DEF passes lock, sdc, constrained and
 exceptions (SIGNOFF PARTIAL).
 
-Unchecked: hold at the SRAM data inputs (0.90 ns hold time at the slow
-corner) waits for the clock tree; the vector macros' data outputs still
-break their Liberty capacitance limit of 6.4e-14 pF.
+Hold at the SRAM data inputs (0.90 ns hold time at the slow corner) is not
+checked here and waits for the clock tree. The vector macros' data outputs
+still break their Liberty capacitance limit of 6.4e-14 pF.

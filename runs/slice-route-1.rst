@@ -3,9 +3,9 @@ Slice: first routed layout
 
 The slice ran from its tree through global routing, antenna repair,
 detailed routing, repair on extracted wires, fill and extraction to GDS in
-about 20 seconds on eight threads. No global-route adjustment was needed:
-the first routes were 60 tracks short on 36 gcell edges, and the tightest
-place needed 96% of what detailed routing can fill. The detailed route
+about 20 seconds on eight threads. No global-route adjustment was needed,
+since the first routes were 60 tracks short on 36 gcell edges and the
+tightest place needed 96% of what detailed routing can fill. The detailed route
 started with 118 violations, mostly Metal2 spacing and shorts, and ended with
 none after the third pass. Twenty-two nets broke an antenna rule after
 routing and were mended with 26 metal jumpers.

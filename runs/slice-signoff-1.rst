@@ -45,9 +45,10 @@ Power (workload)                    21.4 mW
 
 Still failing in the third run:
 
-- gatesim, every run from seed 2: the bench leaves ``rst_n`` undefined until
-  the first falling edge, so the first rising edge samples random state;
-  and ``+test=stash +seed=7`` from every random start, whose key draws
-  change with the random start. The same run fails in RTL with the bench's
-  seed 8 or 11 ("flow ... is at 0x3e8, where another flow is").
-- record: no row in ``runs/signoff.csv`` yet.
+- gatesim, in every run from seed 2, because the bench leaves ``rst_n``
+  undefined until the first falling edge and the first rising edge samples
+  random state. It also fails ``+test=stash +seed=7`` from every random
+  start, whose key draws change with the random start. The same run fails
+  in RTL with the bench's seed 8 or 11 ("flow ... is at 0x3e8, where
+  another flow is").
+- record, since ``runs/signoff.csv`` has no row yet.

@@ -24,5 +24,5 @@ Clock skew, slew                                     0.146 ns, 46 ps
 
 The flow's final stage read +1.27 ns and +0.07 ns on the same layout. The
 ECO stage found both margins met and changed nothing. This run was not
-written with ``--record``; its figures lie within 2% of the recorded ones,
+written with ``--record``. Its figures lie within 2% of the recorded ones,
 which the record check confirmed.

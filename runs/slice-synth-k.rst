@@ -30,7 +30,8 @@ slice is smaller (19,000 to 19,900 cells, 468,300 um2), and no ``K`` within 8
 to 36 reaches 27,000 cells, so the first rule of the plan gives 36.
 
 The outline at 62% and aspect 1.2 then gives 7.25 mm2 at ``K`` = 32,
-7.11 mm2 at 30 and 6.95 mm2 at 28 (flow notes, slice outline). The largest
+7.11 mm2 at 30 and 6.95 mm2 at 28 (the implementation flow notes, section
+Slice outline). The largest
 ``K`` that fits 7 mm2 is 28.
 
 Decision: the slice outline is fixed at the largest that the die allows,

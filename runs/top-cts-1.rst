@@ -78,7 +78,8 @@ Unmet and unchecked
   ``-ignore_clock_latency`` does not take off. The path itself is a chain
   of about 70 single-load buffers from the south edge (6.3 ns at placement,
   8.2 ns here), and the electrical repair of this stage lengthened it. Both
-  the constraint and the chain must be mended; neither was changed here.
+  the constraint and the chain must be mended, and neither was changed
+  here.
 - The electrical repair after hold repair took the slew misses at the way
   SRAMs' data inputs from 46 to 4 (worst 0.46 ns against 0.38 ns, at
   ``u_way0_key.u_mem/A_DIN[0]``), which remain.

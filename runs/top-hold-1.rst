@@ -26,5 +26,5 @@ The data inputs take the long cells, with 4.8 to 6.6 ns of setup slack. On
 ``u_bucket``'s address five bits carry an ``sd1_1`` or ``sd2_1`` of 0.26
 to 0.40 ns, with 0.66 to 0.93 ns of setup slack left. The least setup slack
 at any pin behind a delay cell is 0.556 ns, so none of them is on a path
-that limits the top. The SRAM clocks still lead by 0.35 ns; no smaller lead
+that limits the top. The SRAM clocks still lead by 0.35 ns. No smaller lead
 was tried for the bucket macro, since its address no longer binds.

@@ -7,7 +7,7 @@ power grid and placement, from a clean export of the repository. Timing is
 at the slow corner under ideal clocks, with 5% derates and 230 ps of setup
 uncertainty and placement parasitics. An earlier placement of a working copy
 of the RTL from before that commit read -4.22 ns, on a path from
-``u_way3.newer_row`` into the admission counters 46 cells deep; the RTL was
+``u_way3.newer_row`` into the admission counters 46 cells deep. The RTL was
 shortened since, and this record is of the committed one.
 
 =================================== ======================================
@@ -57,7 +57,7 @@ Diagnosis:
   23 to 25 cells and also crosses from the northmost way channel to the
   centre band.
 - Layout. The way read data go from the macro pin through a buffer into a
-  capture register that the placer put away from the pin; the read leaves
+  capture register that the placer put away from the pin. The read leaves
   about 0.35 ns, so these registers must stand against the pins. Way 0 is
   the farthest from the centre band.
 - Regions. The regions were sized from box areas, but only whole rows fit

@@ -4,7 +4,7 @@ Top: read registers under their pins, on the RTL of 6cdd2e0
 The RTL moved on from 9c0d995 (queue capture register, stage C and bucket
 changes, 6cdd2e0), and with the flow of run 6 the top placed at 0.00 ns
 (VIOLATED by less than 5 ps) on ``u_way3_key.u_mem`` to
-``u_way3.key_word_q[49]``: the register stood 542 um along its strip from
+``u_way3.key_word_q[49]``. The register stood 542 um along its strip from
 the pin, behind two buffers. Three changes followed:
 
 - After global placement, each register that an SRAM's data output drives,

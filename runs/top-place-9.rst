@@ -1,8 +1,8 @@
 Top: port rows west of the slices
 =================================
 
-Sign-off listed 321 ports without a buffer (run ``top-signoff-3``): the
-320 header ports, wired straight to the slices, and ``rst_n``. The 10 um
+Sign-off listed 321 ports without a buffer (run ``top-signoff-3``). They
+were the 320 header ports, wired straight to the slices, and ``rst_n``. The 10 um
 west margin had no rows, since the slices' 10 um halo covered it. Each step
 below was tried on a copy of the top from the floorplan to placement or to
 the final stage.

@@ -40,4 +40,4 @@ Hold, func, fast (min RC)           +0.07 ns       +0.068 ns
 =================================== ============== ==============
 
 Electrical still failed on the 321 unbuffered ports and on 313 fF at
-``u_slice0/hdr_credit`` (limit 300 fF); see run ``top-place-9``.
+``u_slice0/hdr_credit`` (limit 300 fF). Run ``top-place-9`` takes both up.

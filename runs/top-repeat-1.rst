@@ -10,12 +10,12 @@ slice is a black box with its abstract), and thread counts stay pinned
 
 Checks, each from the same committed scripts:
 
-- The top synthesized three times, beside two different slice layouts (the
-  slice before and after its budgets changed in run ``flat-timing-4``):
-  every netlist has sha256 ``76db4cb5...``.
-- The top laid out twice from that netlist, at 8 threads, once in
+- The top was synthesized three times, beside two different slice layouts
+  (the slice before and after its budgets changed in run
+  ``flat-timing-4``), and every netlist has sha256 ``76db4cb5...``.
+- The top was laid out twice from that netlist, at 8 threads, once in
   ``build/`` and once in a second folder while another run loaded the
-  machine: the placed DEF (``ecdc1e07...``) and the final DEF
+  machine. The placed DEF (``ecdc1e07...``) and the final DEF
   (``4bda9455...``) were the same both times.
 
 A new slice layout still changes the top's layout through the slice's

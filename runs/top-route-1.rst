@@ -1,5 +1,5 @@
 Top congestion: the ways' buses, on the RTL of d50453c
-=====================================================
+======================================================
 
 We listed every net that crosses a line through the bucket macro
 (y = 1,800 um) and one through way 0's state macro (y = 2,500 um) in the

@@ -86,7 +86,7 @@ Die area above 100%             20.3%           27.4%            2.8%
 =============================== =============== ================ ===============
 
 The worst setup paths are the way reads at +0.17 ns (``u_way0_key`` into
-``u_way0/key_word_q[25]``), recovery is at +1.19 ns. ``check-floorplan``
+``u_way0/key_word_q[25]``), and recovery is at +1.19 ns. ``check-floorplan``
 and ``check-slack`` pass, the bench passed (``lock,design,bench``) and
 ``make equiv`` proved the placed netlist equal to the RTL. The slice was
 placed again with the new scripts and its placement is identical

@@ -75,9 +75,9 @@ Cells (no fill)         23,891       42,413
 ======================= ============ ============
 
 The tree at the top (slow): flops 2.017 to 2.148 ns, SRAM clock pins 1.535
-to 2.034 ns, skew over both 0.613 ns; fast 0.315 ns. These figures count the
-slice's mean insertion at its clock pin, not each slice flop; the flat check
-of both levels is a script of its own.
+to 2.034 ns, skew over both 0.613 ns, and at the fast corner a skew of
+0.315 ns. These figures count the slice's mean insertion at its clock pin,
+not each slice flop. The flat check of both levels is a script of its own.
 
 The setup slack read -0.35 ns on global routes after repair, -0.97 ns on
 the first extraction and +0.083 ns after twelve rounds of repair on

@@ -19,8 +19,8 @@ Changes, each tried on a copy of the top before it went in:
   legalised the new tie cells in the band, 1,070 um from their pins. Tie
   nets are now kept through that repair at the top.
 - The verdict outputs, scan ports and reset had no port buffer, since the
-  top buffered no port at all. Each now gets an ``sg13g2_buf_4``; the header
-  ports stay wired to the slices. A trial left ``rst_n`` alone unbuffered.
+  top buffered no port at all. Each now gets an ``sg13g2_buf_4``, and the
+  header ports stay wired to the slices. A trial left ``rst_n`` alone unbuffered.
 - A setup margin of 0.6 ns instead of 0.4 ns on extracted wires changed
   nothing (+0.14 against +0.15 ns at the flow's extraction), so it stays
   at 0.4 ns.

@@ -28,29 +28,29 @@ mutants (90% and 95%). Hold was +0.067 ns at the fast corner.
 Causes and fixes
 ----------------
 
-- Antenna: repair's rounds on extracted wires route long nets again after
+- Antenna. Repair's rounds on extracted wires route long nets again after
   the router's own antenna cure. The router's check found 276 such nets on
   the routed top. Antenna repair and detailed routing now run again after
   that repair, up to three times, which took a trial from 276 nets to 4.
-- Slack: the flow extracts nominal wires, and sign-off's slow corner reads
+- Slack. The flow extracts nominal wires, and sign-off's slow corner reads
   12% more wire capacitance. The flow read +0.01 ns where sign-off read
   -0.39 ns. Repair from global routing on keeps 0.4 ns in hand at the top.
-- Electrical: the same capacitance gap, on a few long nets and one SRAM
-  address pin at the typical corner, whose slew limit (0.476 ns) is below
-  the slow one. Repair keeps 20% of slew and capacitance in hand.
-- Port buffers: the header ports were wired straight to the slices' pins,
+- Electrical. The same capacitance gap shows on a few long nets and on one
+  SRAM address pin at the typical corner, whose slew limit (0.476 ns) is
+  below the slow one. Repair keeps 20% of slew and capacitance in hand.
+- Port buffers. The header ports were wired straight to the slices' pins,
   since no row lay between the west edge and the slices. A short row at
   each header pin in the west margin now takes a kept buffer for that port.
-- Routing and DRC: TopMetal1's tracks are 2.28 um apart, against a width
+- Routing and DRC. TopMetal1's tracks are 2.28 um apart, against a width
   and spacing of 1.64 um each, so a jog to the next track leaves two ends of
   one net 0.64 um apart corner to corner. The router's checker and the deck
   (TM1.b) both flag them, and rerouting the six nets left six markers and
   six wiring faults. A patch as wide as both wires now joins the two ends.
-- Crossings: ``rst_n`` was listed as a synchroniser input; it is a reset
+- Crossings. ``rst_n`` was listed as a synchroniser input. It is a reset
   that clears both synchroniser flops, and is now listed as one.
-- rtl: the stash's eight initiator bits differ register by register from
+- rtl. The stash's eight initiator bits differ register by register from
   some matching start states, while ``make equiv`` proves the final netlist
   equal to the RTL from every power-up state. They are listed under
   ``[[retimed]]``.
-- gatesim and levels: the stash run, and the slice's own run (run
-  slice-signoff-1).
+- gatesim and levels. These failed on the stash run and on the slice's own
+  run (run ``slice-signoff-1``).

@@ -19,8 +19,8 @@ Hold, func, fast, min RC            +0.06 ns     +0.061 ns    under 5 ps
 =================================== ============ ============ ==========
 
 Both pending rows were removed. Hold agrees within the report's rounding.
-Setup does not meet the 25 ps aim: the flow reads 86 ps worse. The flow's
+Setup does not meet the 25 ps aim, since the flow reads 86 ps worse. The flow's
 extractor reads 2.6% more wire capacitance than sign-off's over all nets
 (run ``top-rc-1``), and on these wire-bound paths that is about the gap.
-We left it, since it errs on the safe side; the flow's figure is a bound
+We left it, since it errs on the safe side and the flow's figure is a bound
 for sign-off's.

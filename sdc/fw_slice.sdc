@@ -19,7 +19,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST
-# Scan enable and test mode are static in each mode: low in func, high while shifting
+# Scan enable and test mode are held low in func and high while shifting
 set_case_analysis $shifting [get_ports scan_en]
 set_case_analysis $shifting [get_ports test_mode]
 
@@ -52,13 +52,14 @@ set_output_delay {*}$outside -min 0.0 $east_out
 
 # RESET
 # The synchronised reset comes from the top's reset tree, which spans the die and reached the south
-# slice 3.89 ns after the top's reference flop, so it gets 4.6 ns
+# slice 3.89 ns after the top's reference flop (run top-route-6), so it gets 4.6 ns
 set_input_delay {*}$outside -max 4.6 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # SCAN CHAINS
 # The top keeps 40% of the period for its own scan ports, and its wires across the die to the
-# slices' scan pins take up to 1.6 ns more while shifting, so the slice's chains get 55%
+# slices' scan pins took up to 1.6 ns more while shifting (run flat-timing-1), so the slice's
+# chains get 55%
 set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports {scan_in[*]}]

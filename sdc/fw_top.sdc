@@ -19,7 +19,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST
-# Scan enable and test mode are static in each mode: low in func, high while shifting
+# Scan enable and test mode are held low in func and high while shifting
 set_case_analysis $shifting [get_ports scan_en]
 set_case_analysis $shifting [get_ports test_mode]
 

@@ -94,7 +94,7 @@ written:
 Pin plan and scan chains
 ------------------------
 
-``doc/pin_plan.rst`` was generated from the top's final DEF: 524 signal pins
+The pin plan was generated from the top's final DEF, with 524 signal pins
 in 80 rows and the two supply pins as 38 straps each. The check passes on
 the layout, and its self-test failed each broken input for its reason (a pin
 moved to y = 1,000 um, ``clk`` on Metal4, an unreadable row, a missing row,

@@ -2,7 +2,7 @@ Top: setup repair alone
 =======================
 
 Run ``top-place-1`` with ``repair_timing -setup`` added to the placement
-stage, and no other change (RTL of 9c0d995, build folder ``build/f2_a``).
+stage, and no other change (RTL of 9c0d995, in a build folder of its own).
 
 =============================== =================== ===================
 Figure                          run 1               run 2

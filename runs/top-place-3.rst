@@ -1,8 +1,8 @@
 Top: port buffers (failed)
 ==========================
 
-``buffer_ports`` was run at both levels before ``repair_design`` (build
-folder ``build/f2_b``, with a working copy of the RTL that was later
+``buffer_ports`` was run at both levels before ``repair_design`` (in a
+build folder of its own, with a working copy of the RTL that was later
 committed in another form). At the top this gave -3.00 ns setup and
 -767.5 ns TNS. The worst paths ran between the header ports and the slices'
 pins, such as ``u_slice0`` to ``hdr0_credit`` (-3.00 ns) and ``hdr0_len[6]``

@@ -96,9 +96,12 @@ Port                Dir   Width  Meaning
 ``cfg_wr_addr``     in    12     Write address within the slice
 ``cfg_wr_data``     in    64     Write data
 ``clk``             in    1      Main clock
-``rst_n``           in    1      Synchronised reset, active low, used synchronously
+``rst_n``           in    1      Synchronised reset, active low, used
+                                 synchronously except that it clears the
+                                 header credit register at once
 ``scan_en``         in    1      Scan shift enable
-``test_mode``       in    1      Test mode
+``test_mode``       in    1      Test mode, holds off the credit register's
+                                 clear by ``rst_n``
 ``scan_in``         in    4      Scan chain inputs
 ``scan_out``        out   4      Scan chain outputs, tied low in the RTL
 ``cfg_allow``       in    1      Strap: this slice honours config frames
@@ -447,9 +450,11 @@ Resets
 ------
 
 ``rst_n`` is asynchronous. It is synchronised inside the block, and the
-slices take the synchronised reset as a synchronous one. The minimum
-assertion is 4 cycles of ``clk``.
+slices take the synchronised reset as a synchronous one, except for the
+header credit. The minimum assertion is 4 cycles of ``clk``.
 
+- ``hdrG_credit`` is low while ``rst_n`` is low, from the moment it falls.
+  In test mode the credit is cleared at the next rising edge instead.
 - While ``rst_n`` is low and until the group's first credit after it, the
   header inputs are ignored and no verdict is sent.
 - After ``rst_n`` rises the table and buckets are initialised for 512

@@ -581,7 +581,7 @@ unit's reset is low"), the last change to ``rtl/`` before the freeze. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and CI runs coverage as well.
 
-Commit ``e4feb6b`` is the one change since, and gives each way its own
+Commit ``e4feb6b`` was the first change since, and gives each way its own
 copies of the flow time and timeouts (section Flow time and timeouts). Its
 reason is the report of sign-off run ``top-signoff-3``, which missed setup
 at the slow corner by 0.905 ns. The worst paths started at
@@ -590,6 +590,21 @@ band, ran out to the age compare in the way channels and came back to
 ``u_bucket``'s address and ``u_flow_update``, and the wire to way 0 and back
 took about 2 ns of them. Stages, latency and forwarding are unchanged, and
 so is everything at the ports (run record ``rtl-copies-1``).
+
+Release 1.1 changes the RTL for the reasons below, with the figures before
+and after in run record ``rtl-1-1``.
+
+- The header credit leaves from the slice. The top's credit register stood
+  in the spine, and the credit ran from the slice's west pin round the
+  slice to it and back to the port row, up to 3.44 ns of wire (run
+  ``flat-timing-4``). Each ``hdrG_credit`` is now driven by its slice's own
+  credit register. The slice's ``rst_n`` clears that register
+  asynchronously, because the credit must drop as soon as the block's
+  ``rst_n`` falls, and ``fw_init``'s done flag, which drives it, falls at
+  once with the synchronised reset. ``test_mode`` holds the clear off,
+  since in scan shift that flag is a scan flop. The first credit reaches
+  the pins one cycle earlier than before, 515 cycles after ``rst_n`` rises
+  (bench run ``reset_edges`` in run ``rtl-1-1``).
 
 The outline at the freeze follows from the measured cell areas at 62%
 starting utilisation (run ``measure-1``, cells after the scan swap, before

@@ -4,6 +4,7 @@ module fw_hdr_rx #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         hdr_valid,
   input  logic         hdr_first,
@@ -100,10 +101,26 @@ module fw_hdr_rx #(
     if (!rst_n) begin
       pending <= 2'd2;
       reserved <= '0;
-      hdr_credit <= 1'b0;
     end else begin
       pending <= owed - {1'b0, give};
       reserved <= reserved + SLOT_BITS'(give) - SLOT_BITS'(request_sent);
+    end
+  end
+
+  // The credit reaches the block's pin with no register after this one, and
+  // the MAC clears its count as soon as rst_n falls, so rst_n clears it at
+  // once. In test mode rst_n comes from a scan flop, so the clear waits for
+  // the clock.
+  logic credit_clear_n;
+
+  assign credit_clear_n = rst_n | test_mode;
+
+  always_ff @(posedge clk or negedge credit_clear_n) begin
+    if (!credit_clear_n) begin
+      hdr_credit <= 1'b0;
+    end else if (!rst_n) begin
+      hdr_credit <= 1'b0;
+    end else begin
       hdr_credit <= give;
     end
   end

@@ -54,6 +54,7 @@ module fw_slice #(
   ) u_hdr_rx (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .hdr_valid    (hdr_valid),
     .hdr_first    (hdr_first),
     .hdr_data     (hdr_data),

@@ -116,24 +116,14 @@ module fw_top (
   assign scan_out[3:0] = 4'd0;
 
   // HEADER CREDITS
-  // A slice takes its reset synchronously and could still pulse a credit
-  // at the first edge after rst_n falls. The output register is cleared at
-  // once instead, since the MAC has already cleared its count.
+  // Each slice drives its credit pin from its own register, which the
+  // slice's reset clears at once.
   logic [3:0] slice_credit;
-  logic [3:0] credit_q;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      credit_q <= 4'd0;
-    end else begin
-      credit_q <= slice_credit;
-    end
-  end
-
-  assign hdr0_credit = credit_q[0];
-  assign hdr1_credit = credit_q[1];
-  assign hdr2_credit = credit_q[2];
-  assign hdr3_credit = credit_q[3];
+  assign hdr0_credit = slice_credit[0];
+  assign hdr1_credit = slice_credit[1];
+  assign hdr2_credit = slice_credit[2];
+  assign hdr3_credit = slice_credit[3];
 
   // SLICES AND RECEIVE QUEUES
   logic [3:0]   req_valid;

@@ -773,9 +773,9 @@ module fw_tb;
   // length periods, so it spans exactly length rising edges. Headers given
   // in offered are driven without a credit from offset edges after the first
   // edge that sees rst_n high.
-  task automatic reset_at_phase(int length, Header offered[4], int beats[4], int offset[4]);
+  task automatic reset_at_phase(int length, Header offered[4], int beats[4], int offset[4], bit first_half = 0);
     int phase;
-    phase = random.chance(50) ? random.range(5, 45) : random.range(55, 95);
+    phase = first_half || random.chance(50) ? random.range(5, 45) : random.range(55, 95);
     @(negedge clk);
     #(period_ns * phase / 100.0);
     rst_n = 0;
@@ -788,6 +788,20 @@ module fw_tb;
     #(period_ns * length);
     rst_n = 1;
     model.reset(cycle);
+  endtask
+
+  // Returns once some group's credit pulse is on its pin, a little after
+  // the rising edge that set it
+  task automatic wait_credit_pulse(int limit);
+    longint stop;
+    stop = cycle + limit;
+    while (cycle < stop) begin
+      @(posedge clk);
+      #(period_ns / 8.0);
+      if (hdr_credit[0] === 1'b1 || hdr_credit[1] === 1'b1 || hdr_credit[2] === 1'b1 || hdr_credit[3] === 1'b1)
+        return;
+    end
+    fail($sformatf("no credit pulse within %0d cycles of traffic", limit));
   endtask
 
   // Credits must come no sooner than 512 cycles after rst_n rose, at the
@@ -868,15 +882,18 @@ module fw_tb;
     // Each group offers a header from one of the first four edges with rst_n
     // high, the first edge included. It must get no verdict and no credit,
     // and the same header, sent again after the second credit, must get the
-    // model's verdict.
+    // model's verdict. In the odd rounds rst_n falls while a credit pulse is
+    // on a pin, which must drop at once.
     for (int round = 0; round < 4; round++) begin
       reset_setup(standard_policy(), round == 0);
       drain();
       wait_cycles(random.range(0, 800));
       random_traffic(random.range(60, 200), flows);
-      stop = cycle + random.range(40, 600);
+      stop = cycle + random.range(40, round % 2 ? 100 : 600);
       while (cycle < stop && !idle())
         @(negedge clk);
+      if (round % 2)
+        wait_credit_pulse(200);
       $display("reset edges, traffic round %0d: reset at cycle %0d with %0d %0d %0d %0d headers waiting", round, cycle,
                pending[0].size(), pending[1].size(), pending[2].size(), pending[3].size());
       for (int g = 0; g < 4; g++) begin
@@ -888,7 +905,7 @@ module fw_tb;
         beats[g] = 8;
         offset[g] = (g + round) % 4;
       end
-      reset_at_phase(4, offered, beats, offset);
+      reset_at_phase(4, offered, beats, offset, round % 2);
       for (int g = 0; g < 4; g++)
         send(first[g]);
       wait_ready();

@@ -2,7 +2,7 @@ set previous 5_place
 source flow/load.tcl
 
 # GLOBAL ROUTE
-# Read-only: the placed checkpoint stays as it is, and only the congestion report is kept
+# The placed checkpoint is not written back, so only the congestion report is kept
 set_routing_layers -signal $routing_layers
 set report $build/reports/5_place_congestion.rpt
 file delete $report

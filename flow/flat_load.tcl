@@ -56,7 +56,7 @@ proc clock_arrival {pin} {
   list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
 }
 
-# The level that a pin belongs to: a slice instance, or top
+# Level of a pin, which is a slice instance or top
 proc pin_level {name} {
   foreach slice $::slices {
     if {[string match $slice/* $name]} {

@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
-# The views of fw_top for the gateway, from its final layout, in BUILD/handoff. This file is read
-# before the Makefile sets FINAL, LIBS_* and macro_lib, so its rules name the final layout themselves
-# and its recipes expand the libraries late.
+# This file is read before the Makefile sets FINAL, LIBS_* and macro_lib, so its rules name the final
+# layout themselves and its recipes expand the libraries late.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_FINAL = $(BUILD)/8_final
 HANDOFF_SDC = sdc/$(LEVEL).sdc
@@ -38,14 +37,14 @@ $(HANDOFF)/$(LEVEL).v: $(HANDOFF_FINAL).v | $(HANDOFF)/logs
 # scaled at each corner. The pictures' command line serves, because the router has no adjust_rc.
 handoff-parasitics: $(HANDOFF_SPEF)
 
-$(HANDOFF_SPEF) &: $(HANDOFF_FINAL).def flow/handoff.tcl $(BLOCK_LEFS) | $(HANDOFF)/logs
+$(HANDOFF_SPEF) &: $(HANDOFF_FINAL).def flow/handoff.tcl flow/read_lefs.tcl $(BLOCK_LEFS) | $(HANDOFF)/logs
 	HANDOFF_STEP=parasitics EXTRACTION_RULES=$(EXTRACTION_RULES) $(HANDOFF_ENV) \
 	$(IMAGE_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/parasitics.log; test $${PIPESTATUS[0]} -eq 0
 
 # TIMING MODELS AND ABSTRACT
 define handoff_model
 $(HANDOFF)/$(LEVEL)_$(1).lib: $(HANDOFF_FINAL).odb $(HANDOFF)/$(LEVEL)_$(1).spef flow/handoff.tcl flow/load.tcl \
-  $(HANDOFF_SDC) $(BLOCK_LIBS_$(2)) | $(HANDOFF)/logs
+  flow/check_annotation.tcl $(HANDOFF_SDC) $(BLOCK_LIBS_$(2)) | $(HANDOFF)/logs
 	HANDOFF_STEP=model CORNER=$(1) LIBS="$$(LIBS_$(1))" TIMING_VIEWS=1 $(HANDOFF_ENV) \
 	$(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/model_$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
@@ -81,7 +80,7 @@ MODEL_MACROS_fw_slice = $(shell sed -n 's/^MACROS *= *//p' flow/fw_slice.mk)
 MODEL_MACROS_fw_top = $(sort $(MODEL_MACROS_fw_slice) $(shell sed -n 's/^MACROS *= *//p' flow/fw_top.mk))
 model_libs = $(STDCELL_LIB_$(2)) $(foreach m,$(MODEL_MACROS_$(1)),$(call macro_lib,$(m),$(MACRO_CORNER_$(2))))
 
-# Level, corner: the layout links both levels' netlists at the top, the slice's alone at the slice
+# The layout links both levels' netlists at the top, and the slice's alone at the slice
 MODEL_NETLISTS_fw_top = $(BUILD_ROOT)/fw_slice/8_final.v $(BUILD_ROOT)/fw_top/8_final.v
 MODEL_NETLISTS_fw_slice = $(BUILD_ROOT)/fw_slice/8_final.v
 MODEL_SLICES_fw_top = $(MODEL_SLICES)
@@ -92,8 +91,8 @@ SLICE_HANDOFF = $(BUILD_ROOT)/fw_slice/handoff
 MODEL_ENV = THREADS=$(MODEL_THREADS) MODE=func TIMING_VIEWS=1
 
 define model_sessions
-$(MODEL_CHECK)/$(1)_$(2)_layout.facts: flow/compare_model.tcl sdc/$(1).sdc $(MODEL_NETLISTS_$(1)) \
-  $(BUILD_ROOT)/$(1)/handoff/$(1)_$(2).spef $(SLICE_HANDOFF)/fw_slice_$(2).spef | $(MODEL_CHECK)/logs
+$(MODEL_CHECK)/$(1)_$(2)_layout.facts: flow/compare_model.tcl flow/check_annotation.tcl sdc/$(1).sdc \
+  $(MODEL_NETLISTS_$(1)) $(BUILD_ROOT)/$(1)/handoff/$(1)_$(2).spef $(SLICE_HANDOFF)/fw_slice_$(2).spef | $(MODEL_CHECK)/logs
 	$(MODEL_ENV) LEVEL=$(1) TOP=$(1) CORNER=$(2) SOURCE=layout LIBS="$$(call model_libs,$(1),$(2))" SDC=sdc/$(1).sdc \
 	NETLISTS="$(MODEL_NETLISTS_$(1))" SLICES="$(MODEL_SLICES_$(1))" SPEF=$(BUILD_ROOT)/$(1)/handoff/$(1)_$(2).spef \
 	SLICE_SPEF=$(SLICE_HANDOFF)/fw_slice_$(2).spef FACTS=$$@ \

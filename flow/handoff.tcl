@@ -8,11 +8,7 @@ set_thread_count $::env(THREADS)
 # This step runs in OpenROAD, because the router has no adjust_rc. The kit has one set of rules, so
 # the slow corner gets 12% more wire capacitance and the fast corner 12% less, as at sign-off.
 if {$step eq "parasitics"} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-  }
+  source flow/read_lefs.tcl
   read_def $build/8_final.def
 
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
@@ -25,8 +21,8 @@ if {$step eq "parasitics"} {
 }
 
 # TIMING MODEL AND ABSTRACT
-# One corner a session, from the constraints without port drivers: with several corners loaded
-# the fast model takes the slow clock-to-output, and a driving cell counts into every arc.
+# One corner a session, from the constraints without port drivers. With several corners loaded the
+# fast model takes the slow clock-to-output, and a driving cell counts into every arc.
 if {$step eq "model"} {
   set corner $::env(CORNER)
   set previous 8_final
@@ -34,28 +30,7 @@ if {$step eq "model"} {
   source flow/load.tcl
   set_propagated_clock [all_clocks]
   read_spef $handoff/${level}_$corner.spef
-
-  # Drivers without loads have no wires to extract
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  foreach name [lrange [split $annotation \n] 1 end] {
-    set name [string trim $name]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set driver [get_pins -quiet $name]
-    if {$driver eq ""} {
-      set driver [get_ports -quiet $name]
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net eq ""} {
-      error "no net found for the unannotated driver $name"
-    }
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-      [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    if {[llength $loads]} {
-      error "$name drives [llength $loads] loads but has no parasitics"
-    }
-  }
+  source flow/check_annotation.tcl
 
   write_timing_model -library_name ${level}_$corner -cell_name $level $handoff/${level}_$corner.lib
   if {$corner eq "slow"} {

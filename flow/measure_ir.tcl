@@ -1,4 +1,3 @@
-set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
 # DESIGN AND POWER
@@ -15,6 +14,7 @@ if {$::env(SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+set out $::env(OUT)
 report_power > $out/power.rpt
 set total_power [lindex [sta::design_power [sta::cmd_corner]] 3]
 
@@ -34,8 +34,8 @@ foreach {master watts} $::env(BLOCK_POWER) {
 }
 
 # LAYER RESISTANCE
-# The database holds what set_layer_rc wrote, not the kit's values (Metal1 at ten times the LEF's in
-# the flow's databases), so every layer takes the technology LEF's resistance again
+# The database holds what set_layer_rc wrote, not the kit's values (the platform's setRC.tcl gives
+# Metal1 about ten times the LEF's resistance), so every layer takes the technology LEF's value again
 set tech [ord::get_db_tech]
 set resistances {}
 set layer ""

@@ -28,7 +28,6 @@ if {$level eq "fw_slice"} {
   add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-
 }
 
 if {$level eq "fw_top"} {

@@ -1,11 +1,7 @@
 set_thread_count $::env(THREADS)
 
 # LAYOUT
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
+source flow/read_lefs.tcl
 read_def $::env(DEF)
 
 # LONGEST NETS

@@ -1,34 +1,12 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-
-# The Makefile exports the flow's settings, and the bench's own make would link LIBS
-unset LEVEL THREADS PLATFORM_DIR TECH_LEF SC_LEF DONT_USE MACRO_LEFS LIBS SDC BUILD_DIR MAKEFLAGS MFLAGS MAKELEVEL
+source flow/steps.sh
 
 root=build/ci
 logs=$root/logs
+name_width=36
 mkdir -p "$logs"
-passed=0
-failed=0
-
-count() {
-  local name=$1 status=$2 seconds=$3
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    printf '%-36s pass  %5d s\n' "$name" "$seconds"
-  else
-    failed=$((failed + 1))
-    printf '%-36s FAIL  %5d s  (%s)\n' "$name" "$seconds" "$logs/$name.log"
-  fi
-}
-
-# Every step runs even when an earlier one failed, so that one CI run shows all that is wrong
-step() {
-  local name=$1 start=$SECONDS
-  shift
-  "$@" > "$logs/$name.log" 2>&1
-  count "$name" $? $((SECONDS - start))
-}
 
 # MUTANTS
 # They need only the sources, so they run beside the flow and are collected at the end
@@ -62,6 +40,7 @@ for level in fw_slice fw_top; do
   step check-grid-selftest-$level make_level $level check-grid-selftest
   step early-$level make_level $level early
 done
+
 # SIMULATION OF THE FINAL NETLISTS
 for level in fw_slice fw_top; do
   step scan-sim-$level make_level $level scan-sim

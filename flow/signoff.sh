@@ -1,28 +1,11 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-
-# The Makefile exports the flow's settings
-unset LEVEL THREADS PLATFORM_DIR TECH_LEF SC_LEF DONT_USE MACRO_LEFS LIBS SDC BUILD_DIR MAKEFLAGS MFLAGS MAKELEVEL
+source flow/steps.sh
 
 logs=build/signoff/logs
+name_width=28
 mkdir -p "$logs"
-passed=0
-failed=0
-
-step() {
-  local name=$1 start=$SECONDS
-  shift
-  "$@" > "$logs/$name.log" 2>&1
-  local status=$?
-  if [ $status -eq 0 ]; then
-    passed=$((passed + 1))
-    printf '%-28s pass  %5d s\n' "$name" $((SECONDS - start))
-  else
-    failed=$((failed + 1))
-    printf '%-28s FAIL  %5d s  (%s)\n' "$name" $((SECONDS - start)) "$logs/$name.log"
-  fi
-}
 
 # LAYOUT
 # The slice first, since the top reads its views and GDS

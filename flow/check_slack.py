@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-import fnmatch
 import re
 import sys
+
+from pending import read_keys, slack_key
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
@@ -38,32 +39,15 @@ for report in reports:
             worst[item] = (value, start, end.group(1))
 
 # PENDING ROWS
-# A row's key is NAME:CHECK or NAME:CHECK:ITEM, with * allowed in NAME and ITEM, as sign-off reads it
-keys = []
-try:
-    for line in open(pending):
-        line = line.split("#")[0].strip()
-        if line:
-            keys.append(line.split()[0])
-except FileNotFoundError:
-    pass
-
-def listed(item):
-    for key in keys:
-        parts = key.split(":")
-        if len(parts) < 2 or parts[1] != "slack" or not fnmatch.fnmatchcase(level, parts[0]):
-            continue
-        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
-            return key
-    return None
-
+keys = read_keys(pending)
 failed = 0
 for item, (value, start, end) in sorted(worst.items()):
     summary = f"{level} {item}: worst slack {value:.3f} ns, {start} -> {end}"
+    key = slack_key(keys, level, item)
     if value >= 0:
         print(f"PASS  {summary}")
-    elif listed(item):
-        print(f"OPEN  {summary}, pending as {listed(item)}")
+    elif key:
+        print(f"OPEN  {summary}, pending as {key}")
     else:
         print(f"FAIL  {summary}, not in {pending}")
         failed += 1

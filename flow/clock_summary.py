@@ -2,11 +2,8 @@
 import argparse
 import math
 import sys
-from pathlib import Path
 
-
-class Unreadable(Exception):
-    pass
+from summary import Unreadable, finish, input_files, unreadable
 
 
 def time(text):
@@ -93,18 +90,11 @@ def main():
     try:
         sessions = [read_facts(path) for path in args.facts]
     except (Unreadable, OSError) as error:
-        print(f"FAIL  clock check could not be read: {error}")
-        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.report).write_text(f"FAIL  clock check could not be read: {error}\n")
-        return 1
+        return unreadable(args.report, "clock check", error)
 
     say("Clock insertion and skew at every flop and macro clock pin of fw_top and its slices, flat")
     say("")
-    seen = {}
-    for facts in sessions:
-        for name, path in facts["inputs"].items():
-            seen.setdefault((name, path), None)
-    for name, path in seen:
+    for name, path in input_files(sessions):
         say(f"{name:<14} {path}")
     say("")
     say(f"Limits: insertion at most {args.max_insertion:.3f} ns, skew at most {args.max_skew:.3f} ns. Insertion is")
@@ -177,18 +167,7 @@ def main():
     say("")
     say("Nets without parasitics: " + ", ".join(f"{facts['corner']} {facts['mode']} {facts['unannotated']} drivers"
                                                  for facts in sessions))
-    say("")
-    if failures:
-        say(f"FAIL  {len(failures)} misses:")
-        for failure in failures:
-            say(f"  {failure}")
-    else:
-        say("PASS  insertion and skew within the limits at every corner and mode")
-
-    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failures else 0
+    return finish(args.report, lines, failures, "PASS  insertion and skew within the limits at every corner and mode")
 
 
 if __name__ == "__main__":

@@ -37,7 +37,7 @@ def write_wrapper(netlist, module, out):
         file.write(f"module {module}_model ({', '.join(ports)});\n")
         for line in declarations:
             file.write(f"  {line}\n")
-        file.write(f"  {module} u_model ({', '.join(f'.{p}({p})' for p in ports)});\n")
+        file.write(f"  {module} u_model ({', '.join(f'.{port}({port})' for port in ports)});\n")
         file.write("endmodule\n")
 
 

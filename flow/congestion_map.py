@@ -22,19 +22,19 @@ for lef in lefs:
 
 text = open(def_file).read()
 dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [float(v) / dbu for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+die = [float(value) / dbu for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
 blocks = []
-for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \) (\S+)", text):
+for name, master, x, y, orientation in re.findall(r"- (\S+) (\S+) \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \) (\S+)", text):
     if master in sizes:
-        w, h = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        blocks.append((float(x) / dbu, float(y) / dbu, float(x) / dbu + w, float(y) / dbu + h))
+        size_x, size_y = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        blocks.append((float(x) / dbu, float(y) / dbu, float(x) / dbu + size_x, float(y) / dbu + size_y))
 if not blocks:
     sys.exit(f"no blocks found in {def_file}")
 
 # CONGESTED GCELLS
-# Each entry gives one gcell's capacity and usage in one direction; the map shows the worse one
+# Each entry gives one gcell's capacity and usage in one direction, and the map shows the worse of the two
 usage = {}
 entries = 0
 listing = open(report).read()
@@ -43,8 +43,8 @@ for comment, box in re.findall(r"comment: (.*)\n\s*bbox = (.*)", listing):
     corners = re.findall(r"-?[\d.]+", box)
     if not found or len(corners) < 4:
         sys.exit(f"unparsed entry in {report}: {comment} {box}")
-    capacity, used = (int(v) for v in found.groups())
-    key = tuple(float(v) for v in corners[:4])
+    capacity, used = (int(value) for value in found.groups())
+    key = tuple(float(value) for value in corners[:4])
     ratio = used / capacity if capacity else 4.0
     usage[key] = max(usage.get(key, 0.0), ratio)
     entries += 1
@@ -59,8 +59,8 @@ pixels = bytearray(b"\x10\x10\x18" * width * height)
 def fill(x0, y0, x1, y1, colour):
     for row in range(max(0, int(y0 / scale)), min(height, int(y1 / scale) + 1)):
         start = (height - 1 - row) * width
-        for col in range(max(0, int(x0 / scale)), min(width, int(x1 / scale) + 1)):
-            pixels[3 * (start + col):3 * (start + col) + 3] = colour
+        for column in range(max(0, int(x0 / scale)), min(width, int(x1 / scale) + 1)):
+            pixels[3 * (start + column):3 * (start + column) + 3] = colour
 
 for x0, y0, x1, y1 in blocks:
     fill(x0, y0, x1, y1, b"\x50\x50\x5a")
@@ -79,7 +79,7 @@ for x0, y0, x1, y1 in blocks + [die]:
 def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
 
-rows = b"".join(b"\x00" + bytes(pixels[3 * width * r:3 * width * (r + 1)]) for r in range(height))
+rows = b"".join(b"\x00" + bytes(pixels[3 * width * row:3 * width * (row + 1)]) for row in range(height))
 with open(image, "wb") as out:
     out.write(b"\x89PNG\r\n\x1a\n")
     out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))

@@ -7,6 +7,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+from pending import read_keys, slack_key
+from summary import Unreadable, finish, input_files, unreadable
+
 # Path groups of the timer and the sign-off check that each belongs to
 CHECKS = {
     ("max", "asynchronous"): "recovery",
@@ -19,10 +22,6 @@ GROUPS = ["hdr in", "hdr out", "east in", "east out", "scan in", "scan out"]
 # captured, though the timer still times the chains' wires.
 SCAN_MODES = ["shift"]
 TOLERANCE = 1e-4
-
-
-class Unreadable(Exception):
-    pass
 
 
 def number(text):
@@ -122,28 +121,6 @@ def worst_paths(path):
     return paths
 
 
-# PENDING ROWS
-# A row's key is NAME:CHECK or NAME:CHECK:ITEM, with * allowed in NAME and ITEM, as sign-off reads it
-def read_pending(path):
-    keys = []
-    if Path(path).exists():
-        for line in open(path):
-            line = line.split("#")[0].strip()
-            if line:
-                keys.append(line.split()[0])
-    return keys
-
-
-def listed(keys, level, item):
-    for key in keys:
-        parts = key.split(":")
-        if len(parts) < 2 or parts[1] != "slack" or not fnmatch.fnmatchcase(level, parts[0]):
-            continue
-        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
-            return key
-    return None
-
-
 # BUDGETS
 def read_budgets(path):
     config = tomllib.load(open(path, "rb"))
@@ -171,16 +148,6 @@ def budget(entries, port, direction, mode, period):
     raise Unreadable(f"no {kind} budget for slice port {port} in mode {mode}")
 
 
-def port_group(name, direction):
-    root = name.split("[")[0]
-    side = "in" if direction == "input" else "out"
-    if root.startswith("scan") or root == "test_mode":
-        return f"scan {side}"
-    if root.startswith("hdr"):
-        return f"hdr {side}"
-    return f"east {side}"
-
-
 def finite(values):
     return [value for value in values if value is not None]
 
@@ -199,7 +166,14 @@ def judge_ports(facts, entries):
         reference = facts["references"].get(port["slice"])
         if reference is None:
             raise Unreadable(f"no clock reference for {port['slice']}")
-        group = port_group(port["name"], port["direction"])
+        root = port["name"].split("[")[0]
+        side = "in" if port["direction"] == "input" else "out"
+        if root.startswith("scan") or root == "test_mode":
+            group = f"scan {side}"
+        elif root.startswith("hdr"):
+            group = f"hdr {side}"
+        else:
+            group = f"east {side}"
         low, high = budget(entries, port["name"], port["direction"], facts["mode"], period)
         row = rows.setdefault((port["slice"], group), {"ports": 0, "late": None, "early": None, "untimed": []})
         row["ports"] += 1
@@ -222,15 +196,6 @@ def judge_ports(facts, entries):
     return rows
 
 
-# Each input file once, in the order that the sessions read them
-def inputs(sessions):
-    seen = {}
-    for facts in sessions:
-        for name, path in facts["inputs"].items():
-            seen.setdefault((name, path), None)
-    return list(seen)
-
-
 # REPORT
 def main():
     parser = argparse.ArgumentParser()
@@ -251,7 +216,7 @@ def main():
         entries = read_budgets(args.budgets)
         corner_names = {corner["role"]: corner["name"] for corner in
                         tomllib.load(open(args.corners, "rb")).get("corner", [])}
-        keys = read_pending(args.pending)
+        keys = read_keys(args.pending)
         sessions = []
         for path in args.facts:
             facts = read_facts(path)
@@ -264,14 +229,11 @@ def main():
             facts["rows"] = judge_ports(facts, entries)
             sessions.append(facts)
     except (Unreadable, OSError, KeyError, tomllib.TOMLDecodeError) as error:
-        print(f"FAIL  flat timing could not be read: {error}")
-        Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.report).write_text(f"FAIL  flat timing could not be read: {error}\n")
-        return 1
+        return unreadable(args.report, "flat timing", error)
 
     say("Flat timing of fw_top with every slice copy from its own netlist and parasitics")
     say("")
-    for name, path in inputs(sessions):
+    for name, path in input_files(sessions):
         say(f"{name:<14} {path}")
     say("")
     say(f"{'corner':<16} {'mode':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} "
@@ -284,7 +246,6 @@ def main():
     say("Slack in ns, from the worst slack and total negative slack of each session. Failing counts the")
     say("endpoints with negative slack; unannotated counts the drivers whose nets the parasitics miss.")
 
-    # Slack verdicts by check
     say("")
     say("SLACK")
     for facts in sessions:
@@ -301,7 +262,7 @@ def main():
                 item = f"{check}/{facts['mode']}/{facts['corner_name']}"
                 summary = (f"fw_top {item}: {len(ends)} endpoints, worst {worst['slack']:.3f} ns at "
                            f"{worst['endpoint']}")
-                key = listed(keys, "fw_top", item)
+                key = slack_key(keys, "fw_top", item)
                 if key:
                     say(f"OPEN  {summary}, pending as {key}")
                 else:
@@ -323,7 +284,6 @@ def main():
             say(f"{facts['corner_name']:<16} {facts['mode']:<6} {kind}  {slack:>7.3f}  {start} -> {end}")
     say("Full paths: the .paths file of each session beside this report.")
 
-    # Budgets
     say("")
     say("SLICE PORT BUDGETS")
     say("Late: the latest arrival at a slice input, or the time that the top needs before its capture edge")
@@ -386,18 +346,7 @@ def main():
         say(f"{facts['corner_name']:<16} {facts['mode']:<6} flat reference {chosen['late']:.3f} ns late at "
             f"{chosen['pin']}, top's own flops {own['late']:.3f} ns, difference {own['late'] - chosen['late']:+.3f} ns")
 
-    say("")
-    if failures:
-        say(f"FAIL  {len(failures)} misses:")
-        for failure in failures:
-            say(f"  {failure}")
-    else:
-        say("PASS  no unlisted negative slack, every slice port within its budget")
-
-    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    return 1 if failures else 0
+    return finish(args.report, lines, failures, "PASS  no unlisted negative slack, every slice port within its budget")
 
 
 if __name__ == "__main__":

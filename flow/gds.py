@@ -1,4 +1,3 @@
-"""Streams a routed DEF to GDS with the cells' own layouts."""
 import argparse
 import os
 import sys

@@ -14,9 +14,8 @@ RAILS = ("VDD", "VSS")
 DROP_ITEM = re.compile(r"^(\S+) % \(at most \S+\), (\S+) mV at (.+) \((\S+), (\S+)\)$")
 
 
+# Drops are in volts
 class Level:
-    """The worst static drop on each rail of one level, in volts, and the drop at each block instance."""
-
     def __init__(self, name, folder, source, supply, blocks=None):
         self.name = name
         self.folder = Path(folder)
@@ -86,7 +85,6 @@ class Level:
             self.worst[rail] = (volts, f"{row['Instance']} ({row['X location']}, {row['Y location']})")
 
     def read_blocks(self, rail, path, optional):
-        """Drops of every row of the analysis' voltage file, and the worst at each block instance."""
         nominal = self.supply if rail == "VDD" else 0.0
         try:
             with open(path, newline="") as stream:

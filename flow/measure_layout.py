@@ -74,8 +74,8 @@ class Layout:
             raise Unmeasured(f"{self.path}: the flow's settings give no {name}")
         return self.settings[name]
 
+    # A halo stored on the instance wins over the flow's macro_halo
     def keep_outs(self):
-        """Each macro's box grown by its halo. A halo stored on the instance wins over the flow's macro_halo."""
         halo = self.setting("macro_halo")
         shapes = []
         for macro in self.macros:
@@ -98,39 +98,26 @@ def clip(shape, area):
     return (x0, y0, x1, y1) if x1 > x0 and y1 > y0 else None
 
 
+# Each shape closes its share of the box, and where shapes overlap the largest share counts
 def closed_area(area, shapes):
-    """Area of the box that the shapes close, each (box, share), the largest share where they overlap."""
     inside = [(clipped, share) for shape, share in shapes if (clipped := clip(shape, area))]
-    xs = sorted({area[0], area[2], *(b[0] for b, _ in inside), *(b[2] for b, _ in inside)})
-    ys = sorted({area[1], area[3], *(b[1] for b, _ in inside), *(b[3] for b, _ in inside)})
+    xs = sorted({area[0], area[2], *(shape[0] for shape, _ in inside), *(shape[2] for shape, _ in inside)})
+    ys = sorted({area[1], area[3], *(shape[1] for shape, _ in inside), *(shape[3] for shape, _ in inside)})
     total = 0.0
     for x0, x1 in zip(xs, xs[1:]):
         middle = (x0 + x1) / 2
-        column = [(b, share) for b, share in inside if b[0] < middle < b[2]]
+        column = [(shape, share) for shape, share in inside if shape[0] < middle < shape[2]]
         if not column:
             continue
         for y0, y1 in zip(ys, ys[1:]):
             centre = (y0 + y1) / 2
-            share = max((s for b, s in column if b[1] < centre < b[3]), default=0.0)
+            share = max((part for shape, part in column if shape[1] < centre < shape[3]), default=0.0)
             total += share * (x1 - x0) * (y1 - y0)
     return total
 
 
-def area(b):
-    return (b[2] - b[0]) * (b[3] - b[1])
-
-
-def open_areas(layout):
-    """Area open to cells over the core, and over the rows alone."""
-    shapes = layout.keep_outs() + layout.blockages
-    core = area(layout.core) - closed_area(layout.core, shapes)
-    rows = sum(area(row) - closed_area(row, shapes) for row in layout.rows)
-    return core, rows
-
-
-def same_floorplan(first, second):
-    return (first.core == second.core and sorted(m["box"] for m in first.macros) == sorted(m["box"] for m in second.macros)
-            and sorted(first.blockages) == sorted(second.blockages) and sorted(first.rows) == sorted(second.rows))
+def area(shape):
+    return (shape[2] - shape[0]) * (shape[3] - shape[1])
 
 
 # UTILISATION
@@ -152,7 +139,9 @@ def utilisation(arguments):
           f"{'Open rows um2':>14} {'Rows':>7} {'Open core um2':>14} {'Core':>7}")
     figures = {}
     for stage, layout in layouts.items():
-        core, rows = open_areas(layout)
+        shapes = layout.keep_outs() + layout.blockages
+        core = area(layout.core) - closed_area(layout.core, shapes)
+        rows = sum(area(row) - closed_area(row, shapes) for row in layout.rows)
         if rows <= 0 or core <= 0:
             raise Unmeasured(f"{layout.path}: no area is open to cells")
         count, cells = layout.cells["logic"]
@@ -166,8 +155,10 @@ def utilisation(arguments):
 
     # The starting cells are the scan stage's, over the placed database's floorplan
     if "starting" in layouts and "placed" in layouts:
-        start = layouts["starting"]
-        if not same_floorplan(start, layouts["placed"]):
+        start, placed = layouts["starting"], layouts["placed"]
+        if (start.core != placed.core
+                or sorted(macro["box"] for macro in start.macros) != sorted(macro["box"] for macro in placed.macros)
+                or sorted(start.blockages) != sorted(placed.blockages) or sorted(start.rows) != sorted(placed.rows)):
             print("FAIL  the scan stage's outline, macros, blockages or rows differ from the placed database's")
             failures += 1
         target = start.setting("target_utilisation")
@@ -197,7 +188,8 @@ def channels(arguments):
 
 def channels_of(layout, arguments):
     print(f"Level {layout.level}, database {layout.database}, md5 {layout.checksum}, written {layout.written}")
-    blocks = sorted((m for m in layout.macros if m["master"] == arguments.block), key=lambda m: m["name"])
+    blocks = sorted((macro for macro in layout.macros if macro["master"] == arguments.block),
+                    key=lambda macro: macro["name"])
     if len(blocks) < 2:
         raise Unmeasured(f"{layout.path}: {len(blocks)} instances of {arguments.block}, so no channel between them")
 
@@ -211,11 +203,12 @@ def channels_of(layout, arguments):
                 failures += 1
                 continue
             # Only blocks that face each other with no macro between them are neighbours
-            if gap is None or any(clip(m["box"], gap[1]) for m in layout.macros if m is not first and m is not second):
+            if gap is None or any(clip(macro["box"], gap[1]) for macro in layout.macros
+                                  if macro is not first and macro is not second):
                 continue
             width, space = gap
             found += 1
-            cells = [name for name, _, b in layout.placed if clip(b, space)]
+            cells = [name for name, _, shape in layout.placed if clip(shape, space)]
             rows = sum(area(part) for row in layout.rows if (part := clip(row, space)))
             held = width <= arguments.limit + 1e-6 and not cells
             print(f"{'PASS' if held else 'FAIL'}  channel {first['name']} to {second['name']} {width:.2f} um "
@@ -226,20 +219,21 @@ def channels_of(layout, arguments):
         print(f"FAIL  no channel found between the {len(blocks)} instances of {arguments.block}")
         failures += 1
 
-    # The plan calls the gaps to the die edge margins, not channels
+    # Gaps to the die edge are margins, not channels, so they are noted and not judged
     for block in blocks:
         x0, y0, x1, y1 = block["box"]
         die = layout.die
         spaces = {"west": (die[0], y0, x0, y1), "east": (x1, y0, die[2], y1),
                   "south": (x0, die[1], x1, y0), "north": (x0, y1, x1, die[3])}
         margins = [f"{side} {min(space[2] - space[0], space[3] - space[1]):.2f} um" for side, space in spaces.items()
-                   if not any(clip(m["box"], space) for m in layout.macros if m is not block)]
+                   if not any(clip(macro["box"], space) for macro in layout.macros if macro is not block)]
         print(f"NOTE  {block['name']} margins to the die edge, not judged: {', '.join(margins) or 'none'}")
     return failures
 
 
+# Width and box of the space between two boxes that face each other. Boxes that overlap give
+# "overlap", and boxes that do not face each other give None.
 def channel_between(first, second):
-    """Width and box of the space between two boxes that face each other, None if they don't."""
     x0, x1 = max(first[0], second[0]), min(first[2], second[2])
     y0, y1 = max(first[1], second[1]), min(first[3], second[3])
     if x1 > x0 and y1 > y0:
@@ -266,8 +260,8 @@ def main():
     return verdict({"utilisation": utilisation, "channels": channels}[arguments.command], arguments)
 
 
+# A check returns its count of failures, and one that stops on Unmeasured counts as one more
 def verdict(check, arguments):
-    """Runs a check that returns its count of failures, and turns what stopped it into one more."""
     try:
         failures = check(arguments)
     except Unmeasured as error:

@@ -7,8 +7,10 @@ from collections import defaultdict
 TITLE = "Abovyan-FW pin plan"
 COLUMNS = ("Pin", "Direction", "Side", "Layer", "Position (um)", "Pitch (um)")
 
+SIDE_ORDER = {"west": 0, "east": 1, "south": 2, "north": 3, "over the block": 4}
+
 # DEF orientations as maps of a point relative to the pin's origin
-ORIENT = {
+ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
     "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
     "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
@@ -47,13 +49,13 @@ def read_def(path):
             direction = use.group(1).lower()
         shapes = []
         for port in re.split(r"\+ PORT", entry)[1:]:
-            rects = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            rectangles = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
             place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
-            if not rects or not place or place.group(3) not in ORIENT:
+            if not rectangles or not place or place.group(3) not in ORIENTATIONS:
                 raise Unreadable(f"{path}: pin {name} has a port without a shape or a placement")
-            turn = ORIENT[place.group(3)]
+            turn = ORIENTATIONS[place.group(3)]
             origin = (int(place.group(1)), int(place.group(2)))
-            for layer, *corners in rects:
+            for layer, *corners in rectangles:
                 points = [turn(int(corners[i]), int(corners[i + 1])) for i in (0, 2)]
                 xs = sorted(origin[0] + point[0] for point in points)
                 ys = sorted(origin[1] + point[1] for point in points)
@@ -96,21 +98,17 @@ def locate(die, pins):
 # PLAN ROWS
 # Bits of a bus are grouped in index order into runs of one direction, side and layer at a constant
 # pitch, so that every pin's place can be read back from its row
-def bus_key(name):
-    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
-    return (match.group(1), int(match.group(2))) if match else (name, None)
-
-
 def plan_rows(located):
     buses = defaultdict(list)
     for key, (name, direction, side, layer, position) in located.items():
-        base, index = bus_key(name)
+        bit = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
         if direction in ("power", "ground"):
             buses[(base, "supply")].append((position, direction, side, layer, position))
         else:
             buses[(base, index is not None)].append((index, direction, side, layer, position))
 
-    rows = []
+    runs = []
     for (base, kind), members in buses.items():
         members.sort()
         run = []
@@ -123,30 +121,27 @@ def plan_rows(located):
                     run.append(member)
                     continue
             if run:
-                rows.append(row(base, kind, run))
+                runs.append((base, kind, run))
             run = [member] if member is not None else []
+
+    rows = []
+    for base, kind, run in runs:
+        first, last = run[0], run[-1]
+        pitch = round(run[1][4] - run[0][4], 3) if len(run) > 1 else None
+        if kind == "supply":
+            name = base
+        elif kind:
+            name = f"{base}[{first[0]}]" if len(run) == 1 else f"{base}[{first[0]}:{last[0]}]"
+        else:
+            name = base
+        rows.append({"name": name, "direction": first[1], "side": first[2], "layer": first[3],
+                     "first": first[4], "last": last[4], "pitch": pitch, "count": len(run),
+                     "order": (SIDE_ORDER[first[2]], first[4])})
     rows.sort(key=lambda entry: (entry["order"], entry["first"]))
     return rows
 
 
-SIDE_ORDER = {"west": 0, "east": 1, "south": 2, "north": 3, "over the block": 4}
-
-
-def row(base, kind, run):
-    first, last = run[0], run[-1]
-    pitch = round(run[1][4] - run[0][4], 3) if len(run) > 1 else None
-    if kind == "supply":
-        name = base
-    elif kind:
-        name = f"{base}[{first[0]}]" if len(run) == 1 else f"{base}[{first[0]}:{last[0]}]"
-    else:
-        name = base
-    return {"name": name, "direction": first[1], "side": first[2], "layer": first[3],
-            "first": first[4], "last": last[4], "pitch": pitch, "count": len(run),
-            "order": (SIDE_ORDER[first[2]], first[4])}
-
-
-def format_rows(rows):
+def write_plan(rows, source, generator):
     table = []
     for entry in rows:
         if entry["count"] == 1:
@@ -157,11 +152,6 @@ def format_rows(rows):
         if entry["side"] == "over the block":
             position = f"y {position}, {entry['count']} straps"
         table.append((entry["name"], entry["direction"], entry["side"], entry["layer"], position, pitch))
-    return table
-
-
-def write_plan(rows, source, generator):
-    table = format_rows(rows)
     widths = [max(len(line[i]) for line in table + [COLUMNS]) for i in range(len(COLUMNS))]
     rule = " ".join("=" * width for width in widths)
     lines = [TITLE, "=" * len(TITLE), "",

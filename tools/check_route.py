@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import fnmatch
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from pending import read_keys
 
 level, pending, route_log, final_log = sys.argv[1:5]
 
@@ -21,14 +25,7 @@ figures = {
 
 # PENDING ROWS
 # The router's own counts go under the project's key router:LEVEL:ITEM, apart from sign-off's checks
-keys = []
-try:
-    for line in open(pending):
-        line = line.split("#")[0].strip()
-        if line:
-            keys.append(line.split()[0])
-except FileNotFoundError:
-    pass
+keys = read_keys(pending)
 
 def listed(item):
     for key in keys:

@@ -1,29 +1,31 @@
-# Extraction of every net for timing, with the given rules
+# EXTRACTION
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
-# Electrical repair that also buffers nets of ports under case analysis
+# REPAIR
+# repair_design -case_ports also buffers the nets of ports under case analysis
 proc repair_design_with_case_ports {} {
   repair_design -case_ports
 }
 
-# Repair on extracted wires: each round routes its changes again and is undone if it loses
+# Each round on extracted wires routes its changes again and is undone if it loses
 proc repair_on_extracted_wires {setup_margin hold_margin rules design_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args "-ext_model_file $rules" -design_args $design_args
 }
 
-# Ends detailed routing: mends what the router left and checks the wiring for opens and dangling wires
+# Percent of area that one percent of the period is worth to repair
+proc set_period_price {percent} {
+  set_opt_config -area_per_period $percent
+}
+
+# ROUTING
+# finish_route mends what detailed routing left, and check_wiring reports opens and dangling wires
 proc finish_routing {} {
   finish_route
 }
 
 proc check_routed_wires {} {
   check_wiring
-}
-
-# Percent of area that one percent of the period is worth to repair
-proc set_period_price {percent} {
-  set_opt_config -area_per_period $percent
 }

@@ -605,6 +605,19 @@ and after in run record ``rtl-1-1``.
   since in scan shift that flag is a scan flop. The first credit reaches
   the pins one cycle earlier than before, 515 cycles after ``rst_n`` rises
   (bench run ``reset_edges`` in run ``rtl-1-1``).
+- Only register bits that something reads are stored. Synthesis removed 30
+  register bits of the top that nothing reads, and the top's paired
+  equivalence job then ended without an answer, because those bits of the
+  reference had no partner (tools notes, section Equivalence). They were
+  bits 15:14 of the action in the four request queues, in
+  ``u_arbiter.g_action`` and in ``u_flow_update.c_action``, and bit 62 of
+  ``u_police.p1_config`` and ``u_police.read_q``. The top now carries 14
+  action bits from each slice's ``req_action``, whose port keeps its 16
+  bits, so the slice's pins and views stay as they are. The bucket rows'
+  reserved bit 62 is no longer kept, and the free bit has a register of
+  its own in both places. In the slice, ``u_hdr_rx`` keeps only bytes 12 to
+  15 of beat 1, since the parser reads nothing before byte 12. Reserved
+  fields stay reserved and are written as 0.
 
 The outline at the freeze follows from the measured cell areas at 62%
 starting utilisation (run ``measure-1``, cells after the scan swap, before

@@ -11,7 +11,7 @@ module fw_arbiter (
   input  logic [103:0] head_key [4],
   input  logic         head_swapped [4],
   input  logic [3:0]   head_tcp_flags [4],
-  input  logic [15:0]  head_action [4],
+  input  logic [fw_pkg::ACTION_BITS-1:0] head_action [4],
   input  logic [6:0]   head_rule [4],
   input  logic         head_rule_hit [4],
   input  logic [10:0]  head_len [4],
@@ -38,7 +38,7 @@ module fw_arbiter (
   output logic [103:0] g_key,
   output logic         g_swapped,
   output logic [3:0]   g_tcp_flags,
-  output logic [15:0]  g_action,
+  output logic [fw_pkg::ACTION_BITS-1:0] g_action,
   output logic [6:0]   g_rule,
   output logic         g_rule_hit,
   output logic [10:0]  g_len
@@ -120,7 +120,7 @@ module fw_arbiter (
       g_key <= 104'd0;
       g_swapped <= 1'b0;
       g_tcp_flags <= 4'd0;
-      g_action <= 16'd0;
+      g_action <= '0;
       g_rule <= 7'd0;
       g_rule_hit <= 1'b0;
       g_len <= 11'd0;

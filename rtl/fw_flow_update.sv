@@ -16,7 +16,7 @@ module fw_flow_update (
   input  logic [103:0] g_key,
   input  logic         g_swapped,
   input  logic [3:0]   g_tcp_flags,
-  input  logic [15:0]  g_action,
+  input  logic [fw_pkg::ACTION_BITS-1:0] g_action,
   input  logic [6:0]   g_rule,
   input  logic         g_rule_hit,
   input  logic [10:0]  g_len,
@@ -124,7 +124,7 @@ module fw_flow_update (
   logic [2:0]   c_slot;
   logic         c_swapped;
   logic [3:0]   c_flags;
-  logic [15:0]  c_action;
+  logic [ACTION_BITS-1:0] c_action;
   logic [6:0]   c_rule;
   logic         c_rule_hit;
   logic [10:0]  c_len;
@@ -143,7 +143,7 @@ module fw_flow_update (
       c_key <= 104'd0;
       c_swapped <= 1'b0;
       c_flags <= 4'd0;
-      c_action <= 16'd0;
+      c_action <= '0;
       c_rule <= 7'd0;
       c_rule_hit <= 1'b0;
       c_len <= 11'd0;

@@ -66,10 +66,18 @@ module fw_hdr_rx #(
   end
 
   // BEAT STORE
-  // Beat 0 carries only MAC addresses, so only its length and port are kept.
-  logic [63:0] beats [1:6];
+  // The parser reads nothing before byte 12, so beat 0 keeps only its length
+  // and port, and beat 1 only bytes 12 to 15.
+  logic [31:0] beat1_tail;
+  logic [63:0] beats [2:6];
 
-  for (genvar i = 1; i < 7; i++) begin : g_beat
+  always_ff @(posedge clk) begin
+    if (accept && index == 3'd1) begin
+      beat1_tail <= data_q[31:0];
+    end
+  end
+
+  for (genvar i = 2; i < 7; i++) begin : g_beat
     always_ff @(posedge clk) begin
       if (accept && index == 3'(i)) begin
         beats[i] <= data_q;
@@ -84,7 +92,7 @@ module fw_hdr_rx #(
     end
   end
 
-  assign header = {64'd0, beats[1], beats[2], beats[3], beats[4], beats[5], beats[6], data_q};
+  assign header = {96'd0, beat1_tail, beats[2], beats[3], beats[4], beats[5], beats[6], data_q};
 
   // CREDIT RETURN
   // reserved counts credits given less requests sent, so it covers the

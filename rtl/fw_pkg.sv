@@ -42,6 +42,7 @@ package fw_pkg;
   localparam int ACTION_TRACK  = 1;
   localparam int ACTION_BUCKET_LSB = 2;  // bits 10:2
   localparam int ACTION_CLASS_LSB  = 11; // bits 13:11
+  localparam int ACTION_BITS = 14;       // 15:14 are reserved, so the top keeps none
 
   // BUCKET ROW FIELDS
   localparam int BUCKET_TIME_LSB   = 0;  // 13:0

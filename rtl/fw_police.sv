@@ -41,14 +41,17 @@ module fw_police (
 
   // CAPTURE
   // Nothing sits between the macro and these flops: the read leaves little
-  // more than setup at the slow corner.
-  logic [63:0] read_q;
+  // more than setup at the slow corner. Reserved bit 62 is not kept.
+  logic [61:0] read_q;                       // row bits 61:0
+  logic        read_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q <= 64'd0;
+      read_q <= 62'd0;
+      read_free <= 1'b0;
     end else begin
-      read_q <= mem_rdata;
+      read_q <= mem_rdata[61:0];
+      read_free <= mem_rdata[BUCKET_FREE];
     end
   end
 
@@ -104,7 +107,8 @@ module fw_police (
   logic [13:0] p1_now;
   logic        p1_near;
   logic        p1_far;
-  logic [63:0] p1_config;
+  logic [61:0] p1_config;                    // row bits 61:0
+  logic        p1_config_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,7 +118,8 @@ module fw_police (
       p1_now <= 14'd0;
       p1_near <= 1'b0;
       p1_far <= 1'b0;
-      p1_config <= 64'd0;
+      p1_config <= 62'd0;
+      p1_config_free <= 1'b0;
     end else if (odd) begin
       p1_mode <= d_mode;
       p1_index <= d_index;
@@ -122,7 +127,8 @@ module fw_police (
       p1_now <= bucket_time;
       p1_near <= d_near;
       p1_far <= d_far;
-      p1_config <= config_row;
+      p1_config <= config_row[61:0];
+      p1_config_free <= config_row[BUCKET_FREE];
     end
   end
 
@@ -138,7 +144,7 @@ module fw_police (
     row_tokens = read_q[BUCKET_TOKENS_LSB +: 20];
     row_burst = read_q[BUCKET_BURST_LSB +: 12];
     row_rate = read_q[BUCKET_RATE_LSB +: 16];
-    row_free = read_q[BUCKET_FREE];
+    row_free = read_free;
     if (p1_near) begin
       row_time = p3_time;
       row_burst = p3_burst;
@@ -213,7 +219,7 @@ module fw_police (
         p2_time <= p1_config[BUCKET_TIME_LSB +: 14];
         p2_rate <= p1_config[BUCKET_RATE_LSB +: 16];
         p2_burst <= p1_config[BUCKET_BURST_LSB +: 12];
-        p2_free <= p1_config[BUCKET_FREE];
+        p2_free <= p1_config_free;
         p2_tokens <= p1_config[BUCKET_TOKENS_LSB +: 20];
         p2_use_prev <= 1'b0;
       end else begin
@@ -341,7 +347,7 @@ module fw_police (
   // covers only the two operations whose writes land after their read.
   read_after_write: assert property (@(posedge clk) disable iff (!rst_n || init_busy)
     $past(mem_write, 3) && $past(mem_read, 2) && $past(mem_addr, 3) == $past(mem_addr, 2)
-    |-> ((read_q ^ $past(mem_wdata, 3)) & $past(mem_wmask, 3)) == 64'd0);
+    |-> (({read_free, 1'b0, read_q} ^ $past(mem_wdata, 3)) & $past(mem_wmask, 3)) == 64'd0);
 
   no_late_index: assert property (@(posedge clk) disable iff (!rst_n || init_busy)
     p1_near && p1_mode != MODE_NONE |-> p3_index == p1_index);

@@ -10,7 +10,7 @@ module fw_req_rx (
   input  logic [103:0] req_key,
   input  logic         req_swapped,
   input  logic [3:0]   req_tcp_flags,
-  input  logic [15:0]  req_action,
+  input  logic [fw_pkg::ACTION_BITS-1:0] req_action,
   input  logic [6:0]   req_rule,
   input  logic         req_rule_hit,
   input  logic [10:0]  req_len,
@@ -23,13 +23,13 @@ module fw_req_rx (
   output logic [103:0] head_key,
   output logic         head_swapped,
   output logic [3:0]   head_tcp_flags,
-  output logic [15:0]  head_action,
+  output logic [fw_pkg::ACTION_BITS-1:0] head_action,
   output logic [6:0]   head_rule,
   output logic         head_rule_hit,
   output logic [10:0]  head_len
 );
 
-  localparam int WIDTH = 2 + 104 + 1 + 4 + 16 + 7 + 1 + 11;
+  localparam int WIDTH = 2 + 104 + 1 + 4 + fw_pkg::ACTION_BITS + 7 + 1 + 11;
 
   logic [WIDTH-1:0] entry [2];
   logic [1:0]       full;

@@ -131,7 +131,7 @@ module fw_top (
   logic [103:0] req_key [4];
   logic [3:0]   req_swapped;
   logic [3:0]   req_tcp_flags [4];
-  logic [15:0]  req_action [4];
+  logic [15:0]  req_action [4];         // 15:14 reserved, left unread
   logic [6:0]   req_rule [4];
   logic [3:0]   req_rule_hit;
   logic [10:0]  req_len [4];
@@ -146,7 +146,7 @@ module fw_top (
   logic [103:0] head_key [4];
   logic         head_swapped [4];
   logic [3:0]   head_tcp_flags [4];
-  logic [15:0]  head_action [4];
+  logic [fw_pkg::ACTION_BITS-1:0] head_action [4];
   logic [6:0]   head_rule [4];
   logic         head_rule_hit [4];
   logic [10:0]  head_len [4];
@@ -188,7 +188,7 @@ module fw_top (
     .req_key        (req_key[0]),
     .req_swapped    (req_swapped[0]),
     .req_tcp_flags  (req_tcp_flags[0]),
-    .req_action     (req_action[0]),
+    .req_action     (req_action[0][fw_pkg::ACTION_BITS-1:0]),
     .req_rule       (req_rule[0]),
     .req_rule_hit   (req_rule_hit[0]),
     .req_len        (req_len[0]),
@@ -242,7 +242,7 @@ module fw_top (
     .req_key        (req_key[1]),
     .req_swapped    (req_swapped[1]),
     .req_tcp_flags  (req_tcp_flags[1]),
-    .req_action     (req_action[1]),
+    .req_action     (req_action[1][fw_pkg::ACTION_BITS-1:0]),
     .req_rule       (req_rule[1]),
     .req_rule_hit   (req_rule_hit[1]),
     .req_len        (req_len[1]),
@@ -296,7 +296,7 @@ module fw_top (
     .req_key        (req_key[2]),
     .req_swapped    (req_swapped[2]),
     .req_tcp_flags  (req_tcp_flags[2]),
-    .req_action     (req_action[2]),
+    .req_action     (req_action[2][fw_pkg::ACTION_BITS-1:0]),
     .req_rule       (req_rule[2]),
     .req_rule_hit   (req_rule_hit[2]),
     .req_len        (req_len[2]),
@@ -350,7 +350,7 @@ module fw_top (
     .req_key        (req_key[3]),
     .req_swapped    (req_swapped[3]),
     .req_tcp_flags  (req_tcp_flags[3]),
-    .req_action     (req_action[3]),
+    .req_action     (req_action[3][fw_pkg::ACTION_BITS-1:0]),
     .req_rule       (req_rule[3]),
     .req_rule_hit   (req_rule_hit[3]),
     .req_len        (req_len[3]),
@@ -401,7 +401,7 @@ module fw_top (
   logic [103:0] g_key;
   logic         g_swapped;
   logic [3:0]   g_tcp_flags;
-  logic [15:0]  g_action;
+  logic [fw_pkg::ACTION_BITS-1:0] g_action;
   logic [6:0]   g_rule;
   logic         g_rule_hit;
   logic [10:0]  g_len;

@@ -30,23 +30,15 @@ $(EQUIV_DIR)/synth/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl tools/equiv_st
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth $(EQUIV_DIR)/logs
 	TOP=$(LEVEL) OUT_DIR=$(EQUIV_DIR)/synth STAGES_DIR=$(EQUIV_DIR)/synth/stages THREADS=$(EQUIV_THREADS) \
-	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" LIBS="$(EQUIV_LIBS)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	$(SYNTH_EXE) tools/equiv_stages.tcl 2>&1 | tee $(EQUIV_DIR)/logs/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cmp -s $@ $(BUILD)/1_synth.v || echo "Note: the sources now synthesize to another netlist than $(BUILD)/1_synth.v, so the layout may be older than the RTL"
 
 # HINTS
-# The stage files instantiate black boxes without declaring them, and the checker then drops the
-# ladder, so every stage is given the reference's box declarations
-$(EQUIV_DIR)/hints/ladder.txt: $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_DIR)/ref/$(LEVEL).v
-	rm -rf $(EQUIV_DIR)/hints
-	mkdir -p $(EQUIV_DIR)/hints
-	for file in $(EQUIV_DIR)/synth/stages/*; do \
-	  case $$file in \
-	    *.v) cat $$file $(EQUIV_DIR)/ref/$(LEVEL).v.boxes > $(EQUIV_DIR)/hints/$${file##*/} ;; \
-	    *.v.gz) { zcat $$file; cat $(EQUIV_DIR)/ref/$(LEVEL).v.boxes; } | gzip > $(EQUIV_DIR)/hints/$${file##*/} ;; \
-	    *) cp -r $$file $(EQUIV_DIR)/hints/ ;; \
-	  esac; \
-	done
+# Every stage gets the declarations of the reference's boxes that it lacks, since the checker drops
+# the ladder at a box without one and refuses a module declared twice
+$(EQUIV_DIR)/hints/ladder.txt: $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_DIR)/ref/$(LEVEL).v tools/equiv_hints.sh
+	tools/equiv_hints.sh $(EQUIV_DIR)/synth/stages $(EQUIV_DIR)/ref/$(LEVEL).v.boxes $(EQUIV_DIR)/hints
 
 # REFERENCE
 # Findings other than names in use are printed, since they decide whether x may be taken as don't-care
@@ -61,9 +53,9 @@ $(EQUIV_DIR)/ref/$(LEVEL).v: $(RTL_FILES) $(EQUIV_LIBS)
 # replace: each power-up of the netlist acts as one of the RTL, with the control rule
 # paired: register by register. The scan chains give every flop's scan data pin a reader that the RTL
 # lacks, which the control rule takes for a hazard, so this job runs without it.
-# At the top, synthesis keeps no flop for bits 15:14 of the action in the request queues, which
-# reach no output but feed other registers, and the paired job ends without an answer (exit 2), so
-# only replace runs there.
+# At the top 81 register bits that reset to 1 stand in reset flops holding their complement, which
+# strict pairing reports as differing, and the paired job ends without an answer (exit 2), so only
+# replace runs there.
 EQUIV_JOBS_fw_slice = replace paired
 EQUIV_JOBS_fw_top = replace
 EQUIV_JOBS ?= $(EQUIV_JOBS_$(LEVEL))
@@ -79,7 +71,7 @@ EQUIV_CONTROL_fw_top = $(newline)control_rule: off
 EQUIV_MODE_replace = mode: replace$(EQUIV_CONTROL_$(LEVEL))
 EQUIV_MODE_paired = registers: paired$(newline)mode: strict$(newline)control_rule: off
 
-# The slice's paired job before scan, on 2_floorplan, keeps the control rule
+# The paired job before scan keeps the control rule
 EQUIV_MODE_paired_rule = registers: paired$(newline)mode: strict
 
 define newline
@@ -133,3 +125,16 @@ equiv-selftest: $(EQUIV_INPUTS)
 	status=0; \
 	$(foreach job,$(EQUIV_JOBS),$(EQUIV_RUN) mutant_$(job) 1 || status=1;) \
 	exit $$status
+
+# PAIRED JOB BEFORE SCAN
+# The floorplan's checkpoint holds the synthesized netlist with its port buffers and ties, and no scan
+# flop, so the paired job runs there with the control rule on
+EQUIV_PAIRED_STAGE = 2_floorplan
+
+.PHONY: equiv-paired equiv-paired-selftest
+
+equiv-paired:
+	$(MAKE) equiv EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule
+
+equiv-paired-selftest:
+	$(MAKE) equiv-selftest EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule

@@ -4,7 +4,8 @@ netlist=$1
 mutant=$2
 
 # The first buffer that drives an output port becomes an inverter, which the checker must find at
-# that port. A gate deep in the logic left the top's check without an answer after 440 s.
+# that port. A gate deep in the logic left the top's replace job without an answer after 440 s. A
+# netlist before placement has no port buffers, and there the first NAND2 becomes a NOR2.
 python3 - "$netlist" "$mutant" <<'PY'
 import re
 import sys
@@ -29,5 +30,10 @@ for match in pattern.finditer(text):
         open(target, "w").write(text.replace(old, new, 1))
         print(f"changed to sg13g2_inv_1: {name} driving {port}")
         sys.exit(0)
-sys.exit(f"no buffer drives an output port in {source}")
+gate = re.search(r"^ sg13g2_nand2_1 (\S+) ", text, re.M)
+if gate:
+    open(target, "w").write(text[:gate.start()] + text[gate.start():].replace(" sg13g2_nand2_1 ", " sg13g2_nor2_1 ", 1))
+    print(f"changed to sg13g2_nor2_1: {gate.group(1)}")
+    sys.exit(0)
+sys.exit(f"no buffer drives an output port and no NAND2 stands in {source}")
 PY

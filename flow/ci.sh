@@ -76,6 +76,8 @@ step model-check-selftest make_level fw_top model-check-selftest
 for level in fw_slice fw_top; do
   step equiv-$level make_level $level equiv
   step equiv-selftest-$level make_level $level equiv-selftest
+  step equiv-paired-$level make_level $level equiv-paired
+  step equiv-paired-selftest-$level make_level $level equiv-paired-selftest
 done
 
 # SIGN-OFF FROM THE SOURCES

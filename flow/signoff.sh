@@ -23,6 +23,7 @@ for level in fw_slice fw_top; do
   step reset-x-$level make LEVEL=$level reset-x
   step utilisation-$level make LEVEL=$level utilisation
   step equiv-$level make LEVEL=$level equiv
+  step equiv-paired-$level make LEVEL=$level equiv-paired
 done
 step channels make LEVEL=fw_top channels
 step flat-timing make LEVEL=fw_top flat-timing

@@ -90,6 +90,7 @@ module cov_request_store #(
   fw_hdr_rx u_hdr_rx (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .test_mode    (test_mode),
     .hdr_valid    (hdr_valid),
     .hdr_first    (hdr_first),
     .hdr_data     (hdr_data),
@@ -165,7 +166,7 @@ module cov_request_store #(
   logic [103:0] own_key;
   logic         own_swapped;
   logic [3:0]   own_tcp_flags;
-  logic [15:0]  own_action;
+  logic [fw_pkg::ACTION_BITS-1:0] own_action;
   logic [6:0]   own_rule;
   logic         own_rule_hit;
   logic [10:0]  own_len;
@@ -174,7 +175,7 @@ module cov_request_store #(
   logic [103:0] head_key [4];
   logic         head_swapped [4];
   logic [3:0]   head_tcp_flags [4];
-  logic [15:0]  head_action [4];
+  logic [fw_pkg::ACTION_BITS-1:0] head_action [4];
   logic [6:0]   head_rule [4];
   logic         head_rule_hit [4];
   logic [10:0]  head_len [4];
@@ -188,7 +189,7 @@ module cov_request_store #(
     .req_key        (req_key),
     .req_swapped    (req_swapped),
     .req_tcp_flags  (req_tcp_flags),
-    .req_action     (req_action),
+    .req_action     (req_action[fw_pkg::ACTION_BITS-1:0]),
     .req_rule       (req_rule),
     .req_rule_hit   (req_rule_hit),
     .req_len        (req_len),

@@ -2,11 +2,9 @@ Abovyan-FW interface
 ====================
 
 Abovyan-FW screens the headers of four port groups and returns one verdict
-for each header. This note gives everything that is seen at the block's
-ports and in its programmer-visible registers: the port tables, the header
-and request credit protocols, the config frame format, the verdict fields,
-the resets, and the outcome wherever two requests can meet on one address
-or resource. The floorplan, pipeline and sizes are in the plan.
+for each header. This note gives what is seen at the block's ports and in
+its programmer-visible registers, enough to verify from. The floorplan,
+pipeline and sizes are in the plan.
 
 There is one clock, ``clk`` (7.69 ns, 130 MHz), and one reset, ``rst_n``.
 Every port is synchronous to ``clk`` except ``rst_n``.
@@ -314,8 +312,8 @@ ticks, and an idle bucket's time can wrap. The port groups' line rate
 cannot hold that load for long, because every frame also carries its
 preamble and gap. At the port groups' line rate (minimum frames with
 their 20 bytes of preamble and gap) about 8% of slots are free, so a sweep
-takes about 13,000 cycles, far inside the 1,024-tick flow time and the
-16,384-tick bucket time.
+takes about 13,000 cycles (estimate), far inside the 1,024-tick flow time
+and the 16,384-tick bucket time.
 
 A relocation step takes the stash entry in the lowest occupied slot and
 reads its four candidate rows. If one is free, the entry moves there and

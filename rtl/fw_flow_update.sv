@@ -318,7 +318,7 @@ module fw_flow_update (
   assign stash_fill_initiator = c_relocate ? way_initiator[relocate_way] : c_swapped;
   assign stash_fill_last_seen = c_relocate ? victim_last_seen : flow_time;
 
-  // Config write; a bucket row goes through the bucket pipeline instead
+  // Top register write. A bucket row goes through the bucket pipeline instead.
   assign top_write = !odd && config_op && c_key[CFG_ADDR_LSB + 14 +: 2] == CFG_TOP;
   assign top_register = c_key[CFG_ADDR_LSB +: 4];
   assign config_data = c_key[CFG_DATA_LSB +: 64];

@@ -72,7 +72,7 @@ module fw_police (
     end
   end
 
-  // Pipeline registers named by stage; declared here for the forwarding match
+  // Pipeline registers by stage, declared here for the forwarding match
   logic [1:0]  p2_mode;
   logic [8:0]  p2_index;
   logic [1:0]  p3_mode;

@@ -541,7 +541,7 @@ package fw_model_pkg;
 
     // Ages are not taken modulo 1,024. The runs leave the sweep free slots,
     // or read the flow's rows often enough, that an entry is deleted before
-    // its age wraps and the interface would let it be found again.
+    // its age wraps, after which the block may find it again.
     function bit expired_at(Flow f, longint now, int phase);
       if (f.state == STATE_CLOSED)
         return 1;
@@ -636,7 +636,7 @@ package fw_model_pkg;
     // The simulator loses entries when a queue inside the array of places
     // is changed in place, so every change goes through a copy. Stash slots
     // keep no lists, because a chain can leave hundreds of flows possibly in
-    // every slot; the flows with any slot bit are kept in roaming instead.
+    // every slot. The flows with any slot bit are kept in roaming instead.
     function void hold(int place, Flow f);
       Flow list[$];
       if (place >= WAYS * ROWS)
@@ -1130,7 +1130,7 @@ package fw_model_pkg;
     endfunction
 
     function string consistent(Header h, Verdict v, RuleResult r, Scenario s, longint now);
-      string msg;
+      string message;
       bit permit;
       bit track;
       int bucket;
@@ -1141,69 +1141,69 @@ package fw_model_pkg;
       permit = r.action[ACTION_PERMIT];
       track = r.action[ACTION_TRACK];
       bucket = r.action[10:2];
-      msg = "";
-      msg = {msg, field("class", r.action[13:11], v.traffic_class)};
-      msg = {msg, field("rule_hit", r.hit, v.rule_hit)};
-      msg = {msg, field("rule", r.hit ? r.rule : 0, v.rule)};
+      message = "";
+      message = {message, field("class", r.action[13:11], v.traffic_class)};
+      message = {message, field("rule_hit", r.hit, v.rule_hit)};
+      message = {message, field("rule", r.hit ? r.rule : 0, v.rule)};
 
       if (h.kind == KIND_LOOKUP && !dead_in(own, s)) begin
-        msg = {msg, field("reason", REASON_FLOW, v.reason)};
-        msg = {msg, field("flow_hit", 1, v.flow_hit)};
-        msg = {msg, field("new_flow", 0, v.new_flow)};
+        message = {message, field("reason", REASON_FLOW, v.reason)};
+        message = {message, field("flow_hit", 1, v.flow_hit)};
+        message = {message, field("new_flow", 0, v.new_flow)};
         if (v.flow_hit) begin
           if (index_fault(h.key, v.flow_index) != "")
-            msg = {msg, index_fault(h.key, v.flow_index), "; "};
+            message = {message, index_fault(h.key, v.flow_index), "; "};
           else if (!has(own, place_choice(v.flow_index)))
-            msg = {msg, $sformatf("flow_index: the flow is at %s, actual 0x%03h; ", places_text(own), v.flow_index)};
+            message = {message, $sformatf("flow_index: the flow is at %s, actual 0x%03h; ", places_text(own), v.flow_index)};
         end
-        msg = {msg, police_fault(own.bucket, h, v, now, 1)};
-        msg = {msg, field("permit", !v.exceed, v.permit)};
-        return msg;
+        message = {message, police_fault(own.bucket, h, v, now, 1)};
+        message = {message, field("permit", !v.exceed, v.permit)};
+        return message;
       end
 
       if (h.kind == KIND_LOOKUP && permit && track && may_open(h)) begin
         occupancy(s, occupied, taken);
         admission = admit_outcomes(h.group, now);
-        msg = {msg, field("flow_hit", 0, v.flow_hit)};
+        message = {message, field("flow_hit", 0, v.flow_hit)};
         if (v.new_flow) begin
-          msg = {msg, field("reason", REASON_FLOW, v.reason)};
+          message = {message, field("reason", REASON_FLOW, v.reason)};
           if (index_fault(h.key, v.flow_index) != "") begin
-            msg = {msg, index_fault(h.key, v.flow_index), "; "};
+            message = {message, index_fault(h.key, v.flow_index), "; "};
           end else begin
             choice = place_choice(v.flow_index);
             if (taken[choice])
-              msg = {msg, $sformatf("flow_index: 0x%03h is held by a live flow; ", v.flow_index)};
+              message = {message, $sformatf("flow_index: 0x%03h is held by a live flow; ", v.flow_index)};
             for (int i = 0; i < choice; i++)
               if (!occupied[i])
-                msg = {msg, $sformatf("flow_index: 0x%03h is taken although %s is free; ", v.flow_index,
+                message = {message, $sformatf("flow_index: 0x%03h is taken although %s is free; ", v.flow_index,
                                       i < WAYS ? $sformatf("way %0d row %0d", i, own_rows[i]) : $sformatf("stash slot %0d", i - WAYS))};
           end
           if (!admission[0])
-            msg = {msg, $sformatf("new_flow: group %0d has no admission token, actual 1; ", h.group)};
+            message = {message, $sformatf("new_flow: group %0d has no admission token, actual 1; ", h.group)};
         end else begin
-          msg = {msg, field("reason", REASON_UNTRACKED, v.reason)};
-          msg = {msg, field("flow_index", 0, v.flow_index)};
+          message = {message, field("reason", REASON_UNTRACKED, v.reason)};
+          message = {message, field("flow_index", 0, v.flow_index)};
           if (occupied != 12'hfff && !admission[1])
-            msg = {msg, $sformatf("new_flow: expected 1 (a place is free and a token is there), actual 0; ")};
+            message = {message, $sformatf("new_flow: expected 1 (a place is free and a token is there), actual 0; ")};
         end
-        msg = {msg, police_fault(bucket, h, v, now, 1)};
-        msg = {msg, field("permit", !v.exceed, v.permit)};
-        return msg;
+        message = {message, police_fault(bucket, h, v, now, 1)};
+        message = {message, field("permit", !v.exceed, v.permit)};
+        return message;
       end
 
-      msg = {msg, field("flow_hit", 0, v.flow_hit)};
-      msg = {msg, field("new_flow", 0, v.new_flow)};
-      msg = {msg, field("flow_index", 0, v.flow_index)};
+      message = {message, field("flow_hit", 0, v.flow_hit)};
+      message = {message, field("new_flow", 0, v.new_flow)};
+      message = {message, field("flow_index", 0, v.flow_index)};
       if (h.kind == KIND_LOOKUP && permit && track) begin
-        msg = {msg, field("reason", REASON_STATE, v.reason)};
-        msg = {msg, field("permit", 0, v.permit)};
-        msg = {msg, field("exceed", 0, v.exceed)};
-        return msg;
+        message = {message, field("reason", REASON_STATE, v.reason)};
+        message = {message, field("permit", 0, v.permit)};
+        message = {message, field("exceed", 0, v.exceed)};
+        return message;
       end
-      msg = {msg, field("reason", r.hit ? REASON_RULE : REASON_DEFAULT, v.reason)};
-      msg = {msg, police_fault(bucket, h, v, now, permit)};
-      msg = {msg, field("permit", permit && !v.exceed, v.permit)};
-      return msg;
+      message = {message, field("reason", r.hit ? REASON_RULE : REASON_DEFAULT, v.reason)};
+      message = {message, police_fault(bucket, h, v, now, permit)};
+      message = {message, field("permit", permit && !v.exceed, v.permit)};
+      return message;
     endfunction
 
     function string places_text(Flow f);
@@ -1294,14 +1294,14 @@ package fw_model_pkg;
     endfunction
 
     // Checks one verdict against the model and moves the model on. Returns
-    // an empty string when the verdict is one that the interface allows.
+    // an empty string when the block may give that verdict.
     // Verdicts are taken in the order they leave the block, which is the
     // order of the top's operations, so the arbiter's order between groups
     // needs no guess.
     function string check(Header h, Verdict v, longint now);
       RuleResult results[$];
       string first;
-      string msg;
+      string message;
       Scenario matched[$];
       RuleResult chosen;
       int kept[$];
@@ -1316,24 +1316,24 @@ package fw_model_pkg;
       // its rule fields are the slice's lookup of all-zero fields, and only
       // its class is forced to 0.
       if (h.kind == KIND_CONFIG || h.kind == KIND_REFUSED) begin
-        msg = "";
+        message = "";
         foreach (results[i]) begin
-          msg = "";
-          msg = {msg, field("reason", REASON_CONFIG, v.reason)};
-          msg = {msg, field("permit", 0, v.permit)};
-          msg = {msg, field("class", 0, v.traffic_class)};
-          msg = {msg, field("rule_hit", results[i].hit, v.rule_hit)};
-          msg = {msg, field("rule", results[i].hit ? results[i].rule : 0, v.rule)};
-          msg = {msg, field("flow_hit", 0, v.flow_hit)};
-          msg = {msg, field("new_flow", 0, v.new_flow)};
-          msg = {msg, field("flow_index", 0, v.flow_index)};
-          msg = {msg, field("exceed", 0, v.exceed)};
-          if (msg == "")
+          message = "";
+          message = {message, field("reason", REASON_CONFIG, v.reason)};
+          message = {message, field("permit", 0, v.permit)};
+          message = {message, field("class", 0, v.traffic_class)};
+          message = {message, field("rule_hit", results[i].hit, v.rule_hit)};
+          message = {message, field("rule", results[i].hit ? results[i].rule : 0, v.rule)};
+          message = {message, field("flow_hit", 0, v.flow_hit)};
+          message = {message, field("new_flow", 0, v.new_flow)};
+          message = {message, field("flow_index", 0, v.flow_index)};
+          message = {message, field("exceed", 0, v.exceed)};
+          if (message == "")
             break;
         end
         if (h.kind == KIND_CONFIG)
           configure(h, now);
-        return {msg, fault};
+        return {message, fault};
       end
 
       prepare(h, now);
@@ -1341,11 +1341,11 @@ package fw_model_pkg;
       chosen = null;
       foreach (results[a]) begin
         foreach (scenarios[s]) begin
-          msg = consistent(h, v, results[a], scenarios[s], now);
-          if (msg == "")
+          message = consistent(h, v, results[a], scenarios[s], now);
+          if (message == "")
             matched.push_back(scenarios[s]);
           else if (first == "")
-            first = msg;
+            first = message;
         end
         if (matched.size() > 0) begin
           chosen = results[a];
@@ -1383,15 +1383,6 @@ package fw_model_pkg;
       if (!by_key.exists(key))
         return 0;
       return expiry_class(by_key[key], now) != 1;
-    endfunction
-
-    function int live_flows(longint now);
-      int count;
-      count = 0;
-      foreach (by_key[key])
-        if (expiry_class(by_key[key], now) != 1)
-          count++;
-      return count;
     endfunction
 
     function int beta_count();

@@ -364,14 +364,14 @@ package fw_stimulus_pkg;
     // A free-bit vector whose rows in way w are target
     function logic [63:0] solve_rows(int w, logic [8:0] target);
       logic [63:0] rows[9];
-      logic [8:0] rhs;
+      logic [8:0] right_side;
       int pivot[9];
       int row;
       logic [63:0] swap;
       bit swap_bit;
       logic [63:0] x;
       rows = equations[w];
-      rhs = target;
+      right_side = target;
       row = 0;
       for (int c = 0; c < 64 && row < 9; c++) begin
         for (int r = row; r < 9; r++)
@@ -379,13 +379,13 @@ package fw_stimulus_pkg;
             swap = rows[r];
             rows[r] = rows[row];
             rows[row] = swap;
-            swap_bit = rhs[r];
-            rhs[r] = rhs[row];
-            rhs[row] = swap_bit;
+            swap_bit = right_side[r];
+            right_side[r] = right_side[row];
+            right_side[row] = swap_bit;
             for (int o = 0; o < 9; o++)
               if (o != row && rows[o][c]) begin
                 rows[o] ^= rows[row];
-                rhs[o] ^= rhs[row];
+                right_side[o] ^= right_side[row];
               end
             pivot[row] = c;
             row++;
@@ -394,7 +394,7 @@ package fw_stimulus_pkg;
       end
       x = 0;
       for (int r = 0; r < row; r++)
-        x[pivot[r]] = rhs[r];
+        x[pivot[r]] = right_side[r];
       return x;
     endfunction
 

@@ -613,8 +613,8 @@ module fw_tb;
     drain();
     latency_on = 1;
     credit_check = 1;
-    for (int g2 = 0; g2 < 4; g2++)
-      last_beat_cycle[g2].delete();
+    for (int group = 0; group < 4; group++)
+      last_beat_cycle[group].delete();
     for (int i = 0; i < 360; i++) begin
       g = i % 4;
       h = with_gaps(random_frame(g, 1));
@@ -790,20 +790,6 @@ module fw_tb;
     model.reset(cycle);
   endtask
 
-  // Returns once some group's credit pulse is on its pin, a little after
-  // the rising edge that set it
-  task automatic wait_credit_pulse(int limit);
-    longint stop;
-    stop = cycle + limit;
-    while (cycle < stop) begin
-      @(posedge clk);
-      #(period_ns / 8.0);
-      if (hdr_credit[0] === 1'b1 || hdr_credit[1] === 1'b1 || hdr_credit[2] === 1'b1 || hdr_credit[3] === 1'b1)
-        return;
-    end
-    fail($sformatf("no credit pulse within %0d cycles of traffic", limit));
-  endtask
-
   // Credits must come no sooner than 512 cycles after rst_n rose, at the
   // same distance in every group and after every reset, and the first header
   // must start in the cycle after the second credit
@@ -854,6 +840,7 @@ module fw_tb;
     int beats[4];
     int offset[4];
     longint stop;
+    bit pulse;
 
     for (int i = 0; i < 120; i++) begin
       key = keys.base_key(random, random.chance(50) ? 8'd6 : 8'd17);
@@ -892,8 +879,19 @@ module fw_tb;
       stop = cycle + random.range(40, round % 2 ? 100 : 600);
       while (cycle < stop && !idle())
         @(negedge clk);
-      if (round % 2)
-        wait_credit_pulse(200);
+      // Until a credit pulse is on some pin, a little after its rising edge
+      if (round % 2) begin
+        pulse = 0;
+        stop = cycle + 200;
+        while (!pulse && cycle < stop) begin
+          @(posedge clk);
+          #(period_ns / 8.0);
+          for (int g = 0; g < 4; g++)
+            pulse |= hdr_credit[g] === 1'b1;
+        end
+        if (!pulse)
+          fail("no credit pulse within 200 cycles of traffic");
+      end
       $display("reset edges, traffic round %0d: reset at cycle %0d with %0d %0d %0d %0d headers waiting", round, cycle,
                pending[0].size(), pending[1].size(), pending[2].size(), pending[3].size());
       for (int g = 0; g < 4; g++) begin
@@ -1113,16 +1111,6 @@ module fw_tb;
     return p;
   endfunction
 
-  // A destination port in each interval of the standard policy
-  function automatic bit [15:0] port_in(int interval);
-    case (interval)
-      0: return 16'd53;
-      1: return 16'd80;
-      2: return 16'd100;
-      default: return 16'd2000;
-    endcase
-  endfunction
-
   // WRITE BURSTS
   // Group 0 moves rule 1 of a slice to another port interval, two vector
   // rows and a commit, after a plain frame that leaves group 0 last in the
@@ -1143,6 +1131,7 @@ module fw_tb;
     Endpoint a;
     Endpoint b;
     longint t;
+    bit [15:0] interval_port[4] = '{16'd53, 16'd80, 16'd100, 16'd2000};
     for (int s = 1; s < 4; s++) begin
       now_policy[s] = start_policy[s];
       interval[s] = s;
@@ -1180,9 +1169,10 @@ module fw_tb;
             send(frames[i]);
           drain();
 
-          // Rule 1 must now match in its new interval only
+          // Rule 1 must now match in its new interval only, with a destination
+          // port in each interval of the standard policy
           for (int i = 0; i < 4; i++) begin
-            h = udp(s, endpoint(32'h09000005, 16'd3000), endpoint(32'hC0A80009, port_in(i)));
+            h = udp(s, endpoint(32'h09000005, 16'd3000), endpoint(32'hC0A80009, interval_port[i]));
             h.note = "after a write burst";
             send(h);
           end
@@ -1224,13 +1214,6 @@ module fw_tb;
       2: return 32'(1000 + (b + 1) * 700 + s * 7);
       default: return 32'(21000 + (b + 1) * 1500 + s * 11);
     endcase
-  endfunction
-
-  function automatic bit [127:0] ladder_row(int f, int index);
-    bit [127:0] row;
-    row = '1;
-    row[32 * f +: 32] = index < K ? 32'd1 << index : 32'd0;
-    return row;
   endfunction
 
   function automatic Header ladder_header(int s, int f, bit [31:0] value);
@@ -1275,7 +1258,8 @@ module fw_tb;
           configure({2'b00, 2'(s), 4'd0, 2'(f), 6'(b)}, {32'd0, ladder_bound(s, f, b)});
       for (int f = 0; f < 4; f++)
         for (int i = 0; i <= K; i++) begin
-          row = ladder_row(f, i);
+          row = '1;
+          row[32 * f +: 32] = i < K ? 32'd1 << i : 32'd0;
           configure({2'b00, 2'(s), 4'b0100, 2'(f), 6'(i)}, row[63:0]);
           configure({2'b00, 2'(s), 4'b0101, 2'(f), 6'(i)}, row[127:64]);
         end

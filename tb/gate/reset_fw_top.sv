@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// The block from power-up X through a minimum reset, idle after it: its control outputs stay known.
 module reset_fw_top;
 
   localparam int RESET_CYCLES = 4;

@@ -1,4 +1,3 @@
-// The block in shift mode, with its functional inputs unknown.
 module scan_dut (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,6 +7,7 @@ module scan_dut (
   output logic [19:0] scan_out
 );
 
+  // Shift mode, with the functional inputs unknown
   fw_top u_top (
     .hdr0_valid      (1'bx),
     .hdr0_first      (1'bx),

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Scan shift of every chain of a level's netlist at 50 MHz, with scan_en and test_mode high.
 module scan_tb;
 
   parameter int CHAINS = 4;

@@ -1,8 +1,7 @@
-# A placed database with three faults that the floorplan check must find: a macro turned from its
-# orientation, a cell moved into a macro's halo, and a scan chain cut.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
+# Macro turned from its orientation
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set macro $inst
@@ -12,6 +11,7 @@ foreach inst [$block getInsts] {
 $macro setPlacementStatus PLACED
 $macro setOrient [expr {[$macro getOrient] eq "R0" ? "MX" : "R0"}]
 
+# Cell moved into the macro's halo
 set box [$macro getBBox]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan chain cut
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     [$inst findITerm SCD] disconnect

@@ -1,7 +1,7 @@
-# A power grid with every supply shape over one SRAM taken off, so that its supply pins hang free.
-# The grid check of the pdn stage must stop on it.
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# Every supply shape over one SRAM goes, so that its supply pins hang free
 foreach inst [$block getInsts] {
   if {[string match RM_* [[$inst getMaster] getName]]} {
     set sram [$inst getBBox]

@@ -38,8 +38,8 @@ set header_in [get_ports {hdr_valid hdr_first hdr_data[*] hdr_len[*] hdr_port[*]
 set_input_delay {*}$outside -max 3.8 $header_in
 # The top's reference flop can lead the slice's by a few ps, so the headers may arrive that much early
 set_input_delay {*}$outside -min -0.1 $header_in
-# The top's credit register stands in the spine, which the credit reaches round the slice
-set_output_delay {*}$outside -max 4.6 [get_ports hdr_credit]
+# The block's 3.08 ns plus 0.32 ns for the top's port buffer and its wire to the port beside the pin
+set_output_delay {*}$outside -max 3.4 [get_ports hdr_credit]
 set_output_delay {*}$outside -min 0.0 [get_ports hdr_credit]
 
 # REQUEST AND CONFIG, EAST

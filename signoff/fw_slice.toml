@@ -28,11 +28,6 @@ reason = "the flops become scan flops after the floorplan and are stitched by lo
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
-names = ["test_mode"]
-reason = "the slice has no reset synchroniser or other test bypass; the port keeps the common test interface, and the clock gates take scan_en"
-
-[[allow]]
-what = "unread_input"
 names = ["cfg_wr_addr[9]"]
 reason = "no target of the config address map uses bit 9 (interface, config address map)"
 
@@ -51,15 +46,15 @@ vars = { MODE = "shift" }
 # The header inputs may arrive 0.1 ns early, since flat timing found them 2 to 5 ps ahead of the
 # slices' flops at the fast corner, and take the block's budget plus 0.34 ns for the top's port
 # buffer, its wire and its reference flop, which flat timing found up to 0.24 ns over the block's
-# 3.46 ns. The credit output leaves the top 4.6 ns, since the credit register stands in the spine and
-# the wire to it runs round the slice, which took 3.44 ns in flat timing. The east ports are
+# 3.46 ns. The credit register drives the top's credit port through the top's port buffer beside the
+# pin, so the credit output takes the block's 3.08 ns plus 0.32 ns for that buffer and its wire. The east ports are
 # registered on both sides of the boundary, so the period is split evenly there. Scan ports get 55%
 # of the mode's period, since the top keeps 40% for its own ports and its wires to the slices'
 # scan pins cross the die.
 [[timing.port]]
 name = "hdr*"
 input_ns = [-0.1, 3.8]
-output_ns = [0.0, 4.6]
+output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

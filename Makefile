@@ -45,6 +45,10 @@ export LIBS = $(LIBS_slow)
 export SDC = sdc/$(LEVEL).sdc
 export BUILD_DIR = $(BUILD)
 
+# Corner parasitics come from OpenROAD's extraction, as at sign-off
+export EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export EXTRACT_RUN = $(IMAGE_EXE) -no_init -exit
+
 .PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
@@ -73,15 +77,13 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) | $(BUILD)
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl $(SDC)
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl flow/spares.tcl
 
-$(BUILD)/%.odb: flow/load.tcl flow/rc.tcl tools/pnr_steps.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
+$(BUILD)/%.odb: flow/load.tcl flow/read_lefs.tcl flow/geometry.tcl flow/rc.tcl tools/pnr_steps.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
 
-# CLOCK TREE
-# The tree stage on repairs and reports hold at the fast corner too
 # GDS
 # The cells' own layouts are merged in; a block's comes from its own final layout
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -94,10 +96,12 @@ $(FINAL).gds: $(FINAL).def flow/gds.py $(BLOCK_GDS)
 	$(GDS_RUN) flow/gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  --gds $(STDCELL_GDS) $(MACRO_GDS) --out $@ 2>&1 | tee $(BUILD)/logs/8_gds.log; test $${PIPESTATUS[0]} -eq 0
 
+# CLOCK TREE
+# The tree stage on repairs and reports hold at the fast corner too
 CTS_LIBS_slow = $(LIBS_slow)
 CTS_LIBS_fast = $(LIBS_fast)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/geometry.tcl flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
   $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -113,6 +117,7 @@ final: $(FINAL).odb
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
 $(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl
+$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corner_repair.tcl flow/extract.tcl flow/read_lefs.tcl
 $(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
@@ -124,8 +129,7 @@ $(FINAL).def $(FINAL).v $(FINAL)_typ.spef $(FINAL)_slow.spef $(FINAL)_fast.spef:
 # ABSTRACT AND TIMING VIEWS
 # From the final layout and the corner's parasitics as sign-off extracts them (the hand-off files),
 # one session per corner, since a session with several corners gives every view the slow
-# clock-to-output. On the router's own extraction, 2.6% heavier, the slow view missed flat timing
-# of the layout by up to 32 ps.
+# clock-to-output.
 VIEWS = $(BUILD)/views
 views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_typ.lib $(VIEWS)/$(LEVEL)_fast.lib
 
@@ -135,8 +139,8 @@ $(VIEWS)/$(LEVEL)_%.lib: $(FINAL).odb $(HANDOFF)/$(LEVEL)_%.spef flow/views.tcl
 	LIBS="$(LIBS_$*)" CORNER=$* SPEF=$(HANDOFF)/$(LEVEL)_$*.spef TIMING_VIEWS=1 $(PNR_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # CONGESTION AND PICTURES
-# The router's global route gives the congestion figures and the map. The picture session routes
-# nothing, since a global route of the top took 45 minutes there.
+# The router's global route gives the congestion figures and the map, and the picture session
+# routes nothing.
 CONGESTION_REPORT = $(BUILD)/reports/5_place_congestion.rpt
 congestion: $(CONGESTION_REPORT)
 
@@ -162,7 +166,7 @@ repeater-image: $(FINAL).def flow/repeater_image.tcl
 	$(IMAGE_RUN) flow/repeater_image.tcl 2>&1 | tee $(BUILD)/logs/repeater_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
-check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl
+check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl flow/geometry.tcl
 	ODB=$< $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 early: $(BUILD)/5_place.def
@@ -192,7 +196,7 @@ check-grid-selftest: $(BUILD)/4_pdn.odb flow/check_grid.tcl tests/cases/break_gr
 	  echo "the grid check passed a grid with free supply pins"; exit 1; fi
 	grep "PSM-0069" $(BUILD)/logs/break_grid.log
 
-check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/cases/break_floorplan.tcl
+check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/cases/break_floorplan.tcl tests/cases/remove_spares.tcl
 	ODB=$< BROKEN_ODB=$(BUILD)/broken_place.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(BUILD)/logs/break_floorplan.log 2>&1
 	if ODB=$(BUILD)/broken_place.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_broken.log 2>&1; then \
 	  echo "the floorplan check passed a broken floorplan"; exit 1; fi
@@ -200,6 +204,10 @@ check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/ca
 	grep -q "orientation\|in R0, expected MX\|in MX, expected R0" $(BUILD)/logs/check_floorplan_broken.log
 	grep -q "^FAIL  no cell within" $(BUILD)/logs/check_floorplan_broken.log
 	grep -q "^FAIL  .* scan chains" $(BUILD)/logs/check_floorplan_broken.log
+	ODB=$< BROKEN_ODB=$(BUILD)/spareless_place.odb $(PNR_RUN) tests/cases/remove_spares.tcl > $(BUILD)/logs/remove_spares.log 2>&1
+	if ODB=$(BUILD)/spareless_place.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_spareless.log 2>&1; then \
+	  echo "the floorplan check passed a region without spares"; exit 1; fi
+	grep "^FAIL  .* spare cells" $(BUILD)/logs/check_floorplan_spareless.log
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,14 +1,10 @@
-# Holds a placed database to the floorplan and scan targets of its level. Exits 1 on any miss.
 set level $::env(LEVEL)
 source flow/$level.tcl
 read_db $::env(ODB)
+source flow/geometry.tcl
 
 set block [ord::get_db_block]
 set failures 0
-
-proc um {value} {
-  ord::dbu_to_microns $value
-}
 
 proc report {ok text} {
   global failures
@@ -255,6 +251,85 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 report [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
   "$scan_chains scan chains from scan_in to scan_out, of [join $lengths {, }] flops, $chained of $scan_flops scan flops[expr {[llength $broken] ? ": [join $broken {; }]" : ""}]"
+
+# SPARE CELLS
+# Each region holds at least 1% of its own cells as spares, every spare gate is kept and tied, and
+# every register lies within spare_reach of a spare flop
+proc spare_region {inst} {
+  set group [$inst getGroup]
+  expr {$group eq "NULL" ? "" : [$group getName]}
+}
+
+set spare_flops {}
+set loose {}
+set spares [dict create]
+set region_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set region [spare_region $inst]
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    dict incr region_cells $region
+    continue
+  }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  if {[$master getName] eq $spare_flop} {
+    lappend spare_flops $inst
+  } else {
+    set tied 1
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && ([$pin getNet] eq "NULL" || ![string match spare_*_tielo_net [[$pin getNet] getName]])} {
+        set tied 0
+      }
+    }
+    if {!$tied || ![$inst isDoNotTouch]} {
+      lappend loose $name
+    }
+  }
+  foreach wanted $spare_regions {
+    set expected [expr {[$block findGroup $wanted] eq "NULL" ? "" : $wanted}]
+    if {[string match spare_${wanted}_* $name] && $region eq $expected} {
+      dict incr spares $wanted
+    }
+  }
+}
+foreach wanted $spare_regions {
+  set region [expr {[$block findGroup $wanted] eq "NULL" ? "" : $wanted}]
+  set cells [expr {[dict exists $region_cells $region] ? [dict get $region_cells $region] : 0}]
+  set count [expr {[dict exists $spares $wanted] ? [dict get $spares $wanted] : 0}]
+  set share [expr {int(ceil(0.01 * $cells))}]
+  report [expr {$count >= max(1, $share)}] "$wanted holds $count spare cells, at least $share (1% of its $cells cells)"
+}
+report [expr {[llength $loose] == 0}] "every spare gate kept, with its inputs tied low ([llength $loose] not[expr {[llength $loose] ? ", such as [lindex $loose 0]" : ""}])"
+
+set farthest 0
+set far_name ""
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match sg13g2_*df* $name] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set least -1
+  foreach spare $spare_flops {
+    lassign [$spare getLocation] sx sy
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$least < 0 || $distance < $least} {
+      set least $distance
+    }
+  }
+  if {$least < 0 || $least > $farthest} {
+    set farthest [expr {$least < 0 ? 1e12 : $least}]
+    set far_name [$inst getName]
+  }
+}
+report [expr {[llength $spare_flops] > 0 && [um $farthest] <= $spare_reach}] [format \
+  "every register within %.0f um of a spare flop (farthest %.0f um, %s)" $spare_reach [um $farthest] $far_name]
 
 # ROUTING LAYERS
 set limits [read [open signoff/$level.limits.toml]]

@@ -1,5 +1,6 @@
 set previous 5_place
 source flow/corners.tcl
+source flow/geometry.tcl
 
 set placed_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -23,14 +24,6 @@ proc clock_latency {pin corner} {
     return {}
   }
   expr {([lindex $times 0] + [lindex $times 1]) / 2}
-}
-
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {x0 y0 x1 y1} {
-  expr {abs($x0 - $x1) + abs($y0 - $y1)}
 }
 
 # DETACHED CLOCK PINS

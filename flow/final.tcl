@@ -1,6 +1,5 @@
 set previous 7_eco
 source flow/corners.tcl
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # FILL
 # Fill cells alone: the decap cells break Metal1 spacing beside some cells
@@ -10,15 +9,8 @@ check_placement
 detailed_route -check_only -output_drc $build/reports/8_final_drc.rpt
 
 # PARASITICS
-# The kit has one set of nominal extraction rules. The corners' files scale its capacitance by the
-# SPEF's capacitance unit, as sign-off does, and the timing below reads them.
-extract_for_timing $rules
-write_spef $build/8_final_typ.spef
-foreach corner {slow fast} {
-  exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $wire_scale $corner] PF/" $build/8_final_typ.spef \
-    > $build/8_final_$corner.spef
-  read_spef -corner $corner $build/8_final_$corner.spef
-}
+source flow/corner_repair.tcl
+read_corner_parasitics $build/8_final
 
 # TIMING
 report_design_area
@@ -45,6 +37,26 @@ foreach cell $cells {
     [get_property [get_pins [get_full_name $cell]/A] arrival_max_rise]}]
   puts $report [format "%-44s %-22s delay %.3f ns  setup slack %.3f ns" [get_full_name $load] \
     [get_property [get_lib_cells -of_objects $cell] name] $delay [get_property $load slack_max]]
+}
+close $report
+
+# SPARE CELLS
+# Each region's spares, by group, for metal-only ECO scripts
+set report [open $build/reports/8_final_spares.rpt w]
+foreach region $spare_regions {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_${region}_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  set groups [lsort -unique [lmap inst $cells {regsub {^(spare_.*_[0-9]+)_.*$} [$inst getName] {\1}}]]
+  puts $report [format "%s: %d groups, %d cells" $region [llength $groups] [llength $cells]]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    lassign [$inst getLocation] x y
+    puts $report [format "  %-32s %-18s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
 }
 close $report
 

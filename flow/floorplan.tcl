@@ -1,8 +1,5 @@
 source flow/load.tcl
-
-proc um {value} {
-  ord::dbu_to_microns $value
-}
+source flow/geometry.tcl
 
 proc macros_named {pattern} {
   set found {}
@@ -25,9 +22,6 @@ proc port_names {patterns} {
 }
 
 # Puts a macro's lower left corner exactly at x y, in microns, with no snapping
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 proc box_area {box} {
   lassign $box x0 y0 x1 y1

@@ -32,13 +32,34 @@ set setup_margin 0.0
 set port_buffers 1
 set direct_nets {}
 set buffered_ports {}
-set closed_groups {}
 set block_pin_buffers {}
-# Root of the asynchronous reset tree, kept as electrical repair builds it
+set closed_groups {}
+# Fenced groups whose nets to loads farther than crossing_reach um get a buffer at the driver
+set crossing_groups {}
+set crossing_reach 150.0
+set crossing_buffer sg13g2_buf_8
+# The slice takes its reset as data, so it has no reset tree of its own
 set reset_root {}
+set reset_fanout 8
+set reset_buffers {}
+set reset_root_buffer {}
 # Synchroniser flops placed at the reset port
 set port_registers {}
 set read_macros {}
+
+# SPARE CELLS
+# Groups of spare gates for metal-only fixes: the regions that get them, the first grid pitch, the share
+# of each region's cells at placement, and each group's cells. The spares are named
+# spare_REGION_NN_KIND_K, and a region that names no fenced group is the open area outside them all.
+set spare_regions {core}
+set spare_pitch 200.0
+set spare_share 0.011
+set spare_cells {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
+  sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
+set spare_flop sg13g2_sdfrbpq_1
+# Most distance from a register to the nearest spare flop: the pitch, the flop's place in its group
+# and legalisation
+set spare_reach 225.0
 
 # CHECKS
 # The outline snaps to rows and sites, and synthesis moves by a percent between runs; one step of K

@@ -54,17 +54,21 @@ set port_buffers 0
 set direct_nets {}
 set buffered_ports {hdr* vrd* scan_in* scan_out* rst_n}
 set port_buffer_cell sg13g2_buf_4
-# Block outputs that get a port buffer beside their pin
-set block_pin_buffers {u_slice*/hdr_credit}
-# Root of the asynchronous reset tree, kept as electrical repair builds it
+# Block outputs that get a buffer beside their pin
+set block_pin_buffers {u_slice*/scan_out*}
+# Fenced groups whose nets to or from loads farther than crossing_reach um get a buffer at the driver
+set crossing_groups way*
+set crossing_reach 150.0
+set crossing_buffer sg13g2_buf_8
+# Root of the asynchronous reset tree, the library's fanout limit, and the tree's buffers by the
+# spread of the loads that each one drives in um
 set reset_root {u_reset_sync.stage2}
+set reset_fanout 8
+set reset_buffers {150 sg13g2_buf_4 600 sg13g2_buf_8 100000 sg13g2_buf_16}
+set reset_root_buffer sg13g2_buf_16
 # Registers placed at their ports, by patterns of database names, which escape brackets
 set port_registers {
   rst_n {u_reset_sync.stage*}
-  hdr0_credit {{credit_q?\[0?\]*}}
-  hdr1_credit {{credit_q?\[1?\]*}}
-  hdr2_credit {{credit_q?\[2?\]*}}
-  hdr3_credit {{credit_q?\[3?\]*}}
 }
 set read_macros {*u_way*_* *u_bucket*}
 # Each fenced region's share of the scan enable and the reset gets this buffer
@@ -75,6 +79,20 @@ set group_feed_buffer sg13g2_buf_4
 set group_reach 15.0
 # Groups whose rows hold the port buffers alone
 set closed_groups {port_rows}
+
+# SPARE CELLS
+# Groups of spare gates for metal-only fixes: the regions that get them, the first grid pitch, the share
+# of each region's cells at placement, and each group's cells. The spares are named
+# spare_REGION_NN_KIND_K, and a region that names no fenced group is the open area outside them all.
+set spare_regions {way0 way1 way2 way3 queue0 queue1 queue2 queue3 band}
+set spare_pitch 200.0
+set spare_share 0.011
+set spare_cells {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
+  sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
+set spare_flop sg13g2_sdfrbpq_1
+# Most distance from a register to the nearest spare flop: the pitch, the flop's place in its group
+# and legalisation
+set spare_reach 225.0
 
 # CHECKS
 set utilisation_tolerance 0.02

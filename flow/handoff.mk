@@ -7,7 +7,6 @@ HANDOFF_SDC = sdc/$(LEVEL).sdc
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 4
-EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS)
 HANDOFF_SPEF = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(c).spef)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(LEVEL),.gds .v .lef $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) \
@@ -33,13 +32,11 @@ $(HANDOFF)/$(LEVEL).v: $(HANDOFF_FINAL).v | $(HANDOFF)/logs
 	cp $< $@
 
 # PARASITICS
-# Extracted as sign-off extracts them, with OpenROAD's engine on the kit's rules and the capacitance
-# scaled at each corner. The pictures' command line serves, because the router has no adjust_rc.
+# The final stage extracts each corner as sign-off does, with OpenROAD's engine on the kit's rules
 handoff-parasitics: $(HANDOFF_SPEF)
 
-$(HANDOFF_SPEF) &: $(HANDOFF_FINAL).def flow/handoff.tcl flow/read_lefs.tcl $(BLOCK_LEFS) | $(HANDOFF)/logs
-	HANDOFF_STEP=parasitics EXTRACTION_RULES=$(EXTRACTION_RULES) $(HANDOFF_ENV) \
-	$(IMAGE_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/parasitics.log; test $${PIPESTATUS[0]} -eq 0
+$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF_FINAL)_%.spef | $(HANDOFF)/logs
+	cp $< $@
 
 # TIMING MODELS AND ABSTRACT
 define handoff_model

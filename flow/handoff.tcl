@@ -4,22 +4,6 @@ set handoff $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 set_thread_count $::env(THREADS)
 
-# PARASITICS
-# This step runs in OpenROAD, because the router has no adjust_rc. The kit has one set of rules, so
-# the slow corner gets 12% more wire capacitance and the fast corner 12% less, as at sign-off.
-if {$step eq "parasitics"} {
-  source flow/read_lefs.tcl
-  read_def $build/8_final.def
-
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef $handoff/${level}_typ.spef
-  adjust_rc -gndc_factor 1.12 -cc_factor 1.12
-  write_spef $handoff/${level}_slow.spef
-  # adjust_rc scales the extracted values, not the last adjusted ones
-  adjust_rc -gndc_factor 0.88 -cc_factor 0.88
-  write_spef $handoff/${level}_fast.spef
-}
-
 # TIMING MODEL AND ABSTRACT
 # One corner a session, from the constraints without port drivers. With several corners loaded the
 # fast model takes the slow clock-to-output, and a driving cell counts into every arc.

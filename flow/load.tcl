@@ -11,11 +11,7 @@ foreach lib $::env(LIBS) {
 if {[info exists previous]} {
   read_db $build/$previous.odb
 } else {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-  }
+  source flow/read_lefs.tcl
   read_verilog $build/1_synth.v
   link_design $level
 }

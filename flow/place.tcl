@@ -3,6 +3,7 @@ source flow/load.tcl
 file mkdir $build/reports
 
 source flow/groups.tcl
+source flow/geometry.tcl
 
 # Gives the loads of a net in each fenced group their own buffer in that group's region, so that a
 # net to every flop crosses into the region once instead of once for each branch of its tree. Repair
@@ -74,14 +75,10 @@ if {[llength [[ord::get_db_block] getGroups]]} {
 }
 
 # REGISTERS AT PORTS
-# The reset synchroniser and the header credit registers stand in the open row nearest their port and
-# stay there, in the fenced region that holds that row if there is one. Left to global placement the
-# synchroniser sat 1.1 mm inside, and the port's slew repair became a chain of 40 buffers that missed
-# the bound on the reset's arrival by 3.7 ns once the tree was built. The credit registers went to the
-# spine, 1.4 mm from the slices' credit pins and the credit ports on the west edge.
-proc inside {box x y} {
-  expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
-}
+# The reset synchroniser stands in the open row nearest its port and stays there, in the fenced
+# region that holds that row if there is one. Left to global placement it sat 1.1 mm inside, and the
+# port's slew repair became a chain of 40 buffers that missed the bound on the reset's arrival by
+# 3.7 ns once the tree was built.
 
 proc place_at_port {port patterns} {
   set block [ord::get_db_block]
@@ -177,6 +174,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_placement -timing_driven -density $place_density
 join_groups $placed_cells
+source flow/spares.tcl
 
 # READ REGISTERS
 # Each register that a macro's data output drives, and any buffer or inverter before it, moves under
@@ -249,6 +247,228 @@ foreach pattern $direct_nets {
   set_dont_touch [get_nets $pattern]
 }
 
+# RESET TREE
+# Each net of the synchronised reset with more loads than the library's fanout limit gets a tree of
+# buffers, balanced by count: the loads are cut at the median of their longer spread into as many
+# parts as the limit, and each part gets a buffer at the member nearest its centre. Left to repair,
+# the reset reached a queue's flops through 35 buffers in strings of eight.
+proc split_loads {loads count} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set left [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $left / $count}]
+  concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+    [split_loads [lrange $sorted $cut end] [expr {$count - $left}]]
+}
+
+# Loads are lists of pin, x and y; returns at most reset_fanout loads that stand for them all
+proc reset_part {loads} {
+  global reset_fanout reset_buffers
+  if {[llength $loads] <= $reset_fanout} {
+    return $loads
+  }
+  set block [ord::get_db_block]
+  set result {}
+  foreach part [split_loads $loads $reset_fanout] {
+    if {![llength $part]} {
+      continue
+    }
+    set children [reset_part $part]
+    set xs [lmap load $part {lindex $load 1}]
+    set ys [lmap load $part {lindex $load 2}]
+    set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    foreach {reach cell} $reset_buffers {
+      if {$spread <= $reach} {
+        break
+      }
+    }
+    set nearest [lindex [lsort -integer -index 0 [lmap load $children \
+      {list [expr {abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy)}] [lindex $load 1] [lindex $load 2]}]] 0]
+    set name "reset_tree_[incr ::reset_tree_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm X] connect $net
+    foreach child $children {
+      set pin [lindex $child 0]
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $buffer setPlacementStatus PLACED
+    lappend result [list [$buffer findITerm A] [lindex $nearest 1] [lindex $nearest 2]]
+  }
+  return $result
+}
+
+# Buffers that synthesis put on the reset go, except the regions' feeds, so that their loads hang on
+# the net that fed them
+proc collapse_buffers {net} {
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match *_feed [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    collapse_buffers $out
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+}
+
+# The regions' feed buffers stay, but their inputs may move to a branch of the tree
+set feeds {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match *_feed [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend feeds $inst
+  }
+}
+set reset_tree_count 0
+foreach name [reset_tree $reset_root] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  collapse_buffers $net
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if {[llength $loads] > $reset_fanout} {
+    # The root's branches span the die, so a strong buffer at the driver takes them
+    set tops [reset_part $loads]
+    set root [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $reset_root_buffer] \
+      "reset_tree_[incr reset_tree_count]"]
+    set branches [odb::dbNet_create [ord::get_db_block] "[$root getName]_net"]
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $branches
+    foreach top $tops {
+      [lindex $top 0] connect $branches
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        $root setLocation $x $y
+      }
+    }
+    $root setPlacementStatus PLACED
+  }
+}
+foreach inst $feeds {
+  $inst setDoNotTouch 1
+}
+set reset_nets [reset_tree $reset_root]
+foreach name $reset_nets {
+  set_dont_touch [get_nets $name]
+}
+puts "reset tree: $reset_tree_count buffers, [llength $reset_nets] nets"
+
+# CHANNEL CROSSINGS
+# A net with loads farther than crossing_reach in another area than its driver, where one of the two
+# is a fenced crossing group, gets a strong buffer beside its driver for those loads, which stays
+# through repair. Left to repair, gates drove the wires over the macros between the way channels and
+# the band alone: two such stages took 1.5 ns of the worst path in release 1.0.
+proc crossing_area {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return ""
+  }
+  regsub {_(key|state)$} [$group getName] {}
+}
+
+# Constants reach their pins through buffers from a tie cell, which repair splits at the pins
+proc constant_driver {inst} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set driver NULL
+    foreach pin [[[$inst findITerm A] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+set crossings 0
+set crossing_master [[ord::get_db] findMaster $crossing_buffer]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [constant_driver $driver]} {
+    continue
+  }
+  set area [crossing_area $driver]
+  lassign [$driver getLocation] x y
+  set far {}
+  foreach pin [$net getITerms] {
+    set load [$pin getInst]
+    if {![$pin isInputSignal] || [[$load getMaster] isBlock] || [[$pin getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set load_area [crossing_area $load]
+    lassign [$load getLocation] lx ly
+    if {$load_area ne $area && ([string match $crossing_groups $area] || [string match $crossing_groups $load_area]) && \
+      abs($lx - $x) + abs($ly - $y) > [ord::microns_to_dbu $crossing_reach]} {
+      lappend far $pin
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name "crossing_buffer_[incr crossings]"
+  set buffer [odb::dbInst_create [ord::get_db_block] $crossing_master $name]
+  set wire [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $wire
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $wire
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$driver getGroup] ne "NULL"} {
+    [$driver getGroup] addInst $buffer
+  }
+  $buffer setDoNotTouch 1
+}
+puts "channel crossing buffers: $crossings"
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in func, so its tree is only built when asked for
 if {$port_buffers} {
@@ -291,15 +511,22 @@ foreach pattern $buffered_ports {
   }
 }
 
-# A block's outputs that face the closed rows get a buffer there too, since the slices' credit
-# outputs otherwise drove 0.46 pF of wire to their registers in the spine
+# A block's outputs that leave over rows blocked to cells get a buffer just outside the block's halo,
+# since repair left the slices' scan outputs driving a millimetre of wire to their first buffer
 foreach pin [expr {[llength $block_pin_buffers] ? [get_pins $block_pin_buffers] : {}}] {
-  set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
-  set x [expr {[$core xMin] + [ord::microns_to_dbu 2.0]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  lassign [centre $box] x y
+  set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {[$outline xMin] - $gap}]
+  } else {
+    set x [expr {[$outline xMax] + $gap}]
+  }
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $pin] \
     -buffer_name block_buffer -net_name block_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-  keep_in_closed_rows $buffer $x $y
+  set_dont_touch $buffer
 }
 estimate_parasitics -placement
 repair_design_with_case_ports

@@ -1,7 +1,7 @@
 # WIRE AND VIA VALUES FOR ESTIMATES
 # The platform's script gives every cut 2 ohm, against the technology LEF's 20 ohm on Via1 to Via4,
 # and sign-off extracts with the LEF's. A net over the macro column, with a few hundred cuts, then read
-# 1.3 kohm in the flow against 3.4 kohm at sign-off. Cuts therefore take the LEF's resistance, and
+# 1.3 kohm in the flow against 3.4 kohm at sign-off (run top-rc-1). Cuts therefore take the LEF's resistance, and
 # wires the capacitance that sign-off gives each corner: the rules' nominal value times 1.12 at the
 # slow corner and 0.88 at the fast one.
 set wire_scale {slow 1.12 fast 0.88 typ 1.0}

@@ -41,25 +41,25 @@ detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
 finish_routing
 
 # REPAIR ON EXTRACTED WIRES
-# Each round routes its changes again and is undone if it loses. At the top tie nets are kept, since
-# this repair split the ties of two SRAM test pins and legalised the new ones in the band, 1,070 um
-# from their pins, where their slew broke the pins' limit.
-keep_tie_nets
-set rules $platform/rcx_patterns.rules
-repair_on_extracted_wires $routed_setup_margin $routed_hold_margin $rules \
-  "-slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin"
+# At the top tie nets are kept, since repair split the ties of two SRAM test pins and legalised the
+# new ones in the band, 1,070 um from their pins, where their slew broke the pins' limit.
+source flow/corner_repair.tcl
+set_period_price $eco_area_per_period
+set report [open $build/reports/7_route_repair.rpt w]
+repair_on_corner_wires 7_route $eco_setup_margin $routed_hold_margin $eco_rounds $report
+close $report
+puts [exec cat $build/reports/7_route_repair.rpt]
 
 # ANTENNAS
-# Repair on extracted wires cures the antennas of what it routes again. A further round of antenna
-# repair and detailed routing on its result left 377 to 458 violations at the top, so the nets that
-# it leaves are reported and not routed again.
+# A further round of antenna repair and detailed routing after repair on extracted wires left 377 to
+# 458 violations at the top, so the nets that it leaves are reported and not routed again.
 check_antennas -report_file $build/reports/7_route_antenna.rpt
 
 check_routed_wires
 detailed_route -check_only -output_drc $build/reports/7_route_drc.rpt
 
 # TIMING
-extract_for_timing $rules
+corner_slacks 7_route
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -49,7 +49,7 @@ export BUILD_DIR = $(BUILD)
 export EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export EXTRACT_RUN = $(IMAGE_EXE) -no_init -exit
 
-.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image spares-image views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
@@ -164,6 +164,12 @@ repeater-image: $(FINAL).def flow/repeater_image.tcl
 	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) NET_COUNT=40 IMAGE=doc/images/$(LEVEL)_repeaters.png \
 	REPORT=$(BUILD)/reports/8_final_repeaters.rpt \
 	$(IMAGE_RUN) flow/repeater_image.tcl 2>&1 | tee $(BUILD)/logs/repeater_image.log; test $${PIPESTATUS[0]} -eq 0
+
+# The spare cells alone, with the macros, on the final layout
+spares-image: $(FINAL).def flow/spares_image.tcl
+	mkdir -p doc/images
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_spares.png \
+	$(IMAGE_RUN) flow/spares_image.tcl 2>&1 | tee $(BUILD)/logs/spares_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
 check-floorplan: $(BUILD)/5_place.odb flow/check_floorplan.tcl flow/geometry.tcl

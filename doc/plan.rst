@@ -253,7 +253,9 @@ outline is fixed at RTL freeze from measured areas, as derived below.
   between them, and the request registers and the east pins on the edge
   between the two macros.
 - West of the slices a column of rows, 10 um wide, holds a buffer beside
-  every header pin and beside each slice's credit output, and nothing else.
+  every header pin, the credit ports included, and nothing else. Each
+  slice's credit register drives its port through that buffer, 14 um from
+  the slice's pin.
 - The east strip, about 1,000 um wide, holds a 176 um vertical spine against
   the slices and the macro column east of it. The spine holds each slice's
   ``fw_req_rx`` and slice write registers and carries the buses north and
@@ -344,11 +346,11 @@ between. The header inputs take the block's 3.46 ns plus 0.34 ns. Once
 every header port had a buffer, flat timing found the top's buffer, its wire
 and its reference flop up to 0.24 ns over 3.46 ns (run ``flat-timing-4``),
 against 2 to 47 ps without buffers (run ``flat-timing-1``). The credit
-output leaves the top 4.6 ns, since the top's credit register (16.8 um wide)
-does not fit the 10 um port rows and stands in the spine, which the credit
-reaches round the slice in up to 3.44 ns. The slice's own part of that path
-is about 1.4 ns from its clock at the slow corner (both in run
-``flat-timing-4``). The scan ports take 55% of the 20 ns shift period,
+output takes the block's 3.08 ns plus 0.32 ns, the same allowance, for the
+top's port buffer and its 14 um wire, so the slice keeps 4.06 ns for its
+credit register and the wire to its west pin. In release 1.0 the credit
+output had 4.6 ns, because the credit ran round the slice to a register in
+the spine and back (3.44 ns in run ``flat-timing-4``). The scan ports take 55% of the 20 ns shift period,
 because the top keeps 40% for its own scan ports and its wires to the
 slices' scan pins cross the die (up to 9.6 ns flat against 8 ns, run
 ``flat-timing-1``).
@@ -467,8 +469,20 @@ Reset
   for 512 cycles, clearing one row of every way and writing one bucket as
   free in each cycle.
 - The slices are held in reset until the initialisation has finished, and
-  take their reset as synchronous. Each slice then returns two credits to
-  its group.
+  take their reset as synchronous. The header credit register alone is
+  also cleared at once by the slice's reset, unless ``test_mode`` is high,
+  because no register follows it to the pin. Each slice then returns two
+  credits to its group.
+- The synchronised reset reaches the top's flops through a planned tree.
+  Synthesis' buffers on it are removed after the first global placement,
+  and each region's feed buffer and every net with more than eight loads
+  gets a tree balanced by load count. Each buffer stands at the member
+  nearest the middle of its part, so none is legalised far from its loads,
+  and a buf_16 drives each net's branches. At the slow corner release 1.0's
+  reset reached its last flop 5.41 ns after the synchroniser's clock,
+  through strings of up to 35 buffers, with 1.70 ns of recovery slack. The
+  tree reaches its last flop in 4.71 ns, with 2.33 ns of recovery slack
+  (run ``release-1-1``).
 - The minimum assertion, what reset clears and the rule of integration for
   the MAC and buffer manager are in the interface note, section Resets.
 
@@ -485,6 +499,59 @@ Scan
   ``fw_clock_gate`` with its test enable driven by ``scan_en``, so they
   shift like every other flop.
 - ``scan_en`` reaches every flop, so it gets a buffer tree of its own.
+
+Spare cells
+-----------
+
+Spare gates allow a late logic fix in the metal layers alone. They stand
+in groups of twelve, chosen for the fixes that are likely in this logic,
+which is mostly compares, muxes and enables of registers:
+
+=================== ===== ==================================================
+Cell                Count Typical use
+=================== ===== ==================================================
+``inv_2``           2     Polarity of an enable or select
+``nand2_2``         2     Added term of a condition
+``nor2_2``          2     Added term of a condition
+``a21oi_2``         1     Gating a condition with an override
+``o21ai_1``         1     Gating a condition with an override
+``mux2_2``          1     A new source for a register or a field
+``xor2_1``          1     A compare bit, an inverted bit
+``buf_4``           1     Driving a rerouted net
+``sdfrbpq_1``       1     A register, clocked and on a scan chain
+=================== ===== ==================================================
+
+Each group also has a tie-low cell for the gates' inputs and a tie-high for
+the flop's reset. The gates and ties are kept through repair. The flop is
+left free, so that the tree clocks it and the stitch puts it on a chain. A
+register that an ECO adds is then balanced and scan-tested with no change
+to the tree or the chains, at the cost of 21 clocked flops in each slice
+and 49 at the top. Spares are
+named ``spare_REGION_NN_KIND_K`` and the final reports list them by
+region.
+
+Every region where logic stands gets groups: the slice's core, each way
+channel, each queue box and the centre band. A region's groups sit on a
+grid whose pitch starts at 200 um and shrinks until the region holds 1.1%
+of its cells at placement. Repair then adds cells, so the floorplan check
+asks for 1% of each region's cells after repair. A grid cell is at most the
+pitch on each side, so a point in it lies within the pitch, Manhattan, of
+the grid point. The flop stands up to 12 um from its group's point and
+legalisation moves it a few more, so every register lies within 225 um of a
+spare flop.
+
+=============== ====== ======== =========== ============ =================
+Region          Groups Pitch    Spare cells Share        Farthest register
+=============== ====== ======== =========== ============ =================
+Slice core      21     190 um   252         1.04%        197 um
+Way channel     4 each 200 um   48 each     1.7%
+Queue box       3 each 200 um   36 each     2.2%
+Centre band     21     155 um   252         1.2%
+Top, all        49              588         1.3%         207 um
+=============== ====== ======== =========== ============ =================
+
+The figures are from run ``release-1-1``. The channels and queue boxes
+hold more than 1% because the pitch, not the share, decides there.
 
 Power grid
 ----------

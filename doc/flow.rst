@@ -244,12 +244,17 @@ exits 1 on any miss:
   through scan data pins and any buffers and inverters that repair put on
   the way, to its scan output port, and the chains together must hold every
   scan flop.
+- Spare cells in every region where logic stands, at least 1% of the
+  region's own cells, every spare gate kept with its inputs tied low, and
+  every register within 225 um of a spare flop (the plan, section Spare
+  cells).
 - Signal routing up to the level's top layer, no signal pin above it, and no
   supply wire above the top supply layer, as the limits give them.
 
 ``make check-floorplan-selftest`` turns a macro, moves a cell into a halo
 and cuts a chain in a copy of the placed database, and passes only if the
-check fails on each of them.
+check fails on each of them. It then removes the spares of one region from
+another copy, and passes only if the check fails on that region.
 
 Placement timing
 ----------------
@@ -274,12 +279,23 @@ These steps serve the top's floorplan:
   and any buffer or inverter before it, moves under that pin. The fenced
   strip alone let the placer leave read registers up to 540 um along it,
   and the reads met at 0.00 ns (run ``top-place-7``).
-- The nets from the top's header ports straight to the slices' pins are
-  ``dont_touch``, because the strip between has no rows, and a repair buffer
-  on ``hdr0_credit`` was legalised east of slice 0 with its wire across the
-  slice.
-- The top buffers no ports, for the same reason (run ``top-place-3``). The
-  slice buffers all of its own.
+- Every switching port of the top gets a kept buffer beside its pin. The
+  header ports' buffers stand in the port rows west of the slices, which
+  hold nothing else. The slice buffers all of its own ports.
+- Each slice's scan outputs get a kept buffer just outside the slice's
+  halo. Repair left them driving a millimetre of wire to their first
+  buffer, because the spine beside the pins is blocked to cells.
+- After global placement, the spare groups are laid on each region's grid
+  (``flow/spares.tcl``), before the chains are stitched, so that the spare
+  flops join the chains.
+- The synchronised reset gets its planned tree (the plan, section Reset),
+  and its nets are kept from then on.
+- A net between a way channel and loads more than 150 um outside it gets a
+  kept ``buf_8`` beside its driver for those loads. In release 1.0, weak
+  gates drove these wires over the macros alone, and two such stages took
+  1.5 ns of the worst path. Constant nets are left alone, since a kept
+  buffer behind a tie cell stops repair from splitting the tie at each SRAM
+  pin. At the top 911 such buffers stand in run ``release-1-1``.
 
 Timing at placement is at the slow corner under ideal clocks, with 5%
 derates, 230 ps of setup uncertainty and placement parasitics, with scan
@@ -362,20 +378,27 @@ Routing
   3.28 um apart, its width and spacing together. On the LEF's 2.28 um pitch
   the router joined neighbouring tracks with same-net jogs 0.64 um apart
   and left up to 320 violations on it (run ``top-route-5``).
-- Estimates and extraction take the technology LEF's cut resistance (20 ohm
-  on Via1 to Via4), which sign-off's extraction uses, rather than the
-  platform's 2 ohm. With 2 ohm a net over the macro column read 40% of its
-  resistance, and the flow read -0.06 ns where sign-off read -0.905 ns
-  (run ``top-rc-1``). Estimates scale wire capacitance by 1.12 at the slow
-  corner and 0.88 at the fast one, and the final stage times copies of its
-  nominal SPEF scaled the same way, as sign-off does. On one layout the
-  flow then read setup 86 ps worse than sign-off and hold within 5 ps (run
-  ``top-slack-2``), because its extractor reads 2.6% more capacitance.
-- Repair from global routing on keeps 0.4 ns of setup at the top (0.2 ns at
-  the slice) and 20% of slew and capacitance in hand, since repair on
-  extracted wires reads nominal capacitance at both corners. The ECO stage
-  then repairs what still misses on each corner's own parasitics (run
-  ``top-eco-1``).
+- Estimates take the technology LEF's cut resistance (20 ohm on Via1 to
+  Via4), which sign-off's extraction uses, rather than the platform's
+  2 ohm. With 2 ohm a net over the macro column read 40% of its resistance,
+  and the flow read -0.06 ns where sign-off read -0.905 ns (run
+  ``top-rc-1``). Estimates scale wire capacitance by 1.12 at the slow
+  corner and 0.88 at the fast one, as sign-off does.
+- Routed layouts are timed on each corner's parasitics from OpenROAD's
+  extraction on the kit's rules, scaled by 1.12 and 0.88
+  (``flow/extract.tcl``), which is how sign-off makes its own. The router's
+  extraction put capacitance on fewer nodes, read 123 ps of setup below
+  sign-off's on the release 1.0 top, and no single scale of it fitted two
+  layouts (run ``rc-scale-1``). On the release 1.1 layouts the flow's final
+  setup and hold agree with sign-off's within 2 ps at both levels.
+- Repair from global routing keeps 0.4 ns of setup at the top (0.2 ns at
+  the slice) and 20% of slew and capacitance in hand. After detailed
+  routing the route stage repairs slew, setup at the slow corner and hold
+  at the fast one on those files, in rounds that route only the changed
+  nets and go on while a margin misses and setup still gains 5 ps. The ECO
+  stage then repairs what remains in the same way. In run ``release-1-1``
+  the route stage took the top from -0.029 to +0.084 ns with 102 cells, and
+  the ECO stage added 7.
 - Cells that repair adds join the fenced region that they stand in, or the
   one group of all the cells that they are wired to, so that a hold buffer
   at an SRAM pin is not legalised in the band.

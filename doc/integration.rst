@@ -276,6 +276,34 @@ and the shift simulation of the same netlists passed on all 20 chains (run
 chain. A full load takes 1,587 shifts, 31.7 us at 50 MHz. ``scan_en`` also
 drives the test enable of every clock gate.
 
+ECO resources
+-------------
+
+Both levels carry spare cells for a fix in the metal layers alone. Each
+group holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, an ``a21oi_2``,
+an ``o21ai_1``, a ``mux2_2``, an ``xor2_1``, a ``buf_4`` and a
+``sdfrbpq_1``, with a tie-low cell on every gate input and a tie-high on
+the flop's reset. The gates and ties are ``dont_touch``. The spare flop is
+clocked by the tree and stands on a scan chain, with its data tied low, so
+a register that an ECO adds needs no change to the clock tree or the
+chains. Its data pin must be moved off the tie, and its output net, which
+feeds only the next flop's scan input, gets the new loads.
+
+================ ====== =========== ==========================================
+Region           Groups Spare cells Names
+================ ====== =========== ==========================================
+Slice core       21     252         ``u_sliceN/spare_core_NN_*``
+Way channel      4 each 48 each     ``spare_wayN_NN_*``
+Queue box        3 each 36 each     ``spare_queueN_NN_*``
+Centre band      21     252         ``spare_band_NN_*``
+================ ====== =========== ==========================================
+
+Every register lies within 225 um of a spare flop at both levels. The
+final stage lists every spare with its cell and place in
+``reports/8_final_spares.rpt`` (run ``release-1-1``), and the spares of a
+group share the prefix ``spare_REGION_NN``, so an ECO script finds them by
+name. The top's spares are drawn in ``doc/images/fw_top_spares.png``.
+
 Limits
 ------
 

@@ -49,3 +49,5 @@ aging-wrap-1,fw_top,sim,,,,,,,aging run over the 2097152-cycle bucket time wrap 
 release-1,both,signoff,0.178,0.00,0.065,0,0,741850,make signoff from a clean checkout of a5e5eac: SIGNOFF PASS at both levels; 21 own steps passed
 release-1-release,both,signoff,0.178,0.00,0.065,0,0,741850,signoff run --release at both levels on the release build: SIGNOFF PASS
 ci-trial-7,both,ci,,,,,,,make ci from a fresh clone of b75c037: 48 passed 0 failed in 17.6 min
+rc-scale-1,fw_top,final,0.178,0.00,0.071,,,,release 1.0 top timed on sign-off's SPEF and on the router's extraction at several scales: x1.12 read 123 ps low and no single scale fitted two layouts; OpenROAD's extraction x1.12 equals sign-off's files and is used from here on
+top-route-8,fw_top,final,-0.582,-0.58,0.067,0,0,,first release 1.1 top: scan outputs 1.1 mm from their first buffer (-0.582 ns after the ECO) and then SRAM tie pins over slew (121 to 130 pins) from crossing buffers on constant nets; third layout +0.085 ns at sign-off and electrical passing

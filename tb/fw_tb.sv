@@ -1511,6 +1511,22 @@ module fw_tb;
       for (int g = 0; g < 4; g++)
         send(udp(g, a, b, random.range(60, 400)));
     drain();
+
+    // A bucket written as free, with no tokens, burst or rate, conforms to
+    // every header. Written again as policed, with none, it conforms to none.
+    for (int g = 0; g < 4; g++)
+      set_default(g, action(1, 0, 24, g));
+    set_bucket(24, bucket_row(0, 0, 0, bucket_now(), 1));
+    drain();
+    for (int i = 0; i < 20; i++)
+      for (int g = 0; g < 4; g++)
+        send(udp(g, a, b, 1500));
+    drain();
+    set_bucket(24, bucket_row(0, 0, 0, bucket_now()));
+    drain();
+    for (int g = 0; g < 4; g++)
+      send(udp(g, a, b, 1500));
+    drain();
     $display("exceed in the model so far: %0d, tick offsets left %0d", model.count_exceed, model.beta_count());
     if (model.count_exceed == 0)
       fail("no header exceeded its bucket");

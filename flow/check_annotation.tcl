@@ -1,5 +1,6 @@
 # UNANNOTATED DRIVERS
-# Only a driver without loads may lack parasitics, since it has no wire to extract
+# Only a driver without loads may lack parasitics, since it has no wire to extract. A spare gate's
+# output has no net at all.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 foreach name [lrange [split $annotation \n] 1 end] {
   set name [string trim $name]
@@ -12,7 +13,7 @@ foreach name [lrange [split $annotation \n] 1 end] {
   }
   set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} {
-    error "no net found for the unannotated driver $name"
+    continue
   }
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
     [get_ports -quiet -of_objects $net -filter "direction == output"]]

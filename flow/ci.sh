@@ -99,5 +99,5 @@ for name in "${mutants[@]}"; do
   count "$name" "$status" "$seconds"
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed open and listed"
 [ "$failed" -eq 0 ]

@@ -37,5 +37,5 @@ step handoff make LEVEL=fw_top handoff
 step model-check make LEVEL=fw_top model-check
 step pin-plan-check make LEVEL=fw_top pin-plan-check
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed open and listed"
 [ "$failed" -eq 0 ]

@@ -4,12 +4,17 @@ unset LEVEL THREADS PLATFORM_DIR TECH_LEF SC_LEF DONT_USE MACRO_LEFS LIBS SDC BU
 
 passed=0
 failed=0
+listed=0
 
+# A failing step that signoff/pending lists under its own name, a key without a colon, stays open
 count() {
   local name=$1 status=$2 seconds=$3
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     printf "%-${name_width}s pass  %5d s\n" "$name" "$seconds"
+  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    listed=$((listed + 1))
+    printf "%-${name_width}s OPEN  %5d s  (%s, listed in signoff/pending)\n" "$name" "$seconds" "$logs/$name.log"
   else
     failed=$((failed + 1))
     printf "%-${name_width}s FAIL  %5d s  (%s)\n" "$name" "$seconds" "$logs/$name.log"

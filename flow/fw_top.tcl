@@ -110,7 +110,9 @@ set clock_max_skew 0.2
 # The SRAMs lead by 0.35 ns at the slow corner, which gives their reads that much more time and takes
 # about 0.17 ns off the hold that their inputs need at the fast corner, within the 0.7 ns of skew
 set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.35}
-set clock_hang_reach 250.0
+# With the spares and the reset tree the tree is deeper, and within 250 um four SRAMs found only nets
+# that arrive after their target, so way 1's state read was clocked 0.10 ns after its registers
+set clock_hang_reach 450.0
 set hold_margin 0.1
 # Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
 # that a pin needs to take one

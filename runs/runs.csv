@@ -52,3 +52,4 @@ ci-trial-7,both,ci,,,,,,,make ci from a fresh clone of b75c037: 48 passed 0 fail
 rc-scale-1,fw_top,final,0.178,0.00,0.071,,,,release 1.0 top timed on sign-off's SPEF and on the router's extraction at several scales: x1.12 read 123 ps low and no single scale fitted two layouts; OpenROAD's extraction x1.12 equals sign-off's files and is used from here on
 top-route-8,fw_top,final,-0.582,-0.58,0.067,0,0,,first release 1.1 top: scan outputs 1.1 mm from their first buffer (-0.582 ns after the ECO) and then SRAM tie pins over slew (121 to 130 pins) from crossing buffers on constant nets; third layout +0.085 ns at sign-off and electrical passing
 rtl-1-1,both,rtl,,,,,,,credit driven from the slice's own register with an asynchronous clear and no top register; unread register bits no longer stored; top 33332 cells and 6341 registers against 33448 and 6345; slice 18462 cells against 18256 with 4829 registers; bench 12 of 12 at both levels; first credit 515 cycles after rst_n rises; coverage 100% lines and branches; mutants top 27/30 and 19/20 with a new free-bucket test; slice 26/30 and 17/20; paired equivalence before scan passes at the slice and ends without an answer at the top
+top-route-9,fw_top,final,0.191,0.00,0.061,0,0,,SRAM clock pins hang within 450 um (was 250 um): every SRAM taps ahead of its target; sign-off +0.191 ns setup; route stage and ECO add no cells

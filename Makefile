@@ -101,7 +101,7 @@ $(FINAL).gds: $(FINAL).def flow/gds.py $(BLOCK_GDS)
 CTS_LIBS_slow = $(LIBS_slow)
 CTS_LIBS_fast = $(LIBS_fast)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/geometry.tcl flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/geometry.tcl flow/corners.tcl flow/corner_repair.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
   $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -220,7 +220,7 @@ ci:
 	flow/ci.sh
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each and the project's own checks; the results are the
-# next work, so this runs outside CI
+# Every level to GDS, the sign-off command on each and the project's own checks. The results are the
+# next work, so this runs outside CI.
 signoff:
 	flow/signoff.sh

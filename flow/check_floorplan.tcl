@@ -155,8 +155,7 @@ foreach term [$block getBTerms] {
     continue
   }
   set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [centre $box] x y
   if {[$box xMin] <= [$die xMin]} {
     set side west
     set along [um $y]
@@ -189,38 +188,7 @@ report [expr {[llength $wrong] == 0}] "pins on their sides ([llength $wrong] mis
 report [expr {$flops == 0}] "every flop is a scan flop with its enable connected ($scan_flops scan flops, $flops others)"
 report [expr {$gates >= $least_clock_gates && $free_gates == 0}] "$gates clock gates, each with its test enable connected"
 
-# Each chain is traced from its scan input port through scan data pins, and the buffers and inverters
-# that repair put on the way, to its scan output port
-proc scan_successors {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getBTerms] {
-      if {[string match scan_out* [$term getName]]} {
-        lappend found [$term getName]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $inst
-      } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
+# Each chain is traced from its scan input port to its scan output port
 set chained 0
 set lengths {}
 set broken {}
@@ -230,7 +198,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length 0
   set end ""
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next [scan_successors $net]
+    # The next scan data pins and scan outputs, through the buffers and inverters that repair put on
+    # the way
+    set next {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set current [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach port [$current getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          lappend next [$port getName]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend next $inst
+        } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [$out getNet]
+            }
+          }
+        }
+      }
+    }
     if {[llength $next] != 1} {
       set end [expr {[llength $next] ? "fans out to [llength $next]" : "ends in nothing"}]
       break
@@ -255,11 +250,6 @@ report [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
 # SPARE CELLS
 # Each region holds at least 1% of its own cells as spares, every spare gate is kept and tied, and
 # every register lies within spare_reach of a spare flop
-proc spare_region {inst} {
-  set group [$inst getGroup]
-  expr {$group eq "NULL" ? "" : [$group getName]}
-}
-
 set spare_flops {}
 set loose {}
 set spares [dict create]
@@ -269,7 +259,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
-  set region [spare_region $inst]
+  set group [$inst getGroup]
+  set region [expr {$group eq "NULL" ? "" : [$group getName]}]
   set name [$inst getName]
   if {![string match spare_* $name]} {
     dict incr region_cells $region
@@ -318,9 +309,9 @@ foreach inst [$block getInsts] {
   set least -1
   foreach spare $spare_flops {
     lassign [$spare getLocation] sx sy
-    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-    if {$least < 0 || $distance < $least} {
-      set least $distance
+    set span [distance $x $y $sx $sy]
+    if {$least < 0 || $span < $least} {
+      set least $span
     }
   }
   if {$least < 0 || $least > $farthest} {

@@ -1,8 +1,6 @@
-# REPAIR ON EACH CORNER'S WIRES
+# CORNER PARASITICS
 # Setup is repaired at the slow corner and hold at the fast one, each on its own corner's file as
 # sign-off extracts it
-file mkdir $build/spef
-
 proc read_corner_parasitics {prefix} {
   write_def $prefix.def
   exec env DEF=$prefix.def SPEF_PREFIX=$prefix {*}$::env(EXTRACT_RUN) flow/extract.tcl >& $prefix.log
@@ -12,6 +10,7 @@ proc read_corner_parasitics {prefix} {
 }
 
 proc corner_slacks {name} {
+  file mkdir $::build/spef
   read_corner_parasitics $::build/spef/$name
   list [worst_slack -max -scene slow] [worst_slack -min -scene fast] [total_negative_slack -max -scene slow]
 }
@@ -20,8 +19,10 @@ proc cell_count {} {
   llength [[ord::get_db_block] getInsts]
 }
 
+# REPAIR ON EACH CORNER'S WIRES
 # Rounds go on while either margin is missed and setup still gains 5 ps. Only the nets that change
 # are routed again, and a round can move neighbouring wires, so each one is judged on a new extraction.
+# Where keep_tie_nets is set, the tie cells' nets stay as they are.
 proc repair_on_corner_wires {stage setup_margin hold_margin rounds report} {
   global build
   lassign [corner_slacks ${stage}_0] setup hold tns
@@ -30,11 +31,18 @@ proc repair_on_corner_wires {stage setup_margin hold_margin rounds report} {
   set round 0
   while {($setup < $setup_margin || $hold < $hold_margin) && $round < $rounds} {
     incr round
-    keep_tie_nets
-    set placed_cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set placed_cells [$inst getName] 1
+    if {$::keep_tie_nets} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              set_dont_touch [get_nets [[$pin getNet] getName]]
+            }
+          }
+        }
+      }
     }
+    set placed_cells [cell_names]
     global_route -start_incremental
     repair_design -slew_margin $::routed_electrical_margin -cap_margin $::routed_electrical_margin
     repair_timing -setup -setup_margin $setup_margin
@@ -58,4 +66,21 @@ proc repair_on_corner_wires {stage setup_margin hold_margin rounds report} {
   if {$round == 0} {
     puts $report "no repair: both margins met"
   }
+}
+
+# TIMING REPORTS
+# Setup at the slow corner, and hold at each scene of holds, given as pairs of scene and file suffix
+proc report_corner_timing {stage holds} {
+  global build
+  report_design_area
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout cap slew} > $build/reports/${stage}_setup.rpt
+  foreach {scene suffix} $holds {
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+      > $build/reports/${stage}_$suffix.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.rpt
 }

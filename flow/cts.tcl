@@ -1,29 +1,18 @@
 set previous 5_place
 source flow/corners.tcl
+source flow/corner_repair.tcl
 source flow/geometry.tcl
+set placed_cells [cell_names]
 
-set placed_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set placed_cells [$inst getName] 1
-}
-
-# Early and late arrival of the rising clock at a pin, in ns
-proc clock_arrival {pin corner} {
+# Clock latency at a pin in ns, the mean of the rising clock's early and late arrival
+proc clock_latency {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   set head "(clk ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     return {}
   }
-  list $early $late
-}
-
-proc clock_latency {pin corner} {
-  set times [clock_arrival $pin $corner]
-  if {![llength $times]} {
-    return {}
-  }
-  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+  expr {($early + $late) / 2}
 }
 
 # DETACHED CLOCK PINS
@@ -137,8 +126,8 @@ foreach entry $detached {
     if {$latency eq ""} {
       continue
     }
-    # A wire of 100 um on the clock layers adds about 20 ps at the slow corner
-    set miss [expr {abs($latency + 0.0002 * [ord::dbu_to_microns $span] - $target)}]
+    # The wire to the driver is reckoned at 0.2 ps a micron, a rough figure for the clock layers
+    set miss [expr {abs($latency + 0.0002 * [um $span] - $target)}]
     if {![llength $best] || $miss < [lindex $best 0]} {
       set best [list $miss $name $latency $span]
     }
@@ -152,7 +141,7 @@ foreach entry $detached {
   $pin connect [[ord::get_db_block] findNet $name]
   dict incr tree_nets $name
   puts [format "%s/%s on %s: driver at %.3f ns, target %.3f ns, %.0f um away" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] $name $latency $target [ord::dbu_to_microns $span]]
+    [[$pin getMTerm] getName] $name $latency $target [um $span]]
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -164,14 +153,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # HOLD AT THE MACRO PINS
-# The SRAMs' inputs need about 0.4 ns of hold at the fast corner and 0.5 ns at the slow one. Left to
-# repair, the delay cells stood beside the drivers in the band, one net for each way, and each crossed
-# the macro rows on its own, which took the top's global route from no overflow to 4,100 tracks.
-# Each such pin gets one delay cell under it instead, in the first row past the halo, which is kept.
-# The cell is the smallest of macro_hold_cells that meets the hold margin at the fast corner. A pin
-# with less setup slack than macro_hold_setup_room at the slow corner gets none, and is left to hold
-# repair, which pads its short paths only: a 0.67 ns cell on the bucket SRAM's address once sat on
-# the worst setup path.
+# The SRAMs' inputs have a hold time of 0.40 ns at the fast corner. Left to repair, the delay cells
+# stood beside the drivers in the band, one net for each way, and each crossed the macro rows on its
+# own, which left the top's global route with 4,111 tracks of overflow (run top-route-4). Each such
+# pin gets one delay cell under it instead, in the first row past the halo, which is kept. The cell is
+# the smallest of macro_hold_cells that meets the hold margin at the fast corner. A pin with less
+# setup slack than macro_hold_setup_room at the slow corner gets none, and is left to hold repair,
+# which pads its short paths only. A 0.67 ns cell on the bucket SRAM's address sat on the worst setup
+# path of run top-signoff-3.
 set report [open $build/reports/6_cts_macro_hold.rpt w]
 set macro_hold_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -201,7 +190,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       set y [expr {[$macro_box yMax] + [ord::microns_to_dbu 13.78]}]
     }
     set cell [insert_buffer -buffer_cell [lindex $macro_hold_cells 0] -load_pins $sta_pin -buffer_name macro_hold \
-      -net_name macro_hold -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+      -net_name macro_hold -location [list [um $x] [um $y]]]
     foreach master [lrange $macro_hold_cells 1 end] {
       if {[get_property $sta_pin slack_min] >= $hold_margin} {
         break
@@ -228,9 +217,8 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 # TIMING REPAIR
-# The hold margin covers the SRAMs' data inputs, whose hold times are long and which left nothing at
-# sign-off with a smaller margin
-# Cells that repair puts in closed area move far when legalised, so a second round mends their paths
+# The hold margin covers the SRAMs' data inputs, whose hold times are long. Cells that repair puts in
+# closed area move far when legalised, so a second round mends their paths.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_groups $placed_cells
@@ -249,17 +237,7 @@ check_placement
 estimate_parasitics -placement
 
 # TIMING
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} > $build/reports/6_cts_setup.rpt
-report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  > $build/reports/6_cts_hold.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  > $build/reports/6_cts_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_cts_electrical.rpt
+report_corner_timing 6_cts {slow hold fast hold_fast}
 
 # CLOCK INSERTION AND SKEW
 # Latency is the mean of early and late arrival. For the flat figure a block's clock pin also counts

@@ -1,29 +1,19 @@
 set previous 7_eco
 source flow/corners.tcl
+source flow/corner_repair.tcl
 
 # FILL
-# Fill cells alone: the decap cells break Metal1 spacing beside some cells
+# Fill cells alone, since the decap cells break Metal1 spacing beside some cells
 filler_placement $fill_cells
 global_connect
 check_placement
 detailed_route -check_only -output_drc $build/reports/8_final_drc.rpt
 
 # PARASITICS
-source flow/corner_repair.tcl
 read_corner_parasitics $build/8_final
 
 # TIMING
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {fanout cap slew} > $build/reports/8_final_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  > $build/reports/8_final_hold.rpt
-report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  > $build/reports/8_final_hold_slow.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/8_final_electrical.rpt
+report_corner_timing 8_final {fast hold slow hold_slow}
 
 # DELAY CELLS AT THE MACRO PINS
 # Each kept hold cell, the pin that it serves, its delay at the slow corner and that pin's setup slack

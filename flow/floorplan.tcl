@@ -21,13 +21,6 @@ proc port_names {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
-# Puts a macro's lower left corner exactly at x y, in microns, with no snapping
-
-proc box_area {box} {
-  lassign $box x0 y0 x1 y1
-  expr {($x1 - $x0) * ($y1 - $y0)}
-}
-
 # Cell area of the instances that match, or of those named in the dict, with every flop at its scan
 # twin's size
 proc cell_area {pattern {names {}}} {
@@ -47,101 +40,6 @@ proc cell_area {pattern {names {}}} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return $area
-}
-
-# Unnamed cells whose inputs all come from the instances that match, or from cells already found,
-# such as a queue's read select
-proc fed_only_by {pattern} {
-  set found [dict create]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[string match u_* $name] || [[$inst getMaster] isBlock] || [dict exists $found $name]} {
-        continue
-      }
-      set inputs 0
-      set own 1
-      foreach pin [$inst getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
-          continue
-        }
-        incr inputs
-        set driver [[$pin getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-          set own 0
-          break
-        }
-        set source [[$driver getInst] getName]
-        if {![string match $pattern $source] && ![dict exists $found $source]} {
-          set own 0
-          break
-        }
-      }
-      if {$own && $inputs} {
-        dict set found $name 1
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-# A unit's own logic: its named cells and macros, then every unnamed cell whose inputs all come from
-# the unit, or whose loads all lie in it, until nothing more is found. Returns a dict of names.
-proc own_logic {patterns} {
-  set block [ord::get_db_block]
-  set own [dict create]
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        dict set own [$inst getName] 1
-      }
-    }
-  }
-  for {set pass 0} {$pass < 16} {incr pass} {
-    set before [dict size $own]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[string match u_* $name] || [[$inst getMaster] isBlock] || [dict exists $own $name]} {
-        continue
-      }
-      set fed 1
-      set inputs 0
-      set loads 0
-      set drives 1
-      foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL"} {
-          continue
-        }
-        if {[$pin isInputSignal]} {
-          incr inputs
-          set driver [$net getFirstOutput]
-          if {$driver eq "NULL" || ![dict exists $own [[$driver getInst] getName]]} {
-            set fed 0
-          }
-        } elseif {[$pin isOutputSignal]} {
-          foreach load [$net getITerms] {
-            if {[$load isInputSignal]} {
-              incr loads
-              if {![dict exists $own [[$load getInst] getName]]} {
-                set drives 0
-              }
-            }
-          }
-          if {[llength [$net getBTerms]]} {
-            set drives 0
-          }
-        }
-      }
-      if {($fed && $inputs) || ($drives && $loads)} {
-        dict set own $name 1
-      }
-    }
-    if {[dict size $own] == $before} {
-      break
-    }
-  }
-  return $own
 }
 
 # Holds the instances that match any of the patterns, or are named in the dict, inside the box.
@@ -170,46 +68,7 @@ proc hold_in_region {name box patterns {names {}}} {
   }
 }
 
-# Covers the rectangle area, less the open boxes, with hard placement blockages, one per grid cell
-proc block_outside {area open} {
-  lassign $area ax0 ay0 ax1 ay1
-  set xs [list $ax0 $ax1]
-  set ys [list $ay0 $ay1]
-  foreach box $open {
-    lassign $box x0 y0 x1 y1
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-  }
-  set xs [lsort -real -unique $xs]
-  set ys [lsort -real -unique $ys]
-  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-    set y0 [lindex $ys $j]
-    set y1 [lindex $ys $j+1]
-    set start ""
-    for {set i 0} {$i < [llength $xs]} {incr i} {
-      set x [lindex $xs $i]
-      set closed 0
-      if {$i < [llength $xs] - 1} {
-        set closed 1
-        set xm [expr {($x + [lindex $xs $i+1]) / 2}]
-        set ym [expr {($y0 + $y1) / 2}]
-        foreach box $open {
-          lassign $box bx0 by0 bx1 by1
-          if {$xm > $bx0 && $xm < $bx1 && $ym > $by0 && $ym < $by1} {
-            set closed 0
-          }
-        }
-      }
-      if {$closed && $start eq ""} {
-        set start $x
-      } elseif {!$closed && $start ne ""} {
-        create_blockage -region [list $start $y0 $x $y1]
-        set start ""
-      }
-    }
-  }
-}
-
+# Puts a macro's lower left corner exactly at x y, in microns, with no snapping
 proc place_macro_at {inst x y orientation} {
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -227,11 +86,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 # TopMetal1's width and spacing are 1.64 um each, so its tracks are 3.28 um apart. On the LEF's 2.28 um
-# pitch the router left up to 320 violations on it after repair on extracted wires.
+# pitch, 320 of the router's markers after repair on extracted wires stood on it (run top-route-5).
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-set core [[ord::get_db_block] getCoreArea]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
@@ -297,7 +157,7 @@ if {$level eq "fw_top"} {
 
   # WEST PORT ROWS
   # The rows west of the slices hold the header ports' buffers alone
-  set west [odb::dbRegion_create [ord::get_db_block] port_rows]
+  set west [odb::dbRegion_create $block port_rows]
   $west setRegionType EXCLUSIVE
   odb::dbBox_create $west [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
     [ord::microns_to_dbu [expr {$slice_x - $port_row_gap}]] [ord::microns_to_dbu $core_y1]
@@ -322,7 +182,61 @@ if {$level eq "fw_top"} {
   set way_cells 0.0
   set way_rows 0
   foreach w {0 1 2 3} {
-    set way_logic($w) [own_logic [list u_way$w/* u_way${w}_*]]
+    # A way's own logic: its named cells and macros, then every unnamed cell whose inputs all come from
+    # the way, or whose loads all lie in it, until nothing more is found
+    set own [dict create]
+    foreach inst [$block getInsts] {
+      foreach pattern [list u_way$w/* u_way${w}_*] {
+        if {[string match $pattern [$inst getName]]} {
+          dict set own [$inst getName] 1
+        }
+      }
+    }
+    for {set pass 0} {$pass < 16} {incr pass} {
+      set before [dict size $own]
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_* $name] || [[$inst getMaster] isBlock] || [dict exists $own $name]} {
+          continue
+        }
+        set fed 1
+        set inputs 0
+        set loads 0
+        set drives 1
+        foreach pin [$inst getITerms] {
+          set net [$pin getNet]
+          if {$net eq "NULL"} {
+            continue
+          }
+          if {[$pin isInputSignal]} {
+            incr inputs
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![dict exists $own [[$driver getInst] getName]]} {
+              set fed 0
+            }
+          } elseif {[$pin isOutputSignal]} {
+            foreach load [$net getITerms] {
+              if {[$load isInputSignal]} {
+                incr loads
+                if {![dict exists $own [[$load getInst] getName]]} {
+                  set drives 0
+                }
+              }
+            }
+            if {[llength [$net getBTerms]]} {
+              set drives 0
+            }
+          }
+        }
+        if {($fed && $inputs) || ($drives && $loads)} {
+          dict set own $name 1
+        }
+      }
+      if {[dict size $own] == $before} {
+        break
+      }
+    }
+    set way_logic($w) $own
     set area [cell_area {} $way_logic($w)]
     set reads [expr {[cell_area u_way$w/key_word_q*] + [cell_area u_way$w/state_word_q*]}]
     set way_cells [expr {$way_cells + $area}]
@@ -381,8 +295,39 @@ if {$level eq "fw_top"} {
   set queue_x0 [expr {$spine_x0 + $macro_halo}]
   set queues {}
   foreach s [array names slice_y] {
-    # Logic fed by the queue alone goes into the box too
-    set queue_patterns [list u_req_rx$s/* {*}[fed_only_by u_req_rx$s/*]]
+    # Unnamed cells whose inputs all come from the queue, or from cells already found, such as its read
+    # select, go into the box too
+    set queue_logic [dict create]
+    for {set pass 0} {$pass < 3} {incr pass} {
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match u_* $name] || [[$inst getMaster] isBlock] || [dict exists $queue_logic $name]} {
+          continue
+        }
+        set inputs 0
+        set fed 1
+        foreach pin [$inst getITerms] {
+          if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+          }
+          incr inputs
+          set driver [[$pin getNet] getFirstOutput]
+          if {$driver eq "NULL"} {
+            set fed 0
+            break
+          }
+          set source [[$driver getInst] getName]
+          if {![string match u_req_rx$s/* $source] && ![dict exists $queue_logic $source]} {
+            set fed 0
+            break
+          }
+        }
+        if {$fed && $inputs} {
+          dict set queue_logic $name 1
+        }
+      }
+    }
+    set queue_patterns [list u_req_rx$s/* {*}[dict keys $queue_logic]]
     set area 0.0
     foreach pattern $queue_patterns {
       set area [expr {$area + [cell_area $pattern]}]
@@ -415,7 +360,43 @@ if {$level eq "fw_top"} {
   if {$band_top - $band_open_height < $band_y0} {
     error [format "the centre band needs %.1f um more than lies between the ways" [expr {$band_y0 - $band_top + $band_open_height}]]
   }
-  block_outside [list $spine_x0 $core_y0 $core_x1 $core_y1] $open
+
+  # The rest of the strip gets hard placement blockages, one for each run of closed grid cells
+  set xs [list $spine_x0 $core_x1]
+  set ys [list $core_y0 $core_y1]
+  foreach box $open {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+    set y0 [lindex $ys $j]
+    set y1 [lindex $ys $j+1]
+    set start ""
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+      set x [lindex $xs $i]
+      set closed 0
+      if {$i < [llength $xs] - 1} {
+        set closed 1
+        set xm [expr {($x + [lindex $xs $i+1]) / 2}]
+        set ym [expr {($y0 + $y1) / 2}]
+        foreach box $open {
+          lassign $box bx0 by0 bx1 by1
+          if {$xm > $bx0 && $xm < $bx1 && $ym > $by0 && $ym < $by1} {
+            set closed 0
+          }
+        }
+      }
+      if {$closed && $start eq ""} {
+        set start $x
+      } elseif {!$closed && $start ne ""} {
+        create_blockage -region [list $start $y0 $x $y1]
+        set start ""
+      }
+    }
+  }
 
   # TOP PINS
   # Each header group enters beside its slice's west pins, group 0 north. The verdict groups leave
@@ -425,7 +406,7 @@ if {$level eq "fw_top"} {
   place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
   place_pin -pin_name rst_n -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2 - $reset_pin_offset}]] -force_to_die_boundary
   # Each header pin stands level with its slice's pin and on the same layer, so that its wire runs
-  # straight in. Placed by the pin placer, hdr0_credit ran 3.19 ns along the edge.
+  # straight in. Placed by the pin placer, hdr0_credit ran 3.19 ns along the edge (run top-route-6).
   foreach s [array names slice_y] {
     set slice [lindex [macros_named *u_slice$s] 0]
     foreach name [port_names "hdr${s}_*"] {
@@ -450,7 +431,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The slices' halo leaves only slivers of rows in the west margin, so its rows are laid again up to
 # port_row_gap from the slices, with the orientation of the other rows at each height
 if {$level eq "fw_top"} {
-  set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
   set x0 [ord::microns_to_dbu $core_x0]
   set x1 [ord::microns_to_dbu [expr {$slice_x - $port_row_gap}]]
@@ -472,6 +452,8 @@ if {$level eq "fw_top"} {
     }
   }
 }
+
+# PINS
 place_pins -hor_layers $pin_layers -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 report_design_area

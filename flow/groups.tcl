@@ -1,3 +1,12 @@
+# Names of the cells that stand now, which join_groups passes over
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
 # Cells that placement and repair add have no group, so one that stands in or beside a fenced region,
 # such as a buffer in a way channel or a tie cell at a macro pin, would be legalised outside it, in
 # the nearest open row, which for a way channel is the band. Each new cell joins the group of the
@@ -44,50 +53,34 @@ proc join_groups {known} {
       continue
     }
 
-    # Farther out, a cell that is wired only to one group's cells and to macros joins that group. Left
-    # out, a hold buffer for an SRAM pin was legalised in the band, 960 um from the pin that it drives.
-    set group [connected_group $inst]
-    if {$group ne "NULL"} {
-      $group addInst $inst
-    }
-  }
-}
-
-# The one group of all the cells that a cell is wired to, where none of them stands outside a group
-proc connected_group {inst} {
-  set found NULL
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+    # Farther out, a cell joins the one group of all the cells that it is wired to, macros aside, if
+    # none of them stands outside a group. Left out, a hold buffer for an SRAM pin was legalised in the
+    # band, 960 um from the pin that it drives (commit 52c5a13).
+    set found NULL
+    set shared 1
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      set group [$cell getGroup]
-      if {$group eq "NULL" || ($found ne "NULL" && $group ne $found)} {
-        return NULL
-      }
-      set found $group
-    }
-  }
-  return $found
-}
-
-# Tie cells' nets stay as they are through repair on extracted wires, where keep_tie_nets is set
-proc keep_tie_nets {} {
-  if {!$::keep_tie_nets} {
-    return
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          set_dont_touch [get_nets [[$pin getNet] getName]]
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+          continue
         }
+        set group [$cell getGroup]
+        if {$group eq "NULL" || ($found ne "NULL" && $group ne $found)} {
+          set shared 0
+          break
+        }
+        set found $group
       }
+      if {!$shared} {
+        break
+      }
+    }
+    if {$shared && $found ne "NULL"} {
+      $found addInst $inst
     }
   }
 }

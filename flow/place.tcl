@@ -5,39 +5,6 @@ file mkdir $build/reports
 source flow/groups.tcl
 source flow/geometry.tcl
 
-# Gives the loads of a net in each fenced group their own buffer in that group's region, so that a
-# net to every flop crosses into the region once instead of once for each branch of its tree. Repair
-# would remove these buffers, so they are kept as they are.
-proc feed_each_group {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  set master [[ord::get_db] findMaster $::group_feed_buffer]
-  foreach group [$block getGroups] {
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[$load getInst] getGroup] eq $group} {
-        lappend loads $load
-      }
-    }
-    if {[llength $loads] < 2} {
-      continue
-    }
-    set feed [odb::dbNet_create $block "[$group getName]_[string map {. _} $name]"]
-    set buffer [odb::dbInst_create $block $master "[$group getName]_[string map {. _} $name]_feed"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $feed
-    foreach load $loads {
-      $load disconnect
-      $load connect $feed
-    }
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    $group addInst $buffer
-    set_dont_touch [get_cells [$buffer getName]]
-  }
-}
-
 # Nets of the reset from its root through the scan bypass mux and any buffers and inverters
 proc reset_tree {root} {
   set found {}
@@ -67,24 +34,46 @@ set_routing_layers -signal $routing_layers
 # GROUP FEEDS
 # The scan enable and the reset, from the scan bypass mux on, reach every flop. Placement and repair
 # would otherwise buffer them in clusters across the fences, and legalise the fenced regions' leaves
-# in the band.
-if {[llength [[ord::get_db_block] getGroups]]} {
+# in the band. The loads of each such net in a fenced group get their own buffer at the middle of the
+# group's region, so the net crosses into the region once, and the buffer is kept from repair.
+set block [ord::get_db_block]
+if {[llength [$block getGroups]]} {
+  set feed_master [[ord::get_db] findMaster $group_feed_buffer]
   foreach name [list scan_en {*}[lrange [reset_tree $reset_root] 1 end]] {
-    feed_each_group $name
+    set net [$block findNet $name]
+    foreach group [$block getGroups] {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getGroup] eq $group} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set feed [odb::dbNet_create $block "[$group getName]_[string map {. _} $name]"]
+      set buffer [odb::dbInst_create $block $feed_master "[$group getName]_[string map {. _} $name]_feed"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $feed
+      foreach load $loads {
+        $load disconnect
+        $load connect $feed
+      }
+      $buffer setLocation {*}[centre [lindex [[$group getRegion] getBoundaries] 0]]
+      $buffer setPlacementStatus PLACED
+      $group addInst $buffer
+      set_dont_touch [get_cells [$buffer getName]]
+    }
   }
 }
 
 # REGISTERS AT PORTS
 # The reset synchroniser stands in the open row nearest its port and stays there, in the fenced
 # region that holds that row if there is one. Left to global placement it sat 1.1 mm inside, and the
-# port's slew repair became a chain of 40 buffers that missed the bound on the reset's arrival by
-# 3.7 ns once the tree was built.
-
-proc place_at_port {port patterns} {
-  set block [ord::get_db_block]
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# port's slew repair became a chain of about 40 buffers that missed the bound on the reset's arrival
+# by 3.69 ns once the tree was built (run top-route-4).
+foreach {port patterns} $port_registers {
+  lassign [centre [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] pin_x pin_y
   set cells {}
   set width 0
   foreach inst [$block getInsts] {
@@ -98,7 +87,7 @@ proc place_at_port {port patterns} {
 
   # Rows wide enough, by distance from the port, each tried at the port's x
   set closed {}
-  foreach name $::closed_groups {
+  foreach name $closed_groups {
     lappend closed {*}[[[$block findGroup $name] getRegion] getBoundaries]
   }
   set candidates {}
@@ -119,11 +108,11 @@ proc place_at_port {port patterns} {
     if {$x + $width > [$box xMax]} {
       continue
     }
-    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y [$row getOrient]]
+    lappend candidates [list [distance $x $y $pin_x $pin_y] $x $y [$row getOrient]]
   }
   set chosen {}
   foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance x y orient
+    lassign $candidate span x y orient
     set blocked 0
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
@@ -141,7 +130,7 @@ proc place_at_port {port patterns} {
       break
     }
   }
-  lassign $chosen distance x y orient
+  lassign $chosen span x y orient
   set group NULL
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
@@ -159,30 +148,23 @@ proc place_at_port {port patterns} {
     }
     incr x [[$inst getMaster] getWidth]
   }
-  puts [format "%s: %d cells placed %.1f um from the port" $port [llength $cells] [ord::dbu_to_microns $distance]]
-}
-
-foreach {port patterns} $port_registers {
-  place_at_port $port $patterns
+  puts [format "%s: %d cells placed %.1f um from the port" $port [llength $cells] [um $span]]
 }
 
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps the buffers that it adds, so the cells of the netlist are listed first
-set placed_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set placed_cells [$inst getName] 1
-}
+set placed_cells [cell_names]
 global_placement -timing_driven -density $place_density
 join_groups $placed_cells
 source flow/spares.tcl
 
 # READ REGISTERS
 # Each register that a macro's data output drives, and any buffer or inverter before it, moves under
-# that pin, since the read leaves about 0.35 ns for the wire and the setup, and global placement
-# leaves these registers hundreds of microns along their strip
+# that pin, since the read leaves about 0.35 ns for the wire and the setup (run top-place-1), and
+# global placement leaves these registers hundreds of microns along their strip.
 set moved 0
 set read_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set read_macro 0
   foreach pattern $read_macros {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -240,6 +222,7 @@ puts "read registers moved under their pins: $moved"
 foreach name $read_nets {
   set_dont_touch [get_nets $name]
 }
+
 source flow/stitch.tcl
 
 # Nets from a port straight to a block's pin keep their wire, since a buffer on them has no row nearby
@@ -251,7 +234,7 @@ foreach pattern $direct_nets {
 # Each net of the synchronised reset with more loads than the library's fanout limit gets a tree of
 # buffers, balanced by count: the loads are cut at the median of their longer spread into as many
 # parts as the limit, and each part gets a buffer at the member nearest its centre. Left to repair,
-# the reset reached a queue's flops through 35 buffers in strings of eight.
+# the reset reached a queue's flops through long strings of buffers.
 proc split_loads {loads count} {
   if {$count <= 1 || [llength $loads] <= 1} {
     return [list $loads]
@@ -267,7 +250,7 @@ proc split_loads {loads count} {
     [split_loads [lrange $sorted $cut end] [expr {$count - $left}]]
 }
 
-# Loads are lists of pin, x and y; returns at most reset_fanout loads that stand for them all
+# At most reset_fanout loads that stand for all of the loads, each load a list of pin, x and y
 proc reset_part {loads} {
   global reset_fanout reset_buffers
   if {[llength $loads] <= $reset_fanout} {
@@ -284,7 +267,7 @@ proc reset_part {loads} {
     set ys [lmap load $part {lindex $load 2}]
     set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
     set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    set spread [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    set spread [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
     foreach {reach cell} $reset_buffers {
       if {$spread <= $reach} {
@@ -292,7 +275,7 @@ proc reset_part {loads} {
       }
     }
     set nearest [lindex [lsort -integer -index 0 [lmap load $children \
-      {list [expr {abs([lindex $load 1] - $cx) + abs([lindex $load 2] - $cy)}] [lindex $load 1] [lindex $load 2]}]] 0]
+      {list [distance [lindex $load 1] [lindex $load 2] $cx $cy] [lindex $load 1] [lindex $load 2]}]] 0]
     set name "reset_tree_[incr ::reset_tree_count]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -332,7 +315,7 @@ proc collapse_buffers {net} {
 
 # The regions' feed buffers stay, but their inputs may move to a branch of the tree
 set feeds {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [string match *_feed [$inst getName]]} {
     $inst setDoNotTouch 0
     lappend feeds $inst
@@ -340,7 +323,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set reset_tree_count 0
 foreach name [reset_tree $reset_root] {
-  set net [[ord::get_db_block] findNet $name]
+  set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
@@ -355,9 +338,9 @@ foreach name [reset_tree $reset_root] {
   if {[llength $loads] > $reset_fanout} {
     # The root's branches span the die, so a strong buffer at the driver takes them
     set tops [reset_part $loads]
-    set root [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $reset_root_buffer] \
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $reset_root_buffer] \
       "reset_tree_[incr reset_tree_count]"]
-    set branches [odb::dbNet_create [ord::get_db_block] "[$root getName]_net"]
+    set branches [odb::dbNet_create $block "[$root getName]_net"]
     [$root findITerm A] connect $net
     [$root findITerm X] connect $branches
     foreach top $tops {
@@ -384,8 +367,8 @@ puts "reset tree: $reset_tree_count buffers, [llength $reset_nets] nets"
 # CHANNEL CROSSINGS
 # A net with loads farther than crossing_reach in another area than its driver, where one of the two
 # is a fenced crossing group, gets a strong buffer beside its driver for those loads, which stays
-# through repair. Left to repair, gates drove the wires over the macros between the way channels and
-# the band alone: two such stages took 1.5 ns of the worst path in release 1.0.
+# through repair. Left to repair, weak gates drove the wires over the macros between the way channels
+# and the band alone, and two such stages stood on the worst path of release 1.0.
 proc crossing_area {inst} {
   set group [$inst getGroup]
   if {$group eq "NULL"} {
@@ -394,33 +377,9 @@ proc crossing_area {inst} {
   regsub {_(key|state)$} [$group getName] {}
 }
 
-# Constants reach their pins through buffers from a tie cell, which repair splits at the pins
-proc constant_driver {inst} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_tie* $master]} {
-      return 1
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return 0
-    }
-    set driver NULL
-    foreach pin [[[$inst findITerm A] getNet] getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst $driver
-  }
-  return 0
-}
-
 set crossings 0
 set crossing_master [[ord::get_db] findMaster $crossing_buffer]
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
     continue
   }
@@ -430,9 +389,38 @@ foreach net [[ord::get_db_block] getNets] {
       set driver [$pin getInst]
     }
   }
-  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [constant_driver $driver]} {
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
     continue
   }
+
+  # Constants reach their pins through buffers from a tie cell, which repair splits at the pins, so
+  # they are left alone
+  set constant 0
+  set upstream $driver
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set master [[$upstream getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      set constant 1
+      break
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    set next NULL
+    foreach term [[[$upstream findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set next [$term getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set upstream $next
+  }
+  if {$constant} {
+    continue
+  }
+
   set area [crossing_area $driver]
   lassign [$driver getLocation] x y
   set far {}
@@ -444,7 +432,7 @@ foreach net [[ord::get_db_block] getNets] {
     set load_area [crossing_area $load]
     lassign [$load getLocation] lx ly
     if {$load_area ne $area && ([string match $crossing_groups $area] || [string match $crossing_groups $load_area]) && \
-      abs($lx - $x) + abs($ly - $y) > [ord::microns_to_dbu $crossing_reach]} {
+      [distance $lx $ly $x $y] > [ord::microns_to_dbu $crossing_reach]} {
       lappend far $pin
     }
   }
@@ -452,8 +440,8 @@ foreach net [[ord::get_db_block] getNets] {
     continue
   }
   set name "crossing_buffer_[incr crossings]"
-  set buffer [odb::dbInst_create [ord::get_db_block] $crossing_master $name]
-  set wire [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  set buffer [odb::dbInst_create $block $crossing_master $name]
+  set wire [odb::dbNet_create $block "${name}_net"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $wire
   foreach pin $far {
@@ -475,30 +463,15 @@ if {$port_buffers} {
   buffer_ports
 }
 
-# The buffer stays through repair, which otherwise took the reset port's buffer out again, and joins
-# the closed group whose rows hold its place, since these take port buffers alone
-proc keep_in_closed_rows {buffer x y} {
-  set_dont_touch $buffer
-  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-  foreach name $::closed_groups {
-    set group [[ord::get_db_block] findGroup $name]
-    foreach box [[$group getRegion] getBoundaries] {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # Each buffer starts at its pin, just inside the core
-set core [[ord::get_db_block] getCoreArea]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 2.0]
 foreach pattern $buffered_ports {
   foreach port [get_ports $pattern] {
-    set pin [lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0]
-    set box [$pin getBBox]
-    set inside [ord::microns_to_dbu 2.0]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
+    set pin [lindex [[$block findBTerm [get_full_name $port]] getBPins] 0]
+    lassign [centre [$pin getBBox]] x y
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
     # An output's buffer drives the port alone, since the register behind it may have loads inside
     if {[get_property $port direction] eq "output"} {
       set wire [list -load_pins $port]
@@ -506,15 +479,27 @@ foreach pattern $buffered_ports {
       set wire [list -net [get_nets -of_objects $port]]
     }
     set buffer [insert_buffer -buffer_cell $port_buffer_cell {*}$wire -buffer_name port_buffer -net_name port_net \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    keep_in_closed_rows $buffer $x $y
+      -location [list [um $x] [um $y]]]
+
+    # The buffer stays through repair, which otherwise took the reset port's buffer out again, and
+    # joins the closed group whose rows hold its place, since these take port buffers alone
+    set_dont_touch $buffer
+    set inst [$block findInst [get_full_name $buffer]]
+    foreach name $closed_groups {
+      set group [$block findGroup $name]
+      foreach row_box [[$group getRegion] getBoundaries] {
+        if {$x >= [$row_box xMin] && $x <= [$row_box xMax] && $y >= [$row_box yMin] && $y <= [$row_box yMax]} {
+          $group addInst $inst
+        }
+      }
+    }
   }
 }
 
 # A block's outputs that leave over rows blocked to cells get a buffer just outside the block's halo,
 # since repair left the slices' scan outputs driving a millimetre of wire to their first buffer
 foreach pin [expr {[llength $block_pin_buffers] ? [get_pins $block_pin_buffers] : {}}] {
-  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set iterm [$block findITerm [get_full_name $pin]]
   set box [$iterm getBBox]
   set outline [[$iterm getInst] getBBox]
   lassign [centre $box] x y
@@ -525,17 +510,16 @@ foreach pin [expr {[llength $block_pin_buffers] ? [get_pins $block_pin_buffers] 
     set x [expr {[$outline xMax] + $gap}]
   }
   set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $pin] \
-    -buffer_name block_buffer -net_name block_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    -buffer_name block_buffer -net_name block_net -location [list [um $x] [um $y]]]
   set_dont_touch $buffer
 }
 estimate_parasitics -placement
 repair_design_with_case_ports
 join_groups $placed_cells
 
-# RESET TREE
-# The synchronised reset reaches every flop of the level through the scan bypass mux and the tree that
-# electrical repair has just built. Setup repair would otherwise rebuffer it path by path into chains
-# of small buffers, so the tree is kept as built and its recovery paths are judged on it.
+# RESET NETS KEPT
+# The tree's nets are kept again after electrical repair, since setup repair would otherwise rebuffer
+# the reset path by path into chains of small buffers, and its recovery paths are judged on the tree.
 set reset_nets [reset_tree $reset_root]
 puts "reset tree nets kept: [llength $reset_nets]"
 foreach net $reset_nets {

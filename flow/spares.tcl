@@ -2,7 +2,7 @@
 # Groups of spare gates for metal-only fixes, laid on a grid in every region where logic stands. A
 # region's grid pitch starts at spare_pitch and shrinks until the region holds its share of groups.
 # Gate inputs are tied low and the gates are kept through repair. The flop is left free, so that
-# the tree clocks it and the stitch puts it on a chain; its data is tied low and its reset high.
+# the tree clocks it and the stitch puts it on a chain. Its data is tied low and its reset high.
 set spare_block [ord::get_db_block]
 set spare_group_size 0
 foreach {master count} $spare_cells {
@@ -19,35 +19,12 @@ proc spare_boxes {name} {
   return [list [$block getCoreArea]]
 }
 
-proc spare_region_cells {name} {
+# Grid points of a region where a group fits. A group's cells stand in two rows around its point, in
+# a window of 48 by 12 um that lies inside the core and clear of macros, their halos, hard blockages
+# and, for the open area, every fenced region.
+proc spare_points {name pitch} {
   set block [ord::get_db_block]
-  set group [$block findGroup $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
-      continue
-    }
-    if {($group ne "NULL" && [$inst getGroup] eq $group) || ($group eq "NULL" && [$inst getGroup] eq "NULL")} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# A group's cells stand in two rows around its point, about 40 um wide, clear of macros, their
-# halos, hard blockages and, for the open area, every fenced region
-proc spare_site_free {name x y} {
-  set block [ord::get_db_block]
-  set half [ord::microns_to_dbu 24.0]
-  set x0 [expr {$x - $half}]
-  set x1 [expr {$x + $half}]
-  set y0 [expr {$y - [ord::microns_to_dbu 4.0]}]
-  set y1 [expr {$y + [ord::microns_to_dbu 8.0]}]
   set core [$block getCoreArea]
-  if {$x0 < [$core xMin] || $x1 > [$core xMax] || $y0 < [$core yMin] || $y1 > [$core yMax]} {
-    return 0
-  }
   set halo [ord::microns_to_dbu $::macro_halo]
   set keepouts {}
   foreach inst [$block getInsts] {
@@ -63,33 +40,15 @@ proc spare_site_free {name x y} {
       lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  if {[$block findGroup $name] eq "NULL"} {
+  set fenced [expr {[$block findGroup $name] ne "NULL"}]
+  if {!$fenced} {
     foreach group [$block getGroups] {
       foreach box [[$group getRegion] getBoundaries] {
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-  } else {
-    set inside 0
-    foreach box [spare_boxes $name] {
-      if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
-      return 0
-    }
   }
-  foreach keepout $keepouts {
-    lassign $keepout kx0 ky0 kx1 ky1
-    if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
-      return 0
-    }
-  }
-  return 1
-}
 
-proc spare_points {name pitch} {
   set xs {}
   set ys {}
   foreach box [spare_boxes $name] {
@@ -103,12 +62,41 @@ proc spare_points {name pitch} {
   set step [ord::microns_to_dbu $pitch]
   set columns [expr {max(1, int(ceil(double($x1 - $x0) / $step)))}]
   set rows [expr {max(1, int(ceil(double($y1 - $y0) / $step)))}]
+  set half [ord::microns_to_dbu 24.0]
+  set below [ord::microns_to_dbu 4.0]
+  set above [ord::microns_to_dbu 8.0]
   set points {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set x [expr {$x0 + int(($i + 0.5) * ($x1 - $x0) / $columns)}]
       set y [expr {$y0 + int(($j + 0.5) * ($y1 - $y0) / $rows)}]
-      if {[spare_site_free $name $x $y]} {
+      set left [expr {$x - $half}]
+      set right [expr {$x + $half}]
+      set bottom [expr {$y - $below}]
+      set top [expr {$y + $above}]
+      if {$left < [$core xMin] || $right > [$core xMax] || $bottom < [$core yMin] || $top > [$core yMax]} {
+        continue
+      }
+      if {$fenced} {
+        set inside 0
+        foreach box [spare_boxes $name] {
+          if {$left >= [$box xMin] && $right <= [$box xMax] && $bottom >= [$box yMin] && $top <= [$box yMax]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+      }
+      set free 1
+      foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$left < $kx1 && $right > $kx0 && $bottom < $ky1 && $top > $ky0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
         lappend points [list $x $y]
       }
     }
@@ -141,74 +129,21 @@ proc spare_tie {name master} {
   return [list $inst $net]
 }
 
-# One group at a point: gates in the row of the point, the flop and the ties in the row above
-proc spare_group {region index x y} {
-  global spare_cells spare_flop
-  set block [ord::get_db_block]
-  set prefix [format "spare_%s_%02d" $region $index]
-  lassign [spare_tie ${prefix}_tielo sg13g2_tielo] low_cell low
-  lassign [spare_tie ${prefix}_tiehi sg13g2_tiehi] high_cell high
-  set clock [[$block findBTerm clk] getNet]
-  set group [$block findGroup $region]
-  set enable NULL
-  if {$group ne "NULL"} {
-    set enable [$block findNet "${region}_scan_en"]
-  }
-  if {$enable eq "NULL"} {
-    set enable [[$block findBTerm scan_en] getNet]
-  }
-
-  set row [spare_row_at $y]
-  set above [spare_row_at [expr {[[$row getBBox] yMax] + 1}]]
-  set gates {}
-  set rest [list $low_cell $high_cell]
-  foreach {master count} $spare_cells {
-    set kind [regsub {^sg13g2_(.*)_[0-9]+$} $master {\1}]
-    for {set k 0} {$k < $count} {incr k} {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_${kind}_$k"]
-      if {$master eq $spare_flop} {
-        [$inst findITerm D] connect $low
-        [$inst findITerm RESET_B] connect $high
-        [$inst findITerm CLK] connect $clock
-        [$inst findITerm SCE] connect $enable
-        [$inst findITerm Q] connect [odb::dbNet_create $block "[$inst getName]_q"]
-        lappend rest $inst
-      } else {
-        foreach pin [$inst getITerms] {
-          if {[$pin isInputSignal]} {
-            $pin connect $low
-          }
-        }
-        lappend gates $inst
-      }
-    }
-  }
-  foreach cells [list $gates $rest] line [list $row $above] {
-    set width 0
-    foreach inst $cells {
-      incr width [[$inst getMaster] getWidth]
-    }
-    set left [expr {$x - $width / 2}]
-    foreach inst $cells {
-      $inst setOrient [$line getOrient]
-      $inst setLocation $left [[$line getBBox] yMin]
-      $inst setPlacementStatus PLACED
-      if {$group ne "NULL"} {
-        $group addInst $inst
-      }
-      incr left [[$inst getMaster] getWidth]
-    }
-  }
-  foreach inst [concat $gates [list $low_cell $high_cell]] {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-  set_dont_touch [get_nets [list [$low getName] [$high getName]]]
-  return [concat $gates $rest]
-}
-
 set spare_total 0
+set spare_clock [[$spare_block findBTerm clk] getNet]
 foreach region $spare_regions {
-  set share [expr {int(ceil($spare_share * [spare_region_cells $region] / $spare_group_size))}]
+  set group [$spare_block findGroup $region]
+  set region_cells 0
+  foreach inst [$spare_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    if {($group ne "NULL" && [$inst getGroup] eq $group) || ($group eq "NULL" && [$inst getGroup] eq "NULL")} {
+      incr region_cells
+    }
+  }
+  set share [expr {int(ceil($spare_share * $region_cells / $spare_group_size))}]
   set pitch $spare_pitch
   set points [spare_points $region $pitch]
   while {[llength $points] < max(1, $share) && $pitch > 20.0} {
@@ -218,9 +153,67 @@ foreach region $spare_regions {
   if {![llength $points]} {
     error "no room for spare cells in $region"
   }
+
+  # One group at each point: gates in the row of the point, the flop and the ties in the row above
+  set enable NULL
+  if {$group ne "NULL"} {
+    set enable [$spare_block findNet "${region}_scan_en"]
+  }
+  if {$enable eq "NULL"} {
+    set enable [[$spare_block findBTerm scan_en] getNet]
+  }
   set index 0
   foreach point $points {
-    foreach inst [spare_group $region $index {*}$point] {
+    lassign $point x y
+    set prefix [format "spare_%s_%02d" $region $index]
+    lassign [spare_tie ${prefix}_tielo sg13g2_tielo] low_cell low
+    lassign [spare_tie ${prefix}_tiehi sg13g2_tiehi] high_cell high
+    set row [spare_row_at $y]
+    set above [spare_row_at [expr {[[$row getBBox] yMax] + 1}]]
+    set gates {}
+    set rest [list $low_cell $high_cell]
+    foreach {master count} $spare_cells {
+      set kind [regsub {^sg13g2_(.*)_[0-9]+$} $master {\1}]
+      for {set k 0} {$k < $count} {incr k} {
+        set inst [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] "${prefix}_${kind}_$k"]
+        if {$master eq $spare_flop} {
+          [$inst findITerm D] connect $low
+          [$inst findITerm RESET_B] connect $high
+          [$inst findITerm CLK] connect $spare_clock
+          [$inst findITerm SCE] connect $enable
+          [$inst findITerm Q] connect [odb::dbNet_create $spare_block "[$inst getName]_q"]
+          lappend rest $inst
+        } else {
+          foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+              $pin connect $low
+            }
+          }
+          lappend gates $inst
+        }
+      }
+    }
+    foreach cells [list $gates $rest] line [list $row $above] {
+      set width 0
+      foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+      }
+      set left [expr {$x - $width / 2}]
+      foreach inst $cells {
+        $inst setOrient [$line getOrient]
+        $inst setLocation $left [[$line getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
+        incr left [[$inst getMaster] getWidth]
+      }
+    }
+    foreach inst [concat $gates [list $low_cell $high_cell]] {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    set_dont_touch [get_nets [list [$low getName] [$high getName]]]
+    foreach inst [concat $gates $rest] {
       dict set placed_cells [$inst getName] 1
     }
     incr index

@@ -1,5 +1,5 @@
 # SCAN CHAINS
-# Scan flops are dealt into chains by place: the core is cut into as many vertical bands as chains,
+# Scan flops are dealt into chains by place. The core is cut into as many vertical bands as chains,
 # each with an equal share of the flops, and each band is walked in rows of scan_row_height, turning
 # at each row end. A chain never ends on a reset synchroniser's flop, whose first stage may go
 # metastable in capture.
@@ -14,16 +14,6 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
 set row_height [ord::microns_to_dbu $scan_row_height]
-
-proc port_net {block name} {
-  set term [$block findBTerm $name]
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $term connect $net
-  }
-  return $net
-}
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
@@ -41,8 +31,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
   }
 
-  # Link: scan input port, each flop's output into the next one's scan input, scan output port
-  set previous [port_net $block "scan_in\[$chain\]"]
+  # Scan input port, each flop's output into the next one's scan input, scan output port
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
@@ -50,7 +45,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # The RTL ties the scan output low; its tie cell goes once nothing else reads it
+  # The RTL ties the scan output low, and its tie cell goes once nothing else reads it
   set out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out getNet]
   $out disconnect

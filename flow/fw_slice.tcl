@@ -1,5 +1,6 @@
 # FLOORPLAN
-# Outline from the first synthesis, at 62% of the area open to cells (see the flow notes)
+# Outline from the first synthesis, at 62% of the area open to cells (Implementation flow, section
+# Slice outline)
 set die_width 1405.44
 set die_height 691.74
 set core_margin_x 2.88
@@ -57,13 +58,13 @@ set spare_share 0.011
 set spare_cells {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
   sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
 set spare_flop sg13g2_sdfrbpq_1
-# Most distance from a register to the nearest spare flop: the pitch, the flop's place in its group
-# and legalisation
+# Longest distance from a register to the nearest spare flop, allowing for the pitch, the flop's place
+# in its group and legalisation
 set spare_reach 225.0
 
 # CHECKS
-# The outline snaps to rows and sites, and synthesis moves by a percent between runs; one step of K
-# moves a slice by about 1.2 points, so 2 points either way still tell a wrong outline from noise.
+# The outline snaps to rows and sites, and the synthesized area moves a little between runs. Two
+# points either way still tell a wrong outline from that noise.
 set target_utilisation 0.62
 set utilisation_tolerance 0.02
 set macro_orientations {*u_vec_hi* R0 *u_vec_lo* MX *u_act* R0}
@@ -97,7 +98,7 @@ set routed_setup_margin 0.2
 # Setup and hold slack that the ECO stage keeps in hand on each corner's own wires
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
-# Percent of area that 1% of the period is worth in the ECO, where the core has 40% free
+# Percent of area that 1% of the period is worth in the ECO
 set eco_area_per_period 30
 # Most rounds of the ECO stage
 set eco_rounds 3

@@ -1,5 +1,5 @@
 # FLOORPLAN
-# Outline from the slice's and the macro column's sizes (see the flow notes)
+# Outline from the slice's and the macro column's sizes (Implementation flow, section Top floorplan)
 set die_width 2414.92
 set die_height 2896.96
 set core_margin_x 2.88
@@ -14,7 +14,7 @@ set slice_channel 30.0
 set spine_width 176.0
 set least_way_channel 90.0
 
-# Cell regions: the queue boxes span the slices' east pins, and all open area is sized for 62%
+# The queue boxes span the slices' east pins, and all open area is sized for 62%
 set target_utilisation 0.62
 set queue_height 420.0
 set least_band_height 100.0
@@ -90,8 +90,8 @@ set spare_share 0.011
 set spare_cells {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
   sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
 set spare_flop sg13g2_sdfrbpq_1
-# Most distance from a register to the nearest spare flop: the pitch, the flop's place in its group
-# and legalisation
+# Longest distance from a register to the nearest spare flop, allowing for the pitch, the flop's place
+# in its group and legalisation
 set spare_reach 225.0
 
 # CHECKS
@@ -106,12 +106,14 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 6
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.2
-# Clock pins hung on the register tree after it is built, and how much earlier than the flops
-# The SRAMs lead by 0.35 ns at the slow corner, which gives their reads that much more time and takes
-# about 0.17 ns off the hold that their inputs need at the fast corner, within the 0.7 ns of skew
+# Clock pins hung on the register tree after it is built, and how much earlier than the flops. The
+# SRAMs lead by 0.35 ns at the slow corner, which gives their reads that much more time and takes
+# about 0.17 ns off the hold that their inputs need at the fast corner (run top-route-4), within the
+# 0.7 ns of skew.
 set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.35}
 # With the spares and the reset tree the tree is deeper, and within 250 um four SRAMs found only nets
-# that arrive after their target, so way 1's state read was clocked 0.10 ns after its registers
+# that arrive after their target, so way 1's state read was clocked 0.10 ns after its registers (run
+# top-route-9)
 set clock_hang_reach 450.0
 set hold_margin 0.1
 # Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
@@ -133,7 +135,7 @@ set routed_setup_margin 0.4
 # Setup and hold slack that the ECO stage keeps in hand on each corner's own wires
 set eco_setup_margin 0.1
 set eco_hold_margin 0.03
-# Percent of area that 1% of the period is worth in the ECO, where the core has 40% free
+# Percent of area that 1% of the period is worth in the ECO, where the core has 40% free (run top-eco-1)
 set eco_area_per_period 30
 # Most rounds of the ECO stage
 set eco_rounds 3

@@ -18,7 +18,7 @@ close $file
 set platform_calls [$platform_rc eval {set calls}]
 interp delete $platform_rc
 
-# Corners as pairs of name and scale; an empty name sets the values for every corner
+# Corners as pairs of name and scale, where an empty name sets the values for every corner
 proc set_corner_rc {corners} {
   foreach {corner scale} $corners {
     set only [expr {$corner eq "" ? {} : [list -corner $corner]}]

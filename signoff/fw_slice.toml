@@ -23,13 +23,13 @@ gds = "build/fw_slice/8_final.gds"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and are stitched by location after global placement; the RTL ties scan_out low"
+reason = "The flops become scan flops after the floorplan and are stitched by location after global placement. The RTL ties scan_out low."
 
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
 names = ["cfg_wr_addr[9]"]
-reason = "no target of the config address map uses bit 9 (interface, config address map)"
+reason = "No target of the slice's config address map uses bit 9 (Abovyan-FW interface, section Config frames)."
 
 # MODES
 [[mode]]
@@ -44,13 +44,13 @@ vars = { MODE = "shift" }
 
 # PARTITION BUDGETS
 # The header inputs may arrive 0.1 ns early, since flat timing found them 2 to 5 ps ahead of the
-# slices' flops at the fast corner, and take the block's budget plus 0.34 ns for the top's port
-# buffer, its wire and its reference flop, which flat timing found up to 0.24 ns over the block's
-# 3.46 ns. The credit register drives the top's credit port through the top's port buffer beside the
-# pin, so the credit output takes the block's 3.08 ns plus 0.32 ns for that buffer and its wire. The east ports are
-# registered on both sides of the boundary, so the period is split evenly there. Scan ports get 55%
-# of the mode's period, since the top keeps 40% for its own ports and its wires to the slices'
-# scan pins cross the die.
+# slices' flops at the fast corner (run top-route-6). They take the block's budget plus 0.34 ns for
+# the top's port buffer, its wire and its reference flop, which flat timing found up to 0.24 ns over
+# the block's 3.46 ns (run flat-timing-4). The credit register drives the top's credit port through
+# the top's port buffer beside the pin, so the credit output takes the block's 3.08 ns plus 0.32 ns
+# for that buffer and its wire. The east ports are registered on both sides of the boundary, so the
+# period is split evenly there. Scan ports get 55% of the mode's period, since the top keeps 40% for
+# its own ports and its wires to the slices' scan pins cross the die.
 [[timing.port]]
 name = "hdr*"
 input_ns = [-0.1, 3.8]

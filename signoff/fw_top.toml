@@ -33,12 +33,12 @@ gds = "build/fw_top/8_final.gds"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and are stitched by location after global placement; the RTL ties the top's scan_out bits low"
+reason = "The flops become scan flops after the floorplan and are stitched by location after global placement. The RTL ties the top's scan_out bits low."
 
 # REGISTERS THAT SYNTHESIS REWROTE
 # The netlist before scan already fails sign-off's comparison on these flops and on
 # u_flow_update.d_initiator, which reads them, so the cause lies in synthesis and not in the layout.
-# The synthesis settings that were tried are in tools/README.rst, section Registers.
+# The synthesis settings that were tried are listed in the Tools notes, section Registers.
 [[retimed]]
 registers = ["u_stash.slot_initiator*"]
 reason = "synthesis rebuilt the next-state logic of the stash's initiator bits, keeping the eight flops under their own names and polarity, and sign-off finds it unlike the RTL's from some matching start states. No synthesis setting that was tried keeps it as written at the same size, and the stage inside synthesis that rebuilt it was not found. The final netlist is proved equal to the RTL from reset by make equiv."
@@ -71,7 +71,7 @@ output_ns = [0.0, 3.08]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan ports get 40% of the mode's period; the clock and reset take the block's driver
+# Scan ports get 40% of the mode's period, and the clock and reset take the block's driver
 [[timing.port]]
 name = "scan*"
 input_pct = [0, 40]
@@ -94,8 +94,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
-reason = "rst_n is the block's asynchronous reset; it clears both flops of fw_reset_sync, which release it two edges after it rises"
-
+reason = "rst_n is the block's asynchronous reset. It clears both flops of fw_reset_sync, which release it two edges after it rises."
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

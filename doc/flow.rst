@@ -396,9 +396,11 @@ Routing
   routing the route stage repairs slew, setup at the slow corner and hold
   at the fast one on those files, in rounds that route only the changed
   nets and go on while a margin misses and setup still gains 5 ps. The ECO
-  stage then repairs what remains in the same way. In run ``release-1-1``
-  the route stage took the top from -0.029 to +0.084 ns with 102 cells, and
-  the ECO stage added 7.
+  stage then repairs what remains in the same way. On the release 1.1 top
+  the route stage found +0.190 ns and both margins met, so neither stage
+  added a cell (run ``top-route-9``). With the SRAMs tapped late it had
+  taken the top from -0.029 to +0.084 ns with 102 cells (run
+  ``top-route-8``).
 - Cells that repair adds join the fenced region that they stand in, or the
   one group of all the cells that they are wired to, so that a hold buffer
   at an SRAM pin is not legalised in the band.

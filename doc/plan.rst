@@ -481,7 +481,7 @@ Reset
   and a buf_16 drives each net's branches. At the slow corner release 1.0's
   reset reached its last flop 5.41 ns after the synchroniser's clock,
   through strings of up to 35 buffers, with 1.70 ns of recovery slack. The
-  tree reaches its last flop in 4.71 ns, with 2.33 ns of recovery slack
+  tree reaches its last flop in 4.00 ns, with 3.04 ns of recovery slack
   (run ``release-1-1``).
 - The minimum assertion, what reset clears and the rule of integration for
   the MAC and buffer manager are in the interface note, section Resets.

@@ -26,7 +26,7 @@ fw_top,exceptions,4
 fw_top,hold_slack_ns,0.061028
 fw_top,max_delays_ns,7
 fw_top,period_ns,7.69
-fw_top,power_mw,95.3984
+fw_top,power_mw,183.147
 fw_top,setup_slack_ns,0.190837
 fw_top,synth_cells,33319
 fw_top,timed_endpoints,41225

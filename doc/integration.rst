@@ -7,32 +7,42 @@ Abovyan-FW enters the gateway's top level as one hardened block, ``fw_top``
 chains. Ports, protocols and registers are in the interface note. These
 notes give what the gateway's floorplan, grid, clock tree and timing need.
 
-The figures below were measured on the release layout, run ``release-1``
-(``make signoff`` from a clean checkout of commit ``a5e5eac``), unless
-another run is named. Both levels passed sign-off in that run:
+The figures below were measured on the release 1.1 layouts, run
+``release-1-1``, unless another run is named. That run covers the final
+layouts of both levels built from main for release 1.1 and, on a checkout of
+commit ``1dbdb68``, their sign-off runs (``signoff run``, the slice before
+the top), the hand-off views with the model check, the flat timing with the
+clock check, and the scan and reset simulations. A figure that was not
+measured again on these layouts is release 1.0's, run ``release-1``
+(``make signoff`` from a clean checkout of commit ``a5e5eac``), and its
+sentence says so.
+
+Both levels passed sign-off in that run:
 
 =========================== ================= ============== ===============
 Sign-off figure             ``fw_top``        ``fw_slice``   Run
 =========================== ================= ============== ===============
-Setup slack, worst          +0.178 ns (slow,  +1.278 ns      ``release-1``
+Setup slack, worst          +0.191 ns (slow,  +1.143 ns      ``release-1-1``
                             max RC)
-Hold slack, worst           +0.071 ns (fast,  +0.065 ns      ``release-1``
+Hold slack, worst           +0.061 ns (fast,  +0.062 ns      ``release-1-1``
                             min RC)
-Power, ``+test=workload``   181.88 mW         21.65 mW       ``release-1``
-Static drop, ``VDD``        2.75 mV           1.02 mV        ``release-1``
-Cell area                   741,850 um2       489,230 um2    ``release-1``
-Synthesized cells           33,435            18,253         ``release-1``
-Verdict                     SIGNOFF PASS      SIGNOFF PASS   ``release-1``
+Power, ``+test=workload``   183.15 mW         21.94 mW       ``release-1-1``
+Static drop, worst rail     1.57 mV (``VSS``) 1.21 mV        ``release-1-1``
+                                              (``VDD``)
+Cell area                   772,352 um2       492,481 um2    ``release-1-1``
+Synthesized cells           33,319            18,459         ``release-1-1``
+Verdict                     SIGNOFF PASS      SIGNOFF PASS   ``release-1-1``
 =========================== ================= ============== ===============
 
-The top's power counts each slice at the 21.65 mW of the slice's own run.
+The top's power counts each slice at the 21.94 mW of the slice's own run.
 Its cell area and cell count leave out the cells inside the slices.
 
 Views
 -----
 
-``make handoff`` writes the views from the release layout into
-``build/fw_top/handoff`` (run ``release-1``). They are not kept in the
+``make handoff`` writes the views from the final layout into
+``build/fw_top/handoff``. Those of run ``release-1-1`` were written by
+``make model-check``, which makes them first. They are not kept in the
 repository.
 
 ====================== ========================================================
@@ -59,8 +69,8 @@ and early and late clock-to-output of every output. ``scan_en`` and
 ``test_mode`` carry no arcs, since both are held low by case analysis in this
 mode. The models count no driving cell on the inputs, so the gateway's own
 drivers time correctly against them. The models state a minimum period of
-7.51 ns at ``slow``, 4.69 ns at ``typ`` and 3.13 ns at ``fast``, each within
-the 7.69 ns period (run ``release-1``).
+7.50 ns at ``slow``, 4.58 ns at ``typ`` and 3.02 ns at ``fast``, each within
+the 7.69 ns period (run ``release-1-1``).
 
 Port budgets
 ------------
@@ -98,31 +108,36 @@ removal.
 
 Seen from the pins, with ``clk``'s edge at its pin and the tree inside the
 block, the layout gives these worst figures on the hand-off parasitics, as
-the model check times the layout flat (run ``release-1``):
+the model check times the layout flat (run ``release-1-1``):
 
 ========================= ============ ============ ============
 Figure (ns)               slow         typ          fast
 ========================= ============ ============ ============
-Header input setup        -0.021       -0.083       -0.115
-Header input hold         1.141        0.749        0.540
-Scan input setup          0.776        0.404        0.186
-Scan input hold           1.461        0.920        0.631
-``rst_n`` recovery        -1.500       -0.959       -0.655
-Verdict, latest           2.908        1.820        1.212
-Verdict, earliest         2.398        1.510        1.014
-Header credit, latest     5.933        3.768        2.550
-Header credit, earliest   3.247        2.008        1.329
-Scan output, latest       5.632        3.439        2.202
-Scan output, earliest     3.067        1.917        1.282
+Header input setup        -0.395       -0.318       -0.252
+Header input hold         1.296        0.856        0.607
+Scan input setup          0.545        0.261        0.098
+Scan input hold           1.557        0.984        0.662
+``rst_n`` recovery        -1.644       -1.042       -0.701
+Verdict, latest           3.017        1.880        1.244
+Verdict, earliest         2.481        1.558        1.041
+Header credit, latest     3.663        2.272        1.493
+Header credit, earliest   3.164        1.953        1.289
+Scan output, latest       5.851        3.508        2.219
+Scan output, earliest     3.001        1.874        1.244
 ========================= ============ ============ ============
 
 A negative setup means the data may arrive after the edge at the pin. The
 holds are long because the registers are clocked about 2 ns after the pin at
-the slow corner. ``scan_en`` and ``test_mode`` have no timed figure here, as
-in the models. Each header port of ``fw_top`` has a buffer of its own in
-the port rows west of the slices, and ``rst_n`` has a buffer too. The
-gateway's registers that face the block must therefore be clocked near the
-block's mean arrival, not at its pin.
+the slow corner. The gateway's registers that face the block must therefore
+be clocked near the block's mean arrival, not at its pin. ``scan_en`` and
+``test_mode`` have no timed figure here, as in the models.
+
+Each header input of ``fw_top`` has a buffer of its own in the port rows west
+of the slices, and ``rst_n`` has a buffer too. Each ``hdrG_credit`` is driven
+by its slice's header credit register through the top's port buffer beside
+the pin, and the top has no credit register of its own. In release 1.0 the
+credit ran round the slice to a register of the top in the spine, and its
+latest figure at the slow corner was 5.933 ns (run ``release-1``).
 
 Clock
 -----
@@ -130,33 +145,34 @@ Clock
 ``clk`` enters on Metal3 at the middle of the east edge (y = 1,448.58 um).
 A trunk runs west through the centre band to the spine, then north and south
 along it, and taps each slice's clock pin at matched latency. The top's SRAM
-clock pins hang ahead of its flops. In the clock check of run ``release-1``
-their mean arrival was 1.703 ns against the flops' 2.093 ns at the slow
-corner, and 0.725 ns against 0.884 ns at the fast corner.
+clock pins hang ahead of its flops. In the clock check of run
+``release-1-1`` their mean arrival was 1.864 ns against the flops' 2.243 ns
+at the slow corner, and 0.774 ns against 0.926 ns at the fast corner.
 
 ====================================== ========== ========== ========== ===================
 Clock arrival after the ``clk`` pin    slow       typ        fast       Run
 ====================================== ========== ========== ========== ===================
-Mean over the top's own flops          2.014 ns   1.270 ns   0.856 ns   ``release-1``
-Skew over the top's own flops,         0.142 ns   --         --         ``release-1``
+Mean over the top's own flops          2.244 ns   1.400 ns   0.926 ns   ``release-1-1``
+Skew over the top's own flops,         0.148 ns   --         --         ``release-1-1``
 worst corner
-Registers behind the 521 ports         1.900 to   1.205 to   0.814 to   ``release-1``
-                                       2.012 ns   1.274 ns   0.867 ns
-Spread at those registers              0.111 ns   0.069 ns   0.054 ns   ``release-1``
-Model's clock tree, shortest, longest  1.541,     0.978,     0.667,     ``release-1``
-                                       2.053 ns   1.310 ns   0.888 ns
+Registers behind the 521 ports         1.913 to   1.218 to   0.827 to   ``release-1-1``
+                                       2.162 ns   1.354 ns   0.907 ns
+Spread at those registers              0.249 ns   0.136 ns   0.080 ns   ``release-1-1``
+Model's clock tree, shortest, longest  1.684,     1.062,     0.715,     ``release-1-1``
+                                       2.168 ns   1.360 ns   0.915 ns
 ====================================== ========== ========== ========== ===================
 
 The mean and skew over the top's own flops are sign-off's, and sign-off
-gives the skew only as the worst over its corners. The registers behind the ports
-are the model check's, each taken midway between its early and late arrival.
-The model's clock tree figures are the models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs at zero input slew. The clock check of both
-levels found 1.658 to 2.175 ns of insertion and 0.517 ns of skew at the slow
-corner, and 0.710 to 0.927 ns and 0.217 ns at the fast corner, over all
-25,682 flop and SRAM clock pins (run ``release-1``, on the flow's own
-extraction rather than sign-off's). The specification's limits are 5.1 ns of
-insertion and 0.7 ns of skew.
+gives the skew only as the worst over its corners. The registers behind the
+ports are the model check's, each taken midway between its early and late
+arrival. The model's clock tree figures are the models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at zero input slew.
+The clock check of both levels found 1.837 to 2.321 ns of insertion and
+0.484 ns of skew at the slow corner, and 0.760 to 0.959 ns and 0.199 ns at
+the fast corner, over all 25,811 flop and SRAM clock pins (run
+``release-1-1``, on the final stage's own extraction rather than on
+sign-off's files). The specification's limits are 5.1 ns of insertion and
+0.7 ns of skew.
 
 The gateway's tree should reach ``clk`` early by the mean arrival of the
 corner, so that its registers facing the block fall on the block's own.
@@ -171,23 +187,31 @@ once and releases two edges after ``rst_n`` rises. In test mode the pin
 drives the reset directly.
 
 - ``rst_n`` must stay low for at least 4 cycles of ``clk``.
-- After it rises, the table and buckets are initialised for 512 cycles.
-  Then each slice pulses ``hdrG_credit`` twice, and the ingress MAC holds
-  two credits.
+- ``hdrG_credit`` is low while ``rst_n`` is low. The slice's credit register
+  is cleared at once by its reset, except when ``test_mode`` is high, where
+  the clear waits for a clock edge.
+- After ``rst_n`` rises, the table and buckets are initialised for 512
+  cycles. Then each slice pulses ``hdrG_credit`` twice, and the ingress MAC
+  holds two credits. The first pulse came 515 cycles after ``rst_n`` rose in
+  run ``rtl-1-1``, one cycle earlier than with the top's former credit
+  register. The reset check of run ``release-1-1`` (``make reset-x``) saw
+  it at cycle 515 in all four groups, on the RTL and on the final netlists.
 - The ingress MAC shares ``rst_n`` with the block and clears its credit count
   on reset. A MAC that kept its credits would hold four after the reset.
 - The MAC may start the first header in the cycle after the second credit
-  pulse, not earlier. It must wait for the pulses rather than count cycles,
-  because no run measures the exact cycle of the first credit. The testbench
-  only requires both within 2,000 cycles (``+test=init``).
+  pulse, not earlier. It should wait for the pulses rather than count
+  cycles. The testbench requires the first credit no sooner than 512 cycles
+  after ``rst_n`` rises and at the same distance after every reset
+  (``+test=reset_edges``), and both credits within 2,000 cycles
+  (``+test=init``). It does not hold the block to 515 cycles.
 - The buffer manager shares ``rst_n`` too, and on reset drops every header
   of the group that has no verdict yet. Headers in flight at reset get none.
 - While ``rst_n`` is low and until the group's first credit after it, the
   header inputs are ignored and no verdict is sent.
 
 ``+test=reset``, ``+test=reset_edges`` and ``+test=init`` passed on the
-synthesized and the final netlist in the sign-off run ``release-1``
-(gatesim, 24 of 24).
+synthesized and the final netlist in both sign-off runs of ``release-1-1``
+(gatesim, 24 of 24 at each level).
 
 Power
 -----
@@ -202,37 +226,38 @@ to its own grid and to the slices' TopMetal1 straps.
 ======= ========== ============================== =====================
 Rail    Straps     Centres (y)                    Current, workload
 ======= ========== ============================== =====================
-VSS     38         33.78 to 2,830.98 um           152 mA
-VDD     38         71.58 to 2,868.78 um           152 mA
+VSS     38         33.78 to 2,830.98 um           153 mA
+VDD     38         71.58 to 2,868.78 um           153 mA
 ======= ========== ============================== =====================
 
-The strap positions are those of the release abstract (run ``release-1``).
-The workload (``+test=workload``) draws 181.88 mW at the typical corner, of
-which 118.97 mW in the macros, that is the four slices (each counted at the
-21.65 mW of its own run) and the top's SRAMs (run ``release-1``). Each rail
-so carries about 152 mA at 1.2 V. The SRAMs' own share was not reported
-apart in ``release-1``.
+The strap positions are those of the abstract of run ``release-1-1``, the
+same as in ``release-1``. The workload (``+test=workload``) draws 183.15 mW
+at the typical corner, of which 120.17 mW in the macros, that is the four
+slices (each counted at the 21.94 mW of its own run) and the top's SRAMs
+(run ``release-1-1``). Each rail so carries about 153 mA at 1.2 V. The
+SRAMs' own share is not reported apart, but the four slices taken from the
+macros' figure leave about 32.4 mW for them.
 
 The static drop limit is 3% of the supply (36 mV) on each rail. The top
 level and the slice each get 1.5% (18 mV), since a slice's drop adds to the
-top's. In run ``release-1`` the drops were:
+top's. In run ``release-1-1`` the drops were:
 
 ======= ========== ========== ================ ================
 Rail    Slice      Top        Top at the worst Assembled
                               slice position
 ======= ========== ========== ================ ================
-VDD     1.02 mV    2.75 mV    0.48 mV          2.75 mV (0.23%)
-VSS     0.71 mV    1.36 mV    0.46 mV          1.36 mV (0.11%)
+VDD     1.21 mV    1.48 mV    0.49 mV          1.69 mV (0.14%)
+VSS     0.75 mV    1.57 mV    0.46 mV          1.57 mV (0.13%)
 ======= ========== ========== ================ ================
 
 The assembled drop is the larger of the top's worst and the slice's worst
 plus the top's drop at the worst of the four slice positions, against 36 mV
 (``make ir-split``). Sign-off feeds the straps along their whole length, so
 the gateway's own drop up to the straps is not in these figures and comes
-out of the gateway's budget. Fed at both ends
-only, a strap of 2,409 um at 0.0145 ohm per square (the kit's TopMetal2) is
-7.0 ohm end to end, and about 4 mA spread along it drops about 3.4 mV more
-at its middle. This is an estimate from those values, not a run.
+out of the gateway's budget. Fed at both ends only, a strap of 2,409 um at
+0.0145 ohm per square (the kit's TopMetal2) is 7.0 ohm end to end, and about
+4 mA spread along it drops about 3.4 mV more at its middle. This is an
+estimate from those values, not a run.
 
 Routing over the block
 ----------------------
@@ -241,9 +266,10 @@ The abstract blocks Metal1 to TopMetal1 over the whole block, so the gateway
 routes over it only on TopMetal2, horizontally between the supply straps
 (32.8 um free between neighbours). Signal pins stand on the west, east and
 south edges and none on the north edge (324 west, 158 east, 42 south in the
-release layout). Their positions are in the pin plan, which
-``make pin-plan-check`` holds the layout to. In run ``release-1`` it passed
-with 600 pin shapes in the layout and in the plan, none differing.
+release 1.1 layout, run ``release-1-1``). Their positions are in the pin
+plan, which ``make pin-plan-check`` holds the layout to. In run
+``release-1-1`` it passed with 600 pin shapes in the layout and in the plan,
+none differing.
 
 Configuration comes from group 0 alone. The ``cfg_allow`` strap of each
 slice is tied inside the block, high on slice 0 by a ``sg13g2_tiehi`` and low
@@ -262,19 +288,20 @@ block's ports. Every chain is non-inverting.
 =========================== ================ ============== =====================
 Chains                      Level            Flops each     Ports (south edge)
 =========================== ================ ============== =====================
-0, 1, 2                     top              1,587          x = 1,568.64 to
+0, 1, 2                     top              1,598          x = 1,568.64 to
                                                             1,594.56 um
-3                           top              1,584          as above
-4s+4, 4s+5, 4s+6            slice ``s``      1,208          x = 1,420.80 to
+3                           top              1,596          as above
+4s+4, 4s+5, 4s+6            slice ``s``      1,213          x = 1,420.80 to
                                                             1,450.56 um
-4s+7                        slice ``s``      1,205          as above
+4s+7                        slice ``s``      1,211          as above
 =========================== ================ ============== =====================
 
 The lengths were traced in the final netlists by ``tb/gate/scan_chains.py``,
-and the shift simulation of the same netlists passed on all 20 chains (run
-``release-1``). The chains hold all 25,661 scan flops, none left off a
-chain. A full load takes 1,587 shifts, 31.7 us at 50 MHz. ``scan_en`` also
-drives the test enable of every clock gate.
+and the shift simulation of the same netlists passed on all 20 chains
+(``make scan-sim`` at both levels, run ``release-1-1``). The chains hold all
+25,790 scan flops, the spare flops among them, none left off a chain. A full
+load takes 1,598 shifts, 32.0 us at 50 MHz. ``scan_en`` also drives the test
+enable of every clock gate.
 
 ECO resources
 -------------
@@ -289,20 +316,22 @@ a register that an ECO adds needs no change to the clock tree or the
 chains. Its data pin must be moved off the tie, and its output net, which
 feeds only the next flop's scan input, gets the new loads.
 
-================ ====== =========== ==========================================
-Region           Groups Spare cells Names
-================ ====== =========== ==========================================
-Slice core       21     252         ``u_sliceN/spare_core_NN_*``
-Way channel      4 each 48 each     ``spare_wayN_NN_*``
-Queue box        3 each 36 each     ``spare_queueN_NN_*``
-Centre band      21     252         ``spare_band_NN_*``
-================ ====== =========== ==========================================
+================ ====== =========== ======= ==========================================
+Region           Groups Spare cells Ties    Names
+================ ====== =========== ======= ==========================================
+Slice core       21     252         42      ``u_sliceN/spare_core_NN_*``
+Way channel      4 each 48 each     8 each  ``spare_wayN_NN_*``
+Queue box        3 each 36 each     6 each  ``spare_queueN_NN_*``
+Centre band      21     252         42      ``spare_band_NN_*``
+================ ====== =========== ======= ==========================================
 
-Every register lies within 225 um of a spare flop at both levels. The
-final stage lists every spare with its cell and place in
-``reports/8_final_spares.rpt`` (run ``release-1-1``), and the spares of a
-group share the prefix ``spare_REGION_NN``, so an ECO script finds them by
-name. The top's spares are drawn in ``doc/images/fw_top_spares.png``.
+The final stage lists every spare with its cell and place in
+``reports/8_final_spares.rpt``, and the spares of a group share the prefix
+``spare_REGION_NN``, so an ECO script finds them by name. In run
+``release-1-1`` the lists hold the groups and cells above, each group with
+its 12 spares and 2 ties (294 cells in the slice, 686 in the top). The
+floorplan check holds every register within 225 um of a spare flop at both
+levels. The top's spares are drawn in ``doc/images/fw_top_spares.png``.
 
 Limits
 ------
@@ -310,74 +339,94 @@ Limits
 =================================== ========================= ============== ===============
 Checked                             Corners, modes            Result         Run
 =================================== ========================= ============== ===============
-Sign-off setup and hold of          slow, typ, fast in        setup +0.178   ``release-1``
+Sign-off setup and hold of          slow, typ, fast in        setup +0.191   ``release-1-1``
 ``fw_top``, slices by their models  ``func`` and ``shift``    ns (slow
                                                               ``func``),
-                                                              hold +0.071 ns
-                                                              (fast
-                                                              ``func``)
-Sign-off setup and hold of          its sign-off's corners    setup +1.278   ``release-1``
+                                                              hold +0.061 ns
+                                                              (fast)
+Sign-off setup and hold of          its sign-off's corners    setup +1.143   ``release-1-1``
 ``fw_slice``                        and modes                 ns, hold
-                                                              +0.065 ns
-Flat timing of both levels,         slow and fast, ``func``   setup +0.178   ``release-1``
-sign-off parasitics                 and ``shift``             ns (slow
+                                                              +0.062 ns
+Flat timing of both levels,         slow and fast, ``func``   setup +0.190   ``release-1-1``
+final stage's parasitics            and ``shift``             ns (slow
                                                               ``func``),
+                                                              +2.953 ns
+                                                              (slow
+                                                              ``shift``),
+                                                              hold +0.061
+                                                              ns (fast)
+Flat timing of both levels,         slow and fast, ``func``   setup +0.178   ``release-1``
+sign-off parasitics, release 1.0    and ``shift``             ns (slow
+layouts, not run again                                        ``func``),
                                                               +1.625 ns
                                                               (slow
                                                               ``shift``),
                                                               hold +0.065
                                                               ns (fast
                                                               ``func``)
-Slice port budgets in the flat      slow and fast, ``func``   met at every   ``release-1``
+Slice port budgets in the flat      slow and fast, ``func``   met at every   ``release-1-1``
 timing, four slice positions        and ``shift``             group
-Clock insertion and skew, flat      slow and fast             2.175 ns,      ``release-1``
-                                                              0.517 ns
-Models against flat timing          slow, typ, fast, ``func`` passes, both   ``release-1``
+Clock insertion and skew, flat      slow and fast             2.321 ns,      ``release-1-1``
+                                                              0.484 ns
+Models against flat timing          slow, typ, fast, ``func`` passes, both   ``release-1-1``
                                                               levels
-Pin plan against the layout         --                        passes         ``release-1``
-Static drop, assembled              typical                   2.75 mV        ``release-1``
+Pin plan against the layout         --                        passes         ``release-1-1``
+Static drop, assembled              typical                   1.69 mV        ``release-1-1``
                                                               (``VDD``)
-Scan shift simulation               --                        passes, 20     ``release-1``
+Scan shift simulation               --                        passes, 20     ``release-1-1``
                                                               chains
-Bucket time wrap, 2,097,152 idle    --                        passes         ``release-1``
-cycles (``+test=aging``)
+Reset from unknown state            --                        passes, RTL    ``release-1-1``
+(``make reset-x``)                                            and final
+                                                              netlists
+Bucket time wrap, 2,097,152 idle    --                        passes, not    ``release-1``
+cycles (``+test=aging``)                                      run again
 =================================== ========================= ============== ===============
 
-Flat timing of both levels on sign-off's parasitics finds no negative
-slack. The worst setup path at the slow corner in ``func`` runs inside the
-top, from ``u_req_rx1`` to the arbiter, and reaches no port. Every slice port
-group meets its budget in all four slice positions. The worst is a header
-input of ``u_slice3`` at 3.652 ns against its 3.8 ns budget (slow). For
-the release layout the slice's header input budget went from 3.66 to
-3.8 ns and its credit output budget from 3.08 to 4.6 ns. The block's own
-budgets at ``fw_top``'s ports are unchanged (3.46 ns in, 3.08 ns out).
+Flat timing of both levels on the final stage's parasitics finds no
+negative slack (run ``release-1-1``). The worst setup path at the slow
+corner in ``func`` runs inside the top, from the arbiter to way 0, and
+reaches no port. Every slice port group meets its budget in all four slice
+positions. The worst header input is one of ``u_slice1`` at 3.681 ns
+against its 3.8 ns budget, and the worst credit output one of ``u_slice0``
+at 3.198 ns against its 3.4 ns budget, both at the slow corner. In release
+1.1 the slice's credit output budget is 3.4 ns, the block's 3.08 ns plus
+0.32 ns for the top's port buffer beside the pin. It was 4.6 ns in release
+1.0, when the credit went round the slice to the top's register. The
+slice's header input budget stays 3.8 ns, and the block's own budgets at
+``fw_top``'s ports are unchanged (3.46 ns in, 3.08 ns out).
+
+Flat timing on sign-off's own parasitics was run on the release 1.0 layouts
+alone (run ``release-1``) and was not run again on the release 1.1 layouts,
+and neither was the bucket time wrap. Their rows above are release 1.0's.
 
 The model check (``make model-check``) holds each corner's model of the top
 and of the slice to flat timing of the layout on the hand-off parasitics,
-within 20 ps or 2%, whichever is larger. It passes at every corner on both
-levels, with no figure out of tolerance. The largest differences, model
-less layout, were:
+within 20 ps or 2%, whichever is larger. In run ``release-1-1`` it passes at
+every corner on both levels, with no figure out of tolerance. The largest
+differences, model less layout, were:
 
 ======================== ============ ============ ============ ===============
 Largest difference       slow         typ          fast         Run
 ======================== ============ ============ ============ ===============
-Top, setup               -1.0 ps      -1.0 ps      -0.8 ps      ``release-1``
-Top, hold                +1.1 ps      +1.1 ps      +0.9 ps      ``release-1``
-Top, late clock to       +11.0 ps     +4.6 ps      +3.1 ps      ``release-1``
+Top, setup               -0.8 ps      -0.7 ps      -0.6 ps      ``release-1-1``
+Top, hold                +0.9 ps      +0.8 ps      +0.6 ps      ``release-1-1``
+Top, late clock to       +7.0 ps      +3.9 ps      +3.0 ps      ``release-1-1``
 output
-Top, early clock to      +1.9 ps      +1.3 ps      +0.8 ps      ``release-1``
+Top, early clock to      -2.6 ps      -1.4 ps      -1.1 ps      ``release-1-1``
 output
-Slice, setup             0.0 ps       0.0 ps       0.0 ps       ``release-1``
-Slice, hold              0.0 ps       0.0 ps       0.0 ps       ``release-1``
-Slice, late clock to     +1.1 ps      +0.8 ps      +0.7 ps      ``release-1``
+Slice, setup             0.0 ps       0.0 ps       0.0 ps       ``release-1-1``
+Slice, hold              0.0 ps       0.0 ps       0.0 ps       ``release-1-1``
+Slice, late clock to     +1.1 ps      +0.8 ps      +0.7 ps      ``release-1-1``
 output
-Slice, early clock to    -0.1 ps      -0.4 ps      -0.1 ps      ``release-1``
+Slice, early clock to    -1.7 ps      -0.7 ps      -0.4 ps      ``release-1-1``
 output
 ======================== ============ ============ ============ ===============
 
-The top's largest late clock-to-output difference, 11.0 ps at slow on
-``scan_out[5]``, makes the model's arc that much later than the layout,
-which is pessimistic for the gateway.
+The top's largest late clock-to-output difference, 7.0 ps at slow on
+``scan_out[1]``, makes the model's arc that much later than the layout,
+which is pessimistic for the gateway. The largest early clock-to-output
+difference, -2.6 ps at slow on ``scan_out[13]``, makes the model's arc that
+much earlier, which is pessimistic for the gateway's hold.
 
 What rests on the SRAMs' models:
 
@@ -386,8 +435,8 @@ What rests on the SRAMs' models:
   way reads.
 - Their hold into the macros (0.40 ns at the fast corner) is met through
   the SRAMs' clock lead and delay cells, as their models give it.
-- The SRAMs' share of the power (inside the 118.97 mW of the macros, run
-  ``release-1``) is their Liberty power, and the drop at them follows from
+- The SRAMs' share of the power (inside the 120.17 mW of the macros, run
+  ``release-1-1``) is their Liberty power, and the drop at them follows from
   it.
 - The functional runs simulate the kit's behavioural models of the macros.
 
@@ -397,8 +446,10 @@ Not checked for the gateway:
   the shift mode. Scan timing at the gateway rests on the ``shift`` budgets.
 - ``rst_n`` has a recovery arc only. Its removal is left to the synchroniser.
 - The typical corner was timed only by sign-off and by the model check, not
-  by the flat timing or the clock check of ``release-1``.
-- The clock check of ``release-1`` ran on the flow's own extraction, not on
-  sign-off's parasitics.
+  by the flat timing or the clock check of ``release-1-1``.
+- The flat timing and the clock check of ``release-1-1`` ran on the final
+  stage's parasitics, not on sign-off's files. Both found 1,464 drivers
+  without parasitics (1 in ``release-1``), and neither checks that these
+  drive no load.
 - The drop with the straps fed at their ends alone was not analysed. The
   3.4 mV above is an estimate.

@@ -722,3 +722,17 @@ clean checkout of that commit gave ``SIGNOFF PASS`` for ``fw_slice`` and
 --release`` passed at both levels on the same build (run ``release-1``).
 Setup slack at the slow corner was +1.278 ns for the slice and +0.178 ns
 for the top, and hold slack at the fast corner +0.065 ns and +0.071 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells, keeps the header credit at the west edge,
+stores only the register bits that are read, builds the reset as a planned
+tree, drives the channel crossings from kept buffers and times routed
+layouts on sign-off's own parasitics. The README lists each change with its
+reason and figures. Its layouts (the design of commit ``dd27d2b``) passed a
+full sign-off run at each level, with +1.143 ns of setup for the slice and
++0.191 ns for the top at the slow corner, and +0.062 ns and +0.061 ns of
+hold at the fast corner (run ``release-1-1``). It is not yet declared,
+because no clean-checkout ``make signoff`` of one commit has passed at both
+levels and ``signoff run --release`` has not been run.

@@ -28,3 +28,7 @@ signoff`` shared the machine:
     50 passed, 0 failed, 2 open and listed
 
 in 19.5 minutes.
+
+A third trial, at commit ``b0e9582`` (the release 1.1 records and
+pictures), gave the same 50 passed, 0 failed, 2 open and listed, in 15.4
+minutes.

@@ -377,8 +377,8 @@ Scan shift simulation               --                        passes, 20     ``r
 Reset from unknown state            --                        passes, RTL    ``release-1-1``
 (``make reset-x``)                                            and final
                                                               netlists
-Bucket time wrap, 2,097,152 idle    --                        passes, not    ``release-1``
-cycles (``+test=aging``)                                      run again
+Bucket time wrap, 2,097,152 idle    --                        passes         ``release-1-1-clean``
+cycles (``+test=aging``)
 =================================== ========================= ============== ===============
 
 Flat timing of both levels on the final stage's parasitics finds no
@@ -395,9 +395,7 @@ slice's header input budget stays 3.8 ns, and the block's own budgets at
 ``fw_top``'s ports are unchanged (3.46 ns in, 3.08 ns out).
 
 Flat timing on the parasitics that sign-off extracted gives the same
-figures, since the final stage now extracts as sign-off does. The bucket
-time wrap was not run again on the release 1.1 layouts, and its row above
-is release 1.0's.
+figures, since the final stage now extracts as sign-off does.
 
 The model check (``make model-check``) holds each corner's model of the top
 and of the slice to flat timing of the layout on the hand-off parasitics,

@@ -68,8 +68,17 @@ Not run
 
 No clean-checkout ``make signoff`` of one commit has passed at both levels,
 and ``signoff run --release`` was not run for release 1.1, so release 1.1
-is not declared. Of the own checks that ``make signoff`` adds to CI's, the hand-off
-views, the model check, the IR split (assembled drop 1.69 mV on ``VDD``,
+is not declared. Of the own checks that ``make signoff`` adds to CI's, the
+hand-off views, the model check, the IR split (assembled drop 1.69 mV on ``VDD``,
 1.57 mV on ``VSS``) and flat timing on sign-off's parasitics were run on
-these layouts and passed. The aging wrap run was not run for release 1.1. CI's build of ``1dbdb68`` gives the same layouts, and
-its scan shift and four-state reset simulations passed there.
+these layouts and passed. The aging wrap run was not run for release 1.1.
+CI's build of ``1dbdb68`` gives the same layouts, and its scan shift and
+four-state reset simulations passed there.
+
+Later runs
+----------
+
+A clean-checkout ``make signoff`` of ``96ffb18``, which builds the same
+layouts, and ``signoff run --release`` at both levels on that build followed
+in run ``release-1-1-clean``, which also ran the aging wrap on the release
+1.1 RTL. Release 1.1 is declared on that run.

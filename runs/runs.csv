@@ -53,5 +53,6 @@ rc-scale-1,fw_top,final,0.178,0.00,0.071,,,,release 1.0 top timed on sign-off's 
 top-route-8,fw_top,final,-0.582,-0.58,0.067,0,0,,first release 1.1 top: scan outputs 1.1 mm from their first buffer (-0.582 ns after the ECO) and then SRAM tie pins over slew (121 to 130 pins) from crossing buffers on constant nets; third layout +0.085 ns at sign-off and electrical passing
 rtl-1-1,both,rtl,,,,,,,credit driven from the slice's own register with an asynchronous clear and no top register; unread register bits no longer stored; top 33332 cells and 6341 registers against 33448 and 6345; slice 18462 cells against 18256 with 4829 registers; bench 12 of 12 at both levels; first credit 515 cycles after rst_n rises; coverage 100% lines and branches; mutants top 27/30 and 19/20 with a new free-bucket test; slice 26/30 and 17/20; paired equivalence before scan passes at the slice and ends without an answer at the top
 top-route-9,fw_top,final,0.191,0.00,0.061,0,0,,SRAM clock pins hang within 450 um (was 250 um): every SRAM taps ahead of its target; sign-off +0.191 ns setup; route stage and ECO add no cells
-ci-trial-8,both,ci,,,,,,,make ci from fresh clones: 94c38f9 failed 6 steps (pin plan, unannotated spare outputs, spares in equivalence, top paired job); 64e56c7 50 passed 0 failed 2 open and listed in 19.5 min; b0e9582 the same in 15.4 min
+ci-trial-8,both,ci,,,,,,,"make ci from fresh clones: 94c38f9 failed 6 steps (pin plan, unannotated spare outputs, spares in equivalence, top paired job); 64e56c7 50 passed 0 failed 2 open and listed in 19.5 min; b0e9582 the same in 15.4 min"
 release-1-1,both,signoff,0.191,0.00,0.061,0,0,772352,release 1.1 layouts (design of dd27d2b): signoff run at both levels in a checkout of 1dbdb68: SIGNOFF PASS fw_slice and fw_top; no clean-checkout make signoff of one commit passed at both levels; --release not run; release 1.1 not declared
+release-1-1-clean,both,signoff,0.191,0.00,0.061,0,0,772352,make signoff from a clean checkout of 96ffb18 (same layouts as release-1-1): SIGNOFF PASS fw_slice and fw_top; own checks 22 passed 0 failed 1 open and listed (top paired equivalence); aging wrap passes; signoff run --release SIGNOFF PASS at both levels; release 1.1 declared

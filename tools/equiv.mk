@@ -40,6 +40,15 @@ $(EQUIV_DIR)/synth/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl tools/equiv_st
 $(EQUIV_DIR)/hints/ladder.txt: $(EQUIV_DIR)/synth/1_synth.v $(EQUIV_DIR)/ref/$(LEVEL).v tools/equiv_hints.sh
 	tools/equiv_hints.sh $(EQUIV_DIR)/synth/stages $(EQUIV_DIR)/ref/$(LEVEL).v.boxes $(EQUIV_DIR)/hints
 
+# PAIRED COPY
+# A register that resets to 1 stands in a reset flop holding its complement, since the kit's only flop
+# with a set pin is a scan flop. Strict pairing wants the register's own polarity, so the copy for the
+# paired job gives each flop that the register record marks inverted a set flop read at Q_N, with an
+# inverter at D. The set flop holds the reset flop's complement after every clear and edge, so the copy
+# acts as the netlist at its ports whichever flops are swapped.
+$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_paired.v: $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/hints/ladder.txt tools/equiv_polarity.py
+	python3 tools/equiv_polarity.py $< $(EQUIV_DIR)/hints/ladder.txt $@
+
 # REFERENCE
 # Findings other than names in use are printed, since they decide whether x may be taken as don't-care
 $(EQUIV_DIR)/ref/$(LEVEL).v: $(RTL_FILES) $(EQUIV_LIBS)
@@ -102,12 +111,14 @@ endef
 # The shell writes the job files, so that they can be written into a folder made in the same recipe
 export EQUIV_JOB_replace = $(call equiv_job,replace,netlist/$(EQUIV_STAGE)_equiv.v,replace)
 export EQUIV_JOB_paired = $(call equiv_job,paired,netlist/$(EQUIV_STAGE)_equiv.v,paired)
-export EQUIV_JOB_paired_rule = $(call equiv_job,paired_rule,netlist/$(EQUIV_STAGE)_equiv.v,paired_rule)
+export EQUIV_JOB_paired_rule = $(call equiv_job,paired_rule,netlist/$(EQUIV_STAGE)_paired.v,paired_rule)
 export EQUIV_JOB_mutant_replace = $(call equiv_job,mutant_replace,mutant/$(EQUIV_STAGE)_equiv.v,replace)
 export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/$(EQUIV_STAGE)_equiv.v,paired)
-export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,mutant_paired_rule,mutant/$(EQUIV_STAGE)_equiv.v,paired_rule)
+export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,mutant_paired_rule,mutant/$(EQUIV_STAGE)_paired.v,paired_rule)
+export EQUIV_JOB_mutant_port_paired_rule = $(call equiv_job,mutant_port_paired_rule,mutant/$(EQUIV_STAGE)_port_paired.v,paired_rule)
 
-EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v
+EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v \
+  $(if $(filter paired_rule,$(EQUIV_JOBS)),$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_paired.v)
 
 # CHECK
 equiv: $(EQUIV_INPUTS)
@@ -121,9 +132,14 @@ equiv: $(EQUIV_INPUTS)
 equiv-selftest: $(EQUIV_INPUTS)
 	mkdir -p $(EQUIV_DIR)/mutant
 	tools/equiv_mutate.sh $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
-	$(foreach job,$(EQUIV_JOBS),printf '%s\n' "$$EQUIV_JOB_mutant_$(job)" > $(EQUIV_DIR)/mutant_$(job).yaml;)
+	$(if $(filter paired_rule,$(EQUIV_JOBS)),python3 tools/equiv_polarity.py $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v \
+	  $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_paired.v)
+	$(if $(EQUIV_PORT_MUTANT_JOBS),tools/equiv_mutate_port.sh $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_equiv.v)
+	$(if $(EQUIV_PORT_MUTANT_JOBS),python3 tools/equiv_polarity.py $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_equiv.v \
+	  $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_paired.v)
+	$(foreach job,$(EQUIV_JOBS) $(EQUIV_PORT_MUTANT_JOBS),printf '%s\n' "$$EQUIV_JOB_mutant_$(job)" > $(EQUIV_DIR)/mutant_$(job).yaml;)
 	status=0; \
-	$(foreach job,$(EQUIV_JOBS),$(EQUIV_RUN) mutant_$(job) 1 || status=1;) \
+	$(foreach job,$(EQUIV_JOBS) $(EQUIV_PORT_MUTANT_JOBS),$(EQUIV_RUN) mutant_$(job) 1 || status=1;) \
 	exit $$status
 
 # PAIRED JOB BEFORE SCAN
@@ -136,5 +152,11 @@ EQUIV_PAIRED_STAGE = 2_floorplan
 equiv-paired:
 	$(MAKE) equiv EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule
 
+# At the top the first NAND2 lies deep in the flow update, and the job ends there without an answer
+# (exit 2, no trace found). A second broken copy turns the first inverter at an output port, which
+# reads a swapped register at the top, into a buffer, so that the swap itself is shown to hide no fault.
+EQUIV_PORT_MUTANT_fw_top = port_paired_rule
+EQUIV_PORT_MUTANT_JOBS ?=
+
 equiv-paired-selftest:
-	$(MAKE) equiv-selftest EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule
+	$(MAKE) equiv-selftest EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule EQUIV_PORT_MUTANT_JOBS="$(EQUIV_PORT_MUTANT_$(LEVEL))"

@@ -117,8 +117,38 @@ export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/$(EQUIV_S
 export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,mutant_paired_rule,mutant/$(EQUIV_STAGE)_paired.v,paired_rule)
 export EQUIV_JOB_mutant_port_paired_rule = $(call equiv_job,mutant_port_paired_rule,mutant/$(EQUIV_STAGE)_port_paired.v,paired_rule)
 
+# COPY AGAINST THE NETLIST
+# The polarity copy is checked both ways in mode replace with every input free, so each power-up of
+# either netlist acts as one of the other. A swapped flop has no partner of its own polarity, which the
+# control rule takes for a hazard, so the rule is off in these two jobs and stays on in paired_rule.
+# job name, golden, candidate
+define equiv_copy_job
+input_paths:
+  - ['$(2)', 'ref/$(LEVEL).v.boxes']
+  - ['$(3)', 'ref/$(LEVEL).v.boxes']
+verilog_design1_top: $(LEVEL)
+verilog_design2_top: $(LEVEL)
+liberty_files: $(call equiv_list,$(EQUIV_LIBS))
+clock: [clk]
+mode: replace
+control_rule: off
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_$(LEVEL))
+report_json: logs/$(1).json
+log_file: logs/$(1).log
+endef
+
+export EQUIV_JOB_copy = $(call equiv_copy_job,copy,netlist/$(EQUIV_STAGE)_equiv.v,netlist/$(EQUIV_STAGE)_paired.v)
+export EQUIV_JOB_copy_back = $(call equiv_copy_job,copy_back,netlist/$(EQUIV_STAGE)_paired.v,netlist/$(EQUIV_STAGE)_equiv.v)
+export EQUIV_JOB_mutant_copy = $(call equiv_copy_job,mutant_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_paired.v)
+export EQUIV_JOB_mutant_copy_back = $(call equiv_copy_job,mutant_copy_back,mutant/$(EQUIV_STAGE)_paired.v,netlist/$(EQUIV_STAGE)_equiv.v)
+export EQUIV_JOB_mutant_port_copy = $(call equiv_copy_job,mutant_port_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_port_paired.v)
+
+# Jobs that read the polarity copy
+EQUIV_COPY_JOBS = copy copy_back paired_rule
+
 EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v \
-  $(if $(filter paired_rule,$(EQUIV_JOBS)),$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_paired.v)
+  $(if $(filter $(EQUIV_COPY_JOBS),$(EQUIV_JOBS)),$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_paired.v)
 
 # CHECK
 equiv: $(EQUIV_INPUTS)
@@ -132,7 +162,7 @@ equiv: $(EQUIV_INPUTS)
 equiv-selftest: $(EQUIV_INPUTS)
 	mkdir -p $(EQUIV_DIR)/mutant
 	tools/equiv_mutate.sh $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v
-	$(if $(filter paired_rule,$(EQUIV_JOBS)),python3 tools/equiv_polarity.py $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v \
+	$(if $(filter $(EQUIV_COPY_JOBS),$(EQUIV_JOBS)),python3 tools/equiv_polarity.py $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_equiv.v \
 	  $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_paired.v)
 	$(if $(EQUIV_PORT_MUTANT_JOBS),tools/equiv_mutate_port.sh $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_equiv.v)
 	$(if $(EQUIV_PORT_MUTANT_JOBS),python3 tools/equiv_polarity.py $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_equiv.v \
@@ -150,13 +180,13 @@ EQUIV_PAIRED_STAGE = 2_floorplan
 .PHONY: equiv-paired equiv-paired-selftest
 
 equiv-paired:
-	$(MAKE) equiv EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule
+	$(MAKE) equiv EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS="copy copy_back paired_rule"
 
 # At the top the first NAND2 lies deep in the flow update, and the job ends there without an answer
 # (exit 2, no trace found). A second broken copy turns the first inverter at an output port, which
 # reads a swapped register at the top, into a buffer, so that the swap itself is shown to hide no fault.
-EQUIV_PORT_MUTANT_fw_top = port_paired_rule
+EQUIV_PORT_MUTANT_fw_top = port_copy port_paired_rule
 EQUIV_PORT_MUTANT_JOBS ?=
 
 equiv-paired-selftest:
-	$(MAKE) equiv-selftest EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS=paired_rule EQUIV_PORT_MUTANT_JOBS="$(EQUIV_PORT_MUTANT_$(LEVEL))"
+	$(MAKE) equiv-selftest EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS="copy copy_back paired_rule" EQUIV_PORT_MUTANT_JOBS="$(EQUIV_PORT_MUTANT_$(LEVEL))"

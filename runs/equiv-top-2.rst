@@ -117,7 +117,16 @@ Failed or not checked
 ---------------------
 
 - ``make equiv-paired-selftest`` fails at the top, since the first NAND2
-  copy ends as 2 in all three jobs. It stays in the self-test.
+  copy ends as 2 in all three jobs. It stays in the self-test. The replace
+  job against the RTL on the same copy, before the swap, also ended as 2,
+  after 423 s with no trace. The floorplan's netlist with that gate broken
+  then ran the testbench in the simulator at gate level, with the slices
+  as RTL and the kit's cell and SRAM models, in six runs (the workload,
+  stash, flood, bucket, TCP and reply tests). All six ended in BENCH PASS,
+  and the workload run gave the same counts as on the intact netlist
+  (32,567 verdicts in 66,712 cycles). The other five ran on the broken
+  netlist only. The gate may therefore be one whose fault no run from
+  reset shows, and the answer 2 may be right. This was not settled.
 - The port inverter copy was drawn for this job, to put a fault behind a
   swapped flop. It shows that the job can answer 1 there. It does not
   show that the job finds a fault deep in the logic.

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Gives each register that a reset flop holds as its complement a set flop, in a copy of the netlist."""
 import re
 import sys
 

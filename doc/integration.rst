@@ -377,7 +377,7 @@ Scan shift simulation               --                        passes, 20     ``r
 Reset from unknown state            --                        passes, RTL    ``release-1-1``
 (``make reset-x``)                                            and final
                                                               netlists
-Bucket time wrap, 2,097,152 idle    --                        passes         ``release-1-1-clean``
+Bucket time wrap, 2,097,152 idle    --                        passes         ``release-1-1-final``
 cycles (``+test=aging``)
 =================================== ========================= ============== ===============
 

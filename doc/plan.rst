@@ -730,11 +730,10 @@ Release 1.1 adds spare cells, keeps the header credit at the west edge,
 stores only the register bits that are read, builds the reset as a planned
 tree, drives the channel crossings from kept buffers and times routed
 layouts on sign-off's own parasitics. The README lists each change with its
-reason and figures. Release 1.1 is the design of commit ``96ffb18``.
+reason and figures. Release 1.1 is the design of commit ``53cae6e``.
 ``make signoff`` from a clean checkout of that commit gave ``SIGNOFF PASS``
-for ``fw_slice`` and ``fw_top`` and passed every check of the project's own
-except the top's paired equivalence job, which ends without an answer and
-is listed as open. ``signoff run --release`` passed at both levels on the
-same build (run ``release-1-1-clean``). Setup slack at the slow corner is
+for ``fw_slice`` and ``fw_top`` and passed every check of the project's
+own, and ``signoff run --release`` passed at both levels on the same build
+(run ``release-1-1-final``). Setup slack at the slow corner is
 +1.143 ns for the slice and +0.191 ns for the top, and hold slack at the
 fast corner +0.062 ns and +0.061 ns.

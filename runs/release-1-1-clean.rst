@@ -44,7 +44,11 @@ The command refuses ``--record`` together with ``--release``, since a
 release compares its figures with the record. Plain runs with ``--record``
 followed on the same build, the slice and then the top, and both passed.
 The file that they wrote equals the committed ``runs/signoff.csv``, which
-run ``release-1-1`` had recorded. Release 1.1 is declared on this result.
+run ``release-1-1`` had recorded.
+
+Release 1.1 was first declared on this result. It is now declared on run
+``release-1-1-final``, a clean-checkout ``make signoff`` of ``53cae6e``,
+where the top's paired job passes as well.
 
 Figures
 -------

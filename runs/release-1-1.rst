@@ -81,4 +81,5 @@ Later runs
 A clean-checkout ``make signoff`` of ``96ffb18``, which builds the same
 layouts, and ``signoff run --release`` at both levels on that build followed
 in run ``release-1-1-clean``, which also ran the aging wrap on the release
-1.1 RTL. Release 1.1 is declared on that run.
+1.1 RTL. Release 1.1 is declared on run ``release-1-1-final``, the same
+run on ``53cae6e``, where the top's paired equivalence job passes too.

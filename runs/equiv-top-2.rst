@@ -137,3 +137,114 @@ Failed or not checked
   and the first of them now passes.
 - ``make ci`` and ``make signoff`` were not run. The tools notes were not
   rendered, since no RST tool is installed.
+
+First-NAND2 copy
+----------------
+
+The fault of the first-NAND2 broken copy shows at the top's ports. A
+directed run from reset gives a flow hit on the broken netlist where the
+intact netlist and the RTL give a new flow, so the answer 2 of the paired,
+copy and replace jobs on that copy is a missed fault, not a redundant gate.
+The open point above is answered by this, and the self-test stays a miss.
+
+The gate
+~~~~~~~~
+
+``_18458_`` is part of the key compare of stash slot 3 (``fw_stash``,
+section SEARCH), with ``u_flow_update.c_key`` as the key:
+
+.. code-block:: systemverilog
+
+   holds[s] = valid[s] && slot_key[s] == key;
+
+The cones were walked in the floorplan netlist. The NOR3 that drives
+``_01483_`` gives 1 when bits 37 to 76 of ``c_key`` and
+``u_stash.slot_key[3]`` are equal, and the NOR4 that drives ``_01497_``
+when bits 77 to 80 are. The NAND3 ``_18575_`` that ends the compare reads
+exactly ``c_key[103:0]``, ``slot_key[3][103:0]`` and ``valid[3]``. As a
+NAND2, ``_01498_`` is low only when both parts are equal. As a NOR2 it is
+low when either part is, so slot 3 claims a key that differs from its own
+only within bits 37 to 76, or only within bits 77 to 80. Forward, the net
+reaches 1,095 register and macro inputs, among them
+``u_flow_update.d_flow_hit``, ``d_new_flow``, ``d_in_stash``, ``d_slot``
+and ``d_touch``.
+
+Such a key is easy to form. Bits 103 to 72 hold the client address and
+bits 39 to 24 the client port, so a change of bit 76, 77 or 80 (address
+bits 4, 5 and 8) or bit 37 (port bit 13) gives one, and the client stays
+the lower address, so the key is not swapped. Slot 3 takes a flow once the
+flow's four rows are full and slots 0 to 2 are live. The stash run gets
+there, but its keys come from the hash's null space and differ from each
+other in many bits, and the workload run makes no stash insert. A lookup
+of such a key is therefore unlikely in the six earlier runs, which all
+passed on the broken copy.
+
+Directed run
+~~~~~~~~~~~~
+
+Two tests were added to a copy of the testbench in a scratch build folder.
+They are not committed, and the bench's run list is unchanged.
+
+- ``nand_probe`` sends eight TCP SYNs on four shared rows, as the stash run
+  does, which fill the four ways and stash slots 0 to 3. It then waits 400
+  cycles, finds the flow in slot 3 by looking up all eight (flow index
+  0x803), and sends a SYN whose key differs from that flow's in one bit. It
+  repeats this for bits 77, 80, 37 and 76. Each probe must be a new flow.
+- ``nand_quick`` sends the eight SYNs and the probe for bit 77 back to back,
+  after one configuration write.
+
+Both ran in the simulator at gate level as the six earlier runs did: the
+kit's cell and SRAM models without timing checks, four-state from X, the
+slices as RTL, and the floorplan netlist ``2_floorplan.v`` of this run
+(sha256 starting ``cfb3325f4fb9ea5b``) in place of ``fw_top.sv``. The broken copy
+(``1979c5c7b8e1e328``) differs from it only in ``_18458_``, which is
+``sg13g2_nor2_1``, and is the same file as in the six earlier runs. The
+bench's model checks every verdict. The RTL and the bench are those of
+the floorplan's design, unchanged at this commit.
+
+======================= ===================== ========================= ====================
+Build                   ``nand_probe``, seed  ``nand_probe``, seeds     ``nand_quick``,
+                        5                     1, 2 and 3                seed 5
+======================= ===================== ========================= ====================
+RTL                     pass, 48 verdicts     not run                   pass, 10 verdicts
+Floorplan netlist       pass, 48 verdicts     pass, 4 of 4 probes new   pass, probe new
+Broken copy             fail, 4 of 4 probes   fail, 4 of 4 probes hit   fail at cycle 649
+                        hit slot 3            slot 3 in each run
+======================= ===================== ========================= ====================
+
+The probe for bit 77 at seed 5, on the floorplan netlist and then on the
+broken copy:
+
+.. code-block:: text
+
+   PROBE bit 77 slot3=0a0006d7c0a872da8c71ebb006 probe=0a0006f7c0a872da8c71ebb006 permit=1 reason=2 class=1 rule=0 rule_hit=0 flow_hit=0 new_flow=1 flow_index=0x0bb exceed=0 seq=16
+   PROBE bit 77 slot3=0a0006d7c0a872da8c71ebb006 probe=0a0006f7c0a872da8c71ebb006 permit=1 reason=2 class=1 rule=0 rule_hit=0 flow_hit=1 new_flow=0 flow_index=0x803 exceed=0 seq=16
+
+and the bench's first failure on the broken copy:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1489: group 0 header 20 () kind=0 key=0a0006f7c0a872da8c71ebb006 swapped=0 flags=1000 len=64 port=1
+       actual permit=1 reason=2 class=1 rule=0 rule_hit=0 flow_hit=1 new_flow=0 flow_index=0x803 exceed=0 seq=16
+
+The wrong hit reaches ``vrd0_flow_hit``, ``vrd0_new_flow`` and
+``vrd0_flow_index`` (and the same ports of group 1 for the odd probes).
+
+Still open
+~~~~~~~~~~
+
+- Why the checker found no trace was not established, and no checker job
+  was run for this section. The shortest run found here gives the wrong
+  verdict at cycle 649, after reset, the credit start-up, a configuration
+  write and eight inserts. A cut at the stash and flow update was not
+  tried.
+- The self-test still fails at the top on this copy, and the draw is
+  unchanged. The bench would catch the copy only with a lookup of a key
+  that differs from a stash key in one of the two parts alone, which no
+  run in its list makes. Such a scenario was not added.
+- Only the floorplan netlist was run. The first NAND2 of the final
+  netlist, whose copy left the replace job without an answer after 440 s,
+  is another gate and was not looked at.
+- The two netlists were not compared in lock-step at the ports. The
+  intact netlist's pass and the model's check of every verdict stand in
+  for that.

@@ -610,7 +610,8 @@ Run                 Drives and checks
                     flows at 10% load, each tracked within one sweep, and an
                     idle bucket across its time wrap
 ``+test=stash``     Rows filled on purpose with keys from the hash's null
-                    space, stash overflow, relocation chains, a failed chain
+                    space, stash overflow, lookups of every key one bit away
+                    from a live flow's, relocation chains, a failed chain
                     held until a delete
 =================== =========================================================
 

@@ -1920,6 +1920,9 @@ module fw_tb;
     key_t family[$];
     key_t live[$];
     Header h;
+    Header probes[$];
+    key_t near;
+    int near_hits;
     int table_count;
     int stash_count;
     bit [11:0] seen[$];
@@ -1962,6 +1965,29 @@ module fw_tb;
       if (i < 12)
         live.push_back(family[i]);
     end
+
+    // NEAR MISSES
+    // Every key one bit away from a live flow's, in the addresses or ports,
+    // must miss. A key compare that ignores part of its bits shows only here.
+    // ACKs insert nothing, so the rounds below see the same table.
+    wait_cycles(400);
+    foreach (live[i])
+      for (int b = 8; b < 104; b++) begin
+        near = live[i] ^ (key_t'(1) << b);
+        if (near inside {live})
+          continue;
+        h = tcp(b % 4, client_of(near), server_of(near), TCP_ACK);
+        send(h);
+        probes.push_back(h);
+      end
+    drain();
+    near_hits = 0;
+    foreach (probes[i])
+      if (probes[i].done && probes[i].verdict.flow_hit)
+        near_hits++;
+    $display("near misses: %0d keys one bit from a live flow, %0d taken as hits", probes.size(), near_hits);
+    if (near_hits != 0)
+      fail($sformatf("%0d keys one bit from a live flow were taken as hits", near_hits));
 
     // Each round: after the chain has settled every flow is found in a place
     // of its own, the four rows are full, then two flows in rows are closed

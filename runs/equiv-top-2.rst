@@ -126,7 +126,9 @@ Failed or not checked
   and the workload run gave the same counts as on the intact netlist
   (32,567 verdicts in 66,712 cycles). The other five ran on the broken
   netlist only. The gate may therefore be one whose fault no run from
-  reset shows, and the answer 2 may be right. This was not settled.
+  reset shows, and the answer 2 may be right. This was not settled here,
+  and section First-NAND2 copy below settles it: the fault shows at the
+  ports.
 - The port inverter copy was drawn for this job, to put a fault behind a
   swapped flop. It shows that the job can answer 1 there. It does not
   show that the job finds a fault deep in the logic.
@@ -241,7 +243,8 @@ Still open
 - The self-test still fails at the top on this copy, and the draw is
   unchanged. The bench would catch the copy only with a lookup of a key
   that differs from a stash key in one of the two parts alone, which no
-  run in its list makes. Such a scenario was not added.
+  run in its list made. The stash run now sends every key one bit from a
+  live flow's and catches this copy (run ``bench-near-miss-1``).
 - Only the floorplan netlist was run. The first NAND2 of the final
   netlist, whose copy left the replace job without an answer after 440 s,
   is another gate and was not looked at.

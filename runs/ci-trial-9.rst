@@ -26,3 +26,8 @@ in 20.0 minutes. The top's paired job passed in CI for the first time:
 Its self-test stays open. The port-inverter copy was caught (exit 1 in
 both jobs), and the first-NAND2 copy ended as 2 in all three jobs, as in
 run ``equiv-top-2``.
+
+A second trial, at commit ``10202ac`` (the stash run's near-miss lookups of
+run ``bench-near-miss-1`` and the records after the release), with the
+machine otherwise idle, gave the same 51 passed, 0 failed, 1 open and
+listed, in 17.4 minutes.

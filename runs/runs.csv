@@ -57,6 +57,6 @@ ci-trial-8,both,ci,,,,,,,"make ci from fresh clones: 94c38f9 failed 6 steps (pin
 release-1-1,both,signoff,0.191,0.00,0.061,0,0,772352,release 1.1 layouts (design of dd27d2b): signoff run at both levels in a checkout of 1dbdb68: SIGNOFF PASS fw_slice and fw_top; no clean-checkout make signoff of one commit passed at both levels; --release not run; release 1.1 not declared
 release-1-1-clean,both,signoff,0.191,0.00,0.061,0,0,772352,make signoff from a clean checkout of 96ffb18 (same layouts as release-1-1): SIGNOFF PASS fw_slice and fw_top; own checks 22 passed 0 failed 1 open and listed (top paired equivalence); aging wrap passes; signoff run --release SIGNOFF PASS at both levels; release 1.1 first declared here and then on release-1-1-final
 equiv-top-2,both,equiv,,,,,,,paired job before scan on a copy whose 81 inverted reset flops become set flops: top exit 0 in 8 s (was exit 2 with 28 open points) and the copy proved against the netlist both ways; slice copy unchanged and exit 0; top self-test still fails as the first NAND2 copy ends as 2 while the port inverter copy gives exit 1; a cut at the reset synchroniser passed but every broken copy ended as 2 and it was dropped
-ci-trial-9,both,ci,,,,,,,"make ci from a fresh clone of 53cae6e with an empty HOME beside a clean-checkout make signoff: 51 passed, 0 failed, 1 open and listed (the top paired self-test) in 20.0 min; the top paired job passes"
+ci-trial-9,both,ci,,,,,,,"make ci from a fresh clone of 53cae6e with an empty HOME beside a clean-checkout make signoff: 51 passed, 0 failed, 1 open and listed (the top paired self-test) in 20.0 min; the top paired job passes; 10202ac (near-miss lookups) the same in 17.4 min"
 release-1-1-final,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 53cae6e (same layouts, with the set-flop copy for the top paired job): SIGNOFF PASS fw_slice and fw_top; own checks 23 passed, 0 failed, 0 open; signoff run --release SIGNOFF PASS at both levels with lock and record passing; release 1.1 declared"
 bench-near-miss-1,both,rtl,,,,,,,"the stash run looks up all 1,152 keys one bit from its 12 live flows (bits 8 to 103): bench 15/15, gate simulation 24/24, coverage 100%, mutants unchanged at both levels; the first-NAND2 broken copy now fails the stash run at gate level (cycle 7,049) where it passed before"

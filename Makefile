@@ -18,6 +18,7 @@ include flow/$(LEVEL).mk
 -include flow/measure.mk
 include flow/proofs.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # FINAL LAYOUT
 # The routed, filled level: FINAL.odb, .def, .v (netlist with scan), .gds and FINAL_CORNER.spef (typ, slow, fast)

@@ -17,3 +17,18 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	ls $(ECO_PATCHES) > $@
+
+# LOGICAL EDITS
+# The edit files are written by eco/find_edits.py from the release 1.1 final netlists, and this check
+# writes them again and compares, so that an edit file never drifts from the netlist that it edits.
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_EDITS = eco/$(LEVEL).tcl
+ECO_BUILD = $(ECO_ROOT)/$(LEVEL)
+
+.PHONY: eco-edits-check
+
+eco-edits-check: $(BUILD)/8_final.v $(BUILD)/8_final.def eco/find_edits.py $(ECO_EDITS)
+	mkdir -p $(ECO_BUILD)
+	python3 eco/find_edits.py --level $(LEVEL) --netlist $(BUILD)/8_final.v --def $(BUILD)/8_final.def \
+	  --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/edits.tcl --table $(ECO_BUILD)/edits.csv
+	diff $(ECO_EDITS) $(ECO_BUILD)/edits.tcl

@@ -32,3 +32,21 @@ eco-edits-check: $(BUILD)/8_final.v $(BUILD)/8_final.def eco/find_edits.py $(ECO
 	python3 eco/find_edits.py --level $(LEVEL) --netlist $(BUILD)/8_final.v --def $(BUILD)/8_final.def \
 	  --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/edits.tcl --table $(ECO_BUILD)/edits.csv
 	diff $(ECO_EDITS) $(ECO_BUILD)/edits.tcl
+
+# SPARES USED AND LEFT
+# On the ECO'd layout each region's unused spares are counted against the floorplan's 1% bar, and the
+# used spares must be exactly those that the edits name. The self-test runs the check on the release
+# 1.1 layout, where every named spare is still unused, and must see it fail.
+.PHONY: eco-spares eco-spares-selftest
+
+eco-spares: $(ECO_BUILD)/8_final.odb flow/eco_spares.tcl $(ECO_EDITS) | $(ECO_BUILD)/logs
+	ODB=$< ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_spares.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+eco-spares-selftest: $(BUILD)/8_final.odb flow/eco_spares.tcl $(ECO_EDITS) | $(ECO_BUILD)/logs
+	if ODB=$< ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_BUILD)/logs/eco_spares_selftest.log 2>&1; then \
+	  echo "the spare check passed a layout without the edits"; exit 1; fi
+	grep "^FAIL  every spare that the edits name is used" $(ECO_BUILD)/logs/eco_spares_selftest.log
+
+$(ECO_BUILD)/logs:
+	mkdir -p $@

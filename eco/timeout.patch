@@ -35,3 +35,18 @@ index b044e1d..793fa46 100644
      assign source_expired[i] = source_state == STATE_CLOSED || age >= {1'b0, timeout};
      assign source_valid[i] = source[i][ENTRY_VALID];
    end
+diff --git a/tb/fw_model.sv b/tb/fw_model.sv
+index e0222cf..40e49d3 100644
+--- a/tb/fw_model.sv
++++ b/tb/fw_model.sv
+@@ -533,8 +533,9 @@ package fw_model_pkg;
+       return at < reset_cycle ? 0 : (at - reset_cycle) / 65536;
+     endfunction
+ 
++    // A TCP flow keeps the short timeout until its handshake completes
+     function int timeout_of(Flow f);
+-      if (f.state == STATE_SYN_SENT || f.state == STATE_UDP_NEW)
++      if (f.state == STATE_SYN_SENT || f.state == STATE_SYN_RCVD || f.state == STATE_UDP_NEW)
+         return short_timeout;
+       return long_timeout;
+     endfunction

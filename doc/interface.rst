@@ -4,7 +4,8 @@ Abovyan-FW interface
 Abovyan-FW screens the headers of four port groups and returns one verdict
 for each header. This note gives what is seen at the block's ports and in
 its programmer-visible registers, enough to verify from. The floorplan,
-pipeline and sizes are in the plan.
+pipeline and sizes are in the plan. It describes release 1.2, and says
+where release 1.1 behaved otherwise.
 
 There is one clock, ``clk`` (7.69 ns, 130 MHz), and one reset, ``rst_n``.
 Every port is synchronous to ``clk`` except ``rst_n``.
@@ -288,12 +289,15 @@ The codes are ``SYN_SENT`` 0, ``SYN_RCVD`` 1, ``ESTABLISHED`` 2, ``FIN_I``
 3, ``FIN_R`` 4, ``CLOSED`` 5, ``UDP_NEW`` 6, ``UDP_OPEN`` 7.
 
 An entry is expired when its state is ``CLOSED``, or when its age (flow
-time less last-seen time, modulo 1024) is at least its timeout: the short
-timeout in ``SYN_SENT`` and ``UDP_NEW``, which have not seen the responder,
-and the long timeout otherwise. An expired entry counts as free. A header
-that finds only an expired entry misses, so a SYN after a close opens the
-flow again and any other TCP header after a close is dropped with reason
-``state``.
+time less last-seen time, modulo 1024) is at least its timeout. The short
+timeout applies in ``SYN_SENT``, ``SYN_RCVD`` and ``UDP_NEW``, where the
+TCP handshake is not complete or the responder has not been seen, and the
+long timeout in ``ESTABLISHED``, ``FIN_I``, ``FIN_R`` and ``UDP_OPEN``.
+Release 1.1 gave ``SYN_RCVD`` the long timeout, so a SYN that the responder
+answered and the initiator never completed held its entry until the long
+timeout. An expired entry counts as free. A header that finds only an
+expired entry misses, so a SYN after a close opens the flow again and any
+other TCP header after a close is dropped with reason ``state``.
 
 Expired entries are deleted by every operation among the four rows that it
 reads, by the aging sweep, and in the stash by every operation. The sweep
@@ -372,9 +376,13 @@ Config frames
 A config frame has EtherType 0x88B5 (after any tags). Bytes ``L`` and
 ``L+1`` hold a 16-bit write address and bytes ``L+2`` to ``L+9`` hold 64
 bits of data, both with the first byte most significant. It is honoured only
-when the slice's ``cfg_allow`` is high, ``hdrG_port`` is 7 and ``hdrG_len``
-is at least ``L + 10``. Any other frame on that EtherType is refused: it
+when the slice's ``cfg_allow`` is high, ``hdrG_port`` is 7, the frame has no
+VLAN tag (``L`` is 14) and ``hdrG_len`` is at least ``L + 10`` (24 bytes).
+Any other frame on that EtherType is refused, a tagged one included: it
 changes nothing. Both get a verdict with reason ``config`` and permit 0.
+Release 1.1 also honoured a frame with one or two tags when ``hdrG_len``
+was at least ``L + 10``. The tag test was added because a tagged frame can
+reach port 7 from a VLAN other than the management one.
 
 Every honoured write goes to the top level, which applies it or passes it to
 the addressed slice on ``cfg_wr_valid``. So the management port of group 0

@@ -2,6 +2,7 @@ SHELL := bash
 LEVEL ?= fw_slice
 BUILD_ROOT ?= build
 BUILD ?= $(BUILD_ROOT)/$(LEVEL)
+FINAL_LAYOUT ?= flow
 THREADS = 8
 
 PDK_ROOT ?= /opt/pdk
@@ -114,12 +115,17 @@ route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(FINAL).odb
 
-# The ECO stage restarts from the routed database and repairs what misses on each corner's own wires
+# The ECO stage restarts from the routed database and repairs what misses on each corner's own wires.
+# With FINAL_LAYOUT = eco the final layout is a metal-only change of the released one instead, made
+# by the rules of eco/eco.mk.
+FINAL_STAGE = $(if $(filter flow,$(FINAL_LAYOUT)),$(FINAL).odb)
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
+ifeq ($(FINAL_LAYOUT),flow)
 $(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl
-$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corner_repair.tcl flow/extract.tcl flow/read_lefs.tcl
-$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL).odb: flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
+endif
+$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corner_repair.tcl flow/extract.tcl flow/read_lefs.tcl
+$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -185,8 +191,9 @@ FINAL_REPORTS = $(addprefix $(BUILD)/reports/8_final_,setup.rpt hold.rpt hold_sl
 check-slack: $(FINAL).odb flow/check_slack.py
 	python3 flow/check_slack.py $(LEVEL) signoff/pending $(FINAL_REPORTS)
 
+ROUTE_LOGS ?= $(BUILD)/logs/7_route.log $(BUILD)/logs/7_eco.log
 check-route: $(FINAL).odb tools/check_route.py
-	python3 tools/check_route.py $(LEVEL) signoff/pending <(cat $(BUILD)/logs/7_route.log $(BUILD)/logs/7_eco.log) \
+	python3 tools/check_route.py $(LEVEL) signoff/pending <(cat $(ROUTE_LOGS)) \
 	  $(BUILD)/logs/8_final.log
 
 check-slack-selftest: flow/check_slack.py tests/cases/negative_slack.rpt tests/cases/pending_slack.txt

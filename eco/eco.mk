@@ -30,7 +30,7 @@ RELEASE_ROOT ?= $(BUILD_ROOT)
 ECO_MAKE = $(MAKE) FINAL_LAYOUT=eco BUILD_ROOT=$(ECO_ROOT) RELEASE_ROOT=$(BUILD_ROOT) ECO_ROOT=$(ECO_ROOT) \
   THREADS=$(ECO_THREADS)
 
-.PHONY: eco-layout
+.PHONY: eco-layout check-wiring-change check-wiring-change-selftest
 
 ifeq ($(FINAL_LAYOUT),eco)
 RELEASE_BUILD = $(RELEASE_ROOT)/$(LEVEL)
@@ -49,15 +49,54 @@ $(BUILD)/8_final.odb: $(BUILD)/release.odb $(BUILD)/eco_edits.tcl flow/eco_layou
   flow/$(LEVEL).tcl sdc/$(LEVEL).sdc $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" ECO_EDITS=$(BUILD)/eco_edits.tcl \
 	$(PNR_RUN) flow/eco_layout.tcl 2>&1 | tee $(BUILD)/logs/8_final.log; test $${PIPESTATUS[0]} -eq 0
-else
 
+# Cells and wiring against the release: no cell may change, and exactly the nets with other pins may
+# have other wires
+WIRING_CHANGE = $(BUILD)/reports/eco_wiring_change.rpt
+check-wiring-change: $(WIRING_CHANGE)
+
+$(WIRING_CHANGE): $(BUILD)/8_final.def $(RELEASE_BUILD)/8_final.def flow/eco_compare.py
+	python3 flow/eco_compare.py --before $(RELEASE_BUILD)/8_final.def --after $(BUILD)/8_final.def \
+	  --edited $(BUILD)/reports/eco_nets.txt --report $@.part
+	mv $@.part $@
+else
 # Targets of the ECO folder's make. Any other target runs there as eco-TARGET, such as
 # make eco-check-slack or make eco-flat-timing LEVEL=fw_top.
 eco-layout:
-	+$(ECO_MAKE) final gds check-route
+	+$(ECO_MAKE) final gds check-wiring-change check-route
 
 eco-%:
 	+$(ECO_MAKE) $*
 endif
+
+# SELF-TESTS
+# On the release's own files. The wiring check must pass the layout against itself, and fail on a copy
+# with one cell moved, one resized and one net's wire shifted, on an edit list that names a net whose
+# pins stayed, and without a layout.
+ECO_SELFTEST = $(BUILD_ROOT)/eco_selftest
+SELFTEST_DEF = $(BUILD_ROOT)/$(LEVEL)/8_final.def
+
+eco_case = if $(1) > $(ECO_SELFTEST)/$(2).txt 2>&1; then cat $(ECO_SELFTEST)/$(2).txt; \
+  echo "the check passed case $(2)"; exit 1; fi
+
+check-wiring-change-selftest: flow/eco_compare.py tests/cases/eco_compare_break.sed $(SELFTEST_DEF)
+	rm -rf $(ECO_SELFTEST)/wiring_*
+	mkdir -p $(ECO_SELFTEST)
+	python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(SELFTEST_DEF) --report $(ECO_SELFTEST)/wiring_same.rpt
+	sed -f tests/cases/eco_compare_break.sed $(SELFTEST_DEF) > $(ECO_SELFTEST)/wiring_broken.def
+	$(call eco_case,python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(ECO_SELFTEST)/wiring_broken.def \
+	  --report $(ECO_SELFTEST)/wiring_broken.rpt,wiring_broken)
+	grep "^FAIL  cells moved: 1$$" $(ECO_SELFTEST)/wiring_broken.rpt
+	grep "^FAIL  cells resized: 1$$" $(ECO_SELFTEST)/wiring_broken.rpt
+	grep "^FAIL  nets rerouted: 1, of which 1 with the same pins" $(ECO_SELFTEST)/wiring_broken.rpt
+	sed -n 's/^    - \([^ ]*\) .*+ USE SIGNAL$$/\1/p' $(SELFTEST_DEF) | head -n 1 > $(ECO_SELFTEST)/wiring_nets.txt
+	test -s $(ECO_SELFTEST)/wiring_nets.txt
+	$(call eco_case,python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(SELFTEST_DEF) \
+	  --edited $(ECO_SELFTEST)/wiring_nets.txt --report $(ECO_SELFTEST)/wiring_edited.rpt,wiring_edited)
+	grep "^FAIL  nets that the ECO script changed: 1, 1 unlike the DEF's" $(ECO_SELFTEST)/wiring_edited.rpt
+	$(call eco_case,python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(ECO_SELFTEST)/none.def \
+	  --report $(ECO_SELFTEST)/wiring_missing.rpt,wiring_missing)
+	grep "^FAIL  .*none.def: No such file" $(ECO_SELFTEST)/wiring_missing.txt
+	@echo "wiring change self-test: 4 passed, 0 failed"
 
 FORCE:

@@ -30,7 +30,8 @@ RELEASE_ROOT ?= $(BUILD_ROOT)
 ECO_MAKE = $(MAKE) FINAL_LAYOUT=eco BUILD_ROOT=$(ECO_ROOT) RELEASE_ROOT=$(BUILD_ROOT) ECO_ROOT=$(ECO_ROOT) \
   THREADS=$(ECO_THREADS)
 
-.PHONY: eco-layout check-wiring-change check-wiring-change-selftest
+.PHONY: eco-all eco-layout eco-views check-wiring-change check-abstract \
+  check-wiring-change-selftest check-abstract-selftest
 
 ifeq ($(FINAL_LAYOUT),eco)
 RELEASE_BUILD = $(RELEASE_ROOT)/$(LEVEL)
@@ -59,11 +60,23 @@ $(WIRING_CHANGE): $(BUILD)/8_final.def $(RELEASE_BUILD)/8_final.def flow/eco_com
 	python3 flow/eco_compare.py --before $(RELEASE_BUILD)/8_final.def --after $(BUILD)/8_final.def \
 	  --edited $(BUILD)/reports/eco_nets.txt --report $@.part
 	mv $@.part $@
+
+# The ECO slice's abstract must keep the release's pins and obstructions
+check-abstract: $(BUILD)/views/$(LEVEL).lef $(RELEASE_BUILD)/views/$(LEVEL).lef flow/lef_compare.py
+	python3 flow/lef_compare.py $(RELEASE_BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
 else
 # Targets of the ECO folder's make. Any other target runs there as eco-TARGET, such as
 # make eco-check-slack or make eco-flat-timing LEVEL=fw_top.
 eco-layout:
 	+$(ECO_MAKE) final gds check-wiring-change check-route
+
+eco-views:
+	+$(ECO_MAKE) views check-abstract LEVEL=fw_slice
+
+# Both levels in order: the slice, its views, then the top on them
+eco-all:
+	+$(ECO_MAKE) final gds check-wiring-change check-route views check-abstract LEVEL=fw_slice
+	+$(ECO_MAKE) final gds check-wiring-change check-route LEVEL=fw_top
 
 eco-%:
 	+$(ECO_MAKE) $*
@@ -72,9 +85,11 @@ endif
 # SELF-TESTS
 # On the release's own files. The wiring check must pass the layout against itself, and fail on a copy
 # with one cell moved, one resized and one net's wire shifted, on an edit list that names a net whose
-# pins stayed, and without a layout.
+# pins stayed, and without a layout. The abstract check must pass the slice's abstract against itself,
+# and fail on a copy with one pin moved, on one with an obstruction layer dropped, and without a file.
 ECO_SELFTEST = $(BUILD_ROOT)/eco_selftest
 SELFTEST_DEF = $(BUILD_ROOT)/$(LEVEL)/8_final.def
+SELFTEST_LEF = $(BUILD_ROOT)/fw_slice/views/fw_slice.lef
 
 eco_case = if $(1) > $(ECO_SELFTEST)/$(2).txt 2>&1; then cat $(ECO_SELFTEST)/$(2).txt; \
   echo "the check passed case $(2)"; exit 1; fi
@@ -98,5 +113,21 @@ check-wiring-change-selftest: flow/eco_compare.py tests/cases/eco_compare_break.
 	  --report $(ECO_SELFTEST)/wiring_missing.rpt,wiring_missing)
 	grep "^FAIL  .*none.def: No such file" $(ECO_SELFTEST)/wiring_missing.txt
 	@echo "wiring change self-test: 4 passed, 0 failed"
+
+check-abstract-selftest: flow/lef_compare.py tests/cases/abstract_pin_move.sed tests/cases/abstract_obstruction_drop.sed \
+  $(SELFTEST_LEF)
+	rm -rf $(ECO_SELFTEST)/abstract_*
+	mkdir -p $(ECO_SELFTEST)
+	python3 flow/lef_compare.py $(SELFTEST_LEF) $(SELFTEST_LEF)
+	sed -f tests/cases/abstract_pin_move.sed $(SELFTEST_LEF) > $(ECO_SELFTEST)/abstract_pin.lef
+	$(call eco_case,python3 flow/lef_compare.py $(SELFTEST_LEF) $(ECO_SELFTEST)/abstract_pin.lef,abstract_pin)
+	grep "^FAIL  pin .*: other port shapes" $(ECO_SELFTEST)/abstract_pin.txt
+	test $$(grep -c "^FAIL  pin" $(ECO_SELFTEST)/abstract_pin.txt) -eq 1
+	sed -f tests/cases/abstract_obstruction_drop.sed $(SELFTEST_LEF) > $(ECO_SELFTEST)/abstract_obstruction.lef
+	$(call eco_case,python3 flow/lef_compare.py $(SELFTEST_LEF) $(ECO_SELFTEST)/abstract_obstruction.lef,abstract_obstruction)
+	grep "^FAIL  obstructions: 5 shapes, 1 unlike the release's" $(ECO_SELFTEST)/abstract_obstruction.txt
+	$(call eco_case,python3 flow/lef_compare.py $(SELFTEST_LEF) $(ECO_SELFTEST)/none.lef,abstract_missing)
+	grep "^FAIL  .*none.lef: No such file" $(ECO_SELFTEST)/abstract_missing.txt
+	@echo "abstract check self-test: 4 passed, 0 failed"
 
 FORCE:

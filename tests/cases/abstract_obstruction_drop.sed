@@ -1,0 +1,1 @@
+/^  OBS/,/^  END$/{/^ *LAYER TopMetal1 ;/{N;d}}

@@ -26,11 +26,12 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 ECO_EDITS_fw_slice ?= eco/fw_slice.tcl
 ECO_EDITS_fw_top ?= eco/fw_top.tcl
 ECO_THREADS = 4
+ECO_IMAGE ?= doc/images/$(LEVEL)_$(ECO_NAME).png
 RELEASE_ROOT ?= $(BUILD_ROOT)
 ECO_MAKE = $(MAKE) FINAL_LAYOUT=eco BUILD_ROOT=$(ECO_ROOT) RELEASE_ROOT=$(BUILD_ROOT) ECO_ROOT=$(ECO_ROOT) \
   THREADS=$(ECO_THREADS)
 
-.PHONY: eco-all eco-layout eco-views check-wiring-change check-abstract \
+.PHONY: eco-all eco-layout eco-views eco-image check-wiring-change check-abstract changes-image \
   check-wiring-change-selftest check-abstract-selftest
 
 ifeq ($(FINAL_LAYOUT),eco)
@@ -64,6 +65,12 @@ $(WIRING_CHANGE): $(BUILD)/8_final.def $(RELEASE_BUILD)/8_final.def flow/eco_com
 # The ECO slice's abstract must keep the release's pins and obstructions
 check-abstract: $(BUILD)/views/$(LEVEL).lef $(RELEASE_BUILD)/views/$(LEVEL).lef flow/lef_compare.py
 	python3 flow/lef_compare.py $(RELEASE_BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
+
+# The used spares, the other cells on the edited nets and those nets' wires, with the macros
+changes-image: $(BUILD)/8_final.def $(WIRING_CHANGE) flow/eco_image.tcl
+	mkdir -p $(dir $(ECO_IMAGE))
+	DEF=$< NETS=$(BUILD)/reports/eco_nets.txt RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=$(ECO_IMAGE) \
+	$(IMAGE_RUN) flow/eco_image.tcl 2>&1 | tee $(BUILD)/logs/eco_image.log; test $${PIPESTATUS[0]} -eq 0
 else
 # Targets of the ECO folder's make. Any other target runs there as eco-TARGET, such as
 # make eco-check-slack or make eco-flat-timing LEVEL=fw_top.
@@ -72,6 +79,9 @@ eco-layout:
 
 eco-views:
 	+$(ECO_MAKE) views check-abstract LEVEL=fw_slice
+
+eco-image:
+	+$(ECO_MAKE) changes-image
 
 # Both levels in order: the slice, its views, then the top on them
 eco-all:

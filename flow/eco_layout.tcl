@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # dont_touch, which blocks any change of their pins, so the mark is lifted for the move and set again.
 # Clock and scan pins stay where they are, so that a spare flop keeps its clock and its chain.
 set edited [dict create]
+set moved_pins {}
 
 proc eco_connect {instance pin_name net_name} {
   set block [ord::get_db_block]
@@ -49,6 +50,7 @@ proc eco_connect {instance pin_name net_name} {
   $net setDoNotTouch 0
   $pin connect $net
   dict set ::edited $net_name 1
+  lappend ::moved_pins $pin
   foreach {object mark} $marks {
     $object setDoNotTouch $mark
   }
@@ -103,6 +105,47 @@ foreach name $edited_nets {
     odb::dbWire_destroy $wire
   }
 }
+# A held wire that runs over a moved pin, on its layer or the next one up, can leave the router no
+# way into the pin, as over six of the slice's 21 spare MUX2 outputs (run eco-flow-1). Such wires
+# are reported, so that a failed route names them.
+set report [open $build/reports/eco_crossings.rpt w]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $edited [$net getName]]} {
+    continue
+  }
+  set reach [$wire getBBox]
+  foreach pin $moved_pins {
+    set box [$pin getBBox]
+    if {[$box xMax] < [$reach xMin] || [$box xMin] > [$reach xMax] || [$box yMax] < [$reach yMin] \
+        || [$box yMin] > [$reach yMax]} {
+      continue
+    }
+    set level 1
+    foreach pin_shape [[$pin getMTerm] getMPins] {
+      foreach geometry [$pin_shape getGeometry] {
+        set level [[$geometry getTechLayer] getRoutingLevel]
+      }
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] ni [list $level [expr {$level + 1}]]} {
+        continue
+      }
+      if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin] \
+          && [$shape yMin] < [$box yMax]} {
+        puts $report [format "%s/%s lies under %s on %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+          [$net getName] [[$shape getTechLayer] getName]]
+        break
+      }
+    }
+  }
+}
+close $report
+puts [exec cat $build/reports/eco_crossings.rpt]
+
 set hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
 set held_nets {}
 foreach net [$block getNets] {

@@ -458,6 +458,58 @@ ways' selects with the band's logic. Widening the channels without fencing
 them did too, because the placer filled them with other cells (run
 ``top-route-1``).
 
+Metal-only ECO
+--------------
+
+A functional change after a release is made on the released, filled final
+layouts with the spare cells, as a metal-only ECO. Each level's edits are a
+file of ``eco_connect INSTANCE PIN NET`` calls (``eco/LEVEL.tcl``), each
+moving one pin onto a net, which is made if it does not exist.
+``flow/eco_layout.tcl`` reads the level's ``8_final.odb``, makes the edits
+and refuses clock and scan pins, supply and clock nets, and a net left with
+two drivers or loads without one. Only the edited nets lose their wires.
+Every other signal net, clock nets included, is made special while the
+router runs, so that its wiring counts as fixed metal, and the mark is
+cleared before anything is written. Left free, the router moved untouched
+wires as soon as an edit was large (run ``eco-flow-1``). The script then
+checks the wiring, extracts and times each corner as the final stage does,
+and writes the final stage's files and reports to ``build/eco1/LEVEL``.
+
+=========================== ===================================================
+Target                      Work
+=========================== ===================================================
+``eco-layout``              The level's ECO layout and GDS, the wiring check
+                            against the release and ``check-route``
+``eco-views``               The ECO slice's abstract and Liberty views, and
+                            the abstract against the release's
+``eco-all``                 The slice, its views, then the top on them
+``eco-image``               The edited nets and used spares, framed, with the
+                            macros (``doc/images/LEVEL_eco1.png``)
+``eco-TARGET``              Any other target on the ECO layouts, such as
+                            ``eco-check-slack`` or ``eco-flat-timing``
+=========================== ===================================================
+
+These run a make with ``FINAL_LAYOUT=eco`` and the ECO folder as
+``BUILD_ROOT``, in which the final layout comes from the ECO rule instead of
+the final stage, so every check reads the ECO layouts and the top reads the
+ECO slice's views. ``ECO_EDITS_fw_slice`` and ``ECO_EDITS_fw_top`` name
+other edit files. ECO runs take 4 threads. The release's own make is
+unchanged: both levels built from synthesis give the release 1.1
+``8_final.def`` and ``.v`` byte for byte.
+
+- The wiring check (``flow/eco_compare.py``) compares the two DEF files. It
+  fails on any cell added, removed, moved or resized, on a change of the
+  supply wiring, and unless the nets whose wiring changed are exactly those
+  whose pins changed, which must be the nets that the script edited.
+- The abstract check (``flow/lef_compare.py``) fails unless the ECO slice's
+  abstract keeps the release's outline, pins and obstructions. Antenna
+  figures can follow an edited net and are listed only.
+- A spare whose pin lies under a held wire can't be reached. The script
+  lists such wires in ``reports/eco_crossings.rpt`` before it routes, and
+  the router then stops with the pin named. Six of the slice's 21 spare
+  MUX2 outputs are covered so (run ``eco-flow-1``).
+- ``reports/eco_spares.rpt`` gives each region's spares used and left.
+
 Continuous integration
 ----------------------
 

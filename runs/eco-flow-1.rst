@@ -7,7 +7,7 @@ our own, since the release 1.2 edits were not yet written. Neither edit is
 meant to work logically. They exercise a spare gate wired onto two live
 nets, a new net from its output to a moved load pin, an input moved onto a
 tie net, and a load moved from one existing net to another. All runs used 4
-threads, on the flow of this commit's parent series.
+threads, on the scripts of commit ``07e3cb2``.
 
 Test edits
 ----------

@@ -22,7 +22,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 # The edit files are written by eco/find_edits.py from the release 1.1 final netlists, and this check
 # writes them again and compares, so that an edit file never drifts from the netlist that it edits.
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_EDITS = eco/$(LEVEL).tcl
+ECO_EDITS = $(ECO_EDITS_$(LEVEL))
 ECO_BUILD = $(ECO_ROOT)/$(LEVEL)
 
 .PHONY: eco-edits-check
@@ -33,20 +33,140 @@ eco-edits-check: $(BUILD)/8_final.v $(BUILD)/8_final.def eco/find_edits.py $(ECO
 	  --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/edits.tcl --table $(ECO_BUILD)/edits.csv
 	diff $(ECO_EDITS) $(ECO_BUILD)/edits.tcl
 
-# SPARES USED AND LEFT
-# On the ECO'd layout each region's unused spares are counted against the floorplan's 1% bar, and the
-# used spares must be exactly those that the edits name. The self-test runs the check on the release
-# 1.1 layout, where every named spare is still unused, and must see it fail.
-.PHONY: eco-spares eco-spares-selftest
+# METAL-ONLY CHANGE OF THE RELEASED LAYOUTS
+# Each level's edits (eco_connect calls, eco/LEVEL.tcl) are made on the released final layout. The make
+# below takes the ECO folder as its build root, so that the final layout rule and every check read the
+# ECO layouts, and the top reads the ECO slice's views. The edit files are named for each level, since
+# the top's make remakes the slice's views with the same variables.
+ECO_EDITS_fw_slice ?= eco/fw_slice.tcl
+ECO_EDITS_fw_top ?= eco/fw_top.tcl
+ECO_THREADS = 4
+ECO_IMAGE ?= doc/images/$(LEVEL)_$(ECO_NAME).png
+RELEASE_ROOT ?= $(BUILD_ROOT)
+ECO_MAKE = $(MAKE) FINAL_LAYOUT=eco BUILD_ROOT=$(ECO_ROOT) RELEASE_ROOT=$(BUILD_ROOT) ECO_ROOT=$(ECO_ROOT) \
+  THREADS=$(ECO_THREADS)
 
-eco-spares: $(ECO_BUILD)/8_final.odb flow/eco_spares.tcl $(ECO_EDITS) | $(ECO_BUILD)/logs
-	ODB=$< ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_spares.log; \
+.PHONY: eco-all eco-layout eco-views eco-image check-wiring-change check-abstract changes-image check-spares \
+  check-wiring-change-selftest check-abstract-selftest
+
+ifeq ($(FINAL_LAYOUT),eco)
+RELEASE_BUILD = $(RELEASE_ROOT)/$(LEVEL)
+ROUTE_LOGS = $(BUILD)/logs/8_final.log
+
+# A copy of the edit file, replaced only when the file given differs, so that a change of file
+# remakes the layout too
+$(BUILD)/eco_edits.tcl: $(ECO_EDITS_$(LEVEL)) FORCE | $(BUILD)/logs
+	cmp -s $< $@ || cp $< $@
+
+$(BUILD)/release.odb: $(RELEASE_BUILD)/8_final.odb | $(BUILD)/logs
+	cp $< $@
+
+$(BUILD)/8_final.odb: $(BUILD)/release.odb $(BUILD)/eco_edits.tcl flow/eco_layout.tcl flow/corners.tcl \
+  flow/corner_repair.tcl flow/extract.tcl flow/read_lefs.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl \
+  flow/$(LEVEL).tcl sdc/$(LEVEL).sdc $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) | $(BUILD)/logs
+	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" ECO_EDITS=$(BUILD)/eco_edits.tcl \
+	$(PNR_RUN) flow/eco_layout.tcl 2>&1 | tee $(BUILD)/logs/8_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# Cells and wiring against the release: no cell may change, and exactly the nets with other pins may
+# have other wires
+WIRING_CHANGE = $(BUILD)/reports/eco_wiring_change.rpt
+check-wiring-change: $(WIRING_CHANGE)
+
+$(WIRING_CHANGE): $(BUILD)/8_final.def $(RELEASE_BUILD)/8_final.def flow/eco_compare.py
+	python3 flow/eco_compare.py --before $(RELEASE_BUILD)/8_final.def --after $(BUILD)/8_final.def \
+	  --edited $(BUILD)/reports/eco_nets.txt --report $@.part
+	mv $@.part $@
+
+# The ECO slice's abstract must keep the release's pins and obstructions
+check-abstract: $(BUILD)/views/$(LEVEL).lef $(RELEASE_BUILD)/views/$(LEVEL).lef flow/lef_compare.py
+	python3 flow/lef_compare.py $(RELEASE_BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
+
+# The used spares, the other cells on the edited nets and those nets' wires, with the macros
+changes-image: $(BUILD)/8_final.def $(WIRING_CHANGE) flow/eco_image.tcl
+	mkdir -p $(dir $(ECO_IMAGE))
+	DEF=$< NETS=$(BUILD)/reports/eco_nets.txt RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=$(ECO_IMAGE) \
+	$(IMAGE_RUN) flow/eco_image.tcl 2>&1 | tee $(BUILD)/logs/eco_image.log; test $${PIPESTATUS[0]} -eq 0
+# Each region's spares used and left, and the used spares against those that the edits name
+check-spares: $(BUILD)/8_final.odb flow/eco_spares.tcl $(BUILD)/eco_edits.tcl | $(BUILD)/logs
+	ODB=$< ECO_EDITS=$(BUILD)/eco_edits.tcl $(PNR_RUN) flow/eco_spares.tcl 2>&1 | tee $(BUILD)/logs/check_spares.log; \
 	test $${PIPESTATUS[0]} -eq 0
+else
+# Targets of the ECO folder's make. Any other target runs there as eco-TARGET, such as
+# make eco-check-slack or make eco-flat-timing LEVEL=fw_top.
+eco-layout:
+	+$(ECO_MAKE) final gds check-wiring-change check-route
 
-eco-spares-selftest: $(BUILD)/8_final.odb flow/eco_spares.tcl $(ECO_EDITS) | $(ECO_BUILD)/logs
-	if ODB=$< ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_BUILD)/logs/eco_spares_selftest.log 2>&1; then \
+eco-views:
+	+$(ECO_MAKE) views check-abstract LEVEL=fw_slice
+
+eco-image:
+	+$(ECO_MAKE) changes-image
+
+# Both levels in order: the slice, its views, then the top on them
+eco-all:
+	+$(ECO_MAKE) final gds check-wiring-change check-route views check-abstract LEVEL=fw_slice
+	+$(ECO_MAKE) final gds check-wiring-change check-route LEVEL=fw_top
+
+eco-%:
+	+$(ECO_MAKE) $*
+endif
+
+# SELF-TESTS
+# On the release's own files. The wiring check must pass the layout against itself, and fail on a copy
+# with one cell moved, one resized and one net's wire shifted, on an edit list that names a net whose
+# pins stayed, and without a layout. The abstract check must pass the slice's abstract against itself,
+# and fail on a copy with one pin moved, on one with an obstruction layer dropped, and without a file.
+ECO_SELFTEST = $(BUILD_ROOT)/eco_selftest
+SELFTEST_DEF = $(BUILD_ROOT)/$(LEVEL)/8_final.def
+SELFTEST_LEF = $(BUILD_ROOT)/fw_slice/views/fw_slice.lef
+
+eco_case = if $(1) > $(ECO_SELFTEST)/$(2).txt 2>&1; then cat $(ECO_SELFTEST)/$(2).txt; \
+  echo "the check passed case $(2)"; exit 1; fi
+
+check-wiring-change-selftest: flow/eco_compare.py tests/cases/eco_compare_break.sed $(SELFTEST_DEF)
+	rm -rf $(ECO_SELFTEST)/wiring_*
+	mkdir -p $(ECO_SELFTEST)
+	python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(SELFTEST_DEF) --report $(ECO_SELFTEST)/wiring_same.rpt
+	sed -f tests/cases/eco_compare_break.sed $(SELFTEST_DEF) > $(ECO_SELFTEST)/wiring_broken.def
+	$(call eco_case,python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(ECO_SELFTEST)/wiring_broken.def \
+	  --report $(ECO_SELFTEST)/wiring_broken.rpt,wiring_broken)
+	grep "^FAIL  cells moved: 1$$" $(ECO_SELFTEST)/wiring_broken.rpt
+	grep "^FAIL  cells resized: 1$$" $(ECO_SELFTEST)/wiring_broken.rpt
+	grep "^FAIL  nets rerouted: 1, of which 1 with the same pins" $(ECO_SELFTEST)/wiring_broken.rpt
+	sed -n 's/^    - \([^ ]*\) .*+ USE SIGNAL$$/\1/p' $(SELFTEST_DEF) | head -n 1 > $(ECO_SELFTEST)/wiring_nets.txt
+	test -s $(ECO_SELFTEST)/wiring_nets.txt
+	$(call eco_case,python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(SELFTEST_DEF) \
+	  --edited $(ECO_SELFTEST)/wiring_nets.txt --report $(ECO_SELFTEST)/wiring_edited.rpt,wiring_edited)
+	grep "^FAIL  nets that the ECO script changed: 1, 1 unlike the DEF's" $(ECO_SELFTEST)/wiring_edited.rpt
+	$(call eco_case,python3 flow/eco_compare.py --before $(SELFTEST_DEF) --after $(ECO_SELFTEST)/none.def \
+	  --report $(ECO_SELFTEST)/wiring_missing.rpt,wiring_missing)
+	grep "^FAIL  .*none.def: No such file" $(ECO_SELFTEST)/wiring_missing.txt
+	@echo "wiring change self-test: 4 passed, 0 failed"
+
+check-abstract-selftest: flow/lef_compare.py tests/cases/abstract_pin_move.sed tests/cases/abstract_obstruction_drop.sed \
+  $(SELFTEST_LEF)
+	rm -rf $(ECO_SELFTEST)/abstract_*
+	mkdir -p $(ECO_SELFTEST)
+	python3 flow/lef_compare.py $(SELFTEST_LEF) $(SELFTEST_LEF)
+	sed -f tests/cases/abstract_pin_move.sed $(SELFTEST_LEF) > $(ECO_SELFTEST)/abstract_pin.lef
+	$(call eco_case,python3 flow/lef_compare.py $(SELFTEST_LEF) $(ECO_SELFTEST)/abstract_pin.lef,abstract_pin)
+	grep "^FAIL  pin .*: other port shapes" $(ECO_SELFTEST)/abstract_pin.txt
+	test $$(grep -c "^FAIL  pin" $(ECO_SELFTEST)/abstract_pin.txt) -eq 1
+	sed -f tests/cases/abstract_obstruction_drop.sed $(SELFTEST_LEF) > $(ECO_SELFTEST)/abstract_obstruction.lef
+	$(call eco_case,python3 flow/lef_compare.py $(SELFTEST_LEF) $(ECO_SELFTEST)/abstract_obstruction.lef,abstract_obstruction)
+	grep "^FAIL  obstructions: 5 shapes, 1 unlike the release's" $(ECO_SELFTEST)/abstract_obstruction.txt
+	$(call eco_case,python3 flow/lef_compare.py $(SELFTEST_LEF) $(ECO_SELFTEST)/none.lef,abstract_missing)
+	grep "^FAIL  .*none.lef: No such file" $(ECO_SELFTEST)/abstract_missing.txt
+	@echo "abstract check self-test: 4 passed, 0 failed"
+
+FORCE:
+
+# The spare check on the release's own layout, where every spare that the edits name is unused, must fail
+.PHONY: check-spares-selftest
+check-spares-selftest: $(BUILD)/8_final.odb flow/eco_spares.tcl $(ECO_EDITS) | $(ECO_SELFTEST)
+	if ODB=$< ECO_EDITS=$(ECO_EDITS) $(PNR_RUN) flow/eco_spares.tcl > $(ECO_SELFTEST)/spares_$(LEVEL).txt 2>&1; then \
 	  echo "the spare check passed a layout without the edits"; exit 1; fi
-	grep "^FAIL  every spare that the edits name is used" $(ECO_BUILD)/logs/eco_spares_selftest.log
+	grep "^FAIL  every spare that the edits name is used" $(ECO_SELFTEST)/spares_$(LEVEL).txt
 
-$(ECO_BUILD)/logs:
+$(ECO_SELFTEST):
 	mkdir -p $@

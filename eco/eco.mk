@@ -5,7 +5,7 @@ ECO_NAME = eco1
 ECO_ROOT = $(BUILD_ROOT)/$(ECO_NAME)
 ECO_SRC = $(ECO_ROOT)/src
 ECO_PATCHES = eco/timeout.patch eco/config.patch
-ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.m model/*.rst)
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.m)
 
 .PHONY: eco-src
 

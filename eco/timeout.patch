@@ -1,29 +1,3 @@
-diff --git a/model/findings.rst b/model/findings.rst
-index b7ba5dc..04bc77e 100644
---- a/model/findings.rst
-+++ b/model/findings.rst
-@@ -105,6 +105,21 @@ per tick. To stay inside five minutes it leaves out:
- - reply headers on keys 1 and 2, and config writes other than "policed
-   with one token" and "free".
- 
-+The three flow states stand for the block's two timeout groups and
-+``CLOSED``. In release 1.2 ``new`` stands for ``SYN_SENT``, ``SYN_RCVD``
-+and ``UDP_NEW``, which take the short timeout, and ``open`` for
-+``ESTABLISHED``, ``FIN_I``, ``FIN_R`` and ``UDP_OPEN``, which take the long
-+one. A reply header is the one that moves a flow from the short group into
-+the long one: the responder's datagram of a UDP flow, and the initiator's
-+ACK that completes a TCP handshake. The responder's SYN-ACK keeps a TCP
-+flow in the short group and only refreshes its last-seen time, as an open
-+header does when it hits a new entry. In release 1.1 ``SYN_RCVD`` took the
-+long timeout, so it was an ``open`` state and the SYN-ACK was the reply.
-+The mapping holds for both releases, and the model is the same for release
-+1.2. The operation model has all eight states and lets any tracked flow
-+time out at any moment, so it does not depend on which timeout a state
-+takes.
-+
- Results
- -------
- 
 diff --git a/rtl/fw_stash.sv b/rtl/fw_stash.sv
 index 774fecc..3836587 100644
 --- a/rtl/fw_stash.sv

@@ -11,7 +11,7 @@ FLAT_SLICE ?= $(BUILD_ROOT)/fw_slice/8_final
 FLAT_TOP_NETLIST ?= $(FLAT_TOP).v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE).v
 FLAT_SDC ?= sdc/fw_top.sdc
-FLAT_BUDGETS ?= signoff/fw_slice.toml
+FLAT_BUDGETS ?= signoff/fw_slice.common.toml
 FLAT_CORNER_NAMES ?= signoff/fw_top.limits.toml
 FLAT_PENDING ?= signoff/pending
 FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
@@ -37,14 +37,16 @@ flat_mode = $(word 2,$(subst _, ,$(1)))
 
 # PARASITICS
 # The flow's own corner files, or with FLAT_SIGNOFF set to the sign-off runs' folder, the files that
-# sign-off extracted for each level and corner
+# sign-off extracted for each level and corner. SIGNOFF_SUFFIX names the runs of another release's
+# configurations (_eco1).
 FLAT_SIGNOFF ?=
+SIGNOFF_SUFFIX ?=
 FLAT_CORNER_slow = slow_1p08V_125C
 FLAT_CORNER_fast = fast_1p32V_m40C
 ifeq ($(FLAT_SIGNOFF),)
 flat_spef = $(if $(filter fw_top,$(1)),$(FLAT_TOP),$(FLAT_SLICE))_$(2).spef
 else
-flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(FLAT_CORNER_$(2)).spef
+flat_spef = $(FLAT_SIGNOFF)/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(FLAT_CORNER_$(2)).spef
 endif
 
 # Environment of one session, for the session named by $*

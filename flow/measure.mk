@@ -54,7 +54,7 @@ ir-standin: flow/measure_ir.tcl | $(MEASURE)/ir
 	SUPPLY_VOLTS=$(SUPPLY_VOLTS) $(PNR_RUN) flow/measure_ir.tcl 2>&1 | tee $(MEASURE)/ir/standin.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-IR_FOLDERS_signoff = $(SIGNOFF_OUT)/fw_slice $(SIGNOFF_OUT)/fw_top
+IR_FOLDERS_signoff = $(SIGNOFF_OUT)/fw_slice$(SIGNOFF_SUFFIX) $(SIGNOFF_OUT)/fw_top$(SIGNOFF_SUFFIX)
 IR_FOLDERS_router = $(BUILD_ROOT)/measure/fw_slice/ir $(BUILD_ROOT)/measure/fw_top/ir
 ir_split = python3 flow/measure_ir_split.py --source $(1) --slice $(word 1,$(2)) --top $(word 2,$(2)) \
   --slice-limits signoff/fw_slice.limits.toml --top-limits signoff/fw_top.limits.toml \

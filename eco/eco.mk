@@ -17,3 +17,31 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	ls $(ECO_PATCHES) > $@
+
+# LOGICAL ECO
+# The level's edits, made only of eco_connect calls, applied to its release 1.1 final netlist. The
+# report lists each edit, the nets whose pins changed and the spares touched.
+ECO_DIR = $(ECO_ROOT)/$(LEVEL)
+ECO_EDITS ?= eco/$(LEVEL).tcl
+ECO_NETLIST_INPUTS = $(BUILD)/8_final.v $(ECO_EDITS) $(ECO_DIR)/edits.txt eco/netlist.tcl flow/read_lefs.tcl \
+  $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW)
+
+.PHONY: eco-netlist eco-force
+
+eco-netlist: $(ECO_DIR)/eco_netlist.v
+
+# The name of the edit file, rewritten only when it changes, so that another file remakes the netlist
+$(ECO_DIR)/edits.txt: eco-force
+	mkdir -p $(@D)
+	echo "$(ECO_EDITS)" | cmp -s - $@ || echo "$(ECO_EDITS)" > $@
+
+$(ECO_DIR)/eco_netlist.v $(ECO_DIR)/eco_netlist.odb $(ECO_DIR)/eco_netlist.rpt &: $(ECO_NETLIST_INPUTS)
+	mkdir -p $(ECO_DIR)/logs
+	NETLIST=$< ECO_EDITS=$(ECO_EDITS) ECO_OUT=$(ECO_DIR)/eco_netlist \
+	$(PNR_RUN) eco/netlist.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_netlist.log; test $${PIPESTATUS[0]} -eq 0
+
+# The same edits with one input of the first used spare gate moved, for the equivalence self-test
+$(ECO_DIR)/eco_moved.v $(ECO_DIR)/eco_moved.odb $(ECO_DIR)/eco_moved.rpt &: $(ECO_NETLIST_INPUTS)
+	mkdir -p $(ECO_DIR)/logs
+	NETLIST=$< ECO_EDITS=$(ECO_EDITS) ECO_OUT=$(ECO_DIR)/eco_moved MOVE_SPARE_INPUT=1 \
+	$(PNR_RUN) eco/netlist.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_moved.log; test $${PIPESTATUS[0]} -eq 0

@@ -26,6 +26,13 @@ ECO_EDITS ?= eco/$(LEVEL).tcl
 ECO_NETLIST_INPUTS = $(BUILD)/8_final.v $(ECO_EDITS) $(ECO_DIR)/edits.txt eco/netlist.tcl flow/read_lefs.tcl \
   $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW)
 
+# The patched copy's RTL goes through the flow's own rules in sub-makes that take the ECO folder for
+# their build folder. The rules below would stand beside the flow's there, so they are left out.
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" ECO_INNER=1
+
+ifndef ECO_INNER
+
 .PHONY: eco-netlist eco-force
 
 eco-netlist: $(ECO_DIR)/eco_netlist.v
@@ -45,3 +52,14 @@ $(ECO_DIR)/eco_moved.v $(ECO_DIR)/eco_moved.odb $(ECO_DIR)/eco_moved.rpt &: $(EC
 	mkdir -p $(ECO_DIR)/logs
 	NETLIST=$< ECO_EDITS=$(ECO_EDITS) ECO_OUT=$(ECO_DIR)/eco_moved MOVE_SPARE_INPUT=1 \
 	$(PNR_RUN) eco/netlist.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_moved.log; test $${PIPESTATUS[0]} -eq 0
+
+# RESYNTHESIS
+# The flow's synthesis script and settings on the patched RTL, for sign-off's synthesized netlist
+.PHONY: eco-synth
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(BLOCK_LEFS)
+	$(ECO_MAKE) synth
+
+endif

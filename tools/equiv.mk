@@ -109,13 +109,13 @@ log_file: logs/$(1).log
 endef
 
 # The shell writes the job files, so that they can be written into a folder made in the same recipe
-export EQUIV_JOB_replace = $(call equiv_job,replace,netlist/$(EQUIV_STAGE)_equiv.v,replace)
-export EQUIV_JOB_paired = $(call equiv_job,paired,netlist/$(EQUIV_STAGE)_equiv.v,paired)
-export EQUIV_JOB_paired_rule = $(call equiv_job,paired_rule,netlist/$(EQUIV_STAGE)_paired.v,paired_rule)
-export EQUIV_JOB_mutant_replace = $(call equiv_job,mutant_replace,mutant/$(EQUIV_STAGE)_equiv.v,replace)
-export EQUIV_JOB_mutant_paired = $(call equiv_job,mutant_paired,mutant/$(EQUIV_STAGE)_equiv.v,paired)
-export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,mutant_paired_rule,mutant/$(EQUIV_STAGE)_paired.v,paired_rule)
-export EQUIV_JOB_mutant_port_paired_rule = $(call equiv_job,mutant_port_paired_rule,mutant/$(EQUIV_STAGE)_port_paired.v,paired_rule)
+export EQUIV_JOB_replace = $(call equiv_job,$(EQUIV_NAME)replace,netlist/$(EQUIV_STAGE)_equiv.v,replace)
+export EQUIV_JOB_paired = $(call equiv_job,$(EQUIV_NAME)paired,netlist/$(EQUIV_STAGE)_equiv.v,paired)
+export EQUIV_JOB_paired_rule = $(call equiv_job,$(EQUIV_NAME)paired_rule,netlist/$(EQUIV_STAGE)_paired.v,paired_rule)
+export EQUIV_JOB_mutant_replace = $(call equiv_job,$(EQUIV_NAME)mutant_replace,mutant/$(EQUIV_STAGE)_equiv.v,replace)
+export EQUIV_JOB_mutant_paired = $(call equiv_job,$(EQUIV_NAME)mutant_paired,mutant/$(EQUIV_STAGE)_equiv.v,paired)
+export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,$(EQUIV_NAME)mutant_paired_rule,mutant/$(EQUIV_STAGE)_paired.v,paired_rule)
+export EQUIV_JOB_mutant_port_paired_rule = $(call equiv_job,$(EQUIV_NAME)mutant_port_paired_rule,mutant/$(EQUIV_STAGE)_port_paired.v,paired_rule)
 
 # COPY AGAINST THE NETLIST
 # The polarity copy is checked both ways in mode replace with every input free, so each power-up of
@@ -138,11 +138,11 @@ report_json: logs/$(1).json
 log_file: logs/$(1).log
 endef
 
-export EQUIV_JOB_copy = $(call equiv_copy_job,copy,netlist/$(EQUIV_STAGE)_equiv.v,netlist/$(EQUIV_STAGE)_paired.v)
-export EQUIV_JOB_copy_back = $(call equiv_copy_job,copy_back,netlist/$(EQUIV_STAGE)_paired.v,netlist/$(EQUIV_STAGE)_equiv.v)
-export EQUIV_JOB_mutant_copy = $(call equiv_copy_job,mutant_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_paired.v)
-export EQUIV_JOB_mutant_copy_back = $(call equiv_copy_job,mutant_copy_back,mutant/$(EQUIV_STAGE)_paired.v,netlist/$(EQUIV_STAGE)_equiv.v)
-export EQUIV_JOB_mutant_port_copy = $(call equiv_copy_job,mutant_port_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_port_paired.v)
+export EQUIV_JOB_copy = $(call equiv_copy_job,$(EQUIV_NAME)copy,netlist/$(EQUIV_STAGE)_equiv.v,netlist/$(EQUIV_STAGE)_paired.v)
+export EQUIV_JOB_copy_back = $(call equiv_copy_job,$(EQUIV_NAME)copy_back,netlist/$(EQUIV_STAGE)_paired.v,netlist/$(EQUIV_STAGE)_equiv.v)
+export EQUIV_JOB_mutant_copy = $(call equiv_copy_job,$(EQUIV_NAME)mutant_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_paired.v)
+export EQUIV_JOB_mutant_copy_back = $(call equiv_copy_job,$(EQUIV_NAME)mutant_copy_back,mutant/$(EQUIV_STAGE)_paired.v,netlist/$(EQUIV_STAGE)_equiv.v)
+export EQUIV_JOB_mutant_port_copy = $(call equiv_copy_job,$(EQUIV_NAME)mutant_port_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_port_paired.v)
 
 # Jobs that read the polarity copy
 EQUIV_COPY_JOBS = copy copy_back paired_rule
@@ -151,10 +151,15 @@ EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/hints/ladder.txt $(EQUIV
   $(if $(filter $(EQUIV_COPY_JOBS),$(EQUIV_JOBS)),$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_paired.v)
 
 # CHECK
+# Another stage checked in the same folder can give its job files and logs a prefix of their own, and
+# a broken netlist can expect the checker to find the difference (exit 1)
+EQUIV_NAME ?=
+EQUIV_EXPECT ?= 0
+
 equiv: $(EQUIV_INPUTS)
-	$(foreach job,$(EQUIV_JOBS),printf '%s\n' "$$EQUIV_JOB_$(job)" > $(EQUIV_DIR)/$(job).yaml;)
+	$(foreach job,$(EQUIV_JOBS),printf '%s\n' "$$EQUIV_JOB_$(job)" > $(EQUIV_DIR)/$(EQUIV_NAME)$(job).yaml;)
 	status=0; \
-	$(foreach job,$(EQUIV_JOBS),$(EQUIV_RUN) $(job) 0 || status=1;) \
+	$(foreach job,$(EQUIV_JOBS),$(EQUIV_RUN) $(EQUIV_NAME)$(job) $(EQUIV_EXPECT) || status=1;) \
 	exit $$status
 
 # SELF-TEST
@@ -167,9 +172,9 @@ equiv-selftest: $(EQUIV_INPUTS)
 	$(if $(EQUIV_PORT_MUTANT_JOBS),tools/equiv_mutate_port.sh $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_equiv.v)
 	$(if $(EQUIV_PORT_MUTANT_JOBS),python3 tools/equiv_polarity.py $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_equiv.v \
 	  $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/mutant/$(EQUIV_STAGE)_port_paired.v)
-	$(foreach job,$(EQUIV_JOBS) $(EQUIV_PORT_MUTANT_JOBS),printf '%s\n' "$$EQUIV_JOB_mutant_$(job)" > $(EQUIV_DIR)/mutant_$(job).yaml;)
+	$(foreach job,$(EQUIV_JOBS) $(EQUIV_PORT_MUTANT_JOBS),printf '%s\n' "$$EQUIV_JOB_mutant_$(job)" > $(EQUIV_DIR)/$(EQUIV_NAME)mutant_$(job).yaml;)
 	status=0; \
-	$(foreach job,$(EQUIV_JOBS) $(EQUIV_PORT_MUTANT_JOBS),$(EQUIV_RUN) mutant_$(job) 1 || status=1;) \
+	$(foreach job,$(EQUIV_JOBS) $(EQUIV_PORT_MUTANT_JOBS),$(EQUIV_RUN) $(EQUIV_NAME)mutant_$(job) 1 || status=1;) \
 	exit $$status
 
 # PAIRED JOB BEFORE SCAN

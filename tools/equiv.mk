@@ -112,9 +112,11 @@ endef
 export EQUIV_JOB_replace = $(call equiv_job,$(EQUIV_NAME)replace,netlist/$(EQUIV_STAGE)_equiv.v,replace)
 export EQUIV_JOB_paired = $(call equiv_job,$(EQUIV_NAME)paired,netlist/$(EQUIV_STAGE)_equiv.v,paired)
 export EQUIV_JOB_paired_rule = $(call equiv_job,$(EQUIV_NAME)paired_rule,netlist/$(EQUIV_STAGE)_paired.v,paired_rule)
+export EQUIV_JOB_paired_polarity = $(call equiv_job,$(EQUIV_NAME)paired_polarity,netlist/$(EQUIV_STAGE)_paired.v,paired)
 export EQUIV_JOB_mutant_replace = $(call equiv_job,$(EQUIV_NAME)mutant_replace,mutant/$(EQUIV_STAGE)_equiv.v,replace)
 export EQUIV_JOB_mutant_paired = $(call equiv_job,$(EQUIV_NAME)mutant_paired,mutant/$(EQUIV_STAGE)_equiv.v,paired)
 export EQUIV_JOB_mutant_paired_rule = $(call equiv_job,$(EQUIV_NAME)mutant_paired_rule,mutant/$(EQUIV_STAGE)_paired.v,paired_rule)
+export EQUIV_JOB_mutant_paired_polarity = $(call equiv_job,$(EQUIV_NAME)mutant_paired_polarity,mutant/$(EQUIV_STAGE)_paired.v,paired)
 export EQUIV_JOB_mutant_port_paired_rule = $(call equiv_job,$(EQUIV_NAME)mutant_port_paired_rule,mutant/$(EQUIV_STAGE)_port_paired.v,paired_rule)
 
 # COPY AGAINST THE NETLIST
@@ -145,21 +147,22 @@ export EQUIV_JOB_mutant_copy_back = $(call equiv_copy_job,$(EQUIV_NAME)mutant_co
 export EQUIV_JOB_mutant_port_copy = $(call equiv_copy_job,$(EQUIV_NAME)mutant_port_copy,netlist/$(EQUIV_STAGE)_equiv.v,mutant/$(EQUIV_STAGE)_port_paired.v)
 
 # Jobs that read the polarity copy
-EQUIV_COPY_JOBS = copy copy_back paired_rule
+EQUIV_COPY_JOBS = copy copy_back paired_rule paired_polarity
 
 EQUIV_INPUTS = $(EQUIV_DIR)/ref/$(LEVEL).v $(EQUIV_DIR)/hints/ladder.txt $(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_equiv.v \
   $(if $(filter $(EQUIV_COPY_JOBS),$(EQUIV_JOBS)),$(EQUIV_DIR)/netlist/$(EQUIV_STAGE)_paired.v)
 
 # CHECK
-# Another stage checked in the same folder can give its job files and logs a prefix of their own, and
-# a broken netlist can expect the checker to find the difference (exit 1)
+# Another stage checked in the same folder can give its job files and logs a prefix of their own. A
+# netlist broken on purpose takes EQUIV_EXPECT=fault and the broken cell's name in EQUIV_SUSPECT.
 EQUIV_NAME ?=
 EQUIV_EXPECT ?= 0
+EQUIV_SUSPECT ?=
 
 equiv: $(EQUIV_INPUTS)
 	$(foreach job,$(EQUIV_JOBS),printf '%s\n' "$$EQUIV_JOB_$(job)" > $(EQUIV_DIR)/$(EQUIV_NAME)$(job).yaml;)
 	status=0; \
-	$(foreach job,$(EQUIV_JOBS),$(EQUIV_RUN) $(EQUIV_NAME)$(job) $(EQUIV_EXPECT) || status=1;) \
+	$(foreach job,$(EQUIV_JOBS),$(EQUIV_RUN) $(EQUIV_NAME)$(job) $(EQUIV_EXPECT) $(EQUIV_SUSPECT) || status=1;) \
 	exit $$status
 
 # SELF-TEST

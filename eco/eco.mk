@@ -62,4 +62,32 @@ eco-synth: $(ECO_DIR)/1_synth.v
 $(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(BLOCK_LEFS)
 	$(ECO_MAKE) synth
 
+# EQUIVALENCE
+# The level's jobs on an ECO netlist against the patched RTL, with the reference, stages and hints made
+# from the patched copy in build/eco1/LEVEL/equiv. The sub-make is told never to remake the database
+# that it checks, since the flow's rules there would lay out the patched RTL afresh. At the top the
+# paired job runs on the polarity copy without the control rule, which takes the scan chains' readers
+# for hazards, as the slice's paired job does.
+ECO_EQUIV_JOBS_fw_slice = replace paired
+ECO_EQUIV_JOBS_fw_top = replace copy copy_back paired_polarity
+ECO_CHECK_JOBS_fw_slice = replace paired
+ECO_CHECK_JOBS_fw_top = replace paired_polarity
+
+.PHONY: eco-equiv eco-equiv-final eco-equiv-selftest
+
+eco-equiv: $(ECO_DIR)/eco_netlist.odb $(ECO_DIR)/1_synth.v
+	$(ECO_MAKE) -o $< equiv EQUIV_STAGE=eco_netlist EQUIV_NAME=eco_netlist_ EQUIV_JOBS="$(ECO_EQUIV_JOBS_$(LEVEL))"
+
+# The ECO'd layout, which the physical ECO writes
+eco-equiv-final: $(ECO_DIR)/1_synth.v
+	test -f $(ECO_DIR)/8_final.odb || { echo "no ECO'd layout in $(ECO_DIR)"; exit 1; }
+	$(ECO_MAKE) -o $(ECO_DIR)/8_final.odb equiv EQUIV_STAGE=8_final EQUIV_JOBS="$(ECO_EQUIV_JOBS_$(LEVEL))"
+
+# One input of the first used spare gate moved to the other tie, which each checking job must find
+eco-equiv-selftest: $(ECO_DIR)/eco_moved.odb $(ECO_DIR)/1_synth.v
+	spare=$$(sed -n 's|^moved for the self-test: \([^/]*\)/.*|\1|p' $(ECO_DIR)/logs/eco_moved.log); \
+	test -n "$$spare" || { echo "no moved spare in $(ECO_DIR)/logs/eco_moved.log"; exit 1; }; \
+	$(ECO_MAKE) -o $< equiv EQUIV_STAGE=eco_moved EQUIV_NAME=eco_moved_ EQUIV_JOBS="$(ECO_CHECK_JOBS_$(LEVEL))" \
+	  EQUIV_EXPECT=fault EQUIV_SUSPECT=$$spare
+
 endif

@@ -155,23 +155,28 @@ foreach name [lsort [dict keys $eco_nets]] {
 }
 
 # REPORT
-# The edits, the nets whose pins changed, and the spares that the edits touched, by region
+# The edits, the nets whose pins changed, and the spares that the edits touched, by region. Names are
+# given as the netlist writes them, without the escapes of the database.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
 set report [open $out.rpt w]
 puts $report "edits: $edits"
 puts $report "eco_connect calls: [llength $eco_log]"
 foreach entry $eco_log {
   lassign $entry instance master pin old new created
-  puts $report [format "  %-40s %-18s %-6s %s -> %s%s" $instance $master $pin $old $new \
+  puts $report [format "  %-40s %-18s %-6s %s -> %s%s" [plain $instance] $master $pin [plain $old] [plain $new] \
     [expr {$created ? " (new net)" : ""}]]
 }
 puts $report "nets whose pins changed: [dict size $eco_nets]"
 foreach name [lsort [dict keys $eco_nets]] {
   lassign [net_drivers [$block findNet $name]] drivers loads
-  puts $report [format "  %-40s drivers %d, loads %d" $name [llength $drivers] [llength $loads]]
+  puts $report [format "  %-40s drivers %d, loads %d" [plain $name] [llength $drivers] [llength $loads]]
 }
 puts $report "nets without loads after the edits: [llength $dangling]"
 foreach name $dangling {
-  puts $report "  $name"
+  puts $report "  [plain $name]"
 }
 set spares {}
 foreach entry $eco_log {
@@ -189,7 +194,7 @@ set spares [lsort -unique $spares]
 puts $report "spare cells touched: [llength $spares]"
 foreach name $spares {
   regexp {^spare_([^_]+)_} $name -> region
-  puts $report [format "  %-40s %-18s %s" $name [[[$block findInst $name] getMaster] getName] $region]
+  puts $report [format "  %-40s %-18s %s" [plain $name] [[[$block findInst $name] getMaster] getName] $region]
 }
 close $report
 puts [exec cat $out.rpt]

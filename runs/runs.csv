@@ -60,3 +60,4 @@ equiv-top-2,both,equiv,,,,,,,paired job before scan on a copy whose 81 inverted 
 ci-trial-9,both,ci,,,,,,,"make ci from a fresh clone of 53cae6e with an empty HOME beside a clean-checkout make signoff: 51 passed, 0 failed, 1 open and listed (the top paired self-test) in 20.0 min; the top paired job passes; 10202ac (near-miss lookups) the same in 17.4 min"
 release-1-1-final,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 53cae6e (same layouts, with the set-flop copy for the top paired job): SIGNOFF PASS fw_slice and fw_top; own checks 23 passed, 0 failed, 0 open; signoff run --release SIGNOFF PASS at both levels with lock and record passing; release 1.1 declared"
 bench-near-miss-1,both,rtl,,,,,,,"the stash run looks up all 1,152 keys one bit from its 12 live flows (bits 8 to 103): bench 15/15, gate simulation 24/24, coverage 100%, mutants unchanged at both levels; the first-NAND2 broken copy now fails the stash run at gate level (cycle 7,049) where it passed before"
+eco-equiv-1,both,equiv,,,,,,,"ECO netlists against the patched RTL: slice test edit replace and paired exit 0 (4 and 4 s), moved spare found by both jobs (exit 2 naming the spare); release 1.1 netlists fail against the patched RTL at both levels; spare removal gives the release 1.1 checked copies byte for byte"

@@ -13,8 +13,8 @@ gds = "build/eco1/fw_slice/8_final.gds"
 [frozen]
 start = "build/fw_slice/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
-reason = "Release 1.2 is a functional change in the wiring of the release 1.1 layout. One spare mux2 gates the config length register with the untagged flag, so only the wires of the nets whose pins change may differ."
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Release 1.2 is a functional change in the wiring of the release 1.1 layout. One spare mux2 gates the config length register with the untagged flag, so only the wires of the nets whose pins change may differ. The signal wiring lies on Metal1 to Metal5, so the supply layers above stay as they are."
 
 # The edit file changes the pins of four nets: the length test, the untagged flag, the spare group's
 # tie and the spare's output

@@ -24,8 +24,8 @@ gds = "build/eco1/fw_top/8_final.gds"
 [frozen]
 start = "build/fw_top/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopMetal1", "TopVia1"]
-reason = "Release 1.2 is a functional change in the wiring of the release 1.1 layout. In each of the 20 timeout selects one input of the first gate moves onto a spare mux2 or NAND2, so only the wires of the nets whose pins change may differ."
+layers = ["TopVia2", "TopMetal2"]
+reason = "Release 1.2 is a functional change in the wiring of the release 1.1 layout. In each of the 20 timeout selects one input of the first gate moves onto a spare mux2 or NAND2, so only the wires of the nets whose pins change may differ. The signal wiring lies on Metal1 to TopMetal1, so the supply layer above stays as it is."
 
 # The edit file changes the pins of 80 nets: in each select the state bits that feed the spare, the
 # moved input's old net where it differs, the spare group's tie and the spare's output

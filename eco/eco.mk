@@ -244,3 +244,27 @@ check-spares-selftest: $(BUILD)/8_final.odb flow/eco_spares.tcl $(ECO_EDITS) | $
 
 $(ECO_SELFTEST):
 	mkdir -p $@
+
+# TIMING ARCS
+# Each corner's Liberty view of the ECO'd slice and of the ECO'd top against the release's: the same
+# arcs must stand, and those that moved by 1 ps or more are listed for the integration notes. The
+# self-test renames one arc's related pin in a copy, which must fail.
+ARC_CORNERS = slow typ fast
+ARC_VIEWS = fw_slice/views/fw_slice fw_top/handoff/fw_top
+.PHONY: eco-arcs eco-arcs-selftest
+
+eco-arcs: flow/liberty_arcs.py
+	mkdir -p $(ECO_ROOT)/arcs
+	status=0; \
+	for view in $(ARC_VIEWS); do for corner in $(ARC_CORNERS); do \
+	  report=$(ECO_ROOT)/arcs/$$(basename $$view)_$$corner.txt; \
+	  python3 flow/liberty_arcs.py $(BUILD_ROOT)/$${view}_$$corner.lib $(ECO_ROOT)/$${view}_$$corner.lib > $$report || status=1; \
+	  echo "$$(basename $$view) $$corner: $$(head -n 1 $$report)"; \
+	done; done; exit $$status
+
+eco-arcs-selftest: flow/liberty_arcs.py | $(ECO_SELFTEST)
+	sed '0,/related_pin : "clk"/s//related_pin : "clk_renamed"/' $(BUILD_ROOT)/fw_slice/views/fw_slice_slow.lib \
+	  > $(ECO_SELFTEST)/arcs_renamed.lib
+	if python3 flow/liberty_arcs.py $(BUILD_ROOT)/fw_slice/views/fw_slice_slow.lib $(ECO_SELFTEST)/arcs_renamed.lib \
+	  > $(ECO_SELFTEST)/arcs_renamed.txt; then echo "the arc comparison passed a renamed arc"; exit 1; fi
+	grep "^removed .* clk " $(ECO_SELFTEST)/arcs_renamed.txt | head -n 1

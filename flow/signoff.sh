@@ -69,6 +69,8 @@ step eco-flat-timing-signoff make LEVEL=fw_top eco-flat-timing FLAT_SIGNOFF=buil
 step eco-clock-check make LEVEL=fw_top eco-clock-check
 step eco-ir-split make LEVEL=fw_top eco-ir-split SIGNOFF_OUT=build/signoff SIGNOFF_SUFFIX=_eco1
 step eco-handoff make LEVEL=fw_top eco-handoff
+step eco-arcs make eco-arcs
+step eco-arcs-selftest make eco-arcs-selftest
 step eco-model-check make LEVEL=fw_top eco-model-check
 step eco-pin-plan-check make LEVEL=fw_top eco-pin-plan-check
 

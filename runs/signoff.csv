@@ -14,6 +14,21 @@ fw_slice,setup_slack_ns,1.1432
 fw_slice,synth_cells,18459
 fw_slice,timed_endpoints,20233
 fw_slice,wire_length_um,1.37401e+06
+fw_slice_eco1,bench_cycles_per_lookup,2
+fw_slice_eco1,bench_tracked_fraction,1
+fw_slice_eco1,bench_verdict_latency_cycles,23
+fw_slice_eco1,cell_area_um2,492481
+fw_slice_eco1,core_area_um2,957633
+fw_slice_eco1,die_area_um2,972199
+fw_slice_eco1,excepted_endpoints,0
+fw_slice_eco1,exceptions,2
+fw_slice_eco1,hold_slack_ns,0.062237
+fw_slice_eco1,period_ns,7.69
+fw_slice_eco1,power_mw,21.9747
+fw_slice_eco1,setup_slack_ns,1.14319
+fw_slice_eco1,synth_cells,18448
+fw_slice_eco1,timed_endpoints,20233
+fw_slice_eco1,wire_length_um,1.3743e+06
 fw_top,bench_cycles_per_lookup,2
 fw_top,bench_tracked_fraction,1
 fw_top,bench_verdict_latency_cycles,23
@@ -31,3 +46,20 @@ fw_top,setup_slack_ns,0.190837
 fw_top,synth_cells,33319
 fw_top,timed_endpoints,41225
 fw_top,wire_length_um,4.06665e+06
+fw_top_eco1,bench_cycles_per_lookup,2
+fw_top_eco1,bench_tracked_fraction,1
+fw_top_eco1,bench_verdict_latency_cycles,23
+fw_top_eco1,cell_area_um2,772352
+fw_top_eco1,core_area_um2,6.95735e+06
+fw_top_eco1,die_area_um2,6.99593e+06
+fw_top_eco1,die_aspect,1.19961
+fw_top_eco1,excepted_endpoints,12688
+fw_top_eco1,exceptions,4
+fw_top_eco1,hold_slack_ns,0.061037
+fw_top_eco1,max_delays_ns,7
+fw_top_eco1,period_ns,7.69
+fw_top_eco1,power_mw,183.324
+fw_top_eco1,setup_slack_ns,0.190551
+fw_top_eco1,synth_cells,33415
+fw_top_eco1,timed_endpoints,41225
+fw_top_eco1,wire_length_um,4.07224e+06

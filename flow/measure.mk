@@ -58,7 +58,7 @@ IR_FOLDERS_signoff = $(SIGNOFF_OUT)/fw_slice$(SIGNOFF_SUFFIX) $(SIGNOFF_OUT)/fw_
 IR_FOLDERS_router = $(BUILD_ROOT)/measure/fw_slice/ir $(BUILD_ROOT)/measure/fw_top/ir
 ir_split = python3 flow/measure_ir_split.py --source $(1) --slice $(word 1,$(2)) --top $(word 2,$(2)) \
   --slice-limits signoff/fw_slice.limits.toml --top-limits signoff/fw_top.limits.toml \
-  --supply $(SUPPLY_VOLTS) --total-pct $(IR_TOTAL_PCT) --slices 'u_slice[0-9]+'
+  --supply $(SUPPLY_VOLTS) --total-pct $(IR_TOTAL_PCT) --slices 'u_slice[0-9]+' --run-suffix '$(SIGNOFF_SUFFIX)'
 
 ir-split: flow/measure_ir_split.py | $(BUILD_ROOT)/measure
 	$(call ir_split,$(IR_FROM),$(IR_FOLDERS_$(IR_FROM))) | tee $(BUILD_ROOT)/measure/ir_split_$(IR_FROM).txt; \

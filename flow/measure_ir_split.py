@@ -16,8 +16,9 @@ DROP_ITEM = re.compile(r"^(\S+) % \(at most \S+\), (\S+) mV at (.+) \((\S+), (\S
 
 # Drops are in volts
 class Level:
-    def __init__(self, name, folder, source, supply, blocks=None):
+    def __init__(self, name, folder, source, supply, blocks=None, run_suffix=""):
         self.name = name
+        self.run_name = name + run_suffix
         self.folder = Path(folder)
         self.supply = supply
         self.pattern = re.compile(blocks) if blocks else None
@@ -37,7 +38,7 @@ class Level:
             raise Unmeasured(f"{self.name}: no sign-off report at {path}")
         except json.JSONDecodeError as error:
             raise Unmeasured(f"{self.name}: {path} is unreadable ({error})")
-        if report.get("name") != self.name:
+        if report.get("name") != self.run_name:
             raise Unmeasured(f"{self.name}: {path} is the report of {report.get('name')!r}")
         check = report.get("checks", {}).get("ir")
         if check is None or check.get("status") not in ("pass", "fail"):
@@ -137,7 +138,7 @@ def judge(arguments):
     levels = {}
     for name, folder, blocks in (("fw_slice", arguments.slice, None), ("fw_top", arguments.top, arguments.slices)):
         try:
-            levels[name] = Level(name, folder, arguments.source, supply, blocks)
+            levels[name] = Level(name, folder, arguments.source, supply, blocks, arguments.run_suffix)
         except Unmeasured as error:
             report(False, error)
     for level in levels.values():
@@ -194,6 +195,7 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--total-pct", type=float, required=True)
     parser.add_argument("--slices", required=True, help="the slice instances' names at the top, as a regular expression")
+    parser.add_argument("--run-suffix", default="", help="the end of the sign-off runs' names, such as _eco1")
     return verdict(judge, parser.parse_args())
 
 

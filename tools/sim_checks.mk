@@ -121,7 +121,8 @@ reset-x-selftest:
 
 AGING_WRAP_CYCLES = 2097152
 AGING_WRAP_SECONDS ?= 3600
-AGING_WRAP_BENCH = tb/fw_model.sv tb/fw_stimulus.sv tb/fw_tb.sv --top fw_tb --seed 1 +test=aging +seed=6 \
+SIM_TB ?= tb
+AGING_WRAP_BENCH = $(SIM_TB)/fw_model.sv $(SIM_TB)/fw_stimulus.sv $(SIM_TB)/fw_tb.sv --top fw_tb --seed 1 +test=aging +seed=6 \
   +wrap=$(AGING_WRAP_CYCLES)
 
 # RTL files, log

@@ -7,7 +7,9 @@ budgets across the boundaries and corners, the clock and power plans, and
 the table's own hazards. Only faults shown by a failing case are listed.
 Rows 1 to 13 came from the first review of the plan, and rows 14 to 17 from
 a second reading, which found them still open in the plan as then written.
-The plan and the interface note were changed as the fix column says.
+The plan and the interface note were changed as the fix column says. Rows
+18 to 22 are the hazards of release 1.2, a functional change made in the
+metal layers of the release 1.1 layouts (plan, section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +189,59 @@ The plan and the interface note were changed as the fix column says.
        credit or are cut off at it are ignored, and the first credit comes
        516 cycles after ``rst_n`` rises. The run also passed from eight
        random start states of every flop and memory.
+   * - 18
+     - The equivalence job removed every ``spare_*`` cell before comparing.
+       After the ECO it would cut the spares that carry the new logic, and
+       the job would judge a netlist other than the one built.
+     - high
+     - The job removes only spare gates whose outputs drive nothing, spare
+       flops that feed only the next scan input and ties whose loads all
+       go. On the release 1.1 netlists the checked copy is byte for byte
+       the one before.
+     - ``make eco-equiv-selftest``: one input of the first used spare moved
+       to the other tie, caught at both levels (run ``eco-equiv-1``, and on
+       the release 1.2 edits run ``eco1-1``).
+   * - 19
+     - The bench already had twelve runs, the most that sign-off takes, so a
+       new run for the change could not be added.
+     - medium
+     - The release 1.2 cases extend the ``tcp``, ``stash``, ``aging`` and
+       ``config`` runs in the patches.
+     - Run ``bench-eco1-1``: the four runs fail on the release 1.1 RTL and
+       pass on the patched RTL. At gate level ``config`` fails on the
+       release 1.1 slice netlist and the timeout runs on the top's, and
+       all runs pass on the ECO'd netlists (run ``eco1-1``).
+   * - 20
+     - The router, asked to route the edited nets on the filled layout,
+       also moved the wires of nets that no edit touched, clock nets among
+       them (11 to 1,951 other nets in stress edits).
+     - high
+     - Every other signal net is made special while the edited nets are
+       routed, so that its wiring stands as fixed metal.
+     - ``check-wiring-change``: exactly the 4 and 80 nets whose pins
+       changed were rerouted, and its self-test fails on a shifted wire.
+       Sign-off's frozen check with the clock tree kept (run ``eco1-1``).
+   * - 21
+     - A refill after the edits would remove and place fill cells, a change
+       in the base layers that a metal-only change must not make.
+     - medium
+     - The ECO reads the filled layout and leaves the fill where it is,
+       since rewiring needs no room in the rows.
+     - Sign-off's frozen check with ``placement`` and ``base_layers`` kept,
+       and the wiring check's cell counts (0 added, removed, moved and
+       resized, run ``eco1-1``).
+   * - 22
+     - Between the short and the long timeout an expired entry and a
+       deleted one look the same at the ports, so a case that waits for the
+       sweep to delete an idle ``SYN_RCVD`` entry passes on both releases.
+     - medium
+     - The cases look at what only expiry changes: the initiator's ACK is
+       dropped with reason ``state``, and a new flow takes the expired
+       entry's way 0 row, which ``vrdG_flow_index`` shows. The sweep and
+       relocation judge expiry with the ways' and the stash's own selects,
+       which these cases exercise.
+     - Run ``bench-eco1-1``: each of the 20 selects left as in release 1.1
+       fails an extended run.
 
 These were worked through and showed no fault:
 

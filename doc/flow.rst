@@ -508,7 +508,14 @@ unchanged: both levels built from synthesis give the release 1.1
   lists such wires in ``reports/eco_crossings.rpt`` before it routes, and
   the router then stops with the pin named. Six of the slice's 21 spare
   MUX2 outputs are covered so (run ``eco-flow-1``).
-- ``reports/eco_spares.rpt`` gives each region's spares used and left.
+- ``reports/eco_spares.rpt`` gives each region's spares used and left, and
+  ``check-spares`` (``flow/eco_spares.tcl``) fails unless every region keeps
+  at least 1% of its cells as unused spares and the used spares are exactly
+  those that the edits name. Its self-test runs it on the release's layout,
+  where the named spares are still unused.
+- ``eco-edits-check`` writes the edit files again from the release's
+  netlists with ``eco/find_edits.py`` and fails on any difference, so that
+  an edit file always matches the layout that it edits.
 
 Continuous integration
 ----------------------
@@ -531,3 +538,8 @@ failed``. The target fails on any failed step.
 - At each level, sign-off with ``--only lock,design,bench,coverage``, and the
   mutants (``--only mutants -j 8``), which need only the sources and run
   beside the flow from the start. Their outputs go to ``build/ci/signoff``.
+- Release 1.2: the edit files' check on the layouts just routed, the ECO of
+  both levels with its wiring and abstract checks, the ECO layouts' slack
+  and spare checks with their self-tests, and the equivalence of each ECO'd
+  netlist to the patched RTL. Sign-off with ``--only lock,design,bench`` on
+  both release 1.2 configurations runs beside the flow from the start.

@@ -738,3 +738,45 @@ own, and ``signoff run --release`` passed at both levels on the same build
 (run ``release-1-1-final``). Setup slack at the slow corner is
 +1.143 ns for the slice and +0.191 ns for the top, and hold slack at the
 fast corner +0.062 ns and +0.061 ns.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two behaviours, as the interface note sets out. A TCP
+flow in ``SYN_RCVD`` takes the short timeout, so that SYNs which the
+responder answers and the initiator never completes free their entries
+after the short timeout and cannot fill the table and the stash at the
+admission rate. A config frame is honoured only when it carries no VLAN tag
+(``L`` = 14), since a tagged frame can reach port 7 from a VLAN other than
+the management one.
+
+The change is made in the metal layers of the release 1.1 layouts, with the
+spare cells, as a late fix to a hardened block is made. The RTL, model and
+testbench changes are the patches in ``eco/``, which ``make eco-src``
+applies to a copy of the frozen sources, so ``make`` still builds the
+release 1.1 layouts byte for byte. The edits are found in the release 1.1
+final netlists by ``eco/find_edits.py``, which writes them into
+``eco/fw_slice.tcl`` and ``eco/fw_top.tcl`` as pin moves:
+
+- The timeout select has 20 copies, three in each way (the memory row, the
+  newer and the older write) and one in each stash slot. Synthesis made the
+  long select in each as a NAND2 of ``!state[0]`` and ``state[2] xnor
+  state[1]``. In release 1.2 the long select is also low for ``SYN_RCVD``
+  (1), which is the same NAND2 with ``!state[0]`` replaced by
+  ``!(state[0] & state[2])``. That input moves onto a spare ``mux2``
+  (``state[0] ? state[2] : 0``, where the gate inverts its input) or a
+  spare ``nand2`` (where it does not).
+- The slice's config decision reads the length register ``config_len_q``,
+  which is written every cycle beside the register of ``L`` = 14. Its data
+  input moves onto a spare ``mux2`` that passes the length test only
+  untagged, so a tagged config frame is refused as a short one is.
+
+The ECO script of each level reads the released, filled layout, makes the
+same pin moves, and routes only the nets whose pins changed while every
+other net is held as fixed metal. No cell is added, removed, moved or
+resized, and the fill stays. The slice's new views keep the release's pins
+and obstructions, and the top's ECO runs with them. Each level has a
+sign-off configuration of its own for release 1.2 (``signoff/NAME_eco1.toml``)
+with the same limits, a ``[frozen]`` table against the release 1.1 layout
+and goals of no cell change and at most the 4 and 80 rerouted nets that the
+edits give.

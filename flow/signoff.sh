@@ -63,6 +63,7 @@ for level in fw_slice fw_top; do
   step eco-equiv-$level make LEVEL=$level eco-equiv-final
   step eco-equiv-selftest-$level make LEVEL=$level eco-equiv-selftest
 done
+step eco-aging-wrap make LEVEL=fw_top aging-wrap BUILD_ROOT=build/eco1 SIM_RTL="$eco_rtl" SIM_TB=build/eco1/src/tb
 step eco-flat-timing make LEVEL=fw_top eco-flat-timing
 step eco-flat-timing-signoff make LEVEL=fw_top eco-flat-timing FLAT_SIGNOFF=build/signoff SIGNOFF_SUFFIX=_eco1 \
   FLAT_OUT=build/eco1/flat/signoff

@@ -63,3 +63,5 @@ bench-near-miss-1,both,rtl,,,,,,,"the stash run looks up all 1,152 keys one bit 
 bench-eco1-1,both,rtl,,,,,,,"release 1.2 bench and model in the patches: tcp, stash, aging and config fail on the release 1.1 RTL (cycles 4029, 37671, 19741, 8421) and all twelve runs pass on the patched RTL; each of the 20 timeout select copies kept as in release 1.1 alone fails tcp, stash or aging; signoff --only lock,design,bench on the release 1.2 design files: bench 15/15 at both levels, 9.1 and 8.8 s"
 eco-flow-1,both,eco,0.19,0.00,0.06,0,0,,"metal-only ECO on release 1.1 with test edits (not functional): 5 nets rerouted at the slice and 7 at the top, exactly those with other pins, no cell changed, 0 router violations; stress edits: held nets stay put (slice 326 nets clean), free routing moved 11 to 1951 other nets; release 1.1 rebuilt from synthesis at 4 threads gives the same 8_final.def and .v at both levels"
 eco-equiv-1,both,equiv,,,,,,,"ECO netlists against the patched RTL: slice test edit replace and paired exit 0 (4 and 4 s), moved spare found by both jobs (exit 2 naming the spare); release 1.1 netlists fail against the patched RTL at both levels; spare removal gives the release 1.1 checked copies byte for byte"
+eco1-1,both,signoff,0.191,0.00,0.061,0,0,772352,"release 1.2 ECO on the release 1.1 layouts: 20 timeout selects (16 mux2 and 4 nand2 spares) and the slice config length register (1 mux2); 80 and 4 nets rerouted, no cell changed; SIGNOFF PASS fw_slice_eco1 (30) and fw_top_eco1 (31) with frozen passing; worst edited gate +0.571 ns; flat +0.190/+0.061 ns; IR 1.70/1.57 mV; the extended runs fail at gate level on the release 1.1 netlists"
+ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty HOME beside the release 1.2 sign-off runs: 69 passed, 0 failed, 1 open and listed (the top paired self-test of release 1.1) in 21.5 min, with the release 1.2 ECO, its checks and the release 1.2 bench"

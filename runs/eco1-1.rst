@@ -95,7 +95,13 @@ Supply wiring changed      no         no
 Spares used                1          20
 ========================== ========== ==========
 
-The top's ECO added 5,596 um of wire. The longest new wires are the stash
+.. image:: ../doc/images/fw_top_eco1.png
+   :width: 360
+   :alt: fw_top, the edited nets and used spares framed in the ways and the centre band
+
+``make eco-image`` draws the edited nets and the cells on them, each net
+framed, over the macros (``doc/images/fw_top_eco1.png`` and
+``fw_slice_eco1.png``). The top's ECO added 5,596 um of wire. The longest new wires are the stash
 slots' spare outputs (up to 250 um) and their ``state`` nets (up to
 321 um, from 86 um). The slice's new abstract has the same 321 pins and 6
 obstruction shapes as release 1.1's.

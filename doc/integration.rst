@@ -7,6 +7,52 @@ Abovyan-FW enters the gateway's top level as one hardened block, ``fw_top``
 chains. Ports, protocols and registers are in the interface note. These
 notes give what the gateway's floorplan, grid, clock tree and timing need.
 
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 block with two changes of behaviour made in
+its metal layers (interface note, plan section Release 1.2). Its hand-off
+views come from the ECO'd layouts: ``make LEVEL=fw_top eco-handoff`` writes
+them into ``build/eco1/fw_top/handoff``, with the same files as below.
+Nothing changed at the ports for the gateway:
+
+- The pins are those of release 1.1. The slice's new abstract keeps its 321
+  pins and 6 obstruction shapes, and the pin plan check passed on the
+  release 1.2 top with 600 pin shapes, none differing (run ``eco1-1``).
+- The port budgets and the hand-off constraints are unchanged.
+- The timing models keep every arc of release 1.1. No arc of the slice's
+  models moved by 1 ps or more. At the top, five tables moved, all by 5.2 ps
+  or less: the setup and hold of ``scan_in[2]`` (about 5 ps at slow, 3 ps at
+  typ, 1.5 ps at fast), the slow ``max_clock_tree_path`` of ``clk``
+  (+1.7 ps) and the fast clock-to-output of ``vrd1_rule[5]`` (+1.2 ps).
+  These are the coupling of the new wires to their neighbours (``make
+  eco-arcs``, run ``eco1-1``).
+- The supply straps, the clock and reset entry, the scan chains and the
+  spare cell groups are those of release 1.1. The ECO used 20 of the top's
+  spares and one in each slice, and the rest stay for later fixes (run
+  ``eco1-1``, section Spares used and left).
+
+Both release 1.2 configurations passed sign-off (run ``eco1-1``, and
+``release-1-2`` from a clean checkout):
+
+=========================== ================= ============== ===============
+Sign-off figure             ``fw_top``        ``fw_slice``   Run
+=========================== ================= ============== ===============
+Setup slack, worst          +0.191 ns (slow,  +1.143 ns      ``eco1-1``
+                            max RC)
+Hold slack, worst           +0.061 ns (fast,  +0.062 ns      ``eco1-1``
+                            min RC)
+Power, ``+test=workload``   183.32 mW         21.97 mW       ``eco1-1``
+Static drop, assembled      1.70 mV (``VDD``) --             ``eco1-1``
+Clock insertion, skew       2.323 ns, 0.485   --             ``eco1-1``
+(flat, slow)                ns
+Verdict                     SIGNOFF PASS      SIGNOFF PASS   ``eco1-1``
+=========================== ================= ============== ===============
+
+The other figures of these notes are release 1.1's. The ECO changed no
+cell, so the floorplan, grid, clock tree and ports are those figures' own
+layouts, and the timing that the ECO could move is in the table above.
+
 The figures below were measured on the release 1.1 layouts, run
 ``release-1-1``, unless another run is named. That run covers the final
 layouts of both levels built from main for release 1.1 and, on a checkout of

@@ -780,3 +780,11 @@ sign-off configuration of its own for release 1.2 (``signoff/NAME_eco1.toml``)
 with the same limits, a ``[frozen]`` table against the release 1.1 layout
 and goals of no cell change and at most the 4 and 80 rerouted nets that the
 edits give.
+
+Release 1.2 is the design of commit ``6edbe7f``. ``make signoff`` from a
+clean checkout of that commit rebuilt release 1.1 byte for byte, applied
+both ECOs, gave ``SIGNOFF PASS`` for both levels of both releases and
+passed every check of the project's own (run ``release-1-2``). Setup slack
+at the slow corner stays +1.143 ns for the slice and +0.191 ns for the top,
+and hold slack at the fast corner +0.062 ns and +0.061 ns. The paths
+through the edited gates keep at least +0.571 ns (run ``eco1-1``).

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Find the release 1.2 edits in a release 1.1 final netlist and write them as eco_connect calls."""
 
 import argparse
 import math

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compare the timing arcs of two Liberty views of one block and list those that moved."""
 
 import argparse
 import re

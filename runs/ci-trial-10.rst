@@ -29,3 +29,8 @@ them were the same as the committed ones.
 Not in CI: the equivalence self-test of the ECO (about 4 minutes at the
 slice and 7 at the top, each job running to its budget), the whole
 sign-off runs and the ECO's own checks of ``make signoff``.
+
+A second trial, at commit ``361fb8b`` (release 1.2 declared, with the IR
+split's run-name suffix, the aging wrap's bench variable and the records),
+with the machine otherwise idle, gave the same 69 passed, 0 failed, 1 open
+and listed, in 18.2 minutes.

@@ -64,5 +64,5 @@ bench-eco1-1,both,rtl,,,,,,,"release 1.2 bench and model in the patches: tcp, st
 eco-flow-1,both,eco,0.19,0.00,0.06,0,0,,"metal-only ECO on release 1.1 with test edits (not functional): 5 nets rerouted at the slice and 7 at the top, exactly those with other pins, no cell changed, 0 router violations; stress edits: held nets stay put (slice 326 nets clean), free routing moved 11 to 1951 other nets; release 1.1 rebuilt from synthesis at 4 threads gives the same 8_final.def and .v at both levels"
 eco-equiv-1,both,equiv,,,,,,,"ECO netlists against the patched RTL: slice test edit replace and paired exit 0 (4 and 4 s), moved spare found by both jobs (exit 2 naming the spare); release 1.1 netlists fail against the patched RTL at both levels; spare removal gives the release 1.1 checked copies byte for byte"
 eco1-1,both,signoff,0.191,0.00,0.061,0,0,772352,"release 1.2 ECO on the release 1.1 layouts: 20 timeout selects (16 mux2 and 4 nand2 spares) and the slice config length register (1 mux2); 80 and 4 nets rerouted, no cell changed; SIGNOFF PASS fw_slice_eco1 (30) and fw_top_eco1 (31) with frozen passing; worst edited gate +0.571 ns; flat +0.190/+0.061 ns; IR 1.70/1.57 mV; the extended runs fail at gate level on the release 1.1 netlists"
-ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty HOME beside the release 1.2 sign-off runs: 69 passed, 0 failed, 1 open and listed (the top paired self-test of release 1.1) in 21.5 min, with the release 1.2 ECO, its checks and the release 1.2 bench"
+ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty HOME beside the release 1.2 sign-off runs: 69 passed, 0 failed, 1 open and listed (the top paired self-test of release 1.1) in 21.5 min, with the release 1.2 ECO, its checks and the release 1.2 bench; 361fb8b the same in 18.2 min"
 release-1-2,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 6edbe7f: release 1.1 rebuilt byte for byte and SIGNOFF PASS fw_slice (30) and fw_top (31); release 1.2 ECO and SIGNOFF PASS fw_slice_eco1 (31) and fw_top_eco1 (32, record passing); own checks 54 passed, 0 failed, 0 open; 91.3 min; signoff run --release SIGNOFF PASS for both release 1.2 configurations; release 1.2 declared"

@@ -463,8 +463,13 @@ Metal-only ECO
 
 A functional change after a release is made on the released, filled final
 layouts with the spare cells, as a metal-only ECO. Each level's edits are a
-file of ``eco_connect INSTANCE PIN NET`` calls (``eco/LEVEL.tcl``), each
-moving one pin onto a net, which is made if it does not exist.
+file of ``eco_connect INSTANCE PIN NET`` calls (``ECO_EDITS_LEVEL``), each
+moving one pin onto a net, which is made if it does not exist. Without a
+fix of its own, each level takes a function-neutral test edit, which
+``tests/cases/eco_test_edit.tcl`` writes for the released layout: the spare
+buffer of one spare group (``core_10`` in the slice, ``band_10`` at the
+top) goes in front of the data pin of the nearest register, so the ECO'd
+netlist must still equal the RTL.
 ``flow/eco_layout.tcl`` reads the level's ``8_final.odb``, makes the edits
 and refuses clock and scan pins, supply and clock nets, and a net left with
 two drivers or loads without one. Only the edited nets lose their wires.
@@ -473,7 +478,8 @@ router runs, so that its wiring counts as fixed metal, and the mark is
 cleared before anything is written. Left free, the router moved untouched
 wires as soon as an edit was large (run ``eco-flow-1``). The script then
 checks the wiring, extracts and times each corner as the final stage does,
-and writes the final stage's files and reports to ``build/eco1/LEVEL``.
+and writes the final stage's files and reports to ``build/eco_test/LEVEL``
+(``ECO_NAME`` names another folder).
 
 =========================== ===================================================
 Target                      Work
@@ -484,7 +490,7 @@ Target                      Work
                             the abstract against the release's
 ``eco-all``                 The slice, its views, then the top on them
 ``eco-image``               The edited nets and used spares, framed, with the
-                            macros (``doc/images/LEVEL_eco1.png``)
+                            macros (``doc/images/LEVEL_ECO_NAME.png``)
 ``eco-TARGET``              Any other target on the ECO layouts, such as
                             ``eco-check-slack`` or ``eco-flat-timing``
 =========================== ===================================================
@@ -494,8 +500,7 @@ These run a make with ``FINAL_LAYOUT=eco`` and the ECO folder as
 the final stage, so every check reads the ECO layouts and the top reads the
 ECO slice's views. ``ECO_EDITS_fw_slice`` and ``ECO_EDITS_fw_top`` name
 other edit files. ECO runs take 4 threads. The release's own make is
-unchanged: both levels built from synthesis give the release 1.1
-``8_final.def`` and ``.v`` byte for byte.
+unchanged by the ECO.
 
 - The wiring check (``flow/eco_compare.py``) compares the two DEF files. It
   fails on any cell added, removed, moved or resized, on a change of the
@@ -513,9 +518,13 @@ unchanged: both levels built from synthesis give the release 1.1
   at least 1% of its cells as unused spares and the used spares are exactly
   those that the edits name. Its self-test runs it on the release's layout,
   where the named spares are still unused.
-- ``eco-edits-check`` writes the edit files again from the release's
-  netlists with ``eco/find_edits.py`` and fails on any difference, so that
-  an edit file always matches the layout that it edits.
+- ``eco-equiv-final`` proves each ECO'd netlist equal to the RTL with the
+  level's jobs (replace and paired at the slice; replace, the polarity
+  copy both ways and paired on it at the top). The checked copy leaves out
+  only the spares that nothing uses. ``eco-equiv-selftest`` moves one input
+  of the first used spare onto the other tie, which every job must find.
+- Release 1.2's edits, found in the release 1.1 netlists, its patches and
+  its sign-off configurations stay at commit ``6edbe7f``.
 
 Continuous integration
 ----------------------
@@ -538,8 +547,7 @@ failed``. The target fails on any failed step.
 - At each level, sign-off with ``--only lock,design,bench,coverage``, and the
   mutants (``--only mutants -j 8``), which need only the sources and run
   beside the flow from the start. Their outputs go to ``build/ci/signoff``.
-- Release 1.2: the edit files' check on the layouts just routed, the ECO of
-  both levels with its wiring and abstract checks, the ECO layouts' slack
-  and spare checks with their self-tests, and the equivalence of each ECO'd
-  netlist to the patched RTL. Sign-off with ``--only lock,design,bench`` on
-  both release 1.2 configurations runs beside the flow from the start.
+- The ECO stage with the test edit of each level on the layouts just
+  routed: the wiring and abstract checks, the ECO layouts' slack and spare
+  checks, the equivalence of each ECO'd netlist to the RTL, the slice's
+  timing arcs against the release's, and the self-tests of those checks.

@@ -4,8 +4,9 @@ Abovyan-FW interface
 Abovyan-FW screens the headers of four port groups and returns one verdict
 for each header. This note gives what is seen at the block's ports and in
 its programmer-visible registers, enough to verify from. The floorplan,
-pipeline and sizes are in the plan. It describes release 1.2, and says
-where release 1.1 behaved otherwise.
+pipeline and sizes are in the plan. It describes release 1.2 and the
+releases after it, which keep its function, and says where release 1.1
+behaved otherwise.
 
 There is one clock, ``clk`` (7.69 ns, 130 MHz), and one reset, ``rst_n``.
 Every port is synchronous to ``clk`` except ``rst_n``.

@@ -788,3 +788,9 @@ passed every check of the project's own (run ``release-1-2``). Setup slack
 at the slow corner stays +1.143 ns for the slice and +0.191 ns for the top,
 and hold slack at the fast corner +0.062 ns and +0.061 ns. The paths
 through the edited gates keep at least +0.571 ns (run ``eco1-1``).
+
+Since release 1.2 the sources hold its function. Its patches are applied to
+``rtl/`` and ``tb/``, and its patches, edit files and sign-off
+configurations stay at commit ``6edbe7f``, from which release 1.2 is still
+built. The layouts that the sources now give are full-layer layouts with
+release 1.2's function.

@@ -1,39 +1,23 @@
-# RELEASE 1.2
-# The functional change is made in the metal layers of the release 1.1 layouts. Its RTL, model and
-# testbench changes are patches, applied in order to a copy of the frozen sources.
-ECO_NAME = eco1
+# ECO STAGE
+# A late functional fix is made in the metal layers of the released layouts: each level's edits
+# (eco_connect calls in ECO_EDITS_LEVEL) move pins onto spare cells, and only the nets whose pins
+# moved are routed again. Without a fix of its own, each level takes a function-neutral test edit
+# that tests/cases/eco_test_edit.tcl writes for its released layout: one spare buffer put in front of
+# a register's data pin, so that every check of the stage runs and the RTL stays the reference.
+ECO_NAME ?= eco_test
 ECO_ROOT = $(BUILD_ROOT)/$(ECO_NAME)
-ECO_SRC = $(ECO_ROOT)/src
-ECO_PATCHES = eco/timeout.patch eco/config.patch
-ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv model/*.m)
-
-.PHONY: eco-src
-
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	ls $(ECO_PATCHES) > $@
-
-# LOGICAL EDITS
-# The edit files are written by eco/find_edits.py from the release 1.1 final netlists, and this check
-# writes them again and compares, so that an edit file never drifts from the netlist that it edits.
-ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-ECO_EDITS_fw_slice ?= eco/fw_slice.tcl
-ECO_EDITS_fw_top ?= eco/fw_top.tcl
-ECO_EDITS ?= $(ECO_EDITS_$(LEVEL))
 ECO_BUILD = $(ECO_ROOT)/$(LEVEL)
+RELEASE_ROOT ?= $(BUILD_ROOT)
+ECO_TEST_REGION_fw_slice = core_10
+ECO_TEST_REGION_fw_top = band_10
+ECO_EDITS_fw_slice ?= $(ECO_ROOT)/edits/fw_slice.tcl
+ECO_EDITS_fw_top ?= $(ECO_ROOT)/edits/fw_top.tcl
+ECO_EDITS ?= $(ECO_EDITS_$(LEVEL))
 
-.PHONY: eco-edits-check
-
-eco-edits-check: $(BUILD)/8_final.v $(BUILD)/8_final.def eco/find_edits.py $(ECO_EDITS)
-	mkdir -p $(ECO_BUILD)
-	python3 eco/find_edits.py --level $(LEVEL) --netlist $(BUILD)/8_final.v --def $(BUILD)/8_final.def \
-	  --liberty $(ECO_LIBERTY) --out $(ECO_BUILD)/edits.tcl --table $(ECO_BUILD)/edits.csv
-	diff $(ECO_EDITS) $(ECO_BUILD)/edits.tcl
+$(ECO_ROOT)/edits/%.tcl: $(RELEASE_ROOT)/%/8_final.odb tests/cases/eco_test_edit.tcl
+	mkdir -p $(@D)
+	ODB=$< REGION=$(ECO_TEST_REGION_$*) OUT=$@ $(PNR_RUN) tests/cases/eco_test_edit.tcl > $(@D)/$*.log 2>&1 \
+	  || { cat $(@D)/$*.log; exit 1; }
 
 # LOGICAL ECO
 # The level's edits, made only of eco_connect calls, applied to its release 1.1 final netlist. The
@@ -42,11 +26,10 @@ ECO_DIR = $(ECO_BUILD)
 ECO_NETLIST_INPUTS = $(BUILD)/8_final.v $(ECO_EDITS) $(ECO_DIR)/edits.txt eco/netlist.tcl flow/read_lefs.tcl \
   $(BLOCK_LEFS) $(BLOCK_LIBS_SLOW)
 
-# The patched copy's RTL goes through the flow's own rules in sub-makes that take the ECO folder for
-# their build folder. The rules below would stand beside the flow's there, so they are left out, as they
-# are in the make of the ECO'd layouts.
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SOURCE_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" ECO_INNER=1
+# The equivalence jobs run in sub-makes that take the ECO folder for their build folder. The rules
+# below would stand beside the flow's there, so they are left out, as they are in the make of the
+# ECO'd layouts.
+ECO_SOURCE_MAKE = $(MAKE) BUILD=$(ECO_DIR) ECO_INNER=1
 
 ifeq ($(ECO_INNER)$(filter eco,$(FINAL_LAYOUT)),)
 
@@ -70,21 +53,12 @@ $(ECO_DIR)/eco_moved.v $(ECO_DIR)/eco_moved.odb $(ECO_DIR)/eco_moved.rpt &: $(EC
 	NETLIST=$< ECO_EDITS=$(ECO_EDITS) ECO_OUT=$(ECO_DIR)/eco_moved MOVE_SPARE_INPUT=1 \
 	$(PNR_RUN) eco/netlist.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_moved.log; test $${PIPESTATUS[0]} -eq 0
 
-# RESYNTHESIS
-# The flow's synthesis script and settings on the patched RTL, for sign-off's synthesized netlist
-.PHONY: eco-synth
-
-eco-synth: $(ECO_DIR)/1_synth.v
-
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied $(SDC) tools/synth.tcl $(BLOCK_LEFS)
-	$(ECO_SOURCE_MAKE) synth
-
 # EQUIVALENCE
-# The level's jobs on an ECO netlist against the patched RTL, with the reference, stages and hints made
-# from the patched copy in build/eco1/LEVEL/equiv. The sub-make is told never to remake the database
-# that it checks, since the flow's rules there would lay out the patched RTL afresh. At the top the
-# paired job runs on the polarity copy without the control rule, which takes the scan chains' readers
-# for hazards, as the slice's paired job does.
+# The level's jobs on an ECO netlist against the RTL, with the reference, stages and hints made in
+# the ECO folder's equiv folder. The sub-make is told never to remake the database that it checks,
+# since the flow's rules there would lay out the RTL afresh. At the top the paired job runs on the
+# polarity copy without the control rule, which takes the scan chains' readers for hazards, as the
+# slice's paired job does.
 ECO_EQUIV_JOBS_fw_slice = replace paired
 ECO_EQUIV_JOBS_fw_top = replace copy copy_back paired_polarity
 ECO_CHECK_JOBS_fw_slice = replace paired
@@ -92,16 +66,16 @@ ECO_CHECK_JOBS_fw_top = replace paired_polarity
 
 .PHONY: eco-equiv eco-equiv-final eco-equiv-selftest
 
-eco-equiv: $(ECO_DIR)/eco_netlist.odb $(ECO_DIR)/1_synth.v
+eco-equiv: $(ECO_DIR)/eco_netlist.odb
 	$(ECO_SOURCE_MAKE) -o $< equiv EQUIV_STAGE=eco_netlist EQUIV_NAME=eco_netlist_ EQUIV_JOBS="$(ECO_EQUIV_JOBS_$(LEVEL))"
 
 # The ECO'd layout, which the physical ECO writes
-eco-equiv-final: $(ECO_DIR)/1_synth.v
+eco-equiv-final:
 	test -f $(ECO_DIR)/8_final.odb || { echo "no ECO'd layout in $(ECO_DIR)"; exit 1; }
 	$(ECO_SOURCE_MAKE) -o $(ECO_DIR)/8_final.odb equiv EQUIV_STAGE=8_final EQUIV_JOBS="$(ECO_EQUIV_JOBS_$(LEVEL))"
 
 # One input of the first used spare gate moved to the other tie, which each checking job must find
-eco-equiv-selftest: $(ECO_DIR)/eco_moved.odb $(ECO_DIR)/1_synth.v
+eco-equiv-selftest: $(ECO_DIR)/eco_moved.odb
 	spare=$$(sed -n 's|^moved for the self-test: \([^/]*\)/.*|\1|p' $(ECO_DIR)/logs/eco_moved.log); \
 	test -n "$$spare" || { echo "no moved spare in $(ECO_DIR)/logs/eco_moved.log"; exit 1; }; \
 	$(ECO_SOURCE_MAKE) -o $< equiv EQUIV_STAGE=eco_moved EQUIV_NAME=eco_moved_ EQUIV_JOBS="$(ECO_CHECK_JOBS_$(LEVEL))" \
@@ -116,7 +90,6 @@ endif
 # the top's make remakes the slice's views with the same variables.
 ECO_THREADS = 4
 ECO_IMAGE ?= doc/images/$(LEVEL)_$(ECO_NAME).png
-RELEASE_ROOT ?= $(BUILD_ROOT)
 ECO_MAKE = $(MAKE) FINAL_LAYOUT=eco BUILD_ROOT=$(ECO_ROOT) RELEASE_ROOT=$(BUILD_ROOT) ECO_ROOT=$(ECO_ROOT) \
   THREADS=$(ECO_THREADS)
 
@@ -250,7 +223,7 @@ $(ECO_SELFTEST):
 # arcs must stand, and those that moved by 1 ps or more are listed for the integration notes. The
 # self-test renames one arc's related pin in a copy, which must fail.
 ARC_CORNERS = slow typ fast
-ARC_VIEWS = fw_slice/views/fw_slice fw_top/handoff/fw_top
+ARC_VIEWS ?= fw_slice/views/fw_slice fw_top/handoff/fw_top
 .PHONY: eco-arcs eco-arcs-selftest
 
 eco-arcs: flow/liberty_arcs.py

@@ -22,22 +22,6 @@ rm -f "$logs"/signoff-mutants-*.status
 ) &
 background=$!
 
-# RELEASE 1.2 BENCH
-# The patched sources' design and bench checks need no layout either. The release 1.2 design files
-# name the patched copy in build/eco1/src, so it is made there.
-eco_benches=(signoff-bench-fw_slice_eco1 signoff-bench-fw_top_eco1)
-rm -f "$logs"/signoff-bench-*_eco1.status
-(
-  make eco-src > "$logs/eco-src.log" 2>&1
-  for level in fw_slice fw_top; do
-    start=$SECONDS
-    signoff run signoff/${level}_eco1.toml --only lock,design,bench --out $root/signoff/${level}_eco1.bench \
-      > "$logs/signoff-bench-${level}_eco1.log" 2>&1
-    echo "$? $((SECONDS - start))" > "$logs/signoff-bench-${level}_eco1.status"
-  done
-) &
-eco_background=$!
-
 # FLOW
 make_level() {
   local level=$1
@@ -96,22 +80,21 @@ for level in fw_slice fw_top; do
   step equiv-paired-selftest-$level make_level $level equiv-paired-selftest
 done
 
-# RELEASE 1.2
-# The edit files must match the netlists that this run routed, which are the release's. The ECO then
-# runs on the routed layouts, and its netlists are proved equal to the patched RTL.
-for level in fw_slice fw_top; do
-  step eco-edits-$level make_level $level eco-edits-check
-done
+# ECO STAGE
+# A function-neutral test edit for each routed level, made by the metal-only ECO, whose netlists must
+# still equal the RTL and whose checks must pass
 step eco-layout make BUILD_ROOT=$root eco-all
 for level in fw_slice fw_top; do
   step eco-slack-$level make_level $level eco-check-slack
   step eco-spares-$level make_level $level eco-check-spares
   step eco-spares-selftest-$level make_level $level check-spares-selftest
   step eco-wiring-selftest-$level make_level $level check-wiring-change-selftest
-  step eco-synth-$level make_level $level eco-synth
   step eco-equiv-$level make_level $level eco-equiv-final
+  step eco-equiv-selftest-$level make_level $level eco-equiv-selftest
 done
 step eco-abstract-selftest make_level fw_slice check-abstract-selftest
+step eco-arcs make BUILD_ROOT=$root eco-arcs ARC_VIEWS=fw_slice/views/fw_slice
+step eco-arcs-selftest make BUILD_ROOT=$root eco-arcs-selftest
 
 # SIGN-OFF FROM THE SOURCES
 # Coverage runs from the RTL freeze on
@@ -121,8 +104,8 @@ for level in fw_slice fw_top; do
   step signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench,coverage --out $root/signoff/$level.bench
 done
 
-wait $background $eco_background
-for name in "${mutants[@]}" "${eco_benches[@]}"; do
+wait $background
+for name in "${mutants[@]}"; do
   if [ -f "$logs/$name.status" ]; then
     read -r status seconds < "$logs/$name.status"
   else

@@ -19,8 +19,8 @@ proc report {ok text} {
 set named {}
 set edits [open $::env(ECO_EDITS)]
 while {[gets $edits line] >= 0} {
-  if {[regexp {^eco_connect \{(spare_[^\}]*)\}} $line -> spare]} {
-    lappend named $spare
+  if {[string match "eco_connect *" $line] && [string match spare_* [lindex $line 1]]} {
+    lappend named [lindex $line 1]
   }
 }
 close $edits

@@ -120,7 +120,8 @@ module fw_parser (
     l4_q <= l4;
     tcp_q <= tcp;
     config_q <= type_valid && ethertype == 16'h88B5;
-    config_len_q <= {4'd0, frame_len} >= 15'(offset) + 15'd10;
+    // A config frame is honoured only untagged, so a tagged one fails the length test
+    config_len_q <= !tag0 && {4'd0, frame_len} >= 15'(offset) + 15'd10;
     protocol_q <= ipv4 ? protocol : 8'd0;
     for (int j = 0; j < 7; j++) begin
       port_at_q[j] <= l4_offset == 7'(34 + 4 * j);

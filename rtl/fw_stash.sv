@@ -65,7 +65,8 @@ module fw_stash (
       logic [8:0] timeout;
       logic       expired;
       age = flow_time - slot_last_seen[s];
-      timeout = (slot_state[s] == STATE_SYN_SENT || slot_state[s] == STATE_UDP_NEW) ? timeout_short : timeout_long;
+      timeout = (slot_state[s] == STATE_SYN_SENT || slot_state[s] == STATE_SYN_RCVD || slot_state[s] == STATE_UDP_NEW) ?
+                timeout_short : timeout_long;
       expired = slot_state[s] == STATE_CLOSED || age >= {1'b0, timeout};
       holds[s] = valid[s] && slot_key[s] == key;
       live[s] = valid[s] && !expired;

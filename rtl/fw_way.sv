@@ -198,7 +198,7 @@ module fw_way (
   assign source_key[1] = c_newer_key;
   assign source_key[2] = c_older_key;
 
-  // An entry that has not seen its responder keeps the short timeout
+  // An entry that has not completed its handshake keeps the short timeout
   for (genvar i = 0; i < 3; i++) begin : g_source
     logic [2:0] source_state;
     logic [9:0] age;
@@ -206,7 +206,8 @@ module fw_way (
 
     assign source_state = source[i][ENTRY_STATE_LSB +: 3];
     assign age = flow_time - source[i][ENTRY_LAST_SEEN_LSB +: 10];
-    assign timeout = (source_state == STATE_SYN_SENT || source_state == STATE_UDP_NEW) ? timeout_short : timeout_long;
+    assign timeout = (source_state == STATE_SYN_SENT || source_state == STATE_SYN_RCVD || source_state == STATE_UDP_NEW) ?
+                     timeout_short : timeout_long;
     assign source_expired[i] = source_state == STATE_CLOSED || age >= {1'b0, timeout};
     assign source_valid[i] = source[i][ENTRY_VALID];
   end

@@ -162,7 +162,8 @@ package fw_model_pkg;
         cfg_addr = word(offset);
         for (int i = 0; i < 8; i++)
           cfg_data[63 - 8 * i -: 8] = bytes[offset + 2 + i];
-        kind = (cfg_allow && port == 7 && len >= offset + 10) ? KIND_CONFIG : KIND_REFUSED;
+        // Only an untagged frame is honoured
+        kind = (cfg_allow && port == 7 && offset == 14 && len >= offset + 10) ? KIND_CONFIG : KIND_REFUSED;
         key = 0;
         swapped = 0;
         return;
@@ -533,8 +534,9 @@ package fw_model_pkg;
       return at < reset_cycle ? 0 : (at - reset_cycle) / 65536;
     endfunction
 
+    // A TCP flow keeps the short timeout until its handshake completes
     function int timeout_of(Flow f);
-      if (f.state == STATE_SYN_SENT || f.state == STATE_UDP_NEW)
+      if (f.state == STATE_SYN_SENT || f.state == STATE_SYN_RCVD || f.state == STATE_UDP_NEW)
         return short_timeout;
       return long_timeout;
     endfunction

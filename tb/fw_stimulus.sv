@@ -214,10 +214,16 @@ package fw_stimulus_pkg;
     // Slice addresses and data of every write that sets this policy up
     function void writes(ref bit [11:0] addresses[$], ref bit [63:0] data[$], input Policy previous = null);
       bit [63:0] value;
+      bit all;
+      // The sign-off bench's simulator may evaluate both sides of these ||,
+      // so previous never stays null
+      all = previous == null;
+      if (all)
+        previous = this;
       for (int f = 0; f < 4; f++)
         for (int b = 0; b < K; b++) begin
           value = b < 3 ? {32'd0, bounds[f][b]} : 64'd0;
-          if (previous == null || (b < 3 && previous.bounds[f][b] != bounds[f][b])) begin
+          if (all || (b < 3 && previous.bounds[f][b] != bounds[f][b])) begin
             addresses.push_back({2'd0, 2'd0, 2'(f), 6'(b)});
             data.push_back(value);
           end
@@ -226,23 +232,23 @@ package fw_stimulus_pkg;
         for (int i = 0; i <= 3; i++)
           for (int half = 0; half < 2; half++) begin
             value = row_bits(f, i, half);
-            if (previous == null || previous.row_bits(f, i, half) != value) begin
+            if (all || previous.row_bits(f, i, half) != value) begin
               addresses.push_back({2'd1, 1'b0, 1'(half), 2'(f), 6'(K - 3 + i)});
               data.push_back(value);
             end
           end
       for (int r = 0; r < 128; r++)
         if (used[r]) begin
-          if (previous == null || !previous.used[r] || previous.action_l4[r] != action_l4[r]) begin
+          if (all || !previous.used[r] || previous.action_l4[r] != action_l4[r]) begin
             addresses.push_back({2'd2, 2'd0, 1'b1, 7'(r)});
             data.push_back({48'd0, action_l4[r]});
           end
-          if (previous == null || !previous.used[r] || previous.action_plain[r] != action_plain[r]) begin
+          if (all || !previous.used[r] || previous.action_plain[r] != action_plain[r]) begin
             addresses.push_back({2'd2, 2'd0, 1'b0, 7'(r)});
             data.push_back({48'd0, action_plain[r]});
           end
         end
-      if (previous == null || previous.default_action != default_action) begin
+      if (all || previous.default_action != default_action) begin
         addresses.push_back(12'hC01);
         data.push_back({48'd0, default_action});
       end

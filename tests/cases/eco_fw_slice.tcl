@@ -1,5 +1,0 @@
-eco_connect spare_core_05_nand2_0 A _00886_
-eco_connect spare_core_05_nand2_0 B net4192
-eco_connect spare_core_05_nand2_0 Y eco_test_y
-eco_connect _14401_ A eco_test_y
-eco_connect _14401_ B_N spare_core_05_tiehi_net

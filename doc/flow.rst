@@ -550,4 +550,6 @@ failed``. The target fails on any failed step.
 - The ECO stage with the test edit of each level on the layouts just
   routed: the wiring and abstract checks, the ECO layouts' slack and spare
   checks, the equivalence of each ECO'd netlist to the RTL, the slice's
-  timing arcs against the release's, and the self-tests of those checks.
+  timing arcs against the release's, and the self-tests of those checks
+  but the equivalence self-test, whose jobs run to their budget at the top
+  and which ``make signoff`` runs.

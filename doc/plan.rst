@@ -455,9 +455,82 @@ Clock tree
 - Insertion is at most 5.1 ns and skew at most 0.7 ns at every flop and
   macro clock pin, measured flat across both levels by our own script. The
   estimate is about 3.5 ns of insertion.
-- Macro clock pins hang on the register tree early rather than late, so
-  that a macro's clock never arrives after its capture flop's. The address
-  paths in stage H have the room to give up that offset.
+- Every SRAM clock pin has a tap of its own: a clock buffer placed beside
+  the pin, with at most 100 um of wire to it, fed from the level of the
+  register tree that clocks the macro ahead of the flops' mean arrival by
+  its lead, 0.35 ns at the top and 0.1 ns in the slice. The 512x64 read
+  leaves about 0.35 ns (section SRAM read paths), and the lead moves that
+  time from the address and write paths, which start at ungated flops of
+  stage H or C with more room, to the read. Every macro input path is timed
+  with the lead at the slow corner, at both levels and flat, and hold at
+  the macro pins at the fast corner.
+- The taps and the macros' capture flops stand on the ungated tree, since
+  the SRAMs' timing models know no gated clock and each macro's own enables
+  decide whether it works in a cycle. The capture flops load every read
+  and are never gated, so a read's launch and capture share the tree down
+  to the tap.
+- Gated and ungated branches are balanced together to the same skew
+  target, the clock gates included. The slices' clock pins stay on the
+  ungated trunk.
+
+Clock gating
+~~~~~~~~~~~~
+
+Most registers hold their value in most cycles. A slice takes one header
+in eight cycles, and the top starts one operation every two cycles and
+writes most of its state only on a hit, an insert or a config write. In
+release 1.2 the flops took 37.1 mW of the top's own 95.4 mW and 11.6 mW of
+each slice's 22.0 mW at the typical corner, most of it in their clock pins,
+and 4,775 of the top's 6,390 flops and 1,592 of each slice's 4,850 load on
+an enable (the power breakdown, run ``power-1-2``). Registers with a load
+enable are therefore clocked through ``fw_clock_gate`` at both levels, one
+gate for each enable, so that a group's flops and the tree behind its gate
+see no edge while the enable is low.
+
+- A gate is a latch-based gate with a test enable (sg13g2_slgcp_1). Its
+  enable is sampled while the clock is low, so it must settle before the
+  gate's clock rises. The gate's clock pin sits earlier in the tree than
+  the flops behind it, by the depth of the tree behind the gate, and the
+  enable has that much less time than the registers' data. Synthesis and
+  placement time the gates with an ideal clock, so the enables get a
+  setup margin of 0.5 ns there, the depth of a two-level tree behind a
+  gate. The clock-gating checks come from the cell's Liberty: setup at the
+  slow corner, hold at both corners, in both modes, with 5% OCV.
+- An enable is gated only where it has that room. In the top's two-cycle
+  loop, enables that come from the way results late in stage C, or from the
+  hit and the state update in stage D, can be the worst path once gated.
+  Those keep their multiplexer, or the register is gated on an earlier
+  condition that covers every write, and the late term then stays as the
+  register's hold multiplexer behind the gate.
+- Registers loaded from a port at either level, such as the slice's header
+  and config capture registers and the top's request capture registers,
+  are never gated, so the port budgets keep a flop, a buffer and a short
+  wire on each side. An enable may come from such a register one cycle
+  later.
+- The top's registers take the synchronised reset on their clear pins,
+  which needs no clock. The slices take their reset as synchronous. A slice
+  gate whose registers all have a reset is also open while the slice's
+  reset is asserted, so every register behind it is cleared as before. A
+  gate whose registers have no reset (the boundaries, the header beats)
+  follows its functional enable alone, which reset holds low, so those
+  registers keep their value through reset as in release 1.2. The slice's
+  reset is a register output of the top, released at a clock edge, and
+  its assertion can reach a gate between edges. The latch samples it only
+  while the clock is low, and every register behind a reset-opened gate is
+  cleared again at the following edges, so a short pulse at the assertion
+  changes nothing that reset does not clear.
+- In shift mode every gate is open through ``scan_en`` on its test enable,
+  so each chain shifts through gated flops as through the others. In
+  capture mode the functional enable decides.
+- SRAM clock pins, the macros' capture flops and the synchronisers' flops
+  are never gated.
+- A gate drives its group within one fenced unit. A group of more than
+  eight flops gets a tree behind its gate, and groups under four bits stay
+  on their multiplexer, where a gate saves less than its own power.
+- Gated registers stay the registers of the RTL, so the equivalence jobs
+  pair them and prove each gate as the register's enable. A gated group
+  that a later ECO must widen takes a spare flop on the ungated tree with a
+  spare ``mux2`` as its hold, since spare flops are not gated.
 
 Reset
 -----
@@ -495,9 +568,9 @@ Scan
 - Each slice has four chains and the top has four, 20 at the block's ports.
   Chains 0 to 3 are the top's, and slice ``s`` has chains ``4s+4`` to
   ``4s+7``.
-- Config-written registers (boundaries, slice and top registers) sit behind
-  ``fw_clock_gate`` with its test enable driven by ``scan_en``, so they
-  shift like every other flop.
+- Every register behind ``fw_clock_gate`` (section Clock gating) has the
+  gate's test enable driven by ``scan_en``, so it shifts like every other
+  flop.
 - ``scan_en`` reaches every flop, so it gets a buffer tree of its own.
 
 Spare cells

@@ -82,7 +82,8 @@ done
 
 # ECO STAGE
 # A function-neutral test edit for each routed level, made by the metal-only ECO, whose netlists must
-# still equal the RTL and whose checks must pass
+# still equal the RTL and whose checks must pass. The equivalence self-test of the ECO runs each job to
+# its budget at the top, so it runs in make signoff.
 step eco-layout make BUILD_ROOT=$root eco-all
 for level in fw_slice fw_top; do
   step eco-slack-$level make_level $level eco-check-slack
@@ -90,7 +91,6 @@ for level in fw_slice fw_top; do
   step eco-spares-selftest-$level make_level $level check-spares-selftest
   step eco-wiring-selftest-$level make_level $level check-wiring-change-selftest
   step eco-equiv-$level make_level $level eco-equiv-final
-  step eco-equiv-selftest-$level make_level $level eco-equiv-selftest
 done
 step eco-abstract-selftest make_level fw_slice check-abstract-selftest
 step eco-arcs make BUILD_ROOT=$root eco-arcs ARC_VIEWS=fw_slice/views/fw_slice

@@ -37,5 +37,13 @@ step handoff make LEVEL=fw_top handoff
 step model-check make LEVEL=fw_top model-check
 step pin-plan-check make LEVEL=fw_top pin-plan-check
 
+# ECO STAGE
+# The test edit of each level on the signed-off layouts, with the equivalence self-test that CI leaves out
+step eco-layout make eco-all
+for level in fw_slice fw_top; do
+  step eco-equiv-$level make LEVEL=$level eco-equiv-final
+  step eco-equiv-selftest-$level make LEVEL=$level eco-equiv-selftest
+done
+
 echo "$passed passed, $failed failed, $listed open and listed"
 [ "$failed" -eq 0 ]

@@ -76,7 +76,7 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(BLOCK_LEFS) | $(BUILD)
 
 # LAYOUT STAGES
 # Each stage reads the previous checkpoint and writes its own, so a change restarts at the stage that it touches
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl $(SDC)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/$(LEVEL).tcl flow/pins_$(LEVEL).tcl $(SDC)
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl flow/spares.tcl
@@ -85,6 +85,15 @@ $(BUILD)/%.odb: flow/load.tcl flow/read_lefs.tcl flow/geometry.tcl flow/rc.tcl t
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
+
+# FROZEN PINS
+# The level's pin file, written from a released layout's DEF: make pins LEVEL=... PIN_SOURCE_DEF=...
+# PIN_SOURCE="release N's layout (commit C)"
+.PHONY: pins
+pins:
+	test -f "$(PIN_SOURCE_DEF)" || { echo "PIN_SOURCE_DEF names no DEF"; exit 1; }
+	python3 flow/pin_freeze.py $(PIN_SOURCE_DEF) --source "$(PIN_SOURCE)" > flow/pins_$(LEVEL).tcl.part
+	mv flow/pins_$(LEVEL).tcl.part flow/pins_$(LEVEL).tcl
 
 # GDS
 # The cells' own layouts are merged in; a block's comes from its own final layout

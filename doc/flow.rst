@@ -17,9 +17,10 @@ Target      Checkpoint              Work
 synth       ``1_synth.v``           Synthesis at the slow corner, every RTL
                                     register kept under its name, scan flops
                                     barred
-floorplan   ``2_floorplan.odb``     Outline, tracks, macros with halos, pins,
-                                    blockages and cell regions, rows cut round
-                                    the macros
+floorplan   ``2_floorplan.odb``     Outline, tracks, macros with halos, pins
+                                    (frozen at release 1.2's, from
+                                    ``flow/pins_LEVEL.tcl``), blockages and
+                                    cell regions, rows cut round the macros
 scan        ``3_scan.odb``          Every flop swapped for its scan twin, scan
                                     enable on ``scan_en``
 pdn         ``4_pdn.odb``           Power grid, ``check_power_grid`` on VDD and

@@ -327,6 +327,14 @@ reset 10 um below it, where the band's rows reach the edge, so the reset
 synchroniser stands 38 um from its pin. The scan and test pins are on the
 south edge, under the spine.
 
+From release 1.3 on the pins of both levels are frozen where release 1.2
+has them, since the gateway's integration and the top's slice positions
+rest on them. ``flow/pin_freeze.py`` writes one ``place_pin`` call per
+signal pin from release 1.2's final layouts into ``flow/pins_fw_slice.tcl``
+and ``flow/pins_fw_top.tcl``, which the floorplan sources. The pin plan
+check and the slice abstract's comparison with release 1.2's show that
+nothing moved.
+
 Port budgets
 ~~~~~~~~~~~~
 

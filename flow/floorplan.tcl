@@ -122,25 +122,6 @@ if {$level eq "fw_slice"} {
   create_blockage -max_density $pin_access_density -region [list \
     $vec_x [expr {$core_y0 + $sram_height + $macro_halo}] \
     $core_x1 [expr {$core_y0 + $sram_height + $macro_halo + $pin_access_depth}]]
-
-  # SLICE PINS
-  # Headers enter on the west edge, and all else, the top's interface, leaves on the east edge
-  # between the two vector macros. The clock pin is at the middle of the east edge.
-  set east_y0 [expr {$core_y0 + $sram_height + $macro_halo}]
-  set east_y1 [expr {$core_y1 - $sram_height - $macro_halo}]
-  place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-
-  set header [port_names {hdr_*}]
-  set_io_pin_constraint -region left:* -pin_names $header
-  foreach bus {hdr_data hdr_len hdr_port} {
-    set_io_pin_constraint -group -order -pin_names [port_names "$bus\[*\]"]
-  }
-
-  set east [port_names {req_* cfg_* rst_n scan_* test_mode}]
-  set_io_pin_constraint -region right:$east_y0-$east_y1 -pin_names $east
-  foreach bus {req_key req_action req_len req_rule cfg_wr_data cfg_wr_addr} {
-    set_io_pin_constraint -group -order -pin_names [port_names "$bus\[*\]"]
-  }
 }
 
 if {$level eq "fw_top"} {
@@ -398,31 +379,6 @@ if {$level eq "fw_top"} {
     }
   }
 
-  # TOP PINS
-  # Each header group enters beside its slice's west pins, group 0 north. The verdict groups leave
-  # in the centre band on the east edge, in group order from north, with the clock at the middle.
-  # The reset enters just below the clock, since the band's rows reach the edge there and its
-  # synchroniser can stand at the pin. The south edge lies under routing channel alone.
-  place_pin -pin_name clk -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-  place_pin -pin_name rst_n -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height / 2 - $reset_pin_offset}]] -force_to_die_boundary
-  # Each header pin stands level with its slice's pin and on the same layer, so that its wire runs
-  # straight in. Placed by the pin placer, hdr0_credit ran 3.19 ns along the edge (run top-route-6).
-  foreach s [array names slice_y] {
-    set slice [lindex [macros_named *u_slice$s] 0]
-    foreach name [port_names "hdr${s}_*"] {
-      set pin [$slice findITerm [string map [list hdr${s}_ hdr_] $name]]
-      set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
-      lassign [centre [$pin getBBox]] x y
-      place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -location [list 0 [um $y]] -force_to_die_boundary
-    }
-  }
-  set verdicts {}
-  foreach g {0 1 2 3} {
-    lappend verdicts {*}[port_names "vrd${g}_*"]
-  }
-  set_io_pin_constraint -region right:$band_y0-$bucket_y -pin_names $verdicts
-  set_io_pin_constraint -group -order -pin_names $verdicts
-  set_io_pin_constraint -region bottom:$spine_x0-$spine_x1 -pin_names [port_names {scan_* test_mode}]
 }
 
 # ROWS
@@ -454,7 +410,9 @@ if {$level eq "fw_top"} {
 }
 
 # PINS
-place_pins -hor_layers $pin_layers -ver_layers Metal2 -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# Every signal pin stands where release 1.2 has it, since the pins, the pin plan and the slice's
+# abstract are the gateway's and the top's interface. The file is written by flow/pin_freeze.py.
+source flow/pins_$level.tcl
 
 report_design_area
 write_db $build/2_floorplan.odb

@@ -9,10 +9,6 @@ set macro_halo 10.0
 set pin_access_depth 15.0
 set pin_access_density 50
 
-# PINS
-set pin_layers {Metal3 Metal5}
-set pin_spacing_tracks 2
-
 # POWER GRID
 set rail_width 0.44
 set strap_width 2.2

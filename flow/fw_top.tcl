@@ -20,12 +20,6 @@ set queue_height 420.0
 set least_band_height 100.0
 set read_strip_rows 3
 
-# PINS
-# The reset's distance below the clock pin
-set reset_pin_offset 10.0
-set pin_layers {Metal3 Metal5}
-set pin_spacing_tracks 2
-
 # POWER GRID
 set rail_width 0.44
 set strap_width 2.2

@@ -58,6 +58,14 @@ step channels make_level fw_top channels
 step channels-selftest make_level fw_top channels-selftest
 step ir-split-selftest make_level fw_top ir-split-selftest
 
+# BUFFERS AND SRAM CLOCK WIRE
+step buffer-count-fw_top make_level fw_top buffer-count
+step buffer-count-selftest make_level fw_top buffer-count-selftest
+for level in fw_slice fw_top; do
+  step clock-wire-$level make_level $level clock-wire
+  step clock-wire-selftest-$level make_level $level clock-wire-selftest
+done
+
 # FLAT TIMING AND CLOCKS ACROSS BOTH LEVELS
 step flat-timing make_level fw_top flat-timing
 step flat-timing-selftest make_level fw_top flat-timing-selftest

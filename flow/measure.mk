@@ -125,3 +125,128 @@ ir-split-selftest: flow/measure_ir_split.py
 	$(call expect_failure,$(call measure_ir_case,signoff,not_run,signoff_good),not_run,^FAIL  fw_slice: the sign-off run's ir check has no result)
 	$(call expect_failure,$(call measure_ir_case,router,router_bad,signoff_good),bad_voltage,^FAIL  fw_slice: .*VSS.voltage.csv:3 has no voltage)
 	$(call expect_failure,$(call measure_ir_case,signoff,missing,signoff_good),missing,^FAIL  fw_slice: no sign-off report)
+
+# BUFFERS, POWER AND SRAM CLOCK WIRE
+# Outputs go to MEASURE_OUT, so that a released build can be measured from its read-only folder
+MEASURE_OUT ?= $(MEASURE)
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/$(LEVEL)$(SIGNOFF_SUFFIX)
+SLICE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/fw_slice$(SIGNOFF_SUFFIX)
+
+.PHONY: buffer-count buffer-count-selftest power-breakdown power-breakdown-selftest clock-wire clock-wire-selftest
+
+# BUFFER COUNT
+# Release 1.3 keeps at most half of release 1.2's buffers at the top outside the clock tree, the spares
+# and the port buffers: 7,696 on release 1.2's final top by this count (run power-1-2)
+BUFFER_BAR_fw_top = 3848
+BUFFER_BAR ?= $(BUFFER_BAR_$(LEVEL))
+BUFFER_NETLIST ?= $(FINAL).v
+count_buffers = python3 flow/buffer_count.py --netlist $(1) --liberty $(LIBS_typ) $(if $(2),--bar $(2))
+
+buffer-count: flow/buffer_count.py
+	mkdir -p $(MEASURE_OUT)
+	$(call count_buffers,$(BUFFER_NETLIST),$(BUFFER_BAR)) --list $(MEASURE_OUT)/buffers.tsv \
+	  | tee $(MEASURE_OUT)/buffer_count.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The level's own figure as the bar must pass, and the copies must fail: one with an inverter pair and
+# a buffer added, one with a cell that the Liberty lacks, and a missing netlist
+BUFFER_CASES = $(MEASURE_OUT)/buffer-count-selftest
+buffer-count-selftest: CASES = $(BUFFER_CASES)
+
+buffer-count-selftest: flow/buffer_count.py tests/cases/buffer_count_cases.py
+	rm -rf $(BUFFER_CASES)
+	mkdir -p $(BUFFER_CASES)
+	test -f $(BUFFER_NETLIST) || { echo "FAIL  $(BUFFER_NETLIST) is missing"; exit 1; }
+	python3 tests/cases/buffer_count_cases.py $(BUFFER_NETLIST) $(BUFFER_CASES)
+	$(call count_buffers,$(BUFFER_NETLIST)) > $(BUFFER_CASES)/own.txt
+	figure=$$(sed -n 's/^INFO  buffers outside .*port buffers: \([0-9]*\), no bar given$$/\1/p' $(BUFFER_CASES)/own.txt); \
+	test -n "$$figure" || { cat $(BUFFER_CASES)/own.txt; exit 1; }; \
+	$(call count_buffers,$(BUFFER_NETLIST),$$figure) > $(BUFFER_CASES)/at_bar.txt || { cat $(BUFFER_CASES)/at_bar.txt; exit 1; }; \
+	echo "case at_bar: $$(grep '^PASS' $(BUFFER_CASES)/at_bar.txt)"; \
+	$(call expect_failure,$(call count_buffers,$(BUFFER_CASES)/added.v,$$figure),added,^FAIL  .*: $$((figure + 2)) (at most $$figure))
+	$(call expect_failure,$(call count_buffers,$(BUFFER_CASES)/unknown_cell.v),unknown_cell,^FAIL  the Liberty lacks 1 cells)
+	$(call expect_failure,$(call count_buffers,$(BUFFER_CASES)/missing.v),missing,^FAIL  no netlist at)
+
+# POWER BREAKDOWN
+# From the level's sign-off run, with the flops' clock pins measured in a run of our own on the same
+# layout, parasitics, annotation and libraries. Sign-off's power run reads its own copies of the macro
+# views, whose clock-to-output arcs are combinational, so the flops behind the SRAMs and slices see
+# other slews than with the kit's views; the clock-pin run reads those copies too.
+POWER_CORNER = typ_1p20V_25C
+POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib $(sort $(wildcard $(SIGNOFF_RUN)/power/macro*.lib))
+POWER_RUN = $(IMAGE_EXE) -no_init -exit -threads 1
+POWER_INPUTS = report.json power/instances.tsv power/ports.sdc layout/final.def layout/final.v \
+  parasitics/$(POWER_CORNER).spef activity/activity.tcl
+POWER_SLICE = $(if $(filter fw_top,$(LEVEL)),--blocks fw_slice --slice-run $(SLICE_SIGNOFF_RUN))
+
+power-breakdown: flow/power_breakdown.py flow/power_clock_pins.tcl flow/buffer_count.py
+	for name in $(POWER_INPUTS); do \
+	  test -f $(SIGNOFF_RUN)/$$name || { echo "FAIL  $(SIGNOFF_RUN)/$$name is missing"; exit 1; }; \
+	done
+	mkdir -p $(MEASURE_OUT)/power
+	rm -f $(MEASURE_OUT)/power/flops_*.tsv
+	LIBS="$(POWER_LIBS)" DEF=$(SIGNOFF_RUN)/layout/final.def SPEF=$(SIGNOFF_RUN)/parasitics/$(POWER_CORNER).spef \
+	PORTS_SDC=$(SIGNOFF_RUN)/power/ports.sdc ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl OUT=$(MEASURE_OUT)/power \
+	$(POWER_RUN) flow/power_clock_pins.tcl > $(MEASURE_OUT)/power/clock_pins.log 2>&1 || \
+	  { tail -5 $(MEASURE_OUT)/power/clock_pins.log; exit 1; }
+	python3 flow/power_breakdown.py --level $(LEVEL) --run $(SIGNOFF_RUN) --netlist $(SIGNOFF_RUN)/layout/final.v \
+	  --liberty $(LIBS_typ) --flops $(MEASURE_OUT)/power --registers $(MEASURE_OUT)/power/registers.tsv $(POWER_SLICE) \
+	  | tee $(MEASURE_OUT)/power_breakdown.txt; test $${PIPESTATUS[0]} -eq 0
+
+# SRAM CLOCK WIRE
+# The routed length from each SRAM clock pin's tree driver along the net's wires, at most 100 um
+CLOCK_WIRE_LIMIT_UM = 100
+SRAM_CLOCK_PINS_fw_slice = 3
+SRAM_CLOCK_PINS_fw_top = 9
+CLOCK_WIRE_DEF ?= $(FINAL).def
+clock_wire = python3 flow/clock_wire.py --def $(1) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --liberty $(LIBS_typ) \
+  --limit $(2) --expect $(SRAM_CLOCK_PINS_$(LEVEL))
+
+clock-wire: flow/clock_wire.py flow/buffer_count.py
+	mkdir -p $(MEASURE_OUT)
+	$(call clock_wire,$(CLOCK_WIRE_DEF),$(CLOCK_WIRE_LIMIT_UM)) | tee $(MEASURE_OUT)/clock_wire.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The layout passes at 1,000 um, and fails there once the first SRAM clock net takes a 1,200 um
+# detour, once that net is left unrouted, and on a missing DEF
+CLOCK_WIRE_CASES = $(MEASURE_OUT)/clock-wire-selftest
+CLOCK_WIRE_CASE_LIMIT = 1000
+clock-wire-selftest: CASES = $(CLOCK_WIRE_CASES)
+
+clock-wire-selftest: flow/clock_wire.py flow/buffer_count.py tests/cases/clock_wire_cases.py
+	rm -rf $(CLOCK_WIRE_CASES)
+	mkdir -p $(CLOCK_WIRE_CASES)
+	test -f $(CLOCK_WIRE_DEF) || { echo "FAIL  $(CLOCK_WIRE_DEF) is missing"; exit 1; }
+	python3 tests/cases/clock_wire_cases.py --def $(CLOCK_WIRE_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --liberty $(LIBS_typ) --detour 1200 --out $(CLOCK_WIRE_CASES)
+	$(call clock_wire,$(CLOCK_WIRE_DEF),$(CLOCK_WIRE_CASE_LIMIT)) > $(CLOCK_WIRE_CASES)/own.txt || \
+	  { cat $(CLOCK_WIRE_CASES)/own.txt; exit 1; }
+	echo "case own: $$(grep '^PASS' $(CLOCK_WIRE_CASES)/own.txt)"
+	pin=$$(cat $(CLOCK_WIRE_CASES)/pin.txt); \
+	$(call expect_failure,$(call clock_wire,$(CLOCK_WIRE_CASES)/detour.def,$(CLOCK_WIRE_CASE_LIMIT)),detour,^FAIL  $$pin: [0-9.]* um from); \
+	$(call expect_failure,$(call clock_wire,$(CLOCK_WIRE_CASES)/unrouted.def,$(CLOCK_WIRE_CASE_LIMIT)),unrouted,^FAIL  $$pin: no routed path)
+	$(call expect_failure,$(call clock_wire,$(CLOCK_WIRE_CASES)/missing.def,$(CLOCK_WIRE_CASE_LIMIT)),missing,^FAIL  no DEF at)
+
+# The breakdown of a copy of the run must fail once one flop's line is gone from sign-off's table, once
+# a line can't be read, and once sign-off's total is 1% higher than its table. It reads the clock-pin run
+# of make power-breakdown.
+POWER_CASES = $(MEASURE_OUT)/power-breakdown-selftest
+power_breakdown_case = python3 flow/power_breakdown.py --level $(LEVEL) --run $(POWER_CASES)/$(1) \
+  --netlist $(SIGNOFF_RUN)/layout/final.v --liberty $(LIBS_typ) --flops $(MEASURE_OUT)/power \
+  --registers $(POWER_CASES)/$(1)/registers.tsv $(POWER_SLICE)
+power-breakdown-selftest: CASES = $(POWER_CASES)
+
+power-breakdown-selftest: flow/power_breakdown.py
+	test -f $(MEASURE_OUT)/power_breakdown.txt || { echo "FAIL  no breakdown in $(MEASURE_OUT): run make power-breakdown"; exit 1; }
+	rm -rf $(POWER_CASES)
+	for case in dropped garbled other_total; do \
+	  mkdir -p $(POWER_CASES)/$$case/power; \
+	  cp $(SIGNOFF_RUN)/report.json $(POWER_CASES)/$$case/; \
+	  cp $(SIGNOFF_RUN)/power/instances.tsv $(POWER_CASES)/$$case/power/; \
+	done
+	awk 'NR == 1 || !done && $$2 ~ /^sg13g2_sdfr/ {if (NR > 1) {done = 1; next}} {print}' \
+	  $(SIGNOFF_RUN)/power/instances.tsv > $(POWER_CASES)/dropped/power/instances.tsv
+	awk 'NR == 2 {print $$1; next} {print}' $(SIGNOFF_RUN)/power/instances.tsv > $(POWER_CASES)/garbled/power/instances.tsv
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["power_mw"] *= 1.01; json.dump(r, open(sys.argv[1], "w"))' \
+	  $(POWER_CASES)/other_total/report.json
+	$(call expect_failure,$(call power_breakdown_case,dropped),dropped,^FAIL  1 cells of the netlist have no power)
+	$(call expect_failure,$(call power_breakdown_case,garbled),garbled,^FAIL)
+	$(call expect_failure,$(call power_breakdown_case,other_total),other_total,^FAIL  assembled)

@@ -30,6 +30,14 @@ step flat-timing make LEVEL=fw_top flat-timing
 step flat-timing-signoff make LEVEL=fw_top flat-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step clock-check make LEVEL=fw_top clock-check
 step ir-split make LEVEL=fw_top ir-split
+step buffer-count-fw_top make LEVEL=fw_top buffer-count
+step buffer-count-selftest make LEVEL=fw_top buffer-count-selftest
+for level in fw_slice fw_top; do
+  step clock-wire-$level make LEVEL=$level clock-wire
+  step clock-wire-selftest-$level make LEVEL=$level clock-wire-selftest
+  step power-breakdown-$level make LEVEL=$level power-breakdown
+  step power-breakdown-selftest-$level make LEVEL=$level power-breakdown-selftest
+done
 step aging-wrap make LEVEL=fw_top aging-wrap
 
 # HAND-OFF VIEWS

@@ -17,3 +17,14 @@ lib = { slow = "$slice/views/fw_slice_slow.lib", typical = "$slice/views/fw_slic
 synth = "build/fw_top/1_synth.v"
 def = "build/fw_top/8_final.def"
 gds = "build/fw_top/8_final.gds"
+
+# RELEASE 1.3 GOALS
+# Power is the assembled figure, each slice counted at its own run. The setup bar keeps margin for a
+# later metal-only fix.
+[[goal]]
+figure = "power_mw"
+max = 165.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15

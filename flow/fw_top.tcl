@@ -48,6 +48,11 @@ set scan_row_height 15.12
 set routing_layers Metal2-TopMetal1
 set place_density 0.70
 set setup_margin 0.1
+# Global placement weights nets by timing and adds no cells, synthesis's buffers go before it, and the
+# scan enable gets a planned tree as the reset does
+set placement_repairs 0
+set synthesis_buffers_removed 1
+set scan_enable_tree 1
 
 # Every port that switches gets a buffer of its own beside its pin
 set port_buffers 0

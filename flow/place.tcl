@@ -151,10 +151,34 @@ foreach {port patterns} $port_registers {
   puts [format "%s: %d cells placed %.1f um from the port" $port [llength $cells] [um $span]]
 }
 
+# SYNTHESIS BUFFERS
+# Where the level asks for it, the buffers of synthesis go before placement and electrical repair
+# buffers each net again from its placed driver. Kept, they drove up to 49 loads each and repair
+# buffered them a second time.
+if {[info exists synthesis_buffers_removed] && $synthesis_buffers_removed} {
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend removed [get_cells [$inst getName]]
+    }
+  }
+  # An empty list would take out every buffer
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "synthesis buffers removed: [llength $removed]"
+}
+
 # GLOBAL PLACEMENT
-# Timing-driven placement keeps the buffers that it adds, so the cells of the netlist are listed first
+# Timing-driven placement keeps the buffers that it adds, so the cells of the netlist are listed first.
+# Where placement_repairs is 0 it still weights nets by timing but leaves the netlist to the repairs
+# that follow.
 set placed_cells [cell_names]
-global_placement -timing_driven -density $place_density
+if {[info exists placement_repairs] && !$placement_repairs} {
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 join_groups $placed_cells
 source flow/spares.tcl
 
@@ -230,11 +254,11 @@ foreach pattern $direct_nets {
   set_dont_touch [get_nets $pattern]
 }
 
-# RESET TREE
+# RESET AND SCAN ENABLE TREES
 # Each net of the synchronised reset with more loads than the library's fanout limit gets a tree of
-# buffers, balanced by count: the loads are cut at the median of their longer spread into as many
-# parts as the limit, and each part gets a buffer at the member nearest its centre. Left to repair,
-# the reset reached a queue's flops through long strings of buffers.
+# buffers: the loads are cut at the median of their longer spread into parts within the limit, and
+# each part gets a buffer at the member nearest its centre. Left to repair, the reset reached a
+# queue's flops through long strings of buffers.
 proc split_loads {loads count} {
   if {$count <= 1 || [llength $loads] <= 1} {
     return [list $loads]
@@ -250,46 +274,50 @@ proc split_loads {loads count} {
     [split_loads [lrange $sorted $cut end] [expr {$count - $left}]]
 }
 
-# At most reset_fanout loads that stand for all of the loads, each load a list of pin, x and y
-proc reset_part {loads} {
+# At most reset_fanout pins that stand for all of the loads, each load a list of pin, x and y. The tree
+# is built from the loads up, and each level cuts its pins into as few parts as the limit allows, so
+# that every buffer but a few takes a full share. Cut into reset_fanout parts from the root down, the
+# leaves of release 1.2 drove five to eight flops, and its reset took 1,250 buffers.
+proc reset_part {loads prefix} {
   global reset_fanout reset_buffers
-  if {[llength $loads] <= $reset_fanout} {
-    return $loads
-  }
   set block [ord::get_db_block]
-  set result {}
-  foreach part [split_loads $loads $reset_fanout] {
-    if {![llength $part]} {
-      continue
-    }
-    set children [reset_part $part]
-    set xs [lmap load $part {lindex $load 1}]
-    set ys [lmap load $part {lindex $load 2}]
-    set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    set spread [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    foreach {reach cell} $reset_buffers {
-      if {$spread <= $reach} {
-        break
+  while {[llength $loads] > $reset_fanout} {
+    set level {}
+    set count [expr {([llength $loads] + $reset_fanout - 1) / $reset_fanout}]
+    foreach part [split_loads $loads $count] {
+      if {![llength $part]} {
+        continue
       }
+      set xs [lmap load $part {lindex $load 1}]
+      set ys [lmap load $part {lindex $load 2}]
+      set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+      set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      set spread [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      foreach {reach cell} $reset_buffers {
+        if {$spread <= $reach} {
+          break
+        }
+      }
+      set nearest [lindex [lsort -integer -index 0 [lmap load $part \
+        {list [distance [lindex $load 1] [lindex $load 2] $cx $cy] [lindex $load 1] [lindex $load 2]}]] 0]
+      dict incr ::tree_counts $prefix
+      set name "${prefix}_[dict get $::tree_counts $prefix]"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm X] connect $net
+      foreach load $part {
+        set pin [lindex $load 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+      $buffer setPlacementStatus PLACED
+      lappend level [list [$buffer findITerm A] [lindex $nearest 1] [lindex $nearest 2]]
     }
-    set nearest [lindex [lsort -integer -index 0 [lmap load $children \
-      {list [distance [lindex $load 1] [lindex $load 2] $cx $cy] [lindex $load 1] [lindex $load 2]}]] 0]
-    set name "reset_tree_[incr ::reset_tree_count]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm X] connect $net
-    foreach child $children {
-      set pin [lindex $child 0]
-      $pin disconnect
-      $pin connect $net
-    }
-    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
-    $buffer setPlacementStatus PLACED
-    lappend result [list [$buffer findITerm A] [lindex $nearest 1] [lindex $nearest 2]]
+    set loads $level
   }
-  return $result
+  return $loads
 }
 
 # Buffers that synthesis put on the reset go, except the regions' feeds, so that their loads hang on
@@ -321,48 +349,66 @@ foreach inst [$block getInsts] {
     lappend feeds $inst
   }
 }
-set reset_tree_count 0
-foreach name [reset_tree $reset_root] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  collapse_buffers $net
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lassign [[$pin getInst] getLocation] x y
-      lappend loads [list $pin $x $y]
+# The scan enable gets the same tree where the level asks for it, from a root buffer at its port. Left
+# to electrical repair, it took 1,085 buffers in release 1.2 and about 2,000 once placement added none.
+set planned_trees [list reset_tree $reset_root]
+if {[info exists scan_enable_tree] && $scan_enable_tree} {
+  lappend planned_trees scan_tree scan_en
+}
+set tree_counts [dict create reset_tree 0 scan_tree 0]
+set tree_nets {}
+foreach {prefix tree_root} $planned_trees {
+  foreach name [reset_tree $tree_root] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
     }
-  }
-  if {[llength $loads] > $reset_fanout} {
-    # The root's branches span the die, so a strong buffer at the driver takes them
-    set tops [reset_part $loads]
-    set root [odb::dbInst_create $block [[ord::get_db] findMaster $reset_root_buffer] \
-      "reset_tree_[incr reset_tree_count]"]
-    set branches [odb::dbNet_create $block "[$root getName]_net"]
-    [$root findITerm A] connect $net
-    [$root findITerm X] connect $branches
-    foreach top $tops {
-      [lindex $top 0] connect $branches
-    }
+    collapse_buffers $net
+    set loads {}
     foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
+      if {[$pin isInputSignal]} {
         lassign [[$pin getInst] getLocation] x y
-        $root setLocation $x $y
+        lappend loads [list $pin $x $y]
       }
     }
-    $root setPlacementStatus PLACED
+    if {[llength $loads] > $reset_fanout} {
+      # The root's branches span the die, so a strong buffer at the driver takes them
+      set tops [reset_part $loads $prefix]
+      dict incr tree_counts $prefix
+      set root [odb::dbInst_create $block [[ord::get_db] findMaster $reset_root_buffer] \
+        "${prefix}_[dict get $tree_counts $prefix]"]
+      set branches [odb::dbNet_create $block "[$root getName]_net"]
+      [$root findITerm A] connect $net
+      [$root findITerm X] connect $branches
+      foreach top $tops {
+        [lindex $top 0] connect $branches
+      }
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          lassign [[$pin getInst] getLocation] x y
+          $root setLocation $x $y
+        }
+      }
+      foreach port [$net getBTerms] {
+        set core [$block getCoreArea]
+        lassign [centre [[lindex [$port getBPins] 0] getBBox]] x y
+        set inset [ord::microns_to_dbu 2.0]
+        $root setLocation [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}] \
+          [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+      }
+      $root setPlacementStatus PLACED
+    }
   }
+  lappend tree_nets {*}[reset_tree $tree_root]
 }
 foreach inst $feeds {
   $inst setDoNotTouch 1
 }
-set reset_nets [reset_tree $reset_root]
-foreach name $reset_nets {
+foreach name $tree_nets {
   set_dont_touch [get_nets $name]
 }
-puts "reset tree: $reset_tree_count buffers, [llength $reset_nets] nets"
+set reset_tree_count [dict get $tree_counts reset_tree]
+puts "planned trees: $reset_tree_count reset buffers, [dict get $tree_counts scan_tree] scan enable buffers, [llength $tree_nets] nets"
 
 # CHANNEL CROSSINGS
 # A net with loads farther than crossing_reach in another area than its driver, where one of the two
@@ -379,7 +425,7 @@ proc crossing_area {inst} {
 
 set crossings 0
 set crossing_master [[ord::get_db] findMaster $crossing_buffer]
-foreach net [$block getNets] {
+foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
     continue
   }
@@ -520,9 +566,12 @@ join_groups $placed_cells
 # RESET NETS KEPT
 # The tree's nets are kept again after electrical repair, since setup repair would otherwise rebuffer
 # the reset path by path into chains of small buffers, and its recovery paths are judged on the tree.
-set reset_nets [reset_tree $reset_root]
-puts "reset tree nets kept: [llength $reset_nets]"
-foreach net $reset_nets {
+set tree_nets {}
+foreach {prefix tree_root} $planned_trees {
+  lappend tree_nets {*}[reset_tree $tree_root]
+}
+puts "planned tree nets kept: [llength $tree_nets]"
+foreach net $tree_nets {
   set_dont_touch [get_nets $net]
 }
 

@@ -137,8 +137,9 @@ set antenna_margin 10
 set routed_hold_margin 0.05
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on
 set routed_setup_margin 0.4
-# Setup and hold slack that the ECO stage keeps in hand on each corner's own wires
-set eco_setup_margin 0.1
+# Setup and hold slack that the route and ECO stages keep in hand on each corner's own wires. The route
+# stage stops once a margin is met, and at 0.1 ns setup it stopped at +0.115 ns (run top-buffers-1).
+set eco_setup_margin 0.2
 set eco_hold_margin 0.03
 # Percent of area that 1% of the period is worth in the ECO, where the core has 40% free (run top-eco-1)
 set eco_area_per_period 30

@@ -288,8 +288,17 @@ These steps serve the top's floorplan:
 - After global placement, the spare groups are laid on each region's grid
   (``flow/spares.tcl``), before the chains are stitched, so that the spare
   flops join the chains.
+- At the top, global placement weights nets by timing but adds no cells,
+  and synthesis's buffers are taken out before it. Electrical and setup
+  repair then buffer each net once, from its placed driver. Placement
+  that kept its own repairs left 4,763 buffers, a ``buf_1`` on every SRAM
+  read among them, and the crossing buffers behind its ``buf_1`` cells
+  (run ``top-buffers-1``).
 - The synchronised reset gets its planned tree (the plan, section Reset),
-  and its nets are kept from then on.
+  and at the top the scan enable gets one too. Each tree is built from the
+  loads up, so that every buffer but a few drives the fanout limit of 8.
+  Their nets are kept from then on. The reset took 912 buffers and the
+  scan enable 927, against 1,250 and 1,085 before (run ``top-buffers-1``).
 - A net between a way channel and loads more than 150 um outside it gets a
   kept ``buf_8`` beside its driver for those loads. In release 1.0, weak
   gates drove these wires over the macros alone, and two such stages took
@@ -396,7 +405,9 @@ Routing
   routing the route stage repairs slew, setup at the slow corner and hold
   at the fast one on those files, in rounds that route only the changed
   nets and go on while a margin misses and setup still gains 5 ps. The ECO
-  stage then repairs what remains in the same way. On the release 1.1 top
+  stage then repairs what remains in the same way. At the top both keep
+  0.2 ns of setup in hand, since at 0.1 ns the route stage stopped at
+  +0.115 ns (run ``top-buffers-1``). On the release 1.1 top
   the route stage found +0.190 ns and both margins met, so neither stage
   added a cell (run ``top-route-9``). With the SRAMs tapped late it had
   taken the top from -0.029 to +0.084 ns with 102 cells (run

@@ -29,3 +29,8 @@ proc finish_routing {} {
 proc check_routed_wires {} {
   check_wiring
 }
+
+# Repair against the noise that neighbouring nets throw, which no limit of the block asks for, stops
+proc disable_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}

@@ -227,6 +227,7 @@ class Netlist:
         self.ports = {}             # port name: direction
         self.instances = {}         # instance: cell
         self.connections = {}       # instance: {pin: net}
+        self.aliases = {}           # inner net: port that an assign joins to it
 
 
 def clean(name):
@@ -256,6 +257,9 @@ def read_netlist(path):
     while position < count:
         token = tokens[position]
         if token == "endmodule":
+            for pins in netlist.connections.values():
+                for pin, nets in pins.items():
+                    pins[pin] = [netlist.aliases.get(net, net) for net in nets]
             return netlist
         end = position
         while end < count and tokens[end] != ";":
@@ -269,7 +273,11 @@ def read_netlist(path):
         if token in ("wire", "supply0", "supply1", "tri"):
             continue
         if token == "assign":
-            raise Unmeasured(f"{path}: assign statements are not read ({' '.join(statement[:6])})")
+            # A port joined to an inner net: the inner net takes the port's name
+            if len(statement) != 4 or statement[2] != "=":
+                raise Unmeasured(f"{path}: unparsed assign {' '.join(statement[:6])}")
+            netlist.aliases[clean(statement[3])] = clean(statement[1])
+            continue
         if len(statement) < 4 or statement[2] != "(":
             raise Unmeasured(f"{path}: unparsed statement {' '.join(statement[:6])}")
         cell, instance = clean(statement[0]), clean(statement[1])

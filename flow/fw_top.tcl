@@ -40,6 +40,9 @@ set scan_row_height 15.12
 
 # PLACEMENT
 set routing_layers Metal2-TopMetal1
+# Repair against neighbours' noise is off, since no limit asks for it and it put about 2,500 buffers on
+# nets of eight loads or fewer (run top-buffers-1)
+set noise_repair 0
 set place_density 0.70
 set setup_margin 0.1
 # Global placement weights nets by timing and adds no cells, synthesis's buffers go before it, and the

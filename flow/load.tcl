@@ -20,5 +20,8 @@ if {[info exists previous]} {
 read_sdc $::env(SDC)
 source flow/rc.tcl
 source tools/pnr_steps.tcl
+if {[info exists noise_repair] && !$noise_repair} {
+  disable_noise_repair
+}
 set_corner_rc [list {} [dict get $wire_scale slow]]
 set_dont_use $::env(DONT_USE)

@@ -17,9 +17,9 @@ proc clock_latency {pin corner} {
 
 # DETACHED CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, apart from their registers, so their
-# clock pins come off the net and are hung on the register tree once it stands. The slices' clock
-# pins stay on the net, and the builder taps each of them ahead of the top's flops by the insertion
-# that the slice's timing view gives.
+# clock pins come off the net and get taps of their own on the register tree once it stands. The
+# slices' clock pins stay on the net, and the builder taps each of them ahead of the top's flops by
+# the insertion that the slice's timing view gives.
 set detached {}
 foreach inst [[ord::get_db_block] getInsts] {
   foreach {pattern pin_name lead} $detached_clock_pins {
@@ -48,7 +48,7 @@ foreach group [[ord::get_db_block] getGroups] {
 
 # CLOCK TREE
 # Leaves take at most clock_cluster_size sinks, under Liberty's fanout limit of 8, which leaves room
-# for the pins hung on later. The skew bound keeps the builder from trading skew for slack.
+# for the SRAM taps added later. The skew bound keeps the builder from trading skew for slack.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
@@ -74,17 +74,20 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# HUNG CLOCK PINS
-# Each detached pin goes on the tree net whose driver, within clock_hang_reach, arrives closest to
-# the mean latency of the flops less the pin's lead, so that an SRAM is clocked early rather than
-# late. A net keeps under the fanout limit of 8.
+# SRAM CLOCK TAPS
+# Each detached pin gets a clock buffer of its own in the first rows past the halo, where the hold
+# cells stand, so that the SRAM's own clock wire stays short. The tap is fed from the nearest tree
+# net within clock_tap_reach that lands the pin in the clock_tap_window before the mean latency of the
+# flops less the pin's lead, so that an SRAM is clocked early rather than late. A net keeps under the
+# fanout limit of 8.
+set block [ord::get_db_block]
 set tree_nets {}
 set drivers {}
 set frontier [list clk]
 while {[llength $frontier]} {
   set name [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
-  set net [[ord::get_db_block] findNet $name]
+  set net [$block findNet $name]
   set loads 0
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -106,43 +109,156 @@ while {[llength $frontier]} {
 set flop_mean [mean_clock_arrival clk slow]
 puts [format "tree nets %d, mean flop latency %.3f ns" [dict size $tree_nets] $flop_mean]
 
-set reach [ord::microns_to_dbu $clock_hang_reach]
+# Tap sites, and the tree nets within reach of each with their nearest pin
+set reach [ord::microns_to_dbu $clock_tap_reach]
+set taps {}
 foreach entry $detached {
   lassign $entry pin old_net lead
+  set macro_box [[$pin getInst] getBBox]
   lassign [centre [$pin getBBox]] x y
-  set target [expr {$flop_mean - $lead}]
-  set best {}
+  if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+    set y [expr {[$macro_box yMin] - [ord::microns_to_dbu 15.0]}]
+  } else {
+    set y [expr {[$macro_box yMax] + [ord::microns_to_dbu 13.78]}]
+  }
+  set reached {}
   dict for {name loads} $tree_nets {
-    if {$loads >= 8 || ![dict exists $drivers $name]} {
+    if {![dict exists $drivers $name]} {
       continue
     }
-    set driver [dict get $drivers $name]
-    lassign [centre [[$driver getInst] getBBox]] dx dy
-    set span [distance $x $y $dx $dy]
-    if {$span > $reach} {
-      continue
+    set nearest {}
+    foreach term [[$block findNet $name] getITerms] {
+      lassign [centre [$term getBBox]] px py
+      set span [distance $x $y $px $py]
+      if {![llength $nearest] || $span < [lindex $nearest 0]} {
+        set nearest [list $span "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      }
     }
-    set latency [clock_latency [get_pins -of_objects [get_nets $name] -filter "direction == output"] slow]
-    if {$latency eq ""} {
-      continue
-    }
-    # The wire to the driver is reckoned at 0.2 ps a micron, a rough figure for the clock layers
-    set miss [expr {abs($latency + 0.0002 * [um $span] - $target)}]
-    if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $name $latency $span]
+    if {[lindex $nearest 0] <= $reach} {
+      dict set reached $name $nearest
     }
   }
-  if {![llength $best]} {
-    $pin connect [[ord::get_db_block] findNet $old_net]
+  if {![dict size $reached]} {
+    $pin connect [$block findNet $old_net]
     puts "no tree net within reach of [[$pin getInst] getName], left on $old_net"
     continue
   }
-  lassign $best miss name latency span
-  $pin connect [[ord::get_db_block] findNet $name]
-  dict incr tree_nets $name
-  puts [format "%s/%s on %s: driver at %.3f ns, target %.3f ns, %.0f um away" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] $name $latency $target [um $span]]
+  lappend taps [list $pin [expr {$flop_mean - $lead}] $x $y $reached]
 }
+
+# Each tap goes first on the nearest net, which gives its own delay
+set placed {}
+foreach tap $taps {
+  lassign $tap pin target x y reached
+  set feed {}
+  dict for {name nearest} $reached {
+    if {[dict get $tree_nets $name] < 8 && ($feed eq "" || [lindex $nearest 0] < [lindex [dict get $reached $feed] 0])} {
+      set feed $name
+    }
+  }
+  $pin connect [$block findNet $feed]
+  dict incr tree_nets $feed
+  set sta_pin [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  set cell [$block findInst [get_full_name [insert_buffer -buffer_cell $clock_tap_cell -load_pins $sta_pin \
+    -buffer_name clock_tap -net_name clock_tap -location [list [um $x] [um $y]]]]]
+  foreach term [$cell getITerms] {
+    if {[$term isInputSignal]} {
+      set tap_input $term
+    }
+  }
+  lappend placed [list $sta_pin $target $reached $cell $tap_input $feed]
+}
+
+# Each tap then tries the nets that an estimate puts near its target, nearest first, and keeps the
+# first that lands its pin in the window, or else the one that came closest. The estimate alone left
+# a pin 0.09 ns late, since the wire along a loaded tree net is slower than the figure below.
+estimate_parasitics -placement
+set arrivals {}
+set report [open $build/reports/6_cts_clock_taps.rpt w]
+foreach tap $placed {
+  lassign $tap sta_pin target reached cell tap_input feed
+  set tap_delay [expr {[clock_latency $sta_pin slow] - \
+    [clock_latency [get_pins "[$cell getName]/[[$tap_input getMTerm] getName]"] slow]}]
+  set near {}
+  set far {}
+  dict for {name nearest} $reached {
+    lassign $nearest span pin_name
+    if {$name ne $feed && [dict get $tree_nets $name] >= 8} {
+      continue
+    }
+    if {![dict exists $arrivals $pin_name]} {
+      dict set arrivals $pin_name [clock_latency [get_pins $pin_name] slow]
+    }
+    if {[dict get $arrivals $pin_name] eq ""} {
+      continue
+    }
+    # The wire from that pin is reckoned at 0.2 ps a micron, a rough figure for the clock layers
+    set estimate [expr {[dict get $arrivals $pin_name] + 0.0002 * [um $span] + $tap_delay}]
+    if {abs($estimate - $target + $clock_tap_window / 2) <= $clock_tap_window} {
+      lappend near [list $span $name]
+    }
+    lappend far [list [expr {abs($estimate - $target)}] $name $span]
+  }
+  if {[llength $near]} {
+    set trials [lsort -real -index 0 $near]
+  } else {
+    set trials [lmap item [lsort -real -index 0 $far] { list [lindex $item 2] [lindex $item 1] }]
+  }
+
+  set best {}
+  foreach trial [lrange $trials 0 [expr {$clock_tap_trials - 1}]] {
+    lassign $trial span name
+    if {$name ne $feed} {
+      $tap_input disconnect
+      $tap_input connect [$block findNet $name]
+      dict incr tree_nets $feed -1
+      dict incr tree_nets $name
+      set feed $name
+      estimate_parasitics -placement
+    }
+    set arrival [clock_latency $sta_pin slow]
+    set landed [expr {$arrival <= $target && $arrival >= $target - $clock_tap_window}]
+    if {$landed || ![llength $best] || abs($arrival - $target) < [lindex $best 2]} {
+      set best [list $name $span [expr {abs($arrival - $target)}] $landed]
+    }
+    if {$landed} {
+      break
+    }
+  }
+  lassign $best name span miss landed
+  if {$name ne $feed} {
+    $tap_input disconnect
+    $tap_input connect [$block findNet $name]
+    dict incr tree_nets $feed -1
+    dict incr tree_nets $name
+    estimate_parasitics -placement
+  }
+
+  # A tap that still lands late takes the next stronger buffer of the tree's list, about 25 ps faster
+  if {[clock_latency $sta_pin slow] > $target} {
+    replace_cell [get_cells [$cell getName]] [lindex $clock_buffers [expr {[lsearch $clock_buffers $clock_tap_cell] + 1}]]
+    estimate_parasitics -placement
+  }
+
+  # The tap's own net is a clock net with its feed's rule, and repair leaves the tap alone
+  set tap_net [[$cell findITerm X] getNet]
+  $tap_net setSigType CLOCK
+  set rule [[$block findNet $name] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $tap_net setNonDefaultRule $rule
+  }
+  set_dont_touch [get_cells [$cell getName]]
+  set driver [dict get $drivers $name]
+  set arrival [clock_latency $sta_pin slow]
+  set tap_delay [expr {$arrival - [clock_latency [get_pins "[$cell getName]/[[$tap_input getMTerm] getName]"] slow]}]
+  set line [format "%-20s %-14s %-13s on %-22s driver %.3f ns, %3.0f um, tap %.3f ns, pin %.3f ns, target %.3f ns%s" \
+    [get_full_name [get_cells -of_objects $sta_pin]] [$cell getName] [[$cell getMaster] getName] $name \
+    [clock_latency [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow] [um $span] \
+    $tap_delay $arrival $target [expr {$arrival <= $target ? "" : ", late"}]]
+  puts $report $line
+  puts $line
+}
+close $report
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC is read again, so that the port delays count from the mean clock arrival at the flops

@@ -77,9 +77,14 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 6
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.2
-# Clock pins hung on the register tree after it is built, and how much earlier than the flops
+# Clock pins that get a tap of their own after the tree is built, and how much earlier than the flops
 set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.1}
-set clock_hang_reach 250.0
+# Each tap's cell, how far from it its feed may be in um, how early it may land in ns and how many
+# feeds it tries
+set clock_tap_cell sg13g2_buf_4
+set clock_tap_reach 250.0
+set clock_tap_window 0.15
+set clock_tap_trials 6
 set block_insertion {}
 set hold_margin 0.1
 # Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack

@@ -106,15 +106,17 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 6
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.2
-# Clock pins hung on the register tree after it is built, and how much earlier than the flops. The
-# SRAMs lead by 0.35 ns at the slow corner, which gives their reads that much more time and takes
-# about 0.17 ns off the hold that their inputs need at the fast corner (run top-route-4), within the
-# 0.7 ns of skew.
+# Clock pins that get a tap of their own after the tree is built, and how much earlier than the
+# flops. The SRAMs lead by 0.35 ns at the slow corner, which gives their reads that much more time and
+# takes about 0.17 ns off the hold that their inputs need at the fast corner (run top-route-4), within
+# the 0.7 ns of skew.
 set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.35}
-# With the spares and the reset tree the tree is deeper, and within 250 um four SRAMs found only nets
-# that arrive after their target, so way 1's state read was clocked 0.10 ns after its registers (run
-# top-route-9)
-set clock_hang_reach 450.0
+# Each tap's cell, how far from it its feed may be in um, how early it may land in ns (about one
+# level of the tree) and how many feeds it tries
+set clock_tap_cell sg13g2_buf_4
+set clock_tap_reach 300.0
+set clock_tap_window 0.15
+set clock_tap_trials 6
 set hold_margin 0.1
 # Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
 # that a pin needs to take one

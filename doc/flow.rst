@@ -344,23 +344,40 @@ corners' latencies do not mix. The steps are these:
 - The tree is built with leaves of at most six flops within 60 um, under
   the fanout limit of 8, and a skew bound of 0.2 ns. The regions are then
   put back, and each new buffer joins the region that it stands in.
-- Each SRAM clock pin is hung on the tree net, within 250 um, whose driver
-  arrives closest to 0.1 ns before the flops' mean latency, so that the
-  SRAMs are clocked early rather than late.
+- Each SRAM clock pin gets a tap of its own, an ``sg13g2_buf_4`` in the
+  first rows past the halo beside the pin, so that the SRAM's own clock wire
+  stays short. The tap is fed from the nearest tree net within 250 um that
+  lands the pin no more than 0.15 ns before the flops' mean latency less a
+  lead of 0.1 ns, so that the SRAMs are clocked early rather than late.
 - The SDC is read again with ``clock_tree_built`` set, so that port delays
   count from the flop nearest the mean arrival.
 - Setup repair, hold repair at a margin of 0.1 ns (which the SRAMs' data
   inputs need), then legalisation, and a second round of both with
   electrical repair before the final legalisation.
 
-At the top the SRAM clock pins hang 0.35 ns ahead of the flops' mean
-instead. After the tree every SRAM data, mask and address input missed hold
-(0.40 ns of hold time at the fast corner). Left to repair, about 1,200 delay
+At the top the SRAM clock pins lead the flops' mean by 0.35 ns instead,
+and a tap's feed may be 300 um away. After the tree every SRAM data, mask
+and address input missed hold (0.40 ns of hold time at the fast corner).
+Left to repair, about 1,200 delay
 cells stood beside the drivers, one net for each way, and the top's global
 route went from no overflow to 4,100 tracks (run ``top-route-4``). The
 0.35 ns lead takes about 0.17 ns off that hold at the fast corner and gives
 the SRAM reads as much more time, and a kept ``sg13g2_dlygate4sd3_1`` 15 um
 under each input that still misses covers the rest.
+
+The taps are planned from measured arrivals, since an estimate of the wire
+along a loaded tree net left a pin 0.09 ns late. Up to six feeds that the
+estimate puts near the target are tried on the placement's parasitics,
+nearest first, and the first that lands the pin in the window is kept, or
+else the one that came closest. A tap that still lands late becomes an
+``sg13g2_buf_8``, about 25 ps faster. Each tap's net is a clock net with its
+feed's routing rule, and the tap is kept through repair. The tree's levels
+are about 0.2 ns apart at the slow corner and a tap takes about 0.16 ns, so
+not every lead can be met. In the slice the SRAMs lead by 0.19 to 0.22 ns,
+one level early, and at the top way 1's two SRAMs land up to 0.03 ns after
+their target, still 0.33 ns ahead of the flops' mean (run
+``sram-taps-1``). The routed wire from each tap to its SRAM is 15 to 39 um
+at both levels, where hung pins had up to 420 um.
 
 The slices' clock pins stay on the top's tree. Their views give the
 slice's insertion, and the tree builder taps each pin that much ahead of

@@ -66,3 +66,4 @@ eco-equiv-1,both,equiv,,,,,,,"ECO netlists against the patched RTL: slice test e
 eco1-1,both,signoff,0.191,0.00,0.061,0,0,772352,"release 1.2 ECO on the release 1.1 layouts: 20 timeout selects (16 mux2 and 4 nand2 spares) and the slice config length register (1 mux2); 80 and 4 nets rerouted, no cell changed; SIGNOFF PASS fw_slice_eco1 (30) and fw_top_eco1 (31) with frozen passing; worst edited gate +0.571 ns; flat +0.190/+0.061 ns; IR 1.70/1.57 mV; the extended runs fail at gate level on the release 1.1 netlists"
 ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty HOME beside the release 1.2 sign-off runs: 69 passed, 0 failed, 1 open and listed (the top paired self-test of release 1.1) in 21.5 min, with the release 1.2 ECO, its checks and the release 1.2 bench; 361fb8b the same in 18.2 min"
 release-1-2,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 6edbe7f: release 1.1 rebuilt byte for byte and SIGNOFF PASS fw_slice (30) and fw_top (31); release 1.2 ECO and SIGNOFF PASS fw_slice_eco1 (31) and fw_top_eco1 (32, record passing); own checks 54 passed, 0 failed, 0 open; 91.3 min; signoff run --release SIGNOFF PASS for both release 1.2 configurations; release 1.2 declared"
+sram-taps-1,both,final,0.280,0.00,0.060,0,0,,"each SRAM clock pin gets a planned tap (buf_4, buf_8 where late) in the rows past the halo, fed from the nearest tree net that lands it within 0.15 ns before its target; routed SRAM clock wire 15 to 39 um (was 74 to 420 um); top setup +0.280 ns (was +0.140), slice +1.210 ns (was +1.170); flat insertion 2.127 ns and skew 0.483 ns slow; signoff slack, electrical and clocks pass at both levels (top +0.2818/+0.0758 ns); slice SRAMs lead by 0.19 to 0.22 ns, not 0.1"

@@ -68,3 +68,4 @@ ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty H
 release-1-2,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 6edbe7f: release 1.1 rebuilt byte for byte and SIGNOFF PASS fw_slice (30) and fw_top (31); release 1.2 ECO and SIGNOFF PASS fw_slice_eco1 (31) and fw_top_eco1 (32, record passing); own checks 54 passed, 0 failed, 0 open; 91.3 min; signoff run --release SIGNOFF PASS for both release 1.2 configurations; release 1.2 declared"
 power-1-2,both,measure,,,,,,,"release 1.2 measured for release 1.3 (sign-off runs fw_slice_eco1 and fw_top_eco1): power 21.975 and 183.324 mW broken down, matching power_mw; clock network 113.9 mW assembled (flop clock pins 75.3), SRAMs 45.4, buffers outside the tree 9.5; buffers by function at the top 7696 outside clock tree, spares and ports (bar 3848), current top 8360; SRAM clock wire 90.7 to 526.7 um on release 1.2, 162.7 to 523.2 um now (bar 100 um); buffer and clock-wire checks fail and are listed; self-tests pass"
 top-buffers-1,fw_top,final,0.223,0.00,0.070,0,0,,"buffers by function outside clock tree, spares and port buffers 8,275 to 6,731 (release 1.2: 7,633; target 3,816 missed, fanout limit and SRAM hold alone need about 4,050): placement keeps no cells of its own, synthesis buffers removed, reset and scan enable trees packed (912 and 927); route and ECO keep 0.2 ns; checks, utilisation, channels and flat timing pass"
+sram-taps-1,both,final,0.280,0.00,0.060,0,0,,"each SRAM clock pin gets a planned tap (buf_4, buf_8 where late) in the rows past the halo, fed from the nearest tree net that lands it within 0.15 ns before its target; routed SRAM clock wire 15 to 39 um (was 74 to 420 um); top setup +0.280 ns (was +0.140), slice +1.210 ns (was +1.170); flat insertion 2.127 ns and skew 0.483 ns slow; signoff slack, electrical and clocks pass at both levels (top +0.2818/+0.0758 ns); slice SRAMs lead by 0.19 to 0.22 ns, not 0.1"

@@ -81,7 +81,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl flow/check_grid.tcl
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl flow/stitch.tcl flow/groups.tcl flow/spares.tcl
 
-$(BUILD)/%.odb: flow/load.tcl flow/read_lefs.tcl flow/geometry.tcl flow/rc.tcl tools/pnr_steps.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
+$(BUILD)/%.odb: flow/load.tcl flow/slice_budgets.tcl flow/read_lefs.tcl flow/geometry.tcl flow/rc.tcl tools/pnr_steps.tcl flow/$(LEVEL).tcl | $(BUILD)/logs
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/5_place.def: $(BUILD)/5_place.odb ;
@@ -112,7 +112,7 @@ $(FINAL).gds: $(FINAL).def flow/gds.py $(BLOCK_GDS)
 CTS_LIBS_slow = $(LIBS_slow)
 CTS_LIBS_fast = $(LIBS_fast)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/geometry.tcl flow/corners.tcl flow/corner_repair.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/slice_budgets.tcl flow/geometry.tcl flow/corners.tcl flow/corner_repair.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) \
   $(BLOCK_LIBS_FAST) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -133,7 +133,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
 ifeq ($(FINAL_LAYOUT),flow)
 $(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl
 endif
-$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corner_repair.tcl flow/extract.tcl flow/read_lefs.tcl
+$(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corner_repair.tcl flow/slice_budgets.tcl flow/extract.tcl flow/read_lefs.tcl
 $(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
 	LIBS="$(CTS_LIBS_slow)" FAST_LIBS="$(CTS_LIBS_fast)" \
 	$(PNR_RUN) flow/$(word 2,$(subst _, ,$(notdir $(basename $@)))).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \

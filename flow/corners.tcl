@@ -21,6 +21,9 @@ if {$previous ne "5_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
+if {[info exists slice_input_budgets]} {
+  source flow/slice_budgets.tcl
+}
 if {$previous ne "5_place"} {
   set_propagated_clock [all_clocks]
 }

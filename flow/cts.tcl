@@ -263,6 +263,9 @@ close $report
 # CONSTRAINTS AFTER THE TREE
 # The SDC is read again, so that the port delays count from the mean clock arrival at the flops
 read_sdc $::env(SDC)
+if {[info exists slice_input_budgets]} {
+  source flow/slice_budgets.tcl
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

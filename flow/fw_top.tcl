@@ -38,6 +38,11 @@ set macro_strap_pitch 10.0
 set scan_chains 4
 set scan_row_height 15.12
 
+# SLICE INPUT BUDGETS
+# In ns from the top's launching register's clock pin, each the port budget less 0.25 ns for that
+# clock against the slices' mean arrival (Partition budgets). Flat timing judges the budgets themselves.
+set slice_input_budgets {{cfg_wr_* 3.6} {cfg_allow 3.6} {rst_n 4.35}}
+
 # PLACEMENT
 set routing_layers Metal2-TopMetal1
 # Repair against neighbours' noise is off, since no limit asks for it and it put about 2,500 buffers on

@@ -18,6 +18,9 @@ if {[info exists previous]} {
 
 # CONSTRAINTS AND PARASITICS
 read_sdc $::env(SDC)
+if {[info exists slice_input_budgets]} {
+  source flow/slice_budgets.tcl
+}
 source flow/rc.tcl
 source tools/pnr_steps.tcl
 if {[info exists noise_repair] && !$noise_repair} {

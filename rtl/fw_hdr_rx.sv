@@ -5,6 +5,7 @@ module fw_hdr_rx #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         hdr_valid,
   input  logic         hdr_first,
@@ -67,29 +68,50 @@ module fw_hdr_rx #(
 
   // BEAT STORE
   // The parser reads nothing before byte 12, so beat 0 keeps only its length
-  // and port, and beat 1 only bytes 12 to 15.
+  // and port, and beat 1 only bytes 12 to 15. Each beat has its own clock
+  // gate. The gates have no reset term, so the beats keep their value
+  // through reset.
   logic [31:0] beat1_tail;
   logic [63:0] beats [2:6];
+  logic        tail_clk;
+  logic        frame_clk;
 
-  always_ff @(posedge clk) begin
-    if (accept && index == 3'd1) begin
-      beat1_tail <= data_q[31:0];
-    end
+  fw_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (accept && index == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    beat1_tail <= data_q[31:0];
   end
 
   for (genvar i = 2; i < 7; i++) begin : g_beat
-    always_ff @(posedge clk) begin
-      if (accept && index == 3'(i)) begin
-        beats[i] <= data_q;
-      end
+    logic beat_clk;
+
+    fw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beats[i] <= data_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && first_q) begin
-      frame_len <= len_q;
-      frame_port <= port_q;
-    end
+  fw_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (accept && first_q),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_len <= len_q;
+    frame_port <= port_q;
   end
 
   assign header = {96'd0, beat1_tail, beats[2], beats[3], beats[4], beats[5], beats[6], data_q};

@@ -2,6 +2,7 @@
 module fw_parser (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [511:0] header,
   input  logic         header_done,
@@ -203,23 +204,31 @@ module fw_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_done) begin
-      src_port <= ports[31:16];
-      dst_port <= ports[15:0];
-      if (swap) begin
-        key <= {dst_addr, src_addr, ports[15:0], ports[31:16], protocol_q};
-      end else begin
-        key <= {src_addr, dst_addr, ports[31:16], ports[15:0], protocol_q} | {24'd0, config_word};
-      end
-      swapped <= swap;
-      tcp_flags <= {flags_byte[1], flags_byte[4], flags_byte[0], flags_byte[2]};
-      l4_present <= l4_q;
-      config_frame <= config_q;
-      config_len_ok <= config_len_q;
-      management_port <= frame_port == 3'd7;
-      len <= frame_len;
+  // The fields are clocked only at the last beat and keep their value through reset
+  logic fields_clk;
+
+  fw_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (header_done),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    src_port <= ports[31:16];
+    dst_port <= ports[15:0];
+    if (swap) begin
+      key <= {dst_addr, src_addr, ports[15:0], ports[31:16], protocol_q};
+    end else begin
+      key <= {src_addr, dst_addr, ports[31:16], ports[15:0], protocol_q} | {24'd0, config_word};
     end
+    swapped <= swap;
+    tcp_flags <= {flags_byte[1], flags_byte[4], flags_byte[0], flags_byte[2]};
+    l4_present <= l4_q;
+    config_frame <= config_q;
+    config_len_ok <= config_len_q;
+    management_port <= frame_port == 3'd7;
+    len <= frame_len;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module fw_req_tx #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Parsed header, in header order
   input  logic         enqueue,
@@ -88,20 +89,37 @@ module fw_req_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (enqueue && write_ptr[i]) begin
-        kind_store[i] <= kind;
-        key_store[i] <= key;
-        swapped_store[i] <= swapped;
-        flags_store[i] <= tcp_flags;
-        len_store[i] <= len;
-      end
-      if (result_valid && result_ptr[i]) begin
-        action_store[i] <= result_action;
-        rule_store[i] <= result_rule;
-        hit_store[i] <= result_hit;
-      end
+  // Each slot has one gate for its header half and one for its result half
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic header_clk;
+    logic result_clk;
+
+    fw_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (enqueue && write_ptr[i]),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    fw_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_valid && result_ptr[i]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      kind_store[i] <= kind;
+      key_store[i] <= key;
+      swapped_store[i] <= swapped;
+      flags_store[i] <= tcp_flags;
+      len_store[i] <= len;
+    end
+
+    always_ff @(posedge result_clk) begin
+      action_store[i] <= result_action;
+      rule_store[i] <= result_rule;
+      hit_store[i] <= result_hit;
     end
   end
 
@@ -152,17 +170,26 @@ module fw_req_tx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      req_kind <= head_kind;
-      req_key <= head_key;
-      req_swapped <= head_swapped;
-      req_tcp_flags <= head_flags;
-      req_len <= head_len;
-      req_action <= from_store ? head_action : result_action;
-      req_rule <= from_store ? head_rule : result_rule;
-      req_rule_hit <= from_store ? head_hit : result_hit;
-    end
+  // The request fields are clocked only on a send. req_valid and the credit
+  // register stay on the free clock.
+  logic send_clk;
+
+  fw_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    req_kind <= head_kind;
+    req_key <= head_key;
+    req_swapped <= head_swapped;
+    req_tcp_flags <= head_flags;
+    req_len <= head_len;
+    req_action <= from_store ? head_action : result_action;
+    req_rule <= from_store ? head_rule : result_rule;
+    req_rule_hit <= from_store ? head_hit : result_hit;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module fw_rule (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic                               header_done,
   input  logic [3:0][fw_pkg::INDEX_BITS-1:0] index,
@@ -118,11 +119,22 @@ module fw_rule (
   logic        commit_q;
   logic [15:0] action_q;
 
+  // action_q captures the macro's read data and stays on the free clock
+  logic result_clk;
+
+  fw_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (stage[7]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    rule_q <= rule;
+    any_q <= |group_any;
+  end
+
   always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      rule_q <= rule;
-      any_q <= |group_any;
-    end
     action_q <= act_rdata;
   end
 

@@ -54,6 +54,7 @@ module fw_slice #(
   ) u_hdr_rx (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .hdr_valid    (hdr_valid),
     .hdr_first    (hdr_first),
@@ -86,6 +87,7 @@ module fw_slice #(
   fw_parser u_parser (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .header          (header),
     .header_done     (header_done),
     .frame_len       (frame_len),
@@ -125,6 +127,7 @@ module fw_slice #(
   ) u_cfg (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_allow       (cfg_allow),
     .l4_present      (l4_present),
     .config_frame    (config_frame),
@@ -189,6 +192,7 @@ module fw_slice #(
   fw_rule u_rule (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .header_done    (header_done),
     .index          (index),
     .l4_present     (l4_present),
@@ -251,6 +255,7 @@ module fw_slice #(
   ) u_req_tx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .enqueue       (parsed),
     .kind          (request_kind),
     .key           (request_key),

@@ -4,6 +4,7 @@ module fw_slice_cfg #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_allow,
 
   // Parsed header
@@ -116,22 +117,41 @@ module fw_slice_cfg #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (memory_taken) begin
-      held_target[0] <= held_target[1];
-      held_row[0] <= held_row[1];
-      held_data[0] <= held_data[1];
-    end
+  // Entry 0 is clocked on a push into it or on a write taken, when entry 1
+  // moves up, and entry 1 on a push into it. Neither gate has a reset term.
+  logic first_clk;
+  logic second_clk;
+
+  fw_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (memory_taken || (push && !to_second)),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  fw_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (push && to_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (push && !to_second) begin
       held_target[0] <= push_target;
       held_row[0] <= wr_index_q[7:0];
       held_data[0] <= wr_data_q;
+    end else begin
+      held_target[0] <= held_target[1];
+      held_row[0] <= held_row[1];
+      held_data[0] <= held_data[1];
     end
-    if (push && to_second) begin
-      held_target[1] <= push_target;
-      held_row[1] <= wr_index_q[7:0];
-      held_data[1] <= wr_data_q;
-    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    held_target[1] <= push_target;
+    held_row[1] <= wr_index_q[7:0];
+    held_data[1] <= wr_data_q;
   end
 
   assign memory_write = held[0];
@@ -159,10 +179,20 @@ module fw_slice_cfg #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every bit of the default action has a reset, so its gate also opens in reset
+  logic default_clk;
+
+  fw_clock_gate u_default_gate (
+    .clk         (clk),
+    .enable      (default_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (default_clk)
+  );
+
+  always_ff @(posedge default_clk) begin
     if (!rst_n) begin
       default_action <= 16'd0;
-    end else if (default_write) begin
+    end else begin
       default_action <= wr_data_q[15:0];
     end
   end

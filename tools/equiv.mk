@@ -198,3 +198,87 @@ EQUIV_PORT_MUTANT_JOBS ?=
 
 equiv-paired-selftest:
 	$(MAKE) equiv-selftest EQUIV_STAGE=$(EQUIV_PAIRED_STAGE) EQUIV_JOBS="copy copy_back paired_rule" EQUIV_PORT_MUTANT_JOBS="$(EQUIV_PORT_MUTANT_$(LEVEL))"
+
+# RTL AGAINST AN EARLIER COMMIT
+# The checker reads word-level cells only in the golden, so the two references meet in the synthesized
+# netlist of the current RTL: the reference of BASE against that netlist, and the current reference
+# against it, both register by register from the first frame with scan and test mode held off.
+# Registers keep their names when a clock gate replaces their enable, so passing both shows that each
+# gated register loads exactly when the earlier enable loaded it. Before scan the netlist ties the
+# scan outputs low as the RTL does, so both references keep them.
+BASE ?= 16b0f9c
+BASE_DIR = $(EQUIV_DIR)/base
+
+# job name, golden, extra keys
+define equiv_base_job
+input_paths:
+  - ['$(2)', '$(2).boxes']
+  - ['synth/1_synth.v', 'base/current.v.boxes']
+verilog_design1_top: $(LEVEL)
+verilog_design2_top: $(LEVEL)
+liberty_files: $(call equiv_list,$(EQUIV_LIBS))
+clock: [clk]
+constants: {scan_en: 0, test_mode: 0}
+golden_x: free
+coarse_cells: true
+registers: paired
+mode: strict$(3)
+hints: ['hints']
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_$(LEVEL))
+report_json: logs/$(1).json
+log_file: logs/$(1).log
+endef
+
+# The earlier RTL has no partner for a new gate's latch, so in that job a library clock gate stands
+# for the enable that it replaced. The current reference holds the same gates, and its job reads
+# them as cells.
+export EQUIV_JOB_gating_base = $(call equiv_base_job,gating_base,base/$(BASE).v,$(newline)clock_gates: as_enables)
+export EQUIV_JOB_gating_rtl = $(call equiv_base_job,gating_rtl,base/current.v)
+
+# name, sources
+define equiv_base_ref
+$(SYNTH_EXE) ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+  --findings $(BASE_DIR)/$(1).findings -o $(BASE_DIR)/$(1).v $(2) > $(EQUIV_DIR)/logs/ref_$(1).log 2>&1 || \
+  { tail $(EQUIV_DIR)/logs/ref_$(1).log; exit 1; }
+grep -v -E '^(wire|memory|module|file|box) ' $(BASE_DIR)/$(1).findings || true
+endef
+
+.PHONY: equiv-gating
+
+equiv-gating: $(EQUIV_DIR)/hints/ladder.txt
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)/src $(EQUIV_DIR)/logs
+	git archive $(BASE) rtl | tar -x -C $(BASE_DIR)/src
+	$(call equiv_base_ref,$(BASE),$(addprefix $(BASE_DIR)/src/rtl/,$(notdir $(RTL_FILES))))
+	$(call equiv_base_ref,current,$(RTL_FILES))
+	printf '%s\n' "$$EQUIV_JOB_gating_base" > $(EQUIV_DIR)/gating_base.yaml
+	printf '%s\n' "$$EQUIV_JOB_gating_rtl" > $(EQUIV_DIR)/gating_rtl.yaml
+	status=0; \
+	$(EQUIV_RUN) gating_base 0 || status=1; \
+	$(EQUIV_RUN) gating_rtl 0 || status=1; \
+	exit $$status
+
+# A copy of the RTL whose default action gate has lost its reset term must fail the first job, since
+# that register is then not cleared while the gate stays shut. The checker ends it as 2 after about
+# two minutes, with the request's action field, which the default action drives, named as a suspect,
+# so an end as 2 counts only with that suspect.
+GATING_SELFTEST = $(BUILD)/gating_selftest
+GATING_SUSPECT = diagnosis: suspect: (u_cfg.default_action|u_req_tx.req_action|req_action)
+
+.PHONY: equiv-gating-selftest
+
+equiv-gating-selftest:
+	rm -rf $(GATING_SELFTEST)
+	mkdir -p $(GATING_SELFTEST)
+	cp -r rtl $(GATING_SELFTEST)/rtl
+	sed -i 's/(default_write || !rst_n)/(default_write)/' $(GATING_SELFTEST)/rtl/fw_slice_cfg.sv
+	! cmp -s rtl/fw_slice_cfg.sv $(GATING_SELFTEST)/rtl/fw_slice_cfg.sv
+	if $(MAKE) equiv-gating BUILD=$(GATING_SELFTEST) RTL_FILES="$(addprefix $(GATING_SELFTEST)/,$(RTL_FILES))" \
+	  > $(GATING_SELFTEST)/make.log 2>&1; then \
+	  echo "equiv-gating passed a gate without its reset term"; exit 1; fi
+	grep -E '^gating_(base|rtl): exit' $(GATING_SELFTEST)/make.log
+	grep -q '^gating_base: exit [12] ' $(GATING_SELFTEST)/make.log
+	grep -q '^gating_base: exit 1 ' $(GATING_SELFTEST)/make.log || \
+	  grep -q -E '$(GATING_SUSPECT)' $(GATING_SELFTEST)/equiv/logs/gating_base.out
+	@echo "equiv-gating-selftest: the broken gate failed"

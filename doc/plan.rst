@@ -532,6 +532,33 @@ see no edge while the enable is low.
   that a later ECO must widen takes a spare flop on the ungated tree with a
   spare ``mux2`` as its hold, since spare flops are not gated.
 
+The slice's gated groups, beside the boundaries of ``fw_range``:
+
+================== ================================ ===== ========================== =====
+Unit               Registers                        Flops Enable                     Reset
+================== ================================ ===== ========================== =====
+``fw_hdr_rx``      ``beat1_tail``                   32    beat 1 accepted            no
+``fw_hdr_rx``      ``beats[2]`` to ``beats[6]``,    320   beat i accepted            no
+                   one gate each
+``fw_hdr_rx``      ``frame_len``, ``frame_port``    14    first beat accepted        no
+``fw_parser``      key and request fields           156   ``header_done``            no
+``fw_rule``        ``rule_q``, ``any_q``            8     ``stage[7]``               no
+``fw_slice_cfg``   write queue entry 0              74    write taken or push into   no
+                                                          entry 0
+``fw_slice_cfg``   write queue entry 1              74    push into entry 1          no
+``fw_slice_cfg``   ``default_action``               16    default write              yes
+``fw_req_tx``      header half of each queue slot,  610   enqueue into the slot      no
+                   five gates
+``fw_req_tx``      result half of each queue slot,  120   result into the slot       no
+                   five gates
+``fw_req_tx``      request registers                146   ``send``                   no
+================== ================================ ===== ========================== =====
+
+That is 23 gates over 1,570 flops. The capture registers at the header and
+config inputs, ``vector`` and ``action_q`` at the macros' read pins, and the
+small control groups (beat counter, queue pointers, commit flags, 22 flops)
+stay on the free clock.
+
 Reset
 -----
 

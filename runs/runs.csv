@@ -66,3 +66,4 @@ eco-equiv-1,both,equiv,,,,,,,"ECO netlists against the patched RTL: slice test e
 eco1-1,both,signoff,0.191,0.00,0.061,0,0,772352,"release 1.2 ECO on the release 1.1 layouts: 20 timeout selects (16 mux2 and 4 nand2 spares) and the slice config length register (1 mux2); 80 and 4 nets rerouted, no cell changed; SIGNOFF PASS fw_slice_eco1 (30) and fw_top_eco1 (31) with frozen passing; worst edited gate +0.571 ns; flat +0.190/+0.061 ns; IR 1.70/1.57 mV; the extended runs fail at gate level on the release 1.1 netlists"
 ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty HOME beside the release 1.2 sign-off runs: 69 passed, 0 failed, 1 open and listed (the top paired self-test of release 1.1) in 21.5 min, with the release 1.2 ECO, its checks and the release 1.2 bench; 361fb8b the same in 18.2 min"
 release-1-2,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 6edbe7f: release 1.1 rebuilt byte for byte and SIGNOFF PASS fw_slice (30) and fw_top (31); release 1.2 ECO and SIGNOFF PASS fw_slice_eco1 (31) and fw_top_eco1 (32, record passing); own checks 54 passed, 0 failed, 0 open; 91.3 min; signoff run --release SIGNOFF PASS for both release 1.2 configurations; release 1.2 declared"
+gating-fw_slice-1,fw_slice,final,1.170,0.00,0.060,0,0,403911,"23 clock gates over 1570 enable flops (135 with the boundaries); bench 15/15, coverage 100/100; equiv-gating against 16b0f9c exit 0; mutants 25/30 and 17/20, 26/30 with tests/cases/tb_fw_slice_mutant_27.patch on a copy; gate enables +1.521 slow setup, +0.329 fast hold; flat +0.188/+0.064 ns, insertion 2.383 ns, skew 0.527 ns; slice power 12.51 mW from 21.97; check-floorplan fails at 57.5% utilisation against 62%; cell area at placement"

@@ -124,6 +124,12 @@ with its 4.6 ns budget:
     gate CLK at 0.96 ns, flops behind the send gate at 1.65 ns
     setup slack 1.52 ns (slow, func), 13.83 ns (slow, shift)
 
+``signoff run signoff/fw_slice.toml --only slack,electrical`` on the same
+layout passed 36 of 36 slack items and 19 of 19 electrical items, with
+setup +1.1696 ns at the slow corner and hold +0.0643 ns at the fast one. It
+lists no item of its own for gating, so the gates' checks fall within its
+setup and hold items, whose worst paths lie elsewhere.
+
 Each gate's clock pin is earlier than the flops behind it, by about 0.7 ns
 here, and no enable comes near the slice's worst path, which still runs
 from ``u_vec_hi`` to ``u_rule.vector``. ``make check-slack check-route``,
@@ -158,5 +164,6 @@ Open points
 - The self-test of ``equiv-gating`` ends as 2, not 1. It counts because
   the diagnosis names the request's action bits, which the broken register
   drives.
-- Not run: the full sign-off, gate-level simulation, IR drop, the top's
-  power, and the clock-gating checks in sign-off's own slack item.
+- Not run: the full sign-off, gate-level simulation, IR drop and the
+  top's power. The gating checks were read from the layout tool's session
+  only, since sign-off's slack item does not list them apart.

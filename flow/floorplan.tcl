@@ -384,6 +384,45 @@ if {$level eq "fw_top"} {
 # ROWS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+if {$level eq "fw_slice"} {
+  # SLICE ROUTING CHANNEL
+  # The outline is frozen, so the rows that the cells do not need at the target are closed, in whole
+  # rows from the north-west corner down and west of the action macro's halo. No pin and no macro pin
+  # face that corner, and it stays routing channel under placement blockage. The open area is read
+  # from the cut rows less blockages, as the floorplan check reads it.
+  set row_area 0.0
+  set closed 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      set density [$blockage getMaxDensity]
+      set width [expr {min([$box xMax], [$b xMax]) - max([$box xMin], [$b xMin])}]
+      set height [expr {min([$box yMax], [$b yMax]) - max([$box yMin], [$b yMin])}]
+      if {![$blockage isSoft] && $width > 0 && $height > 0} {
+        set share [expr {$density > 0 ? 1.0 - $density / 100.0 : 1.0}]
+        set closed [expr {$closed + $share * [um $width] * [um $height]}]
+      }
+    }
+  }
+  set open_area [expr {$row_area - $closed}]
+  set needed [expr {[cell_area *] / $target_utilisation}]
+
+  set channel_x1 [expr {$act_x - $macro_halo}]
+  set channel_rows [expr {max(0, int(round(($open_area - $needed) / ($channel_x1 - $core_x0) / 3.78)))}]
+  set channel_y0 [expr {$core_y1 - $channel_rows * 3.78}]
+  if {$channel_y0 < ($core_y0 + $core_y1) / 2} {
+    error [format "the routing channel for %.0f um2 of surplus rows would reach the header pins" \
+      [expr {$open_area - $needed}]]
+  }
+  if {$channel_rows > 0} {
+    create_blockage -region [list $core_x0 $channel_y0 $channel_x1 $core_y1]
+  }
+  puts [format "slice routing channel: %d rows, %.1f um deep; %.0f um2 open before it, %.0f um2 needed" \
+    $channel_rows [expr {$core_y1 - $channel_y0}] $open_area $needed]
+}
+
 # The slices' halo leaves only slivers of rows in the west margin, so its rows are laid again up to
 # port_row_gap from the slices, with the orientation of the other rows at each height
 if {$level eq "fw_top"} {

@@ -123,6 +123,39 @@ starts at 61.6% (432,976 um2 of cells, run ``slice-place-2``). The outline
 above is the largest that the die allows, and stays as it is when ``K``
 changes.
 
+Slice floorplan
+---------------
+
+The slice's macros stand along its east edge. ``u_vec_hi`` is flush with
+the north-east corner in R0 with ``u_act`` west of it, and ``u_vec_lo`` is
+flush with the south-east corner in MX, so their pins face the rule logic
+between them. A strip 15 um deep in front of each pin row may be at most
+half full of cells, to leave room for the wires into the pins.
+
+The outline was sized for release 1.2's slice. The clock gates of release
+1.3 took out the hold multiplexers, and the cells then filled only 57.5% of
+the rows (run ``gating-fw_slice-1``). The outline, pins and macros stay, so
+the rows that the cells do not need at 62% are closed as a routing channel
+under hard placement blockage, as at the top:
+
+- The floorplan stage reads the open area after the rows are cut, as the
+  rows' area less blockages with the pin access strips at half, and the
+  cells' area from the netlist with every flop at its scan size.
+- The surplus is closed in whole rows from the north-west corner down,
+  between the core's west edge and the halo of ``u_act`` (348 um wide).
+- That corner lies off the data flow. Headers enter in the middle of the
+  west edge (pins from 194 to 375 um up), and the rule logic and the
+  request registers lie between the macros to the east. ``u_act`` has its
+  pins on its south side, and the placer had left the top third of the
+  corner empty before it was closed.
+- The stage stops with an error if the channel would reach the middle of
+  the west edge, where the header pins stand.
+
+With the gated RTL the channel is 39 rows (147.4 um) deep. It leaves
+651,545 um2 open to 403,911 um2 of cells, 62.0% (run
+``slice-floorplan-13``). The channel follows the RTL, and at release 1.2's
+cell area the same rule gives three rows.
+
 Partition budgets
 -----------------
 

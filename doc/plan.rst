@@ -799,12 +799,13 @@ The outline at the freeze follows from the measured cell areas at 62%
 starting utilisation (run ``measure-1``, cells after the scan swap, before
 placement adds buffers):
 
-====================== ===================== ================= ===============
-Level                  Cells at the start    Open to cells     Utilisation
-====================== ===================== ================= ===============
-``fw_slice``           432,957 um2           702,853 um2       61.6%
-``fw_top`` (regions)   641,329 um2           1,061,152 um2     60.4%
-====================== ===================== ================= ===============
+====================== ===================== ================= =============== ========================
+Level                  Cells at the start    Open to cells     Utilisation     Run
+====================== ===================== ================= =============== ========================
+``fw_slice``           432,957 um2           702,853 um2       61.6%           ``measure-1``
+``fw_slice``, gated    403,911 um2           651,545 um2       62.0%           ``slice-floorplan-13``
+``fw_top`` (regions)   641,329 um2           1,061,152 um2     60.4%           ``measure-1``
+====================== ===================== ================= =============== ========================
 
 - Slice. At 62% the slice's cells need 698,300 um2 open to cells. With its
   three macros and their 10 um halos this gives 1,405.44 x 691.74 um

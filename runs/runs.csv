@@ -70,3 +70,4 @@ power-1-2,both,measure,,,,,,,"release 1.2 measured for release 1.3 (sign-off run
 top-buffers-1,fw_top,final,0.223,0.00,0.070,0,0,,"buffers by function outside clock tree, spares and port buffers 8,275 to 6,731 (release 1.2: 7,633; target 3,816 missed, fanout limit and SRAM hold alone need about 4,050): placement keeps no cells of its own, synthesis buffers removed, reset and scan enable trees packed (912 and 927); route and ECO keep 0.2 ns; checks, utilisation, channels and flat timing pass"
 sram-taps-1,both,final,0.280,0.00,0.060,0,0,,"each SRAM clock pin gets a planned tap (buf_4, buf_8 where late) in the rows past the halo, fed from the nearest tree net that lands it within 0.15 ns before its target; routed SRAM clock wire 15 to 39 um (was 74 to 420 um); top setup +0.280 ns (was +0.140), slice +1.210 ns (was +1.170); flat insertion 2.127 ns and skew 0.483 ns slow; signoff slack, electrical and clocks pass at both levels (top +0.2818/+0.0758 ns); slice SRAMs lead by 0.19 to 0.22 ns, not 0.1"
 gating-fw_slice-1,fw_slice,final,1.170,0.00,0.060,0,0,403911,"23 clock gates over 1570 enable flops (135 with the boundaries); bench 15/15, coverage 100/100; equiv-gating against 16b0f9c exit 0; mutants 25/30 and 17/20, 26/30 with tests/cases/tb_fw_slice_mutant_27.patch on a copy; gate enables +1.521 slow setup, +0.329 fast hold; flat +0.188/+0.064 ns, insertion 2.383 ns, skew 0.527 ns; slice power 12.51 mW from 21.97; check-floorplan fails at 57.5% utilisation against 62%; cell area at placement"
+slice-floorplan-13,fw_slice,final,1.320,0.00,0.100,0,0,403911,"frozen outline, pins and macros; the rows the gated cells do not need at 62% closed as a routing channel under placement blockage in the north-west corner, 39 rows (147.4 um) sized from the netlist cell area; starting utilisation 62.0% from 57.5% (651545 um2 open), placed 66.1%, final 72.26%; slice setup +1.320 from +1.080 ns, hold +0.100 fast; check-floorplan and its self-test, check-slack, check-route, utilisation pass; top flow setup +0.220 ns; flat +0.217/+0.071 ns, every slice port within budget in all four positions, header inputs at most 3.659 ns; flat skew 0.691 ns against 0.7 (was 0.487), set by the top u_way3_state tap 0.233 ns ahead of target; cell area at the start"

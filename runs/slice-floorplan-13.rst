@@ -37,13 +37,14 @@ checks already count a hard blockage as closed, so
 Results
 -------
 
-The "before" column is a build of commit ``964ee45``. The slice was built
-in this worktree, and the top, with that slice, from a copy of the same
-commit in a build folder of its own. The "after" column is this commit's
-``make LEVEL=fw_slice gds views`` and ``make LEVEL=fw_top gds``. We built
-the slice twice from the committed script, and both builds gave the same
-placed database, final DEF and views (by md5), so the top read the same
-views.
+The "before" column is a build of commit ``964ee45``. Its slice was built
+in this worktree, and the slice and the top again from a copy of that
+commit in a build folder of its own, which gave the same slice setup. The
+"after" column is the floorplan of ``f2bc11b``, through ``make
+LEVEL=fw_slice gds views`` and ``make LEVEL=fw_top gds``. The slice was
+built twice, before and after an edit of a comment in the script, and both
+builds gave the same placed database, final DEF and views (by md5), so the
+top read the views of the committed script.
 
 ::
 

@@ -72,7 +72,7 @@ module fw_hdr_rx #(
   // gate. The gates have no reset term, so the beats keep their value
   // through reset.
   logic [31:0] beat1_tail;
-  logic [63:0] beats [2:6];
+  logic [6:2][63:0] beats;
   logic        tail_clk;
   logic        frame_clk;
 

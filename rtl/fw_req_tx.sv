@@ -52,14 +52,14 @@ module fw_req_tx #(
   // QUEUE
   // An entry is taken when the header is parsed and completed by its rule
   // result, so requests wait here while the top withholds credits.
-  logic [1:0]   kind_store [SLOTS];
-  logic [103:0] key_store [SLOTS];
-  logic         swapped_store [SLOTS];
-  logic [3:0]   flags_store [SLOTS];
-  logic [10:0]  len_store [SLOTS];
-  logic [15:0]  action_store [SLOTS];
-  logic [6:0]   rule_store [SLOTS];
-  logic         hit_store [SLOTS];
+  logic [SLOTS-1:0][1:0]   kind_store;
+  logic [SLOTS-1:0][103:0] key_store;
+  logic [SLOTS-1:0]        swapped_store;
+  logic [SLOTS-1:0][3:0]   flags_store;
+  logic [SLOTS-1:0][10:0]  len_store;
+  logic [SLOTS-1:0][15:0]  action_store;
+  logic [SLOTS-1:0][6:0]   rule_store;
+  logic [SLOTS-1:0]        hit_store;
 
   // Pointers are one-hot, so the read mux is a plain AND-OR.
   logic [SLOTS-1:0] write_ptr;

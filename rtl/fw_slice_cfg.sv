@@ -96,9 +96,9 @@ module fw_slice_cfg #(
   // Two entries, because the top can pass writes two cycles apart while
   // header reads hold the vector macros for four cycles in eight.
   logic        held [2];
-  logic [1:0]  held_target [2];
-  logic [7:0]  held_row [2];
-  logic [63:0] held_data [2];
+  logic [1:0][1:0]  held_target;
+  logic [1:0][7:0]  held_row;
+  logic [1:0][63:0] held_data;
   logic        push;
   logic [1:0]  push_target;
   logic        to_second;

@@ -2,6 +2,7 @@
 module fw_age (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // Stage G
   input  logic       sweep_issue,
@@ -17,10 +18,19 @@ module fw_age (
   output logic       deleted                 // an expired entry leaves the table or stash
 );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweep_clk;
+
+  fw_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_row <= 9'd0;
-    end else if (sweep_issue) begin
+    end else begin
       sweep_row <= sweep_row + 9'd1;
     end
   end

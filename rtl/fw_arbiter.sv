@@ -2,6 +2,7 @@
 module fw_arbiter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         odd,
   input  logic         enable,               // the table is initialised
 
@@ -107,6 +108,27 @@ module fw_arbiter (
     if (!rst_n) begin
       last <= 2'd3;
       relocate_turn <= 1'b0;
+    end else begin
+      if (issue && found) begin
+        last <= chosen;
+      end
+      if (issue && (relocate || sweep)) begin
+        relocate_turn <= !relocate;
+      end
+    end
+  end
+
+  logic odd_clk;
+
+  fw_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
       g_valid <= 1'b0;
       g_verdict <= 1'b0;
       g_kind <= 2'd0;
@@ -124,7 +146,7 @@ module fw_arbiter (
       g_rule <= 7'd0;
       g_rule_hit <= 1'b0;
       g_len <= 11'd0;
-    end else if (odd) begin
+    end else begin
       g_valid <= enable;
       g_verdict <= enable && found;
       g_table <= enable && (relocate || sweep || (found && kind == KIND_LOOKUP));
@@ -132,12 +154,6 @@ module fw_arbiter (
       g_sweep <= enable && sweep;
       g_refresh <= refresh;
       g_slot <= relocate_slot;
-      if (issue && found) begin
-        last <= chosen;
-      end
-      if (issue && (relocate || sweep)) begin
-        relocate_turn <= !relocate;
-      end
       g_kind <= kind;
       g_group <= chosen;
       g_sweep_row <= sweep_row;

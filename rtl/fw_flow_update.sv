@@ -2,6 +2,7 @@
 module fw_flow_update (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         odd,
 
   // Stage G
@@ -48,6 +49,7 @@ module fw_flow_update (
   input  logic         stash_any_free,
   output logic         stash_update,
   output logic [7:0]   stash_vacate,
+  output logic         stash_may_load,
   output logic         stash_load,
   output logic         stash_fill,
   output logic [2:0]   stash_fill_slot,
@@ -114,6 +116,25 @@ module fw_flow_update (
   localparam logic [1:0] MODE_REFRESH = 2'd2;
   localparam logic [1:0] MODE_CONFIG  = 2'd3;
 
+  // STAGE CLOCKS
+  // Stage C's inputs load on odd edges and stage D's on even ones
+  logic odd_clk;
+  logic even_clk;
+
+  fw_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  fw_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (!odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
   // STAGE C INPUTS, edge R+1
   logic         c_verdict;
   logic [1:0]   c_kind;
@@ -130,7 +151,7 @@ module fw_flow_update (
   logic [10:0]  c_len;
   logic [35:0]  c_row;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
       c_verdict <= 1'b0;
@@ -148,7 +169,7 @@ module fw_flow_update (
       c_rule_hit <= 1'b0;
       c_len <= 11'd0;
       c_row <= 36'd0;
-    end else if (odd) begin
+    end else begin
       c_valid <= g_valid;
       c_verdict <= g_valid && g_verdict;
       c_kind <= g_kind;
@@ -307,6 +328,7 @@ module fw_flow_update (
   // Stash changes at the end of stage C
   assign stash_update = c_valid;
   assign stash_vacate = relocate_move ? 8'(1) << c_slot : 8'd0;
+  assign stash_may_load = (lookup && stash_any_free) || c_relocate;
   assign stash_load = (lookup && stash_any_free) || relocate_present;
   assign stash_fill = insert_stash || relocate_swap;
   // The data is chosen by the operation type, which is known early, and
@@ -409,7 +431,7 @@ module fw_flow_update (
   logic [1:0] d_way;
   logic [2:0] d_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge even_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_write <= 4'd0;
       d_write_valid <= 4'd0;
@@ -438,7 +460,7 @@ module fw_flow_update (
       d_in_stash <= 1'b0;
       d_way <= 2'd0;
       d_slot <= 3'd0;
-    end else if (!odd) begin
+    end else begin
       d_write <= c_valid ? own_write | way_clear : 4'd0;
       d_write_valid <= own_write;
       d_write_key <= (insert_way || relocate_live) ? own_write : 4'd0;

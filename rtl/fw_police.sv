@@ -2,6 +2,7 @@
 module fw_police (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        odd,
 
   // Initialisation
@@ -55,17 +56,36 @@ module fw_police (
     end
   end
 
+  // STAGE CLOCKS
+  // Stages D, P2 and W load on even edges, P1 and P3 on odd ones
+  logic odd_clk;
+  logic even_clk;
+
+  fw_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  fw_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (!odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
   // STAGE D INPUTS, edge R+2
   logic [1:0]  d_mode;
   logic [8:0]  d_index;
   logic [10:0] d_len;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge even_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_mode <= MODE_NONE;
       d_index <= 9'd0;
       d_len <= 11'd0;
-    end else if (!odd) begin
+    end else begin
       d_mode <= c_valid ? c_mode : MODE_NONE;
       d_index <= c_index;
       d_len <= c_len;
@@ -110,7 +130,7 @@ module fw_police (
   logic [61:0] p1_config;                    // row bits 61:0
   logic        p1_config_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_mode <= MODE_NONE;
       p1_index <= 9'd0;
@@ -120,7 +140,7 @@ module fw_police (
       p1_far <= 1'b0;
       p1_config <= 62'd0;
       p1_config_free <= 1'b0;
-    end else if (odd) begin
+    end else begin
       p1_mode <= d_mode;
       p1_index <= d_index;
       p1_len <= d_len;
@@ -194,7 +214,7 @@ module fw_police (
   logic [21:0] p2_product_low;
   logic [21:0] p2_product_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge even_clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_mode <= MODE_NONE;
       p2_index <= 9'd0;
@@ -208,7 +228,7 @@ module fw_police (
       p2_len <= 11'd0;
       p2_product_low <= 22'd0;
       p2_product_high <= 22'd0;
-    end else if (!odd) begin
+    end else begin
       p2_mode <= p1_mode;
       p2_index <= p1_index;
       p2_refill <= refill;
@@ -243,7 +263,7 @@ module fw_police (
   assign tokens_in = p2_use_prev ? w_tokens : p2_tokens;
 
   // STAGE P3, edge R+5
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
       p3_mode <= MODE_NONE;
       p3_index <= 9'd0;
@@ -254,7 +274,7 @@ module fw_police (
       p3_sum <= 31'd0;
       p3_cap_less_need <= 21'd0;
       p3_len <= 11'd0;
-    end else if (odd) begin
+    end else begin
       p3_mode <= p2_mode;
       p3_index <= p2_index;
       p3_time <= p2_time;
@@ -301,7 +321,7 @@ module fw_police (
   logic w_write;
   logic w_whole;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge even_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_write <= 1'b0;
       w_whole <= 1'b0;
@@ -312,7 +332,7 @@ module fw_police (
       w_rate <= 16'd0;
       w_free <= 1'b0;
       exceed <= 1'b0;
-    end else if (!odd) begin
+    end else begin
       w_write <= p3_mode != MODE_NONE;
       w_whole <= p3_mode == MODE_CONFIG;
       w_index <= p3_index;

@@ -3,6 +3,7 @@
 module fw_req_rx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Slice request port
   input  logic         req_valid,
@@ -40,7 +41,8 @@ module fw_req_rx (
   // The slice's outputs arrive late and slow, so they go straight into
   // flops without an enable, and the queue is written a cycle later. The
   // entry's write enable is decoded here too, so that it leaves a flop, and
-  // kept in four copies that each drive a quarter of the entry.
+  // kept in four copies that each enable the clock gate of a quarter of the
+  // entry.
   localparam int COPIES = 4;
   localparam int PART = (WIDTH + COPIES - 1) / COPIES;
 
@@ -94,10 +96,19 @@ module fw_req_rx (
       localparam int LOW = c * PART;
       localparam int BITS = (LOW + PART > WIDTH) ? WIDTH - LOW : PART;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic part_clk;
+
+      fw_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_copy[c][e] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (part_clk)
+      );
+
+      always_ff @(posedge part_clk or negedge rst_n) begin
         if (!rst_n) begin
           entry[e][LOW +: BITS] <= '0;
-        end else if (write_copy[c][e]) begin
+        end else begin
           entry[e][LOW +: BITS] <= incoming[LOW +: BITS];
         end
       end

@@ -2,6 +2,7 @@
 module fw_stash (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         odd,
 
   // Search, stage C
@@ -28,6 +29,7 @@ module fw_stash (
   input  logic         update,
   input  logic [7:0]   expire,
   input  logic [7:0]   vacate,
+  input  logic         may_load,             // load may follow, known before the way results
   input  logic         load,                 // fill_slot takes the data, valid or not
   input  logic         fill,                 // and becomes valid
   input  logic [2:0]   fill_slot,
@@ -101,13 +103,6 @@ module fw_stash (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 8'd0;
-      for (int s = 0; s < 8; s++) begin
-        slot_key[s] <= 104'd0;
-        slot_bucket[s] <= 9'd0;
-        slot_state[s] <= 3'd0;
-        slot_initiator[s] <= 1'b0;
-        slot_last_seen[s] <= 10'd0;
-      end
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (!odd && update && fill && fill_slot == 3'(s)) begin
@@ -115,22 +110,64 @@ module fw_stash (
         end else if (!odd && update && (expire[s] || vacate[s])) begin
           valid[s] <= 1'b0;
         end
-        if (!odd && update && load && fill_slot == 3'(s)) begin
-          slot_key[s] <= fill_key;
-          slot_bucket[s] <= fill_bucket;
-          slot_state[s] <= fill_state;
-          slot_initiator[s] <= fill_initiator;
-          slot_last_seen[s] <= fill_last_seen;
-        end
-        if (odd && touch && touch_slot == 3'(s)) begin
-          slot_state[s] <= touch_state;
-          slot_last_seen[s] <= touch_last_seen;
-        end
+      end
+    end
+  end
+
+  // Each slot's clock opens on a condition that covers its every write
+  // and leaves out the relocation's late checks, which stay on the hold
+  // multiplexers below.
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic opened;
+    logic touched;
+    logic entry_clk;
+    logic state_clk;
+
+    assign opened = !odd && update && may_load && fill_slot == 3'(s);
+    assign touched = odd && touch && touch_slot == 3'(s);
+
+    fw_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (opened || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    fw_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (opened || touched || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_key[s] <= 104'd0;
+        slot_bucket[s] <= 9'd0;
+        slot_initiator[s] <= 1'b0;
+      end else if (!odd && update && load && fill_slot == 3'(s)) begin
+        slot_key[s] <= fill_key;
+        slot_bucket[s] <= fill_bucket;
+        slot_initiator[s] <= fill_initiator;
+      end
+    end
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_state[s] <= 3'd0;
+        slot_last_seen[s] <= 10'd0;
+      end else if (touched) begin
+        slot_state[s] <= touch_state;
+        slot_last_seen[s] <= touch_last_seen;
+      end else if (!odd && update && load && fill_slot == 3'(s)) begin
+        slot_state[s] <= fill_state;
+        slot_last_seen[s] <= fill_last_seen;
       end
     end
   end
 
   // ASSERTIONS
+  early_load: assert property (@(posedge clk) disable iff (!rst_n) update && load |-> may_load);
   load_free: assert property (@(posedge clk) disable iff (!rst_n) !odd && update && load |-> !live[fill_slot] || holds[fill_slot]);
 
   for (genvar a = 0; a < 8; a++) begin : g_unique

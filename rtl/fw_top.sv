@@ -89,6 +89,12 @@ module fw_top (
   // The top's flops take the synchronised reset asynchronously. The slices
   // stay in reset until the table and buckets are initialised, so their
   // header credits come out only after that.
+  //
+  // Every clock gate at the top is also open while the reset is asserted.
+  // The clear needs no clock, but a simulator that starts its flops from a
+  // random state may see the reset low from the first instant with no edge,
+  // and then clears a register only at a clock edge, which a closed gate
+  // would withhold.
   logic rst_sync_n;
   logic init_busy;
   logic [8:0] init_row;
@@ -103,11 +109,12 @@ module fw_top (
   );
 
   fw_init u_init (
-    .clk   (clk),
-    .rst_n (rst_sync_n),
-    .busy  (init_busy),
-    .row   (init_row),
-    .done  (init_done)
+    .clk     (clk),
+    .rst_n   (rst_sync_n),
+    .scan_en (scan_en),
+    .busy    (init_busy),
+    .row     (init_row),
+    .done    (init_done)
   );
 
   assign slice_rst_n = init_done;
@@ -183,6 +190,7 @@ module fw_top (
   fw_req_rx u_req_rx0 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid[0]),
     .req_kind       (req_kind[0]),
     .req_key        (req_key[0]),
@@ -237,6 +245,7 @@ module fw_top (
   fw_req_rx u_req_rx1 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid[1]),
     .req_kind       (req_kind[1]),
     .req_key        (req_key[1]),
@@ -291,6 +300,7 @@ module fw_top (
   fw_req_rx u_req_rx2 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid[2]),
     .req_kind       (req_kind[2]),
     .req_key        (req_key[2]),
@@ -345,6 +355,7 @@ module fw_top (
   fw_req_rx u_req_rx3 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid[3]),
     .req_kind       (req_kind[3]),
     .req_key        (req_key[3]),
@@ -409,6 +420,7 @@ module fw_top (
   fw_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .odd            (odd),
     .enable         (init_done),
     .head_valid     (head_valid),
@@ -462,6 +474,7 @@ module fw_top (
   fw_top_cfg u_top_cfg (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .write          (top_write),
     .write_register (top_register),
     .write_data     (config_data[24:0]),
@@ -512,6 +525,7 @@ module fw_top (
   fw_way u_way0 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .odd               (odd),
     .init_busy         (init_busy),
     .init_row          (init_row),
@@ -572,6 +586,7 @@ module fw_top (
   fw_way u_way1 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .odd               (odd),
     .init_busy         (init_busy),
     .init_row          (init_row),
@@ -632,6 +647,7 @@ module fw_top (
   fw_way u_way2 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .odd               (odd),
     .init_busy         (init_busy),
     .init_row          (init_row),
@@ -692,6 +708,7 @@ module fw_top (
   fw_way u_way3 (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .odd               (odd),
     .init_busy         (init_busy),
     .init_row          (init_row),
@@ -757,14 +774,27 @@ module fw_top (
   logic [103:0] newer_key;
   logic [103:0] older_key;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  logic newer_clk;
+
+  fw_clock_gate u_newer_gate (
+    .clk         (clk),
+    .enable      (odd || !rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (newer_clk)
+  );
+
+  always_ff @(posedge newer_clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       newer_key <= 104'd0;
+    end else begin
+      newer_key <= c_key;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       older_key <= 104'd0;
     end else begin
-      if (odd) begin
-        newer_key <= c_key;
-      end
       older_key <= newer_key;
     end
   end
@@ -794,6 +824,7 @@ module fw_top (
   logic         stash_update;
   logic [7:0]   stash_expire;
   logic [7:0]   stash_vacate;
+  logic         stash_may_load;
   logic         stash_load;
   logic         stash_fill;
   logic [2:0]   stash_fill_slot;
@@ -808,6 +839,7 @@ module fw_top (
   fw_stash u_stash (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .odd             (odd),
     .key             (c_key),
     .flow_time       (flow_time),
@@ -828,6 +860,7 @@ module fw_top (
     .update          (stash_update),
     .expire          (stash_expire),
     .vacate          (stash_vacate),
+    .may_load        (stash_may_load),
     .load            (stash_load),
     .fill            (stash_fill),
     .fill_slot       (stash_fill_slot),
@@ -869,6 +902,7 @@ module fw_top (
   fw_flow_update u_flow_update (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
     .odd                  (odd),
     .g_valid              (g_valid),
     .g_verdict            (g_verdict),
@@ -907,6 +941,7 @@ module fw_top (
     .stash_any_free       (stash_any_free),
     .stash_update         (stash_update),
     .stash_vacate         (stash_vacate),
+    .stash_may_load       (stash_may_load),
     .stash_load           (stash_load),
     .stash_fill           (stash_fill),
     .stash_fill_slot      (stash_fill_slot),
@@ -956,6 +991,7 @@ module fw_top (
   fw_age u_age (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .sweep_issue  (sweep_issue),
     .sweep_row    (sweep_row),
     .c_valid      (c_valid),
@@ -996,6 +1032,7 @@ module fw_top (
   fw_police u_police (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .odd         (odd),
     .init_busy   (init_busy),
     .init_row    (init_row),
@@ -1040,6 +1077,7 @@ module fw_top (
   fw_verdict u_verdict (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .odd            (odd),
     .d_valid        (d_valid),
     .d_group        (d_group),

@@ -2,6 +2,7 @@
 module fw_top_cfg (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Top register write of the operation in stage C, one pulse
   input  logic        write,
@@ -43,35 +44,68 @@ module fw_top_cfg (
   assign timeout_write = write && write_register == TOP_TIMEOUT;
 
   // TOP REGISTERS
+  // One clock gate for each register, opened by its decoded write
   logic [23:0] tick;
   logic [15:0] interval [4];
   logic [7:0]  burst [4];
   logic [3:0]  limited;                     // interval is not 0
+  logic        tick_write;
+  logic        tick_clk;
+  logic        timeout_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign tick_write = write && write_register == TOP_TICK;
+
+  fw_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       tick <= 24'd65535;
+    end else begin
+      tick <= write_data[23:0];
+    end
+  end
+
+  fw_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (timeout_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
       timeout_long <= 9'd300;
       timeout_short <= 9'd20;
-      limited <= 4'd0;
-      for (int g = 0; g < 4; g++) begin
+    end else begin
+      timeout_long <= write_data[8:0];
+      timeout_short <= write_data[24:16];
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_limit
+    logic admit_clk;
+
+    fw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write && write_register == TOP_ADMIT0 + 4'(g)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (admit_clk)
+    );
+
+    always_ff @(posedge admit_clk or negedge rst_n) begin
+      if (!rst_n) begin
         interval[g] <= 16'd0;
         burst[g] <= 8'd0;
-      end
-    end else if (write) begin
-      if (write_register == TOP_TICK) begin
-        tick <= write_data[23:0];
-      end
-      if (write_register == TOP_TIMEOUT) begin
-        timeout_long <= write_data[8:0];
-        timeout_short <= write_data[24:16];
-      end
-      for (int g = 0; g < 4; g++) begin
-        if (write_register == TOP_ADMIT0 + 4'(g)) begin
-          interval[g] <= write_data[15:0];
-          burst[g] <= write_data[23:16];
-          limited[g] <= write_data[15:0] != 16'd0;
-        end
+        limited[g] <= 1'b0;
+      end else begin
+        interval[g] <= write_data[15:0];
+        burst[g] <= write_data[23:16];
+        limited[g] <= write_data[15:0] != 16'd0;
       end
     end
   end
@@ -94,34 +128,59 @@ module fw_top_cfg (
   logic [23:0] next_tick;
 
   assign next_count = flow_step ? 24'd0 : tick_count + 24'd1;
-  assign next_tick = (write && write_register == TOP_TICK) ? write_data[23:0] : tick;
+  assign next_tick = tick_write ? write_data[23:0] : tick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_count <= 24'd0;
       flow_step <= 1'b0;
-      flow_time <= 10'd0;
     end else begin
       tick_count <= next_count;
       flow_step <= next_count >= next_tick;
-      if (flow_step) begin
-        flow_time <= flow_time + 10'd1;
-      end
+    end
+  end
+
+  logic step_clk;
+
+  fw_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (flow_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flow_time <= 10'd0;
+    end else begin
+      flow_time <= flow_time + 10'd1;
     end
   end
 
   // BUCKET TIME
   logic [6:0] bucket_count;
+  logic       bucket_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bucket_count <= 7'd0;
-      bucket_time <= 14'd0;
     end else begin
       bucket_count <= bucket_count + 7'd1;
-      if (bucket_count == 7'd127) begin
-        bucket_time <= bucket_time + 14'd1;
-      end
+    end
+  end
+
+  fw_clock_gate u_bucket_gate (
+    .clk         (clk),
+    .enable      (bucket_count == 7'd127 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bucket_time <= 14'd0;
+    end else begin
+      bucket_time <= bucket_time + 14'd1;
     end
   end
 
@@ -174,16 +233,29 @@ module fw_top_cfg (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_wr_valid <= 4'd0;
-      slice_wr_addr <= 12'd0;
-      slice_wr_data <= 64'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         slice_wr_valid[s] <= slice_write && early_addr[13:12] == 2'(s);
       end
-      if (slice_write) begin
-        slice_wr_addr <= early_addr[11:0];
-        slice_wr_data <= early_data;
-      end
+    end
+  end
+
+  logic slice_clk;
+
+  fw_clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (slice_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_wr_addr <= 12'd0;
+      slice_wr_data <= 64'd0;
+    end else begin
+      slice_wr_addr <= early_addr[11:0];
+      slice_wr_data <= early_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module fw_verdict (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         odd,
 
   // Verdict of the operation in stage D, taken at edge R+3
@@ -37,12 +38,20 @@ module fw_verdict (
   // CARRIED THROUGH THE BUCKET STAGES
   logic [WIDTH-1:0] s3;
   logic [WIDTH-1:0] s5;
+  logic             odd_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fw_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3 <= '0;
       s5 <= '0;
-    end else if (odd) begin
+    end else begin
       s3 <= {d_valid, d_group, d_permit, d_reason, d_class, d_rule, d_rule_hit, d_flow_hit, d_new_flow, d_flow_index};
       s5 <= s3;
     end
@@ -64,12 +73,27 @@ module fw_verdict (
   // OUTPUT REGISTERS, edge R+7
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic load;
+    logic load_clk;
 
     assign load = odd && valid && group == 2'(g);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         vrd_valid[g] <= 1'b0;
+      end else begin
+        vrd_valid[g] <= load;
+      end
+    end
+
+    fw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk or negedge rst_n) begin
+      if (!rst_n) begin
         vrd_permit[g] <= 1'b0;
         vrd_reason[3*g +: 3] <= 3'd0;
         vrd_class[3*g +: 3] <= 3'd0;
@@ -81,19 +105,16 @@ module fw_verdict (
         vrd_exceed[g] <= 1'b0;
         vrd_seq[8*g +: 8] <= 8'hff;            // the first verdict carries 0
       end else begin
-        vrd_valid[g] <= load;
-        if (load) begin
-          vrd_permit[g] <= permit && !exceed;
-          vrd_reason[3*g +: 3] <= reason;
-          vrd_class[3*g +: 3] <= class_code;
-          vrd_rule[7*g +: 7] <= rule;
-          vrd_rule_hit[g] <= rule_hit;
-          vrd_flow_hit[g] <= flow_hit;
-          vrd_new_flow[g] <= new_flow;
-          vrd_flow_index[12*g +: 12] <= flow_index;
-          vrd_exceed[g] <= exceed;
-          vrd_seq[8*g +: 8] <= vrd_seq[8*g +: 8] + 8'd1;
-        end
+        vrd_permit[g] <= permit && !exceed;
+        vrd_reason[3*g +: 3] <= reason;
+        vrd_class[3*g +: 3] <= class_code;
+        vrd_rule[7*g +: 7] <= rule;
+        vrd_rule_hit[g] <= rule_hit;
+        vrd_flow_hit[g] <= flow_hit;
+        vrd_new_flow[g] <= new_flow;
+        vrd_flow_index[12*g +: 12] <= flow_index;
+        vrd_exceed[g] <= exceed;
+        vrd_seq[8*g +: 8] <= vrd_seq[8*g +: 8] + 8'd1;
       end
     end
   end

@@ -3,6 +3,7 @@
 module fw_way (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         odd,
 
   // Initialisation
@@ -86,6 +87,18 @@ module fw_way (
   logic [8:0]               older_row;
   logic [ENTRY_KEY_LSB-1:0] older_entry;     // its key is kept once, outside the ways
 
+  // ODD EDGE CLOCK
+  // The stage C inputs and the newer write register load on every odd
+  // edge, so they share one gate.
+  logic odd_clk;
+
+  fw_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
   // STAGE C INPUTS, edge R+1, held to R+3 for the write data
   // The row compares for the substitution are made here, a cycle early,
   // against the two writes that will then be in the write registers, and
@@ -100,7 +113,7 @@ module fw_way (
   logic         c_victim_newer;              // copies for the victim key only
   logic         c_victim_older;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_read <= 1'b0;
       c_row <= 9'd0;
@@ -111,7 +124,7 @@ module fw_way (
       c_older_key <= 1'b0;
       c_victim_newer <= 1'b0;
       c_victim_older <= 1'b0;
-    end else if (odd) begin
+    end else begin
       c_read <= read && !init_busy;
       c_row <= read_row;
       c_key <= key;
@@ -124,13 +137,13 @@ module fw_way (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge odd_clk or negedge rst_n) begin
     if (!rst_n) begin
       newer_write <= 1'b0;
       newer_key_write <= 1'b0;
       newer_row <= 9'd0;
       newer_entry <= '0;
-    end else if (odd) begin
+    end else begin
       newer_write <= write;
       newer_key_write <= write && write_key;
       newer_row <= c_row;
@@ -158,19 +171,36 @@ module fw_way (
   logic [8:0] timeout_long;
   logic [8:0] timeout_short;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_clk;
+  logic timeout_clk;
+
+  fw_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (flow_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       flow_time <= 10'd0;
-    end else if (flow_step) begin
+    end else begin
       flow_time <= flow_time + 10'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fw_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (timeout_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_long <= 9'd300;
       timeout_short <= 9'd20;
-    end else if (timeout_write) begin
+    end else begin
       timeout_long <= c_key[CFG_DATA_LSB +: 9];
       timeout_short <= c_key[CFG_DATA_LSB + 16 +: 9];
     end

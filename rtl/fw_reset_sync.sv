@@ -19,7 +19,16 @@ module fw_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin, so that test can control it
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan drives the reset straight from the pin, so that test can control it.
+  // The bypass is a kit cell, so that synthesis leaves one multiplexer
+  // behind the synchroniser, where the layout's reset tree starts. Written
+  // as logic it took both inputs inverted once the clock gates read the
+  // reset too, and the tree then stopped at the synchroniser.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -115,8 +115,8 @@ module fw_stash (
   end
 
   // Each slot's clock opens on a condition that covers its every write
-  // and leaves out the relocation's late checks, which stay on the hold
-  // multiplexers below.
+  // and leaves out the relocation's late checks. Behind the gate the load
+  // alone decides, so the slot compare stays off the hold multiplexers.
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic opened;
     logic touched;
@@ -145,7 +145,7 @@ module fw_stash (
         slot_key[s] <= 104'd0;
         slot_bucket[s] <= 9'd0;
         slot_initiator[s] <= 1'b0;
-      end else if (!odd && update && load && fill_slot == 3'(s)) begin
+      end else if (load) begin
         slot_key[s] <= fill_key;
         slot_bucket[s] <= fill_bucket;
         slot_initiator[s] <= fill_initiator;
@@ -159,7 +159,7 @@ module fw_stash (
       end else if (touched) begin
         slot_state[s] <= touch_state;
         slot_last_seen[s] <= touch_last_seen;
-      end else if (!odd && update && load && fill_slot == 3'(s)) begin
+      end else if (load) begin
         slot_state[s] <= fill_state;
         slot_last_seen[s] <= fill_last_seen;
       end

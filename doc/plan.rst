@@ -532,6 +532,43 @@ see no edge while the enable is low.
   that a later ECO must widen takes a spare flop on the ungated tree with a
   spare ``mux2`` as its hold, since spare flops are not gated.
 
+The top has 82 gates with 4,768 flops behind them. Every top gate is also
+open while the synchronised reset is asserted. The clear needs no clock on
+silicon, but a simulator that starts its flops at random can hold the reset
+low from the first instant with no falling edge, and then clears a gated
+register only at an edge of its gate.
+
+================= ============================== ====== ============================
+Unit              Registers                      Flops  Enable
+================= ============================== ====== ============================
+``fw_top``        ``newer_key``                  104    ``odd``
+``u_arbiter``     stage G register               164    ``odd``
+``u_wayN``        stage C inputs, newer write    259    ``odd``
+``u_wayN``        ``flow_time``                  10     ``flow_step``
+``u_wayN``        ``timeout_long``, ``_short``   18     ``timeout_write``
+``u_req_rxN``     ``entry``, 8 gates of 36       288    ``write_copy`` (registered)
+``u_stash``       key, bucket, initiator, per    114    fill condition without the
+                  slot                                  relocation checks
+``u_stash``       state, last seen, per slot     13     the same, or the touch
+``u_flow_update`` stage C inputs                 190    ``odd``
+``u_flow_update`` stage D inputs                 72     not ``odd``
+``u_police``      stages P1 and P3               218    ``odd``
+``u_police``      stages D, P2 and W             228    not ``odd``
+``u_top_cfg``     ``tick``, timeouts, each       24, 18 decoded write
+                  group's admission registers    25
+``u_top_cfg``     ``flow_time``, ``bucket_time`` 10, 14 ``flow_step``, count at 127
+``u_top_cfg``     ``slice_wr_addr``, ``_data``   76     ``slice_write``
+``u_verdict``     ``s3``, ``s5``                 64     ``odd``
+``u_verdict``     each group's outputs           38     ``load``
+``u_age``,        ``sweep_row``, ``row``         9, 9   ``sweep_issue``, ``busy``
+``u_init``
+================= ============================== ====== ============================
+
+The request capture registers (``incoming``, ``write_copy``), the macros'
+capture flops (``key_word_q``, ``state_word_q``, ``read_q``), the older
+write registers, which load on every edge, and the synchroniser stay on
+the ungated tree.
+
 Reset
 -----
 

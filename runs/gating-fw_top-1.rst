@@ -101,6 +101,7 @@ Mutants, control mutants              27/30, 19/20           28/30, 20/20
 Equivalence to ``16b0f9c``            --                     exit 0, 1 s
 Setup, slow (flow)                    about +0.14 ns         +0.110 ns
 Setup, slow (flat)                    --                     +0.109 ns
+Setup, hold (sign-off slack check)    +0.191 ns, --          +0.107, +0.078 ns
 Hold, fast (flow, flat)               --                     +0.080, +0.066 ns
 Hold, slow (flow)                     --                     +0.250 ns
 Recovery, slow                        +3.04 ns (release 1.1) +1.36 ns
@@ -129,13 +130,17 @@ part of what is proved. A copy with a broken verdict gate failed.
 Open and unchecked
 ------------------
 
-- Setup is +0.110 ns in the flow against the release 1.3 bar of +0.15 ns.
-  The worst paths are no gate enables (the gating slack is +0.60 ns); they
-  come from the SRAM tap lead and from gated captures clocked earlier than
-  the ungated launches. No gate was taken out.
-- Sign-off's own slack check was not finished within this run, so the
-  figures are the flow's and the flat check's.
-- Shift-mode gating checks were not reported, and power counts no glitch
-  power. The slice's power is not in the 70.42 mW.
+- Setup is +0.110 ns in the flow and +0.107 ns at sign-off
+  (``signoff run ... --only slack``, which passed every corner and mode)
+  against the release 1.3 bar of +0.15 ns. The worst paths end at no gate
+  (the gating slack is +0.60 ns). They come from the SRAM tap's lead and
+  from gated captures clocked earlier than the ungated launches, so no gate
+  was taken out. Closing the bar needs the tree to balance the gated
+  branches with the ungated flops, and the taps to be hung against the
+  capture flops, which are flow changes.
+- Sign-off's slack check covers the gates in shift mode too (worst
+  +1.77 ns, from ``rst_n`` to a queue gate). The session above reported
+  the functional mode only. Power counts no glitch power, and the slice's
+  power is not in the 70.42 mW.
 - The release 1.2 column is the plan's and run ``power-1-2``'s, not a
   rebuild in this checkout.

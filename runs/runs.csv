@@ -66,4 +66,4 @@ eco-equiv-1,both,equiv,,,,,,,"ECO netlists against the patched RTL: slice test e
 eco1-1,both,signoff,0.191,0.00,0.061,0,0,772352,"release 1.2 ECO on the release 1.1 layouts: 20 timeout selects (16 mux2 and 4 nand2 spares) and the slice config length register (1 mux2); 80 and 4 nets rerouted, no cell changed; SIGNOFF PASS fw_slice_eco1 (30) and fw_top_eco1 (31) with frozen passing; worst edited gate +0.571 ns; flat +0.190/+0.061 ns; IR 1.70/1.57 mV; the extended runs fail at gate level on the release 1.1 netlists"
 ci-trial-10,both,ci,,,,,,,"make ci from a fresh clone of b3a4d6c with an empty HOME beside the release 1.2 sign-off runs: 69 passed, 0 failed, 1 open and listed (the top paired self-test of release 1.1) in 21.5 min, with the release 1.2 ECO, its checks and the release 1.2 bench; 361fb8b the same in 18.2 min"
 release-1-2,both,signoff,0.191,0.00,0.061,0,0,772352,"make signoff from a clean checkout of 6edbe7f: release 1.1 rebuilt byte for byte and SIGNOFF PASS fw_slice (30) and fw_top (31); release 1.2 ECO and SIGNOFF PASS fw_slice_eco1 (31) and fw_top_eco1 (32, record passing); own checks 54 passed, 0 failed, 0 open; 91.3 min; signoff run --release SIGNOFF PASS for both release 1.2 configurations; release 1.2 declared"
-gating-fw_top-1,fw_top,final,0.110,0.00,0.080,1,0,,"82 clock gates at the top with 4768 flops behind them, each also open through reset; bench 15/15, coverage 100/100, mutants 28/30 and 20/20; equiv-base against 16b0f9c exit 0; setup +0.110 ns (flat +0.109) against the 1.3 bar of +0.15, gating setup +0.60 ns, hold fast +0.080 ns; insertion 2.349 ns and skew 0.620 ns flat; top own power 70.42 mW typical (release 1.2: 95.4)"
+gating-fw_top-1,fw_top,final,0.110,0.00,0.080,1,0,,"82 clock gates at the top with 4768 flops behind them, each also open through reset; bench 15/15, coverage 100/100, mutants 28/30 and 20/20; equiv-base against 16b0f9c exit 0; setup +0.110 ns (flat +0.109, sign-off +0.107) against the 1.3 bar of +0.15, gating setup +0.60 ns, hold fast +0.080 ns; insertion 2.349 ns and skew 0.620 ns flat; top own power 70.42 mW typical (release 1.2: 95.4)"

@@ -101,7 +101,7 @@ Mutants, control mutants              27/30, 19/20           28/30, 20/20
 Equivalence to ``16b0f9c``            --                     exit 0, 1 s
 Setup, slow (flow)                    about +0.14 ns         +0.110 ns
 Setup, slow (flat)                    --                     +0.109 ns
-Setup, hold (sign-off slack check)    +0.191 ns, --          +0.107, +0.078 ns
+Setup, hold (sign-off slack check)    +0.191, +0.061 ns      +0.107, +0.078 ns
 Hold, fast (flow, flat)               --                     +0.080, +0.066 ns
 Hold, slow (flow)                     --                     +0.250 ns
 Recovery, slow                        +3.04 ns (release 1.1) +1.36 ns

@@ -221,7 +221,7 @@ if {$level eq "fw_top"} {
     set area [cell_area {} $way_logic($w)]
     set reads [expr {[cell_area u_way$w/key_word_q*] + [cell_area u_way$w/state_word_q*]}]
     set way_cells [expr {$way_cells + $area}]
-    set rows [expr {int(ceil(($area - $reads) / $target_utilisation / $sram_width / 3.78))}]
+    set rows [expr {int(ceil(($area - $reads) / $region_utilisation / $sram_width / 3.78))}]
     set way_rows [expr {max($way_rows, $rows + 2 * $read_strip_rows)}]
     puts [format "way %d: %d cells, %.0f um2" $w [dict size $way_logic($w)] $area]
   }
@@ -314,7 +314,7 @@ if {$level eq "fw_top"} {
       set area [expr {$area + [cell_area $pattern]}]
     }
     set queue_cells [expr {$queue_cells + $area}]
-    set width [expr {ceil($area / $target_utilisation / $queue_height / 0.48) * 0.48}]
+    set width [expr {ceil($area / $region_utilisation / $queue_height / 0.48) * 0.48}]
     set middle [expr {$slice_y($s) + $slice_height / 2}]
     set box [list $queue_x0 [expr {$middle - $queue_height / 2}] [expr {$queue_x0 + $width}] [expr {$middle + $queue_height / 2}]]
     lappend open $box
@@ -325,7 +325,7 @@ if {$level eq "fw_top"} {
   # The band hangs from the bucket macro's halo, so its read registers sit at its pins. Queue boxes
   # that reach into it are fenced, so the band grows by what they take.
   set band_top [expr {$bucket_y - $macro_halo}]
-  set band_area [expr {([cell_area *] - $queue_cells - $way_cells) / $target_utilisation}]
+  set band_area [expr {([cell_area *] - $queue_cells - $way_cells) / $region_utilisation}]
   set band_width [expr {$core_x1 - $queue_x0}]
   set band_open_height $least_band_height
   for {set pass 0} {$pass < 4} {incr pass} {

@@ -14,8 +14,11 @@ set slice_channel 30.0
 set spine_width 176.0
 set least_way_channel 90.0
 
-# The queue boxes span the slices' east pins, and all open area is sized for 62%
+# The queue boxes span the slices' east pins, and all open area is sized for 62%. The regions' own
+# sizing aims at 64%, since whole rows, the read strips and the least channel widths add open area:
+# with the gated RTL a sizing for 62% measured 59.8%.
 set target_utilisation 0.62
+set region_utilisation 0.64
 set queue_height 420.0
 set least_band_height 100.0
 set read_strip_rows 3
@@ -121,9 +124,9 @@ set detached_clock_pins {RM_IHPSG13_1P_* A_CLK 0.35}
 # Each tap's cell, how far from it its feed may be in um, how early it may land in ns (about one
 # level of the tree) and how many feeds it tries
 set clock_tap_cell sg13g2_buf_4
-set clock_tap_reach 300.0
+set clock_tap_reach 450.0
 set clock_tap_window 0.15
-set clock_tap_trials 6
+set clock_tap_trials 10
 set hold_margin 0.1
 # Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
 # that a pin needs to take one

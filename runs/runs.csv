@@ -72,3 +72,6 @@ sram-taps-1,both,final,0.280,0.00,0.060,0,0,,"each SRAM clock pin gets a planned
 gating-fw_slice-1,fw_slice,final,1.170,0.00,0.060,0,0,403911,"23 clock gates over 1570 enable flops (135 with the boundaries); bench 15/15, coverage 100/100; equiv-gating against 16b0f9c exit 0; mutants 25/30 and 17/20, 26/30 with tests/cases/tb_fw_slice_mutant_27.patch on a copy; gate enables +1.521 slow setup, +0.329 fast hold; flat +0.188/+0.064 ns, insertion 2.383 ns, skew 0.527 ns; slice power 12.51 mW from 21.97; check-floorplan fails at 57.5% utilisation against 62%; cell area at placement"
 slice-floorplan-13,fw_slice,final,1.320,0.00,0.100,0,0,403911,"frozen outline, pins and macros; the rows the gated cells do not need at 62% closed as a routing channel under placement blockage in the north-west corner, 39 rows (147.4 um) sized from the netlist cell area; starting utilisation 62.0% from 57.5% (651545 um2 open), placed 66.1%, final 72.26%; slice setup +1.320 from +1.080 ns, hold +0.100 fast; check-floorplan and its self-test, check-slack, check-route, utilisation pass; top flow setup +0.220 ns; flat +0.217/+0.071 ns, every slice port within budget in all four positions, header inputs at most 3.659 ns; flat skew 0.691 ns against 0.7 (was 0.487), set by the top u_way3_state tap 0.233 ns ahead of target; cell area at the start"
 gating-fw_top-1,fw_top,final,0.110,0.00,0.080,1,0,,"82 clock gates at the top with 4768 flops behind them, each also open through reset; bench 15/15, coverage 100/100, mutants 28/30 and 20/20; equiv-base against 16b0f9c exit 0; setup +0.110 ns (flat +0.109, sign-off +0.107) against the 1.3 bar of +0.15, gating setup +0.60 ns, hold fast +0.080 ns; insertion 2.349 ns and skew 0.620 ns flat; top own power 70.42 mW typical (release 1.2: 95.4)"
+ci-trial-11,both,ci,,,,,,,"make ci from a fresh clone of 3da0ca2 (release 1.2 rolled in) with an empty HOME: 66 passed, 2 failed (pin plan check and its self-test: 480 of 600 pin shapes moved with the rolled-in RTL) in 27.4 min; the top paired self-test passes (9 s) and leaves signoff/pending; ECO stage with the test edit passes"
+ci-trial-12,both,ci,,,,,,,"make ci from a fresh clone of e597af4 (pins frozen at release 1.2's) with an empty HOME: 66 passed, 0 failed, 0 open and listed in 19.4 min"
+gating-fw_slice-2,fw_slice,signoff,0.925,0.00,0.107,0,0,470311,"gated stores as packed arrays, since sign-off's rtl read found them as multi-clock memories ($mem_v2); mutants 27/30 and 18/20; whole sign-off of 2178157: 29 passed, record failed (release 1.2 figures); power 12.306 mW (was 21.937), IR 0.737 mV"

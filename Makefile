@@ -128,7 +128,7 @@ final: $(FINAL).odb
 # With FINAL_LAYOUT = eco the final layout is a metal-only change of the released one instead, made
 # by the rules of eco/eco.mk.
 FINAL_STAGE = $(if $(filter flow,$(FINAL_LAYOUT)),$(FINAL).odb)
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/geometry.tcl
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
 ifeq ($(FINAL_LAYOUT),flow)
 $(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl

@@ -50,7 +50,9 @@ set read_macros {}
 # spare_REGION_NN_KIND_K, and a region that names no fenced group is the open area outside them all.
 set spare_regions {core}
 set spare_pitch 200.0
-set spare_share 0.011
+# The share allows for the tree and repair cells that come after placement: at 1.1% the gated slice's
+# final layout kept 203 unused spares against the 212 that 1% of its final cells asks (run ci-trial-13)
+set spare_share 0.0125
 set spare_cells {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 sg13g2_mux2_2 1
   sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
 set spare_flop sg13g2_sdfrbpq_1

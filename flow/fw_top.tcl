@@ -140,6 +140,11 @@ set block_insertion {fw_slice {slow 1.289 fast 0.592}}
 # Capacity taken off each layer in global routing, as layer and share
 set route_adjustments {}
 set antenna_cell sg13g2_antennanp
+# The slices' inputs away from the west edge, whose header inputs come from port buffers beside them,
+# get a diode this far outside the block
+set block_diode_masters fw_slice
+set block_diode_skip_side west
+set block_diode_offset 12.0
 set antenna_margin 10
 set routed_hold_margin 0.05
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on

@@ -154,11 +154,22 @@ foreach {port patterns} $port_registers {
 # SYNTHESIS BUFFERS
 # Where the level asks for it, the buffers of synthesis go before placement and electrical repair
 # buffers each net again from its placed driver. Kept, they drove up to 49 loads each and repair
-# buffered them a second time.
+# buffered them a second time. A buffer that drives a port stays: taken out, it joined the tie net of
+# the tied-low scan outputs and slice inputs to scan_out[0], whose name the tie net then kept, and
+# sign-off read the chain's output and u_slice1/cfg_allow as one net.
 if {[info exists synthesis_buffers_removed] && $synthesis_buffers_removed} {
   set removed {}
   foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set drives_port 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
+        set drives_port 1
+      }
+    }
+    if {!$drives_port} {
       lappend removed [get_cells [$inst getName]]
     }
   }
@@ -404,8 +415,15 @@ foreach {prefix tree_root} $planned_trees {
 foreach inst $feeds {
   $inst setDoNotTouch 1
 }
+# Only the nets that the planned buffers drive are kept. A small net on the way, such as the inverted
+# scan enable to the slices and the verdict gates, is left to repair: kept, it reached them at 4.5 ns
+# of slew.
 foreach name $tree_nets {
-  set_dont_touch [get_nets $name]
+  foreach pin [[$block findNet $name] getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^(reset_tree|scan_tree)_} [[$pin getInst] getName]]} {
+      set_dont_touch [get_nets $name]
+    }
+  }
 }
 set reset_tree_count [dict get $tree_counts reset_tree]
 puts "planned trees: $reset_tree_count reset buffers, [dict get $tree_counts scan_tree] scan enable buffers, [llength $tree_nets] nets"

@@ -1,6 +1,7 @@
 set previous 6_cts
 source flow/corners.tcl
 source flow/corner_repair.tcl
+source flow/geometry.tcl
 set placed_cells [cell_names]
 
 # GLOBAL ROUTE
@@ -19,6 +20,46 @@ report_worst_slack -min
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# DIODES AT THE BLOCKS' INPUTS
+# A hardened block's abstract counts its input pins as gates that the level's own repair does not
+# see, so a long wire into one can break the antenna rule at sign-off (u_slice1/test_mode, ratio 683,
+# once the top's noise repair was off). Each input pin of the blocks that block_diode_masters names,
+# but those on block_diode_skip_side, gets a diode beside it.
+if {[info exists block_diode_masters]} {
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set diodes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $block_diode_masters [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [centre [$pin getBBox]] x y
+      set west [expr {$x - [$box xMin] < [$box xMax] - $x}]
+      if {$west == ($block_diode_skip_side eq "west")} {
+        continue
+      }
+      set offset [ord::microns_to_dbu $block_diode_offset]
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master block_diode_$diodes]
+      $diode setLocation [expr {$west ? [$box xMin] - $offset : [$box xMax] + $offset}] [expr {int($y)}]
+      $diode setPlacementStatus PLACED
+      # A kept net takes the diode too
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$diode findITerm A] connect $net
+      $net setDoNotTouch $kept
+      incr diodes
+    }
+  }
+  global_connect
+  puts "diodes at block inputs: $diodes"
+}
+
 join_groups $placed_cells
 detailed_placement
 check_placement

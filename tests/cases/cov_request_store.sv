@@ -51,6 +51,7 @@ module cov_request_store #(
   fw_init u_init (
     .clk   (clk),
     .rst_n (rst_sync_n),
+    .scan_en (1'b0),
     .busy  (init_busy),
     .row   (init_row),
     .done  (init_done)
@@ -90,6 +91,7 @@ module cov_request_store #(
   fw_hdr_rx u_hdr_rx (
     .clk          (clk),
     .rst_n        (slice_rst_n),
+    .scan_en      (1'b0),
     .test_mode    (test_mode),
     .hdr_valid    (hdr_valid),
     .hdr_first    (hdr_first),
@@ -107,6 +109,7 @@ module cov_request_store #(
   fw_rule u_rule (
     .clk            (clk),
     .rst_n          (slice_rst_n),
+    .scan_en        (1'b0),
     .header_done    (header_done),
     .index          (index),
     .l4_present     (l4_present),
@@ -138,6 +141,7 @@ module cov_request_store #(
   fw_req_tx u_req_tx (
     .clk           (clk),
     .rst_n         (slice_rst_n),
+    .scan_en       (1'b0),
     .enqueue       (enqueue),
     .kind          (kind),
     .key           (key),
@@ -184,6 +188,7 @@ module cov_request_store #(
   fw_req_rx u_req_rx (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (1'b0),
     .req_valid      (req_valid),
     .req_kind       (req_kind),
     .req_key        (req_key),
@@ -233,6 +238,7 @@ module cov_request_store #(
   fw_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (1'b0),
     .odd            (odd),
     .enable         (enable),
     .head_valid     (head_valid),

@@ -240,6 +240,45 @@ foreach inst [$block getInsts] {
 }
 puts "read registers moved under their pins: $moved"
 
+# Synthesis put a pair of inverters between most data outputs and their registers, which moved
+# under the pin with the register, so the pair only costs delay and is taken out. This is done after
+# global placement, so that the placement stays as it was with the pairs.
+set pairs 0
+foreach name $read_nets {
+  set net [$block findNet $name]
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set first [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_inv_} [[$first getMaster] getName]]} {
+    continue
+  }
+  set middle [[$first findITerm Y] getNet]
+  set seconds [lmap term [$middle getITerms] { expr {[$term isInputSignal] ? [$term getInst] : [continue]} }]
+  if {[llength $seconds] != 1 || [llength [$middle getBTerms]] || \
+    ![regexp {^sg13g2_inv_} [[[lindex $seconds 0] getMaster] getName]]} {
+    continue
+  }
+  set second [lindex $seconds 0]
+  set output [[$second findITerm Y] getNet]
+  if {[llength [$output getBTerms]] || [llength [$output getITerms]] != 2} {
+    continue
+  }
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  odb::dbInst_destroy $second
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $output
+  incr pairs
+}
+puts "inverter pairs taken off read nets: $pairs"
+
 # The kit's SRAM views give each data output a capacitance limit that no load meets, so repair would
 # put buffers between the pin and its register. The register sits under the pin, so the net is kept
 # as it is, and the limit is listed as a macro pin limit at sign-off.

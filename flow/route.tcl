@@ -15,10 +15,11 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 # The margins stand for sign-off's slow corner, which reads 12% more wire capacitance than the flow's
-# nominal extraction
+# nominal extraction. Hold keeps the routed margin here. With the tree stage's 0.1 ns it padded 63
+# ends that met hold by 0.04 ns or more with 571 buffers (run top-buffers-2).
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 join_groups $placed_cells
 detailed_placement
 check_placement

@@ -67,6 +67,10 @@ set block_pin_buffers {u_slice*/scan_out*}
 set crossing_groups way*
 set crossing_reach 150.0
 set crossing_buffer sg13g2_buf_8
+# Nets whose far loads have more setup slack than this in ns before repair get no crossing buffer.
+# A net left without one lost 0.95 ns from placement to the routed layout (run top-buffers-1), and
+# 78 of 745 nets pass this bar (run top-buffers-3).
+set crossing_slack 1.5
 # Root of the asynchronous reset tree, the library's fanout limit, and the tree's buffers by the
 # spread of the loads that each one drives in um
 set reset_root {u_reset_sync.stage2}

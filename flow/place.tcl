@@ -462,7 +462,12 @@ proc crossing_area {inst} {
   regsub {_(key|state)$} [$group getName] {}
 }
 
+if {[llength $crossing_groups]} {
+  estimate_parasitics -placement
+}
+set crossing_report [open $build/reports/5_place_crossings.rpt w]
 set crossings 0
+set crossings_left 0
 set crossing_master [[ord::get_db] findMaster $crossing_buffer]
 foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
@@ -524,6 +529,17 @@ foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   if {![llength $far]} {
     continue
   }
+
+  # Far loads with setup slack to spare are left to repair
+  set slack [tcl::mathfunc::min {*}[lmap pin $far {
+    get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slack_max
+  }]]
+  puts $crossing_report [format "%-40s %3d far loads, slack %7.3f ns, %s" [$net getName] [llength $far] $slack \
+    [expr {$slack > $crossing_slack ? "left to repair" : "buffered"}]]
+  if {$slack > $crossing_slack} {
+    incr crossings_left
+    continue
+  }
   set name "crossing_buffer_[incr crossings]"
   set buffer [odb::dbInst_create $block $crossing_master $name]
   set wire [odb::dbNet_create $block "${name}_net"]
@@ -540,7 +556,8 @@ foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   }
   $buffer setDoNotTouch 1
 }
-puts "channel crossing buffers: $crossings"
+close $crossing_report
+puts "channel crossing buffers: $crossings, nets left to repair: $crossings_left"
 
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in func, so its tree is only built when asked for

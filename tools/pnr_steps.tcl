@@ -34,3 +34,8 @@ proc check_routed_wires {} {
 proc disable_noise_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Hold repair that mends only the ends that miss, and pads no end that meets hold
+proc repair_missed_hold {} {
+  repair_timing -hold -hold_margin 0 -hold_missed_only
+}

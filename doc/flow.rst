@@ -279,7 +279,12 @@ These steps serve the top's floorplan:
 - After global placement, each register that an SRAM's data output drives,
   and any buffer or inverter before it, moves under that pin. The fenced
   strip alone let the placer leave read registers up to 540 um along it,
-  and the reads met at 0.00 ns (run ``top-place-7``).
+  and the reads met at 0.00 ns (run ``top-place-7``). At the top, synthesis
+  put a pair of inverters between 505 of the 575 data outputs and their
+  registers. The pair stands under the pin with the register and only adds
+  delay, so it is taken out once the register is there. Taken out before
+  global placement instead, it moved the layout, and the route left 406
+  violations (run ``top-buffers-2``).
 - Every switching port of the top gets a kept buffer beside its pin. The
   header ports' buffers stand in the port rows west of the slices, which
   hold nothing else. The slice buffers all of its own ports.
@@ -305,7 +310,12 @@ These steps serve the top's floorplan:
   gates drove these wires over the macros alone, and two such stages took
   1.5 ns of the worst path. Constant nets are left alone, since a kept
   buffer behind a tie cell stops repair from splitting the tie at each SRAM
-  pin. At the top 911 such buffers stand in run ``release-1-1``.
+  pin. At the top 911 such buffers stand in run ``release-1-1``. A net
+  whose far loads have more than 1.5 ns of setup slack before any repair
+  gets none and is left to repair. That is 78 of 745 nets (run
+  ``top-buffers-3``). The bar stands well above the 0.95 ns that a net
+  without its crossing buffer lost between placement and the routed layout
+  in run ``top-buffers-1``.
 
 Timing at placement is at the slow corner under ideal clocks, with 5%
 derates, 230 ps of setup uncertainty and placement parasitics, with scan
@@ -419,7 +429,12 @@ Routing
   layouts (run ``rc-scale-1``). On the release 1.1 layouts the flow's final
   setup and hold agree with sign-off's within 2 ps at both levels.
 - Repair from global routing keeps 0.4 ns of setup at the top (0.2 ns at
-  the slice) and 20% of slew and capacitance in hand. After detailed
+  the slice) and 20% of slew and capacitance in hand. Hold is only mended
+  there at ends that miss it. The estimate on global routes pads ends that
+  meet hold, and with the tree stage's 0.1 ns it put 571 buffers on the
+  slices' outputs and the verdict ports, where every end met hold by
+  0.038 ns. The routed wires then needed no padding at all (run
+  ``top-buffers-5``). After detailed
   routing the route stage repairs slew, setup at the slow corner and hold
   at the fast one on those files, in rounds that route only the changed
   nets and go on while a margin misses and setup still gains 5 ps. The ECO

@@ -15,11 +15,13 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 # The margins stand for sign-off's slow corner, which reads 12% more wire capacitance than the flow's
-# nominal extraction. Hold keeps the routed margin here. With the tree stage's 0.1 ns it padded 63
-# ends that met hold by 0.04 ns or more with 571 buffers (run top-buffers-2).
+# nominal extraction. Hold is only mended here where it misses, and its margin is kept on each
+# corner's extracted wires below. With the tree stage's 0.1 ns this step padded ends that met hold
+# by 0.04 ns with 571 buffers (run top-buffers-2), and with 0.05 ns or none it still added 227 and
+# 197 where every end met hold by 0.053 ns (runs top-buffers-3 and -4).
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_missed_hold
 join_groups $placed_cells
 detailed_placement
 check_placement

@@ -429,12 +429,13 @@ Routing
   layouts (run ``rc-scale-1``). On the release 1.1 layouts the flow's final
   setup and hold agree with sign-off's within 2 ps at both levels.
 - Repair from global routing keeps 0.4 ns of setup at the top (0.2 ns at
-  the slice) and 20% of slew and capacitance in hand. Hold is only mended
-  there at ends that miss it. The estimate on global routes pads ends that
-  meet hold, and with the tree stage's 0.1 ns it put 571 buffers on the
-  slices' outputs and the verdict ports, where every end met hold by
-  0.038 ns. Without it the extracted wires met the routed margin before
-  any hold cell, at +0.072 ns (run ``top-buffers-5``). After detailed
+  the slice) and 20% of slew and capacitance in hand. At the top, hold is
+  only mended there at ends that miss it. The estimate on global routes
+  pads ends that meet hold, and with the tree stage's 0.1 ns it put 571
+  buffers on the slices' outputs and the verdict ports, where every end
+  met hold by 0.038 ns. Without it the extracted wires met the routed
+  margin before any hold cell, at +0.072 ns (run ``top-buffers-5``).
+  After detailed
   routing the route stage repairs slew, setup at the slow corner and hold
   at the fast one on those files, in rounds that route only the changed
   nets and go on while a margin misses and setup still gains 5 ps. The ECO

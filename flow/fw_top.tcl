@@ -143,6 +143,8 @@ set route_adjustments {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set routed_hold_margin 0.05
+# Repair on global routes mends only the ends that miss hold
+set routed_hold_missed_only 1
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on
 set routed_setup_margin 0.4
 # Setup and hold slack that the route and ECO stages keep in hand on each corner's own wires. The route

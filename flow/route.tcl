@@ -15,13 +15,17 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 # The margins stand for sign-off's slow corner, which reads 12% more wire capacitance than the flow's
-# nominal extraction. Hold is only mended here where it misses, and its margin is kept on each
-# corner's extracted wires below. With the tree stage's 0.1 ns this step padded ends that met hold
-# by 0.04 ns with 571 buffers (run top-buffers-2), and with 0.05 ns or none it still added 227 and
-# 197 where every end met hold by 0.053 ns (runs top-buffers-3 and -4).
+# nominal extraction. Where the level asks for it, hold is only mended here where it misses, and its
+# margin is kept on each corner's extracted wires below. At the top, the tree stage's margin of
+# 0.1 ns padded ends that met hold by 0.04 ns with 571 buffers (run top-buffers-2), and 0.05 ns or
+# none still added 227 and 197 where every end met hold by 0.053 ns (runs top-buffers-3 and -4).
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_missed_hold
+if {[info exists routed_hold_missed_only] && $routed_hold_missed_only} {
+  repair_missed_hold
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 join_groups $placed_cells
 detailed_placement
 check_placement

@@ -70,3 +70,8 @@ power-1-2,both,measure,,,,,,,"release 1.2 measured for release 1.3 (sign-off run
 top-buffers-1,fw_top,final,0.223,0.00,0.070,0,0,,"buffers by function outside clock tree, spares and port buffers 8,275 to 6,731 (release 1.2: 7,633; target 3,816 missed, fanout limit and SRAM hold alone need about 4,050): placement keeps no cells of its own, synthesis buffers removed, reset and scan enable trees packed (912 and 927); route and ECO keep 0.2 ns; checks, utilisation, channels and flat timing pass"
 sram-taps-1,both,final,0.280,0.00,0.060,0,0,,"each SRAM clock pin gets a planned tap (buf_4, buf_8 where late) in the rows past the halo, fed from the nearest tree net that lands it within 0.15 ns before its target; routed SRAM clock wire 15 to 39 um (was 74 to 420 um); top setup +0.280 ns (was +0.140), slice +1.210 ns (was +1.170); flat insertion 2.127 ns and skew 0.483 ns slow; signoff slack, electrical and clocks pass at both levels (top +0.2818/+0.0758 ns); slice SRAMs lead by 0.19 to 0.22 ns, not 0.1"
 gating-fw_slice-1,fw_slice,final,1.170,0.00,0.060,0,0,403911,"23 clock gates over 1570 enable flops (135 with the boundaries); bench 15/15, coverage 100/100; equiv-gating against 16b0f9c exit 0; mutants 25/30 and 17/20, 26/30 with tests/cases/tb_fw_slice_mutant_27.patch on a copy; gate enables +1.521 slow setup, +0.329 fast hold; flat +0.188/+0.064 ns, insertion 2.383 ns, skew 0.527 ns; slice power 12.51 mW from 21.97; check-floorplan fails at 57.5% utilisation against 62%; cell area at placement"
+top-buffers-2,fw_top,final,0.233,0.00,0.052,,0,,"buffers by function 7,177 to 6,235: the SRAM read nets' inverter pairs taken out after global placement (505), hold on global routes at 0.05 ns (hold 751 to 409); taken out before global placement the pairs moved the layout and the route left 406 violations; floor of the fanout limit and the SRAM hold about 3,965 against a bar of 3,848; checks and flat timing pass"
+top-buffers-3,fw_top,final,0.201,0.00,0.070,,0,,"crossing nets whose far loads have more than 1.5 ns of setup slack before repair get no buf_8 (78 of 745): 6,235 to 6,160; checks and flat timing pass"
+top-buffers-4,fw_top,final,0.213,0.00,0.082,,0,,"hold margin 0 on global routes still padded ends that met hold (197 buffers): 6,160 to 6,127; not kept"
+top-buffers-5,fw_top,final,0.204,0.00,0.072,,0,766742,"hold on global routes mended at missed ends only: 6,127 to 5,940 (hold 125), bar 3,848 missed; global route 122 tracks of overflow on 93 edges as before these runs, detailed route 0 violations; checks and flat timing pass"
+top-buffers-6,fw_top,cts,,,,,,,"repair planning every net anew, every buffer size open to repair, packed trees on all nets above the fanout limit: at most 60 fewer buffers at the tree stage; dropped"

@@ -70,6 +70,10 @@ set block_pin_buffers {u_slice*/scan_out*}
 set crossing_groups way*
 set crossing_reach 150.0
 set crossing_buffer sg13g2_buf_8
+# Nets whose far loads have more setup slack than this in ns before repair get no crossing buffer.
+# A net left without one lost 0.95 ns from placement to the routed layout (run top-buffers-1), and
+# 78 of 745 nets pass this bar (run top-buffers-3).
+set crossing_slack 1.5
 # Root of the asynchronous reset tree, the library's fanout limit, and the tree's buffers by the
 # spread of the loads that each one drives in um
 set reset_root {u_reset_sync.stage2}
@@ -147,6 +151,8 @@ set block_diode_skip_side west
 set block_diode_offset 12.0
 set antenna_margin 10
 set routed_hold_margin 0.05
+# Repair on global routes mends only the ends that miss hold
+set routed_hold_missed_only 1
 # Setup slack and slew and capacitance margins in percent kept in hand from global routing on
 set routed_setup_margin 0.4
 # Setup and hold slack that the route and ECO stages keep in hand on each corner's own wires. The route

@@ -251,6 +251,45 @@ foreach inst [$block getInsts] {
 }
 puts "read registers moved under their pins: $moved"
 
+# Synthesis put a pair of inverters between most data outputs and their registers, which moved
+# under the pin with the register, so the pair only costs delay and is taken out. This is done after
+# global placement, so that the placement stays as it was with the pairs.
+set pairs 0
+foreach name $read_nets {
+  set net [$block findNet $name]
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set first [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_inv_} [[$first getMaster] getName]]} {
+    continue
+  }
+  set middle [[$first findITerm Y] getNet]
+  set seconds [lmap term [$middle getITerms] { expr {[$term isInputSignal] ? [$term getInst] : [continue]} }]
+  if {[llength $seconds] != 1 || [llength [$middle getBTerms]] || \
+    ![regexp {^sg13g2_inv_} [[[lindex $seconds 0] getMaster] getName]]} {
+    continue
+  }
+  set second [lindex $seconds 0]
+  set output [[$second findITerm Y] getNet]
+  if {[llength [$output getBTerms]] || [llength [$output getITerms]] != 2} {
+    continue
+  }
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  odb::dbInst_destroy $second
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $middle
+  odb::dbNet_destroy $output
+  incr pairs
+}
+puts "inverter pairs taken off read nets: $pairs"
+
 # The kit's SRAM views give each data output a capacitance limit that no load meets, so repair would
 # put buffers between the pin and its register. The register sits under the pin, so the net is kept
 # as it is, and the limit is listed as a macro pin limit at sign-off.
@@ -441,7 +480,12 @@ proc crossing_area {inst} {
   regsub {_(key|state)$} [$group getName] {}
 }
 
+if {[llength $crossing_groups]} {
+  estimate_parasitics -placement
+}
+set crossing_report [open $build/reports/5_place_crossings.rpt w]
 set crossings 0
+set crossings_left 0
 set crossing_master [[ord::get_db] findMaster $crossing_buffer]
 foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
@@ -503,6 +547,17 @@ foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   if {![llength $far]} {
     continue
   }
+
+  # Far loads with setup slack to spare are left to repair
+  set slack [tcl::mathfunc::min {*}[lmap pin $far {
+    get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slack_max
+  }]]
+  puts $crossing_report [format "%-40s %3d far loads, slack %7.3f ns, %s" [$net getName] [llength $far] $slack \
+    [expr {$slack > $crossing_slack ? "left to repair" : "buffered"}]]
+  if {$slack > $crossing_slack} {
+    incr crossings_left
+    continue
+  }
   set name "crossing_buffer_[incr crossings]"
   set buffer [odb::dbInst_create $block $crossing_master $name]
   set wire [odb::dbNet_create $block "${name}_net"]
@@ -519,7 +574,8 @@ foreach net [expr {[llength $crossing_groups] ? [$block getNets] : {}}] {
   }
   $buffer setDoNotTouch 1
 }
-puts "channel crossing buffers: $crossings"
+close $crossing_report
+puts "channel crossing buffers: $crossings, nets left to repair: $crossings_left"
 
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in func, so its tree is only built when asked for

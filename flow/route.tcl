@@ -16,10 +16,17 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 # The margins stand for sign-off's slow corner, which reads 12% more wire capacitance than the flow's
-# nominal extraction
+# nominal extraction. Where the level asks for it, hold is only mended here where it misses, and its
+# margin is kept on each corner's extracted wires below. At the top, the tree stage's margin of
+# 0.1 ns padded ends that met hold by 0.04 ns with 571 buffers (run top-buffers-2), and 0.05 ns or
+# none still added 227 and 197 where every end met hold by 0.053 ns (runs top-buffers-3 and -4).
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists routed_hold_missed_only] && $routed_hold_missed_only} {
+  repair_missed_hold
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # DIODES AT THE BLOCKS' INPUTS
 # A hardened block's abstract counts its input pins as gates that the level's own repair does not

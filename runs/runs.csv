@@ -75,3 +75,8 @@ gating-fw_top-1,fw_top,final,0.110,0.00,0.080,1,0,,"82 clock gates at the top wi
 ci-trial-11,both,ci,,,,,,,"make ci from a fresh clone of 3da0ca2 (release 1.2 rolled in) with an empty HOME: 66 passed, 2 failed (pin plan check and its self-test: 480 of 600 pin shapes moved with the rolled-in RTL) in 27.4 min; the top paired self-test passes (9 s) and leaves signoff/pending; ECO stage with the test edit passes"
 ci-trial-12,both,ci,,,,,,,"make ci from a fresh clone of e597af4 (pins frozen at release 1.2's) with an empty HOME: 66 passed, 0 failed, 0 open and listed in 19.4 min"
 gating-fw_slice-2,fw_slice,signoff,0.925,0.00,0.107,0,0,470311,"gated stores as packed arrays, since sign-off's rtl read found them as multi-clock memories ($mem_v2); mutants 27/30 and 18/20; whole sign-off of 2178157: 29 passed, record failed (release 1.2 figures); power 12.306 mW (was 21.937), IR 0.737 mV"
+top-buffers-2,fw_top,final,0.233,0.00,0.052,,0,,"buffers by function 7,177 to 6,235: the SRAM read nets' inverter pairs taken out after global placement (505), hold on global routes at 0.05 ns (hold 751 to 409); taken out before global placement the pairs moved the layout and the route left 406 violations; floor of the fanout limit and the SRAM hold about 3,965 against a bar of 3,848; checks and flat timing pass"
+top-buffers-3,fw_top,final,0.201,0.00,0.070,,0,,"crossing nets whose far loads have more than 1.5 ns of setup slack before repair get no buf_8 (78 of 745): 6,235 to 6,160; checks and flat timing pass"
+top-buffers-4,fw_top,final,0.213,0.00,0.082,,0,,"hold margin 0 on global routes still padded ends that met hold (197 buffers): 6,160 to 6,127; not kept"
+top-buffers-5,fw_top,final,0.204,0.00,0.072,,0,766742,"hold on global routes mended at missed ends only: 6,127 to 5,940 (hold 125), bar 3,848 missed; global route 122 tracks of overflow on 93 edges as before these runs, detailed route 0 violations; checks and flat timing pass"
+top-buffers-6,fw_top,cts,,,,,,,"repair planning every net anew, every buffer size open to repair, packed trees on all nets above the fanout limit: at most 60 fewer buffers at the tree stage; dropped"

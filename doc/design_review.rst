@@ -9,7 +9,13 @@ Rows 1 to 13 came from the first review of the plan, and rows 14 to 17 from
 a second reading, which found them still open in the plan as then written.
 The plan and the interface note were changed as the fix column says. Rows
 18 to 22 are the hazards of release 1.2, a functional change made in the
-metal layers of the release 1.1 layouts (plan, section Release 1.2).
+metal layers of the release 1.1 layouts (plan, section Release 1.2). Rows 23
+on are the hazards of release 1.3, a respin of every layer for power and
+area with clock gating and planned SRAM clock taps. Rows 30 to 46 hold the
+clocking hazards and the 21 findings of a review of the changed clocking
+plan by a reader new to the design, given only the requirements and the
+plan, before the RTL changed; the plan took the fixes of its must-fix
+findings. Rows 47 and 48 came from the first sign-off of the gated design.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +248,231 @@ metal layers of the release 1.1 layouts (plan, section Release 1.2).
        which these cases exercise.
      - Run ``bench-eco1-1``: each of the 20 selects left as in release 1.1
        fails an extended run.
+
+   * - 23
+     - Release 1.2's sources were patches on release 1.1. Once applied to
+       ``rtl/`` and ``tb/`` they no longer apply, so every step that copied
+       and patched the sources (the release 1.2 bench in CI, the edit
+       files' check, the ECO of the release 1.1 layouts) would fail.
+     - high
+     - The roll-in commit applies both patches, takes in the locked
+       testbench, and takes the release 1.2 steps, patches, edit files and
+       configurations out of main; they stay at ``6edbe7f``. The ECO stage
+       stays and CI runs it with a function-neutral test edit.
+     - ``signoff lock`` passes; CI ran the ECO stage's checks with the test
+       edit at ``3da0ca2`` (run ``ci-trial-11``) and passed at ``e597af4``
+       (run ``ci-trial-12``).
+   * - 24
+     - The pin placer follows the netlist. With the rolled-in RTL it moved
+       480 of the top's 600 pin shapes and the slice's pins, which are the
+       gateway's and the top's interface.
+     - high
+     - The pins of both levels are frozen at release 1.2's: a generated
+       file of ``place_pin`` calls for each level, which the floorplan
+       sources.
+     - The pin plan check in CI (600 of 600 unchanged) and the slice's
+       abstract against release 1.2's, 321 pins and no difference (runs
+       ``ci-trial-11`` and ``ci-trial-12``).
+   * - 25
+     - The testbench is locked for the respin, and the slice sat exactly on
+       its mutant bar. Gating rewrites the enable logic from which the draw
+       takes its mutants, so a new survivor could take it below the bar.
+     - medium
+     - Mutants ran on the first gated RTL of each level before any layout.
+       A new survivor gets a test as a patch under ``tests/cases/``, shown
+       on a copy of the project, and waits for the testbench's renewal.
+     - Runs ``gating-fw_slice-1`` (25 of 30; the patch for the parser
+       survivor takes it to 26 on a copy), ``gating-fw_slice-2`` (27 of 30
+       and 18 of 20 on the packed stores) and ``gating-fw_top-1`` (28 of
+       30, 20 of 20).
+   * - 26
+     - An older release built from main's checkout would meet the locked
+       testbench, which differs from its own.
+     - low
+     - Each release is built from its own commit with the lock of its own
+       time (the two limits files) or none, as the README says.
+     - Release 1.2 was built that way in run ``release-1-2``. Releases 1.0
+       and 1.1 were not rebuilt in this respin.
+   * - 27
+     - A bar that cannot be met would stop every run of CI, or would be
+       left out unseen.
+     - medium
+     - A bar missed after three well-founded attempts stays as a row of
+       ``signoff/pending`` with its best figure and cause, CI shows its
+       step as open, and the README says that the release is not signed
+       off on it.
+     - The buffer bar's step is open and listed in CI (run
+       ``ci-trial-14``), with runs ``top-buffers-1`` to ``-6``.
+   * - 28
+     - Counting buffers by name misses delay cells, inverter pairs and the
+       buffers that carry no repair name (4,995 by name against 7,696 by
+       function on release 1.2's top).
+     - medium
+     - ``flow/buffer_count.py`` counts by the cell's Liberty function and
+       by origin.
+     - Run ``power-1-2``; ``buffer-count-selftest`` in CI fails on an added
+       pair and buffer and on an unknown cell.
+   * - 29
+     - With placement no longer buffering on its own, the top's paths into
+       the slices' inputs were bound only by the slices' timing views, about
+       2 ns looser than the port budgets, and the config write data missed
+       its 3.85 ns budget by 0.40 ns.
+     - high
+     - The top's layout stages bound those paths by the budgets
+       (``flow/slice_budgets.tcl``).
+     - Flat timing in CI: every slice port group within its budget in all
+       four positions.
+   * - 30
+     - A register behind a gate in a slice, whose reset is synchronous, keeps
+       its old state through reset unless its gate is open.
+     - high
+     - A slice gate whose registers all have a reset also opens in reset.
+       Gates of registers without a reset follow their enable, so those
+       registers keep their value through reset as before. The top's
+       gates also open in reset, for simulators that start the flops at
+       random.
+     - The four-state reset simulations of both final netlists in CI, the
+       bench's reset runs, and ``make equiv-gating`` against release 1.2's
+       RTL, whose self-test removes the default action gate's reset term
+       (runs ``gating-fw_slice-1``, ``gating-fw_top-1``).
+   * - 31
+     - A gate's enable is timed to the gate's clock pin, earlier than the
+       flops behind it, and in the top's two-cycle loop a gated enable
+       could become the worst path.
+     - high
+     - Only enables with room are gated; late terms stay as hold
+       multiplexers behind the gate (the stash slots).
+     - Gating setup +1.52 ns and hold +0.33 ns in the slice, +0.60 and
+       +0.35 ns at the top (runs ``gating-fw_slice-1``, ``gating-fw_top-1``);
+       sign-off's slack check in every mode and corner (run
+       ``signoff-13-1``).
+   * - 32
+     - In shift mode a closed gate would stop its flops' chain.
+     - high
+     - Every gate's test enable is ``scan_en``.
+     - The floorplan check's test enable connections, and the scan shift
+       simulation through every chain of both final netlists in CI.
+   * - 33
+     - The equivalence jobs could pass a gate whose enable differs from the
+       enable that it replaced, since the netlist is checked against the
+       gated RTL.
+     - high
+     - ``make equiv-gating BASE=16b0f9c`` proves the gated RTL against
+       release 1.2's, register by register, each gate taken as the enable
+       it replaced.
+     - Both levels pass (runs ``gating-fw_slice-1``, ``gating-fw_top-1``);
+       CI's ``equiv`` and ``equiv-paired`` on the gated netlists.
+   * - 34
+     - The top's paired self-test, open since release 1.1, had to be tried
+       again on the new netlist.
+     - low
+     - Tried at each netlist.
+     - It passed on the rolled-in netlist (run ``ci-trial-11``), and on the
+       gated one the paired job again ends as 2 on the first-NAND2 copy,
+       which the copy jobs catch; listed in ``signoff/pending``.
+   * - 35
+     - An SRAM clock pin behind a functional gate would stop the macro
+       outside its timing model, and a tap far from its pin gives a long,
+       slow clock wire.
+     - high
+     - Each SRAM clock pin has a tap of its own on the ungated tree, beside
+       the pin, and the macros' capture flops are never gated.
+     - ``clock-wire`` in CI: at most 100 um at every SRAM clock pin of both
+       levels (23 um and 36 um at the longest, run ``ci-trial-14``); run
+       ``sram-taps-1``.
+   * - 36
+     - The SRAMs' lead takes time from every macro input path, and a tap
+       that lands early widens the skew.
+     - high
+     - The tap is fed from the tree net that lands the pin within 0.15 ns
+       ahead of its target, from up to 450 um away.
+     - Flat skew 0.611 ns within 0.7 (it was 0.752 ns with 300 um); macro
+       input paths timed at the slow corner by sign-off (run
+       ``signoff-13-1``).
+   * - 37
+     - A register loaded from a port at either level, if gated, would put a
+       gate's early clock into the port budgets.
+     - high
+     - Port capture registers are never gated.
+     - The gated groups' tables in the plan; flat timing of every port
+       budget in CI.
+   * - 38
+     - The slice's reset assertion reaches the gates' enables between clock
+       edges.
+     - medium
+     - The latch samples the enable only while the clock is low, and every
+       register behind a reset-opened gate is cleared again at later edges
+       (plan, section Clock gating).
+     - By reasoning only: no simulation asserts the reset at random points
+       within a cycle.
+   * - 39
+     - The macros read and write at random during shift, since their
+       enables come from scan flops.
+     - medium
+     - Not fixed: the SRAMs' contents are not part of the scan test, and a
+       gateway that shifts must initialise the tables again.
+     - Open; stated here.
+   * - 40
+     - An unknown enable makes an unknown clock in four-state simulation.
+     - medium
+     - Every gate's enable comes from registers with a reset or is known
+       through its reset term.
+     - The four-state reset simulations of both final netlists in CI.
+   * - 41
+     - Gated branches lengthen the unshared parts of clock paths, and hold
+       slack was about 0.06 ns.
+     - medium
+     - Gated and ungated branches are balanced together; hold repaired at
+       both corners.
+     - Sign-off hold +0.063 ns at the top and +0.107 ns in the slice (runs
+       ``signoff-13-1``, ``gating-fw_slice-2``); flat hold in CI.
+   * - 42
+     - Gate placement, cloning and group size were not stated.
+     - low
+     - One gate per enable within a fenced unit, groups under four bits on
+       their multiplexer (plan, section Clock gating).
+     - The gated groups' tables; no query checks the groups' boxes.
+   * - 43
+     - No clock slew limit is set on the clock paths, gates and taps.
+     - low
+     - Liberty's limits hold on every pin, clock pins included.
+     - Sign-off's electrical check; the clock check notes that no clock
+       path limit is set.
+   * - 44
+     - Insertion, skew and recovery figures predate the gates.
+     - low
+     - Measured again on the gated layouts.
+     - The clock check in CI; recovery at sign-off (run ``signoff-13-1``).
+   * - 45
+     - The power saving and the drop with every gate open were not
+       measured.
+     - medium
+     - Power broken down before and after; drop at the workload's power.
+     - Runs ``power-1-2`` and ``signoff-13-1``. The drop with every gate
+       open (in reset and in shift) was not run.
+   * - 46
+     - A gate's model could pass its clock a delta late in simulation, so
+       that gated flops sample values of the same edge, and the gates'
+       own faults have no test.
+     - low
+     - The kit cell's model passes the clock by continuous logic; the bench
+       passes at RTL and at gate level.
+     - Sign-off's gate-level runs (24 of 24 in the slice, run
+       ``gating-fw_slice-2``). The gates' stuck-at faults are not graded.
+   * - 47
+     - A gated store written under one gated clock per element reads as a
+       memory with a write port per clock, which sign-off's RTL comparison
+       cannot map.
+     - medium
+     - Such stores are packed arrays.
+     - Sign-off's ``rtl`` check passes at the slice (run
+       ``gating-fw_slice-2``).
+   * - 48
+     - With the top's noise repair off, a long wire into a slice input
+       broke the antenna rule that the router's own check passed.
+     - medium
+     - A diode beside each slice input away from the west edge.
+     - Sign-off's antenna check (run ``signoff-13-2``).
 
 These were worked through and showed no fault:
 

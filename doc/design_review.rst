@@ -11,8 +11,8 @@ The plan and the interface note were changed as the fix column says. Rows
 18 to 22 are the hazards of release 1.2, a functional change made in the
 metal layers of the release 1.1 layouts (plan, section Release 1.2). Rows 23
 on are the hazards of release 1.3, a respin of every layer for power and
-area with clock gating and planned SRAM clock taps. Rows 30 to 46 hold the
-clocking hazards and the 21 findings of a review of the changed clocking
+area with clock gating and planned SRAM clock taps. Rows 30 to 46 and 49
+to 51 hold the clocking hazards and the 21 findings of a review of the changed clocking
 plan by a reader new to the design, given only the requirements and the
 plan, before the RTL changed; the plan took the fixes of its must-fix
 findings. Rows 47 and 48 came from the first sign-off of the gated design.
@@ -351,7 +351,9 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - high
      - Every gate's test enable is ``scan_en``.
      - The floorplan check's test enable connections, and the scan shift
-       simulation through every chain of both final netlists in CI.
+       simulation through every chain of both final netlists in CI. Not
+       covered: ``scan_en`` to the test enables is not timed as data in
+       shift, and no capture cycle is timed or simulated with the gates.
    * - 33
      - The equivalence jobs could pass a gate whose enable differs from the
        enable that it replaced, since the netlist is checked against the
@@ -473,6 +475,32 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - medium
      - A diode beside each slice input away from the west edge.
      - Sign-off's antenna check (run ``signoff-13-2``).
+
+   * - 49
+     - Sign-off's crossing and equivalence checks must follow the clock
+       through the gates, or every path between gated groups reads as a
+       crossing.
+     - low
+     - The gates are the kit's cell behind ``fw_clock_gate``, which both
+       checks follow.
+     - Sign-off's crossings and equiv checks pass at both levels (runs
+       ``gating-fw_slice-2``, ``signoff-13-2``).
+   * - 50
+     - Spare flops stand on the ungated tree, so a later fix that widens a
+       gated group has less room.
+     - low
+     - Such a fix takes a spare flop and a spare ``mux2`` as its hold
+       (plan, section Clock gating).
+     - Not tried; the ECO stage's test edit in CI uses a spare buffer.
+   * - 51
+     - Gating shrinks the logic in a frozen outline, so the starting
+       utilisation falls below the 62% that the requirements give.
+     - medium
+     - The slice's rows that its cells don't need at 62% become a
+       placement blockage; the top's regions are sized at 64%, which
+       measures 62%.
+     - The floorplan and utilisation checks in CI: 62.0% and 61.9% (runs
+       ``slice-floorplan-13``, ``ci-trial-14``).
 
 These were worked through and showed no fault:
 

@@ -282,3 +282,59 @@ equiv-gating-selftest:
 	grep -q '^gating_base: exit 1 ' $(GATING_SELFTEST)/make.log || \
 	  grep -q -E '$(GATING_SUSPECT)' $(GATING_SELFTEST)/equiv/logs/gating_base.out
 	@echo "equiv-gating-selftest: the broken gate failed"
+
+# RTL AGAINST AN EARLIER COMMIT, UNGATED
+# At the top, whose 81 registers that reset to 1 are held inverted, the jobs of equiv-gating pair no
+# register one to one (exit 1 and 2 on the gated top). equiv-base takes the other route.
+# The sources of BASE (a commit) against those of the checkout, register by register, with scan_en and
+# test_mode at 0, so that every clock gate added since is proved to act as its register's old load
+# enable. Both sides are written as the reference above. The checker reads word cells only in the
+# golden and pairs no clock gate with an enable, so the checkout's side is mapped to Yosys's gate cells
+# and each gate becomes a hold multiplexer on its enable (equiv_ungate.py). The edge at which a clear
+# ends is taken as settled (race: hold), as the removal check makes it on silicon. Only exit 0 passes.
+EQUIV_BASE_DIR := $(shell realpath -m $(BUILD))/equiv_base
+
+.PHONY: equiv-base
+
+define equiv_ungated_job
+input_paths:
+  - ['base/$(LEVEL).v', 'base/$(LEVEL).v.boxes']
+  - ['ref/$(LEVEL)_ungated.v', 'ref/$(LEVEL).v.boxes']
+verilog_design1_top: $(LEVEL)
+verilog_design2_top: $(LEVEL)
+liberty_files: $(call equiv_list,$(EQUIV_LIBS))
+clock: [clk]
+constants: {scan_en: 0, test_mode: 0}
+golden_x: free
+coarse_cells: true
+fine_cells: both
+registers: paired
+mode: strict$(EQUIV_CONTROL_$(LEVEL))
+race: hold
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_$(LEVEL))
+report_json: logs/base.json
+log_file: logs/base.log
+endef
+export EQUIV_JOB_base = $(equiv_ungated_job)
+
+equiv_ungated_ref = $(SYNTH_EXE) ref --top $(LEVEL) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+  --remove-port scan_out --findings $(1)/findings.txt -o $(1)/$(LEVEL).v $(2) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }; \
+  grep -v -E '^(wire|memory|module|file|box) ' $(1)/findings.txt || true
+
+# The reference's undriven bits become 0, which golden_x: free allows only where they reach no output
+EQUIV_FINE_SCRIPT = read_liberty -lib $(firstword $(EQUIV_LIBS)); read_verilog -lib ref/$(LEVEL).v.boxes; \
+  read_verilog -icells ref/$(LEVEL).v; hierarchy -top $(LEVEL); techmap; setundef -zero; opt_clean; \
+  write_verilog -noattr -noexpr ref/$(LEVEL)_fine.v
+
+equiv-base:
+	@test -n "$(BASE)" || { echo "name the earlier commit: make equiv-base BASE=COMMIT"; exit 1; }
+	rm -rf $(EQUIV_BASE_DIR)
+	mkdir -p $(EQUIV_BASE_DIR)/sources/rtl $(EQUIV_BASE_DIR)/base $(EQUIV_BASE_DIR)/ref $(EQUIV_BASE_DIR)/logs
+	for file in $(RTL_FILES); do git show $(BASE):$$file > $(EQUIV_BASE_DIR)/sources/$$file || exit 1; done
+	$(call equiv_ungated_ref,$(EQUIV_BASE_DIR)/base,$(addprefix $(EQUIV_BASE_DIR)/sources/,$(RTL_FILES)))
+	$(call equiv_ungated_ref,$(EQUIV_BASE_DIR)/ref,$(RTL_FILES))
+	cd $(EQUIV_BASE_DIR) && yosys -q -l logs/fine.log -p "$(EQUIV_FINE_SCRIPT)"
+	python3 tools/equiv_ungate.py $(EQUIV_BASE_DIR)/ref/$(LEVEL)_fine.v $(EQUIV_BASE_DIR)/ref/$(LEVEL)_ungated.v
+	printf '%s\n' "$$EQUIV_JOB_base" > $(EQUIV_BASE_DIR)/base.yaml
+	$(EQUIV_RUN:$(EQUIV_DIR)=$(EQUIV_BASE_DIR)) base 0

@@ -359,11 +359,14 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
        enable that it replaced, since the netlist is checked against the
        gated RTL.
      - high
-     - ``make equiv-gating BASE=16b0f9c`` proves the gated RTL against
-       release 1.2's, register by register, each gate taken as the enable
-       it replaced.
-     - Both levels pass (runs ``gating-fw_slice-1``, ``gating-fw_top-1``);
-       CI's ``equiv`` and ``equiv-paired`` on the gated netlists.
+     - The gated RTL is proved against release 1.2's, register by
+       register, each gate taken as the enable it replaced: ``make
+       equiv-gating BASE=16b0f9c`` in the slice, and ``make equiv-base
+       BASE=16b0f9c`` at the top, whose inverted registers leave the first
+       job unpaired.
+     - Both pass, exit 0 (runs ``gating-fw_slice-1``, ``gating-fw_top-1``,
+       and on the merged top in the tools notes); CI's ``equiv`` and
+       ``equiv-paired`` on the gated netlists.
    * - 34
      - The top's paired self-test, open since release 1.1, had to be tried
        again on the new netlist.

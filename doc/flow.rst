@@ -328,15 +328,22 @@ These steps serve the top's floorplan:
   (``flow/spares.tcl``), before the chains are stitched, so that the spare
   flops join the chains.
 - At the top, global placement weights nets by timing but adds no cells,
-  and synthesis's buffers are taken out before it. Electrical and setup
-  repair then buffer each net once, from its placed driver. Placement
+  and synthesis's buffers are taken out before it, but for those that
+  drive a port. Electrical and setup repair then buffer each net once,
+  from its placed driver. A buffer at a port stays, since taking out the
+  one at a tied-low scan output joined the tie net to ``scan_out[0]``,
+  whose name it then kept, and sign-off read a slice's ``cfg_allow`` on
+  the chain's output (run ``signoff-13-1``). Placement
   that kept its own repairs left 4,763 buffers, a ``buf_1`` on every SRAM
   read among them, and the crossing buffers behind its ``buf_1`` cells
   (run ``top-buffers-1``).
 - The synchronised reset gets its planned tree (the plan, section Reset),
   and at the top the scan enable gets one too. Each tree is built from the
   loads up, so that every buffer but a few drives the fanout limit of 8.
-  Their nets are kept from then on. The reset took 912 buffers and the
+  The nets that the planned buffers drive are kept from then on. A small
+  net on the way, which gets no tree, is left to repair: kept, the
+  inverted scan enable to the slices and the verdict gates reached them at
+  4.5 ns of slew (run ``signoff-13-1``). The reset took 912 buffers and the
   scan enable 927, against 1,250 and 1,085 before (run ``top-buffers-1``).
 - A net between a way channel and loads more than 150 um outside it gets a
   kept ``buf_8`` beside its driver for those loads. In release 1.0, weak
@@ -491,6 +498,20 @@ Routing
   way channels, which every bus between the outer ways and the band
   crosses, and in the band. ``make repeater-image`` draws the 40 longest
   nets with them (``doc/images/fw_top_repeaters.png``).
+- Before the antenna repair each slice input away from the west edge gets
+  a diode 12 um outside the slice (86 for each slice). The router's own
+  antenna check counts no gate area on the abstract's pins, and with the
+  top's noise repair off ``test_mode`` reached two slices on one long
+  Metal4 wire, ratio 683 at sign-off (run ``signoff-13-1``).
+- At the top, repair against neighbours' noise is off (``noise_repair``),
+  since no limit asks for it and it buffered small nets about 650 times
+  more on the gated top.
+- The top's paths into the slices' inputs are bound by the slices' port
+  budgets less 0.25 ns, from the launching register's clock pin, in every
+  layout stage (``slice_input_budgets``, ``flow/slice_budgets.tcl``). The
+  slices' timing views alone leave them about 2 ns looser, and with
+  placement adding no buffers of its own the config write data missed its
+  3.85 ns budget by 0.40 ns in flat timing.
 - After the final extraction the router's violations and wiring faults
   must be zero (``check-route``), and negative slack in the final reports
   must be listed in ``signoff/pending`` (``check-slack``).

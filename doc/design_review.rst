@@ -391,7 +391,7 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - high
      - The tap is fed from the tree net that lands the pin within 0.15 ns
        ahead of its target, from up to 450 um away.
-     - Flat skew 0.611 ns within 0.7 (it was 0.752 ns with 300 um); macro
+     - Flat skew 0.649 ns within 0.7 (it was 0.752 ns with 300 um); macro
        input paths timed at the slow corner by sign-off (run
        ``signoff-13-1``).
    * - 37

@@ -7,6 +7,28 @@ Abovyan-FW enters the gateway's top level as one hardened block, ``fw_top``
 chains. Ports, protocols and registers are in the interface note. These
 notes give what the gateway's floorplan, grid, clock tree and timing need.
 
+Release 1.3, in progress
+------------------------
+
+Release 1.3 respins every layer for power and is not declared yet; these
+notes give what is already settled for the gateway.
+
+- The pins of both levels are frozen at release 1.2's (pin plan check, 600
+  of 600 unchanged), and the port budgets and hand-off constraints are
+  unchanged.
+- Registers inside the block are clocked through clock gates. The gates,
+  the taps beside the SRAM clock pins and their balance with the rest of
+  the tree are inside ``fw_top``. The gateway sees one clock pin as before,
+  and the block's insertion (at most 2.42 ns, flat skew 0.65 ns at the slow
+  corner, run ``ci-trial-14``) stays well inside its limits. Every gate is
+  open while ``scan_en`` is high, so the chains shift as before.
+- The assembled power with the workload is 120.19 mW at the typical corner
+  (run ``signoff-13-1``), against 183.32 mW in release 1.2. The gateway's
+  grid and drop budget can take the lower figure once release 1.3 is
+  declared.
+- The timing models' arcs against release 1.2's have not been compared
+  yet; that comes with the hand-off views of the declaration.
+
 Release 1.2
 -----------
 

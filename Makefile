@@ -51,7 +51,7 @@ export BUILD_DIR = $(BUILD)
 export EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export EXTRACT_RUN = $(IMAGE_EXE) -no_init -exit
 
-.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image spares-image views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image clock-image spares-image views congestion images check-floorplan check-floorplan-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
@@ -180,6 +180,13 @@ repeater-image: $(FINAL).def flow/repeater_image.tcl
 	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) NET_COUNT=40 IMAGE=doc/images/$(LEVEL)_repeaters.png \
 	REPORT=$(BUILD)/reports/8_final_repeaters.rpt \
 	$(IMAGE_RUN) flow/repeater_image.tcl 2>&1 | tee $(BUILD)/logs/repeater_image.log; test $${PIPESTATUS[0]} -eq 0
+
+# The clock network alone, with the macros: the tree's wires and buffers, the clock gates and the SRAM
+# taps, on the final layout
+clock-image: $(FINAL).def flow/clock_image.tcl
+	mkdir -p doc/images
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_clock.png \
+	$(IMAGE_RUN) flow/clock_image.tcl 2>&1 | tee $(BUILD)/logs/clock_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # The spare cells alone, with the macros, on the final layout
 spares-image: $(FINAL).def flow/spares_image.tcl

@@ -1,0 +1,50 @@
+set_thread_count $::env(THREADS)
+
+# LAYOUT
+source flow/read_lefs.tcl
+read_def $::env(DEF)
+
+# CLOCK NETWORK
+# Every net that reaches a clock pin through buffers, inverters and clock gates, from the clock port
+set kept_nets [dict create]
+set kept_cells [dict create]
+set frontier [list [[[ord::get_db_block] findBTerm clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $kept_nets [$net getName]]} {
+    continue
+  }
+  dict set kept_nets [$net getName] 1
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {![$term isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+      continue
+    }
+    dict set kept_cells [$inst getName] 1
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend frontier [$out getNet]
+      }
+    }
+  }
+}
+puts "clock network: [dict size $kept_nets] nets, [dict size $kept_cells] buffers, inverters and gates"
+
+# PICTURE
+# Without a display nothing can be highlighted, so this session drops every other wire and every
+# standard cell but the tree's, and draws the macros, the tree's wires, its buffers, the clock gates
+# and the SRAM taps
+foreach net [[ord::get_db_block] getNets] {
+  if {![dict exists $kept_nets [$net getName]] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $kept_cells [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -resolution $::env(RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)

@@ -81,3 +81,4 @@ top-buffers-4,fw_top,final,0.213,0.00,0.082,,0,,"hold margin 0 on global routes 
 top-buffers-5,fw_top,final,0.204,0.00,0.072,,0,766742,"hold on global routes mended at missed ends only: 6,127 to 5,940 (hold 125), bar 3,848 missed; global route 122 tracks of overflow on 93 edges as before these runs, detailed route 0 violations; checks and flat timing pass"
 top-buffers-6,fw_top,cts,,,,,,,"repair planning every net anew, every buffer size open to repair, packed trees on all nets above the fanout limit: at most 60 fewer buffers at the tree stage; dropped"
 signoff-13-1,both,signoff,0.244,0.00,0.063,0,0,,"whole sign-off of the gated slice (2178157: 29 passed, record failed) and top (f2f5f79: 23 passed; structure, equiv, rtl from a joined tie and port net, electrical from a kept small scan enable net, antenna at a slice input, stale power row, levels and record); assembled power 120.189 mW; fixes in 2cc2997"
+ci-trial-13,both,ci,,,,,,,"make ci from a fresh clone of 8d45689 (gated design) with an empty HOME: 67 passed, 4 failed (request store proof and its self-test: gates and kit mux unknown to the proof; slice spares 203 against 212; top paired self-test exit 2 on the first-NAND2 copy), 1 open (buffer bar) in 26.7 min; fixed in 2cc2997"

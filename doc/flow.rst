@@ -343,7 +343,11 @@ These steps serve the top's floorplan:
   The nets that the planned buffers drive are kept from then on. A small
   net on the way, which gets no tree, is left to repair: kept, the
   inverted scan enable to the slices and the verdict gates reached them at
-  4.5 ns of slew (run ``signoff-13-1``). The reset took 912 buffers and the
+  4.5 ns of slew (run ``signoff-13-1``). Inverter pairs on the trees
+  hand their loads back to the net before them as buffers do, since
+  synthesis left the slices' scan enables and the verdict gates' test
+  enables behind one, on a small net that repair leaves alone under case
+  analysis (3.5 ns of slew, run ``signoff-13-2``). The reset took 912 buffers and the
   scan enable 927, against 1,250 and 1,085 before (run ``top-buffers-1``).
 - A net between a way channel and loads more than 150 um outside it gets a
   kept ``buf_8`` beside its driver for those loads. In release 1.0, weak

@@ -389,6 +389,44 @@ proc collapse_buffers {net} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out
   }
+
+  # An inverter pair hands its loads back too, and the first inverter goes once nothing else reads it.
+  # Synthesis left the slices' scan enables and the verdict gates' test enables behind such a pair,
+  # on a small net that no tree covers and that repair leaves alone under case analysis (3.5 ns of
+  # slew at sign-off, run signoff-13-2).
+  foreach pin [$net getITerms] {
+    set first [$pin getInst]
+    if {![$pin isInputSignal] || ![regexp {^sg13g2_inv_} [[$first getMaster] getName]] || [$first isDoNotTouch]} {
+      continue
+    }
+    set inverted [[$first findITerm Y] getNet]
+    foreach second_pin [$inverted getITerms] {
+      set second [$second_pin getInst]
+      if {![$second_pin isInputSignal] || ![regexp {^sg13g2_inv_} [[$second getMaster] getName]] || [$second isDoNotTouch]} {
+        continue
+      }
+      set out [[$second findITerm Y] getNet]
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $out
+    }
+    if {[llength [$inverted getITerms]] == 1 && ![llength [$inverted getBTerms]]} {
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $inverted
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [regexp {^sg13g2_buf_} [[[$pin getInst] getMaster] getName]] \
+        && ![string match *_feed [[$pin getInst] getName]]} {
+      collapse_buffers $net
+      break
+    }
+  }
 }
 
 # The regions' feed buffers stay, but their inputs may move to a branch of the tree

@@ -383,7 +383,7 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - Each SRAM clock pin has a tap of its own on the ungated tree, beside
        the pin, and the macros' capture flops are never gated.
      - ``clock-wire`` in CI: at most 100 um at every SRAM clock pin of both
-       levels (23 um and 36 um at the longest, run ``ci-trial-14``); run
+       levels (24.5 um and 37.2 um at the longest, run ``ci-trial-14``); run
        ``sram-taps-1``.
    * - 36
      - The SRAMs' lead takes time from every macro input path, and a tap

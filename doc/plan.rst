@@ -942,3 +942,18 @@ Since release 1.2 the sources hold its function. Its patches are applied to
 configurations stay at commit ``6edbe7f``, from which release 1.2 is still
 built. The layouts that the sources now give are full-layer layouts with
 release 1.2's function.
+
+Release 1.3
+-----------
+
+Release 1.3 respins every layer for power and area and keeps release
+1.2's function, outline, pins and budgets. It is not declared yet. Its
+bars are at most 165.0 mW assembled, at most half of release 1.2's top
+buffers by function (3,848), at most 100 um of routed clock wire to each
+SRAM clock pin, and at least +0.15 ns of setup at the top and +0.50 ns in
+the slice. Clock gating (section Clock gating) brought the assembled power
+from 183.32 mW to about 120 mW (run ``signoff-13-1``), the planned taps
+brought the SRAM clock wire under 40 um, and the setup bars hold. The
+buffer bar is missed after three attempts: the fanout limit and the SRAM
+input hold alone set a floor of about 3,965 (run ``top-buffers-2``), and
+the bar stays listed in ``signoff/pending``.

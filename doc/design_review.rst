@@ -383,7 +383,7 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - Each SRAM clock pin has a tap of its own on the ungated tree, beside
        the pin, and the macros' capture flops are never gated.
      - ``clock-wire`` in CI: at most 100 um at every SRAM clock pin of both
-       levels (24.5 um and 37.2 um at the longest, run ``ci-trial-14``); run
+       levels (20.2 um and 37.2 um at the longest, run ``ci-trial-15``); run
        ``sram-taps-1``.
    * - 36
      - The SRAMs' lead takes time from every macro input path, and a tap
@@ -391,7 +391,7 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - high
      - The tap is fed from the tree net that lands the pin within 0.15 ns
        ahead of its target, from up to 450 um away.
-     - Flat skew 0.649 ns within 0.7 (it was 0.752 ns with 300 um); macro
+     - Flat skew 0.668 ns within 0.7 (run ``ci-trial-15``) (it was 0.752 ns with 300 um); macro
        input paths timed at the slow corner by sign-off (run
        ``signoff-13-1``).
    * - 37

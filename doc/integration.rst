@@ -19,8 +19,8 @@ notes give what is already settled for the gateway.
 - Registers inside the block are clocked through clock gates. The gates,
   the taps beside the SRAM clock pins and their balance with the rest of
   the tree are inside ``fw_top``. The gateway sees one clock pin as before,
-  and the block's insertion (at most 2.42 ns, flat skew 0.65 ns at the slow
-  corner, run ``ci-trial-14``) stays well inside its limits. Every gate is
+  and the block's insertion (at most 2.42 ns, flat skew 0.67 ns at the slow
+  corner, run ``ci-trial-15``) stays inside its limits. Every gate is
   open while ``scan_en`` is high, so the chains shift as before.
 - The assembled power with the workload is 120.19 mW at the typical corner
   (run ``signoff-13-1``), against 183.32 mW in release 1.2. The gateway's

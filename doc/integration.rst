@@ -22,8 +22,8 @@ notes give what is already settled for the gateway.
   and the block's insertion (at most 2.42 ns, flat skew 0.67 ns at the slow
   corner, run ``ci-trial-15``) stays inside its limits. Every gate is
   open while ``scan_en`` is high, so the chains shift as before.
-- The assembled power with the workload is 120.19 mW at the typical corner
-  (run ``signoff-13-1``), against 183.32 mW in release 1.2. The gateway's
+- The assembled power with the workload is 119.94 mW at the typical corner
+  (run ``signoff-13-2``), against 183.32 mW in release 1.2. The gateway's
   grid and drop budget can take the lower figure once release 1.3 is
   declared.
 - The timing models' arcs against release 1.2's have not been compared

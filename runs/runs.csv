@@ -85,4 +85,4 @@ ci-trial-13,both,ci,,,,,,,"make ci from a fresh clone of 8d45689 (gated design) 
 ci-trial-14,both,ci,,,,,,,"make ci from a fresh clone of 78708fd with an empty HOME: 70 passed, 0 failed, 2 open and listed (buffer bar 5,316 against 3,848; top paired self-test) in 30.6 min; SRAM clock wire 24.5 and 37.2 um; utilisation 61.91% and 61.99%; flat skew 0.649 ns"
 ci-trial-15,both,ci,0.205,,0.062,,,,"make ci from a fresh clone of b4fae59 with an empty HOME: 70 passed, 0 failed, 2 open and listed in 28.0 min; buffers 5,516; SRAM clock wire 20.2 and 37.2 um; flat skew 0.668 ns"
 signoff-13-2,both,signoff,0.238,0.00,0.065,0,0,,"whole sign-off of 78708fd: slice 29 passed (record failed), top 28 passed; electrical failed on the slices' scan enables behind an inverter pair (3.5 ns slew), levels and record; goals met (119.94 mW, +0.238 ns); fix in ee81a9a"
-power-13-1,both,measure,,,,,,,"power breakdown of the gated design (signoff-13-2) beside release 1.2's: slice 21.975 to 12.351 mW, assembled 183.324 to 119.939 mW; flops' clock pins 75.3 to 28.1 mW over the block, clock trees 37.7 to 22.9 mW, SRAMs unchanged at 45.4 mW"
+power-13-1,both,measure,,,,,,,"power breakdown of the gated design (signoff-13-2) beside release 1.2's: slice 21.975 to 12.351 mW, assembled 183.324 to 119.939 mW; flops' clock pins 75.3 to 28.1 mW over the block, clock trees 37.7 to 23.0 mW, SRAMs unchanged at 45.4 mW"

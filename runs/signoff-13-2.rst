@@ -39,4 +39,19 @@ The top's third whole run, on the layout of ``ee81a9a``, ended its LVS
 check with an error: the slice's GDS had been written again after the
 slice's run (its DEF is byte-identical to the signed-off one, but the GDS
 file is new), so the top found no sign-off of the slice for that GDS. The
-slice must be signed off again before the top, on the same GDS.
+slice must be signed off again before the top, on the same GDS. That run
+ended ``SIGNOFF FAIL`` with 27 checks passed, ``electrical``, ``antenna``,
+``structure``, ``equiv``, ``rtl`` and ``goals`` among them (setup
++0.207 ns, hold +0.076 ns); it failed ``lvs``, ``levels`` and ``record``
+for the reason above, and ``drc``::
+
+    fail rule/metal1_pin_Offgrid: 9216 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1414.49, 2788.00) in fw_top ... and 9213 more
+
+With no run of the slice's own on that GDS, the deck ran a fourth item
+inside the slice (4 items against 3 in the runs before), and the shapes
+that it names lie inside slice 0, 4.95 um west of its east edge. The
+slice's own run on the same DEF passed its DRC, and so did the top's two
+runs before, which took the slice as signed off. This was not looked into
+further in this run; the next pair of runs, slice first, on one build,
+shows whether it stays. Its power figure (70.45 mW) is the top's own, since
+the slices count only with a judged slice run.

@@ -51,7 +51,7 @@ export BUILD_DIR = $(BUILD)
 export EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export EXTRACT_RUN = $(IMAGE_EXE) -no_init -exit
 
-.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image clock-image spares-image views congestion images check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image clock-image spares-image views congestion images check-floorplan check-floorplan-selftest spare-access spare-access-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
@@ -128,10 +128,10 @@ final: $(FINAL).odb
 # With FINAL_LAYOUT = eco the final layout is a metal-only change of the released one instead, made
 # by the rules of eco/eco.mk.
 FINAL_STAGE = $(if $(filter flow,$(FINAL_LAYOUT)),$(FINAL).odb)
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/geometry.tcl
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/geometry.tcl flow/spare_pins.tcl
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl
 ifeq ($(FINAL_LAYOUT),flow)
-$(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl
+$(FINAL).odb: $(BUILD)/7_eco.odb flow/final.tcl flow/spare_pins.tcl
 endif
 $(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corner_repair.tcl flow/slice_budgets.tcl flow/extract.tcl flow/read_lefs.tcl
 $(BUILD)/7_route.odb $(BUILD)/7_eco.odb $(FINAL_STAGE): flow/corners.tcl flow/rc.tcl tools/pnr_steps.tcl flow/groups.tcl flow/$(LEVEL).tcl $(SDC) | $(BUILD)/logs
@@ -238,6 +238,17 @@ check-floorplan-selftest: $(BUILD)/5_place.odb flow/check_floorplan.tcl tests/ca
 	if ODB=$(BUILD)/spareless_place.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_spareless.log 2>&1; then \
 	  echo "the floorplan check passed a region without spares"; exit 1; fi
 	grep "^FAIL  .* spare cells" $(BUILD)/logs/check_floorplan_spareless.log
+
+# Every spare output free of other nets' wires on Metal1 and Metal2, so that a metal-only ECO that
+# holds the other nets can reach it; the self-test draws a wire over one and must fail
+spare-access: $(FINAL).odb flow/spare_access.tcl flow/spare_pins.tcl
+	ODB=$< $(PNR_RUN) flow/spare_access.tcl > $(BUILD)/logs/spare_access.log 2>&1; status=$$?; \
+	  grep -v "^NOTE" $(BUILD)/logs/spare_access.log; exit $$status
+
+spare-access-selftest: $(FINAL).odb flow/spare_access.tcl flow/spare_pins.tcl
+	if ODB=$< SPARE_ACCESS_BREAK=1 $(PNR_RUN) flow/spare_access.tcl > $(BUILD)/logs/spare_access_broken.log 2>&1; then \
+	  echo "the spare access check passed a spare output under another net's wire"; exit 1; fi
+	grep "^FAIL  output .* lies under spare_access_cover on Metal2" $(BUILD)/logs/spare_access_broken.log
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -38,6 +38,8 @@ for level in fw_slice fw_top; do
   step check-floorplan-$level make_level $level check-floorplan
   step check-floorplan-selftest-$level make_level $level check-floorplan-selftest
   step check-grid-selftest-$level make_level $level check-grid-selftest
+  step spare-access-$level make_level $level spare-access
+  step spare-access-selftest-$level make_level $level spare-access-selftest
   step early-$level make_level $level early
 done
 

@@ -1,6 +1,11 @@
 set previous 7_eco
 source flow/corners.tcl
 source flow/corner_repair.tcl
+source flow/spare_pins.tcl
+
+# SPARE OUTPUTS
+# The obstructions that kept other nets off the spares' outputs since global routing go
+release_spare_outputs
 
 # FILL
 # Fill cells alone, since the decap cells break Metal1 spacing beside some cells

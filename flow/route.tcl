@@ -2,9 +2,11 @@ set previous 6_cts
 source flow/corners.tcl
 source flow/corner_repair.tcl
 source flow/geometry.tcl
+source flow/spare_pins.tcl
 set placed_cells [cell_names]
 
 # GLOBAL ROUTE
+keep_spare_outputs_free
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

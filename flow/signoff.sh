@@ -22,6 +22,7 @@ for level in fw_slice fw_top; do
   step scan-sim-$level make LEVEL=$level scan-sim
   step reset-x-$level make LEVEL=$level reset-x
   step utilisation-$level make LEVEL=$level utilisation
+  step spare-access-$level make LEVEL=$level spare-access
   step equiv-$level make LEVEL=$level equiv
   step equiv-paired-$level make LEVEL=$level equiv-paired
 done

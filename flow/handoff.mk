@@ -56,6 +56,17 @@ $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_FINAL).odb flow/handoff.tcl flow/load.tcl $
 	HANDOFF_STEP=constraints MODE=$* $(HANDOFF_ENV) \
 	$(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/constraints_$*.log; test $${PIPESTATUS[0]} -eq 0
 
+# ARCS AGAINST AN EARLIER RELEASE
+# Each corner's Liberty view of the slice and of fw_top against the same views of an earlier release's
+# final layouts, with the ECO stage's comparison: make release-arcs BASE_ROOT=FOLDER, where FOLDER is
+# that release's build root (for release 1.2, the eco1 folder of a build of its commit). Every arc
+# must stand, and those that moved by 1 ps or more are listed.
+BASE_ROOT ?=
+.PHONY: release-arcs
+release-arcs:
+	test -n "$(BASE_ROOT)" || { echo "FAIL  BASE_ROOT names no earlier release's build"; exit 1; }
+	$(MAKE) eco-arcs BUILD_ROOT=$(BASE_ROOT) ECO_ROOT=$(BUILD_ROOT)
+
 # MODEL CHECK
 # Each corner's Liberty model of fw_top and of the slice against flat timing of its layout, on the
 # hand-off parasitics of both levels. Every session runs with one corner and the func mode.

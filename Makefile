@@ -250,6 +250,19 @@ spare-access-selftest: $(FINAL).odb flow/spare_access.tcl flow/spare_pins.tcl
 	  echo "the spare access check passed a spare output under another net's wire"; exit 1; fi
 	grep "^FAIL  output .* lies under spare_access_cover on Metal2" $(BUILD)/logs/spare_access_broken.log
 
+# Tests written for the locked testbench while it is locked wait under tests/cases as patches to tb/
+# (tb_*.patch). This fails while any of them still applies forward, that is, until the locked
+# testbench is renewed from it, and on a patch that neither applies nor is in tb/.
+TB_PATCHES = $(sort $(wildcard tests/cases/tb_*.patch))
+.PHONY: tb-patches
+tb-patches:
+	status=0; \
+	for p in $(TB_PATCHES); do \
+	  if patch -p1 -R --dry-run -s -f < $$p > /dev/null 2>&1; then echo "PASS  $$p is in tb/"; \
+	  elif patch -p1 --dry-run -s -f < $$p > /dev/null 2>&1; then echo "FAIL  $$p waits for the testbench's renewal"; status=1; \
+	  else echo "FAIL  $$p neither applies to tb/ nor is in it"; status=1; fi; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
 ci:
 	flow/ci.sh

@@ -110,6 +110,7 @@ step eco-arcs-selftest make BUILD_ROOT=$root eco-arcs-selftest
 # Coverage runs from the RTL freeze on
 step proof-request-store make BUILD_ROOT=$root proof-request-store
 step proof-request-store-selftest make BUILD_ROOT=$root proof-request-store-selftest
+step tb-patches make tb-patches
 for level in fw_slice fw_top; do
   step signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench,coverage --out $root/signoff/$level.bench
 done

@@ -45,6 +45,7 @@ step aging-wrap make LEVEL=fw_top aging-wrap
 step handoff make LEVEL=fw_top handoff
 step model-check make LEVEL=fw_top model-check
 step pin-plan-check make LEVEL=fw_top pin-plan-check
+step tb-patches make tb-patches
 
 # ECO STAGE
 # The test edit of each level on the signed-off layouts, with the equivalence self-test that CI leaves out

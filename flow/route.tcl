@@ -84,6 +84,16 @@ check_placement
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
 finish_routing
+# The detailed routes leave the global route's antenna repair behind once the spares' outputs are
+# kept free: 20 nets in the slice and 241 at the top broke the rule after the first detailed route,
+# and one round of repair on the detailed wires with a second detailed route took both to 0 (run
+# spare-access-1). Up to three rounds, each only while violations remain.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
+  finish_routing
+}
 
 # REPAIR ON EXTRACTED WIRES
 # At the top tie nets are kept, since repair split the ties of two SRAM test pins and legalised the

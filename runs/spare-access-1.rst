@@ -62,16 +62,33 @@ Tried first and dropped:
   obstructions at the old place.
 
 With the fix (``0aab270``, 8 threads): the slice's and the top's detailed
-routes end with 0 violations; the final stage's worst setup / hold
-is +1.13 / +0.06 ns (slice) and +0.22 / +0.07 ns (top); sign-off read
-+0.207 / +0.076 ns at the top on ``ee81a9a`` (run ``signoff-13-2``). Buffers at the top by function 5,290 (was 5,516); SRAM clock
-wire at most 37.2 um (slice) and 19.6 um (top).
+routes end with 0 violations, and every free spare output is reachable.
+But the first whole sign-off of that slice failed ``antenna``: 19 nets over
+the rule (``test_mode`` on Metal5 at ``_20513_/A``, ratio 271 against 200;
+``net2236`` on Metal3, 415), where ``ee81a9a`` had none. The global route's
+antenna repair had found 0, and the nets lie up to 120 um from any spare,
+mostly the macro hold chains: the detailed routes simply differ from the
+global ones now. A check right after the first detailed route read 20 nets
+in the slice and 241 at the top.
+
+Second fix (``flow/route.tcl``, commit after ``0aab270``): after the first
+detailed route, up to three rounds of antenna repair on the detailed wires
+and another detailed route, each only while violations remain. One round
+served at both levels (slice: 24 jumpers and 1 diode; top: 5 jumpers and 1
+diode), and the final checks read 0 nets at both.
+
+On that layout the final stage's worst setup / hold is +1.13 / +0.06 ns
+(slice) and +0.21 / +0.07 ns (top); sign-off read +0.207 / +0.076 ns at
+the top on ``ee81a9a`` (run ``signoff-13-2``). Buffers at the top by
+function 5,070 (5,516 on ``ee81a9a``); SRAM clock wire at most 37.2 um
+(slice) and 20.3 um (top). Both levels' final DEFs came out byte for byte
+the same in a scratch build root and in the project's build.
 
 Routing into the spares with every other net held
 -------------------------------------------------
 
 ``tests/cases/eco_stress_edits.tcl`` (seed 11) wrote two edit files for
-the new slice layout, which ``make eco-layout`` routed with the other
+the slice layout of ``0aab270``, which ``make eco-layout`` routed with the other
 nets held, each in its own ECO folder at 4 threads:
 
 =========================== ========= ========================================

@@ -56,15 +56,23 @@ $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_FINAL).odb flow/handoff.tcl flow/load.tcl $
 	HANDOFF_STEP=constraints MODE=$* $(HANDOFF_ENV) \
 	$(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/logs/constraints_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-# ARCS AGAINST AN EARLIER RELEASE
-# Each corner's Liberty view of the slice and of fw_top against the same views of an earlier release's
-# final layouts, with the ECO stage's comparison: make release-arcs BASE_ROOT=FOLDER, where FOLDER is
-# that release's build root (for release 1.2, the eco1 folder of a build of its commit). Every arc
-# must stand, and those that moved by 1 ps or more are listed.
+# VIEWS AGAINST AN EARLIER RELEASE
+# The abstracts of the slice and of fw_top, and each corner's Liberty view of both, against the same
+# views of an earlier release's final layouts: make release-arcs BASE_ROOT=FOLDER, where FOLDER is
+# that release's build root (for release 1.2, the eco1 folder of a build of its commit). Every pin
+# and obstruction must stand (antenna figures are noted), every arc must stand, and the arcs that
+# moved by 1 ps or more are listed.
 BASE_ROOT ?=
+RELEASE_ABSTRACTS = fw_slice/views/fw_slice.lef fw_top/handoff/fw_top.lef
 .PHONY: release-arcs
 release-arcs:
 	test -n "$(BASE_ROOT)" || { echo "FAIL  BASE_ROOT names no earlier release's build"; exit 1; }
+	mkdir -p $(BUILD_ROOT)/arcs
+	for lef in $(RELEASE_ABSTRACTS); do \
+	  python3 flow/lef_compare.py $(BASE_ROOT)/$$lef $(BUILD_ROOT)/$$lef > $(BUILD_ROOT)/arcs/$$(basename $$lef).txt \
+	    || { cat $(BUILD_ROOT)/arcs/$$(basename $$lef).txt; exit 1; }; \
+	  grep -v "^NOTE" $(BUILD_ROOT)/arcs/$$(basename $$lef).txt; \
+	done
 	$(MAKE) eco-arcs BUILD_ROOT=$(BASE_ROOT) ECO_ROOT=$(BUILD_ROOT)
 
 # MODEL CHECK

@@ -15,7 +15,8 @@ area with clock gating and planned SRAM clock taps. Rows 30 to 46 and 49
 to 51 hold the clocking hazards and the 21 findings of a review of the changed clocking
 plan by a reader new to the design, given only the requirements and the
 plan, before the RTL changed; the plan took the fixes of its must-fix
-findings. Rows 47 and 48 came from the first sign-off of the gated design.
+findings. Rows 47 and 48 came from the first sign-off of the gated design,
+and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +285,9 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
      - Runs ``gating-fw_slice-1`` (25 of 30; the patch for the parser
        survivor takes it to 26 on a copy), ``gating-fw_slice-2`` (27 of 30
        and 18 of 20 on the packed stores) and ``gating-fw_top-1`` (28 of
-       30, 20 of 20).
+       30, 20 of 20). ``make tb-patches`` stays open, listed in
+       ``signoff/pending``, until the testbench is renewed from the
+       patch.
    * - 26
      - An older release built from main's checkout would meet the locked
        testbench, which differs from its own.
@@ -504,6 +507,28 @@ findings. Rows 47 and 48 came from the first sign-off of the gated design.
        measures 62%.
      - The floorplan and utilisation checks in CI: 62.0% and 61.9% (runs
        ``slice-floorplan-13``, ``ci-trial-14``).
+   * - 52
+     - A metal-only ECO holds every other net's wires, and a spare output
+       under another net's Metal2 wire cannot be reached: six of the
+       slice's 21 MUX2 spares in release 1.2, and by the pins' own shapes
+       only 71 of 209 free spare outputs in the slice and 150 of 473 at
+       the top on the first layouts of release 1.3.
+     - medium
+     - A Metal2 obstruction over each shape of every free spare output
+       from the first global route to the final stage, with the spares
+       held in place meanwhile; the final layout holds no obstruction.
+     - ``make spare-access`` and its self-test in CI (209 of 209, 473 of
+       473), and two stress ECOs on the slice that route 108 and 629
+       edited nets with every other net held (run ``spare-access-1``).
+   * - 53
+     - Keeping the spare outputs free changed the detailed routes, and 19
+       of the slice's nets broke the antenna rule at sign-off though the
+       global route's repair had found none.
+     - medium
+     - Antenna repair on the detailed wires after the first detailed
+       route, while violations remain (one round served at both levels).
+     - Sign-off's antenna check at both levels (runs ``spare-access-1``,
+       ``signoff-13-3``).
 
 These were worked through and showed no fault:
 

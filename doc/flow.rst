@@ -327,6 +327,10 @@ These steps serve the top's floorplan:
 - After global placement, the spare groups are laid on each region's grid
   (``flow/spares.tcl``), before the chains are stitched, so that the spare
   flops join the chains.
+- The route stage repairs antennas on the global routes, and again on the
+  detailed wires after the first detailed route while any net breaks the
+  rule (one round took 20 slice nets and 241 top nets to 0, run
+  ``spare-access-1``).
 - At the top, global placement weights nets by timing but adds no cells,
   and synthesis's buffers are taken out before it, but for those that
   drive a port. Electrical and setup repair then buffer each net once,
@@ -615,7 +619,14 @@ unchanged by the ECO.
 - A spare whose pin lies under a held wire can't be reached. The script
   lists such wires in ``reports/eco_crossings.rpt`` before it routes, and
   the router then stops with the pin named. Six of the slice's 21 spare
-  MUX2 outputs are covered so (run ``eco-flow-1``).
+  MUX2 outputs were covered so in release 1.2 (run ``eco-flow-1``). Since
+  release 1.3 the route stage keeps every free spare output clear: a Metal2
+  obstruction over the output's own shapes, with the spares held in place,
+  from the first global route until the final stage removes them.
+  ``make spare-access`` (``flow/spare_access.tcl``) fails unless no other
+  net's wire or via lies over such an output on Metal1 or Metal2, and
+  counts the inputs and chained flop outputs so covered; its self-test
+  draws a wire over one output (run ``spare-access-1``).
 - ``reports/eco_spares.rpt`` gives each region's spares used and left, and
   ``check-spares`` (``flow/eco_spares.tcl``) fails unless every region keeps
   at least 1% of its cells as unused spares and the used spares are exactly

@@ -687,6 +687,13 @@ the grid point. The flop stands up to 12 um from its group's point and
 legalisation moves it a few more, so every register lies within 225 um of a
 spare flop.
 
+An ECO holds every other net's wires, so a spare output under another net's
+Metal2 wire cannot be reached. From the first global route to the final
+stage, each free spare output carries a Metal2 obstruction over its own
+shapes and the spares stay in place; the final layout holds no
+obstruction. Every free spare output is then reachable (``make
+spare-access``, run ``spare-access-1``).
+
 =============== ====== ======== =========== ============ =================
 Region          Groups Pitch    Spare cells Share        Farthest register
 =============== ====== ======== =========== ============ =================

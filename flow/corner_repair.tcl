@@ -68,6 +68,56 @@ proc repair_on_corner_wires {stage setup_margin hold_margin rounds report} {
   }
 }
 
+# ELECTRICAL LIMITS ON EACH CORNER'S WIRES
+# The pins of standard cells over their slew or capacitance limit on the corners' extracted wires. The
+# SRAMs' and the slices' pins are left out, since sign-off judges them by their own rules.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "electrical report names a pin that timing does not know: $name"
+    }
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend pins $name
+    }
+  }
+  lsort -unique $pins
+}
+
+# The repair rounds stop once both margins are met, but a round's detailed route can still leave a
+# net over its limit on the extracted wires: at the top a buffer drove 313 fF against 300 at the slow
+# corner after the route stage's last round (run signoff-13-3). One round of electrical repair then
+# routes only what it changed.
+proc repair_electrical_on_corner_wires {stage report} {
+  global build
+  set pins [electrical_violators]
+  if {![llength $pins]} {
+    puts $report "electrical: no cell pin over its limit"
+    return
+  }
+  puts $report "electrical: [llength $pins] cell pins over their limits: [join [lrange $pins 0 9] { }]"
+  set placed_cells [cell_names]
+  global_route -start_incremental
+  repair_design -slew_margin $::routed_electrical_margin -cap_margin $::routed_electrical_margin
+  join_groups $placed_cells
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt
+  finish_routing
+  check_routed_wires
+  lassign [corner_slacks ${stage}_electrical] setup hold tns
+  puts $report [format "electrical round: setup %.3f ns (TNS %.3f), hold %.3f ns, %d cells, %d cell pins over their limits" \
+    $setup $tns $hold [cell_count] [llength [electrical_violators]]]
+}
+
 # TIMING REPORTS
 # Setup at the slow corner, and hold at each scene of holds, given as pairs of scene and file suffix
 proc report_corner_timing {stage holds} {

@@ -46,6 +46,10 @@ missing = sorted(name for name in used if name not in drawn and not name.startsw
 if missing:
     sys.exit(f"no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
-layout.write(args.out)
+# Without the time of writing, the same layout gives the same file, so that a block written again
+# from an unchanged DEF stays the block that its sign-off run judged
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"wrote {args.out}: {top.name}, {len(used)} masters, {top.bbox().width() * layout.dbu:.2f} x "
       f"{top.bbox().height() * layout.dbu:.2f} um")

@@ -107,6 +107,10 @@ set spare_flop sg13g2_sdfrbpq_1
 # Longest distance from a register to the nearest spare flop, allowing for the pitch, the flop's place
 # in its group and legalisation
 set spare_reach 225.0
+# A register farther than spare_cover from every group's point after the grid gets a group of its own
+# at the nearest free point of a grid of spare_fine_pitch, so that it lies within the reach
+set spare_cover 205.0
+set spare_fine_pitch 10.0
 
 # CHECKS
 set utilisation_tolerance 0.02

@@ -129,8 +129,75 @@ proc spare_tie {name master} {
   return [list $inst $net]
 }
 
+# One group at a point of a region: gates in the row of the point, the flop and the ties in the row
+# above
+proc spare_group {region index x y} {
+  global spare_block spare_cells spare_flop spare_clock placed_cells
+  set group [$spare_block findGroup $region]
+  set enable NULL
+  if {$group ne "NULL"} {
+    set enable [$spare_block findNet "${region}_scan_en"]
+  }
+  if {$enable eq "NULL"} {
+    set enable [[$spare_block findBTerm scan_en] getNet]
+  }
+  set prefix [format "spare_%s_%02d" $region $index]
+  lassign [spare_tie ${prefix}_tielo sg13g2_tielo] low_cell low
+  lassign [spare_tie ${prefix}_tiehi sg13g2_tiehi] high_cell high
+  set row [spare_row_at $y]
+  set above [spare_row_at [expr {[[$row getBBox] yMax] + 1}]]
+  set gates {}
+  set rest [list $low_cell $high_cell]
+  foreach {master count} $spare_cells {
+    set kind [regsub {^sg13g2_(.*)_[0-9]+$} $master {\1}]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] "${prefix}_${kind}_$k"]
+      if {$master eq $spare_flop} {
+        [$inst findITerm D] connect $low
+        [$inst findITerm RESET_B] connect $high
+        [$inst findITerm CLK] connect $spare_clock
+        [$inst findITerm SCE] connect $enable
+        [$inst findITerm Q] connect [odb::dbNet_create $spare_block "[$inst getName]_q"]
+        lappend rest $inst
+      } else {
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} {
+            $pin connect $low
+          }
+        }
+        lappend gates $inst
+      }
+    }
+  }
+  foreach cells [list $gates $rest] line [list $row $above] {
+    set width 0
+    foreach inst $cells {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set left [expr {$x - $width / 2}]
+    foreach inst $cells {
+      $inst setOrient [$line getOrient]
+      $inst setLocation $left [[$line getBBox] yMin]
+      $inst setPlacementStatus PLACED
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+      incr left [[$inst getMaster] getWidth]
+    }
+  }
+  foreach inst [concat $gates [list $low_cell $high_cell]] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  set_dont_touch [get_nets [list [$low getName] [$high getName]]]
+  foreach inst [concat $gates $rest] {
+    dict set placed_cells [$inst getName] 1
+  }
+}
+
 set spare_total 0
 set spare_clock [[$spare_block findBTerm clk] getNet]
+set spare_points_used [dict create]
+set spare_groups [dict create]
 foreach region $spare_regions {
   set group [$spare_block findGroup $region]
   set region_cells 0
@@ -154,71 +221,87 @@ foreach region $spare_regions {
     error "no room for spare cells in $region"
   }
 
-  # One group at each point: gates in the row of the point, the flop and the ties in the row above
-  set enable NULL
-  if {$group ne "NULL"} {
-    set enable [$spare_block findNet "${region}_scan_en"]
-  }
-  if {$enable eq "NULL"} {
-    set enable [[$spare_block findBTerm scan_en] getNet]
-  }
+  # One group at each point
   set index 0
   foreach point $points {
     lassign $point x y
-    set prefix [format "spare_%s_%02d" $region $index]
-    lassign [spare_tie ${prefix}_tielo sg13g2_tielo] low_cell low
-    lassign [spare_tie ${prefix}_tiehi sg13g2_tiehi] high_cell high
-    set row [spare_row_at $y]
-    set above [spare_row_at [expr {[[$row getBBox] yMax] + 1}]]
-    set gates {}
-    set rest [list $low_cell $high_cell]
-    foreach {master count} $spare_cells {
-      set kind [regsub {^sg13g2_(.*)_[0-9]+$} $master {\1}]
-      for {set k 0} {$k < $count} {incr k} {
-        set inst [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] "${prefix}_${kind}_$k"]
-        if {$master eq $spare_flop} {
-          [$inst findITerm D] connect $low
-          [$inst findITerm RESET_B] connect $high
-          [$inst findITerm CLK] connect $spare_clock
-          [$inst findITerm SCE] connect $enable
-          [$inst findITerm Q] connect [odb::dbNet_create $spare_block "[$inst getName]_q"]
-          lappend rest $inst
-        } else {
-          foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal]} {
-              $pin connect $low
-            }
-          }
-          lappend gates $inst
-        }
-      }
-    }
-    foreach cells [list $gates $rest] line [list $row $above] {
-      set width 0
-      foreach inst $cells {
-        incr width [[$inst getMaster] getWidth]
-      }
-      set left [expr {$x - $width / 2}]
-      foreach inst $cells {
-        $inst setOrient [$line getOrient]
-        $inst setLocation $left [[$line getBBox] yMin]
-        $inst setPlacementStatus PLACED
-        if {$group ne "NULL"} {
-          $group addInst $inst
-        }
-        incr left [[$inst getMaster] getWidth]
-      }
-    }
-    foreach inst [concat $gates [list $low_cell $high_cell]] {
-      set_dont_touch [get_cells [$inst getName]]
-    }
-    set_dont_touch [get_nets [list [$low getName] [$high getName]]]
-    foreach inst [concat $gates $rest] {
-      dict set placed_cells [$inst getName] 1
-    }
+    spare_group $region $index $x $y
+    dict lappend spare_points_used $region $point
     incr index
   }
+  dict set spare_groups $region $index
   incr spare_total [expr {$index * $spare_group_size}]
   puts [format "spare cells: %s has %d groups at a pitch of %.0f um (share %d)" $region $index $pitch $share]
 }
+# COVERAGE
+# Registers are placed before the groups and move with every change of timing, so the grid alone can
+# leave one beyond spare_reach: at the top, u_top_cfg.slice_wr_addr[6] stood 233 um from the nearest
+# spare flop once the slice's views changed (run ci-trial-16). A register farther than spare_cover
+# from every group's point gets a group of its own region at the nearest free point of a fine grid,
+# which leaves the flop's offset from its point and legalisation within the reach.
+set spare_fine_points [dict create]
+set spare_added 0
+foreach inst [$spare_block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set group [$inst getGroup]
+  set region ""
+  foreach wanted $spare_regions {
+    set fence [$spare_block findGroup $wanted]
+    if {($fence eq "NULL" && $group eq "NULL") || ($fence ne "NULL" && $fence eq $group)} {
+      set region $wanted
+    }
+  }
+  if {$region eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set least -1
+  foreach used [dict values $spare_points_used] {
+    foreach point $used {
+      set span [distance $x $y {*}$point]
+      if {$least < 0 || $span < $least} {
+        set least $span
+      }
+    }
+  }
+  if {$least >= 0 && [um $least] <= $spare_cover} {
+    continue
+  }
+  if {![dict exists $spare_fine_points $region]} {
+    dict set spare_fine_points $region [spare_points $region $spare_fine_pitch]
+  }
+  set best {}
+  set nearest -1
+  foreach point [dict get $spare_fine_points $region] {
+    lassign $point px py
+    set clear 1
+    foreach used [dict values $spare_points_used] {
+      foreach other $used {
+        lassign $other ox oy
+        if {abs($px - $ox) < [ord::microns_to_dbu 60.0] && abs($py - $oy) < [ord::microns_to_dbu 16.0]} {
+          set clear 0
+        }
+      }
+    }
+    set span [distance $x $y $px $py]
+    if {$clear && ($nearest < 0 || $span < $nearest)} {
+      set best $point
+      set nearest $span
+    }
+  }
+  if {![llength $best]} {
+    error "no free point for a spare group near [$inst getName]"
+  }
+  set index [dict get $spare_groups $region]
+  spare_group $region $index {*}$best
+  dict lappend spare_points_used $region $best
+  dict set spare_groups $region [expr {$index + 1}]
+  incr spare_total $spare_group_size
+  incr spare_added
+  puts [format "spare cells: %s gets group %d at (%.1f, %.1f) for %s, %.0f um from the nearest group" $region $index \
+    [um [lindex $best 0]] [um [lindex $best 1]] [$inst getName] [expr {$least < 0 ? -1 : [um $least]}]]
+}
+puts "spare cells: $spare_added groups added for coverage"
 puts "spare cells: $spare_total"

@@ -2,18 +2,18 @@ name,figure,value
 fw_slice,bench_cycles_per_lookup,2
 fw_slice,bench_tracked_fraction,1
 fw_slice,bench_verdict_latency_cycles,23
-fw_slice,cell_area_um2,492481
+fw_slice,cell_area_um2,468806
 fw_slice,core_area_um2,957633
 fw_slice,die_area_um2,972199
 fw_slice,excepted_endpoints,0
 fw_slice,exceptions,2
-fw_slice,hold_slack_ns,0.062129
+fw_slice,hold_slack_ns,0.059631
 fw_slice,period_ns,7.69
-fw_slice,power_mw,21.9371
-fw_slice,setup_slack_ns,1.1432
-fw_slice,synth_cells,18459
-fw_slice,timed_endpoints,20233
-fw_slice,wire_length_um,1.37401e+06
+fw_slice,power_mw,12.3514
+fw_slice,setup_slack_ns,1.1117
+fw_slice,synth_cells,15086
+fw_slice,timed_endpoints,20275
+fw_slice,wire_length_um,1.33227e+06
 fw_slice_eco1,bench_cycles_per_lookup,2
 fw_slice_eco1,bench_tracked_fraction,1
 fw_slice_eco1,bench_verdict_latency_cycles,23
@@ -32,20 +32,20 @@ fw_slice_eco1,wire_length_um,1.3743e+06
 fw_top,bench_cycles_per_lookup,2
 fw_top,bench_tracked_fraction,1
 fw_top,bench_verdict_latency_cycles,23
-fw_top,cell_area_um2,772352
+fw_top,cell_area_um2,718043
 fw_top,core_area_um2,6.95735e+06
 fw_top,die_area_um2,6.99593e+06
 fw_top,die_aspect,1.19961
-fw_top,excepted_endpoints,12688
+fw_top,excepted_endpoints,12854
 fw_top,exceptions,4
-fw_top,hold_slack_ns,0.061028
+fw_top,hold_slack_ns,0.065043
 fw_top,max_delays_ns,7
 fw_top,period_ns,7.69
-fw_top,power_mw,183.147
-fw_top,setup_slack_ns,0.190837
-fw_top,synth_cells,33319
-fw_top,timed_endpoints,41225
-fw_top,wire_length_um,4.06665e+06
+fw_top,power_mw,119.975
+fw_top,setup_slack_ns,0.205678
+fw_top,synth_cells,24318
+fw_top,timed_endpoints,41372
+fw_top,wire_length_um,3.7869e+06
 fw_top_eco1,bench_cycles_per_lookup,2
 fw_top_eco1,bench_tracked_fraction,1
 fw_top_eco1,bench_verdict_latency_cycles,23

@@ -89,3 +89,4 @@ power-13-1,both,measure,,,,,,,"power breakdown of the gated design (signoff-13-2
 spare-access-1,both,route,0.21,,0.07,0,0,,"free spare outputs kept reachable by Metal2 obstructions from global route to the final stage (spares FIRM meanwhile): slice 71 of 209 to 209 of 209, top 150 of 473 to 473 of 473 (release 1.2: 65 of 230, 146 of 519); stress ECOs on the slice with every other net held routed clean (108 MUX2 nets, 629 nets over every gate kind); the changed detailed routes broke the antenna rule on 19 slice nets at sign-off, mended by antenna repair on the detailed wires (0 at both levels); slice +1.13/+0.06, top +0.21/+0.07 ns; buffers 5,070"
 ci-trial-16,both,ci,0.210,,0.070,,,,"make ci from a fresh clone of 1e4bb2b with an empty HOME: 72 passed, 2 failed (check-floorplan-fw_top: a register 233 um from the nearest spare flop, fixed by a coverage pass in flow/spares.tcl; the top's mutant run stopped by a pkill aimed at a sign-off run), 3 open and listed, 23.9 min; buffers 5,070; flat skew 0.586 ns"
 signoff-13-3,both,signoff,0.206,0.00,0.065,0,0,718043,"whole sign-offs with --record: slice PASS on ee81a9a, antenna failed on 0aab270 (19 nets; repair on detailed wires), PASS on 356945e and 607f8a8; top electrical failed on 356945e (max_cap51945/X 313.4 fF; ECO-stage electrical round), PASS on 8522672 with 30 passed; slice 12.351 mW +1.112/+0.060 ns, top 119.975 mW +0.206/+0.065 ns; DRC item of signoff-13-2 traced to the kit SRAM's off-grid pins inside an unjudged slice"
+ci-trial-17,both,ci,,,,,,,"make ci from a fresh clone of b0901ad (design of a7f3d79) with an empty HOME: 74 passed, 0 failed, 3 open and listed (buffer bar 5,527; top paired self-test; tb-patches) in 23.5 min; SRAM clock wire 37.2 and 23.1 um; flat insertion 2.545 ns, skew 0.602 ns; free spare outputs 209/209 and 484/484"

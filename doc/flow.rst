@@ -45,9 +45,12 @@ eco         ``7_eco.odb``           From the routed database: setup and hold
                                     read on each corner's own parasitics, and
                                     where either misses its margin, repair on
                                     those parasitics and the changed nets
-                                    routed again
-final       ``8_final.odb``, DEF,   Fill cells, extraction, nominal SPEF and
-            ``.v``, ``.spef``       its slow and fast copies, netlist, timing
+                                    routed again; then one round of
+                                    electrical repair if a cell pin is over
+                                    its slew or capacitance limit there
+final       ``8_final.odb``, DEF,   The spare outputs' obstructions removed,
+            ``.v``, ``.spef``       fill cells, extraction, nominal SPEF and
+                                    its slow and fast copies, netlist, timing
                                     reports on them
 gds         ``8_final.gds``         The cells', SRAMs' and slice's own layouts
                                     merged over the routed DEF
@@ -326,7 +329,9 @@ These steps serve the top's floorplan:
   buffer, because the spine beside the pins is blocked to cells.
 - After global placement, the spare groups are laid on each region's grid
   (``flow/spares.tcl``), before the chains are stitched, so that the spare
-  flops join the chains.
+  flops join the chains. A register then farther than 205 um from every
+  group gets a group of its own region at the nearest free point (one at
+  the top in release 1.3, run ``ci-trial-16``).
 - The route stage repairs antennas on the global routes, and again on the
   detailed wires after the first detailed route while any net breaks the
   rule (one round took 20 slice nets and 241 top nets to 0, run

@@ -7,27 +7,75 @@ Abovyan-FW enters the gateway's top level as one hardened block, ``fw_top``
 chains. Ports, protocols and registers are in the interface note. These
 notes give what the gateway's floorplan, grid, clock tree and timing need.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
-Release 1.3 respins every layer for power and is not declared yet; these
-notes give what is already settled for the gateway.
+Release 1.3 respins every layer of release 1.2 for power and area. Its
+function is release 1.2's, and the outline, the pins, the pin plan and the
+port budgets below are unchanged: the pin plan check passes 600 of 600,
+and the abstracts of ``fw_top`` (526 pins) and of the slice (321 pins)
+differ from release 1.2's in no pin and no obstruction, only in antenna
+figures (``make release-arcs``, run ``release-1-3``). Both levels passed
+sign-off from a clean checkout (run ``release-1-3``):
 
-- The pins of both levels are frozen at release 1.2's (pin plan check, 600
-  of 600 unchanged), and the port budgets and hand-off constraints are
-  unchanged.
-- Registers inside the block are clocked through clock gates. The gates,
+=========================== ================== ============== ===============
+Sign-off figure             ``fw_top``         ``fw_slice``   Release 1.2
+=========================== ================== ============== ===============
+Setup slack, worst          +0.206 ns (slow)   +1.112 ns      +0.191, +1.143
+Hold slack, worst           +0.065 ns (fast)   +0.060 ns      +0.061, +0.062
+Power, ``+test=workload``   119.98 mW          12.35 mW       183.32, 21.97
+Static drop, assembled      1.51 mV (``VDD``)  0.64 mV        1.70 mV, 1.21
+Clock insertion, skew, flat 2.545 ns, 0.602 ns --             2.323, 0.485
+Cell area                   718,043 um2        468,806 um2    772,352,
+                                                              492,481
+Verdict                     SIGNOFF PASS       SIGNOFF PASS   PASS, PASS
+=========================== ================== ============== ===============
+
+For the gateway:
+
+- The assembled power with the workload is 119.98 mW at the typical
+  corner, 35% below release 1.2's, so each rail carries about 100 mA at
+  1.2 V instead of 153 mA; the grid figures below, measured on release
+  1.1, stay as the upper bound.
+- Registers inside the block are clocked through clock gates, which are
+  open while ``scan_en`` is high, so the chains shift as before. The gates,
   the taps beside the SRAM clock pins and their balance with the rest of
-  the tree are inside ``fw_top``. The gateway sees one clock pin as before,
-  and the block's insertion (at most 2.42 ns, flat skew 0.67 ns at the slow
-  corner, run ``ci-trial-15``) stays inside its limits. Every gate is
-  open while ``scan_en`` is high, so the chains shift as before.
-- The assembled power with the workload is 119.94 mW at the typical corner
-  (run ``signoff-13-2``), against 183.32 mW in release 1.2. The gateway's
-  grid and drop budget can take the lower figure once release 1.3 is
-  declared.
-- The timing models' arcs against release 1.2's have not been compared
-  yet; that comes with the hand-off views of the declaration.
+  the tree are inside ``fw_top``. The gateway sees one clock pin as before.
+  The block's clock arrives later: at the registers behind the 521 ports
+  between 2.100 and 2.309 ns at the slow corner (1.913 to 2.162 ns in
+  release 1.1), 1.358 to 1.470 ns typical and 0.931 to 0.991 ns fast (the
+  model check of run ``release-1-3``).
+- The timing models keep every arc of release 1.2's, but their values
+  moved with the respin. The worst figure of each port group in the
+  hand-off models, release 1.2 to 1.3 (``build/arcs`` of ``make
+  release-arcs``, run ``release-1-3``), in ns:
+
+  ======================= ================== ==================
+  Figure                  slow               fast
+  ======================= ================== ==================
+  Header input setup      0.234 to 0.138     0.123 to 0.068
+  Header input hold       1.788 to 1.905     0.876 to 0.941
+  Header credit, latest   5.287 to 5.628     2.229 to 2.362
+  Verdict, latest         4.663 to 5.043     1.985 to 2.136
+  Scan input setup        1.121 to 1.213     0.449 to 0.404
+  Scan input hold         2.060 to 2.381     0.931 to 1.075
+  Scan output, latest     7.189 to 6.588     3.134 to 3.273
+  ``rst_n`` recovery      -1.026 to -1.225   -0.332 to -0.420
+  ``clk`` to the tree     2.649 to 2.926     1.170 to 1.284
+  ======================= ================== ==================
+
+  Each functional output's clock-to-output moved by +0.09 to +0.55 ns at
+  the slow corner (the scan outputs' by -0.75 to +0.51 ns), and the
+  header inputs' hold by up to +0.55 ns, mostly with the later clock. The models count from the edge at ``clk`` with the
+  block's tree inside, as before, and agree with flat timing of the
+  layout within 7.4 ps at every corner (model check, run
+  ``release-1-3``). The gateway's timing must read release 1.3's models.
+- The hand-off constraints (``fw_top_MODE.sdc``) now also carry the
+  slices' input budgets as ``set_max_delay -ignore_clock_latency`` to the
+  slices' pins, which the top's layout binds; they time paths inside the
+  block only.
+- The tables below that name run ``release-1-1`` give release 1.1's
+  figures, measured before the respin.
 
 Release 1.2
 -----------

@@ -954,13 +954,17 @@ Release 1.3
 -----------
 
 Release 1.3 respins every layer for power and area and keeps release
-1.2's function, outline, pins and budgets. It is not declared yet. Its
-bars are at most 165.0 mW assembled, at most half of release 1.2's top
-buffers by function (3,848), at most 100 um of routed clock wire to each
-SRAM clock pin, and at least +0.15 ns of setup at the top and +0.50 ns in
-the slice. Clock gating (section Clock gating) brought the assembled power
-from 183.32 mW to about 120 mW (run ``signoff-13-1``), the planned taps
-brought the SRAM clock wire under 40 um, and the setup bars hold. The
-buffer bar is missed after three attempts: the fanout limit and the SRAM
-input hold alone set a floor of about 3,965 (run ``top-buffers-2``), and
-the bar stays listed in ``signoff/pending``.
+1.2's function, outline, pins and budgets. It is the design of commit
+``a7f3d79`` (run ``release-1-3``). Its bars are at most 165.0 mW
+assembled, at most half of release 1.2's top buffers by function (3,848),
+at most 100 um of routed clock wire to each SRAM clock pin, and at least
++0.15 ns of setup at the top and +0.50 ns in the slice. Clock gating
+(section Clock gating) brought the assembled power from 183.32 mW to
+119.98 mW, the planned taps brought the SRAM clock wire to at most 37.2 um,
+and the setup bars hold (top +0.206 ns, slice +1.112 ns at sign-off).
+The buffer bar is missed after three attempts at 5,527: the fanout limit
+and the SRAM input hold alone set a floor of about 3,965 (run
+``top-buffers-2``), and the bar stays listed in ``signoff/pending``, as
+does the test that waits for the locked testbench's renewal. Every free
+spare output is kept reachable for a metal-only ECO (section Spare
+cells).

@@ -354,9 +354,12 @@ and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
      - high
      - Every gate's test enable is ``scan_en``.
      - The floorplan check's test enable connections, and the scan shift
-       simulation through every chain of both final netlists in CI. Not
-       covered: ``scan_en`` to the test enables is not timed as data in
-       shift, and no capture cycle is timed or simulated with the gates.
+       simulation through every chain of both final netlists in CI.
+       ``make scan-enable-timing`` times ``scan_en`` as data, flat, to all
+       622 test enables and 25,777 scan flop enables at the shift period:
+       setup +4.265 ns slow, hold +0.507 ns fast (run ``scan-enable-1``).
+       Not covered: no capture cycle is timed or simulated with the
+       gates.
    * - 33
      - The equivalence jobs could pass a gate whose enable differs from the
        enable that it replaced, since the netlist is checked against the

@@ -49,11 +49,12 @@ else
 flat_spef = $(FLAT_SIGNOFF)/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(FLAT_CORNER_$(2)).spef
 endif
 
-# Environment of one session, for the session named by $*
-FLAT_ENV = CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) THREADS=$(FLAT_THREADS) \
-  LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" SDC=$(FLAT_SDC) SLICES="$(FLAT_SLICES)" \
+# Environment of one session, for the session named by $* (flat_env names it in its argument)
+flat_env = CORNER=$(call flat_corner,$(1)) MODE=$(call flat_mode,$(1)) THREADS=$(FLAT_THREADS) \
+  LIBS="$(FLAT_LIBS_$(call flat_corner,$(1)))" SDC=$(FLAT_SDC) SLICES="$(FLAT_SLICES)" \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  TOP_SPEF=$(call flat_spef,fw_top,$(call flat_corner,$*)) SLICE_SPEF=$(call flat_spef,fw_slice,$(call flat_corner,$*))
+  TOP_SPEF=$(call flat_spef,fw_top,$(call flat_corner,$(1))) SLICE_SPEF=$(call flat_spef,fw_slice,$(call flat_corner,$(1)))
+FLAT_ENV = $(call flat_env,$*)
 
 $(FLAT_OUT)/logs $(FLAT_OUT)/reports:
 	mkdir -p $@
@@ -100,6 +101,26 @@ $(FLAT_OUT)/reports/clock_check_%.facts: flow/clock_check.tcl flow/flat_load.tcl
 	$(FLAT_ENV) CLOCK_FACTS=$@.part $(PNR_RUN) flow/clock_check.tcl > $(FLAT_OUT)/logs/clock_check_$*.log 2>&1 || \
 	{ tail -n 20 $(FLAT_OUT)/logs/clock_check_$*.log; exit 1; }
 	mv $@.part $@
+
+# SCAN ENABLE AS DATA
+# scan_en timed from its port, with the shift mode's period and budgets but no case analysis on it,
+# to every scan flop and clock gate: setup at the slow corner, hold at the fast one. The self-test
+# lets the port arrive 19.5 ns after the mean clock, which setup must fail.
+SCAN_EN_SESSIONS = slow_shift fast_shift
+.PHONY: scan-enable-timing scan-enable-timing-selftest
+scan-enable-timing: $(foreach s,$(SCAN_EN_SESSIONS),$(FLAT_OUT)/logs/scan_enable_$(s).done)
+	cat $(foreach s,$(SCAN_EN_SESSIONS),$(FLAT_OUT)/logs/scan_enable_$(s).log) | grep -E "^(PASS|FAIL|NOTE)  scan_en"
+
+$(FLAT_OUT)/logs/scan_enable_%.done: flow/scan_enable_timing.tcl flow/flat_load.tcl FORCE | $(FLAT_OUT)/logs $(FLAT_OUT)/reports
+	$(FLAT_ENV) SCAN_EN_REPORT=$(FLAT_OUT)/reports/scan_enable_$* $(PNR_RUN) flow/scan_enable_timing.tcl \
+	  > $(FLAT_OUT)/logs/scan_enable_$*.log 2>&1 || { grep -E "^(PASS|FAIL|NOTE)|rror" $(FLAT_OUT)/logs/scan_enable_$*.log; exit 1; }
+	touch $@
+
+scan-enable-timing-selftest: flow/scan_enable_timing.tcl flow/flat_load.tcl | $(FLAT_OUT)/logs $(FLAT_OUT)/reports
+	if $(call flat_env,slow_shift) SCAN_EN_DELAY=19.5 SCAN_EN_REPORT=$(FLAT_OUT)/reports/scan_enable_late \
+	  $(PNR_RUN) flow/scan_enable_timing.tcl > $(FLAT_OUT)/logs/scan_enable_late.log 2>&1; then \
+	  echo "the scan enable check passed a port that arrives 19.5 ns late"; exit 1; fi
+	grep "^FAIL  scan_en setup at slow" $(FLAT_OUT)/logs/scan_enable_late.log
 
 FORCE:
 

@@ -73,6 +73,8 @@ step flat-timing make_level fw_top flat-timing
 step flat-timing-selftest make_level fw_top flat-timing-selftest
 step clock-check make_level fw_top clock-check
 step clock-check-selftest make_level fw_top clock-check-selftest
+step scan-enable-timing make_level fw_top scan-enable-timing
+step scan-enable-timing-selftest make_level fw_top scan-enable-timing-selftest
 
 step check-slack-selftest make check-slack-selftest
 step check-route-selftest make check-route-selftest

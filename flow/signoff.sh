@@ -30,6 +30,7 @@ step channels make LEVEL=fw_top channels
 step flat-timing make LEVEL=fw_top flat-timing
 step flat-timing-signoff make LEVEL=fw_top flat-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step clock-check make LEVEL=fw_top clock-check
+step scan-enable-timing make LEVEL=fw_top scan-enable-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step ir-split make LEVEL=fw_top ir-split
 step buffer-count-fw_top make LEVEL=fw_top buffer-count
 step buffer-count-selftest make LEVEL=fw_top buffer-count-selftest

@@ -91,3 +91,4 @@ ci-trial-16,both,ci,0.210,,0.070,,,,"make ci from a fresh clone of 1e4bb2b with 
 signoff-13-3,both,signoff,0.206,0.00,0.065,0,0,718043,"whole sign-offs with --record: slice PASS on ee81a9a, antenna failed on 0aab270 (19 nets; repair on detailed wires), PASS on 356945e and 607f8a8; top electrical failed on 356945e (max_cap51945/X 313.4 fF; ECO-stage electrical round), PASS on 8522672 with 30 passed; slice 12.351 mW +1.112/+0.060 ns, top 119.975 mW +0.206/+0.065 ns; DRC item of signoff-13-2 traced to the kit SRAM's off-grid pins inside an unjudged slice"
 ci-trial-17,both,ci,,,,,,,"make ci from a fresh clone of b0901ad (design of a7f3d79) with an empty HOME: 74 passed, 0 failed, 3 open and listed (buffer bar 5,527; top paired self-test; tb-patches) in 23.5 min; SRAM clock wire 37.2 and 23.1 um; flat insertion 2.545 ns, skew 0.602 ns; free spare outputs 209/209 and 484/484"
 scan-enable-1,fw_top,flat,4.265,,0.507,,,,"scan_en timed as data, flat, shift period and budgets, case analysis lifted on scan_en alone: 26,399 ends (622 clock gates); setup +4.265 ns slow at slice 0's first config gate (14 small repair cells in the slice's scan-enable chain), hold +0.507 ns fast; self-test with the port at 19.5 ns fails at -7.235 ns"
+release-1-3,both,release,0.206,0.00,0.065,0,0,718043,"release 1.3 = design of a7f3d79: clean-checkout make signoff 47.2 min, SIGNOFF PASS fw_slice (30) and fw_top (31), own checks 39 passed, 0 failed, 2 open and listed (buffer bar 5,527; tb-patches); signoff run --release PASS at both levels; 119.98 mW assembled, slice 12.35 mW; flat +0.204/+0.060 ns; skew 0.602 ns; SRAM clock wire 23.1/37.2 um; arcs 0 added/removed, pins unchanged"

@@ -39,3 +39,9 @@ proc disable_noise_repair {} {
 proc repair_missed_hold {} {
   repair_timing -hold -hold_margin 0 -hold_missed_only
 }
+
+# Detailed routing for a metal-only change: antenna violations are cured with metal bridges alone, so
+# that no diode joins the base layers (a stress edit at the top otherwise took three diodes)
+proc detailed_route_metal_only {args} {
+  detailed_route -bridge_antennas {*}$args
+}

@@ -157,7 +157,7 @@ foreach net [$block getNets] {
 }
 puts "[llength $held_nets] nets held"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+detailed_route_metal_only -output_drc $build/reports/eco_route_drc.rpt -verbose 1
 foreach net $held_nets {
   $net clearSpecial
 }

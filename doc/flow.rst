@@ -628,6 +628,9 @@ unchanged by the ECO.
   release 1.3 the route stage keeps every free spare output clear: a Metal2
   obstruction over the output's own shapes, with the spares held in place,
   from the first global route until the final stage removes them.
+  The ECO's detailed route cures antenna violations with metal bridges
+  alone, since the router's own cure otherwise puts diodes in fill cells'
+  places (three in a stress edit at the top, run ``eco-stress-2``).
   ``make spare-access`` (``flow/spare_access.tcl``) fails unless no other
   net's wire or via lies over such an output on Metal1 or Metal2, and
   counts the inputs and chained flop outputs so covered; its self-test

@@ -520,9 +520,11 @@ and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
      - A Metal2 obstruction over each shape of every free spare output
        from the first global route to the final stage, with the spares
        held in place meanwhile; the final layout holds no obstruction.
-     - ``make spare-access`` and its self-test in CI (209 of 209, 473 of
-       473), and two stress ECOs on the slice that route 108 and 629
-       edited nets with every other net held (run ``spare-access-1``).
+     - ``make spare-access`` and its self-test in CI (209 of 209, 484 of
+       484 on release 1.3), two stress ECOs on the slice that route 108
+       and 629 edited nets with every other net held (run
+       ``spare-access-1``), and one at the top that routes 251 nets once
+       antennas are cured by metal bridges alone (run ``eco-stress-2``).
    * - 53
      - Keeping the spare outputs free changed the detailed routes, and 19
        of the slice's nets broke the antenna rule at sign-off though the

@@ -94,3 +94,4 @@ scan-enable-1,fw_top,flat,4.265,,0.507,,,,"scan_en timed as data, flat, shift pe
 release-1-3,both,release,0.206,0.00,0.065,0,0,718043,"release 1.3 = design of a7f3d79: clean-checkout make signoff 47.2 min, SIGNOFF PASS fw_slice (30) and fw_top (31), own checks 39 passed, 0 failed, 2 open and listed (buffer bar 5,527; tb-patches); signoff run --release PASS at both levels; 119.98 mW assembled, slice 12.35 mW; flat +0.204/+0.060 ns; skew 0.602 ns; SRAM clock wire 23.1/37.2 um; arcs 0 added/removed, pins unchanged"
 eco-stress-2,fw_top,eco,,,,0,0,,"216-edit MUX2 stress ECO on release 1.3's top with 34,756 nets held: routed clean, but the router's antenna cure added 3 diodes (not metal-only); with the ECO's detailed route curing antennas by metal bridges alone: 0 cells added, 251 nets rerouted, 0 violations"
 ci-trial-18,both,ci,,,,,,,"make ci from a fresh clone of adc1743 with an empty HOME: 76 passed, 0 failed, 3 open and listed in 20.3 min; scan-enable-timing and its self-test pass"
+ci-trial-19,both,ci,,,,,,,"make ci from a fresh clone of 44488bb with an empty HOME: 76 passed, 0 failed, 3 open and listed in 20.5 min; final DEFs equal release 1.3's (f64522bf, 5ccdd10c)"

@@ -1,11 +1,10 @@
 Spare outputs kept reachable for a metal-only ECO
 =================================================
 
-The request for release 1.3 asks that every spare's pins stay reachable
-for a metal-only ECO, since the ECO of release 1.2 found six of the
-slice's 21 MUX2 spare outputs under another net's wire (run
-``eco-flow-1``). The ECO flow holds every other net's wires, so the router
-finds no way into such a pin.
+Release 1.3 keeps every spare's pins reachable for a metal-only ECO,
+since the ECO of release 1.2 found six of the slice's 21 MUX2 spare
+outputs under another net's wire (run ``eco-flow-1``). The ECO flow holds
+every other net's wires, so the router finds no way into such a pin.
 
 Count
 -----

@@ -95,3 +95,4 @@ release-1-3,both,release,0.206,0.00,0.065,0,0,718043,"release 1.3 = design of a7
 eco-stress-2,fw_top,eco,,,,0,0,,"216-edit MUX2 stress ECO on release 1.3's top with 34,756 nets held: routed clean, but the router's antenna cure added 3 diodes (not metal-only); with the ECO's detailed route curing antennas by metal bridges alone: 0 cells added, 251 nets rerouted, 0 violations"
 ci-trial-18,both,ci,,,,,,,"make ci from a fresh clone of adc1743 with an empty HOME: 76 passed, 0 failed, 3 open and listed in 20.3 min; scan-enable-timing and its self-test pass"
 ci-trial-19,both,ci,,,,,,,"make ci from a fresh clone of 44488bb with an empty HOME: 76 passed, 0 failed, 3 open and listed in 20.5 min; final DEFs equal release 1.3's (f64522bf, 5ccdd10c)"
+tb-renewal-1,fw_slice,bench,,,,,,,"release 1.3 sources with the renewed testbench: bench 15 of 15, mutants 28 of 30 (was 27) and 18 of 20; the parser tcp_q stuck-at-1 mutant is caught by +test=reset seed 3"

@@ -33,6 +33,14 @@ modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.23]
 
+# Scan capture, test_mode 1 and scan_en 0: launch and capture at the functional period
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 7.69
+uncertainty_ns = [0.05, 0.23]
+optional = true
+
 [[goal]]
 figure = "die_area_um2"
 max = 972200

@@ -33,9 +33,17 @@ modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.23]
 
+# Scan capture, test_mode 1 and scan_en 0: launch and capture at the functional period
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 7.69
+uncertainty_ns = [0.05, 0.23]
+optional = true
+
 [[timing.port]]
 name = "hdr*"
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 3.46]
 output_ns = [0.0, 3.08]
 driver = "sg13g2_buf_4"
@@ -43,7 +51,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "vrd*"
-modes = ["func"]
+modes = ["func", "capture"]
 output_ns = [0.0, 3.08]
 driver = "sg13g2_buf_4"
 load_ff = 20

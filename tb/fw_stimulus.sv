@@ -107,6 +107,12 @@ package fw_stimulus_pkg;
       h.bytes[l4_at + 12] = 8'h50;
       h.bytes[l4_at + 13] = tcp_flags;
     end
+    // UDP payload with every bit set, so that the bytes where TCP keeps its
+    // flags are never empty in a UDP header
+    if (protocol == 17) begin
+      for (int i = l4_at + 8; i < 64; i++)
+        h.bytes[i] = 8'hFF;
+    end
     return h;
   endfunction
 

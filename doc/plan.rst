@@ -442,17 +442,20 @@ register kept, macros included, before scan, clock tree and repair.
 Clocks and modes
 ----------------
 
-========= ======= ================= ===========================================
-Mode      Clock   Period            Use
-========= ======= ================= ===========================================
-``func``  ``clk`` 7.69 ns (130 MHz) Functional, ``scan_en`` and ``test_mode`` low
-``shift`` ``clk`` 20 ns (50 MHz)    Scan shift, ``scan_en`` high
-========= ======= ================= ===========================================
+=========== ======= ================= =============================================
+Mode        Clock   Period            Use
+=========== ======= ================= =============================================
+``func``    ``clk`` 7.69 ns (130 MHz) Functional, ``scan_en`` and ``test_mode`` low
+``shift``   ``clk`` 20 ns (50 MHz)    Scan shift, ``scan_en`` and ``test_mode`` high
+``capture`` ``clk`` 7.69 ns (130 MHz) At-speed capture (release 1.4), ``scan_en``
+                                      low, ``test_mode`` high
+=========== ======= ================= =============================================
 
-Uncertainty is 230 ps for setup and 50 ps for hold in both modes. Setup and
+Uncertainty is 230 ps for setup and 50 ps for hold in every mode. Setup and
 hold are checked at the slow corner (1.08 V, 125 C), and hold also at the
 fast corner (1.32 V, -40 C), with 5% OCV. There are no asynchronous
-clocks, and ``rst_n`` is the only asynchronous input.
+clocks, and ``rst_n`` is the only asynchronous input; in ``capture`` it is
+timed as a clocked input (section Test mode).
 
 Clock tree
 ~~~~~~~~~~
@@ -646,6 +649,160 @@ Scan
   gate's test enable driven by ``scan_en``, so it shifts like every other
   flop.
 - ``scan_en`` reaches every flop, so it gets a buffer tree of its own.
+
+Test mode
+---------
+
+Release 1.4 adds an at-speed capture mode and keeps the macros idle while
+the chains shift. This section is the design of test mode at both levels;
+the RTL follows it.
+
+Modes
+~~~~~
+
+=========== =========== ============= ==========================================
+Mode        ``scan_en`` ``test_mode`` Clock and use
+=========== =========== ============= ==========================================
+``func``    0           0             7.69 ns; the gateway's own operation
+``shift``   1           1             20 ns; the chains load and unload
+``capture`` 0           1             7.69 ns; a launch and a capture pulse
+=========== =========== ============= ==========================================
+
+``scan_en`` and ``test_mode`` are the top's ports and reach each slice on
+its own ports. Every mode holds them constant, by case analysis in its
+SDC. Their changes between modes are timed as data at the shift period
+(below).
+
+The tester's sequence
+~~~~~~~~~~~~~~~~~~~~~
+
+One pattern, with ``rst_n`` high throughout unless the pattern drives it
+within its capture budget:
+
+1. ``test_mode`` rises with ``clk`` low, at least one shift period before
+   the first shift edge, and stays high for the whole scan test.
+2. ``scan_en`` rises at most 8 ns (40% of the shift period) after a rising
+   edge of ``clk``, the shift mode's input budget, and the next rising edge
+   comes a whole shift period, 20 ns, after that edge.
+3. The chains shift at 20 ns, 1,598 edges for a full load.
+4. After the last shift edge ``scan_en`` falls within the same 8 ns. The
+   launch pulse comes at least 20 ns after the last shift edge, and the
+   capture pulse 7.69 ns after the launch pulse.
+5. ``scan_en`` rises again within 8 ns of the capture edge, and the first
+   shift edge of the unload comes at least 20 ns after the capture edge.
+
+Every change of ``scan_en`` therefore falls in a window that the shift
+mode's budget and period time, and ``make scan-enable-timing`` times it as
+data, flat, to every gate's test enable, every scan flop's enable and every
+macro's enable, at the shift period. The capture mode times only the path
+from the launch edge to the capture edge, with ``scan_en`` at 0.
+
+Macros idle while shifting
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the 21 macros read and wrote at random while the chains
+shifted, since their enables come from scan flops (design review, row 39).
+
+- Each SRAM wrapper takes ``scan_en`` and drives the macro's ``A_MEN``
+  with ``(read | write) & !scan_en``. The kit's model and Liberty act on
+  ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN`` and ``A_BM`` only while
+  ``A_MEN`` is 1, so these stay as they are.
+- The test port stays tied off: ``A_BIST_EN``, ``A_BIST_MEN``,
+  ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_CLK`` at 0. The test port is
+  not used, for two reasons read in the kit's views. The model selects the
+  macro's whole interface, its clock included, by ``A_BIST_EN``
+  (``CLK_MUX = A_BIST_EN ? A_BIST_CLK : A_CLK``), so a fall of
+  ``A_BIST_EN`` while ``A_CLK`` is high makes a rising edge on the
+  macro's internal clock and clocks it once. The Liberty gives
+  ``A_BIST_EN`` no timing arc, so no mode would time that change.
+- ``A_MEN`` has setup and hold arcs against ``A_CLK`` in the Liberty. In
+  ``func`` and ``capture`` (``scan_en`` 0) the added gate is timed as part
+  of the enable's path. In ``shift`` the case analysis holds ``A_MEN`` at
+  0. A change of ``scan_en`` reaches ``A_MEN`` within the window of the
+  tester's sequence, and ``make scan-enable-timing`` times it against the
+  macro's clock at the shift period, at the slow and fast corners. A
+  change while ``clk`` is high is harmless: the macro samples ``A_MEN``
+  only at the rising edge.
+- While shifting, a macro's output holds the data of its last access
+  before the shift. No flop takes it, since ``scan_en`` selects every
+  flop's scan input.
+- An assertion bound to every macro of both final netlists fails the
+  gate-level shift simulation at any rising ``A_CLK`` with ``scan_en`` 1
+  and ``A_MEN`` or ``A_BIST_EN`` 1.
+
+The macros in capture
+~~~~~~~~~~~~~~~~~~~~~
+
+At the launch pulse each macro runs with the enables, address and data
+that the chains loaded, so it may read, or write a random word at a random
+address. At the capture pulse a flop that takes a macro's output gets the
+data of the launch pulse's read, or, where the macro was not read, the
+output of its last read before the pattern.
+
+- On the tester the contents are unknown after power-up and after any
+  earlier pattern, so a pattern must treat every macro output as unknown
+  at the capture edge (the pattern generator's model of the macros is a
+  black box, its outputs X), unless the same pattern wrote the word.
+  The contents are lost after a scan test: the gateway resets the block,
+  and the initialisation writes every table row again.
+- In simulation the bench presets every macro's array and output register
+  to the same random values in the netlist under test and in the
+  reference, so every captured bit is compared, those behind the macros
+  included, and the bench counts the patterns in which a macro was read at
+  the launch pulse.
+
+The capture reference is the netlist that synthesis writes before scan
+insertion, with the same state deposited into its registers by name and
+the same two pulses applied, with no chain involved. Its registers carry
+the same names as the final netlist's. The final netlist's spare flops
+have their data tied low and are expected to capture 0.
+
+Reset in capture
+~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high, ``fw_reset_sync``'s bypass drives the top's reset
+tree from the ``rst_n`` pin: the clear pins of the top's flops, the gates'
+enable terms and ``u_init``'s ``done`` flop, which drives the slices'
+``rst_n``. The slices take that flop's output as a synchronous reset in
+every mode, and hold their header credit's clear off while ``test_mode``
+is high.
+
+- In ``capture`` ``rst_n`` is a clocked input: the tester changes it only
+  within a window after a rising edge of ``clk`` at the block's pin, given
+  as ``set_input_delay -max`` and ``-min`` on ``rst_n``, so that recovery
+  and removal are both timed at both corners, from the pin through the
+  bypass and the reset tree. The window is set in ``sdc/fw_top.sdc`` and
+  stated in the integration notes (section Test). The slice's ``rst_n``
+  keeps its ``func`` budget in ``capture``.
+- In ``func`` and ``shift`` ``rst_n`` keeps its release 1.3 constraint, a
+  bound on the pin's wire with the synchroniser taking the crossing. In
+  ``shift`` the tester holds ``rst_n`` high, or the chains clear.
+
+What the capture SDC leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``capture`` SDC is the ``func`` SDC with ``test_mode`` at 1 and
+``rst_n`` clocked. It sets no false or multicycle path. The ports keep the
+budgets of ``func``, and the scan ports theirs at the mode's period.
+
+Equivalence
+~~~~~~~~~~~
+
+The equivalence jobs hold ``scan_en`` and ``test_mode`` at 0, where the
+macros' new gate passes the functional enable and the bypass selects the
+synchroniser. They prove the functional mode only.
+
+Power in test
+~~~~~~~~~~~~~
+
+Shift at 50 MHz with random chain data toggles about half the flops at
+each edge with every gate open (``scan_en`` on each test enable) and the
+macros idle. At-speed capture with a random state is the block's worst
+case for activity: gates open at random, and macros may read and write.
+Reset opens every top gate, and the initialisation that follows writes
+every way and bucket row. The static drop of the three cases, each with
+activity from a gate-level simulation of the final netlists, is held to
+the bars of ``func``.
 
 Spare cells
 -----------

@@ -223,30 +223,33 @@ module fw_slice #(
 
   // RULE MEMORIES
   fw_sram_256x64 u_vec_lo (
-    .clk   (clk),
-    .read  (vec_read),
-    .write (vec_lo_write),
-    .addr  (vec_addr),
-    .wdata (vec_wdata),
-    .rdata (vec_lo_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (vec_read),
+    .write   (vec_lo_write),
+    .addr    (vec_addr),
+    .wdata   (vec_wdata),
+    .rdata   (vec_lo_rdata)
   );
 
   fw_sram_256x64 u_vec_hi (
-    .clk   (clk),
-    .read  (vec_read),
-    .write (vec_hi_write),
-    .addr  (vec_addr),
-    .wdata (vec_wdata),
-    .rdata (vec_hi_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (vec_read),
+    .write   (vec_hi_write),
+    .addr    (vec_addr),
+    .wdata   (vec_wdata),
+    .rdata   (vec_hi_rdata)
   );
 
   fw_sram_256x16 u_act (
-    .clk   (clk),
-    .read  (act_read),
-    .write (act_write),
-    .addr  (act_addr),
-    .wdata (act_wdata),
-    .rdata (act_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (act_read),
+    .write   (act_write),
+    .addr    (act_addr),
+    .wdata   (act_wdata),
+    .rdata   (act_rdata)
   );
 
   // REQUEST

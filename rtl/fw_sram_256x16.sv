@@ -1,6 +1,7 @@
 // Single-port 256x16 SRAM, whole-word write, BIST port tied off.
 module fw_sram_256x16 (
   input  logic        clk,
+  input  logic        scan_en,       // holds the macro idle while the chains shift
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -10,7 +11,7 @@ module fw_sram_256x16 (
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_mem (
     .A_CLK       (clk),
-    .A_MEN       (read | write),
+    .A_MEN       ((read | write) & !scan_en),
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (addr),

@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM with bit-mask write, BIST port tied off.
 module fw_sram_512x64 (
   input  logic        clk,
+  input  logic        scan_en,       // holds the macro idle while the chains shift
   input  logic        read,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -11,7 +12,7 @@ module fw_sram_512x64 (
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
     .A_CLK       (clk),
-    .A_MEN       (read | write),
+    .A_MEN       ((read | write) & !scan_en),
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (addr),

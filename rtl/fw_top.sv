@@ -564,23 +564,25 @@ module fw_top (
   );
 
   fw_sram_512x64 u_way0_key (
-    .clk   (clk),
-    .read  (way_mem_read[0]),
-    .write (way_mem_key_write[0]),
-    .addr  (way_mem_addr[0]),
-    .wdata (way_mem_key_wdata[0]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_key_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[0]),
+    .write   (way_mem_key_write[0]),
+    .addr    (way_mem_addr[0]),
+    .wdata   (way_mem_key_wdata[0]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_key_rdata[0])
   );
 
   fw_sram_512x64 u_way0_state (
-    .clk   (clk),
-    .read  (way_mem_read[0]),
-    .write (way_mem_state_write[0]),
-    .addr  (way_mem_addr[0]),
-    .wdata (way_mem_state_wdata[0]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_state_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[0]),
+    .write   (way_mem_state_write[0]),
+    .addr    (way_mem_addr[0]),
+    .wdata   (way_mem_state_wdata[0]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_state_rdata[0])
   );
 
   fw_way u_way1 (
@@ -625,23 +627,25 @@ module fw_top (
   );
 
   fw_sram_512x64 u_way1_key (
-    .clk   (clk),
-    .read  (way_mem_read[1]),
-    .write (way_mem_key_write[1]),
-    .addr  (way_mem_addr[1]),
-    .wdata (way_mem_key_wdata[1]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_key_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[1]),
+    .write   (way_mem_key_write[1]),
+    .addr    (way_mem_addr[1]),
+    .wdata   (way_mem_key_wdata[1]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_key_rdata[1])
   );
 
   fw_sram_512x64 u_way1_state (
-    .clk   (clk),
-    .read  (way_mem_read[1]),
-    .write (way_mem_state_write[1]),
-    .addr  (way_mem_addr[1]),
-    .wdata (way_mem_state_wdata[1]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_state_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[1]),
+    .write   (way_mem_state_write[1]),
+    .addr    (way_mem_addr[1]),
+    .wdata   (way_mem_state_wdata[1]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_state_rdata[1])
   );
 
   fw_way u_way2 (
@@ -686,23 +690,25 @@ module fw_top (
   );
 
   fw_sram_512x64 u_way2_key (
-    .clk   (clk),
-    .read  (way_mem_read[2]),
-    .write (way_mem_key_write[2]),
-    .addr  (way_mem_addr[2]),
-    .wdata (way_mem_key_wdata[2]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_key_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[2]),
+    .write   (way_mem_key_write[2]),
+    .addr    (way_mem_addr[2]),
+    .wdata   (way_mem_key_wdata[2]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_key_rdata[2])
   );
 
   fw_sram_512x64 u_way2_state (
-    .clk   (clk),
-    .read  (way_mem_read[2]),
-    .write (way_mem_state_write[2]),
-    .addr  (way_mem_addr[2]),
-    .wdata (way_mem_state_wdata[2]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_state_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[2]),
+    .write   (way_mem_state_write[2]),
+    .addr    (way_mem_addr[2]),
+    .wdata   (way_mem_state_wdata[2]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_state_rdata[2])
   );
 
   fw_way u_way3 (
@@ -747,23 +753,25 @@ module fw_top (
   );
 
   fw_sram_512x64 u_way3_key (
-    .clk   (clk),
-    .read  (way_mem_read[3]),
-    .write (way_mem_key_write[3]),
-    .addr  (way_mem_addr[3]),
-    .wdata (way_mem_key_wdata[3]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_key_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[3]),
+    .write   (way_mem_key_write[3]),
+    .addr    (way_mem_addr[3]),
+    .wdata   (way_mem_key_wdata[3]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_key_rdata[3])
   );
 
   fw_sram_512x64 u_way3_state (
-    .clk   (clk),
-    .read  (way_mem_read[3]),
-    .write (way_mem_state_write[3]),
-    .addr  (way_mem_addr[3]),
-    .wdata (way_mem_state_wdata[3]),
-    .wmask ({64{1'b1}}),
-    .rdata (way_mem_state_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (way_mem_read[3]),
+    .write   (way_mem_state_write[3]),
+    .addr    (way_mem_addr[3]),
+    .wdata   (way_mem_state_wdata[3]),
+    .wmask   ({64{1'b1}}),
+    .rdata   (way_mem_state_rdata[3])
   );
 
   // KEY OF THE WRITES
@@ -1052,13 +1060,14 @@ module fw_top (
   );
 
   fw_sram_512x64 u_bucket (
-    .clk   (clk),
-    .read  (bucket_mem_read),
-    .write (bucket_mem_write),
-    .addr  (bucket_mem_addr),
-    .wdata (bucket_mem_wdata),
-    .wmask (bucket_mem_wmask),
-    .rdata (bucket_mem_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (bucket_mem_read),
+    .write   (bucket_mem_write),
+    .addr    (bucket_mem_addr),
+    .wdata   (bucket_mem_wdata),
+    .wmask   (bucket_mem_wmask),
+    .rdata   (bucket_mem_rdata)
   );
 
   // VERDICTS

@@ -1,10 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# MODE is func (default) or shift, set by the flow and by each sign-off mode
+# MODE is func (default), shift or capture, set by the flow and by each sign-off mode
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {$mode ni {func shift capture}} { error "unknown mode $mode" }
 set shifting [expr {$mode eq "shift"}]
+set testing [expr {$mode ne "func"}]
 
 # CLOCK
 set period [expr {$shifting ? 20.0 : 7.69}]
@@ -19,9 +21,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST
-# Scan enable and test mode are held low in func and high while shifting
+# Scan enable is high only while shifting, and test mode in shift and capture
 set_case_analysis $shifting [get_ports scan_en]
-set_case_analysis $shifting [get_ports test_mode]
+set_case_analysis $testing [get_ports test_mode]
 
 # DRIVERS AND LOADS
 # Timing views are written without a driver on the ports, which the view would fold into every arc

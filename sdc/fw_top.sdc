@@ -1,10 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# MODE is func (default) or shift, set by the flow and by each sign-off mode
+# MODE is func (default), shift or capture, set by the flow and by each sign-off mode
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {$mode ni {func shift capture}} { error "unknown mode $mode" }
 set shifting [expr {$mode eq "shift"}]
+set testing [expr {$mode ne "func"}]
 
 # CLOCK
 set period [expr {$shifting ? 20.0 : 7.69}]
@@ -19,9 +21,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST
-# Scan enable and test mode are held low in func and high while shifting
+# Scan enable is high only while shifting, and test mode in shift and capture
 set_case_analysis $shifting [get_ports scan_en]
-set_case_analysis $shifting [get_ports test_mode]
+set_case_analysis $testing [get_ports test_mode]
 
 # DRIVERS AND LOADS
 if {![info exists ::env(TIMING_VIEWS)]} {
@@ -46,9 +48,17 @@ set_output_delay {*}$outside -min 0.0 [get_ports vrd*]
 # rst_n is asynchronous and enters fw_reset_sync, whose first two flops take it on their clear pins. Its
 # arrival is bounded instead of timed against clk, and the removal check is left to the synchroniser.
 # The delay counts from the clock's source, not from the tree, so the bound holds the port's wire alone.
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 7.0 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# In capture the synchroniser is bypassed, and the tester changes rst_n only from 0.5 to 1.5 ns after the
+# mean clock arrival, so recovery and removal are timed from the pin. The synchroniser's own flops set
+# the window's start, and the clock gates' enable terms, clocked early, its end (run capture-1).
+if {$mode eq "capture"} {
+  set_input_delay {*}$outside -max 1.5 [get_ports rst_n]
+  set_input_delay {*}$outside -min 0.5 [get_ports rst_n]
+} else {
+  set_input_delay -clock clk 0.0 [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 7.0 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # SCAN CHAINS
 set scan_in [get_ports {scan_en test_mode scan_in[*]}]

@@ -33,6 +33,12 @@ name = "shift"
 sdc = ["sdc/fw_slice.sdc"]
 vars = { MODE = "shift" }
 
+# At-speed capture: launch and capture at the functional period, with test mode's reset bypass
+[[mode]]
+name = "capture"
+sdc = ["sdc/fw_slice.sdc"]
+vars = { MODE = "capture" }
+
 # PARTITION BUDGETS
 # The header inputs may arrive 0.1 ns early, since flat timing found them 2 to 5 ps ahead of the
 # slices' flops at the fast corner (run top-route-6). They take the block's budget plus 0.34 ns for

@@ -34,6 +34,12 @@ name = "shift"
 sdc = ["sdc/fw_top.sdc"]
 vars = { MODE = "shift" }
 
+# At-speed capture: launch and capture at the functional period, with test mode's reset bypass
+[[mode]]
+name = "capture"
+sdc = ["sdc/fw_top.sdc"]
+vars = { MODE = "capture" }
+
 # PORTS
 # While shifting, the header and verdict ports keep their functional budgets
 [[timing.port]]
@@ -58,6 +64,13 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# In capture the reset bypasses the synchroniser and is clocked by the tester's window
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.5, 1.5]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "test_mode"

@@ -15,8 +15,13 @@ include tools/tools.mk
 include flow/$(LEVEL).mk
 -include tools/equiv.mk
 -include tools/sim_checks.mk
+-include tools/sim_test.mk
+-include tools/sim_reset_phase.mk
+-include tools/sim_activity.mk
 -include flow/checks.mk
 -include flow/measure.mk
+-include flow/crosstalk.mk
+-include flow/test_drop.mk
 include flow/proofs.mk
 include flow/handoff.mk
 include eco/eco.mk

@@ -51,7 +51,7 @@ foreach group [[ord::get_db_block] getGroups] {
 # for the SRAM taps added later. The skew bound keeps the builder from trading skew for slack.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -apply_ndr none
 report_cts -out_file $build/reports/6_cts_tree.rpt
 
 set block [ord::get_db_block]
@@ -240,13 +240,9 @@ foreach tap $placed {
     estimate_parasitics -placement
   }
 
-  # The tap's own net is a clock net with its feed's rule, and repair leaves the tap alone
+  # The tap's own net is a clock net, and repair leaves the tap alone
   set tap_net [[$cell findITerm X] getNet]
   $tap_net setSigType CLOCK
-  set rule [[$block findNet $name] getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    $tap_net setNonDefaultRule $rule
-  }
   set_dont_touch [get_cells [$cell getName]]
   set driver [dict get $drivers $name]
   set arrival [clock_latency $sta_pin slow]
@@ -259,6 +255,36 @@ foreach tap $placed {
   puts $line
 }
 close $report
+
+# CLOCK ROUTING RULE
+# Every clock net that feeds a tree buffer, a tap or a clock gate is routed at twice the layer's spacing,
+# against its neighbours' coupling. The nets at register, macro and block clock pins keep the default
+# rule, which leaves the leaves' tracks to the logic.
+set clock_rule_name clock_double_space
+set clock_inner_masters {^sg13g2_(buf|inv|slgcp)_}
+create_ndr -name $clock_rule_name -spacing *2 -width *1
+set clock_rule [$block findNonDefaultRule $clock_rule_name]
+set ruled 0
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set inner 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [regexp $clock_inner_masters [[[$term getInst] getMaster] getName]]} {
+      set inner 1
+      break
+    }
+  }
+  if {$inner} {
+    $net setNonDefaultRule $clock_rule
+    incr ruled
+  } else {
+    incr leaves
+  }
+}
+puts "clock nets on $clock_rule_name: $ruled, leaf nets on the default rule: $leaves"
 
 # CONSTRAINTS AFTER THE TREE
 # The SDC is read again, so that the port delays count from the mean clock arrival at the flops

@@ -225,6 +225,34 @@ clock-wire-selftest: flow/clock_wire.py flow/buffer_count.py tests/cases/clock_w
 	$(call expect_failure,$(call clock_wire,$(CLOCK_WIRE_CASES)/unrouted.def,$(CLOCK_WIRE_CASE_LIMIT)),unrouted,^FAIL  $$pin: no routed path)
 	$(call expect_failure,$(call clock_wire,$(CLOCK_WIRE_CASES)/missing.def,$(CLOCK_WIRE_CASE_LIMIT)),missing,^FAIL  no DEF at)
 
+# CLOCK ROUTING RULE
+# Every routed clock net that feeds a tree buffer, a tap or a clock gate names a rule of at least twice
+# each layer's spacing
+CLOCK_RULE_DEF ?= $(FINAL).def
+clock_rule = python3 flow/clock_rule.py --def $(1) --lef $(TECH_LEF) --report $(2)
+
+.PHONY: clock-rule clock-rule-selftest
+clock-rule: flow/clock_rule.py
+	mkdir -p $(MEASURE_OUT)
+	$(call clock_rule,$(CLOCK_RULE_DEF),$(MEASURE_OUT)/clock_rule.txt) | tail -n 12; test $${PIPESTATUS[0]} -eq 0
+
+# A copy of the final DEF with the rule taken off one net, and one with the rule's spacing halved on
+# Metal3, must fail
+CLOCK_RULE_CASES = $(MEASURE_OUT)/clock-rule-selftest
+clock-rule-selftest: CASES = $(CLOCK_RULE_CASES)
+
+clock-rule-selftest: flow/clock_rule.py
+	rm -rf $(CLOCK_RULE_CASES)
+	mkdir -p $(CLOCK_RULE_CASES)
+	test -f $(CLOCK_RULE_DEF) || { echo "FAIL  $(CLOCK_RULE_DEF) is missing"; exit 1; }
+	sed '0,/ + NONDEFAULTRULE clock_double_space/s///' $(CLOCK_RULE_DEF) > $(CLOCK_RULE_CASES)/dropped.def
+	sed '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/s/LAYER Metal3 WIDTH 200 SPACING 420/LAYER Metal3 WIDTH 200 SPACING 210/' \
+	  $(CLOCK_RULE_DEF) > $(CLOCK_RULE_CASES)/narrow.def
+	! cmp -s $(CLOCK_RULE_DEF) $(CLOCK_RULE_CASES)/dropped.def
+	! cmp -s $(CLOCK_RULE_DEF) $(CLOCK_RULE_CASES)/narrow.def
+	$(call expect_failure,$(call clock_rule,$(CLOCK_RULE_CASES)/dropped.def,$(CLOCK_RULE_CASES)/dropped.txt),dropped,on the default rule)
+	$(call expect_failure,$(call clock_rule,$(CLOCK_RULE_CASES)/narrow.def,$(CLOCK_RULE_CASES)/narrow.txt),narrow,spacing on Metal3)
+
 # The breakdown of a copy of the run must fail once one flop's line is gone from sign-off's table, once
 # a line can't be read, and once sign-off's total is 1% higher than its table. It reads the clock-pin run
 # of make power-breakdown.

@@ -27,6 +27,8 @@ set routing_layers Metal2-Metal5
 set place_density 0.70
 set setup_margin 0.0
 set port_buffers 1
+# Inputs whose port buffer repair may not take out
+set kept_port_buffers {rst_n}
 set direct_nets {}
 set buffered_ports {}
 set block_pin_buffers {}

@@ -61,6 +61,7 @@ set scan_enable_tree 1
 
 # Every port that switches gets a buffer of its own beside its pin
 set port_buffers 0
+set kept_port_buffers {}
 set direct_nets {}
 set buffered_ports {hdr* vrd* scan_in* scan_out* rst_n}
 set port_buffer_cell sg13g2_buf_4

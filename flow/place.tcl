@@ -621,6 +621,16 @@ if {$port_buffers} {
   buffer_ports
 }
 
+# Placement repair rebuilt the slice's reset input as inverters straight from the pin, with no buffer
+# left at the port, so the buffer on each kept port stays
+foreach port $kept_port_buffers {
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set_dont_touch [get_cells [[$term getInst] getName]]
+    }
+  }
+}
+
 # Each buffer starts at its pin, just inside the core
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu 2.0]

@@ -16,7 +16,7 @@ FLAT_CORNER_NAMES ?= signoff/fw_top.limits.toml
 FLAT_PENDING ?= signoff/pending
 FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_CORNERS = slow fast
-FLAT_MODES = func shift
+FLAT_MODES = func shift capture
 FLAT_THREADS ?= 4
 
 # The specification's clock limits, at every flop and macro clock pin of both levels
@@ -104,20 +104,22 @@ $(FLAT_OUT)/reports/clock_check_%.facts: flow/clock_check.tcl flow/flat_load.tcl
 
 # SCAN ENABLE AS DATA
 # scan_en timed from its port, with the shift mode's period and budgets but no case analysis on it,
-# to every scan flop and clock gate: setup at the slow corner, hold at the fast one. The self-test
-# lets the port arrive 19.5 ns after the mean clock, which setup must fail.
+# to every scan flop, clock gate and SRAM enable: setup at the slow corner, hold at the fast one. All 21
+# SRAMs' enables must be among the ends. The self-test lets the port arrive 19.5 ns after the mean
+# clock, which setup must fail.
 SCAN_EN_SESSIONS = slow_shift fast_shift
+SCAN_EN_MACROS = 21
 .PHONY: scan-enable-timing scan-enable-timing-selftest
 scan-enable-timing: $(foreach s,$(SCAN_EN_SESSIONS),$(FLAT_OUT)/logs/scan_enable_$(s).done)
 	cat $(foreach s,$(SCAN_EN_SESSIONS),$(FLAT_OUT)/logs/scan_enable_$(s).log) | grep -E "^(PASS|FAIL|NOTE)  scan_en"
 
 $(FLAT_OUT)/logs/scan_enable_%.done: flow/scan_enable_timing.tcl flow/flat_load.tcl FORCE | $(FLAT_OUT)/logs $(FLAT_OUT)/reports
-	$(FLAT_ENV) SCAN_EN_REPORT=$(FLAT_OUT)/reports/scan_enable_$* $(PNR_RUN) flow/scan_enable_timing.tcl \
+	$(FLAT_ENV) SCAN_EN_MACROS=$(SCAN_EN_MACROS) SCAN_EN_REPORT=$(FLAT_OUT)/reports/scan_enable_$* $(PNR_RUN) flow/scan_enable_timing.tcl \
 	  > $(FLAT_OUT)/logs/scan_enable_$*.log 2>&1 || { grep -E "^(PASS|FAIL|NOTE)|rror" $(FLAT_OUT)/logs/scan_enable_$*.log; exit 1; }
 	touch $@
 
 scan-enable-timing-selftest: flow/scan_enable_timing.tcl flow/flat_load.tcl | $(FLAT_OUT)/logs $(FLAT_OUT)/reports
-	if $(call flat_env,slow_shift) SCAN_EN_DELAY=19.5 SCAN_EN_REPORT=$(FLAT_OUT)/reports/scan_enable_late \
+	if $(call flat_env,slow_shift) SCAN_EN_MACROS=$(SCAN_EN_MACROS) SCAN_EN_DELAY=19.5 SCAN_EN_REPORT=$(FLAT_OUT)/reports/scan_enable_late \
 	  $(PNR_RUN) flow/scan_enable_timing.tcl > $(FLAT_OUT)/logs/scan_enable_late.log 2>&1; then \
 	  echo "the scan enable check passed a port that arrives 19.5 ns late"; exit 1; fi
 	grep "^FAIL  scan_en setup at slow" $(FLAT_OUT)/logs/scan_enable_late.log

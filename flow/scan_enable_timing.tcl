@@ -1,7 +1,7 @@
 # SCAN ENABLE AS DATA
 # Both modes hold scan_en by case analysis, so no mode times it as data: in shift it is 1 and in func
-# 0. At each change between shift and capture it travels, as data, to every scan flop's SCE pin and to
-# every clock gate's test enable. This session reads the shift mode flat (test_mode high, the shift
+# 0. At each change between shift and capture it travels, as data, to every scan flop's SCE pin, to
+# every clock gate's test enable and to every SRAM's memory enable. This session reads the shift mode flat (test_mode high, the shift
 # period), lifts the case analysis on scan_en alone, and times every path from the port at this
 # corner, setup and hold, against the port's input delays in the SDC. SCAN_EN_DELAY, when set, moves
 # the port's latest arrival there, for the self-test.
@@ -24,12 +24,15 @@ foreach side {max min} {
   set worst ""
   set where ""
   set gates 0
+  set macros 0
   set others 0
   foreach path $paths {
     set pin [get_property $path endpoint]
     set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
     if {[string match sg13g2_*gcp* $master]} {
       incr gates
+    } elseif {[string match RM_IHPSG13_* $master] && [get_property $pin lib_pin_name] eq "A_MEN"} {
+      incr macros
     } else {
       incr others
     }
@@ -46,9 +49,12 @@ foreach side {max min} {
     incr failures
     continue
   }
-  set text [format "scan_en %s at %s: worst %.3f ns at %s, %d ends (%d clock gates, %d others)" $check $corner \
-    $worst $where [llength $paths] $gates $others]
-  if {$side ne $judged} {
+  set text [format "scan_en %s at %s: worst %.3f ns at %s, %d ends (%d clock gates, %d SRAM enables, %d others)" \
+    $check $corner $worst $where [llength $paths] $gates $macros $others]
+  if {$macros != $::env(SCAN_EN_MACROS)} {
+    puts "FAIL  $text; $::env(SCAN_EN_MACROS) SRAM enables expected"
+    incr failures
+  } elseif {$side ne $judged} {
     puts "NOTE  $text"
   } elseif {$worst < 0} {
     puts "FAIL  $text"

@@ -676,20 +676,30 @@ SDC. Their changes between modes are timed as data at the shift period
 The tester's sequence
 ~~~~~~~~~~~~~~~~~~~~~
 
-One pattern, with ``rst_n`` high throughout unless the pattern drives it
-within its capture budget:
+The budgets of the test ports, like every port's, count from the mean clock
+arrival at the registers, which the slow corner puts 2.2 to 2.4 ns and the
+fast corner about 0.9 ns after the ``clk`` pin. One pattern:
 
 1. ``test_mode`` rises with ``clk`` low, at least one shift period before
    the first shift edge, and stays high for the whole scan test.
-2. ``scan_en`` rises at most 8 ns (40% of the shift period) after a rising
-   edge of ``clk``, the shift mode's input budget, and the next rising edge
-   comes a whole shift period, 20 ns, after that edge.
-3. The chains shift at 20 ns, 1,598 edges for a full load.
-4. After the last shift edge ``scan_en`` falls within the same 8 ns. The
+2. ``scan_en`` rises from 0 to 8 ns (40% of the shift period) after the
+   mean clock arrival of a rising edge, the shift mode's input budget, and
+   the next rising edge comes a whole shift period, 20 ns, after that edge.
+3. The chains shift at 20 ns, 1,598 edges for a full load, with ``rst_n``
+   high.
+4. After the last shift edge ``scan_en`` falls within the same window. The
    launch pulse comes at least 20 ns after the last shift edge, and the
    capture pulse 7.69 ns after the launch pulse.
-5. ``scan_en`` rises again within 8 ns of the capture edge, and the first
-   shift edge of the unload comes at least 20 ns after the capture edge.
+5. ``scan_en`` rises again within the window after the capture edge, and
+   the first shift edge of the unload comes at least 20 ns after the
+   capture edge.
+
+A pattern that tests the reset asserts ``rst_n`` only in the gap after the
+last shift edge, at least 20 ns before the launch pulse, and releases it
+from 0.5 to 1.5 ns after the mean clock arrival of the launch or the
+capture pulse. A clear takes up to 12.1 ns to settle through the logic at
+the slow corner (run ``capture-1``), longer than the period, so no
+assertion falls in an at-speed cycle.
 
 Every change of ``scan_en`` therefore falls in a window that the shift
 mode's budget and period time, and ``make scan-enable-timing`` times it as
@@ -729,6 +739,11 @@ shifted, since their enables come from scan flops (design review, row 39).
 - An assertion bound to every macro of both final netlists fails the
   gate-level shift simulation at any rising ``A_CLK`` with ``scan_en`` 1
   and ``A_MEN`` or ``A_BIST_EN`` 1.
+- The simulations run without delays, and the kit's model checks
+  ``A_MEN`` only at an edge where it is 1, so a late fall or an early rise
+  of ``A_MEN`` next to an edge would pass in simulation. Static timing is
+  the only cover for these pins: ``make scan-enable-timing`` requires all
+  21 enables among the ends of ``scan_en``.
 
 The macros in capture
 ~~~~~~~~~~~~~~~~~~~~~
@@ -755,7 +770,10 @@ The capture reference is the netlist that synthesis writes before scan
 insertion, with the same state deposited into its registers by name and
 the same two pulses applied, with no chain involved. Its registers carry
 the same names as the final netlist's. The final netlist's spare flops
-have their data tied low and are expected to capture 0.
+have their data tied low and are expected to capture 0. The macros are
+preset while the chains shift, since every edge with ``scan_en`` at 0 runs
+them. After a metal-only ECO that uses a spare flop the reference no
+longer holds the design, and must be taken from the changed netlist.
 
 Reset in capture
 ~~~~~~~~~~~~~~~~
@@ -768,12 +786,13 @@ every mode, and hold their header credit's clear off while ``test_mode``
 is high.
 
 - In ``capture`` ``rst_n`` is a clocked input: the tester changes it only
-  within a window after a rising edge of ``clk`` at the block's pin, given
-  as ``set_input_delay -max`` and ``-min`` on ``rst_n``, so that recovery
-  and removal are both timed at both corners, from the pin through the
-  bypass and the reset tree. The window is set in ``sdc/fw_top.sdc`` and
-  stated in the integration notes (section Test). The slice's ``rst_n``
-  keeps its ``func`` budget in ``capture``.
+  from 0.5 to 1.5 ns after the mean clock arrival, given as
+  ``set_input_delay -max`` and ``-min`` on ``rst_n``, so that recovery and
+  removal are both timed at both corners, from the pin through the bypass
+  and the reset tree. The synchroniser's own flops, still cleared by the
+  pin, set the window's start, and the gates' enable terms its end (run
+  ``capture-1``). The slice's ``rst_n`` keeps its ``func`` budget in
+  ``capture``.
 - In ``func`` and ``shift`` ``rst_n`` keeps its release 1.3 constraint, a
   bound on the pin's wire with the synchroniser taking the crossing. In
   ``shift`` the tester holds ``rst_n`` high, or the chains clear.

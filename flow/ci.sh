@@ -60,12 +60,23 @@ step channels make_level fw_top channels
 step channels-selftest make_level fw_top channels-selftest
 step ir-split-selftest make_level fw_top ir-split-selftest
 
+# POWER AND DROP IN TEST
+# The workload's power comes from the router's own analysis here, since CI runs no whole sign-off
+for level in fw_slice fw_top; do
+  step ir-standin-$level make_level $level ir-standin
+done
+step test-drop make BUILD_ROOT=$root test-drop IR_FROM=router
+step test-drop-selftest make BUILD_ROOT=$root test-drop-selftest IR_FROM=router
+step test-activity-selftest make BUILD_ROOT=$root test-activity-selftest
+
 # BUFFERS AND SRAM CLOCK WIRE
 step buffer-count-fw_top make_level fw_top buffer-count
 step buffer-count-selftest make_level fw_top buffer-count-selftest
 for level in fw_slice fw_top; do
   step clock-wire-$level make_level $level clock-wire
   step clock-wire-selftest-$level make_level $level clock-wire-selftest
+  step clock-rule-$level make_level $level clock-rule
+  step clock-rule-selftest-$level make_level $level clock-rule-selftest
 done
 
 # FLAT TIMING AND CLOCKS ACROSS BOTH LEVELS

@@ -32,4 +32,7 @@ source tools/pnr_steps.tcl
 set_corner_rc [list slow [dict get $wire_scale slow] fast [dict get $wire_scale fast]]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers
+if {[info exists clock_routing_layers]} {
+  set_routing_layers -clock $clock_routing_layers
+}
 file mkdir $build/reports

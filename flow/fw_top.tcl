@@ -120,6 +120,10 @@ set pin_sides {{hdr0_* west 2185 2877} {hdr1_* west 1463 2155} {hdr2_* west 741 
 set least_clock_gates 0
 
 # CLOCK TREE
+# Clock nets stay off TopMetal1: double-spaced wires found no room between its straps, and the global
+# route took the trunks round on Metal2 to Metal5 instead, up to 0.9 ns later than the tree had
+# priced them (run clock-rule-1)
+set clock_routing_layers Metal2-Metal5
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 6

@@ -40,6 +40,11 @@ for level in fw_slice fw_top; do
   step power-breakdown-$level make LEVEL=$level power-breakdown
   step power-breakdown-selftest-$level make LEVEL=$level power-breakdown-selftest
 done
+for level in fw_slice fw_top; do
+  step clock-rule-$level make LEVEL=$level clock-rule
+done
+step test-drop make test-drop
+step test-drop-selftest make test-drop-selftest
 step aging-wrap make LEVEL=fw_top aging-wrap
 
 # HAND-OFF VIEWS

@@ -1,0 +1,1 @@
+s/+ USE CLOCK/+ USE SIGNAL/

@@ -363,6 +363,7 @@ proc reset_part {loads prefix} {
       }
       $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
       $buffer setPlacementStatus PLACED
+
       lappend level [list [$buffer findITerm A] [lindex $nearest 1] [lindex $nearest 2]]
     }
     set loads $level
@@ -682,7 +683,13 @@ foreach pin [expr {[llength $block_pin_buffers] ? [get_pins $block_pin_buffers] 
   set_dont_touch $buffer
 }
 estimate_parasitics -placement
+
+# Electrical repair passes over nets that case analysis holds constant, and left the inverter that
+# gates the SRAMs' enables with scan_en driving the top's nine macros across the die, with 5.5 ns of
+# slew at sign-off. The test ports are free while it runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_with_case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 join_groups $placed_cells
 
 # RESET NETS KEPT
@@ -695,6 +702,16 @@ foreach {prefix tree_root} $planned_trees {
 puts "planned tree nets kept: [llength $tree_nets]"
 foreach net $tree_nets {
   set_dont_touch [get_nets $net]
+}
+
+# The trees' buffers are kept too: setup repair took nine in ten of them down to buf_1 for area, with
+# up to 1.6 ns of slew, and in capture the reset reaches the gates' enables through them at speed
+foreach inst [$block getInsts] {
+  foreach {prefix tree_root} $planned_trees {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 # SETUP REPAIR

@@ -434,6 +434,7 @@ class Design:
 # By the names that the flow's scripts and the repair give the cells they insert
 ORIGINS = [
     ("spares", re.compile(r"^spare_")),
+    ("crosstalk", re.compile(r"^xtalk_")),
     ("ports", re.compile(r"^(input\d+|output\d+|port_buffer\d*)$")),
     ("macro pins", re.compile(r"^(macro_hold|block_buffer)\d*$")),
     ("crossings", re.compile(r"^crossing_")),
@@ -513,7 +514,7 @@ def main():
             for first, second in pairs:
                 print(f"{first}+{second}\tinverter pair\tinverter pair\t{origin(first, tree)}", file=listing)
 
-    excluded = ("clock tree", "spares", "ports")
+    excluded = ("clock tree", "spares", "ports", "crosstalk")
     figure = sum(sum(table[name].values()) for name in table if name not in excluded)
     line = f"buffers outside the clock tree, the spares and the port buffers: {figure}"
     if args.bar is None:

@@ -1,11 +1,18 @@
 # CORNER PARASITICS
 # Setup is repaired at the slow corner and hold at the fast one, each on its own corner's file as
 # sign-off extracts it
+# With coupling_factors set (late, early), each file's coupling counts that many times on each side.
 proc read_corner_parasitics {prefix} {
   write_def $prefix.def
   exec env DEF=$prefix.def SPEF_PREFIX=$prefix {*}$::env(EXTRACT_RUN) flow/extract.tcl >& $prefix.log
   foreach corner {slow fast} {
-    read_spef -corner $corner ${prefix}_$corner.spef
+    if {[info exists ::coupling_factors]} {
+      lassign $::coupling_factors late early
+      read_spef -corner $corner -max -coupling_reduction_factor $late ${prefix}_$corner.spef
+      read_spef -corner $corner -min -coupling_reduction_factor $early ${prefix}_$corner.spef
+    } else {
+      read_spef -corner $corner ${prefix}_$corner.spef
+    }
   }
 }
 

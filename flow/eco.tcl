@@ -8,6 +8,66 @@ set_period_price $eco_area_per_period
 set report [open $build/reports/7_eco.rpt w]
 repair_on_corner_wires 7_eco $eco_setup_margin $eco_hold_margin $eco_rounds $report
 repair_electrical_on_corner_wires 7_eco $report
+
+# CROSSTALK BOUND
+# Flat timing also holds both levels to a bound on crosstalk: each net's coupling counted twice on
+# late paths and not at all on early ones. The same rounds repair on that reading of the files, and
+# the cells that they add are named apart, since the buffer count leaves them out.
+if {[info exists crosstalk_rounds]} {
+  set before [cell_names]
+  set coupling_factors {2 0}
+  set_period_price $crosstalk_area_per_period
+  puts $report "crosstalk bound: coupling x2 late, x0 early"
+  # Victims: the long signal nets on the paths that miss the bound are routed again at twice the
+  # layers' spacing and repaired, pass by pass, since repair alone left deep paths up to 1 ns short
+  create_ndr -name $crosstalk_rule_name -spacing *2 -width *1
+  set rule [[ord::get_db_block] findNonDefaultRule $crosstalk_rule_name]
+  for {set pass 1} {$pass <= $crosstalk_passes} {incr pass} {
+    corner_slacks 7_eco_victims_$pass
+    set victims [dict create]
+    foreach path [find_timing_paths -path_delay max -scene slow -slack_max $crosstalk_setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [ord::dbu_to_microns [$wire getLength]] >= $crosstalk_victim_length} {
+          dict set victims [$net getName] $net
+        }
+      }
+    }
+    puts $report "crosstalk pass $pass: [dict size $victims] victim nets over $crosstalk_victim_length um on $crosstalk_rule_name"
+    if {![dict size $victims]} {
+      break
+    }
+    global_route -start_incremental
+    dict for {name net} $victims {
+      $net setNonDefaultRule $rule
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/7_eco_victims_drc.rpt
+    finish_routing
+    check_routed_wires
+    repair_on_corner_wires 7_eco_crosstalk_$pass $crosstalk_setup_margin $crosstalk_hold_margin $crosstalk_rounds $report
+  }
+  unset coupling_factors
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst rename "xtalk_[$inst getName]"
+      incr added
+    }
+  }
+  puts $report "crosstalk bound: $added cells added"
+  repair_electrical_on_corner_wires 7_eco_crosstalk $report
+}
 close $report
 puts [exec cat $build/reports/7_eco.rpt]
 

@@ -56,7 +56,7 @@ export BUILD_DIR = $(BUILD)
 export EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export EXTRACT_RUN = $(IMAGE_EXE) -no_init -exit
 
-.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image clock-image spares-image views congestion images check-floorplan check-floorplan-selftest spare-access spare-access-selftest \
+.PHONY: synth floorplan scan pdn place cts route eco final gds final-image repeater-image clock-image clock-rule-image spares-image views congestion images check-floorplan check-floorplan-selftest spare-access spare-access-selftest \
   check-grid-selftest check-slack check-slack-selftest check-route check-route-selftest early ci signoff
 .DELETE_ON_ERROR:
 
@@ -192,6 +192,12 @@ clock-image: $(FINAL).def flow/clock_image.tcl
 	mkdir -p doc/images
 	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) IMAGE=doc/images/$(LEVEL)_clock.png \
 	$(IMAGE_RUN) flow/clock_image.tcl 2>&1 | tee $(BUILD)/logs/clock_image.log; test $${PIPESTATUS[0]} -eq 0
+
+# The clock nets on the double-spacing rule alone, the tree above the leaves
+clock-rule-image: $(FINAL).def flow/clock_image.tcl
+	mkdir -p doc/images
+	DEF=$< RESOLUTION=$(IMAGE_RESOLUTION) RULED_ONLY=1 IMAGE=doc/images/$(LEVEL)_clock_rule.png \
+	$(IMAGE_RUN) flow/clock_image.tcl 2>&1 | tee $(BUILD)/logs/clock_rule_image.log; test $${PIPESTATUS[0]} -eq 0
 
 # The spare cells alone, with the macros, on the final layout
 spares-image: $(FINAL).def flow/spares_image.tcl

@@ -32,6 +32,16 @@ while {[llength $frontier]} {
 }
 puts "clock network: [dict size $kept_nets] nets, [dict size $kept_cells] buffers, inverters and gates"
 
+# With RULED_ONLY the leaf nets go too, so that the picture shows the nets on the clock routing rule
+if {[info exists ::env(RULED_ONLY)]} {
+  foreach name [dict keys $kept_nets] {
+    if {[[[ord::get_db_block] findNet $name] getNonDefaultRule] eq "NULL"} {
+      dict unset kept_nets $name
+    }
+  }
+  puts "nets on a routing rule: [dict size $kept_nets]"
+}
+
 # PICTURE
 # Without a display nothing can be highlighted, so this session drops every other wire and every
 # standard cell but the tree's, and draws the macros, the tree's wires, its buffers, the clock gates

@@ -17,6 +17,10 @@ plan by a reader new to the design, given only the requirements and the
 plan, before the RTL changed; the plan took the fixes of its must-fix
 findings. Rows 47 and 48 came from the first sign-off of the gated design,
 and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
+Rows 54 on are release 1.4's: the renewed testbench, the hazards of test
+mode with the findings of a reading of the test-mode design by a reader new
+to it (rows 56 to 60), the faults found in the request before the work
+began (rows 55, 61 to 64), and those that its layouts showed.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +362,8 @@ and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
        ``make scan-enable-timing`` times ``scan_en`` as data, flat, to all
        622 test enables and 25,777 scan flop enables at the shift period:
        setup +4.265 ns slow, hold +0.507 ns fast (run ``scan-enable-1``).
-       Not covered: no capture cycle is timed or simulated with the
-       gates.
+       Release 1.4 times a ``capture`` mode at sign-off and simulates
+       capture with the gates working (``make capture-sim``, row 57).
    * - 33
      - The equivalence jobs could pass a gate whose enable differs from the
        enable that it replaced, since the netlist is checked against the
@@ -414,15 +418,16 @@ and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
      - The latch samples the enable only while the clock is low, and every
        register behind a reset-opened gate is cleared again at later edges
        (plan, section Clock gating).
-     - By reasoning only: no simulation asserts the reset at random points
-       within a cycle.
+     - ``make reset-phase`` (row 63): the slice's reset asserted at
+       random points of a cycle with the layout's delays.
    * - 39
      - The macros read and write at random during shift, since their
        enables come from scan flops.
      - medium
-     - Not fixed: the SRAMs' contents are not part of the scan test, and a
-       gateway that shifts must initialise the tables again.
-     - Open; stated here.
+     - Release 1.4 holds the macros idle while shifting (row 55). Their
+       contents are not part of the scan test, and a gateway that runs a
+       scan test must initialise the tables again.
+     - ``make macro-idle`` (row 55).
    * - 40
      - An unknown enable makes an unknown clock in four-state simulation.
      - medium
@@ -460,7 +465,8 @@ and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
      - medium
      - Power broken down before and after; drop at the workload's power.
      - Runs ``power-1-2`` and ``signoff-13-1``. The drop with every gate
-       open (in reset and in shift) was not run.
+       open (in reset and in shift) was not run in release 1.3; release
+       1.4 runs it in shift, capture and reset (``make test-drop``, row 64).
    * - 46
      - A gate's model could pass its clock a delta late in simulation, so
        that gated flops sample values of the same edge, and the gates'
@@ -534,6 +540,150 @@ and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
        route, while violations remain (one round served at both levels).
      - Sign-off's antenna check at both levels (runs ``spare-access-1``,
        ``signoff-13-3``).
+   * - 54
+     - The locked testbench let the parser's ``tcp_q`` stuck at 1 survive:
+       no UDP header carried set bits where TCP keeps its flags.
+     - medium
+     - The testbench was renewed from the mutant patch: every UDP payload
+       byte is ``0xFF``. ``make tb-patches`` stays for the next waiting
+       test, with none waiting.
+     - Run ``tb-renewal-1``: the mutant is caught by ``+test=reset``, and
+       the slice's draw catches 28 of 30 and 18 of 20.
+   * - 55
+     - A macro kept idle by its test port: the kit's model selects the
+       macro's clock by ``A_BIST_EN`` (``CLK_MUX``), so a fall of the
+       select while ``A_CLK`` is high clocks the macro once, and the
+       Liberty gives the select no arc, so no mode times it.
+     - high
+     - The test port stays tied off. ``A_MEN`` is gated by ``scan_en`` in
+       each wrapper, a pin with setup and hold arcs, and the gate is timed
+       in ``func`` and ``capture`` (plan, section Test mode).
+     - ``make macro-idle`` at both levels: an assertion on every macro of
+       both final netlists at every clock edge of the shift simulation
+       (``A_MEN`` and ``A_BIST_EN`` low; none of 167,706 edges at the top
+       enabled, against 85,055 on release 1.3). Self-test: one macro's
+       gate tied open.
+   * - 56
+     - A change of ``scan_en`` next to an edge reaches ``A_MEN`` inside
+       its setup or hold time, and simulation can't see it: the model
+       checks ``A_MEN`` only at edges where it is 1, and the benches run
+       without delays. The tester's sequence gave ``scan_en`` a latest time
+       but no earliest.
+     - medium
+     - The sequence states ``scan_en``'s window against the mean clock
+       arrival, as its budget is (plan, section Test mode). Static timing
+       is the only cover.
+     - ``make scan-enable-timing``: setup and hold of ``scan_en`` at the
+       shift period, flat, and all 21 SRAM enables required among its ends.
+   * - 57
+     - The macros in capture run with the enables and addresses that the
+       chains load, and the reference cannot know their outputs unless
+       both sides start from the same contents. Presets made at an edge
+       with ``scan_en`` at 0 would be read before the reference's.
+     - medium
+     - Both benches preset every macro's array and output register alike
+       while shifting. On the tester the outputs are unknown and a pattern
+       masks them (plan, section Test mode).
+     - ``make capture-sim`` at both levels: 50 random states on every
+       chain, each bit against the pre-scan netlist; 1,916 top flops and
+       244 slice flops follow a macro output.
+   * - 58
+     - In capture the synchroniser is bypassed, and a window for ``rst_n``
+       from 1.0 ns after the ``clk`` pin missed removal at the
+       synchroniser's own flops by 1.26 ns at the slow corner; one ending
+       4.5 ns after it missed a gate's enable by 0.25 ns.
+     - medium
+     - ``rst_n`` is clocked in ``capture`` from 0.5 to 1.5 ns after the
+       mean clock arrival, stated in the integration notes.
+     - Sign-off's ``capture`` mode at the top: recovery and removal at
+       both corners (run ``capture-1``).
+   * - 59
+     - An assertion of ``rst_n`` within a capture cycle runs through the
+       flops' clears into the logic and the slices' reset, arcs that the
+       timer leaves out by default. With them on, it takes up to 12.1 ns at
+       the slow corner.
+     - high
+     - The tester asserts ``rst_n`` only after the last shift edge and at
+       least 20 ns before the launch pulse, and releases it in a pulse's
+       window (plan, section Test mode).
+     - Run ``capture-1`` (timing with clear arcs on). Open: the
+       assertion's settling within that gap is timed by no mode.
+   * - 60
+     - After a metal-only ECO that uses a spare flop, the pre-scan netlist
+       no longer holds the design, and the capture reference would be
+       wrong.
+     - low
+     - The reference must then come from the changed netlist
+       (``CAPTURE_REFERENCE``).
+     - Stated; not run on an ECO netlist.
+   * - 61
+     - ``rst_n`` kept its ``func`` constraint in capture, a bound on the
+       pin's wire with no hold check, though in capture it drives the
+       registers' clears directly, so neither recovery nor removal was
+       timed.
+     - high
+     - A clocked window in ``capture`` with minimum and maximum delays
+       (row 58); the ``func`` constraint is unchanged.
+     - Sign-off's ``capture`` mode (run ``capture-1``).
+   * - 62
+     - The top's repair for the crosstalk bound could add buffers without
+       limit and hide them in the buffer count.
+     - medium
+     - The cells that the bound's repair adds are named ``xtalk_*`` and
+       counted apart by the same script and origin.
+     - ``make buffer-count`` prints them in a row of their own.
+   * - 63
+     - A reset-phase bar that asked for no count and no outcome could
+       neither pass nor fail.
+     - medium
+     - ``make reset-phase`` asserts the slice's reset at least 200 times
+       per corner at random points of a cycle, with the layout's delays
+       and the timing checks on, and fails on a timing-check message, an
+       X at a gate's output, a register off its reset value, too few
+       resets or a bench that does not pass.
+     - Its self-test: a reset register without its reset.
+   * - 64
+     - A static test drop against a 1.5% bar at a few mV could not fail,
+       and its inputs were never seen to matter.
+     - medium
+     - ``make test-drop`` takes each case's activity from simulation of
+       the final netlists and fails on a bar, on unannotated cells and on
+       missing, empty or misaligned activity.
+     - Its self-test: the capture activity a hundredfold fails the top's
+       VDD drop.
+   * - 65
+     - Crosstalk was not analysed, and the long buses across the top's
+       band carry 48 to 69% of their capacitance as coupling.
+     - high
+     - The bound: flat timing with each net's coupling counted twice late
+       and not at all early. The top's ECO stage routes the long nets on
+       failing paths at double spacing and repairs on the bound's reading
+       of the files. Glitches are not analysed: no noise engine is
+       installed.
+     - ``make crosstalk-timing`` at both corners in ``func`` and
+       ``capture``; its self-test raises one path's coupling threefold.
+   * - 66
+     - Every clock net above the leaves on double spacing found no room on
+       TopMetal1 between its straps, and the trunks went round on lower
+       layers, up to 0.9 ns later than the tree had priced them.
+     - high
+     - The top's clock nets are held to Metal2 to Metal5 from the tree on.
+     - ``make clock-rule`` and run ``clock-rule-1`` (global route -1.41 /
+       -1.05 ns before, -0.41 / +0.02 after).
+   * - 67
+     - The inverter that gates the macros' enables with ``scan_en`` is
+       constant in ``func``, and electrical repair passed over it: it drove
+       the top's nine macros across the die with 5.5 ns of slew.
+     - medium
+     - The placement stage's electrical repair runs with the test ports
+       free.
+     - Sign-off's electrical check at the top.
+   * - 68
+     - Placement repair left the slice's ``rst_n`` port driving three
+       inverters with no buffer.
+     - low
+     - The buffer that the flow puts on ``rst_n`` in the slice is kept.
+     - Sign-off's ``port_buffers`` item in the slice.
 
 These were worked through and showed no fault:
 

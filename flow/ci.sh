@@ -49,6 +49,10 @@ for level in fw_slice fw_top; do
   step scan-sim-selftest-$level make_level $level scan-sim-selftest
   step reset-x-$level make_level $level reset-x
   step reset-x-selftest-$level make_level $level reset-x-selftest
+  step macro-idle-$level make_level $level macro-idle
+  step macro-idle-selftest-$level make_level $level macro-idle-selftest
+  step capture-sim-$level make_level $level capture-sim
+  step capture-sim-selftest-$level make_level $level capture-sim-selftest
 done
 
 # UTILISATION, CHANNELS AND IR SPLIT
@@ -86,6 +90,18 @@ step clock-check make_level fw_top clock-check
 step clock-check-selftest make_level fw_top clock-check-selftest
 step scan-enable-timing make_level fw_top scan-enable-timing
 step scan-enable-timing-selftest make_level fw_top scan-enable-timing-selftest
+
+# CROSSTALK
+step crosstalk-timing make_level fw_top crosstalk-timing
+step crosstalk-timing-selftest make_level fw_top crosstalk-timing-selftest
+for level in fw_slice fw_top; do
+  step coupling-report-$level make_level $level coupling-report
+  step coupling-report-selftest-$level make_level $level coupling-report-selftest
+done
+
+# SLICE RESET WITHIN A CYCLE, WITH THE LAYOUT'S DELAYS
+step reset-phase make_level fw_slice reset-phase
+step reset-phase-selftest make_level fw_slice reset-phase-selftest
 
 step check-slack-selftest make check-slack-selftest
 step check-route-selftest make check-route-selftest

@@ -21,6 +21,8 @@ step signoff-fw_top signoff run signoff/fw_top.toml
 for level in fw_slice fw_top; do
   step scan-sim-$level make LEVEL=$level scan-sim
   step reset-x-$level make LEVEL=$level reset-x
+  step macro-idle-$level make LEVEL=$level macro-idle
+  step capture-sim-$level make LEVEL=$level capture-sim
   step utilisation-$level make LEVEL=$level utilisation
   step spare-access-$level make LEVEL=$level spare-access
   step equiv-$level make LEVEL=$level equiv
@@ -30,6 +32,12 @@ step channels make LEVEL=fw_top channels
 step flat-timing make LEVEL=fw_top flat-timing
 step flat-timing-signoff make LEVEL=fw_top flat-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step clock-check make LEVEL=fw_top clock-check
+step crosstalk-timing make LEVEL=fw_top crosstalk-timing
+step crosstalk-timing-signoff make LEVEL=fw_top crosstalk-timing FLAT_SIGNOFF=build/signoff XTALK_OUT=build/crosstalk/signoff
+for level in fw_slice fw_top; do
+  step coupling-report-$level make LEVEL=$level coupling-report
+done
+step reset-phase make LEVEL=fw_slice reset-phase
 step scan-enable-timing make LEVEL=fw_top scan-enable-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step ir-split make LEVEL=fw_top ir-split
 step buffer-count-fw_top make LEVEL=fw_top buffer-count

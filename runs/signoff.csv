@@ -2,18 +2,18 @@ name,figure,value
 fw_slice,bench_cycles_per_lookup,2
 fw_slice,bench_tracked_fraction,1
 fw_slice,bench_verdict_latency_cycles,23
-fw_slice,cell_area_um2,468806
+fw_slice,cell_area_um2,472965
 fw_slice,core_area_um2,957633
 fw_slice,die_area_um2,972199
 fw_slice,excepted_endpoints,0
 fw_slice,exceptions,2
-fw_slice,hold_slack_ns,0.059631
+fw_slice,hold_slack_ns,0.055577
 fw_slice,period_ns,7.69
-fw_slice,power_mw,12.3514
-fw_slice,setup_slack_ns,1.1117
-fw_slice,synth_cells,15086
-fw_slice,timed_endpoints,20275
-fw_slice,wire_length_um,1.33227e+06
+fw_slice,power_mw,12.916
+fw_slice,setup_slack_ns,1.20098
+fw_slice,synth_cells,15231
+fw_slice,timed_endpoints,30238
+fw_slice,wire_length_um,1.24778e+06
 fw_slice_eco1,bench_cycles_per_lookup,2
 fw_slice_eco1,bench_tracked_fraction,1
 fw_slice_eco1,bench_verdict_latency_cycles,23

@@ -695,9 +695,17 @@ join_groups $placed_cells
 # RESET NETS KEPT
 # The tree's nets are kept again after electrical repair, since setup repair would otherwise rebuffer
 # the reset path by path into chains of small buffers, and its recovery paths are judged on the tree.
+# As above, only the nets that the planned buffers drive: kept, the inverted scan enable to the top's
+# SRAM enable gates drove nine macros across the die with 6.8 ns of slew at sign-off.
 set tree_nets {}
 foreach {prefix tree_root} $planned_trees {
-  lappend tree_nets {*}[reset_tree $tree_root]
+  foreach name [reset_tree $tree_root] {
+    foreach pin [[$block findNet $name] getITerms] {
+      if {[$pin isOutputSignal] && [regexp {^(reset_tree|scan_tree)_} [[$pin getInst] getName]]} {
+        lappend tree_nets $name
+      }
+    }
+  }
 }
 puts "planned tree nets kept: [llength $tree_nets]"
 foreach net $tree_nets {

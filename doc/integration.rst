@@ -417,7 +417,55 @@ and the shift simulation of the same netlists passed on all 20 chains
 (``make scan-sim`` at both levels, run ``release-1-1``). The chains hold all
 25,790 scan flops, the spare flops among them, none left off a chain. A full
 load takes 1,598 shifts, 32.0 us at 50 MHz. ``scan_en`` also drives the test
-enable of every clock gate.
+enable of every clock gate, and in release 1.4 holds every SRAM idle (section
+Test).
+
+Test
+----
+
+Release 1.4 adds an at-speed capture mode. A scan test uses three modes,
+each with ``clk`` as its only clock:
+
+=========== =========== ============= =========================================
+Mode        ``scan_en`` ``test_mode`` ``clk``
+=========== =========== ============= =========================================
+``func``    0           0             7.69 ns, the gateway's own operation
+``shift``   1           1             20 ns, the chains load and unload
+``capture`` 0           1             7.69 ns, one launch and one capture pulse
+=========== =========== ============= =========================================
+
+Every port's budget counts from the mean clock arrival at the block's
+registers, which the slow corner puts 2.2 to 2.4 ns and the fast corner
+about 0.9 ns after the ``clk`` pin. The tester's sequence for one pattern:
+
+1. ``test_mode`` rises with ``clk`` low, at least 20 ns before the first
+   shift edge, and stays high for the whole scan test.
+2. ``scan_en`` changes only from 0 to 8 ns after the mean clock arrival of
+   a rising edge (40% of the shift period). It rises before the first
+   shift edge.
+3. The chains shift at 20 ns, 1,598 edges for a full load, with ``rst_n``
+   high. A low ``rst_n`` clears the top's chains in test mode.
+4. ``scan_en`` falls after the last shift edge. The launch pulse comes at
+   least 20 ns after that edge, and the capture pulse 7.69 ns after the
+   launch pulse.
+5. ``scan_en`` rises after the capture edge, and the unload's first edge
+   comes at least 20 ns after the capture edge.
+
+In ``capture`` the reset bypasses the synchroniser. A pattern that tests
+the reset asserts ``rst_n`` only after the last shift edge and at least
+20 ns before the launch pulse, since a clear takes up to 12.1 ns to settle
+through the logic at the slow corner (run ``capture-1``). It releases
+``rst_n`` from 0.5 to 1.5 ns after the mean clock arrival of the launch or
+the capture pulse, where recovery and removal are timed at both corners.
+
+The 21 SRAMs are idle while ``scan_en`` is high: each macro's ``A_MEN`` is
+gated by ``scan_en``, and the test port is tied off. In capture the macros
+run with the enables, addresses and data that the chains loaded, so they
+may read, or write a random word at a random address. A pattern must
+treat every macro output as unknown at the capture edge unless the same
+pattern wrote the word. The tables' contents are lost after a scan test:
+the gateway must reset the block, and the initialisation that follows
+writes every way and bucket row again.
 
 ECO resources
 -------------

@@ -443,14 +443,26 @@ along a loaded tree net left a pin 0.09 ns late. Up to six feeds that the
 estimate puts near the target are tried on the placement's parasitics,
 nearest first, and the first that lands the pin in the window is kept, or
 else the one that came closest. A tap that still lands late becomes an
-``sg13g2_buf_8``, about 25 ps faster. Each tap's net is a clock net with its
-feed's routing rule, and the tap is kept through repair. The tree's levels
+``sg13g2_buf_8``, about 25 ps faster. Each tap's net is a clock net, and the
+tap is kept through repair. The tree's levels
 are about 0.2 ns apart at the slow corner and a tap takes about 0.16 ns, so
 not every lead can be met. In the slice the SRAMs lead by 0.19 to 0.22 ns,
 one level early, and at the top way 1's two SRAMs land up to 0.03 ns after
 their target, still 0.33 ns ahead of the flops' mean (run
 ``sram-taps-1``). The routed wire from each tap to its SRAM is 15 to 39 um
 at both levels, where hung pins had up to 420 um.
+
+Every clock net that feeds a tree buffer, a tap or a clock gate is routed
+on ``clock_double_space``, twice each layer's spacing at its own width; the
+nets at register, SRAM and slice clock pins keep the default rule. The
+tree builder adds no rule of its own. At the top the clock nets are held to
+Metal2 to Metal5 from the tree stage on: double-spaced TopMetal1 wires found
+no room between its straps, and the global route took the trunks round on
+the lower layers, up to 0.9 ns later than the tree had priced them (run
+``clock-rule-1``). ``make clock-rule`` checks the final DEF: at the top 583
+of 2,383 clock nets are above the leaves and all are ruled, and the clock
+nets above the leaves carry 0.3% of their capacitance as coupling, against
+12.9% in release 1.3 (run ``crosstalk-1``).
 
 The slices' clock pins stay on the top's tree. Their views give the
 slice's insertion, and the tree builder taps each pin that much ahead of
@@ -525,6 +537,22 @@ Routing
   slices' timing views alone leave them about 2 ns looser, and with
   placement adding no buffers of its own the config write data missed its
   3.85 ns budget by 0.40 ns in flat timing.
+- After its own rounds the top's ECO stage repairs against the crosstalk
+  bound that flat timing holds both levels to: it reads each corner's file
+  with the coupling counted twice late and not at all early, routes the
+  long signal nets (30 um and more) of the paths that miss at twice the
+  layers' spacing (``signal_double_space``), repairs in the same rounds,
+  and repeats while such nets remain. The cells that it adds are named
+  ``xtalk_*`` and counted apart by ``make buffer-count``. Repair alone
+  stalled near -0.9 ns on deep paths; with the victims spaced the bound
+  went from -2.26 to +0.02 ns with 142 cells (run ``crosstalk-1``).
+- The reset and scan-enable trees' buffers and the nets that they drive are
+  kept through repair, which had taken nine in ten buffers down to
+  ``buf_1``. A net on the way that no planned buffer drives, such as the
+  inverted scan enable to the top's SRAM enable gates, is left to repair,
+  and placement's electrical repair runs with ``scan_en`` and
+  ``test_mode`` free, since repair passes over nets that case analysis
+  holds constant.
 - After the final extraction the router's violations and wiring faults
   must be zero (``check-route``), and negative slack in the final reports
   must be listed in ``signoff/pending`` (``check-slack``).

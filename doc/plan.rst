@@ -1144,3 +1144,20 @@ and the SRAM input hold alone set a floor of about 3,965 (run
 does the test that waits for the locked testbench's renewal. Every free
 spare output is kept reachable for a metal-only ECO (section Spare
 cells).
+
+Release 1.4
+-----------
+
+Release 1.4 respins every layer for production test and signal integrity
+and keeps release 1.3's function, outline, pins, pin plan and budgets. It
+is in progress and not yet declared. The SRAMs stay idle while shifting, a
+``capture`` mode joins the sign-off configurations (section Test mode),
+and the clock nets above the leaves are routed at twice the layers'
+spacing. Both levels are held to a bound on crosstalk's delay: flat timing
+with each net's coupling counted twice late and not at all early must meet
+setup at the slow corner and hold at the fast one in ``func`` and
+``capture``. The top's ECO stage meets it by routing the long nets of the
+failing paths at double spacing and repairing (run ``crosstalk-1``). The
+slice's reset asserted within a cycle still breaks setup checks at the
+slow corner (run ``reset-phase-1``), since the slice takes as synchronous a
+reset whose assertion is not; that fix is the next change.

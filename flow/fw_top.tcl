@@ -173,12 +173,12 @@ set eco_area_per_period 30
 # Most rounds of the ECO stage
 set eco_rounds 3
 # Rounds and margins against the crosstalk bound, after the ECO's own
-set crosstalk_passes 3
+set crosstalk_passes 5
 set crosstalk_rounds 3
 set crosstalk_area_per_period 100
 set crosstalk_rule_name signal_double_space
 set crosstalk_victim_length 30.0
-set crosstalk_setup_margin 0.02
+set crosstalk_setup_margin 0.05
 set crosstalk_hold_margin 0.01
 set routed_electrical_margin 20
 # Tie nets kept through repair on extracted wires

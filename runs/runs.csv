@@ -100,3 +100,4 @@ capture-1,fw_top,signoff,,,,,,,"capture mode on release 1.3 layouts: rst_n windo
 clock-rule-1,fw_top,route,-1.41,,-1.05,120,,,"clock nets above the leaves double-spaced: unlimited layers gave no TopMetal1 clock wire and detours (GR -1.41/-1.05 ns, 6,535 buffers); clock nets held to Metal2-Metal5 from the tree on: GR -0.41/+0.02, final +0.21/+0.06 ns, 5,212 buffers"
 crosstalk-1,fw_top,eco,0.018,,0.026,,,,"crosstalk bound (coupling x2 late, x0 early) met in func and capture at both corners once the ECO stage spaces the long victims and repairs pass by pass: release 1.3 -1.865/-0.040 ns, 1.4 clock rule only -2.469 ns; 142 cells added (126 buffers); clock nets above the leaves 12.9% -> 0.3% coupling share"
 ci-trial-20,both,ci,,,,,,,"make ci from a fresh clone of ecde082 with an empty HOME: 102 passed, 0 failed, 2 open and listed (buffer-count, reset-phase) in 3,042 s under a concurrent layout; the top paired equivalence self-test passes"
+crosstalk-2,fw_top,eco,-0.196,,0.026,,,,"five crosstalk passes at 0.05 ns margin: ECO reading +0.056 ns, flat bound -0.196 ns at 2 ends (slice0 flops to scan_out[4], [5]; the slice scan output nets are outside the top ECO view); 215 cells added, 174 buffers apart; 5,335 buffers by function"

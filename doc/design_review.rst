@@ -662,6 +662,8 @@ began (rows 55, 61 to 64), and those that its layouts showed.
        installed.
      - ``make crosstalk-timing`` at both corners in ``func`` and
        ``capture``; its self-test raises one path's coupling threefold.
+       Met on one layout (run ``crosstalk-1``); missed by 0.196 ns at two
+       ends on the current one (row 70, run ``crosstalk-2``).
    * - 66
      - Every clock net above the leaves on double spacing found no room on
        TopMetal1 between its straps, and the trunks went round on lower
@@ -684,6 +686,23 @@ began (rows 55, 61 to 64), and those that its layouts showed.
      - low
      - The buffer that the flow puts on ``rst_n`` in the slice is kept.
      - Sign-off's ``port_buffers`` item in the slice.
+   * - 69
+     - The crosstalk passes reroute hundreds of nets after the route
+       stage's antenna repair, and five of them broke the antenna rule on
+       Metal4 at sign-off (ratios 220 to 395).
+     - high
+     - Open: an antenna round after the passes, as the route stage has.
+     - Sign-off's antenna check at the top (run ``signoff-14-1``).
+   * - 70
+     - The top's ECO stage times the slices by their views, which hold no
+       coupling, so a path that leaves a slice through its own long wire
+       can miss the bound although the stage's reading meets it: two
+       slice flops to ``scan_out[4]`` and ``[5]`` missed by up to
+       0.196 ns.
+     - medium
+     - Open: crosstalk passes in the slice's own ECO stage, or margin on
+       the slices' scan outputs.
+     - ``make crosstalk-timing`` (run ``crosstalk-2``).
 
 These were worked through and showed no fault:
 

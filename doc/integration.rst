@@ -467,6 +467,26 @@ pattern wrote the word. The tables' contents are lost after a scan test:
 the gateway must reset the block, and the initialisation that follows
 writes every way and bucket row again.
 
+Power and drop in test, at the typical corner, from simulation of the final
+netlists with random chain data and random macro contents (``make
+test-drop`` on the layouts of run ``signoff-14-1``, against the workload
+of that sign-off run). Capture is the average of the two at-speed periods
+only, so a tester that pulses faster than one capture pair per load sees
+less:
+
+========= ============ ============= ============== ============= =============
+Case      Slice, each  Top's own     Assembled      VDD drop      VSS drop
+========= ============ ============= ============== ============= =============
+Workload  12.92 mW     71.64 mW      123.30 mW      1.16 mV       1.47 mV
+Shift     26.25 mW     44.13 mW      148.72 mW      1.46 mV       1.63 mV
+Capture   28.57 mW     113.33 mW     224.91 mW      2.09 mV       2.06 mV
+Reset     5.20 mW      112.40 mW     133.17 mW      1.47 mV       1.49 mV
+========= ============ ============= ============== ============= =============
+
+Shift runs at 50 MHz with every clock gate open and the SRAMs idle. The
+drop is static and follows average current; the droop during a burst of
+capture pulses is not analysed.
+
 ECO resources
 -------------
 

@@ -102,3 +102,4 @@ crosstalk-1,fw_top,eco,0.018,,0.026,,,,"crosstalk bound (coupling x2 late, x0 ea
 ci-trial-20,both,ci,,,,,,,"make ci from a fresh clone of ecde082 with an empty HOME: 102 passed, 0 failed, 2 open and listed (buffer-count, reset-phase) in 3,042 s under a concurrent layout; the top paired equivalence self-test passes"
 crosstalk-2,fw_top,eco,-0.196,,0.026,,,,"five crosstalk passes at 0.05 ns margin: ECO reading +0.056 ns, flat bound -0.196 ns at 2 ends (slice0 flops to scan_out[4], [5]; the slice scan output nets are outside the top ECO view); 215 cells added, 174 buffers apart; 5,335 buffers by function"
 signoff-14-1,both,signoff,0.568,,0.080,,1,,"release 1.4 layouts f33ca61f / aed53cb2 in three modes: fw_slice SIGNOFF PASS (29); fw_top 27 passed, routing, antenna (5 nets, Metal4) and drc (1 Metal2 min area) fail on nets rerouted by the crosstalk passes; setup +0.568 ns, power 123.3 mW, IR 1.16/1.47 mV"
+ci-trial-21,both,ci,,,,,,,"make ci from a fresh clone of 6a6efd8: 99 passed, 2 failed (router drc count on the top and the ECO top, now listed as router:fw_top:drc), 3 open and listed, 5,113 s; layouts equal the project build"

@@ -303,9 +303,10 @@ once and releases two edges after ``rst_n`` rises. In test mode the pin
 drives the reset directly.
 
 - ``rst_n`` must stay low for at least 4 cycles of ``clk``.
-- ``hdrG_credit`` is low while ``rst_n`` is low. The slice's credit register
-  is cleared at once by its reset, except when ``test_mode`` is high, where
-  the clear waits for a clock edge.
+- ``hdrG_credit`` is low while ``rst_n`` is low. The top gates each
+  slice's credit with the initialisation's done flag, which falls as soon
+  as the synchronised reset does; the slices' own reset comes two clock
+  edges later, at an edge (release 1.4).
 - After ``rst_n`` rises, the table and buckets are initialised for 512
   cycles. Then each slice pulses ``hdrG_credit`` twice, and the ingress MAC
   holds two credits. The first pulse came 515 cycles after ``rst_n`` rose in

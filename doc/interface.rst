@@ -456,12 +456,13 @@ Ordering
 Resets
 ------
 
-``rst_n`` is asynchronous. It is synchronised inside the block, and the
-slices take the synchronised reset as a synchronous one, except for the
-header credit. The minimum assertion is 4 cycles of ``clk``.
+``rst_n`` is asynchronous. It is synchronised inside the block: the top's
+registers are cleared as soon as it falls, and the slices take a reset that
+two flops give them at the second clock edge after it, as a synchronous
+one. The minimum assertion is 4 cycles of ``clk``.
 
-- ``hdrG_credit`` is low while ``rst_n`` is low, from the moment it falls.
-  In test mode the credit is cleared at the next rising edge instead.
+- ``hdrG_credit`` is low while ``rst_n`` is low, from the moment it falls,
+  and stays low until the slices are out of reset.
 - While ``rst_n`` is low and until the group's first credit after it, the
   header inputs are ignored and no verdict is sent.
 - After ``rst_n`` rises the table and buckets are initialised for 512

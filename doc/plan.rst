@@ -619,10 +619,21 @@ Reset
   for 512 cycles, clearing one row of every way and writing one bucket as
   free in each cycle.
 - The slices are held in reset until the initialisation has finished, and
-  take their reset as synchronous. The header credit register alone is
-  also cleared at once by the slice's reset, unless ``test_mode`` is high,
-  because no register follows it to the pin. Each slice then returns two
-  credits to its group.
+  take their reset as synchronous. Since release 1.4 that reset changes
+  only at a clock edge: two flops without a reset (``slice_rst_q``) sample
+  ``fw_init``'s done flag, so the slices' reset falls at the second edge
+  after the top's and rises two edges after the initialisation ends. The
+  top's registers that the slices sample (the slice write registers in
+  ``fw_top_cfg`` and each receive queue's ``req_credit``) have no reset, so
+  that they too change only at an edge. The header credit pins are gated
+  with the done flag, so that they drop as soon as ``rst_n`` falls. Each
+  slice then returns two credits to its group.
+- In the two edges between the top's reset and the slices', a slice runs
+  on: the top's receive queues, in reset, drop its requests, and a result
+  may wait in its request store, which its reset then clears. The request
+  store's proof (coverage exclusion in both sign-off configurations) holds
+  after a reset of at least four cycles and while both are out of
+  reset.
 - The synchronised reset reaches the top's flops through a planned tree.
   Synthesis' buffers on it are removed after the first global placement,
   and each region's feed buffer and every net with more than eight loads
@@ -780,10 +791,10 @@ Reset in capture
 
 With ``test_mode`` high, ``fw_reset_sync``'s bypass drives the top's reset
 tree from the ``rst_n`` pin: the clear pins of the top's flops, the gates'
-enable terms and ``u_init``'s ``done`` flop, which drives the slices'
-``rst_n``. The slices take that flop's output as a synchronous reset in
-every mode, and hold their header credit's clear off while ``test_mode``
-is high.
+enable terms and ``u_init``'s ``done`` flop, which two flops sample to
+drive the slices' ``rst_n``. The slices take that reset as a synchronous
+one in every mode, and hold their header credit's clear off while
+``test_mode`` is high.
 
 - In ``capture`` ``rst_n`` is a clocked input: the tester changes it only
   from 0.5 to 1.5 ns after the mean clock arrival, given as

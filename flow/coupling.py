@@ -615,8 +615,8 @@ def share_groups(layout, level):
                 net = layout.driver_input(net)
             flops = [instance for instance, pin in layout.nets[net]["conns"] if pin in ("Q", "Q_N")]
             notes.append(f"slices' rst_n driven by {', '.join(flops) or 'no flop'} on net {net}")
-            if not any(flop.startswith("u_init.") for flop in flops):
-                raise Unreadable(f"{layout.path}: the slices' rst_n comes from {flops or net}, not from a u_init flop")
+            if not any(flop.startswith("slice_rst_q") for flop in flops):
+                raise Unreadable(f"{layout.path}: the slices' rst_n comes from {flops or net}, not from a slice_rst_q flop")
             reset_starts.append(net)
     groups["reset"] = layout.tree(reset_starts)
     groups["scan enable"] = layout.tree([ports["scan_en"]])

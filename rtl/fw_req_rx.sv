@@ -116,12 +116,11 @@ module fw_req_rx (
   end
 
   // CREDIT RETURN
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_credit <= 1'b0;
-    end else begin
-      req_credit <= pop;
-    end
+  // The slice samples this register, and takes its own reset at a clock edge
+  // two edges after this queue's. The register has no reset, so that it
+  // changes only at an edge: pop is low from the edge after the reset on.
+  always_ff @(posedge clk) begin
+    req_credit <= pop;
   end
 
   assign head_valid = full[read_side];

@@ -117,20 +117,36 @@ module fw_top (
     .done    (init_done)
   );
 
-  assign slice_rst_n = init_done;
+  // The slices take their reset as synchronous, so it must change only at a
+  // clock edge. init_done falls at once with the synchronised reset, so two
+  // flops without a reset sample it: the slices' reset falls at the second
+  // edge after rst_n falls and rises two edges after the initialisation
+  // ends. Until then the slices run on. Their header credits are gated with
+  // init_done at the pins below, and the top's receive queues are in reset
+  // and drop their requests.
+  logic [1:0] slice_rst_q;
+
+  always_ff @(posedge clk) begin
+    slice_rst_q <= {slice_rst_q[0], init_done};
+  end
+
+  assign slice_rst_n = slice_rst_q[1];
 
   // Chains 0 to 3 belong to the top and are stitched after placement
   assign scan_out[3:0] = 4'd0;
 
   // HEADER CREDITS
-  // Each slice drives its credit pin from its own register, which the
-  // slice's reset clears at once.
+  // Each slice drives its credit pin from its own register. The MAC clears
+  // its credit count as soon as rst_n falls, while the slices' reset comes
+  // two edges later, so init_done, which falls at once with the
+  // synchronised reset, holds every credit pin low until the slices are out
+  // of reset.
   logic [3:0] slice_credit;
 
-  assign hdr0_credit = slice_credit[0];
-  assign hdr1_credit = slice_credit[1];
-  assign hdr2_credit = slice_credit[2];
-  assign hdr3_credit = slice_credit[3];
+  assign hdr0_credit = slice_credit[0] & init_done;
+  assign hdr1_credit = slice_credit[1] & init_done;
+  assign hdr2_credit = slice_credit[2] & init_done;
+  assign hdr3_credit = slice_credit[3] & init_done;
 
   // SLICES AND RECEIVE QUEUES
   logic [3:0]   req_valid;

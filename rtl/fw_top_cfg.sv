@@ -230,13 +230,13 @@ module fw_top_cfg (
   // SLICE WRITES
   // Sent from stage G, so that a slice whose vector macros are busy with
   // headers still applies the write before the frame's verdict leaves.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slice_wr_valid <= 4'd0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        slice_wr_valid[s] <= slice_write && early_addr[13:12] == 2'(s);
-      end
+  // The slices sample these registers, and take their own reset at a clock
+  // edge two edges after the top's. The registers have no reset, so that
+  // they change only at an edge: the write decode is low from the edge after
+  // the reset on, and the address and data are read only with a valid.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      slice_wr_valid[s] <= slice_write && early_addr[13:12] == 2'(s);
     end
   end
 
@@ -244,19 +244,14 @@ module fw_top_cfg (
 
   fw_clock_gate u_slice_gate (
     .clk         (clk),
-    .enable      (slice_write || !rst_n),
+    .enable      (slice_write),
     .test_enable (scan_en),
     .gated_clk   (slice_clk)
   );
 
-  always_ff @(posedge slice_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slice_wr_addr <= 12'd0;
-      slice_wr_data <= 64'd0;
-    end else begin
-      slice_wr_addr <= early_addr[11:0];
-      slice_wr_data <= early_data;
-    end
+  always_ff @(posedge slice_clk) begin
+    slice_wr_addr <= early_addr[11:0];
+    slice_wr_data <= early_data;
   end
 
   // ASSERTIONS

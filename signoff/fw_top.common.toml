@@ -95,4 +95,4 @@ module = "fw_req_tx"
 text = ["req_action <= from_store ? head_action : result_action;",
         "req_rule <= from_store ? head_rule : result_rule;",
         "req_rule_hit <= from_store ? head_hit : result_hit;"]
-reason = "The store path needs a finished request to wait for a request credit. In fw_top the arbiter takes every slice's queue head within four slots and a slice finishes at most one rule result in 8 cycles, even with protocol errors on its header pins, so a credit is always free when a result comes and the queue is empty at every send. tests/cases/cov_request_store.sby proves this for each slice position, and its stall task fails once the arbiter may pause."
+reason = "The store path needs a finished request to wait for a request credit. In fw_top the arbiter takes every slice's queue head within four slots and a slice finishes at most one rule result in 8 cycles, even with protocol errors on its header pins, so a credit is always free when a result comes and the queue is empty at every send. tests/cases/cov_request_store.sby proves this for each slice position, after a reset of at least four cycles (the specification's shortest) and while the top and the slice are both out of reset, and its stall task fails once the arbiter may pause. In the two edges between the top's reset and the slices', which fw_top takes at a clock edge, the arbiter is held and a result may wait in the store; the slice's reset then clears it, and the top's receive queue, in reset, has dropped the request."

@@ -57,7 +57,14 @@ module cov_request_store #(
     .done  (init_done)
   );
 
-  assign slice_rst_n = init_done;
+  // The slices' reset as fw_top makes it: init_done sampled by two flops
+  logic [1:0] slice_rst_q;
+
+  always_ff @(posedge clk) begin
+    slice_rst_q <= {slice_rst_q[0], init_done};
+  end
+
+  assign slice_rst_n = slice_rst_q[1];
   assign enable = STALL ? init_done && !stall : init_done;
 
   // SLOT PHASE
@@ -276,22 +283,36 @@ module cov_request_store #(
   );
 
   // PROPERTY
-  // A request leaves in the cycle after its rule result in every cycle out
-  // of reset. The queue's count of finished requests then stays at zero, so
-  // its store path is never selected. The proof starts from any state, so
-  // the property counts only after a reset.
+  // A request leaves in the cycle after its rule result in every cycle in
+  // which the top and the slice are both out of reset. The queue's count of
+  // finished requests then stays at zero, so its store path is never
+  // selected. The proof starts from any state, so the property counts only
+  // after rst_n has been seen low at four edges of clk, the specification's
+  // shortest reset, and the slice's reset has followed. In the two edges between the top's reset and
+  // the slice's, the arbiter is held and a result may wait in the store,
+  // which the slice's reset then clears; the property leaves those edges out.
   logic result_q;
   logic running_q;
+  logic [2:0] low_edges = 3'd0;
+  logic top_reset_seen = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     result_q <= result_valid;
     running_q <= slice_rst_n;
-    if (!rst_sync_n) begin
+    if (rst_n) begin
+      low_edges <= 3'd0;
+    end else if (low_edges != 3'd7) begin
+      low_edges <= low_edges + 3'd1;
+    end
+    if (low_edges >= 3'd4) begin
+      top_reset_seen <= 1'b1;
+    end
+    if (top_reset_seen && !slice_rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assign straight = !(reset_seen && running_q && slice_rst_n) || req_valid == result_q;
+  assign straight = !(reset_seen && running_q && slice_rst_n && init_done) || req_valid == result_q;
 
 endmodule

@@ -30,12 +30,11 @@ def main():
     if not 0.0 < latency < 7.69:
         sys.exit(f"{args.latency}: clock arrival {latency} ns")
 
-    # The reset rises at a clock edge like the other inputs, but falls at once, because the top clears
-    # the register that drives it without the clock
+    # The top's registers that drive these inputs, the slices' reset among them, have no reset of
+    # their own and change only at a clock edge, so both edges of each input keep the arrival
     rows = []
     for port in ports:
-        fall = 0.0 if port == "rst_n" else latency
-        rows.append(f"    (PORT {port} ({latency:.4f}::{latency:.4f}) ({fall:.4f}::{fall:.4f}))")
+        rows.append(f"    (PORT {port} ({latency:.4f}::{latency:.4f}) ({latency:.4f}::{latency:.4f}))")
     Path(args.output).write_text(f"""(DELAYFILE
  (SDFVERSION "3.0")
  (DESIGN "fw_top")

@@ -9,6 +9,12 @@ CHECK = re.compile(
     r"(?P<checked>\d+) checked, (?P<power_on>\d+) power-on, (?P<early>\d+) released early, "
     r"(?P<registers>\d+) registers compared, (?P<mismatches>\d+) mismatches, (?P<gates>\d+) clock gates, "
     r"(?P<unknown>\d+) unknown outputs, phases in eighths:(?P<eighths>[\d ]+)$")
+BLOCK = re.compile(
+    r"^block reset phases: (?P<falls>\d+) falls from 1 at (?P<low>[-\d.]+) to (?P<high>[-\d.]+) ns, "
+    r"in eighths:(?P<eighths>[\d ]+)$")
+# The block's rst_n must fall in this many eighths of the cycle at least, or the resets were not at
+# random points
+BLOCK_EIGHTHS = 6
 ERROR = re.compile(r"\b(error|fatal)\b", re.I)
 SHOWN = 5
 
@@ -93,6 +99,15 @@ def seed_problems(base, args, launch_ports, totals, violations):
         if value["checked"] != value["falls"] or int(value["early"]):
             problems.append(f"{log_path}: {value['checked']} of {value['falls']} resets compared, "
                             f"{value['early']} released before the hold")
+    blocks = [match for match in map(BLOCK.match, log) if match]
+    if len(blocks) != 1:
+        problems.append(f"{log_path}: {len(blocks)} lines on the block's reset phases, expected one")
+    else:
+        value = blocks[0].groupdict()
+        totals["block_falls"] += int(value["falls"])
+        totals["block_low"] = min(totals["block_low"], float(value["low"]))
+        totals["block_high"] = max(totals["block_high"], float(value["high"]))
+        totals["block_eighths"] = [a + int(b) for a, b in zip(totals["block_eighths"], value["eighths"].split())]
     for line in log:
         if line.startswith("reset phase check: FAIL"):
             problems.append(f"{log_path}: {line[len('reset phase check: '):]}")
@@ -125,7 +140,8 @@ def main():
     except OSError as error:
         sys.exit(f"reset phase {args.corner}: FAIL, {error}")
     totals = {"falls": 0, "checked": 0, "early": 0, "mismatches": 0, "unknown": 0, "violations": 0, "registers": set(),
-              "gates": set(), "low": 1.0e9, "high": -1.0, "eighths": [0] * 8}
+              "gates": set(), "low": 1.0e9, "high": -1.0, "eighths": [0] * 8,
+              "block_falls": 0, "block_low": 1.0e9, "block_high": -1.0, "block_eighths": [0] * 8}
     violations = []
     problems = []
     for base in args.seeds:
@@ -136,6 +152,11 @@ def main():
         problems.append(f"registers compared {sorted(totals['registers'])}, expected {known}")
     if totals["checked"] < args.minimum:
         problems.append(f"{totals['checked']} resets compared, fewer than {args.minimum}")
+    if totals["block_falls"] != totals["falls"]:
+        problems.append(f"the block's rst_n fell {totals['block_falls']} times, the slice's reset {totals['falls']} times")
+    spread = sum(1 for count in totals["block_eighths"] if count)
+    if spread < BLOCK_EIGHTHS:
+        problems.append(f"the block's rst_n fell in {spread} eighths of the cycle, fewer than {BLOCK_EIGHTHS}")
 
     for problem in problems[:3 * SHOWN]:
         print(f"  {problem}")
@@ -143,8 +164,12 @@ def main():
         print(f"  and {len(problems) - 3 * SHOWN} more")
     for violation in violations[:SHOWN]:
         print(f"  violation at {violation}")
+    if totals["block_falls"]:
+        print(f"  block's rst_n: {totals['block_falls']} falls from {totals['block_low']:.3f} to "
+              f"{totals['block_high']:.3f} ns after the rising edge, in eighths of the period:"
+              f"{''.join(f' {count}' for count in totals['block_eighths'])}")
     if totals["falls"]:
-        print(f"  phases from {totals['low']:.3f} to {totals['high']:.3f} ns after the rising edge, "
+        print(f"  slice's reset: phases from {totals['low']:.3f} to {totals['high']:.3f} ns after the rising edge, "
               f"in eighths of the period:{''.join(f' {count}' for count in totals['eighths'])}")
     verdict = "FAIL" if problems else "PASS"
     gates = max(totals["gates"]) if totals["gates"] else 0

@@ -82,7 +82,7 @@ printf '%s %s\n' $(4) | xargs -P $(RESET_PHASE_JOBS) -n 2 sh -c 'corner=$$0 seed
   timeout $(RESET_PHASE_SECONDS) $(SIM_EXE) sim --threads 1 --build-threads 1 --timescale 1ns/1ps +neg_tchk -tchk_xgen \
     -sdf_macro none -sdf_port_wires -work gate $(SIM_MODELS) $(1) -work work tests/gate/reset_phase_functional.v \
     $(SIM_MODELS) $(RESET_PHASE_RTL) $(SIM_TB)/fw_model.sv $(SIM_TB)/fw_stimulus.sv $(SIM_TB)/fw_tb.sv \
-    tests/gate/reset_phase_check.sv $(RESET_PHASE_BIND) tests/gate/reset_phase_config.sv \
+    tests/gate/reset_phase_check.sv $(RESET_PHASE_BIND) tests/gate/reset_phase_block.sv tests/gate/reset_phase_config.sv \
     -DRESET_PHASE_SLICE=$(RESET_PHASE_SLICE) --top reset_phase_config --seed $$seed \
     -sdf $$mtm:$(RESET_PHASE_SLICE)=$(2)/fw_slice_$$corner.sdf -sdf $$mtm:fw_tb.dut=$(RESET_PHASE_DIR)/launch_$$corner.sdf \
     -tchk_report $$out.violations -tchk_report_limit $(RESET_PHASE_VIOLATIONS) +test=reset_edges +seed=$$seed \
@@ -126,7 +126,8 @@ reset-phase-slow reset-phase-fast: reset-phase-%:
 # At the slow corner, one seed each: a netlist in which the default action's bit 0, which every
 # default write sets, holds its value through reset, an SDF in which the clock of the default
 # action's gate falls 3.75 ns late, so that its low pulse is shorter than its width check, and a
-# netlist in which that gate's enable is unknown. A log without the check's summary must fail too.
+# netlist in which that gate's enable is unknown. A log without the check's summary must fail too, and
+# so must a passing seed's log whose block reset fell always in the same eighth of the cycle.
 # The gate's own violations cannot make its output unknown, since the kit's latch primitive lets
 # its enable and data levels win over the notifier.
 RESET_PHASE_SELFTEST = $(RESET_PHASE_DIR)/selftest
@@ -150,6 +151,7 @@ reset-phase-selftest:
 	$(call reset_phase_runs,$(RESET_PHASE_SELFTEST)/drop.v,$(RESET_PHASE_DIR),$(RESET_PHASE_SELFTEST)/drop,slow 1) & \
 	$(call reset_phase_runs,$(RESET_PHASE_NETLIST),$(RESET_PHASE_SELFTEST)/late,$(RESET_PHASE_SELFTEST)/late,slow 1) & \
 	$(call reset_phase_runs,$(RESET_PHASE_SELFTEST)/unknown.v,$(RESET_PHASE_DIR),$(RESET_PHASE_SELFTEST)/unknown,slow 1) & \
+	$(call reset_phase_runs,$(RESET_PHASE_NETLIST),$(RESET_PHASE_DIR),$(RESET_PHASE_SELFTEST)/good,slow 1) & \
 	wait
 	$(call reset_phase_expect_failure,drop,$(RESET_PHASE_DIR))
 	grep -m 1 'reset phase check: FAIL .* u_cfg.default_action\[0\]\$$_SDFF_PP0_ is 1 after $(RESET_PHASE_HOLD) edges of reset, expected 0' \
@@ -163,4 +165,10 @@ reset-phase-selftest:
 	sed -i '/^reset phase check: [0-9]* resets/d' $(RESET_PHASE_SELFTEST)/cut/slow/seed_1.log
 	$(call reset_phase_expect_failure,cut,$(RESET_PHASE_DIR))
 	grep '0 reset phase check summaries, expected one' $(RESET_PHASE_SELFTEST)/cut.txt
+	mkdir -p $(RESET_PHASE_SELFTEST)/still/slow
+	cp $(RESET_PHASE_SELFTEST)/good/slow/seed_1.* $(RESET_PHASE_SELFTEST)/still/slow/
+	sed -i 's/^\(block reset phases: [0-9]* falls from 1 at \).*/\10.385 to 0.385 ns, in eighths: 22 0 0 0 0 0 0 0/' \
+	  $(RESET_PHASE_SELFTEST)/still/slow/seed_1.log
+	$(call reset_phase_expect_failure,still,$(RESET_PHASE_DIR))
+	grep "the block's rst_n fell in 1 eighths of the cycle, fewer than 6" $(RESET_PHASE_SELFTEST)/still.txt
 	@echo "reset-phase-selftest: every broken input failed"

@@ -61,9 +61,10 @@ after the rising edge, in every eighth of the cycle (19 32 33 14 25 39 34
 the same delay after each edge, as its other top-driven inputs do. The
 bench passes every seed, its first credit after reset included.
 
-The self-test was run again with one more broken input: a passing seed's
-log whose block reset fell always in the same eighth (see the self-test
-line of the run table below).
+``make LEVEL=fw_slice reset-phase-selftest`` then failed every broken
+input, one new among them: a passing seed's log whose block reset fell
+always in the same eighth ("the block's rst_n fell in 1 eighths of the
+cycle, fewer than 6").
 
 What the run leaves out: the top's delays (the top stays RTL with a
 fixed launch delay, so the two flops that take the done flag, which falls

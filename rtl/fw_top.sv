@@ -121,9 +121,9 @@ module fw_top (
   // clock edge. init_done falls at once with the synchronised reset, so two
   // flops without a reset sample it: the slices' reset falls at the second
   // edge after rst_n falls and rises two edges after the initialisation
-  // ends. Until then the slices run on. Their header credits are gated with
-  // init_done at the pins below, and the top's receive queues are in reset
-  // and drop their requests.
+  // ends. Until then the slices run on. Their header credits are gated at
+  // the pins below, and the top's receive queues are in reset and drop
+  // their requests.
   logic [1:0] slice_rst_q;
 
   always_ff @(posedge clk) begin
@@ -138,15 +138,26 @@ module fw_top (
   // HEADER CREDITS
   // Each slice drives its credit pin from its own register. The MAC clears
   // its credit count as soon as rst_n falls, while the slices' reset comes
-  // two edges later, so init_done, which falls at once with the
-  // synchronised reset, holds every credit pin low until the slices are out
-  // of reset.
+  // two edges later, so each credit passes a gate enabled by a register
+  // that the synchronised reset clears at once and that follows init_done.
+  // The gates are kit cells, so that the layout can keep each one beside
+  // its port's buffer: written as logic, placement remapped them into the
+  // spine, 1.4 mm from the slices' pins and the ports.
   logic [3:0] slice_credit;
+  logic [3:0] credit_enable;
 
-  assign hdr0_credit = slice_credit[0] & init_done;
-  assign hdr1_credit = slice_credit[1] & init_done;
-  assign hdr2_credit = slice_credit[2] & init_done;
-  assign hdr3_credit = slice_credit[3] & init_done;
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      credit_enable <= 4'd0;
+    end else begin
+      credit_enable <= {4{init_done}};
+    end
+  end
+
+  sg13g2_and2_1 u_credit_gate0 (.A (slice_credit[0]), .B (credit_enable[0]), .X (hdr0_credit));
+  sg13g2_and2_1 u_credit_gate1 (.A (slice_credit[1]), .B (credit_enable[1]), .X (hdr1_credit));
+  sg13g2_and2_1 u_credit_gate2 (.A (slice_credit[2]), .B (credit_enable[2]), .X (hdr2_credit));
+  sg13g2_and2_1 u_credit_gate3 (.A (slice_credit[3]), .B (credit_enable[3]), .X (hdr3_credit));
 
   // SLICES AND RECEIVE QUEUES
   logic [3:0]   req_valid;

@@ -20,6 +20,16 @@ if {[info exists crosstalk_rounds]} {
   puts $report "crosstalk bound: coupling x2 late, x0 early"
   # Victims: the long signal nets on the paths that miss the bound are routed again at twice the
   # layers' spacing and repaired, pass by pass, since repair alone left deep paths up to 1 ns short
+  # The slices are timed by their views here, which count the coupling inside them once, while flat
+  # timing counts it twice: a slice's flop to the top's scan_out[4] missed the bound by 0.196 ns
+  # through the slice's own output net, with the ECO's reading met (run crosstalk-2). The top outputs
+  # that slices drive are therefore held to their output delays and the slices' loss under the bound
+  # in these passes.
+  if {[info exists crosstalk_slice_outputs]} {
+    foreach {ports delay} $crosstalk_slice_outputs {
+      set_output_delay {*}[at_mean_arrival clk] -max -add_delay [expr {$delay + $crosstalk_slice_allowance}] [get_ports $ports]
+    }
+  }
   create_ndr -name $crosstalk_rule_name -spacing *2 -width *1
   set rule [[ord::get_db_block] findNonDefaultRule $crosstalk_rule_name]
   for {set pass 1} {$pass <= $crosstalk_passes} {incr pass} {
@@ -57,6 +67,16 @@ if {[info exists crosstalk_rounds]} {
     check_routed_wires
     repair_on_corner_wires 7_eco_crosstalk_$pass $crosstalk_setup_margin $crosstalk_hold_margin $crosstalk_rounds $report
   }
+  # The victims' detailed routes leave antenna violations that the route stage's rounds had cured:
+  # five Metal4 nets at ratios 220 to 395 after five passes (run signoff-14-1). The same rounds as in
+  # the route stage follow, each only while violations remain.
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    check_placement
+    detailed_route -output_drc $build/reports/7_eco_antenna_drc.rpt -verbose 1
+    finish_routing
+  }
+  check_antennas -report_file $build/reports/7_eco_antenna.rpt
   unset coupling_factors
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -64,6 +64,8 @@ set port_buffers 0
 set kept_port_buffers {}
 set direct_nets {}
 set buffered_ports {hdr* vrd* scan_in* scan_out* rst_n}
+# Gates between the slices' credit pins and their ports, kept beside the ports' buffers
+set port_gates {^u_credit_gate[0-3]$}
 set port_buffer_cell sg13g2_buf_4
 # Block outputs that get a buffer beside their pin
 set block_pin_buffers {u_slice*/scan_out*}
@@ -180,6 +182,11 @@ set crosstalk_rule_name signal_double_space
 set crosstalk_victim_length 30.0
 set crosstalk_setup_margin 0.05
 set crosstalk_hold_margin 0.01
+# Top outputs that the slices drive, each with its output delay in the SDC (sdc/fw_top.sdc, sections
+# Headers and Scan chains), and the slices' loss under the bound added to them in the crosstalk passes.
+# The loss is at least 0.25 ns on u_slice0's scan output (run crosstalk-2); 0.35 ns is held.
+set crosstalk_slice_outputs [list {scan_out[*]} [expr {0.4 * 7.69}] {hdr*_credit} 3.08]
+set crosstalk_slice_allowance 0.35
 set routed_electrical_margin 20
 # Tie nets kept through repair on extracted wires
 set keep_tie_nets 1

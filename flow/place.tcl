@@ -180,6 +180,24 @@ if {[info exists synthesis_buffers_removed] && $synthesis_buffers_removed} {
   puts "synthesis buffers removed: [llength $removed]"
 }
 
+# PORT GATES
+# Gates that the level names between a block's outputs and its ports are kept from here on. Written as
+# logic, timing-driven placement remapped the top's credit gates and left them in the spine, 1.4 mm from
+# both the slices' pins and the ports, and the crosstalk passes then buffered those wires round by round
+# (run top-credit-1).
+set port_gate_cells {}
+if {[info exists port_gates]} {
+  foreach inst [$block getInsts] {
+    if {[regexp $port_gates [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend port_gate_cells $inst
+    }
+  }
+  if {![llength $port_gate_cells]} {
+    error "no instance matches port_gates $port_gates"
+  }
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps the buffers that it adds, so the cells of the netlist are listed first.
 # Where placement_repairs is 0 it still weights nets by timing but leaves the netlist to the repairs
@@ -663,6 +681,50 @@ foreach pattern $buffered_ports {
       }
     }
   }
+}
+
+# Each port gate, and any buffer between it and its port's buffer, moves beside that buffer and into its
+# group, where detailed placement legalises it
+foreach gate $port_gate_cells {
+  set chain [list $gate]
+  set target NULL
+  set inst $gate
+  while {$target eq "NULL"} {
+    set loads {}
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        foreach load [[$term getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "[$gate getName] reaches [llength $loads] loads before a port buffer"
+    }
+    set inst [lindex $loads 0]
+    if {[string match port_buffer* [$inst getName]]} {
+      set target $inst
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend chain $inst
+    } else {
+      error "[$gate getName] reaches [$inst getName] before a port buffer"
+    }
+  }
+  lassign [$target getLocation] x y
+  foreach inst $chain {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    if {[$target getGroup] ne "NULL" && [$inst getGroup] ne [$target getGroup]} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      [$target getGroup] addInst $inst
+    }
+  }
+  puts "[$gate getName]: [llength $chain] cells beside [$target getName]"
 }
 
 # A block's outputs that leave over rows blocked to cells get a buffer just outside the block's halo,

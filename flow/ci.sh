@@ -7,20 +7,58 @@ root=build/ci
 logs=$root/logs
 name_width=36
 mkdir -p "$logs"
+rm -f "$logs"/*.status "$logs"/chain.*
 
-# MUTANTS
-# They need only the sources, so they run beside the flow and are collected at the end
-mutants=(signoff-mutants-fw_slice signoff-mutants-fw_top)
-rm -f "$logs"/signoff-mutants-*.status
+# STEPS BESIDE THE FLOW
+# The top's ECO stage takes most of the run, so the steps that need only the sources, or only the
+# slice, run in background chains beside it. Each step writes its status to a file and its name to
+# its chain's list, and is counted in the chain's order once the chain has ended.
+later() {
+  local name=$1 start=$SECONDS
+  shift
+  echo "$name" >> "$logs/chain.$chain"
+  "$@" > "$logs/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" > "$logs/$name.status"
+}
+
+# Chain name and process. A step whose status file is missing did not end, and fails, as does a chain
+# that started no step.
+collect() {
+  local name status seconds
+  wait "$2"
+  if [ ! -f "$logs/chain.$1" ]; then
+    count "chain-$1" 1 0
+    return
+  fi
+  while read -r name; do
+    if [ -f "$logs/$name.status" ]; then
+      read -r status seconds < "$logs/$name.status"
+    else
+      status=1
+      seconds=0
+    fi
+    count "$name" "$status" "$seconds"
+  done < "$logs/chain.$1"
+}
+
+# SIGN-OFF FROM THE SOURCES
+# Mutants, the bench and coverage (from the RTL freeze on), the request store's proof and the
+# self-tests that read only committed cases
 (
+  chain=sources
   for level in fw_slice fw_top; do
-    start=$SECONDS
-    signoff run signoff/$level.toml --only mutants -j 8 --out $root/signoff/$level.mutants \
-      > "$logs/signoff-mutants-$level.log" 2>&1
-    echo "$? $((SECONDS - start))" > "$logs/signoff-mutants-$level.status"
+    later signoff-mutants-$level signoff run signoff/$level.toml --only mutants -j 8 --out $root/signoff/$level.mutants
   done
+  for level in fw_slice fw_top; do
+    later signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench,coverage --out $root/signoff/$level.bench
+  done
+  later proof-request-store make BUILD_ROOT=$root proof-request-store
+  later proof-request-store-selftest make BUILD_ROOT=$root proof-request-store-selftest
+  later tb-patches make tb-patches
+  later check-slack-selftest make check-slack-selftest
+  later check-route-selftest make check-route-selftest
 ) &
-background=$!
+sources=$!
 
 # FLOW
 make_level() {
@@ -29,10 +67,30 @@ make_level() {
   make LEVEL=$level BUILD_ROOT=$root "$@"
 }
 step flow-fw_slice make_level fw_slice final views
-step flow-fw_top make_level fw_top final
 
-# CHECKS ON THE ROUTED LEVELS
-for level in fw_slice fw_top; do
+# THE SLICE'S OWN CHECKS
+# Beside the top's flow, which only reads the slice's views and layout
+(
+  chain=slice
+  level=fw_slice
+  for target in check-slack check-route check-floorplan check-floorplan-selftest check-grid-selftest \
+    spare-access spare-access-selftest early scan-sim scan-sim-selftest reset-x reset-x-selftest \
+    macro-idle macro-idle-selftest capture-sim capture-sim-selftest utilisation utilisation-selftest \
+    ir-standin clock-wire clock-wire-selftest clock-rule clock-rule-selftest coupling-report \
+    coupling-report-selftest equiv equiv-selftest equiv-paired equiv-paired-selftest; do
+    later $target-$level make_level $level $target
+  done
+  # The slice's reset within a cycle, with the layout's delays
+  later reset-phase make_level fw_slice reset-phase
+  later reset-phase-selftest make_level fw_slice reset-phase-selftest
+) &
+slice=$!
+
+step flow-fw_top make_level fw_top final
+collect slice $slice
+
+# CHECKS ON THE ROUTED TOP
+for level in fw_top; do
   step check-slack-$level make_level $level check-slack
   step check-route-$level make_level $level check-route
   step check-floorplan-$level make_level $level check-floorplan
@@ -43,8 +101,8 @@ for level in fw_slice fw_top; do
   step early-$level make_level $level early
 done
 
-# SIMULATION OF THE FINAL NETLISTS
-for level in fw_slice fw_top; do
+# SIMULATION OF THE FINAL NETLIST
+for level in fw_top; do
   step scan-sim-$level make_level $level scan-sim
   step scan-sim-selftest-$level make_level $level scan-sim-selftest
   step reset-x-$level make_level $level reset-x
@@ -56,7 +114,7 @@ for level in fw_slice fw_top; do
 done
 
 # UTILISATION, CHANNELS AND IR SPLIT
-for level in fw_slice fw_top; do
+for level in fw_top; do
   step utilisation-$level make_level $level utilisation
   step utilisation-selftest-$level make_level $level utilisation-selftest
 done
@@ -66,7 +124,7 @@ step ir-split-selftest make_level fw_top ir-split-selftest
 
 # POWER AND DROP IN TEST
 # The workload's power comes from the router's own analysis here, since CI runs no whole sign-off
-for level in fw_slice fw_top; do
+for level in fw_top; do
   step ir-standin-$level make_level $level ir-standin
 done
 step test-drop make BUILD_ROOT=$root test-drop IR_FROM=router
@@ -76,7 +134,7 @@ step test-activity-selftest make BUILD_ROOT=$root test-activity-selftest
 # BUFFERS AND SRAM CLOCK WIRE
 step buffer-count-fw_top make_level fw_top buffer-count
 step buffer-count-selftest make_level fw_top buffer-count-selftest
-for level in fw_slice fw_top; do
+for level in fw_top; do
   step clock-wire-$level make_level $level clock-wire
   step clock-wire-selftest-$level make_level $level clock-wire-selftest
   step clock-rule-$level make_level $level clock-rule
@@ -94,17 +152,10 @@ step scan-enable-timing-selftest make_level fw_top scan-enable-timing-selftest
 # CROSSTALK
 step crosstalk-timing make_level fw_top crosstalk-timing
 step crosstalk-timing-selftest make_level fw_top crosstalk-timing-selftest
-for level in fw_slice fw_top; do
+for level in fw_top; do
   step coupling-report-$level make_level $level coupling-report
   step coupling-report-selftest-$level make_level $level coupling-report-selftest
 done
-
-# SLICE RESET WITHIN A CYCLE, WITH THE LAYOUT'S DELAYS
-step reset-phase make_level fw_slice reset-phase
-step reset-phase-selftest make_level fw_slice reset-phase-selftest
-
-step check-slack-selftest make check-slack-selftest
-step check-route-selftest make check-route-selftest
 
 # PIN PLAN AND TIMING MODELS
 step pin-plan-check make_level fw_top pin-plan-check
@@ -112,7 +163,7 @@ step pin-plan-selftest make_level fw_top pin-plan-selftest
 step model-check-selftest make_level fw_top model-check-selftest
 
 # EQUIVALENCE
-for level in fw_slice fw_top; do
+for level in fw_top; do
   step equiv-$level make_level $level equiv
   step equiv-selftest-$level make_level $level equiv-selftest
   step equiv-paired-$level make_level $level equiv-paired
@@ -135,25 +186,7 @@ step eco-abstract-selftest make_level fw_slice check-abstract-selftest
 step eco-arcs make BUILD_ROOT=$root eco-arcs ARC_VIEWS=fw_slice/views/fw_slice
 step eco-arcs-selftest make BUILD_ROOT=$root eco-arcs-selftest
 
-# SIGN-OFF FROM THE SOURCES
-# Coverage runs from the RTL freeze on
-step proof-request-store make BUILD_ROOT=$root proof-request-store
-step proof-request-store-selftest make BUILD_ROOT=$root proof-request-store-selftest
-step tb-patches make tb-patches
-for level in fw_slice fw_top; do
-  step signoff-bench-$level signoff run signoff/$level.toml --only lock,design,bench,coverage --out $root/signoff/$level.bench
-done
-
-wait $background
-for name in "${mutants[@]}"; do
-  if [ -f "$logs/$name.status" ]; then
-    read -r status seconds < "$logs/$name.status"
-  else
-    status=1
-    seconds=0
-  fi
-  count "$name" "$status" "$seconds"
-done
+collect sources $sources
 
 echo "$passed passed, $failed failed, $listed open and listed"
 [ "$failed" -eq 0 ]

@@ -546,6 +546,26 @@ Routing
   ``xtalk_*`` and counted apart by ``make buffer-count``. Repair alone
   stalled near -0.9 ns on deep paths; with the victims spaced the bound
   went from -2.26 to +0.02 ns with 142 cells (run ``crosstalk-1``).
+  The stage times the slices by their views, which count the coupling
+  inside them once, so in these passes the top's outputs that the slices
+  drive (``scan_out`` and the header credits) are held to their output
+  delays and 0.35 ns more, the slices' own loss under the bound (a slice
+  flop to ``scan_out[4]`` missed by 0.196 ns in run ``crosstalk-2``).
+  After the passes come up to three rounds of antenna repair and detailed
+  routing, as in the route stage, since the victims' new routes had left
+  five Metal4 nets over the antenna ratio (run ``signoff-14-1``).
+- The reset, scan-enable and test-mode trees are routed like the clock's:
+  every net that feeds a buffer, an inverter, the reset bypass or a slice
+  pin goes on ``static_double_space`` before the global route, and the
+  nets at the flops' pins keep the default rule. Their coupling share
+  fell from 39 to 52% to 0.1 to 25%, for about 0.02 ns of setup at the
+  route stage (run ``static-rule-2``).
+- The tree stage mends only the hold ends that miss at the top, since its
+  0.1 ns margin padded up to 806 scan data pins that met hold; the SRAMs'
+  data inputs keep their own delay cells (run ``top-hold-2``).
+- The gates between the slices' credit pins and their ports are kit cells
+  (``port_gates``), kept from before global placement and moved beside
+  their ports' buffers in the port rows (run ``top-credit-1``).
 - The reset and scan-enable trees' buffers and the nets that they drive are
   kept through repair, which had taken nine in ten buffers down to
   ``buf_1``. A net on the way that no planned buffer drives, such as the

@@ -363,14 +363,24 @@ report_worst_slack -min
 
 # TIMING REPAIR
 # The hold margin covers the SRAMs' data inputs, whose hold times are long. Cells that repair puts in
-# closed area move far when legalised, so a second round mends their paths.
+# closed area move far when legalised, so a second round mends their paths. Where the level asks for
+# it, only the ends that miss hold are mended here: at the top the margin padded 806 ends, scan data
+# pins nearly all, that met hold by 0.022 ns or more, with 681 buffers (run top-hold-2), and the route
+# stage keeps its own margin on each corner's extracted wires.
+proc tree_hold_repair {} {
+  if {[info exists ::tree_hold_missed_only] && $::tree_hold_missed_only} {
+    repair_missed_hold
+  } else {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
+}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+tree_hold_repair
 join_groups $placed_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+tree_hold_repair
 
 # Hold buffers on long wires to the SRAMs' data inputs broke their slew limit of 0.6 ns
 repair_design

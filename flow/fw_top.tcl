@@ -143,6 +143,9 @@ set clock_tap_reach 450.0
 set clock_tap_window 0.15
 set clock_tap_trials 10
 set hold_margin 0.1
+# The tree stage mends only the ends that miss hold; the SRAMs' data inputs keep the margin by their
+# own delay cells
+set tree_hold_missed_only 1
 # Delay cells for macro inputs that miss hold after the tree, shortest first, and the setup slack
 # that a pin needs to take one
 set macro_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -155,6 +158,13 @@ set block_insertion {fw_slice {slow 1.289 fast 0.592}}
 # Capacity taken off each layer in global routing, as layer and share
 set route_adjustments {}
 set antenna_cell sg13g2_antennanp
+# Static trees on a rule of their own: the ports and the reset bypass where they start, and the cells
+# that they pass through. The slices' reset from slice_rst_q is not among them (run static-rule-2).
+set static_rule_name static_double_space
+set static_rule_ports {rst_n scan_en test_mode}
+set static_rule_drivers {^u_reset_sync\.u_bypass$}
+set static_rule_masters {^sg13g2_(buf|inv|mux2)_}
+set static_rule_blocks {^fw_slice$}
 # The slices' inputs away from the west edge, whose header inputs come from port buffers beside them,
 # get a diode this far outside the block
 set block_diode_masters fw_slice

@@ -5,6 +5,65 @@ source flow/geometry.tcl
 source flow/spare_pins.tcl
 set placed_cells [cell_names]
 
+# RULE ON THE STATIC TREES
+# Reset, scan enable and test mode are constant in func, where a glitch on them changes state. At the
+# top their nets carried 36%, 41% and 53% of their capacitance as coupling, against 0.3% for the clock
+# nets above the leaves on their rule (run static-rule-1). Every net of these trees that feeds a buffer,
+# an inverter or the reset bypass of the tree, or a hardened block's pin, is routed at twice the
+# layers' spacing, as the clock's are; the nets at the flops' pins keep the default rule.
+if {[info exists static_rule_name]} {
+  set block [ord::get_db_block]
+  set starts {}
+  foreach port $static_rule_ports {
+    lappend starts [[$block findBTerm $port] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp $static_rule_drivers [$inst getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend starts [$term getNet]
+        }
+      }
+    }
+  }
+  create_ndr -name $static_rule_name -spacing *2 -width *1
+  set static_rule [$block findNonDefaultRule $static_rule_name]
+  set seen [dict create]
+  set ruled 0
+  while {[llength $starts]} {
+    set net [lindex $starts end]
+    set starts [lrange $starts 0 end-1]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set inner 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set master [[[$term getInst] getMaster] getName]
+      if {[regexp $static_rule_blocks $master]} {
+        set inner 1
+      }
+      if {![regexp $static_rule_masters $master]} {
+        continue
+      }
+      set inner 1
+      foreach out [[$term getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend starts [$out getNet]
+        }
+      }
+    }
+    if {$inner && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $static_rule
+      incr ruled
+    }
+  }
+  puts "static tree nets: [dict size $seen], on $static_rule_name: $ruled"
+}
+
 # GLOBAL ROUTE
 keep_spare_outputs_free
 foreach {layer adjustment} $route_adjustments {

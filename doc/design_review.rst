@@ -691,8 +691,10 @@ began (rows 55, 61 to 64), and those that its layouts showed.
        stage's antenna repair, and five of them broke the antenna rule on
        Metal4 at sign-off (ratios 220 to 395).
      - high
-     - Open: an antenna round after the passes, as the route stage has.
-     - Sign-off's antenna check at the top (run ``signoff-14-1``).
+     - Up to three rounds of antenna repair and detailed routing after the
+       passes, as the route stage has.
+     - Sign-off's antenna check at the top (run ``signoff-14-1`` before,
+       run ``signoff-15-1`` after).
    * - 70
      - The top's ECO stage times the slices by their views, which hold no
        coupling, so a path that leaves a slice through its own long wire
@@ -700,9 +702,61 @@ began (rows 55, 61 to 64), and those that its layouts showed.
        slice flops to ``scan_out[4]`` and ``[5]`` missed by up to
        0.196 ns.
      - medium
-     - Open: crosstalk passes in the slice's own ECO stage, or margin on
-       the slices' scan outputs.
-     - ``make crosstalk-timing`` (run ``crosstalk-2``).
+     - In the crosstalk passes the top's outputs that the slices drive
+       (``scan_out`` and the header credits) are held to their output
+       delays and 0.35 ns for the slices' own loss under the bound.
+     - ``make crosstalk-timing`` (run ``crosstalk-2`` before, run
+       ``signoff-15-1`` after).
+   * - 71
+     - The slices take their reset as synchronous, but it came from
+       ``fw_init``'s done flag, which the synchronised reset sets at once,
+       and the top registers that drive the slices' write and credit
+       inputs were cleared at once too: 25 setup violations at the slow
+       corner with the reset asserted at random points of a cycle, and
+       the bench's credit check failed in 3 of 10 seeds (run
+       ``reset-phase-1``).
+     - high
+     - Two flops without a reset take the done flag and drive the slices'
+       ``rst_n``, so it changes at a clock edge. The slice write registers
+       and ``req_credit`` have no reset. The credit pins are gated with
+       the done flag, so they still drop as ``rst_n`` falls. In the two
+       edges between the top's reset and the slices', a slice runs on and
+       the top's queues drop its requests.
+     - ``make reset-phase`` at both corners (run ``reset-phase-2``); the
+       request store's proof, which now assumes the specification's
+       shortest reset of four cycles.
+   * - 72
+     - The credit pins need a gate that the top's reset clears at once,
+       since the slices' reset now comes two edges later. Written as logic
+       it was rebuilt in the spine, and beside the ports it costs 0.165 ns
+       of the slices' 3.4 ns output budget, which slice 3's credit, clocked
+       0.18 ns after slice 0's, then misses by about 0.03 ns.
+     - medium
+     - Kit-cell gates, kept beside the ports' buffers from placement on. A
+       register in their place does not fit the 10 um port rows. The miss
+       is listed in ``signoff/pending``.
+     - ``make flat-timing`` (runs ``top-credit-1``, ``top-credit-2``).
+   * - 73
+     - The reset, scan-enable and test-mode nets, constant in ``func``,
+       carried 39 to 52% of their capacitance as coupling at the top, far
+       above the clock nets above the leaves (0.1%).
+     - medium
+     - Every net of the three trees that feeds a buffer, an inverter, the
+       reset bypass or a slice pin is routed at twice the layers' spacing
+       (``static_double_space``); the nets at the flops' pins keep the
+       default rule, as the clock's leaves do.
+     - ``make coupling-report`` (runs ``static-rule-1``,
+       ``static-rule-2``).
+   * - 74
+     - The tree stage's hold margin of 0.1 ns padded up to 806 scan data
+       pins that met hold, and the buffer count then ran over release
+       1.3's 5,527.
+     - medium
+     - The tree stage mends only the ends that miss hold at the top (the
+       SRAMs' inputs keep their own delay cells): 5,551, still 24 over,
+       and listed. A route-stage margin of 0.03 ns left the crosstalk
+       bound 0.41 ns short.
+     - ``make buffer-count`` (run ``top-hold-2``).
 
 These were worked through and showed no fault:
 

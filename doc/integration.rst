@@ -309,10 +309,10 @@ drives the reset directly.
   edges later, at an edge (release 1.4).
 - After ``rst_n`` rises, the table and buckets are initialised for 512
   cycles. Then each slice pulses ``hdrG_credit`` twice, and the ingress MAC
-  holds two credits. The first pulse came 515 cycles after ``rst_n`` rose in
-  run ``rtl-1-1``, one cycle earlier than with the top's former credit
-  register. The reset check of run ``release-1-1`` (``make reset-x``) saw
-  it at cycle 515 in all four groups, on the RTL and on the final netlists.
+  holds two credits. The first pulse comes 517 cycles after ``rst_n`` rises
+  (bench run ``reset_edges`` in run ``signoff-15-1``), two cycles later than
+  in release 1.3, since the slices now leave reset two edges after the
+  initialisation ends.
 - The ingress MAC shares ``rst_n`` with the block and clears its credit count
   on reset. A MAC that kept its credits would hold four after the reset.
 - The MAC may start the first header in the cycle after the second credit

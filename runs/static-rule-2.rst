@@ -36,7 +36,7 @@ nets at the flops' pins, which keep the default rule as the clock's leaves
 do. With the credit gates beside their ports the rule costs about 0.02 ns
 at the route stage, against 0.37 ns in run ``static-rule-1``, where the
 gates in the spine had put the slices' credit wires across the die. The
-rule is taken into release 1.4, and this layout (D, DEF ``0f14db76``)
+rule is taken into release 1.4, and this layout (D, DEF ``e5a712bd``)
 is the release layout (run ``top-hold-2``). The regular expression meant
 to start the walk at the slices' reset flop as well did not match the
 database's escaped name, so the slices' ``rst_n`` net stayed on the

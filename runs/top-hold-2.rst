@@ -29,7 +29,7 @@ wires down to 0.03 ns, as the ECO stage's: the route stage added 454 hold
 cells instead of 690 and ended at +0.22 / +0.04 ns, but the crosstalk
 passes stalled near -0.41 ns at ``u_flow_update.d_write[0]`` with about
 135 ends short, through five passes, and the run was stopped. The margin
-stays at 0.05 ns, layout D is the release layout (DEF ``0f14db76``), and
+stays at 0.05 ns, layout D is the release layout (DEF ``e5a712bd``), and
 the bar stays missed by 24 (listed in ``signoff/pending``).
 
 ================================= ========== ========== ========== ==========

@@ -80,9 +80,11 @@ step flow-fw_slice make_level fw_slice final views
     coupling-report-selftest equiv equiv-selftest equiv-paired equiv-paired-selftest; do
     later $target-$level make_level $level $target
   done
-  # The slice's reset within a cycle, with the layout's delays
-  later reset-phase make_level fw_slice reset-phase
-  later reset-phase-selftest make_level fw_slice reset-phase-selftest
+  # The slice's reset within a cycle, with the layout's delays. Each seed's run may take 15 minutes
+  # here, since the top's flow and the mutants share the cores: at 5 minutes two seeds of 20 ran out
+  # under that load (run ci-trial-22).
+  later reset-phase make_level fw_slice reset-phase RESET_PHASE_SECONDS=900
+  later reset-phase-selftest make_level fw_slice reset-phase-selftest RESET_PHASE_SECONDS=900
 ) &
 slice=$!
 

@@ -718,8 +718,9 @@ began (rows 55, 61 to 64), and those that its layouts showed.
      - high
      - Two flops without a reset take the done flag and drive the slices'
        ``rst_n``, so it changes at a clock edge. The slice write registers
-       and ``req_credit`` have no reset. The credit pins are gated with
-       the done flag, so they still drop as ``rst_n`` falls. In the two
+       and ``req_credit`` have no reset. The credit pins are gated by a
+       register that the synchronised reset clears at once, so they still
+       drop as ``rst_n`` falls (row 72). In the two
        edges between the top's reset and the slices', a slice runs on and
        the top's queues drop its requests.
      - ``make reset-phase`` at both corners (run ``reset-phase-2``); the

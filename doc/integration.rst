@@ -7,6 +7,74 @@ Abovyan-FW enters the gateway's top level as one hardened block, ``fw_top``
 chains. Ports, protocols and registers are in the interface note. These
 notes give what the gateway's floorplan, grid, clock tree and timing need.
 
+Release 1.4
+-----------
+
+Release 1.4 respins every layer of release 1.3 for production test and
+signal integrity. Its function at the ports is release 1.3's, but for the
+first credit after a reset (below), and the outline, the pins, the pin
+plan and the port budgets are unchanged: the abstracts of ``fw_top`` (526
+pins) and of the slice (321 pins) differ from release 1.3's in no pin and
+no obstruction, and the timing models keep every table of release 1.3's
+(``make release-arcs``, run ``release-1-4``). Sign-off from a clean
+checkout (run ``release-1-4``):
+
+=========================== ================== ============== ===============
+Sign-off figure             ``fw_top``         ``fw_slice``   Release 1.3
+=========================== ================== ============== ===============
+Setup slack, worst          +0.270 ns (slow)   +1.201 ns      +0.206, +1.112
+Hold slack, worst           +0.055 ns (fast)   +0.056 ns      +0.065, +0.060
+Power, ``+test=workload``   122.43 mW          12.92 mW       119.98, 12.35
+Static drop                 1.13 / 2.17 mV     0.91 mV        1.51, 0.64
+Clock insertion, skew, flat 2.610 ns, 0.635 ns --             2.545, 0.602
+Verdict                     FAIL: one antenna  SIGNOFF PASS   PASS, PASS
+                            net, listed
+=========================== ================== ============== ===============
+
+For the gateway:
+
+- Test. The tester's sequence, the macros in shift and the power in test
+  are in the section Test below. The SRAMs are idle while ``scan_en`` is
+  high, and their contents are lost after a scan test: the gateway must
+  reset the block, and the initialisation that follows clears the tables.
+- Reset. ``hdrG_credit`` is held low from the moment ``rst_n`` falls by a
+  gate beside each credit port. The slices now leave reset two edges
+  after the initialisation ends, so the first credit comes 517 cycles
+  after ``rst_n`` rises (515 in release 1.3).
+- Signal integrity. Every clock net above the leaves, and the trunks of
+  the reset, scan-enable and test-mode trees, are routed at twice the
+  layers' spacing. Flat timing with each net's coupling counted twice on
+  late paths and not at all on early ones meets setup by +0.061 ns at the
+  slow corner and hold by +0.026 ns at the fast corner, in ``func`` and
+  ``capture``. Glitches are not analysed.
+- The hand-off parasitics (``fw_top_CORNER.spef``) keep each net's
+  coupling capacitance to its neighbours as coupling, not lumped to
+  ground, so the gateway's own crosstalk analysis can read them.
+- The timing models moved with the respin. The largest table entry of each
+  port group, release 1.3 to 1.4 (``build/arcs`` of ``make release-arcs``),
+  in ns:
+
+  ======================= ================== ==================
+  Figure                  slow               fast
+  ======================= ================== ==================
+  Header input setup      0.138 to 0.126     0.068 to 0.054
+  Header input hold       1.905 to 2.091     0.941 to 1.009
+  Header credit, latest   5.628 to 7.552     2.362 to 3.221
+  Verdict, latest         5.043 to 5.183     2.136 to 2.211
+  Scan input setup        1.213 to 0.369     0.404 to 0.244
+  Scan input hold         2.381 to 2.357     1.075 to 1.066
+  Scan output, latest     6.588 to 7.766     3.273 to 5.040
+  ``clk`` to the tree     2.926 to 3.021     1.284 to 1.331
+  ======================= ================== ==================
+
+  The tables' largest entries stand at their largest loads and slews.
+  At the constraints' 20 fF the header credits of groups 0 and 3 leave
+  latest, 5.60 and 6.03 ns after ``clk`` at the slow corner, since their
+  gates' enables come from registers in the spine; groups 1 and 2 leave at
+  3.95 and 4.10 ns. The models agree with flat timing of the layout within
+  9 ps at every corner (model check, run ``release-1-4``). The gateway's
+  timing must read release 1.4's models.
+
 Release 1.3
 -----------
 
@@ -304,9 +372,10 @@ drives the reset directly.
 
 - ``rst_n`` must stay low for at least 4 cycles of ``clk``.
 - ``hdrG_credit`` is low while ``rst_n`` is low. The top gates each
-  slice's credit with the initialisation's done flag, which falls as soon
-  as the synchronised reset does; the slices' own reset comes two clock
-  edges later, at an edge (release 1.4).
+  slice's credit beside its port with a register that the synchronised
+  reset clears at once and that follows the initialisation's done flag;
+  the slices' own reset comes two clock edges later, at an edge (release
+  1.4).
 - After ``rst_n`` rises, the table and buckets are initialised for 512
   cycles. Then each slice pulses ``hdrG_credit`` twice, and the ingress MAC
   holds two credits. The first pulse comes 517 cycles after ``rst_n`` rises
@@ -470,18 +539,18 @@ writes every way and bucket row again.
 
 Power and drop in test, at the typical corner, from simulation of the final
 netlists with random chain data and random macro contents (``make
-test-drop`` on the layouts of run ``signoff-14-1``, against the workload
-of that sign-off run). Capture is the average of the two at-speed periods
-only, so a tester that pulses faster than one capture pair per load sees
-less:
+test-drop`` on the release layouts, run ``release-1-4``, against the
+workload of that sign-off). Capture is the average of the two at-speed
+periods only, so a tester that pulses faster than one capture pair per load
+sees less:
 
 ========= ============ ============= ============== ============= =============
 Case      Slice, each  Top's own     Assembled      VDD drop      VSS drop
 ========= ============ ============= ============== ============= =============
-Workload  12.92 mW     71.64 mW      123.30 mW      1.16 mV       1.47 mV
-Shift     26.25 mW     44.13 mW      148.72 mW      1.46 mV       1.63 mV
-Capture   28.57 mW     113.33 mW     224.91 mW      2.09 mV       2.06 mV
-Reset     5.20 mW      112.40 mW     133.17 mW      1.47 mV       1.49 mV
+Workload  12.92 mW     70.75 mW      122.43 mW      1.13 mV       2.17 mV
+Shift     26.25 mW     43.64 mW      148.21 mW      1.45 mV       1.41 mV
+Capture   29.03 mW     110.71 mW     222.45 mW      1.97 mV       2.81 mV
+Reset     5.18 mW      111.31 mW     132.04 mW      1.50 mV       1.83 mV
 ========= ============ ============= ============== ============= =============
 
 Shift runs at 50 MHz with every clock gate open and the SRAMs idle. The

@@ -625,9 +625,11 @@ Reset
   after the top's and rises two edges after the initialisation ends. The
   top's registers that the slices sample (the slice write registers in
   ``fw_top_cfg`` and each receive queue's ``req_credit``) have no reset, so
-  that they too change only at an edge. The header credit pins are gated
-  with the done flag, so that they drop as soon as ``rst_n`` falls. Each
-  slice then returns two credits to its group.
+  that they too change only at an edge. Each header credit passes a kit
+  AND gate beside its port, enabled by a register (``credit_enable``) that
+  the synchronised reset clears at once and that follows the done flag,
+  so the credit pins drop as soon as ``rst_n`` falls. Each slice then
+  returns two credits to its group.
 - In the two edges between the top's reset and the slices', a slice runs
   on: the top's receive queues, in reset, drop its requests, and a result
   may wait in its request store, which its reset then clears. The request
@@ -1161,14 +1163,21 @@ Release 1.4
 
 Release 1.4 respins every layer for production test and signal integrity
 and keeps release 1.3's function, outline, pins, pin plan and budgets. It
-is in progress and not yet declared. The SRAMs stay idle while shifting, a
-``capture`` mode joins the sign-off configurations (section Test mode),
-and the clock nets above the leaves are routed at twice the layers'
-spacing. Both levels are held to a bound on crosstalk's delay: flat timing
-with each net's coupling counted twice late and not at all early must meet
-setup at the slow corner and hold at the fast one in ``func`` and
-``capture``. The top's ECO stage meets it by routing the long nets of the
-failing paths at double spacing and repairing (run ``crosstalk-1``). The
-slice's reset asserted within a cycle still breaks setup checks at the
-slow corner (run ``reset-phase-1``), since the slice takes as synchronous a
-reset whose assertion is not; that fix is the next change.
+is declared on the layouts of commit ``85eae09`` (README, section Release
+1.4 against its bars). The SRAMs stay idle while shifting, a ``capture``
+mode joins the sign-off configurations (section Test mode), and the clock
+nets above the leaves and the trunks of the reset, scan-enable and
+test-mode trees are routed at twice the layers' spacing. Both levels meet
+a bound on crosstalk's delay: flat timing with each net's coupling counted
+twice late and not at all early meets setup at the slow corner and hold at
+the fast one in ``func`` and ``capture`` (+0.061 and +0.026 ns, run
+``release-1-4``). The top's ECO stage meets it by routing the long nets of
+the failing paths at double spacing and repairing, with an allowance for
+the slices' own loss under the bound on the outputs that they drive. The
+slices' reset now changes only at a clock edge (section Reset), which
+cleared the reset-phase check at both corners (run ``reset-phase-2``); the
+gate that holds the credit pins low through the slices' later reset costs
+slice 3's credit 0.03 ns over its output budget, and one top net breaks
+the antenna rule at sign-off only. Both stay listed in ``signoff/pending``,
+with release 1.3's buffer bar and the test that waits for the testbench's
+renewal.

@@ -103,3 +103,14 @@ ci-trial-20,both,ci,,,,,,,"make ci from a fresh clone of ecde082 with an empty H
 crosstalk-2,fw_top,eco,-0.196,,0.026,,,,"five crosstalk passes at 0.05 ns margin: ECO reading +0.056 ns, flat bound -0.196 ns at 2 ends (slice0 flops to scan_out[4], [5]; the slice scan output nets are outside the top ECO view); 215 cells added, 174 buffers apart; 5,335 buffers by function"
 signoff-14-1,both,signoff,0.568,,0.080,,1,,"release 1.4 layouts f33ca61f / aed53cb2 in three modes: fw_slice SIGNOFF PASS (29); fw_top 27 passed, routing, antenna (5 nets, Metal4) and drc (1 Metal2 min area) fail on nets rerouted by the crosstalk passes; setup +0.568 ns, power 123.3 mW, IR 1.16/1.47 mV"
 ci-trial-21,both,ci,,,,,,,"make ci from a fresh clone of 6a6efd8: 99 passed, 2 failed (router drc count on the top and the ECO top, now listed as router:fw_top:drc), 3 open and listed, 5,113 s; layouts equal the project build"
+reset-phase-2,fw_slice,sim,,,,,,,"slices' reset at a clock edge from two flops on init_done, slice-facing top registers without reset, credit pins gated: slow and fast 220 resets each, 0 timing-check messages, 0 off reset value, bench passes; the block's rst_n fell in every eighth of the cycle"
+top-credit-1,fw_top,eco,-8.48,,0.06,,0,,"credit gates written as logic remapped into the spine (x=1,436 um): crosstalk passes buffered the slice's credit output round by round, -1.82 to -9.01 ns over five passes; layout not used"
+static-rule-1,fw_top,route,-0.15,,0.07,156,0,,"306 reset/scan-enable/test-mode trunk nets on double spacing beside top-credit-1: route stage -0.15 ns against +0.22 ns; final -0.35 ns on a credit gate; layout not used"
+top-hold-2,fw_top,signoff,0.27,,0.05,,0,,"credit gates beside their ports: layout C 6,049 buffers by function (tree stage padded 806 scan data pins with 681 buffers); tree stage mends only missed hold: layout D 5,551; route-stage margin 0.03 ns (layout E) left the crosstalk bound -0.41 ns after five passes, stopped"
+static-rule-2,fw_top,signoff,0.27,,0.05,,0,,"static trunks on double spacing with the credit gates fixed (layout D, DEF e5a712bd): route +0.20 ns, final +0.27/+0.05 ns, crosstalk bound +0.061/+0.026 ns in two passes; coupling share reset 39.3->24.9%, scan enable 39.9->23.9%, test mode 51.6->0.1%"
+top-credit-2,fw_top,flat,,,,,,,"credit gate beside the port costs 0.165 ns: u_slice3 credit needs 3.427 ns of its 3.4 ns budget (slice 3 clocked 0.18 ns after slice 0); larger cells gain nothing; a credit register does not fit the 10 um port rows (DPL-0036)"
+top-mutants-1,fw_top,mutants,,,,,,,"top draw 28/30, 18/20 as release 1.3; test for control mutant 101 waits as tests/cases/tb_fw_top_mutant_101.patch (19/20 with it); mutant 94 unreachable at the top's pins"
+signoff-15-1,both,signoff,0.270,,0.055,,0,742189,"release layouts f33ca61f / e5a712bd in three modes: fw_slice SIGNOFF PASS (30); fw_top 29 passed, antenna (1 net, Metal4, ratio 882.99) and record (stale figures) failed; 122.43 mW"
+release-1-4,both,release,0.270,0.00,0.055,0,0,742189,"release 1.4: clean-checkout make signoff of 85eae09 in 5,239 s: fw_slice SIGNOFF PASS (30), fw_top FAIL (antenna, record), own checks 50 passed, 1 failed (flat-timing-signoff), 3 open; --release: fw_slice PASS, fw_top FAIL (antenna, listed); arcs 0 added/removed, abstract pins unchanged"
+ci-trial-22,both,ci,,,,,,,"make ci from a fresh clone of f368405 (layout C, before the tree-stage hold change): 102 passed, 1 failed (flat-timing, slice 3 credit budget), 1 open, 1,877 s with the steps beside the flow"
+ci-trial-23,both,ci,,,,,,,"make ci from a fresh clone of b925f11 under a concurrent clean-checkout build and sign-off: layouts equal the release's; 100 passed, 1 failed (reset-phase: seeds over their 300 s time-out), 3 open; 2,804 s"

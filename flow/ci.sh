@@ -82,7 +82,7 @@ step flow-fw_slice make_level fw_slice final views
   done
   # The slice's reset within a cycle, with the layout's delays. Each seed's run may take 15 minutes
   # here, since the top's flow and the mutants share the cores: at 5 minutes two seeds of 20 ran out
-  # under that load (run ci-trial-22).
+  # under that load (run ci-trial-23).
   later reset-phase make_level fw_slice reset-phase RESET_PHASE_SECONDS=900
   later reset-phase-selftest make_level fw_slice reset-phase-selftest RESET_PHASE_SECONDS=900
 ) &

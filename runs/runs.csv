@@ -114,3 +114,4 @@ signoff-15-1,both,signoff,0.270,,0.055,,0,742189,"release layouts f33ca61f / e5a
 release-1-4,both,release,0.270,0.00,0.055,0,0,742189,"release 1.4: clean-checkout make signoff of 85eae09 in 5,239 s: fw_slice SIGNOFF PASS (30), fw_top FAIL (antenna, record), own checks 50 passed, 1 failed (flat-timing-signoff), 3 open; --release: fw_slice PASS, fw_top FAIL (antenna, listed); arcs 0 added/removed, abstract pins unchanged"
 ci-trial-22,both,ci,,,,,,,"make ci from a fresh clone of f368405 (layout C, before the tree-stage hold change): 102 passed, 1 failed (flat-timing, slice 3 credit budget), 1 open, 1,877 s with the steps beside the flow"
 ci-trial-23,both,ci,,,,,,,"make ci from a fresh clone of b925f11 under a concurrent clean-checkout build and sign-off: layouts equal the release's; 100 passed, 1 failed (reset-phase: seeds over their 300 s time-out), 3 open; 2,804 s"
+ci-trial-24,both,ci,,,,,,,"make ci from a fresh clone of ec71575 (release 1.4 design, empty HOME): layouts equal the release's (f33ca61f, e5a712bd); 101 passed, 0 failed, 3 open and listed (buffer-count-fw_top, flat-timing, tb-patches) in 2,548 s beside the release runs"

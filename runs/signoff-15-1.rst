@@ -30,8 +30,12 @@ The antenna check failed one net::
 ``block_diode_49`` and ``block_diode_135``. Sign-off reads a Metal4
 partial ratio of 843.71 at ``u_slice1``'s pin. The flow's router, on the
 same final database, reports no violation (``check_antennas``: 0 nets), so
-the antenna rounds after the crosstalk passes never ran on it. How the two
-engines differ on this net was not worked out; the violation is listed in
+the antenna rounds after the crosstalk passes never ran on it. Its
+verbose report for the net gives ``u_slice1/cfg_wr_data[42]`` a Metal5
+entry alone (partial ratio 116.72), where sign-off's gives Metal3 (39.28)
+and Metal4 (843.71) too, so the router joins that pin's Metal4 piece to a
+diode or to the slice's own partial metal where sign-off does not. Which
+of the two was not worked out; the violation is listed in
 ``signoff/pending``.
 
 The record check failed because ``runs/signoff.csv`` still held the figures

@@ -7,13 +7,13 @@ crosstalk bound, but ``make flat-timing`` failed the slices' output budget
 on ``u_slice3``'s credit (the top's need from the slice's pin, 3.4 ns at
 most):
 
-======== =========== =========== =========== ===========
-Layout   ``u_slice0`` ``u_slice1`` ``u_slice2`` ``u_slice3``
-======== =========== =========== =========== ===========
-aed53cb2 (no gate)   --          --          3.229 worst
-C        3.246       3.300       3.236       3.429
-D        3.244       3.300       3.236       3.427
-======== =========== =========== =========== ===========
+=================== ============ ============ ============ ============
+Layout              ``u_slice0`` ``u_slice1`` ``u_slice2`` ``u_slice3``
+=================== ============ ============ ============ ============
+aed53cb2 (no gate)  --           --           --           3.229 worst
+C                   3.246        3.300        3.236        3.429
+D                   3.244        3.300        3.236        3.427
+=================== ============ ============ ============ ============
 
 Flat timing of layout D at the slow corner, ``func``::
 

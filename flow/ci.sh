@@ -8,6 +8,9 @@ logs=$root/logs
 name_width=36
 mkdir -p "$logs"
 rm -f "$logs"/*.status "$logs"/chain.*
+# The machine's room, since a full disk or memory fails steps with short logs
+echo "machine: $(nproc) cores, $(free -g | awk '/^Mem:/ {print $7}') GB memory available," \
+  "$(df -BG --output=avail "$root" | tail -n 1 | tr -d ' ') free for the build"
 
 # STEPS BESIDE THE FLOW
 # The top's ECO stage takes most of the run, so the steps that need only the sources, or only the

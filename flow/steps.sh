@@ -18,6 +18,8 @@ count() {
   else
     failed=$((failed + 1))
     printf "%-${name_width}s FAIL  %5d s  (%s)\n" "$name" "$seconds" "$logs/$name.log"
+    # The log's last lines, so that a run whose logs are gone still shows the cause
+    tail -n 3 "$logs/$name.log" 2>/dev/null | cut -c1-160 | sed 's/^/    | /'
   fi
 }
 

@@ -115,3 +115,4 @@ release-1-4,both,release,0.270,0.00,0.055,0,0,742189,"release 1.4: clean-checkou
 ci-trial-22,both,ci,,,,,,,"make ci from a fresh clone of f368405 (layout C, before the tree-stage hold change): 102 passed, 1 failed (flat-timing, slice 3 credit budget), 1 open, 1,877 s with the steps beside the flow"
 ci-trial-23,both,ci,,,,,,,"make ci from a fresh clone of b925f11 under a concurrent clean-checkout build and sign-off: layouts equal the release's; 100 passed, 1 failed (reset-phase: seeds over their 300 s time-out), 3 open; 2,804 s"
 ci-trial-24,both,ci,,,,,,,"make ci from a fresh clone of ec71575 (release 1.4 design, empty HOME): layouts equal the release's (f33ca61f, e5a712bd); 101 passed, 0 failed, 3 open and listed (buffer-count-fw_top, flat-timing, tb-patches) in 2,548 s beside the release runs"
+ci-trial-25,both,ci,,,,,,,"make ci from a fresh clone of 9fbc00c with empty HOME on an otherwise idle machine: layouts equal the release's (f33ca61f, e5a712bd); 101 passed, 0 failed, 3 open and listed in about 1,990 s; the landing run of the same commit had failed the top's flow at 546 s and reset-phase-selftest at 2 s, with 22 GB free on the build disk when read at the next session's start"

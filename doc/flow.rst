@@ -553,7 +553,16 @@ Routing
   flop to ``scan_out[4]`` missed by 0.196 ns in run ``crosstalk-2``).
   After the passes come up to three rounds of antenna repair and detailed
   routing, as in the route stage, since the victims' new routes had left
-  five Metal4 nets over the antenna ratio (run ``signoff-14-1``).
+  five Metal4 nets over the antenna ratio (run ``signoff-14-1``). For these
+  rounds and every check after them, each slice input counts its gate area
+  on every layer (``antenna_block_masters``), as sign-off's check reads
+  the slice's abstract. The abstract gives the layer at which the slice's
+  own wiring first reaches the gate, and read that way the flow passed a
+  Metal4 net into ``u_slice1`` at ratio 882.99 at sign-off (run
+  ``antenna-lef-1``). The passes keep the abstract's own reading: with a
+  copy of the abstract read from the floorplan on, the router's own antenna
+  cures moved their detailed routes, and they took five passes instead of
+  two (run ``top-antenna-2``).
 - The reset, scan-enable and test-mode trees are routed like the clock's:
   every net that feeds a buffer, an inverter, the reset bypass or a slice
   pin goes on ``static_double_space`` before the global route, and the

@@ -70,6 +70,32 @@ if {[info exists crosstalk_rounds]} {
   # The victims' detailed routes leave antenna violations that the route stage's rounds had cured:
   # five Metal4 nets at ratios 220 to 395 after five passes (run signoff-14-1). The same rounds as in
   # the route stage follow, each only while violations remain.
+  # For these rounds and the checks after them, each input of the blocks that antenna_block_masters
+  # names counts its gate area on every layer, as sign-off's check reads the block's abstract. The
+  # abstract gives the layer at which the block's own wiring first reaches the gate, and read so the
+  # check passed a Metal4 net into u_slice1 at ratio 882.99 at sign-off (run antenna-lef-1). The
+  # passes keep the abstract's own reading: with a copy read from the floorplan on, the router's own
+  # antenna cures moved their detailed routes, and they took five passes instead of two (run
+  # top-antenna-2).
+  if {[info exists antenna_block_masters]} {
+    set gates 0
+    foreach name $antenna_block_masters {
+      foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        set model [$mterm getDefaultAntennaModel]
+        if {$model eq "NULL"} {
+          continue
+        }
+        foreach entry [$model getGateArea] {
+          lassign $entry area layer
+          if {$layer ne "NULL"} {
+            $model addGateAreaEntry $area
+            incr gates
+          }
+        }
+      }
+    }
+    puts $report "antenna: $gates block input gate areas counted on every layer"
+  }
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
     check_placement

@@ -171,6 +171,9 @@ set block_diode_masters fw_slice
 set block_diode_skip_side west
 set block_diode_offset 12.0
 set antenna_margin 10
+# Blocks whose inputs count their gate area on every layer in the ECO stage's antenna rounds, as
+# sign-off's check reads their abstract
+set antenna_block_masters {fw_slice}
 set routed_hold_margin 0.05
 # Repair on global routes mends only the ends that miss hold
 set routed_hold_missed_only 1

@@ -758,6 +758,32 @@ began (rows 55, 61 to 64), and those that its layouts showed.
        and listed. A route-stage margin of 0.03 ns left the crosstalk
        bound 0.41 ns short.
      - ``make buffer-count`` (run ``top-hold-2``).
+   * - 75
+     - The slice's abstract gives each input's gate area with the layer at
+       which the slice's own wiring first reaches the gate. The flow's
+       antenna check counts the gate from that layer up, while sign-off's
+       counts it from the pin's layer, so one Metal4 net into
+       ``u_slice1/cfg_wr_data[42]`` passed the flow at ratio 882.99 and
+       failed sign-off.
+     - high
+     - After the crosstalk passes, the ECO stage counts each slice input's
+       gate area on every layer, and its antenna rounds cure what that
+       reading finds. The passes keep the abstract's own reading, since a
+       copy read from the floorplan on moved them (five passes instead of
+       two).
+     - Sign-off's antenna check at the top (runs ``antenna-lef-1``,
+       ``top-antenna-2``, ``top-antenna-3``, ``top-leaves-1``).
+   * - 76
+     - The tree builder sized each slice's clock leaf as its clustering
+       gave, and clocked ``u_slice3`` 0.18 ns after ``u_slice0``. The four
+       slices share one set of port budgets, and slice 3's credit missed
+       its 3.4 ns by 0.027 ns (row 72).
+     - medium
+     - The ECO stage sizes each leaf that drives a slice's clock pin alone
+       for the earliest arrival, on the routed layout after the crosstalk
+       passes. Sized in the tree stage, the leaves moved the passes, which
+       diverged. Slice 3's credit now needs 3.308 ns.
+     - ``make flat-timing`` (runs ``top-antenna-1``, ``top-leaves-1``).
 
 These were worked through and showed no fault:
 

@@ -465,9 +465,17 @@ nets above the leaves carry 0.3% of their capacitance as coupling, against
 12.9% in release 1.3 (run ``crosstalk-1``).
 
 The slices' clock pins stay on the top's tree. Their views give the
-slice's insertion, and the tree builder taps each pin that much ahead of
-the top's flops, so the four pins are matched and the slices' flops fall on
-the top's. Flat insertion and skew at every flop and SRAM clock pin of both
+slice's insertion, and the tree builder taps each pin about that much ahead
+of the top's flops, so the slices' flops fall near the top's. The builder
+sizes each slice's leaf as its clustering gives: in release 1.4 it clocked
+``u_slice3`` 0.18 ns after ``u_slice0`` (a ``buf_4`` leaf one level deeper),
+which cost slice 3's credit its output budget (run ``top-credit-2``). The
+leaves are sized in the ECO stage, on the routed layout after the
+crosstalk passes: each leaf that drives a slice's clock pin alone takes the
+cell of ``block_clock_leaf_cells`` that clocks the pin earliest at the slow
+corner, and only what that moves is routed again (``leaf:`` lines of
+``7_eco.rpt``). Sized in the tree stage, the same leaves moved the passes,
+which then diverged (run ``top-antenna-1``). Flat insertion and skew at every flop and SRAM clock pin of both
 levels come from ``make clock-check``. Run ``flat-timing-2`` found at most
 2.114 ns of insertion and 0.631 ns of skew at the slow corner, against 5.1
 and 0.7 ns.

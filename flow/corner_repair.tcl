@@ -141,3 +141,14 @@ proc report_corner_timing {stage holds} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.rpt
 }
+
+# Clock latency at a pin in ns, the mean of the rising clock's early and late arrival
+proc clock_latency {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  expr {($early + $late) / 2}
+}

@@ -4,17 +4,6 @@ source flow/corner_repair.tcl
 source flow/geometry.tcl
 set placed_cells [cell_names]
 
-# Clock latency at a pin in ns, the mean of the rising clock's early and late arrival
-proc clock_latency {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return {}
-  }
-  expr {($early + $late) / 2}
-}
-
 # DETACHED CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, apart from their registers, so their
 # clock pins come off the net and get taps of their own on the register tree once it stands. The

@@ -67,6 +67,66 @@ if {[info exists crosstalk_rounds]} {
     check_routed_wires
     repair_on_corner_wires 7_eco_crosstalk_$pass $crosstalk_setup_margin $crosstalk_hold_margin $crosstalk_rounds $report
   }
+  # BLOCK CLOCK LEAVES
+  # The four slices are one hardened block with one set of port budgets, so the top should clock
+  # their pins alike. The tree builder sizes each slice's leaf as its clustering gives, and it clocked
+  # u_slice3 0.18 ns after u_slice0 (buf_4 leaf one level deeper), so slice 3's credit needed 3.427
+  # ns of its 3.4 ns output budget (run top-credit-2). Sized in the tree stage, the leaves moved the
+  # crosstalk passes, which then diverged (run top-antenna-1). Here, on the routed layout after the
+  # passes, each leaf that drives a slice's clock pin alone takes the cell of block_clock_leaf_cells
+  # that clocks the pin earliest at the slow corner on the passes' last extraction, and only what that
+  # moves is routed again. The slices stand ahead of the top's flops by about their own insertion, so
+  # an earlier pin costs no skew.
+  if {[info exists block_clock_leaf_cells]} {
+    unset coupling_factors
+    corner_slacks 7_eco_leaves_0
+    set placed_cells [cell_names]
+    global_route -start_incremental
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || ![dict exists $block_insertion [$master getName]]} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$term isInputSignal]} {
+          continue
+        }
+        set sta_pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+        set loads [llength [lmap t [$net getITerms] { if {[$t isInputSignal]} { set t } else continue }]]
+        set leaf [$net getFirstOutput]
+        if {$loads != 1 || $leaf eq "NULL"} {
+          puts $report [format "leaf: %s has %d loads on %s, left as built" [get_full_name $sta_pin] $loads [$net getName]]
+          continue
+        }
+        set leaf_name [[$leaf getInst] getName]
+        set built [[[$leaf getInst] getMaster] getName]
+        set built_at [clock_latency $sta_pin slow]
+        set best {}
+        foreach cell $block_clock_leaf_cells {
+          replace_cell [get_cells $leaf_name] $cell
+          set arrival [clock_latency $sta_pin slow]
+          if {$best eq {} || $arrival < [lindex $best 1]} {
+            set best [list $cell $arrival]
+          }
+        }
+        replace_cell [get_cells $leaf_name] [lindex $best 0]
+        puts $report [format "leaf: %-14s %-18s %-13s %.3f ns -> %-13s %.3f ns" [get_full_name $sta_pin] $leaf_name \
+          $built $built_at {*}$best]
+      }
+    }
+    join_groups $placed_cells
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/7_eco_leaves_drc.rpt
+    finish_routing
+    check_routed_wires
+    set coupling_factors {2 0}
+    lassign [corner_slacks 7_eco_leaves_1] setup hold tns
+    puts $report [format "leaves: crosstalk bound setup %.3f ns (TNS %.3f), hold %.3f ns" $setup $tns $hold]
+  }
+
   # The victims' detailed routes leave antenna violations that the route stage's rounds had cured:
   # five Metal4 nets at ratios 220 to 395 after five passes (run signoff-14-1). The same rounds as in
   # the route stage follow, each only while violations remain.

@@ -142,6 +142,9 @@ set clock_tap_cell sg13g2_buf_4
 set clock_tap_reach 450.0
 set clock_tap_window 0.15
 set clock_tap_trials 10
+# Cells that a leaf driving a slice's clock pin alone may take in the ECO stage, the earliest at the
+# pin kept
+set block_clock_leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.1
 # The tree stage mends only the ends that miss hold; the SRAMs' data inputs keep the margin by their
 # own delay cells

@@ -32,20 +32,20 @@ fw_slice_eco1,wire_length_um,1.3743e+06
 fw_top,bench_cycles_per_lookup,2
 fw_top,bench_tracked_fraction,1
 fw_top,bench_verdict_latency_cycles,23
-fw_top,cell_area_um2,742189
+fw_top,cell_area_um2,742304
 fw_top,core_area_um2,6.95735e+06
 fw_top,die_area_um2,6.99593e+06
 fw_top,die_aspect,1.19961
 fw_top,excepted_endpoints,12690
 fw_top,exceptions,4
-fw_top,hold_slack_ns,0.055178
+fw_top,hold_slack_ns,0.056111
 fw_top,max_delays_ns,7
 fw_top,period_ns,7.69
-fw_top,power_mw,122.428
+fw_top,power_mw,122.489
 fw_top,setup_slack_ns,0.270192
 fw_top,synth_cells,25005
 fw_top,timed_endpoints,61139
-fw_top,wire_length_um,4.07348e+06
+fw_top,wire_length_um,4.07359e+06
 fw_top_eco1,bench_cycles_per_lookup,2
 fw_top_eco1,bench_tracked_fraction,1
 fw_top_eco1,bench_verdict_latency_cycles,23

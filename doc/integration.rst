@@ -16,19 +16,18 @@ first credit after a reset (below), and the outline, the pins, the pin
 plan and the port budgets are unchanged: the abstracts of ``fw_top`` (526
 pins) and of the slice (321 pins) differ from release 1.3's in no pin and
 no obstruction, and the timing models keep every table of release 1.3's
-(``make release-arcs``, run ``release-1-4``). Sign-off from a clean
-checkout (run ``release-1-4``):
+(``make release-arcs``, run ``release-1-4-2``). Sign-off from a clean
+checkout of ``6e3fb44`` (run ``release-1-4-2``):
 
 =========================== ================== ============== ===============
 Sign-off figure             ``fw_top``         ``fw_slice``   Release 1.3
 =========================== ================== ============== ===============
 Setup slack, worst          +0.270 ns (slow)   +1.201 ns      +0.206, +1.112
-Hold slack, worst           +0.055 ns (fast)   +0.056 ns      +0.065, +0.060
-Power, ``+test=workload``   122.43 mW          12.92 mW       119.98, 12.35
+Hold slack, worst           +0.056 ns (fast)   +0.056 ns      +0.065, +0.060
+Power, ``+test=workload``   122.49 mW          12.92 mW       119.98, 12.35
 Static drop                 1.13 / 2.17 mV     0.91 mV        1.51, 0.64
-Clock insertion, skew, flat 2.610 ns, 0.635 ns --             2.545, 0.602
-Verdict                     FAIL: one antenna  SIGNOFF PASS   PASS, PASS
-                            net, listed
+Clock insertion, skew, flat 2.621 ns, 0.642 ns --             2.545, 0.602
+Verdict                     SIGNOFF PASS       SIGNOFF PASS   PASS, PASS
 =========================== ================== ============== ===============
 
 For the gateway:
@@ -51,28 +50,30 @@ For the gateway:
   coupling capacitance to its neighbours as coupling, not lumped to
   ground, so the gateway's own crosstalk analysis can read them.
 - The timing models moved with the respin. The largest table entry of each
-  port group, release 1.3 to 1.4 (``build/arcs`` of ``make release-arcs``),
-  in ns:
+  port group, release 1.3 to 1.4 (the Liberty views that ``make
+  release-arcs`` compares, run ``release-1-4-2``), in ns:
 
   ======================= ================== ==================
   Figure                  slow               fast
   ======================= ================== ==================
-  Header input setup      0.138 to 0.126     0.068 to 0.054
-  Header input hold       1.905 to 2.091     0.941 to 1.009
-  Header credit, latest   5.628 to 7.552     2.362 to 3.221
-  Verdict, latest         5.043 to 5.183     2.136 to 2.211
-  Scan input setup        1.213 to 0.369     0.404 to 0.244
-  Scan input hold         2.381 to 2.357     1.075 to 1.066
-  Scan output, latest     6.588 to 7.766     3.273 to 5.040
-  ``clk`` to the tree     2.926 to 3.021     1.284 to 1.331
+  Header input setup      0.138 to 0.132     0.068 to 0.054
+  Header input hold       1.905 to 2.033     0.941 to 0.994
+  Header credit, latest   5.628 to 7.563     2.362 to 3.227
+  Verdict, latest         5.043 to 5.194     2.136 to 2.218
+  Scan input setup        1.213 to 0.375     0.404 to 0.244
+  Scan input hold         2.381 to 2.368     1.075 to 1.074
+  Scan output, latest     6.588 to 7.766     3.273 to 4.583
+  ``clk`` to the tree     2.926 to 3.032     1.284 to 1.338
   ======================= ================== ==================
 
   The tables' largest entries stand at their largest loads and slews.
-  At the constraints' 20 fF the header credits of groups 0 and 3 leave
-  latest, 5.60 and 6.03 ns after ``clk`` at the slow corner, since their
-  gates' enables come from registers in the spine; groups 1 and 2 leave at
-  3.95 and 4.10 ns. The models agree with flat timing of the layout within
-  9 ps at every corner (model check, run ``release-1-4``). The gateway's
+  On the first declaration's layout (run ``release-1-4``), at the
+  constraints' 20 fF, the header credits of groups 0 and 3 left latest,
+  5.60 and 6.03 ns after ``clk`` at the slow corner, since their gates'
+  enables come from registers in the spine; groups 1 and 2 left at 3.95
+  and 4.10 ns. These were not measured again on the release layout. The
+  models agree with flat timing of the layout at every corner, with no
+  figure out of tolerance (model check, run ``release-1-4-2``). The gateway's
   timing must read release 1.4's models.
 
 Release 1.3
@@ -539,7 +540,7 @@ writes every way and bucket row again.
 
 Power and drop in test, at the typical corner, from simulation of the final
 netlists with random chain data and random macro contents (``make
-test-drop`` on the release layouts, run ``release-1-4``, against the
+test-drop`` on the release layouts, run ``release-1-4-2``, against the
 workload of that sign-off). Capture is the average of the two at-speed
 periods only, so a tester that pulses faster than one capture pair per load
 sees less:
@@ -547,10 +548,10 @@ sees less:
 ========= ============ ============= ============== ============= =============
 Case      Slice, each  Top's own     Assembled      VDD drop      VSS drop
 ========= ============ ============= ============== ============= =============
-Workload  12.92 mW     70.75 mW      122.43 mW      1.13 mV       2.17 mV
-Shift     26.25 mW     43.64 mW      148.21 mW      1.45 mV       1.41 mV
-Capture   29.03 mW     110.71 mW     222.45 mW      1.97 mV       2.81 mV
-Reset     5.18 mW      111.31 mW     132.04 mW      1.50 mV       1.83 mV
+Workload  12.92 mW     70.81 mW      122.49 mW      1.13 mV       2.17 mV
+Shift     26.25 mW     43.67 mW      148.24 mW      1.45 mV       1.41 mV
+Capture   29.03 mW     110.77 mW     222.51 mW      1.97 mV       2.81 mV
+Reset     5.18 mW      111.37 mW     132.10 mW      1.50 mV       1.83 mV
 ========= ============ ============= ============== ============= =============
 
 Shift runs at 50 MHz with every clock gate open and the SRAMs idle. The

@@ -1163,21 +1163,26 @@ Release 1.4
 
 Release 1.4 respins every layer for production test and signal integrity
 and keeps release 1.3's function, outline, pins, pin plan and budgets. It
-is declared on the layouts of commit ``85eae09`` (README, section Release
-1.4 against its bars). The SRAMs stay idle while shifting, a ``capture``
+is declared on the layouts of commit ``6e3fb44`` (README, section Release
+1.4 against its bars), after a first declaration on ``85eae09``. The SRAMs stay idle while shifting, a ``capture``
 mode joins the sign-off configurations (section Test mode), and the clock
 nets above the leaves and the trunks of the reset, scan-enable and
 test-mode trees are routed at twice the layers' spacing. Both levels meet
 a bound on crosstalk's delay: flat timing with each net's coupling counted
 twice late and not at all early meets setup at the slow corner and hold at
-the fast one in ``func`` and ``capture`` (+0.061 and +0.026 ns, run
-``release-1-4``). The top's ECO stage meets it by routing the long nets of
+the fast one in ``func`` and ``capture`` (+0.061 and +0.026 ns, runs
+``release-1-4`` and ``release-1-4-2``). The top's ECO stage meets it by routing the long nets of
 the failing paths at double spacing and repairing, with an allowance for
 the slices' own loss under the bound on the outputs that they drive. The
 slices' reset now changes only at a clock edge (section Reset), which
-cleared the reset-phase check at both corners (run ``reset-phase-2``); the
-gate that holds the credit pins low through the slices' later reset costs
-slice 3's credit 0.03 ns over its output budget, and one top net breaks
-the antenna rule at sign-off only. Both stay listed in ``signoff/pending``,
-with release 1.3's buffer bar and the test that waits for the testbench's
-renewal.
+cleared the reset-phase check at both corners (run ``reset-phase-2``). The
+gate that holds the credit pins low through the slices' later reset put
+slice 3's credit 0.027 ns over its output budget on the first declaration's
+layout, and one top net broke the antenna rule at sign-off only. The top's
+ECO stage now sizes the slices' clock leaves after the crosstalk passes
+(slice 3's credit needs 3.308 of its 3.4 ns, run ``top-leaves-1``) and
+counts the slices' input gates on every layer in its last antenna rounds,
+as sign-off reads the abstract (run ``top-antenna-3``). The buffer bars
+(release 1.3's 3,848 and release 1.4's 5,527, against 5,551) and the test
+that waits for the testbench's renewal stay listed in
+``signoff/pending``.

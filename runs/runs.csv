@@ -116,3 +116,10 @@ ci-trial-22,both,ci,,,,,,,"make ci from a fresh clone of f368405 (layout C, befo
 ci-trial-23,both,ci,,,,,,,"make ci from a fresh clone of b925f11 under a concurrent clean-checkout build and sign-off: layouts equal the release's; 100 passed, 1 failed (reset-phase: seeds over their 300 s time-out), 3 open; 2,804 s"
 ci-trial-24,both,ci,,,,,,,"make ci from a fresh clone of ec71575 (release 1.4 design, empty HOME): layouts equal the release's (f33ca61f, e5a712bd); 101 passed, 0 failed, 3 open and listed (buffer-count-fw_top, flat-timing, tb-patches) in 2,548 s beside the release runs"
 ci-trial-25,both,ci,,,,,,,"make ci from a fresh clone of 9fbc00c with empty HOME on an otherwise idle machine: layouts equal the release's (f33ca61f, e5a712bd); 101 passed, 0 failed, 3 open and listed in about 1,990 s; the landing run of the same commit had failed the top's flow at 546 s and reset-phase-selftest at 2 s, with 22 GB free on the build disk when read at the next session's start"
+ci-trial-26,both,ci,,,,,,,"make ci from a fresh clone of 6e3fb44 with empty HOME, beside the clean-checkout make signoff of run release-1-4-2: layouts f33ca61f and 9938e67a, equal to the release build's; 102 passed, 0 failed, 2 open and listed (buffer-count-fw_top, tb-patches) in 2,294 s"
+antenna-lef-1,fw_top,check,,,,,,,"the release 1.4 top's antenna: sign-off reads 1 net (net38003, Metal4 882.99 at u_slice1/cfg_wr_data[42]); the flow's check reads 0 with the slice abstract and 1 with the gate layers taken off; the abstract gives the gate area at the layer where the slice's own wiring reaches the gate"
+top-antenna-1,fw_top,eco,-2.441,,0.04,,,,"abstract copy without gate layers from the floorplan on and slice clock leaves sized in the tree stage: the ECO's crosstalk passes diverged (bound -1.56 ns after 5 passes, 19 wiring faults, 7 antenna nets); double-spaced victims routed 3 km for 530 um spans; not used"
+top-antenna-2,fw_top,eco,0.18,0.00,0.05,,0,,"abstract copy without gate layers alone: route stage as the release's; the ECO passes took 5 rounds of victims (864, 16, 66, 39, 33) to +0.051 ns under the bound, 131 cells; no antenna net in the flow's check; not used"
+top-antenna-3,fw_top,eco,0.270,0.00,0.055,,0,742189,"release route stage; ECO antenna rounds count the slice input gates on every layer after the passes: passes as the release's, 1 net cured by one round (21 jumpers on 20 nets); sign-off antenna passes; DEF d2390a49; slice 3 credit still 3.427 ns"
+top-leaves-1,fw_top,eco,0.270,0.00,0.056,,0,742304,"as top-antenna-3 with the slice clock leaves sized in the ECO stage after the passes (u_slice3 1.114 to 1.073 ns): bound +0.061 ns, slice 3 credit 3.308 ns, flat timing within every budget; top SIGNOFF PASS (31); DEF 9938e67a"
+release-1-4-2,both,release,0.270,0.00,0.056,0,0,742304,"release 1.4 on 6e3fb44: clean-checkout make signoff in 4,531 s: fw_slice SIGNOFF PASS (30), fw_top SIGNOFF PASS (31), own checks 53 passed, 0 failed, 2 open (buffer-count-fw_top, tb-patches); --release: fw_slice PASS (30), fw_top PASS (31); layouts f33ca61f / 9938e67a; arcs 0 added/removed, abstracts 0 differences, model check 0 out of tolerance"

@@ -123,3 +123,4 @@ top-antenna-2,fw_top,eco,0.18,0.00,0.05,,0,,"abstract copy without gate layers a
 top-antenna-3,fw_top,eco,0.270,0.00,0.055,,0,742189,"release route stage; ECO antenna rounds count the slice input gates on every layer after the passes: passes as the release's, 1 net cured by one round (21 jumpers on 20 nets); sign-off antenna passes; DEF d2390a49; slice 3 credit still 3.427 ns"
 top-leaves-1,fw_top,eco,0.270,0.00,0.056,,0,742304,"as top-antenna-3 with the slice clock leaves sized in the ECO stage after the passes (u_slice3 1.114 to 1.073 ns): bound +0.061 ns, slice 3 credit 3.308 ns, flat timing within every budget; top SIGNOFF PASS (31); DEF 9938e67a"
 release-1-4-2,both,release,0.270,0.00,0.056,0,0,742304,"release 1.4 on 6e3fb44: clean-checkout make signoff in 4,531 s: fw_slice SIGNOFF PASS (30), fw_top SIGNOFF PASS (31), own checks 53 passed, 0 failed, 2 open (buffer-count-fw_top, tb-patches); --release: fw_slice PASS (30), fw_top PASS (31); layouts f33ca61f / 9938e67a; arcs 0 added/removed, abstracts 0 differences, model check 0 out of tolerance"
+ci-trial-27,both,ci,,,,,,,"make ci from a fresh clone of e4001b1 (release 1.4 declared on 6e3fb44, documents after it), empty HOME, machine otherwise idle: layouts f33ca61f and 9938e67a; 102 passed, 0 failed, 2 open and listed (buffer-count-fw_top, tb-patches) in 2,018 s"

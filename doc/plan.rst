@@ -619,13 +619,21 @@ Reset
   for 512 cycles, clearing one row of every way and writing one bucket as
   free in each cycle.
 - The slices are held in reset until the initialisation has finished, and
-  take their reset as synchronous. Since release 1.4 that reset changes
-  only at a clock edge: two flops without a reset (``slice_rst_q``) sample
-  ``fw_init``'s done flag, so the slices' reset falls at the second edge
-  after the top's and rises two edges after the initialisation ends. The
-  top's registers that the slices sample (the slice write registers in
-  ``fw_top_cfg`` and each receive queue's ``req_credit``) have no reset, so
-  that they too change only at an edge. Each header credit passes a kit
+  take their reset as synchronous. That reset changes only at a clock edge:
+  two flops without a reset (``slice_rst_q``) sample ``fw_init``'s done
+  flag, gated with the synchroniser's last stage, so the slices' reset
+  falls at the second edge after the top's and rises two edges after the
+  initialisation ends. The top's registers that the slices sample (the
+  slice write registers in ``fw_top_cfg`` and each receive queue's
+  ``req_credit``) have no reset, so that they too change only at an edge.
+- Those slice write registers can sample the write decode while the top's
+  clear spreads through the reset tree, so for up to two edges after
+  ``rst_n`` falls they can hold part of a write. The gate takes the reset
+  to the first ``slice_rst_q`` flop ahead of the tree, so every edge that
+  samples a partly cleared decode also samples the reset. The slice takes a
+  write from its pin registers only while its own reset is high, so such a
+  write reaches neither the boundaries nor the rule memories, which reset
+  keeps. Each header credit passes a kit
   AND gate beside its port, enabled by a register (``credit_enable``) that
   the synchronised reset clears at once and that follows the done flag,
   so the credit pins drop as soon as ``rst_n`` falls. Each slice then

@@ -3,7 +3,8 @@ module fw_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_early_n                   // the last stage, ahead of the bypass and the reset tree
 );
 
   logic stage1;
@@ -18,6 +19,8 @@ module fw_reset_sync (
       stage2 <= stage1;
     end
   end
+
+  assign rst_early_n = stage2;
 
   // Scan drives the reset straight from the pin, so that test can control it.
   // The bypass is a kit cell, so that synthesis leaves one multiplexer

@@ -76,20 +76,27 @@ module fw_slice_cfg #(
   end
 
   // WRITE DECODE
+  // A write at the pins is taken only while rst_n is high. The top's write
+  // registers have no reset and can sample its decode while the top's
+  // asynchronous clear settles, up to the edge at which this reset falls, so
+  // a write that reaches the pin registers at that edge or later stores
+  // nothing in the boundaries or the rule memories, which reset keeps.
+  logic       wr_live;
   logic       vector_write;
   logic       action_write;
   logic       commit_write;
   logic       default_write;
   logic       clearing;
 
-  assign boundary_write = wr_valid_q && wr_target_q == fw_pkg::SLICE_BOUNDARY && 32'(wr_index_q[5:0]) < K;
+  assign wr_live = wr_valid_q && rst_n;
+  assign boundary_write = wr_live && wr_target_q == fw_pkg::SLICE_BOUNDARY && 32'(wr_index_q[5:0]) < K;
   assign boundary_field = wr_index_q[7:6];
   assign boundary_index = wr_index_q[5:0];
   assign boundary_value = wr_data_q[31:0];
-  assign vector_write = wr_valid_q && wr_target_q == fw_pkg::SLICE_VECTOR;
-  assign action_write = wr_valid_q && wr_target_q == fw_pkg::SLICE_ACTION;
-  assign commit_write = wr_valid_q && wr_target_q == fw_pkg::SLICE_REGISTER && wr_index_q[1:0] == 2'd0;
-  assign default_write = wr_valid_q && wr_target_q == fw_pkg::SLICE_REGISTER && wr_index_q[1:0] == 2'd1;
+  assign vector_write = wr_live && wr_target_q == fw_pkg::SLICE_VECTOR;
+  assign action_write = wr_live && wr_target_q == fw_pkg::SLICE_ACTION;
+  assign commit_write = wr_live && wr_target_q == fw_pkg::SLICE_REGISTER && wr_index_q[1:0] == 2'd0;
+  assign default_write = wr_live && wr_target_q == fw_pkg::SLICE_REGISTER && wr_index_q[1:0] == 2'd1;
   assign clearing = boundary_write || vector_write || action_write;
 
   // MEMORY WRITE QUEUE

@@ -96,6 +96,7 @@ module fw_top (
   // and then clears a register only at a clock edge, which a closed gate
   // would withhold.
   logic rst_sync_n;
+  logic rst_early_n;
   logic init_busy;
   logic [8:0] init_row;
   logic init_done;
@@ -105,7 +106,8 @@ module fw_top (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_sync_n),
+    .rst_early_n (rst_early_n)
   );
 
   fw_init u_init (
@@ -118,16 +120,23 @@ module fw_top (
   );
 
   // The slices take their reset as synchronous, so it must change only at a
-  // clock edge. init_done falls at once with the synchronised reset, so two
-  // flops without a reset sample it: the slices' reset falls at the second
+  // clock edge. Two flops without a reset sample init_done, which falls at
+  // once with the synchronised reset, gated with the synchroniser's last
+  // stage ahead of the reset tree: the slices' reset falls at the second
   // edge after rst_n falls and rises two edges after the initialisation
   // ends. Until then the slices run on. Their header credits are gated at
   // the pins below, and the top's receive queues are in reset and drop
   // their requests.
+  //
+  // The slice write registers in u_cfg have no reset and can sample the
+  // write decode while the clear spreads through the reset tree. The gate
+  // reaches the first flop before the clear reaches that decode, so any edge
+  // that samples a partly cleared decode also samples the reset here, and
+  // the slices, which take a write only while their reset is high, drop it.
   logic [1:0] slice_rst_q;
 
   always_ff @(posedge clk) begin
-    slice_rst_q <= {slice_rst_q[0], init_done};
+    slice_rst_q <= {slice_rst_q[0], init_done && rst_early_n};
   end
 
   assign slice_rst_n = slice_rst_q[1];

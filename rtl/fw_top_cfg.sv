@@ -230,10 +230,12 @@ module fw_top_cfg (
   // SLICE WRITES
   // Sent from stage G, so that a slice whose vector macros are busy with
   // headers still applies the write before the frame's verdict leaves.
-  // The slices sample these registers, and take their own reset at a clock
-  // edge two edges after the top's. The registers have no reset, so that
-  // they change only at an edge: the write decode is low from the edge after
-  // the reset on, and the address and data are read only with a valid.
+  // The slices sample these registers, and take their own reset at the
+  // second edge after rst_n falls. The registers have no reset, so that
+  // they change only at an edge. An edge can sample the decode while the
+  // asynchronous clear settles, so a slice drops every write that reaches
+  // its pin registers from the edge at which its own reset falls on; the
+  // address and data are read only with a valid.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       slice_wr_valid[s] <= slice_write && early_addr[13:12] == 2'(s);

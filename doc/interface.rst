@@ -125,9 +125,10 @@ one-cycle pulse on ``hdrG_credit``.
 
 - After reset and the table's initialisation the slice pulses
   ``hdrG_credit`` twice, and the MAC then holds two credits.
-- The slice returns a header's credit at most 6 cycles after its last beat,
-  unless more than two headers of the group are waiting for a request
-  credit. It then returns the credit when the queue drains.
+- The slice returns a header's credit at most 6 cycles after its last beat
+  while at most two headers of the group, this one included, are without a
+  verdict. Beyond that it can return the credit later, when the top has
+  taken the group's queued requests.
 - Credits issued since reset, less headers started, never exceed 2.
 - With the top keeping up, the slice accepts one header every 8 cycles
   without a gap.
@@ -141,9 +142,11 @@ Verdicts
 
 Every header gets exactly one verdict, in the order of the group's headers.
 ``vrdG_seq`` counts the group's verdicts from 0 after reset. Without
-contention the verdict is sampled by the buffer manager at most 24 cycles
-after the edge that samples the header's last beat (the plan's latency
-table gives 23).
+contention (no header of another group in the block between this header's
+first beat and its verdict) the verdict is sampled by the buffer manager at
+most 24 cycles after the edge that samples the header's last beat (the
+plan's latency table gives 23). The group's own headers, at one every 8
+cycles, keep the latency within 23 cycles.
 
 ======== ============== ======================================================
 Code     Reason         Meaning
@@ -305,10 +308,14 @@ reads, by the aging sweep, and in the stash by every operation. The sweep
 visits rows 0 to 511 in order, one row of all four ways a step, and in the
 same step refreshes the token bucket of that number (refill and time, no
 debit), so no bucket's time can wrap. Free operation slots, and the table
-reads of pass-through and config operations, go to sweep steps and
-relocation steps, alternating while both have work and otherwise all to the
-sweep. A sweep step carried by a pass-through or config operation refreshes
-its bucket only when that operation does not itself use the bucket memory.
+reads of pass-through operations and refused config frames, carry sweep
+steps and relocation steps in turn. A relocation step passes the turn to
+the sweep, and a sweep step passes it to relocation. The sweep takes
+relocation's turn while the stash is empty or the chain is blocked. An
+honoured config operation carries a sweep step, and relocation keeps its
+turn. A sweep step refreshes its bucket in a free slot and under a config
+frame, refused or honoured, that is not a bucket write. It skips the
+refresh under every pass-through, policed or not, and under a bucket write.
 
 The sweep needs free slots. With every slot taken, as when all four groups
 send one header every 8 cycles without a pause, it stops, and a flow that
@@ -320,17 +327,21 @@ their 20 bytes of preamble and gap) about 8% of slots are free, so a sweep
 takes about 13,000 cycles (estimate), far inside the 1,024-tick flow time
 and the 16,384-tick bucket time.
 
-A relocation step takes the stash entry in the lowest occupied slot and
-reads its four candidate rows. If one is free, the entry moves there and
+A relocation step takes the stash entry in the lowest occupied slot, or,
+once its chain has swapped, the chain's slot until the chain ends. It reads
+the entry's four candidate rows. If one is free, the entry moves there and
 the slot is cleared. Otherwise the entry swaps with the entry of way
 ``n mod 4``, where ``n`` counts the steps of this chain, and the victim takes
 the stash slot. After 8 swaps the chain has failed, and no relocation step
 starts again until an entry somewhere has been deleted. The swap count
 starts again at 0 when the chain's stash slot empties or the chain fails.
-A step whose slot no longer holds the flow that it was granted for, by the
-time its rows are read, does nothing but delete expired entries. A flow
-keeps its state, bucket and times when it moves. Its ``vrdG_flow_index``
-changes.
+A stash slot that is cleared and refilled in one write has not emptied, so
+the chain goes on with the new entry and its count. When another operation
+deletes or replaces the entry of a running chain, whether the next
+relocation step still takes that slot is free. A step whose slot no longer
+holds the flow that it was granted for, by the time its rows are read, does
+nothing but delete expired entries. A flow keeps its state, bucket and times
+when it moves. Its ``vrdG_flow_index`` changes.
 
 Admission control
 ~~~~~~~~~~~~~~~~~
@@ -338,6 +349,9 @@ Admission control
 Each group has a token counter for new flows. It holds at most the group's
 burst setting and gains one token every ``interval`` cycles. An insert spends
 one token. With ``interval`` 0 (the reset value) admission is unlimited.
+The counter is empty after reset. An ``ADMIT`` write keeps the count, cut to
+the new burst. A period that is running ends at its old length. When the
+interval was 0, the first token comes at once.
 
 Token buckets
 -------------
@@ -368,8 +382,9 @@ ignored. The initialisation writes every bucket as free, with tokens,
 burst, rate and time 0.
 
 The bucket time used for a header is that of the cycle 5 cycles before its
-verdict leaves the block. A testbench should accept either outcome where
-one tick's refill changes it.
+verdict leaves the block. The flow time and the admission counter that a
+header uses are those of the cycle before the one whose bucket time it uses.
+A testbench should accept either outcome where one tick's refill changes it.
 
 Config frames
 -------------
@@ -405,8 +420,8 @@ Slice addresses (``cfg_wr_addr[11:0]``):
 Bits 11:10      Target           Index and data
 =============== ================ ==============================================
 0               boundary         field ``[7:6]``, boundary ``[5:0]`` (ignored at
-                                 ``K`` and above), value in data bits 31:0 (15:0
-                                 for ports)
+                                 ``K`` = 28 and above, commit flag included),
+                                 value in data bits 31:0 (15:0 for ports)
 1               vector row       ``[8]`` 0 for bits 63:0, 1 for 127:64, row
                                  ``[7:0]``, 64 data bits
 2               action row       row ``[7:0]``, data bits 15:0
@@ -427,7 +442,9 @@ Number Name           Reset   Data
 others --             --      Ignored
 ====== ============== ======= =================================================
 
-The flow time is a 10-bit count of flow ticks from the end of reset.
+The flow time is a 10-bit count of flow ticks from the end of reset. A
+``TICK`` write leaves the cycle count running. The next flow tick comes when
+the count reaches the new value, at once if it already has.
 
 Ordering
 --------
@@ -478,4 +495,7 @@ one. The minimum assertion is 4 cycles of ``clk``.
   and the buffer manager drops every header of the group that has no
   verdict yet. A MAC that keeps its credits across the block's reset would
   hold four after it, so this is a rule of integration.
+- A write to a boundary or a rule memory whose verdict the buffer manager
+  has sampled is kept through a reset. A slice write whose frame gets no
+  verdict is applied whole or not at all.
 - The first header may start in the cycle after the second credit pulse.

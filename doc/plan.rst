@@ -53,14 +53,15 @@ This input is a change from the plan as first written, in which slice 0
 wrote its own memories and slices 1 to 3 could never receive a rule set
 (the design review, the case of rule sets for slices 1 to 3).
 
-- The top drives one address and data bus down the spine from its stage C
-  register (R+2), with a valid for each slice. It is registered again
-  beside each slice (R+3) and at the slice's pins (R+4), so every slice
-  sees the same short path.
-- Boundaries and slice registers are written at once. A vector or action
+- A slice write leaves from the stage G register (R-1). The slice write
+  registers in ``fw_top_cfg`` take the address, the data and a valid for
+  each slice at R and drive one bus down the spine to all four slices. The
+  slice's pin registers take the write at R+1, and the slice applies it
+  only while its ``rst_n`` is high.
+- Boundaries and slice registers are written at R+2. A vector or action
   row waits in a two-entry queue for the next cycle that the slice's header
   reads leave free. A header reads the vector macros in 4 of its 8 cycles,
-  so a row is written by R+10 at the latest. Two writes can arrive in
+  so a row is written by R+8 at the latest. Two writes can arrive in
   back-to-back slots, hence the two entries. A commit waits until the queue
   is empty.
 - The config frame's verdict is sampled at R+8. A header whose first beat
@@ -258,7 +259,7 @@ outline is fixed at RTL freeze from measured areas, as derived below.
   the slice's pin.
 - The east strip, about 1,000 um wide, holds a 176 um vertical spine against
   the slices and the macro column east of it. The spine holds each slice's
-  ``fw_req_rx`` and slice write registers and carries the buses north and
+  ``fw_req_rx``, the slice write registers and the buses that run north and
   south, because Metal1 to Metal4 are blocked over the macros.
 - The macro column is unrotated. Each way's key macro (R0, pins down) faces
   its state macro (MX, pins up) across a channel, which holds the way's
@@ -364,9 +365,10 @@ slices' scan pins cross the die (up to 9.6 ns flat against 8 ns, run
 ``flat-timing-1``).
 
 The slice's east ports are registered on both sides of the boundary, and
-the top's registers (``fw_req_rx`` and the slice write registers) sit
-against each slice in the spine. The path across the boundary is then the
-same in all four positions, and one set of slice budgets holds everywhere.
+the top's registers sit in the spine (each slice's ``fw_req_rx`` against
+it, and one set of slice write registers for all four). The path across the
+boundary is then alike in all four positions, and one set of slice budgets
+holds everywhere.
 We split the period evenly, with 3.85 ns of output delay on the request
 outputs and 3.85 ns of input delay on ``req_credit`` and ``cfg_wr_*``. That
 leaves each side 3.6 ns for a flop and a short wire after uncertainty.

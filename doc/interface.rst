@@ -275,18 +275,18 @@ vector of their null space share all four rows, which a testbench can use to
 fill rows on purpose. For example ``M[0][0]`` is
 ``0xb9026e6076dc1b77ae0bf34dad``.
 
-============== ======================================= ===============
-State          Header that moves it                    Next state
-============== ======================================= ===============
-any            RST                                     ``CLOSED``
-``SYN_SENT``   responder with SYN and ACK              ``SYN_RCVD``
-``SYN_RCVD``   initiator with ACK, without SYN         ``ESTABLISHED``
+=============== ====================================== ===============
+State           Header that moves it                   Next state
+=============== ====================================== ===============
+any             RST                                    ``CLOSED``
+``SYN_SENT``    responder with SYN and ACK             ``SYN_RCVD``
+``SYN_RCVD``    initiator with ACK, without SYN        ``ESTABLISHED``
 ``ESTABLISHED`` FIN from the initiator                 ``FIN_I``
 ``ESTABLISHED`` FIN from the responder                 ``FIN_R``
-``FIN_I``      FIN from the responder                  ``CLOSED``
-``FIN_R``      FIN from the initiator                  ``CLOSED``
-``UDP_NEW``    responder                               ``UDP_OPEN``
-============== ======================================= ===============
+``FIN_I``       FIN from the responder                 ``CLOSED``
+``FIN_R``       FIN from the initiator                 ``CLOSED``
+``UDP_NEW``     responder                              ``UDP_OPEN``
+=============== ====================================== ===============
 
 Every other header that hits leaves the state as it is and is permitted.
 The codes are ``SYN_SENT`` 0, ``SYN_RCVD`` 1, ``ESTABLISHED`` 2, ``FIN_I``

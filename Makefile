@@ -17,6 +17,7 @@ include flow/$(LEVEL).mk
 -include tools/sim_checks.mk
 -include tools/sim_test.mk
 -include tools/sim_reset_phase.mk
+-include tools/sim_reset_write.mk
 -include tools/sim_activity.mk
 -include flow/checks.mk
 -include flow/measure.mk

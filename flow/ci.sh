@@ -94,6 +94,16 @@ slice=$!
 step flow-fw_top make_level fw_top final
 collect slice $slice
 
+# RESETS DURING SLICE WRITES
+# Sixteen single-thread simulations of both final netlists with the layout's delays, beside the
+# top's checks
+(
+  chain=reset_write
+  later reset-write make_level fw_top reset-write RESET_WRITE_JOBS=6
+  later reset-write-selftest make_level fw_top reset-write-selftest
+) &
+reset_write=$!
+
 # CHECKS ON THE ROUTED TOP
 for level in fw_top; do
   step check-slack-$level make_level $level check-slack
@@ -191,6 +201,7 @@ step eco-abstract-selftest make_level fw_slice check-abstract-selftest
 step eco-arcs make BUILD_ROOT=$root eco-arcs ARC_VIEWS=fw_slice/views/fw_slice
 step eco-arcs-selftest make BUILD_ROOT=$root eco-arcs-selftest
 
+collect reset_write $reset_write
 collect sources $sources
 
 echo "$passed passed, $failed failed, $listed open and listed"

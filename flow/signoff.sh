@@ -38,6 +38,7 @@ for level in fw_slice fw_top; do
   step coupling-report-$level make LEVEL=$level coupling-report
 done
 step reset-phase make LEVEL=fw_slice reset-phase
+step reset-write make LEVEL=fw_top reset-write
 step scan-enable-timing make LEVEL=fw_top scan-enable-timing FLAT_SIGNOFF=build/signoff FLAT_OUT=build/flat/signoff
 step ir-split make LEVEL=fw_top ir-split
 step buffer-count-fw_top make LEVEL=fw_top buffer-count

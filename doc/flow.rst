@@ -554,6 +554,17 @@ Routing
   ``xtalk_*`` and counted apart by ``make buffer-count``. Repair alone
   stalled near -0.9 ns on deep paths; with the victims spaced the bound
   went from -2.26 to +0.02 ns with 142 cells (run ``crosstalk-1``).
+  Before each pass's victims are routed again, each logic cell on those
+  paths moves to the median of the other pins on its nets where that
+  saves more than 100 um of wire (``crosstalk_pull_gain``). The tree
+  stage's repair had rebuilt the way-1 hit merge, and ``join_groups`` put
+  one of its gates into the group of way 1's state macro for standing near
+  it, so the path ran 450 um north into the channel and back. Its gates
+  were at their largest size, the repair could mend nothing behind that
+  worst end, and the bound stalled at -1.0 to -1.6 ns (runs
+  ``top-reset-1`` and ``-2``). A grouped cell leaves its group only when
+  none of its nets' other cells is in that group, and a cell never moves
+  into another fenced region, where legalisation would put it back.
   The stage times the slices by their views, which count the coupling
   inside them once, so in these passes the top's outputs that the slices
   drive (``scan_out`` and the header credits) are held to their output

@@ -9,6 +9,152 @@ set report [open $build/reports/7_eco.rpt w]
 repair_on_corner_wires 7_eco $eco_setup_margin $eco_hold_margin $eco_rounds $report
 repair_electrical_on_corner_wires 7_eco $report
 
+# LATE CELLS
+# A logic cell on a path that misses the crosstalk bound moves to the median of the other pins on its
+# signal nets, where that shortens its nets by more than min_gain um. Repair placed new gates where
+# a path doubled back: the way-1 hit merge ran 490 um south, back north and south again, 1,360 um
+# longer than through the median, and with its coupling counted twice it missed by 1.4 ns, which no
+# size of its cells could mend (run top-reset-1). Repeaters, registers, clock gates and cells fixed in
+# place stay where they are, as does a cell whose median lies in a fenced region other than its own.
+# A grouped cell leaves its region only when none of its nets' other cells is in its group: joined to
+# a way channel's group for standing near it, the merge gate had been legalised 450 um north of its
+# pins, inside the channel.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc other_points {net inst} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend points [pin_point $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc half_perimeter {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# The fenced region that holds a point, or NULL
+proc region_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
+# The region of the cell's group, or NULL
+proc own_region {inst} {
+  if {[$inst getGroup] eq "NULL"} {
+    return NULL
+  }
+  return [[$inst getGroup] getRegion]
+}
+
+# Whether any other cell on the cell's signal nets stands in the same group
+proc shares_group {inst nets} {
+  set group [$inst getGroup]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst && [[$iterm getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc pull_late_cells {slack_max min_gain} {
+  set block [ord::get_db_block]
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -scene slow -slack_max $slack_max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
+    }
+  }
+  set moved 0
+  set gained 0.0
+  dict for {name inst} $candidates {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] ||
+        [regexp {^sg13g2_(buf|inv|dly|slgcp|lgcp|sdf|df|dl|tie|antenna|fill|decap)} [$master getName]]} {
+      continue
+    }
+    set nets {}
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+        foreach point [other_points $net $inst] {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set here [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set there [list [median $xs] [median $ys]]
+    set region [region_at {*}$there]
+    if {$region ne [own_region $inst]} {
+      if {$region ne "NULL" || [shares_group $inst $nets]} {
+        continue
+      }
+    }
+    set gain 0
+    foreach net $nets {
+      set others [other_points $net $inst]
+      incr gain [expr {[half_perimeter [concat $others [list $here]]] - [half_perimeter [concat $others [list $there]]]}]
+    }
+    set gain [ord::dbu_to_microns $gain]
+    if {$gain > $min_gain} {
+      if {[$inst getGroup] ne "NULL" && $region eq "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      puts [format "pull %s (%s): %.1f um shorter" $name [$master getName] $gain]
+      $inst setLocation [expr {[lindex $there 0] - ([$box xMax] - [$box xMin]) / 2}] \
+        [expr {[lindex $there 1] - ([$box yMax] - [$box yMin]) / 2}]
+      incr moved
+      set gained [expr {$gained + $gain}]
+    }
+  }
+  return [list $moved [dict size $candidates] $gained]
+}
+
 # CROSSTALK BOUND
 # Flat timing also holds both levels to a bound on crosstalk: each net's coupling counted twice on
 # late paths and not at all on early ones. The same rounds repair on that reading of the files, and
@@ -57,6 +203,13 @@ if {[info exists crosstalk_rounds]} {
       break
     }
     global_route -start_incremental
+    if {[info exists crosstalk_pull_gain]} {
+      lassign [pull_late_cells $crosstalk_setup_margin $crosstalk_pull_gain] moved cells gained
+      puts $report [format "crosstalk pass %d: %d of %d cells on late paths moved, %.0f um shorter before legalising" \
+        $pass $moved $cells $gained]
+      detailed_placement
+      check_placement
+    }
     dict for {name net} $victims {
       $net setNonDefaultRule $rule
       odb::dbWire_destroy [$net getWire]

@@ -196,6 +196,10 @@ set crosstalk_rounds 3
 set crosstalk_area_per_period 100
 set crosstalk_rule_name signal_double_space
 set crosstalk_victim_length 30.0
+# Logic cells on those paths move to the median of their nets' pins where that gains this much wire
+# (um). At 20 um the passes moved 95 cells and then 32 more, nearly all back where they stood once
+# legalised, and the second pass began 1.4 ns further off (run top-reset-2).
+set crosstalk_pull_gain 100.0
 set crosstalk_setup_margin 0.05
 set crosstalk_hold_margin 0.01
 # Top outputs that the slices drive, each with its output delay in the SDC (sdc/fw_top.sdc, sections

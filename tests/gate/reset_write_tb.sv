@@ -242,6 +242,18 @@ module reset_write_tb;
     end
   end
 
+  // The last rise of each slice's write valid at its pins
+  realtime valid_rise [4];
+
+  always @(posedge dut.u_slice0.cfg_wr_valid)
+    valid_rise[0] = $realtime;
+  always @(posedge dut.u_slice1.cfg_wr_valid)
+    valid_rise[1] = $realtime;
+  always @(posedge dut.u_slice2.cfg_wr_valid)
+    valid_rise[2] = $realtime;
+  always @(posedge dut.u_slice3.cfg_wr_valid)
+    valid_rise[3] = $realtime;
+
   function automatic void fail(string text);
     errors++;
     $display("reset write check: FAIL cycle %0d: %s", cycle, text);
@@ -322,6 +334,7 @@ module reset_write_tb;
     state_t expected;
     longint edge_cycle;
     longint e0;
+    realtime e0_time;
     real    fall;
     int     count;
     string  text;
@@ -432,6 +445,7 @@ module reset_write_tb;
       // rst_n falls at a random point of the two cycles from E0, as the top's registers see it
       e0 = release_cycle + offset - 1;
       wait (cycle == e0);
+      e0_time = $realtime;
       fall = $urandom_range(9999, 0) / 10000.0 * 2.0 * PERIOD;
       #(latency + fall);
       rst_n = 0;
@@ -440,12 +454,14 @@ module reset_write_tb;
         falls_first++;
       else
         falls_second++;
-      // A fall well inside the second cycle comes after E1, at which the write must have been taken
+      // A fall well inside the second cycle comes after E1, at which the top's registers took the whole
+      // write, so its valid reaches the slice's pins within that cycle and half the next
       if (fall >= 1.1 * PERIOD) begin
-        if ((w.slice == 0 && dut.u_slice0.cfg_wr_valid !== 1'b1) || (w.slice == 1 && dut.u_slice1.cfg_wr_valid !== 1'b1) ||
-            (w.slice == 2 && dut.u_slice2.cfg_wr_valid !== 1'b1) || (w.slice == 3 && dut.u_slice3.cfg_wr_valid !== 1'b1))
-          fail($sformatf("trial %0d: the write was not at the slice's pins after E1 (cycle %0d from the release)", t,
-                         offset));
+        if ($realtime < e0_time + latency + 2.5 * PERIOD)
+          #(e0_time + latency + 2.5 * PERIOD - $realtime);
+        if (valid_rise[w.slice] < e0_time + PERIOD || valid_rise[w.slice] > e0_time + latency + 2.5 * PERIOD)
+          fail($sformatf("trial %0d: the write's valid did not reach the slice's pins after E1 (cycle %0d from the release)",
+                         t, offset));
       end
       repeat ($urandom_range(12, 2)) @(negedge clk);
       rst_n = 1;

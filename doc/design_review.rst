@@ -17,10 +17,11 @@ plan by a reader new to the design, given only the requirements and the
 plan, before the RTL changed; the plan took the fixes of its must-fix
 findings. Rows 47 and 48 came from the first sign-off of the gated design,
 and rows 52 and 53 from the spares' reachability that release 1.3 asks for.
-Rows 54 on are release 1.4's: the renewed testbench, the hazards of test
+Rows 54 to 76 are release 1.4's: the renewed testbench, the hazards of test
 mode with the findings of a reading of the test-mode design by a reader new
 to it (rows 56 to 60), the faults found in the request before the work
-began (rows 55, 61 to 64), and those that its layouts showed.
+began (rows 55, 61 to 64), and those that its layouts showed. Row 77 is a
+fault of the release 1.4 design found after its release.
 
 .. list-table::
    :header-rows: 1
@@ -784,6 +785,23 @@ began (rows 55, 61 to 64), and those that its layouts showed.
        passes. Sized in the tree stage, the leaves moved the passes, which
        diverged. Slice 3's credit now needs 3.308 ns.
      - ``make flat-timing`` (runs ``top-antenna-1``, ``top-leaves-1``).
+   * - 77
+     - A config frame writes boundary 5 of field 3 in slice 2, and
+       ``rst_n`` falls in the cycle after the arbiter takes it into stage
+       G. The clear reaches ``g_verdict``, ``g_kind``, ``g_key`` and
+       ``odd`` at different times, and the slice write registers, which
+       have no reset, sample the decode while it settles: a valid for
+       slice 0 with part of slice 2's address and data. The slices'
+       reset falls an edge later, so the slice stores that value in a
+       boundary or rule row, which reset keeps, and it is used from the
+       next commit on.
+     - high
+     - A slice takes a write from its pin registers only while its own
+       reset is high. The first ``slice_rst_q`` flop samples the done
+       flag gated with the synchroniser's last stage, ahead of the reset
+       tree, so every edge that samples a partly cleared decode also
+       samples the reset, and the slices drop that write.
+     - ``make reset-write`` (runs ``reset-write-1``, ``reset-write-2``).
 
 These were worked through and showed no fault:
 

@@ -377,6 +377,11 @@ drives the reset directly.
   reset clears at once and that follows the initialisation's done flag;
   the slices' own reset comes two clock edges later, at an edge (release
   1.4).
+- A config write whose frame gets no verdict before the reset is stored
+  whole or not at all. The slices take a write only while their own reset
+  is high, and their reset samples the synchroniser ahead of the reset
+  tree, so a write that the top's registers take while the clear settles
+  is dropped (release 1.5, design review row 77).
 - After ``rst_n`` rises, the table and buckets are initialised for 512
   cycles. Then each slice pulses ``hdrG_credit`` twice, and the ingress MAC
   holds two credits. The first pulse comes 517 cycles after ``rst_n`` rises

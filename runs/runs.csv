@@ -124,3 +124,7 @@ top-antenna-3,fw_top,eco,0.270,0.00,0.055,,0,742189,"release route stage; ECO an
 top-leaves-1,fw_top,eco,0.270,0.00,0.056,,0,742304,"as top-antenna-3 with the slice clock leaves sized in the ECO stage after the passes (u_slice3 1.114 to 1.073 ns): bound +0.061 ns, slice 3 credit 3.308 ns, flat timing within every budget; top SIGNOFF PASS (31); DEF 9938e67a"
 release-1-4-2,both,release,0.270,0.00,0.056,0,0,742304,"release 1.4 on 6e3fb44: clean-checkout make signoff in 4,531 s: fw_slice SIGNOFF PASS (30), fw_top SIGNOFF PASS (31), own checks 53 passed, 0 failed, 2 open (buffer-count-fw_top, tb-patches); --release: fw_slice PASS (30), fw_top PASS (31); layouts f33ca61f / 9938e67a; arcs 0 added/removed, abstracts 0 differences, model check 0 out of tolerance"
 ci-trial-27,both,ci,,,,,,,"make ci from a fresh clone of e4001b1 (release 1.4 declared on 6e3fb44, documents after it), empty HOME, machine otherwise idle: layouts f33ca61f and 9938e67a; 102 passed, 0 failed, 2 open and listed (buffer-count-fw_top, tb-patches) in 2,018 s"
+reset-write-1,both,sim,,,,,,,"make reset-write on the release 1.4 layouts (f33ca61f / 9938e67a) rebuilt from 8a18b83: 25 of 320 trials slow and 7 of 320 fast stored part of a write or a write to another slice, all from falls in the first exposed cycle; fails at both corners"
+top-reset-1,both,eco,,,,,,,"both levels laid out again with the reset mend (a90e11c): slice final +0.61 / +0.06 ns; top route +0.222 / +0.051 ns, 33,680 cells; ECO crosstalk passes stalled between -1.08 and -1.65 ns behind the way-1 hit merge that doubled back; stopped"
+top-reset-2,fw_top,eco,,,,,,,"ECO stage again with logic cells on late paths pulled to their pins' median at 20 um: pass 1 -1.363 to -0.973 ns, pass 2 began at -2.399 ns; legalisation put most moved cells back and the merge gate stayed in way 1's state group; a copy with repair told to go past its worst end gave the same first pass; stopped"
+top-reset-3,fw_top,eco,0.463,0.00,0.035,,0,,"ECO stage with pulls at 100 um and grouped cells freed (325ba82): crosstalk bound +0.049 / +0.031 ns in the stage, met in pass 5; flat +0.463 / +0.035 ns; bound +0.049 / +0.019 ns; buffers by function 4,947 (+154 for the bound); u_slice2 request outputs 0.005 ns short of their early budget (listed); slice DEF f00a4ab6, top DEF 0696acdc"

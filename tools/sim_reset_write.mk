@@ -71,26 +71,31 @@ reset_write_pairs = $(foreach c,$(1),$(foreach s,$(2),$(c) $(s)))
 # Corner, output folder, seeds. Every seed must end on exit 0 with the bench's PASS line and no
 # failure in its log.
 define reset_write_verdict
-status=0; trials=0; taken=0; kept=0; \
+corner_status=0; trials=0; taken=0; kept=0; \
 for seed in $(3); do \
   log=$(2)/$(1)/seed_$$seed.log; code=$$(cat $(2)/$(1)/seed_$$seed.exit 2>/dev/null || echo missing); \
   result=$$(grep -E '^reset write check: (PASS|FAIL), ' $$log 2>/dev/null | tail -1); \
-  if [ "$$code" = 124 ]; then echo "$(1) seed $$seed: FAIL, no end within $(RESET_WRITE_SECONDS) s ($$log)"; status=1; \
-  elif [ -z "$$result" ]; then echo "$(1) seed $$seed: FAIL, no result line, exit $$code ($$log)"; status=1; \
-  elif [ "$$code" != 0 ]; then echo "$(1) seed $$seed: $$result, exit $$code"; status=1; \
+  if [ "$$code" = 124 ]; then echo "$(1) seed $$seed: FAIL, no end within $(RESET_WRITE_SECONDS) s ($$log)"; corner_status=1; \
+  elif [ -z "$$result" ]; then echo "$(1) seed $$seed: FAIL, no result line, exit $$code ($$log)"; corner_status=1; \
+  elif [ "$$code" != 0 ]; then echo "$(1) seed $$seed: $$result, exit $$code"; corner_status=1; \
   elif [ "$${result#reset write check: PASS}" = "$$result" ] || grep -q -E 'FAIL|[Ee]rror:|[Ff]atal' $$log; then \
-    echo "$(1) seed $$seed: $$result"; grep -m 3 'FAIL' $$log; status=1; \
+    echo "$(1) seed $$seed: $$result"; grep -m 3 'FAIL' $$log; corner_status=1; \
   else set -- $$(echo "$$result" | sed -E 's/.*PASS, ([0-9]+) trials, ([0-9]+) writes applied whole and ([0-9]+) not applied.*/\1 \2 \3/'); \
     trials=$$((trials + $$1)); taken=$$((taken + $$2)); kept=$$((kept + $$3)); fi; \
 done; \
-if [ $$status = 0 ]; then echo "$(1): PASS, $$trials trials over seeds $(3): $$taken writes applied whole, $$kept not applied, $$(cat $(2)/$(1)/*.violations 2>/dev/null | grep -c .) timing check rows"; fi; \
-[ $$status = 0 ]
+if [ $$corner_status = 0 ]; then echo "$(1): PASS, $$trials trials over seeds $(3): $$taken writes applied whole, $$kept not applied, $$(cat $(2)/$(1)/*.violations 2>/dev/null | grep -c .) timing check rows"; fi; \
+[ $$corner_status = 0 ]
+endef
+
+# Corners, output folder, seeds: fails when any corner fails
+define reset_write_verdicts
+status=0; $(foreach c,$(1),{ $(call reset_write_verdict,$(c),$(2),$(3)); } || status=1;) [ $$status = 0 ]
 endef
 
 reset-write:
 	$(call reset_write_prepare,$(RESET_WRITE_CORNERS))
 	$(call reset_write_runs,$(RESET_WRITE_DIR),,$(call reset_write_pairs,$(RESET_WRITE_CORNERS),$(RESET_WRITE_SEEDS)))
-	status=0; $(foreach c,$(RESET_WRITE_CORNERS),{ $(call reset_write_verdict,$(c),$(RESET_WRITE_DIR),$(RESET_WRITE_SEEDS)); } || status=1;) exit $$status
+	$(call reset_write_verdicts,$(RESET_WRITE_CORNERS),$(RESET_WRITE_DIR),$(RESET_WRITE_SEEDS))
 
 reset-write-slow reset-write-fast: reset-write-%:
 	$(call reset_write_prepare,$*)
@@ -99,7 +104,8 @@ reset-write-slow reset-write-fast: reset-write-%:
 
 # SELF-TEST
 # At the slow corner with four trials: a boundary bit of slice 2 that the bench holds inverted after
-# the second trial's release must fail the compare, and a log cut before its result line must fail.
+# the second trial's release must fail the compare, a log cut before its result line must fail, and a
+# failing corner must fail the whole verdict when a passing corner follows it.
 RESET_WRITE_SELFTEST = $(RESET_WRITE_DIR)/selftest
 
 reset-write-selftest:
@@ -116,4 +122,15 @@ reset-write-selftest:
 	if { $(call reset_write_verdict,slow,$(RESET_WRITE_SELFTEST)/cut,1); } > $(RESET_WRITE_SELFTEST)/cut.txt; then \
 	  cat $(RESET_WRITE_SELFTEST)/cut.txt; echo "the check passed a log without its result line"; exit 1; fi
 	grep 'no result line' $(RESET_WRITE_SELFTEST)/cut.txt
+	mkdir -p $(RESET_WRITE_SELFTEST)/corners/slow $(RESET_WRITE_SELFTEST)/corners/fast
+	cp $(RESET_WRITE_SELFTEST)/slow/seed_1.* $(RESET_WRITE_SELFTEST)/corners/slow/
+	cp $(RESET_WRITE_SELFTEST)/slow/seed_1.* $(RESET_WRITE_SELFTEST)/corners/fast/
+	sed -i -e '/FAIL/d' -e '$$a reset write check: PASS, 4 trials, 1 writes applied whole and 3 not applied' \
+	  $(RESET_WRITE_SELFTEST)/corners/fast/seed_1.log
+	echo 0 > $(RESET_WRITE_SELFTEST)/corners/fast/seed_1.exit
+	{ $(call reset_write_verdict,fast,$(RESET_WRITE_SELFTEST)/corners,1); } > $(RESET_WRITE_SELFTEST)/corners_fast.txt || \
+	  { cat $(RESET_WRITE_SELFTEST)/corners_fast.txt; echo "the passing copy of a corner failed"; exit 1; }
+	if { $(call reset_write_verdicts,slow fast,$(RESET_WRITE_SELFTEST)/corners,1); } > $(RESET_WRITE_SELFTEST)/corners.txt; then \
+	  cat $(RESET_WRITE_SELFTEST)/corners.txt; echo "the check passed a failing corner ahead of a passing one"; exit 1; fi
+	grep '^slow seed 1: reset write check: FAIL' $(RESET_WRITE_SELFTEST)/corners.txt
 	@echo "reset-write-selftest: every broken input failed"

@@ -7,12 +7,12 @@ of ``d31b65e``. Each corner ran eight seeds of 40 trials, as in run
 ``reset-write-1``: 156 falls in the cycle before E1 and 164 in the cycle
 after, at both corners.
 
-============ ====== ====== ============ ===========
+============ ====== ====== ============= ===========
 Corner       Trials Faults Applied whole Not applied
-============ ====== ====== ============ ===========
-slow         320    0      178          142
-fast         320    0      169          151
-============ ====== ====== ============ ===========
+============ ====== ====== ============= ===========
+slow         320    0      178           142
+fast         320    0      169           151
+============ ====== ====== ============= ===========
 
 Every boundary, vector row and action row of the four slices held its value
 from before the trial or, at the written location, the whole write. The
@@ -29,3 +29,11 @@ made with the earlier bench, whose state comparison is the same.
 
 The self-test (a boundary bit held inverted after a trial's reset, and a
 log cut before its result line) failed on both inputs, as it must.
+
+The make rule's verdict over both corners kept one shell variable for
+every corner, and the fast corner's verdict set it again, so the own
+checks' first ``make reset-write`` on this build passed with those two
+slow seeds failed. Each corner now keeps its own status, and the self-test
+judges a failing slow corner ahead of a passing fast copy (``5a3c2d2``).
+The figures above come from a run of ``d31b65e``'s bench with both corners
+judged one by one.

@@ -62,3 +62,18 @@ outputs lose as early margin. The leaves of all four slices now stand at
 credit output is within its 3.4 ns. A leaf step that keeps the as-built
 cell for a gain this small needs another ECO stage run, about an hour, and
 was not made. The miss is listed in ``signoff/pending``.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` ran on this build in three batches
+(the slice's, the top's that need no sign-off files, then the rest after
+run ``signoff-16-1``), rather than in one ``make signoff`` from a clean
+checkout: 51 passed, 0 failed, and 4 stayed open and listed
+(``flat-timing``, ``flat-timing-signoff``, ``buffer-count-fw_top``,
+``tb-patches``). ``model-check`` was stopped once when it remade the slice's
+views, whose script's date had moved, and passed when run again. Figures
+not given above: the static drop in test, worst 1.97 mV (capture, VSS);
+the scan enable timed as data, setup +3.910 ns slow and hold +0.370 ns
+fast; the assembled static drop 1.17 mV on VDD and 1.49 mV on VSS; the
+timing models, 0 figures out of tolerance.

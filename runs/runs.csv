@@ -128,3 +128,5 @@ reset-write-1,both,sim,,,,,,,"make reset-write on the release 1.4 layouts (f33ca
 top-reset-1,both,eco,,,,,,,"both levels laid out again with the reset mend (a90e11c): slice final +0.61 / +0.06 ns; top route +0.222 / +0.051 ns, 33,680 cells; ECO crosstalk passes stalled between -1.08 and -1.65 ns behind the way-1 hit merge that doubled back; stopped"
 top-reset-2,fw_top,eco,,,,,,,"ECO stage again with logic cells on late paths pulled to their pins' median at 20 um: pass 1 -1.363 to -0.973 ns, pass 2 began at -2.399 ns; legalisation put most moved cells back and the merge gate stayed in way 1's state group; a copy with repair told to go past its worst end gave the same first pass; stopped"
 top-reset-3,fw_top,eco,0.463,0.00,0.035,,0,,"ECO stage with pulls at 100 um and grouped cells freed (325ba82): crosstalk bound +0.049 / +0.031 ns in the stage, met in pass 5; flat +0.463 / +0.035 ns; bound +0.049 / +0.019 ns; buffers by function 4,947 (+154 for the bound); u_slice2 request outputs 0.005 ns short of their early budget (listed); slice DEF f00a4ab6, top DEF 0696acdc"
+signoff-16-1,both,signoff,0.417,0.00,0.039,0,0,724953,"whole sign-off with --record on the reset mend's layouts (f00a4ab6 / 0696acdc): SIGNOFF PASS fw_slice (29) and fw_top (30), record left out while recording; top 120.59 mW, drop 1.49 mV; slice +0.595 / +0.051 ns, 12.37 mW"
+reset-write-2,both,sim,,,,,,,"make reset-write on the reset mend's layouts with the bench of d31b65e: 0 of 320 trials slow (178 whole, 142 not applied) and 0 of 320 fast (169 / 151); the same figures again with the verdict of 5a3c2d2"

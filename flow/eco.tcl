@@ -227,8 +227,8 @@ if {[info exists crosstalk_rounds]} {
   # ns of its 3.4 ns output budget (run top-credit-2). Sized in the tree stage, the leaves moved the
   # crosstalk passes, which then diverged (run top-antenna-1). Here, on the routed layout after the
   # passes, each leaf that drives a slice's clock pin alone takes the cell of block_clock_leaf_cells
-  # that clocks the pin earliest at the slow corner on the passes' last extraction, and only what that
-  # moves is routed again. The slices stand ahead of the top's flops by about their own insertion, so
+  # that clocks the pin earliest at the slow corner on the passes' last extraction, if that gains at
+  # least block_clock_leaf_gain over the as-built cell, and only what that moves is routed again. The slices stand ahead of the top's flops by about their own insertion, so
   # an earlier pin costs no skew.
   if {[info exists block_clock_leaf_cells]} {
     unset coupling_factors
@@ -262,6 +262,9 @@ if {[info exists crosstalk_rounds]} {
           if {$best eq {} || $arrival < [lindex $best 1]} {
             set best [list $cell $arrival]
           }
+        }
+        if {$built_at - [lindex $best 1] < $block_clock_leaf_gain} {
+          set best [list $built $built_at]
         }
         replace_cell [get_cells $leaf_name] [lindex $best 0]
         puts $report [format "leaf: %-14s %-18s %-13s %.3f ns -> %-13s %.3f ns" [get_full_name $sta_pin] $leaf_name \

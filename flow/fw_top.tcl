@@ -143,8 +143,12 @@ set clock_tap_reach 450.0
 set clock_tap_window 0.15
 set clock_tap_trials 10
 # Cells that a leaf driving a slice's clock pin alone may take in the ECO stage, the earliest at the
-# pin kept
+# pin kept, and the least gain at the pin (ns) for which a leaf leaves its as-built cell. An earlier
+# pin takes the same time off the slice's early output margin: a gain of 0.008 ns cost u_slice2's
+# req_valid its last 0.005 ns of it (run top-reset-3), where the step is there for gaps of 0.04 ns
+# and more (run top-leaves-1)
 set block_clock_leaf_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set block_clock_leaf_gain 0.02
 set hold_margin 0.1
 # The tree stage mends only the ends that miss hold; the SRAMs' data inputs keep the margin by their
 # own delay cells

@@ -782,8 +782,9 @@ fault of the release 1.4 design found after its release.
      - medium
      - The ECO stage sizes each leaf that drives a slice's clock pin alone
        for the earliest arrival, on the routed layout after the crosstalk
-       passes. Sized in the tree stage, the leaves moved the passes, which
-       diverged. Slice 3's credit now needs 3.308 ns.
+       passes, where that gains at least 0.02 ns (row 78). Sized in the
+       tree stage, the leaves moved the passes, which diverged. Slice 3's
+       credit now needs 3.308 ns.
      - ``make flat-timing`` (runs ``top-antenna-1``, ``top-leaves-1``).
    * - 77
      - A config frame writes boundary 5 of field 3 in slice 2, and
@@ -802,6 +803,17 @@ fault of the release 1.4 design found after its release.
        tree, so every edge that samples a partly cleared decode also
        samples the reset, and the slices drop that write.
      - ``make reset-write`` (runs ``reset-write-1``, ``reset-write-2``).
+   * - 78
+     - The ECO stage sized ``u_slice2``'s clock leaf from ``buf_8`` to
+       ``buf_16`` for 0.008 ns of earlier clock at the pin. An earlier pin
+       takes the same time off the slice's early output margin, and
+       ``req_valid`` came out 0.005 ns short of the slice's minimum output
+       budget at the slow corner.
+     - low
+     - A leaf leaves its as-built cell only where another cell clocks the
+       pin at least 0.02 ns earlier. Every leaf of the reset mend's top
+       kept its cell, and ``req_valid`` keeps +0.013 ns.
+     - ``make flat-timing`` (runs ``top-reset-3``, ``top-leaves-2``).
 
 These were worked through and showed no fault:
 

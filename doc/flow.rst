@@ -473,8 +473,11 @@ which cost slice 3's credit its output budget (run ``top-credit-2``). The
 leaves are sized in the ECO stage, on the routed layout after the
 crosstalk passes: each leaf that drives a slice's clock pin alone takes the
 cell of ``block_clock_leaf_cells`` that clocks the pin earliest at the slow
-corner, and only what that moves is routed again (``leaf:`` lines of
-``7_eco.rpt``). Sized in the tree stage, the same leaves moved the passes,
+corner, where that gains at least ``block_clock_leaf_gain`` (0.02 ns) over
+its as-built cell, and only what that moves is routed again (``leaf:``
+lines of ``7_eco.rpt``). An earlier pin takes the same time off the slice's
+early output margin: a gain of 0.008 ns left ``u_slice2``'s ``req_valid``
+0.005 ns short (runs ``top-reset-3``, ``top-leaves-2``). Sized in the tree stage, the same leaves moved the passes,
 which then diverged (run ``top-antenna-1``). Flat insertion and skew at every flop and SRAM clock pin of both
 levels come from ``make clock-check``. Run ``flat-timing-2`` found at most
 2.114 ns of insertion and 0.631 ns of skew at the slow corner, against 5.1

@@ -34,7 +34,17 @@ and none printed its summary::
 
 On the same slice DEF, with CI's limit of 900 s a run, the check passed in
 ``ci-trial-29``: 220 resets at each corner, 0 timing-check violations, 0
-registers off their reset value and 0 unknown gate outputs. RESET_PHASE_RERUN
+registers off their reset value and 0 unknown gate outputs. Run again on
+this build with that limit (``make LEVEL=fw_slice reset-phase
+RESET_PHASE_SECONDS=900``, 1,949 s, beside CI trial ``ci-trial-30``), it
+passed with the same figures at both corners::
+
+  reset phase slow: PASS 220 resets, 89 registers checked at each, 135 clock gates watched, 0 timing-check violations, 0 registers off their reset value, 0 unknown gate outputs, 10 seeds
+  reset phase fast: PASS 220 resets, 89 registers checked at each, 135 clock gates watched, 0 timing-check violations, 0 registers off their reset value, 0 unknown gate outputs, 10 seeds
+
+The failure of the first run stays in this record. ``make signoff`` keeps
+its limit of 300 s a seed, which a machine under that load does not
+give.
 
 Figures of the sign-off runs
 ----------------------------

@@ -134,3 +134,4 @@ ci-trial-28,both,ci,,,,,,,"make ci from a fresh clone of d31b65e with empty HOME
 top-leaves-2,fw_top,eco,0.465,0.00,0.037,,0,,"build of 933dbf7 from an empty folder: slice DEF f00a4ab6 again, top flow 3,554 s; every slice clock leaf kept its cell (least gain 0.02 ns); crosstalk bound +0.051 / +0.032 ns in the stage; flat +0.465 / +0.037 ns, u_slice2 req_valid early margin +0.013 ns slow, +0.006 ns fast; top DEF f62a2ad1"
 release-1-5,both,signoff,0.418,0.00,0.037,0,0,724890,"make signoff on the build of 933dbf7 (f00a4ab6 / f62a2ad1): SIGNOFF PASS fw_slice (30) and fw_top (31); own checks 49 passed, 1 failed (reset-phase, 20 time-outs at 300 s under load; passed when run again with 900 s), 2 open and listed; signoff run --release SIGNOFF PASS at both levels"
 ci-trial-29,both,ci,,,,,,,"make ci from a fresh clone of 933dbf7 with empty HOME, beside make signoff and the release runs: layouts f00a4ab6 and f62a2ad1, equal to the project build's; 103 passed, 1 failed, 2 open and listed in 8,918 s; the top's flow took 5,344 s; capture-sim-fw_top failed when its reference simulation ran out of its 900 s under that load"
+ci-trial-30,both,ci,,,,,,,"make ci from a fresh clone of 3fb1b91 (release 1.5's design commit 933dbf7 and pictures) with empty HOME, beside only a reset-phase run for its first half hour: layouts f00a4ab6 and f62a2ad1; 104 passed, 0 failed, 2 open and listed (buffer-count-fw_top, tb-patches) in 7,618 s; the top's flow took 5,191 s, the request store's proof 1,275 s and its self-test 1,053 s"
